@@ -1,0 +1,452 @@
+==========================
+Larches-BFE interface
+==========================
+
+This page gives what is seen at the ports and registers of ``larches_bfe``,
+with the outcome wherever two requests can meet on one address or resource.
+The function behind it is in :doc:`spec`.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south, west corner
+     - compute clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - compute reset, active low
+   * - ``donor_rx_data``, ``donor_rx_valid``
+     - in
+     - 24, 1
+     - clk
+     - west
+     - downlink samples from the donor front end
+   * - ``donor_tx_data``, ``donor_tx_valid``
+     - out
+     - 24, 1
+     - clk
+     - west
+     - uplink samples to the donor front end
+   * - ``access_rx_data``, ``access_rx_valid``
+     - in
+     - 24, 1
+     - clk
+     - east
+     - uplink samples from the access front end
+   * - ``access_tx_data``, ``access_tx_valid``
+     - out
+     - 24, 1
+     - clk
+     - east
+     - downlink samples to the access front end
+   * - ``frame_strobe``
+     - in
+     - 1
+     - clk
+     - north
+     - frame start
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - north
+     - control link clock
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - control link reset, active low
+   * - ``ctl_in_data``, ``ctl_in_valid``, ``ctl_in_last``
+     - in
+     - 32, 1, 1
+     - fabric_clk
+     - north
+     - request packets
+   * - ``ctl_in_ready``
+     - out
+     - 1
+     - fabric_clk
+     - north
+     -
+   * - ``ctl_out_data``, ``ctl_out_valid``, ``ctl_out_last``
+     - out
+     - 32, 1, 1
+     - fabric_clk
+     - north
+     - response packets
+   * - ``ctl_out_ready``
+     - in
+     - 1
+     - fabric_clk
+     - north
+     -
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     -
+     - south
+     - test controls, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - clk (bits 14:0), fabric_clk (bit 15)
+     - south
+     - scan chains
+
+Sample bus timing
+=================
+
+Phase 0 is the cycle in which slot 0 of a period is on the rx pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - rx stream (LANES = 8)
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - idle
+   * - tx stream (LANES = 8)
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - idle
+     - 0
+     - 1
+
+Output stream ``s`` of a period leaves exactly 16 cycles after slot ``s`` of
+that period was on the rx pins. The latency is the same for every period,
+across direction switches, mutes and relocks.
+
+Example: with the timebase locked, downlink, configuration 5 and shift 3, a
+period whose slot 0 is on ``donor_rx`` in cycle 100 has its stream 0 on
+``access_tx`` in cycle 116 and its stream 7 in cycle 123. ``donor_tx`` stays
+idle.
+
+Control packets
+===============
+
+Request header
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - opcode
+   * - 27:24
+     - length: number of data words after the header
+   * - 23:16
+     - tag, returned in the response
+   * - 15:0
+     - address
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Length
+     - Address
+     - Data
+     - Response data
+   * - 0x1
+     - ``REG_WRITE``
+     - 1
+     - register address
+     - value
+     - none
+   * - 0x2
+     - ``REG_READ``
+     - 0
+     - register address
+     -
+     - value
+   * - 0x3
+     - ``CODEBOOK_WRITE``
+     - 4
+     - word address ``8c + j``, 0 to 1023
+     - bits 31:0 first, 127:96 last
+     - none
+   * - 0x4
+     - ``SHIFT_WRITE``
+     - 1
+     - configuration, 0 to 127
+     - shift in bits 3:0, 0 to 12
+     - none
+   * - 0x5
+     - ``COMMAND_PUSH``
+     - 1
+     - 0
+     - command in bits 27:0
+     - none
+   * - 0x6
+     - ``SSB_READ``
+     - 0
+     - SSB index, 0 to 63
+     -
+     - bit 31 loaded, bits 20:0 average
+   * - 0x7
+     - ``STATUS_READ``
+     - 0
+     - 0
+     -
+     - status word
+
+Response header
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - the request's opcode (0 for a response made after a compute reset)
+   * - 27:24
+     - number of data words that follow (1 for a successful read, else 0)
+   * - 23:16
+     - the request's tag (0 for a response made after a compute reset)
+   * - 15:4
+     - zero
+   * - 3:0
+     - code
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Cause
+   * - 0
+     - ``OK``
+     -
+   * - 1
+     - ``BAD_OPCODE``
+     - opcode not in the table
+   * - 2
+     - ``BAD_LENGTH``
+     - length field not the opcode's, or the packet's word count not ``1 + length``
+   * - 3
+     - ``BAD_ADDRESS``
+     - address out of range, not a register, or a write to a read-only register
+   * - 4
+     - ``BAD_VALUE``
+     - shift above 12, or command symbol not below ``FRAME_SYMS``
+   * - 5
+     - ``QUEUE_FULL``
+     - command pushed into a full queue
+   * - 6
+     - ``ABORTED``
+     - the request or response was cut by a compute reset
+
+Where several causes hold, the lowest nonzero code is returned. A request
+with an error changes nothing. A request longer than its header says is read
+through its last word and answered once with ``BAD_LENGTH``; so is one that
+ends early.
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0x000
+     - ``ID``
+     - RO
+     - 31:16 0x4C42, 15:8 version 1, 3:0 ``LANES``
+     - 0x4C42_0108
+   * - 0x001
+     - ``SYM_PERIODS``
+     - RW
+     - 10:0
+     - 1096
+   * - 0x002
+     - ``SYM_LONG_PERIODS``
+     - RW
+     - 10:0
+     - 1160
+   * - 0x003
+     - ``HALF_SUBFRAME_SYMS``
+     - RW
+     - 6:0
+     - 56
+   * - 0x004
+     - ``FRAME_SYMS``
+     - RW
+     - 10:0
+     - 1120
+   * - 0x005
+     - ``SSB_CONTROL``
+     - RW
+     - 0 enable, 6:4 polarization 0 stream, 10:8 polarization 1 stream,
+       13:12 ``N_ID2``, 19:16 alpha
+     - 0x0000_0100
+   * - 0x006
+     - ``SSB_OFFSET``
+     - RW
+     - 15:0 NCO phase increment a sample period, two's complement
+     - 0
+   * - 0x007
+     - ``SSB_CLEAR``
+     - WO
+     - any write clears every SSB loaded flag
+     -
+   * - 0x008
+     - ``TIME``
+     - RO
+     - 10:0 symbol, 11 frame parity, 12 locked
+     - 0
+
+Bits not listed read as zero and are ignored on write. Register reads of a
+write-only register return ``BAD_ADDRESS``.
+
+Status word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Kind
+   * - 0
+     - ``LOCKED``
+     - live
+   * - 1
+     - ``FRAME_PARITY``
+     - live
+   * - 2
+     - ``FORWARDING``: forward enable of the current state
+     - live
+   * - 3
+     - ``DIRECTION`` of the current state
+     - live
+   * - 4
+     - ``SSB_WINDOW_OPEN``
+     - live
+   * - 8
+     - ``STROBE_ERROR``
+     - sticky
+   * - 9
+     - ``DONOR_PATTERN_ERROR``
+     - sticky
+   * - 10
+     - ``ACCESS_PATTERN_ERROR``
+     - sticky
+   * - 11
+     - ``COMMAND_LATE``
+     - sticky
+   * - 12
+     - ``SSB_WINDOW_OVERLAP``
+     - sticky
+   * - 22:16
+     - queue occupancy, 0 to 64
+     - live
+
+A ``STATUS_READ`` returns the word and clears every sticky bit that it
+returned as 1. An event in the same cycle as the clear leaves its bit set.
+Sticky bits are cleared by a compute reset.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - codebook write against a read of the same bank
+     - never in one cycle: writes take the phase-0 address cycle, in which no
+       bank is read
+   * - codebook write to the configuration in use
+     - the new word is used from its next read; one period can mix old and new
+       words
+   * - shift-table write against the period that reads the entry
+     - a write in the period's phase-0 cycle is not seen by that period; a
+       later one is seen by the next period
+   * - command push against the pop at a boundary
+     - the pop reads the macro first; the push waits and is acknowledged after
+       it
+   * - command push into a full queue
+     - refused with ``QUEUE_FULL``, nothing stored
+   * - push of a command that is already late
+     - stored, then dropped at the head with ``COMMAND_LATE``
+   * - SSB average update against ``SSB_READ`` of the same index
+     - the update takes the macro first; the read returns the updated value
+   * - SSB window command while a window is open
+     - ignored, ``SSB_WINDOW_OVERLAP`` set; the open window runs on
+   * - write to a length register mid-symbol
+     - acts from the next symbol boundary
+   * - write to ``FRAME_SYMS`` below the current symbol
+     - the counter wraps at the next boundary
+   * - ``STATUS_READ`` against a sticky event
+     - the event's bit stays set
+
+Resets and the control link
+===========================
+
+While either reset is asserted, and until the domain's synchronizer has
+released it, ``ctl_in_ready`` and ``ctl_out_valid`` are low.
+
+Fabric reset alone
+   Both FIFOs and the decoder's partial packet are flushed, and the count of
+   outstanding requests is cleared. No response is sent for a request that was
+   in flight. Configuration, codebook, queue and forwarding are unchanged. The
+   host resets its own link state with it.
+
+Compute reset alone
+   After the reset ends, the fabric domain first closes a response that was cut
+   in mid-packet with one word 0x0000_0006 carrying ``ctl_out_last``. It then
+   drops the rest of a request that was cut in mid-packet, through its
+   ``ctl_in_last``. It then sends one ``ABORTED`` response (0x0000_0006, with
+   ``ctl_out_last``) for each request still outstanding, including a cut one.
+   Only then does it accept new requests. So the host always sees one whole
+   response for each request. A request answered with ``ABORTED`` may or may
+   not have been carried out.
+
+Example: the host sends three one-word ``STATUS_READ`` requests and holds
+``ctl_out_ready`` low. ``rst_n`` is pulsed. After the reset the link returns
+three words 0x0000_0006, each with ``ctl_out_last``, and then accepts new
+requests.

@@ -1,0 +1,483 @@
+=============================
+Larches-BFE specification
+=============================
+
+Larches-BFE is the beam-relay engine of a 5G FR2 network-controlled repeater.
+It takes the sample streams of one front end, forms as many beams as weighted
+sums of all of them, and sends the beams to the other front end. Each TDD
+symbol is either downlink (donor to access) or uplink (access to donor). A
+codebook of 128 beam configurations supplies the weights, a scheduler switches
+configuration and direction at symbol boundaries, and an SSB detector measures
+the donor cell's beams. Configuration and status travel as packets on a 32-bit
+control link.
+
+The block is one flat ASAP7 hard macro with ten SRAMs. The compute clock
+``clk`` runs at 1105.92 MHz, nine cycles for each 122.88 Msps sample period.
+The control link runs on ``fabric_clk`` at 245.76 MHz, asynchronous to ``clk``.
+
+This document is the reference for the RTL, the fixed-point model in
+``model/`` and the testbench. What is visible at the ports and registers,
+with every ordering rule, is in :doc:`interface`.
+
+Parameters and sizes
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 8 (6 to 8 allowed)
+     - beamforming lanes, and streams per side
+   * - sample period
+     - 9 cycles of ``clk`` (8.137 ns)
+     - one sample of every stream
+   * - codebook
+     - 128 configurations of 8 slot words of 128 bits
+     - four 256x128 banks
+   * - shift table
+     - 128 entries of 4 bits
+     - flip-flops
+   * - command queue
+     - 64 entries of 28 bits
+     - one 64x28 macro
+   * - SSB history
+     - 128 decimated samples a polarization
+     - four 64x28 macros
+   * - SSB averages
+     - 64 entries of 21 bits
+     - one 64x21 macro
+
+Timebase
+========
+
+A modulo-9 phase counter in the ``clk`` domain numbers the cycles of a sample
+period. Phases are counted at the pins: phase 0 is the cycle in which slot 0 of
+a period is on the rx pins. Behind the phase counter, a period counter counts
+the periods of the current symbol, a symbol counter the symbols of the frame,
+and a one-bit frame parity toggles at every frame start.
+
+Symbol ``s`` lasts ``SYM_LONG_PERIODS`` periods (default 1,160) when ``s``
+is a multiple of ``HALF_SUBFRAME_SYMS`` (default 56), and ``SYM_PERIODS``
+(default 1,096) otherwise. A frame has ``FRAME_SYMS`` symbols (default 1,120).
+With the defaults a frame is exactly 1,228,800 sample periods (10 ms), which
+is 120 kHz subcarrier spacing with normal cyclic prefix. The testbench
+shortens the lengths through these registers. The smallest legal symbol is 8
+periods. A symbol's length is taken at its first period, so a write to a
+length register acts from the next symbol boundary. The symbol counter wraps
+to 0 when it would reach or pass ``FRAME_SYMS``.
+
+Locking to the frame strobe
+---------------------------
+
+``frame_strobe`` is a one-cycle pulse in the cycle that carries slot 0 of the
+first period of a frame. After a compute reset the timebase is unlocked and
+its phase counter runs free.
+
+* Every strobe loads phase 0, period 0 and symbol 0 in its own cycle, and
+  starts a frame. The first strobe after reset sets the frame parity to 0; any
+  later frame start toggles it.
+* The first strobe locks the timebase without any check.
+* Once locked, a strobe is expected exactly when the counters wrap to a new
+  frame by themselves. Such a strobe changes nothing. Any other strobe, on any
+  phase or at any symbol, sets the sticky ``STROBE_ERROR`` status bit and
+  restarts the frame as above.
+* A strobe that was not expected (the first one, and every erroneous one) mutes
+  its own period: that period is not forwarded. Commands for symbol 0 are
+  evaluated at that boundary as usual and act from the next period on.
+* A strobe on a phase other than 0 also cancels the period that it
+  interrupts. None of that period's output slots are sent. Periods before it
+  leave whole.
+
+Until the first strobe nothing is forwarded, because there is no frame timing
+to apply commands with.
+
+Sample buses
+============
+
+Each direction has one 24-bit valid-qualified bus. A sample word holds I in
+bits 23:12 and Q in bits 11:0, both two's complement.
+
+* rx: stream ``s`` is carried at phase ``s`` for ``s < LANES``, with valid
+  high. The bus is idle at the other phases.
+* tx: output stream ``s`` leaves exactly 16 cycles after slot ``s`` of the same
+  period entered, so it is at phase ``(s + 7) mod 9``. With ``LANES = 8`` the
+  idle tx cycle is phase 6. With ``LANES = 6`` the streams sit at phases 7, 8,
+  0, 1, 2 and 3.
+* Idle tx cycles, and the whole tx bus of the direction not in use, carry valid
+  low and data zero.
+
+Downlink (direction 0) reads ``donor_rx`` and writes ``access_tx``. Uplink
+(direction 1) reads ``access_rx`` and writes ``donor_tx``.
+
+Pattern checks
+--------------
+
+The rx buses are checked only while the timebase is locked.
+
+* A beat with valid high at a phase at or above ``LANES`` is ignored and sets
+  the sticky pattern bit of its bus (``DONOR_PATTERN_ERROR`` or
+  ``ACCESS_PATTERN_ERROR``).
+* During a forwarded period, a missing beat (valid low at a phase below
+  ``LANES``) on the bus that the period reads is read as zero and sets that
+  bus's sticky pattern bit.
+* The bus that the period does not read is not checked for missing beats.
+
+rx beats are ignored while ``rst_n`` is asserted.
+
+Beamforming datapath
+====================
+
+Lane ``k`` forms output stream ``k`` of a period as
+
+.. math::
+
+   y_k = \mathrm{sat}_{12}\left(\mathrm{rhe}\left(\sum_{j=0}^{L-1} W[c][j][k]\,x_j,\ s_c\right)\right)
+
+where ``c`` is the period's configuration, ``x_j`` the sample in slot ``j``,
+``L = LANES``, ``s_c`` the configuration's shift from the shift table, ``rhe``
+an arithmetic right shift with round half to even, and ``sat12`` saturation to
+the 12-bit range -2048 to 2047. I and Q are treated alike.
+
+Word lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits, signed
+     - Why
+   * - sample part ``x``
+     - 12
+     - bus format
+   * - weight part ``w``
+     - 8
+     - codebook format
+   * - real product ``x * w``
+     - 20
+     - 12 + 8
+   * - complex part ``xi*wi - xq*wq`` or ``xi*wq + xq*wi``
+     - 21
+     - sum of two 20-bit products; -2048 * -128 twice is 2^20, which needs 21 bits
+   * - accumulator
+     - 24
+     - eight 21-bit terms need 3 more bits
+   * - output part
+     - 12
+     - after shift, rounding and saturation
+
+The complex product is
+``(xi*wi - xq*wq) + j(xi*wq + xq*wi)`` with the weight as stored, not
+conjugated.
+
+Round half to even with shift ``s`` (0 to 12): let ``q = floor(a / 2^s)`` and
+``r = a - q * 2^s``. The result is ``q + 1`` if ``r > 2^(s-1)``, ``q + (q mod 2)``
+if ``r = 2^(s-1)``, and ``q`` otherwise. With ``s = 0`` the result is ``a``.
+Saturation then clamps to -2048 and 2047. Worked example, ``s = 2``:
+``a = 6`` (1.5) gives 2, ``a = 10`` (2.5) gives 2, ``a = -6`` (-1.5) gives -2,
+``a = -10`` (-2.5) gives -2, ``a = 11`` gives 3.
+
+Pipeline
+--------
+
+Edges are counted from the cycle in which slot 0 of a period is at the rx pins
+(phase 0). Slot ``j`` follows ``j`` cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Registers
+     - Estimated slack at SS
+   * - 1
+     - rx port register
+     - ``rx_*``
+     - 300 ps (input budget 360 ps)
+   * - 2
+     - direction select and sample trunk, one copy for each half of the array
+     - ``trunk_*``
+     - 500 ps
+   * - 3
+     - lane sample copies (two a lane) and weight registers
+     - ``lane_x_*``, ``lane_w_*``
+     - 150 ps (weight path from the SRAM)
+   * - 4
+     - partial products reduced to carry-save
+     - ``mul_a_*``
+     - 400 to 450 ps
+   * - 5
+     - complex product
+     - ``mul_b_*``
+     - 400 to 450 ps
+   * - 6 to 13
+     - accumulate, slot ``j`` at edge ``6 + j``, one-cycle loop
+     - ``acc_*``
+     - 400 to 450 ps
+   * - 14
+     - shift, round half to even, saturate
+     - ``result_*``
+     - 400 to 450 ps
+   * - 15
+     - output chain, lane 0 first
+     - ``chain_*``
+     - 600 ps
+   * - 16
+     - tx port register
+     - ``tx_*``
+     - 300 ps (output budget 360 ps)
+
+The slack estimates assume 877 ps of usable period (904.2 ps less 27 ps of
+setup uncertainty) with 5% derate on cells and nets. The four arithmetic stages
+(``mul_a``, ``mul_b``, ``acc``, ``result``) are balanced to 350 to 450 ps of
+logic, so that their worst slacks, each taken over all lanes, lie within 150 ps
+of each other.
+
+With ``LANES = 8`` the last product is accumulated at edge 13, the result is
+formed at edge 14, and output slot 0 leaves at edge 16, which is the latency
+bound with no stage to spare. With fewer lanes the accumulator holds its sum
+until edge 14, so the latency stays 16.
+
+Results leave the lanes through a shift chain, one lane a cycle, so no 8:1
+multiplexer spans the array. The chain loads every lane's result at edge 15 and
+shifts toward the tx register, lane 0 first.
+
+Period state
+------------
+
+Direction, configuration, shift, forward enable and a valid bit are taken at
+phase 0 of each period and travel with the period down the pipeline. A period
+is valid when the timebase is locked, the period is not muted by a strobe, and
+the scheduler's forward enable is 1. A switch or a mute at a symbol boundary
+never splits a period, and the last period of the old direction leaves whole on
+its own tx bus.
+
+Each lane stage has its own clock gate, enabled by the valid bit of the slot at
+that stage. The idle slot reaches each stage at a different phase, so no single
+phase is idle for the whole array.
+
+Codebook
+========
+
+The codebook holds 128 configurations of 8 slot words: 1,024 words of 128 bits
+in four 256x128 banks. The word address is ``a = 8c + j``. The bank is
+``a[9:8] = c[6:5]`` and the row ``a[7:0] = {c[4:0], j}``. A word holds one
+slot's weight for every lane: lane ``k`` in bits ``16k+15:16k``, with I in the
+upper byte and Q in the lower byte. With ``LANES`` below 8 the upper lanes'
+bits are stored but not used.
+
+The weights for slot ``j`` must be in the lanes' weight registers at edge
+``3 + j``. The bank is therefore clocked at edge ``2 + j``, with its address
+driven during phase ``1 + j``. Reads use the address cycles of phases 1 to 8,
+and phase 0 is the one cycle in which no bank is read. The read is issued from
+the timebase ahead of the beat and adds no latency. A bank is read only for a
+valid period, and only the bank of the period's configuration has its chip
+enable high.
+
+Read data appears 218 ps after the clock in the macro's typical-only model, and
+about 240 ps with the 10% derate on typical-only views. The bank select and the
+wire to the lanes share that cycle, so the select is split into a 2:1 beside
+each bank pair and a 2:1 in each lane, ahead of the weight registers.
+
+Writes come from the control port and use the phase-0 address cycle, in which
+no bank is read. The wrapper asserts that a read and a write never meet in one
+cycle. A write to the configuration in use acts from that word's next read, so
+one period can mix old and new words of one configuration.
+
+Shift table
+===========
+
+128 entries of 4 bits in flip-flops, one clock-gated row of four per entry,
+written from the control port and read once a period, at phase 0, with the
+period's configuration. Legal shifts are 0 to 12. A write that lands in the
+same cycle as the read is not seen by that period. The table is configuration
+storage like the codebook: it has no reset, and it keeps its contents through
+both resets.
+
+Scheduler
+=========
+
+The command queue is one 64x28 macro used as a 64-entry circular buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - symbol index in the frame, 0 to ``FRAME_SYMS - 1``
+   * - 17:11
+     - configuration
+   * - 18
+     - direction (0 downlink, 1 uplink)
+   * - 19
+     - forward enable (0 mutes both tx buses)
+   * - 20
+     - SSB window
+   * - 26:21
+     - SSB index
+   * - 27
+     - frame parity
+
+A command's time is ``t = parity * FRAME_SYMS + symbol``, taken modulo
+``2 * FRAME_SYMS``. Before each symbol boundary the scheduler compares the
+head command with the coming symbol's time ``t_next``, using
+``d = (t_next - t) mod (2 * FRAME_SYMS)``:
+
+* ``d = 0``: the command is applied at that boundary and popped.
+* ``1 <= d <= FRAME_SYMS``: the command is late. It is dropped, the sticky
+  ``COMMAND_LATE`` bit is set, and the next command is examined in the same
+  way.
+* otherwise the command lies in the future and waits at the head.
+
+An applied command sets the configuration, direction and forward enable of
+every period from the boundary's first period on, and opens an SSB window if
+its bit 20 is set. When the queue is empty, or the head waits, the state stays
+as it is. After a compute reset the state is configuration 0, downlink, forward
+enable 0.
+
+A command whose push was acknowledged at least two sample periods before a
+boundary is considered at that boundary. At a boundary made by an unexpected
+strobe only the head command is considered, and late commands are dropped
+after it. While the timebase is unlocked, commands wait.
+
+A push into a full queue is refused with the ``QUEUE_FULL`` error. A command
+whose symbol index is not below ``FRAME_SYMS`` is refused with ``BAD_VALUE``.
+Queue reads take priority over pushes for the single macro port; a push waits
+in the request path.
+
+SSB detector
+============
+
+.. include:: spec_ssb.rst
+
+Control port
+============
+
+Requests and responses are packets of 32-bit words on valid/ready streams,
+with ``ctl_in_last`` or ``ctl_out_last`` on the last word. The packet formats,
+opcodes, error codes and registers are in :doc:`interface`. Every request gets
+exactly one response packet, in the order of the requests.
+
+Requests and responses cross between ``fabric_clk`` and ``clk`` in two
+asynchronous FIFOs of 16 words with Gray pointers. The decoder, the registers
+and every memory are in the ``clk`` domain. Packet framing on both streams is
+also tracked in the ``fabric_clk`` domain, together with a count of
+outstanding requests (up at an accepted request's last word, down at an
+accepted response's last word), because a compute reset does not reach that
+domain.
+
+Clocks, resets and test
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Domain
+   * - ``clk``
+     - 1105.92 MHz (904.224 ps)
+     - lanes, codebook, timebase, scheduler, SSB detector, decoder, registers
+   * - ``fabric_clk``
+     - 245.76 MHz (4069.01 ps)
+     - control link framing and FIFO ports
+
+``clk`` enters at the southwest corner and ``fabric_clk`` on the north edge.
+Both resets are active low and asynchronous at the pins. Functional
+flip-flops use a synchronous reset, because ASAP7's scan flip-flops have no
+reset pin. Each reset synchronizer asserts asynchronously and releases on the
+clock (three stages into ``clk``, two into ``fabric_clk``), and is followed by
+two plain flip-flops, so that the reset seen by the logic also asserts on a
+clock edge. A reset that arrived just before an edge could otherwise reach some
+registers of an SRAM write one cycle before the others.
+
+What a reset of one domain alone does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``rst_n`` (compute)
+     - ``fabric_rst_n`` (fabric)
+   * - codebook, shift table, SSB averages
+     - kept
+     - kept
+   * - registers, status, timebase lock, SSB "loaded" flags
+     - defaults
+     - kept
+   * - command queue
+     - emptied
+     - kept
+   * - forwarding
+     - stops at once (tx idle), resumes after a new strobe and command
+     - continues
+   * - request and response FIFOs, decoder's partial packet
+     - flushed
+     - flushed
+   * - outstanding requests
+     - answered with ``ABORTED`` after the reset (see :doc:`interface`)
+     - forgotten, with no response
+
+Each side of a FIFO is held in reset while either domain is, the other
+domain's reset arriving through a reset synchronizer. ``ctl_in_ready`` and
+``ctl_out_valid`` are low while either domain is in reset.
+
+Clock gates are ICG cells behind a wrapper, with the test enable from
+``scan_en``. They gate each lane stage (on the valid bit at that stage), the SSB
+detector (off while disabled), the shift table rows and register rows (on
+write), and the weight registers. Every gate's enable is ORed with its domain's
+synchronous reset, so that every gated register sees clock edges while reset
+is held.
+
+Scan is full, with 16 chains: 15 balanced chains on ``clk`` and 1 on
+``fabric_clk``. No chain crosses domains or ends on a synchronizer's first
+stage. ``test_mode`` bypasses the reset synchronizers and holds every SRAM
+chip enable low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``fabric_clk``
+     - ``scan_en``, ``test_mode``
+   * - ``func``
+     - 1105.92 MHz
+     - 245.76 MHz
+     - 0, 0
+   * - ``shift``
+     - 100 MHz
+     - 100 MHz
+     - 1, 1
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+   * - codebook banks
+     - ``fakeram_256x128``
+     - 4
+   * - SSB history, two a polarization
+     - ``fakeram7_64x28``
+     - 4
+   * - SSB averages
+     - ``fakeram7_64x21``
+     - 1
+   * - command queue
+     - ``fakeram7_64x28``
+     - 1
+
+Each macro sits behind a wrapper. The simulation models in ``sim/`` replace the
+addressed word on a write and hold ``rd_out`` while ``ce_in`` is low, because
+the kit's models OR a write into the old word and drive X while the macro is not
+enabled. Every SRAM view is typical-only, so SRAM-path timing and power are
+estimates. Static IR drop takes 2.5 mW for each codebook bank and 0.4 mW for
+each other macro.
