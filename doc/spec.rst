@@ -160,7 +160,7 @@ Word lengths:
      - 12 + 8
    * - complex part ``xi*wi - xq*wq`` or ``xi*wq + xq*wi``
      - 21
-     - sum of two 20-bit products; -2048 * -128 twice is 2^20, which needs 21 bits
+     - sum of two 20-bit products
    * - accumulator
      - 24
      - eight 21-bit terms need 3 more bits

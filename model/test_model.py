@@ -1,0 +1,192 @@
+#!/usr/bin/env python3
+"""Checks of the reference model against the worked examples of the specification."""
+
+import os
+import sys
+import traceback
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from larches_model import (  # noqa: E402
+    CODEBOOK_WRITE, COMMAND_LATE, COMMAND_PUSH, DONOR_PATTERN_ERROR, Engine, FRAME_SYMS,
+    REG_READ, REG_WRITE, SHIFT_WRITE, STATUS_READ, STROBE_ERROR, SYM_LONG_PERIODS, SYM_PERIODS,
+    join_sample, make_command, round_half_even, saturate, split_sample,
+)
+
+
+def header(opcode, length, address, tag=0):
+    return opcode << 28 | length << 24 | tag << 16 | address
+
+
+def identity_engine(config=5, shift=3, lanes=8):
+    """Engine whose configuration passes slot k to lane k, scaled by 2^shift."""
+    engine = Engine(lanes)
+    for slot in range(8):
+        word = (1 << shift) << 8 << (16 * slot)
+        data = [(word >> (32 * index)) & 0xFFFF_FFFF for index in range(4)]
+        assert engine.request([header(CODEBOOK_WRITE, 4, 8 * config + slot)] + data)[0] & 0xF == 0
+    assert engine.request([header(SHIFT_WRITE, 1, config), shift])[0] & 0xF == 0
+    for address, value in ((SYM_PERIODS, 8), (SYM_LONG_PERIODS, 8), (FRAME_SYMS, 50)):
+        engine.request([header(REG_WRITE, 1, address), value])
+    return engine
+
+
+def status(engine):
+    response = engine.request([header(STATUS_READ, 0, 0)])
+    assert response[0] & 0xF == 0
+    return response[1]
+
+
+def test_rounding_examples():
+    for value, expected in ((6, 2), (10, 2), (-6, -2), (-10, -2), (11, 3)):
+        assert round_half_even(value, 2) == expected, value
+    assert round_half_even(-3, 0) == -3
+    assert round_half_even(2048, 12) == 0
+    assert round_half_even(-2048, 12) == 0
+    assert round_half_even(3 * 2048, 12) == 2
+    assert round_half_even(-3 * 2048, 12) == -2
+    assert saturate(2048) == 2047 and saturate(-2049) == -2048
+
+
+def test_sample_format():
+    assert split_sample(0x800_7FF) == (-2048, 2047)
+    assert join_sample(-1, 1) == 0xFFF_001
+
+
+def test_tx_phase_example():
+    engine = identity_engine()
+    engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5, direction=0)])
+    strobe = 91 - 9 * 10
+    samples = {}
+    for cycle in range(140):
+        slot = (cycle - strobe) % 9
+        donor = join_sample(100 + cycle, -cycle) if slot < 8 else 0
+        samples[cycle] = donor
+        out = engine.step(int(cycle == strobe), int(slot < 8), donor, int(slot < 8), 0x123456)
+        donor_valid, donor_data, access_valid, access_data = out
+        assert donor_valid == 0 and donor_data == 0
+        if 116 <= cycle <= 123:
+            assert access_valid == 1
+            assert access_data == samples[cycle - 16], cycle
+        elif cycle in (115, 124):
+            assert access_valid == 0 and access_data == 0
+        elif cycle == 125:
+            assert access_valid == 1
+
+
+def test_first_strobe_mutes_its_period():
+    engine = identity_engine()
+    engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
+    outputs = []
+    for cycle in range(60):
+        slot = (cycle - 4) % 9
+        outputs.append(engine.step(int(cycle == 4), int(slot < 8), 0x001001, 0, 0))
+    assert all(out[2] == 0 for out in outputs[:4 + 9 + 16])
+    assert outputs[4 + 9 + 16][2] == 1
+    assert status(engine) & 0x1F00 == 0
+
+
+def test_off_phase_strobe_cancels():
+    engine = identity_engine()
+    engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
+    valid = []
+    for cycle in range(120):
+        strobe = cycle in (0, 40)
+        anchor = 0 if cycle < 40 else 40
+        slot = (cycle - anchor) % 9
+        valid.append(engine.step(int(strobe), int(slot < 8), 0x010010, 0, 0)[2])
+    # periods at 9, 18 and 27 whole, 36 cancelled by the strobe at its phase 4, 40 muted
+    assert valid[25:33] == [1] * 8 and valid[43:51] == [1] * 8
+    assert sum(valid[51:65]) == 0
+    assert valid[65] == 1
+    assert status(engine) & STROBE_ERROR
+    assert status(engine) & STROBE_ERROR == 0
+
+
+def test_missing_beat_reads_zero():
+    engine = identity_engine(shift=0)
+    engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
+    outputs = []
+    for cycle in range(50):
+        slot = cycle % 9
+        missing = cycle == 9 + 3
+        outputs.append(engine.step(int(cycle == 0), int(slot < 8 and not missing), 0x005005, 0, 0))
+    assert outputs[25 + 3][3] == 0 and outputs[25 + 3][2] == 1
+    assert outputs[25 + 2][3] == 0x005005
+    word = status(engine)
+    assert word & DONOR_PATTERN_ERROR and word & 0x1 and word & 0x4
+
+
+def test_late_and_wait():
+    engine = identity_engine()
+    frame = 50
+    for symbol, parity in ((3, 0), (2, 0), (4, 0), (1, 1), (4, 0)):
+        engine.request([header(COMMAND_PUSH, 1, 0), make_command(symbol, config=5, parity=parity)])
+    engine.step(1, 0, 0, 0, 0)
+    engine.idle(9 * 8 * 3)
+    applied = [entry for entry in engine.log if entry[0] == "apply"]
+    late = [entry for entry in engine.log if entry[0] == "late"]
+    assert [entry[3] for entry in applied] == [3]
+    assert late == []
+    engine.idle(9 * 8)
+    applied = [entry for entry in engine.log if entry[0] == "apply"]
+    late = [entry for entry in engine.log if entry[0] == "late"]
+    assert [entry[3] for entry in applied] == [3, 4]
+    assert [entry[4] & 0x7FF for entry in late] == [2]
+    assert status(engine) & COMMAND_LATE
+    assert frame == engine.registers[FRAME_SYMS]
+
+
+def test_request_errors():
+    engine = Engine()
+    assert engine.request([header(REG_READ, 0, 0, tag=9)]) == [0x2109_0000, 0x4C42_0108]
+    assert engine.request([header(0x9, 3, 0x7, tag=1)]) == [0x9001_0001]
+    assert engine.request([header(REG_READ, 1, 0x99), 0]) == [0x2000_0002]
+    assert engine.request([header(SHIFT_WRITE, 1, 200), 13]) == [0x4000_0003]
+    assert engine.request([header(SHIFT_WRITE, 1, 2), 13]) == [0x4000_0004]
+    assert engine.request([header(REG_READ, 0, 7)]) == [0x2000_0003]
+    assert engine.request([header(REG_WRITE, 1, 8), 1]) == [0x1000_0003]
+    for index in range(64):
+        assert engine.request([header(COMMAND_PUSH, 1, 0), index])[0] == 0x5000_0000
+    assert engine.request([header(COMMAND_PUSH, 1, 0), 5]) == [0x5000_0005]
+    assert engine.request([header(COMMAND_PUSH, 1, 0), 1500]) == [0x5000_0004]
+    assert status(engine) == 64 << 16
+
+
+def test_write_timing():
+    engine = identity_engine(shift=0)
+    engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
+    outputs = {}
+    for cycle in range(80):
+        if cycle == 27:
+            # phase 0 of the period at 27: the new word is read, the new shift is not
+            word = 2 << 8
+            data = [word, 0, 0, 0]
+            assert engine.request([header(CODEBOOK_WRITE, 4, 8 * 5)] + data)[0] & 0xF == 0
+            assert engine.request([header(SHIFT_WRITE, 1, 5), 1])[0] & 0xF == 0
+        slot = cycle % 9
+        outputs[cycle] = engine.step(int(cycle == 0), int(slot < 8), 0x010010, 0, 0)
+    assert outputs[18 + 16][3] == 0x010010
+    assert outputs[27 + 16][3] == 0x020020
+    assert outputs[27 + 17][3] == 0x010010
+    assert outputs[36 + 16][3] == 0x010010
+    assert outputs[36 + 17][3] == 0x008008
+
+
+def main():
+    failures = 0
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    for test in tests:
+        try:
+            test()
+            print(f"pass {test.__name__}")
+        except Exception:
+            failures += 1
+            print(f"FAIL {test.__name__}")
+            traceback.print_exc()
+    print(f"{len(tests) - failures} of {len(tests)} passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
