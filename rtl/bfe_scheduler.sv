@@ -1,0 +1,260 @@
+// Command scheduler: a 64-entry circular queue in one SRAM macro.
+// The head command is kept in a register ahead of time. At each `evaluate` we
+// compare it with the coming boundary, apply it and pop it when it is due, or drop
+// it when it is late and go on with the next one. The queue port serves these
+// reads first, and a push is written only while no boundary is being examined.
+module bfe_scheduler (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        test_mode,
+
+  input  logic        locked,
+  input  logic [10:0] next_symbol,
+  input  logic        next_parity,
+  input  logic        evaluate,
+  input  logic [10:0] frame_syms,
+
+  input  logic        push_request,
+  input  logic [27:0] push_command,
+  output logic        push_done,
+  output logic        push_refused,
+
+  output logic [6:0]  state_config,
+  output logic        state_direction,
+  output logic        state_forward,
+  output logic        ssb_open,
+  output logic [5:0]  ssb_index,
+  output logic        command_late,
+  output logic [6:0]  queue_count
+);
+
+  // The state must settle within 7 cycles of `evaluate`, and it is written one
+  // cycle after the apply decision, so the last cycle that may apply is 6.
+  localparam logic [2:0] LAST_APPLY_AGE = 3'd6;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    EXAMINE,
+    ACT
+  } phase_t;
+
+  phase_t phase_q;
+
+  logic [5:0]  head_q;
+  logic [5:0]  tail_q;
+  logic [6:0]  count_q;
+
+  logic [27:0] head_word_q;
+  logic        head_loaded_q;
+  logic        read_returning_q;
+  logic [10:0] head_symbol;
+  logic        head_parity;
+  logic        head_ready;
+
+  logic [10:0] boundary_symbol_q;
+  logic        boundary_parity_q;
+  logic        boundary_head_only_q;
+  logic [2:0]  boundary_age_q;
+  logic        decision_apply_q;
+  logic        decision_late_q;
+
+  logic        boundary_valid_q;
+
+  logic        take_evaluate;
+  logic        successor;
+  logic [11:0] boundary_symbol_next;
+
+  logic        head_in_frame;
+  logic        head_same_parity;
+  logic        head_on_time;
+  logic        head_late;
+
+  logic        apply;
+  logic        drop;
+  logic        pop;
+  logic        full;
+  logic        read_needed;
+  logic        push_go;
+  logic        push_write;
+
+  logic        ram_enable;
+  logic        ram_write;
+  logic [5:0]  ram_address;
+  logic [27:0] ram_read_data;
+
+  // queue macro
+  bfe_sram_64x28 u_queue (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .enable     (ram_enable),
+    .write      (ram_write),
+    .address    (ram_address),
+    .write_data (push_command),
+    .read_data  (ram_read_data)
+  );
+
+  // head command
+  assign head_symbol = read_returning_q ? ram_read_data[10:0] : head_word_q[10:0];
+  assign head_parity = read_returning_q ? ram_read_data[27] : head_word_q[27];
+  assign head_ready = head_loaded_q | read_returning_q;
+
+  // Command time against the boundary time, both below FRAME_SYMS: with equal
+  // parities the command is late when its symbol is below the boundary's, and
+  // with different parities when it is at or above it.
+  assign head_in_frame = head_symbol < frame_syms;
+  assign head_same_parity = head_parity == boundary_parity_q;
+  assign head_on_time = head_in_frame & head_same_parity & (head_symbol == boundary_symbol_q);
+  assign head_late = ~head_in_frame | (head_same_parity ? (head_symbol < boundary_symbol_q) : (head_symbol >= boundary_symbol_q));
+
+  // A boundary that does not follow the last one evaluated was made by an
+  // unexpected strobe. Only the head command is considered there.
+  assign take_evaluate = evaluate & locked;
+  assign boundary_symbol_next = {1'b0, boundary_symbol_q} + 12'd1;
+  assign successor = boundary_valid_q & (
+                       ((next_parity == boundary_parity_q) & ({1'b0, next_symbol} == boundary_symbol_next)) |
+                       ((next_parity != boundary_parity_q) & (next_symbol == 11'd0) & (boundary_symbol_next >= {1'b0, frame_syms})));
+
+  // pops
+  assign apply = (phase_q == ACT) & decision_apply_q & (boundary_age_q <= LAST_APPLY_AGE);
+  assign drop = (phase_q == ACT) & decision_late_q;
+  assign pop = apply | drop;
+
+  // port arbitration, reads first
+  assign full = count_q == 7'd64;
+  assign read_needed = pop ? (count_q > 7'd1) : ((count_q != 7'd0) & ~head_loaded_q & ~read_returning_q);
+  assign push_go = push_request & ~push_done & (phase_q == IDLE) & ~take_evaluate & ~read_needed;
+  assign push_write = push_go & ~full;
+
+  assign ram_enable = (read_needed | push_write) & ~reset;
+  assign ram_write = ~read_needed;
+  assign ram_address = read_needed ? (pop ? head_q + 6'd1 : head_q) : tail_q;
+
+  // queue pointers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_q <= '0;
+      tail_q <= '0;
+      count_q <= '0;
+      head_loaded_q <= 1'b0;
+      read_returning_q <= 1'b0;
+    end else begin
+      read_returning_q <= read_needed;
+      if (pop) begin
+        head_q <= head_q + 6'd1;
+        head_loaded_q <= 1'b0;
+      end else if (read_returning_q) begin
+        head_loaded_q <= 1'b1;
+      end
+      if (push_write) begin
+        tail_q <= tail_q + 6'd1;
+      end
+      if (push_write & ~pop) begin
+        count_q <= count_q + 7'd1;
+      end else if (pop & ~push_write) begin
+        count_q <= count_q - 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_returning_q) begin
+      head_word_q <= ram_read_data;
+    end
+  end
+
+  // push acknowledge
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      push_done <= 1'b0;
+      push_refused <= 1'b0;
+    end else begin
+      push_done <= push_go;
+      push_refused <= push_go & full;
+    end
+  end
+
+  // boundary examination
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase_q <= IDLE;
+      boundary_age_q <= '0;
+      boundary_valid_q <= 1'b0;
+    end else begin
+      if (!locked) begin
+        boundary_valid_q <= 1'b0;
+      end
+
+      if (phase_q != IDLE && boundary_age_q != 3'd7) begin
+        boundary_age_q <= boundary_age_q + 3'd1;
+      end
+
+      case (phase_q)
+        EXAMINE: begin
+          if (count_q == 7'd0) begin
+            phase_q <= IDLE;
+          end else if (head_ready) begin
+            phase_q <= ACT;
+          end
+        end
+        ACT: begin
+          if (drop & ~boundary_head_only_q) begin
+            phase_q <= EXAMINE;
+          end else begin
+            phase_q <= IDLE;
+          end
+        end
+        default: begin
+          phase_q <= IDLE;
+        end
+      endcase
+
+      if (take_evaluate) begin
+        phase_q <= EXAMINE;
+        boundary_age_q <= 3'd1;
+        boundary_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_evaluate) begin
+      boundary_symbol_q <= next_symbol;
+      boundary_parity_q <= next_parity;
+      boundary_head_only_q <= ~successor;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_q == EXAMINE) begin
+      decision_apply_q <= head_on_time;
+      decision_late_q <= head_late;
+    end
+  end
+
+  // state and events
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state_config <= '0;
+      state_direction <= 1'b0;
+      state_forward <= 1'b0;
+      ssb_open <= 1'b0;
+      ssb_index <= '0;
+      command_late <= 1'b0;
+    end else begin
+      ssb_open <= 1'b0;
+      command_late <= drop;
+      if (apply) begin
+        state_config <= head_word_q[17:11];
+        state_direction <= head_word_q[18];
+        state_forward <= head_word_q[19];
+        ssb_open <= head_word_q[20];
+        if (head_word_q[20]) begin
+          ssb_index <= head_word_q[26:21];
+        end
+      end
+    end
+  end
+
+  assign queue_count = count_q;
+
+endmodule
