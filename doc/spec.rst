@@ -92,7 +92,8 @@ its phase counter runs free.
   leave whole.
 
 Until the first strobe nothing is forwarded, because there is no frame timing
-to apply commands with.
+to apply commands with, and the period and symbol counters hold at 0. A frame
+wrap without a strobe is not an error.
 
 Sample buses
 ============
@@ -283,8 +284,11 @@ each bank pair and a 2:1 in each lane, ahead of the weight registers.
 
 Writes come from the control port and use the phase-0 address cycle, in which
 no bank is read. The wrapper asserts that a read and a write never meet in one
-cycle. A write to the configuration in use acts from that word's next read, so
-one period can mix old and new words of one configuration.
+cycle. A write lands in the first phase-0 cycle at or after its request
+reaches the codebook, so every slot of that period sees it. A configuration
+rewritten while in use changes word by word: each period uses the words that
+had landed by its phase-0 cycle, so one period can hold some new words and
+some old ones.
 
 Shift table
 ===========
@@ -339,9 +343,11 @@ as it is. After a compute reset the state is configuration 0, downlink, forward
 enable 0.
 
 A command whose push was acknowledged at least two sample periods before a
-boundary is considered at that boundary. At a boundary made by an unexpected
-strobe only the head command is considered, and late commands are dropped
-after it. While the timebase is unlocked, commands wait.
+boundary is considered at that boundary. At most one command is applied at a
+boundary, so a second command with the same time is late at the next one. At a
+boundary made by an unexpected strobe only the head command is examined: if it
+is late it is dropped, and the next command waits for the following boundary.
+While the timebase is unlocked, commands wait.
 
 A push into a full queue is refused with the ``QUEUE_FULL`` error. A command
 whose symbol index is not below ``FRAME_SYMS`` is refused with ``BAD_VALUE``.

@@ -1,0 +1,173 @@
+=========================
+Larches-BFE design review
+=========================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again later by a second reading of the plan.
+Each row is a case that fails on the plan as first written, the fix now in
+:doc:`spec`, and the test or run that shows the fix. The state column says
+what has been run.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, state
+   * - R1
+     - high
+     - Slot ``j``'s bank is clocked at edge ``2 + j``, so reads use the
+       address cycles of phases 1 to 8. A control write at phase 8 to the bank
+       in use either replaces slot 7's read or never gets the bank.
+     - Codebook writes take the phase-0 address cycle, in which no bank is
+       read. The codebook asserts that a read and a write never meet.
+     - Bench run ``test=concurrency``: writes to the bank and the
+       configuration in use every period during forwarding.
+   * - R2
+     - high
+     - One lane-array clock gate at phase 8 removes the edge at which four
+       different stages take four different slots, so every output loses a
+       product. A forwarding gate at a boundary also kills the periods still
+       in the pipeline.
+     - Each lane stage is gated by the valid bit of the slot at that stage.
+       Forward enable travels with the period.
+     - Bench runs ``test=workload`` (bit-exact, forward enable toggled at a
+       boundary) and ``test=concurrency``.
+   * - R3
+     - medium
+     - With 16 cycles of latency, tx stream ``s`` is at phase
+       ``(s + 7) mod 9``. A front end that expects the rx pattern misreads
+       every stream.
+     - tx stream ``s`` at phase ``(s + 7) mod 9``, idle at phase 6 with
+       eight lanes.
+     - The bench's tx monitor, in every run.
+   * - R4
+     - high
+     - The kit's models OR a write into the old word and drive X while not
+       enabled, so rewriting 0x7F to 0x80 stores 0xFF.
+     - Overwrite models for each macro type in ``sim/``, named in the sign-off
+       configuration.
+     - Bench runs ``test=rewrite`` and ``test=ssb``, on RTL and netlists.
+   * - R5
+     - high
+     - One trunk drove 16 lane copies plus a scan-in pin, and the bank-select
+       registers reached 128 or more multiplexer pins.
+     - Trunk duplicated per half of the array, bank select and weight control
+       replicated per lane. The count includes scan-in pins.
+     - Routed broadcast-fanout script on the scan-stitched routed database.
+       Not run yet (no routed database).
+   * - R6
+     - high
+     - A free-running phase counter makes the first strobe land on a random
+       phase, so most resets would never forward.
+     - The first strobe loads phase 0 and symbol 0 without a check and locks.
+     - Bench run ``test=lock``: reset released at each of the nine offsets.
+   * - R7
+     - medium
+     - Decimating to 15.36 Msps keeps 7.68 MHz about the carrier centre, so an
+       SSB off centre is lost.
+     - A complex mixer with an NCO set by ``SSB_OFFSET`` ahead of each
+       decimator, in the RTL and both models.
+     - Bench run ``test=ssb``: SSB off centre at known indices.
+   * - R8
+     - high
+     - The planned stage contents leave the lane stages' slacks spread over
+       about 430 ps.
+     - Spread defined over ``mul_a``, ``mul_b``, ``acc`` and ``result``,
+       worst over lanes, with the logic balanced to 350 to 450 ps a stage.
+     - Slack-spread script on the placed database, then on every routed run.
+   * - R9
+     - medium
+     - On the flow's clock wire estimate, a sink in the north-east corner
+       needs about 370 ps of insertion delay.
+     - Clock trunk on M6 and M7 with a non-default rule, control logic in the
+       north centre.
+     - Insertion and skew script after clock tree synthesis. Not run yet.
+   * - R10
+     - medium
+     - "Nearest 48,000" picks seven lanes, and then only seven slots in nine
+       cycles.
+     - Not adopted. The requirements accept 6 to 8 lanes after trial
+       synthesis, so the rule stands, and the README gives the slots per
+       period beside the throughput.
+     - First synthesis cell count per unit, in ``runs/``.
+   * - R11
+     - high
+     - Clock gates closed on write or while disabled give no edges during
+       reset, so synchronous resets never act.
+     - Every clock gate's enable is ORed with its domain's synchronous reset.
+     - Four-state reset simulation, and bench run ``test=resets`` with a
+       register read in the first cycle after reset.
+   * - R12
+     - high
+     - A compute reset in mid-request makes the decoder take a data word as a
+       header, and a response cut in mid-packet merges with the next.
+     - Framing tracked in the fabric domain; a cut request is dropped and
+       answered with ``ABORTED``, a cut response is closed by an aborted word.
+     - Bench run ``test=resets``: compute reset after word 2 of a codebook
+       write and after word 0 of a response.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, state
+   * - S1
+     - high
+     - A reset synchronizer that asserts asynchronously feeds synchronous
+       resets. Arriving just before an edge, it resets a codebook write's
+       address register while its write enable still samples 1, so the write
+       lands in word 0.
+     - Each reset synchronizer is followed by two plain flip-flops, so the
+       reset that the logic sees asserts on a clock edge and is timed.
+     - Timing of the reset tail in both modes; bench run ``test=resets``.
+   * - S2
+     - high
+     - Three one-word requests accepted whole, with ``ctl_out_ready`` low,
+       get no response after a compute reset, because neither abort rule
+       applies.
+     - The fabric domain counts outstanding requests and answers each with
+       ``ABORTED`` after a compute reset.
+     - Bench run ``test=resets``.
+   * - S3
+     - high
+     - A command that reaches the queue just after its symbol began waits a
+       whole frame and holds back every later command.
+     - Bit 27 carries the frame parity. Tags are compared modulo two frames,
+       and a head command up to one frame old is dropped with
+       ``COMMAND_LATE``.
+     - Bench run ``test=control`` (late push), model case ``control``.
+   * - S4
+     - medium
+     - A strobe on phase 0 at the wrong symbol had no defined effect, so
+       symbol boundaries could stay one period or hundreds of symbols off.
+     - Every strobe loads phase 0 and symbol 0. Once locked, a strobe that is
+       not at the expected frame start sets ``STROBE_ERROR``.
+     - Bench run ``test=pattern``.
+   * - S5
+     - medium
+     - The SSB window had no defined end, and the PSS peak comes after its
+       symbol, so a one-symbol window averages noise.
+     - A window lasts the two symbols from its command's boundary, latches its
+       index when it opens, and later commands neither close nor extend it.
+     - Bench run ``test=ssb``.
+   * - S6
+     - medium
+     - An off-phase strobe starts a period whose slot 0 reloads the
+       accumulators before the interrupted period's result is taken.
+     - An off-phase strobe cancels the period that it interrupts. Its tx slots
+       stay idle, and earlier periods leave whole.
+     - Bench run ``test=pattern``.
