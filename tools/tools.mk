@@ -1,0 +1,53 @@
+# Synthesis, simulator and equivalence check commands of the build
+# Included by the top Makefile, which sets TOP, BUILD, the source lists and the stamp function.
+
+GATESYN := gatesyn
+EQCHECK := eqcheck
+POPPY := poppy
+TOOL_VERSIONS = $(shell $(GATESYN) --version 2>&1 | head -1; $(EQCHECK) --version 2>&1 | head -1; $(POPPY) --version 2>&1 | head -1)
+
+# Lint
+# Macro and cell models are trusted, and the top must have exactly the ports of the interface.
+TOP_PORTS := i:clk i:rst_n i:donor_rx_data:24 i:donor_rx_valid o:donor_tx_data:24 o:donor_tx_valid \
+  i:access_rx_data:24 i:access_rx_valid o:access_tx_data:24 o:access_tx_valid i:frame_strobe \
+  i:fabric_clk i:fabric_rst_n i:ctl_in_data:32 i:ctl_in_valid i:ctl_in_last o:ctl_in_ready \
+  o:ctl_out_data:32 o:ctl_out_valid o:ctl_out_last i:ctl_out_ready i:test_mode i:scan_en \
+  i:scan_in:16 o:scan_out:16
+
+$(BUILD)/lint/lint.log: $(BUILD)/lint/inputs.sha256
+	$(GATESYN) lint --top $(TOP) --rules chip --ports '$(TOP_PORTS)' \
+	  $(addprefix --ours ,$(MODEL_FILES)) $(RTL_FILES) > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	verilator --lint-only --top-module $(TOP) $(MODEL_FILES) $(RTL_FILES) >> $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+# Testbench
+$(BUILD)/bench/summary.txt: $(BUILD)/bench/inputs.sha256
+	python3 tools/bench.py $(@D) | tee $@.tmp
+	mv $@.tmp $@
+
+# Synthesis
+# One job at a time on this machine, at four threads, which the script pins.
+SYNTH_TOOL_FILES := tools/synth.tcl /opt/signoff/sdc.tcl
+
+$(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
+	rm -rf $(BUILD)/synth/stages
+	$(GATESYN) tools/synth.tcl $(BUILD)/synth $(FUNC_SDC) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 \
+	  || { tail -40 $(BUILD)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040|ERROR' $(BUILD)/synth/synth.log || true
+	cat $(BUILD)/synth/cells_by_unit.txt
+
+# Equivalence check
+EQUIV_TOOL_FILES := tools/equiv.sh
+
+$(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
+	rm -f $@
+	tools/equiv.sh $(EQUIV_NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv $(RTL_FILES) > $(BUILD)/equiv/equiv.log 2>&1 \
+	  || { tail -20 $(BUILD)/equiv/equiv.log; exit 1; }
+	grep 'Verdict' $(BUILD)/equiv/equiv.log | tee $@
+
+# Installed tools
+.PHONY: tool-check
+tool-check:
+	@for command in $(GATESYN) laypnr $(POPPY) $(EQCHECK); do \
+	  command -v $$command > /dev/null || { echo "$$command is not installed" >&2; exit 1; }; \
+	done
