@@ -1,0 +1,105 @@
+# Larches-BFE build
+# The tool commands stand in tools/tools.mk and the layout flow in tools/flow.mk.
+
+TOP := larches_bfe
+BUILD := build
+CONFIG := signoff/$(TOP).toml
+FUNC_SDC := constraints/$(TOP)_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+MODEL_FILES := $(wildcard sim/*.sv sim/cells/*.sv)
+CASE_FILES := $(shell find tests -type f 2>/dev/null)
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all lint bench cases synth place equiv early check ci signoff FORCE
+
+all: synth
+
+# Sources
+# design.json lists the RTL and the testbench. Until it exists the RTL folder stands in for it.
+json_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1) or []))')
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(call json_list,d["files"])
+BENCH_FILES := $(call json_list,(d["bench"] or {}).get("files"))
+else
+RTL_FILES := $(wildcard rtl/*.sv)
+BENCH_FILES := $(wildcard tb/*.sv)
+endif
+
+include tools/tools.mk
+-include tools/flow.mk
+
+# The equivalence check takes the last netlist of the layout flow, else the synthesized one. early judges the
+# placed DEF, else the synthesized netlist.
+EQUIV_NETLIST ?= $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
+EARLY_INPUT ?= $(or $(PLACED_DEF),$(SYNTH_NETLIST))
+
+# Content stamps
+# A stage reruns when the content of its inputs or the words given change, not their dates. The stamp is rewritten
+# only when its sum changes, and the stage's output depends on the stamp.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+$(BUILD)/lint/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(MODEL_FILES),$(TOOL_VERSIONS))
+
+$(BUILD)/bench/inputs.sha256: FORCE
+	$(call stamp,design.json $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(wildcard tb/*) $(CASE_FILES) tools/bench.py,$(TOOL_VERSIONS))
+
+$(BUILD)/cases/inputs.sha256: FORCE
+	$(call stamp,$(wildcard model/*.py),)
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES),$(TOOL_VERSIONS))
+
+$(BUILD)/equiv/inputs.sha256: $(EQUIV_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_TOOL_FILES),$(TOOL_VERSIONS))
+
+# Stages
+lint: $(BUILD)/lint/lint.log
+
+bench: $(BUILD)/bench/summary.txt
+
+cases: $(BUILD)/cases/done
+
+$(BUILD)/cases/done: $(BUILD)/cases/inputs.sha256
+	python3 model/gen_cases.py
+	touch $@
+
+synth: $(SYNTH_NETLIST)
+
+# The layout flow names the netlist by its full path.
+$(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST) ;
+
+equiv: $(BUILD)/equiv/pass
+
+ifeq ($(wildcard tools/flow.mk),)
+place floorplan-check:
+	@echo "make $@: tools/flow.mk, the layout flow, is missing" >&2; exit 1
+endif
+
+# Sign-off checks
+# These run at every call, because the locked limits that they compare with lie outside the project. early holds the
+# constraints and taps to the limits in both modes, and its best verdict is SIGNOFF PARTIAL.
+CHECK_GROUPS := lock,design,bench
+
+early: $(EARLY_INPUT)
+	mkdir -p $(BUILD)/early
+	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/early/signoff | tee $(BUILD)/early/signoff.log
+
+check:
+	mkdir -p $(BUILD)/check
+	signoff run $(CONFIG) --only $(CHECK_GROUPS) | tee $(BUILD)/check/signoff.log
+
+signoff:
+	@echo "make signoff: the flow does not route yet, so there is no layout to sign off" >&2; exit 1
+
+# Continuous integration
+ci: check synth place equiv early floorplan-check
