@@ -32,6 +32,8 @@ endif
 
 include tools/tools.mk
 -include tools/flow.mk
+-include tools/checks.mk
+-include checks/checks.mk
 
 # The equivalence check takes the last netlist of the layout flow, else the synthesized one. early judges the
 # placed DEF, else the synthesized netlist.

@@ -427,8 +427,13 @@ Where requests meet
 Resets and the control link
 ===========================
 
-While either reset is asserted, and until the domain's synchronizer has
-released it, ``ctl_in_ready`` and ``ctl_out_valid`` are low.
+A reset reaches the logic on the second edge of its own clock after the pin
+falls (through the synchronizer's two plain flip-flops), and the other domain
+sees it two or three edges of its clock later. From then on, and until both
+domains have left reset, ``ctl_in_ready`` and ``ctl_out_valid`` are low.
+Transfers in the cycles before the reset reaches the logic are ordinary
+transfers. In the same way, rx beats are ignored and forwarding stops from the
+third ``clk`` edge after ``rst_n`` falls.
 
 Fabric reset alone
    Both FIFOs and the decoder's partial packet are flushed, and the count of

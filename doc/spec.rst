@@ -65,8 +65,11 @@ is a multiple of ``HALF_SUBFRAME_SYMS`` (default 56), and ``SYM_PERIODS``
 With the defaults a frame is exactly 1,228,800 sample periods (10 ms), which
 is 120 kHz subcarrier spacing with normal cyclic prefix. The testbench
 shortens the lengths through these registers. The smallest legal symbol is 8
-periods. A symbol's length is taken at its first period, so a write to a
-length register acts from the next symbol boundary. The symbol counter wraps
+periods, and ``HALF_SUBFRAME_SYMS`` and ``FRAME_SYMS`` must be at least 1.
+Smaller values are accepted, but the symbol timing they give is not defined. A
+symbol's length and the wrap of the symbol counter are decided when the
+symbol's last period begins, so a write to a length register acts from the
+next symbol boundary that has not yet been evaluated. The symbol counter wraps
 to 0 when it would reach or pass ``FRAME_SYMS``.
 
 Locking to the frame strobe
@@ -298,7 +301,8 @@ written from the control port and read once a period, at phase 0, with the
 period's configuration. Legal shifts are 0 to 12. A write that lands in the
 same cycle as the read is not seen by that period. The table is configuration
 storage like the codebook: it has no reset, and it keeps its contents through
-both resets.
+both resets. After power-up its entries are unknown until written, and an
+unwritten entry can shift by up to 15.
 
 Scheduler
 =========
