@@ -6,7 +6,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again later by a second reading of the plan.
 Each row is a case that fails on the plan as first written, the fix now in
 :doc:`spec`, and the test or run that shows the fix. The state column says
-what has been run.
+what has been run: bench results are from
+``signoff run --only bench,mutants,coverage`` at commit 1a7d142, and layout
+figures name their record in ``runs/``.
 
 First review
 ============
@@ -27,8 +29,8 @@ First review
        in use either replaces slot 7's read or never gets the bank.
      - Codebook writes take the phase-0 address cycle, in which no bank is
        read. The codebook asserts that a read and a write never meet.
-     - Bench run ``test=concurrency``: writes to the bank and the
-       configuration in use every period during forwarding.
+     - Bench run ``test=codebook``: writes to the bank and the
+       configuration in use during forwarding, same and new values. Passes.
    * - R2
      - high
      - One lane-array clock gate at phase 8 removes the edge at which four
@@ -38,7 +40,7 @@ First review
      - Each lane stage is gated by the valid bit of the slot at that stage.
        Forward enable travels with the period.
      - Bench runs ``test=workload`` (bit-exact, forward enable toggled at a
-       boundary) and ``test=concurrency``.
+       boundary) and ``test=boundary``. Pass.
    * - R3
      - medium
      - With 16 cycles of latency, tx stream ``s`` is at phase
@@ -46,14 +48,15 @@ First review
        every stream.
      - tx stream ``s`` at phase ``(s + 7) mod 9``, idle at phase 6 with
        eight lanes.
-     - The bench's tx monitor, in every run.
+     - The bench's tx monitor, in every run. Passes.
    * - R4
      - high
      - The kit's models OR a write into the old word and drive X while not
        enabled, so rewriting 0x7F to 0x80 stores 0xFF.
      - Overwrite models for each macro type in ``sim/``, named in the sign-off
        configuration.
-     - Bench runs ``test=rewrite`` and ``test=ssb``, on RTL and netlists.
+     - Bench runs ``test=rewrite`` and ``test=ssb``. Pass on the RTL;
+       netlists not simulated yet.
    * - R5
      - high
      - One trunk drove 16 lane copies plus a scan-in pin, and the bank-select
@@ -68,13 +71,15 @@ First review
        phase, so most resets would never forward.
      - The first strobe loads phase 0 and symbol 0 without a check and locks.
      - Bench run ``test=lock``: reset released at each of the nine offsets.
+       Passes.
    * - R7
      - medium
      - Decimating to 15.36 Msps keeps 7.68 MHz about the carrier centre, so an
        SSB off centre is lost.
      - A complex mixer with an NCO set by ``SSB_OFFSET`` ahead of each
        decimator, in the RTL and both models.
-     - Bench run ``test=ssb``: SSB off centre at known indices.
+     - Bench run ``test=ssb``: SSB 17.28 MHz off centre at known indices.
+       Passes.
    * - R8
      - high
      - The planned stage contents leave the lane stages' slacks spread over
@@ -82,6 +87,8 @@ First review
      - Spread defined over ``mul_a``, ``mul_b``, ``acc`` and ``result``,
        worst over lanes, with the logic balanced to 350 to 450 ps a stage.
      - Slack-spread script on the placed database, then on every routed run.
+       The synthesis estimate spreads 570 ps (r01); placed and routed figures
+       to come.
    * - R9
      - medium
      - On the flow's clock wire estimate, a sink in the north-east corner
@@ -96,22 +103,23 @@ First review
      - Not adopted. The requirements accept 6 to 8 lanes after trial
        synthesis, so the rule stands, and the README gives the slots per
        period beside the throughput.
-     - First synthesis cell count per unit, in ``runs/``.
+     - First synthesis cell count per unit, in ``runs/`` (r01): eight lanes,
+       36,338 cells.
    * - R11
      - high
      - Clock gates closed on write or while disabled give no edges during
        reset, so synchronous resets never act.
      - Every clock gate's enable is ORed with its domain's synchronous reset.
-     - Four-state reset simulation, and bench run ``test=resets`` with a
-       register read in the first cycle after reset.
+     - Bench run ``test=resets`` with a request in the first cycle after
+       each reset (passes), and the four-state reset script.
    * - R12
      - high
      - A compute reset in mid-request makes the decoder take a data word as a
        header, and a response cut in mid-packet merges with the next.
      - Framing tracked in the fabric domain; a cut request is dropped and
        answered with ``ABORTED``, a cut response is closed by an aborted word.
-     - Bench run ``test=resets``: compute reset after word 2 of a codebook
-       write and after word 0 of a response.
+     - Bench run ``test=abort``: compute reset after word 2 of a codebook
+       write and after word 0 of a response. Passes.
 
 Second review
 =============
@@ -133,7 +141,9 @@ Second review
        lands in word 0.
      - Each reset synchronizer is followed by two plain flip-flops, so the
        reset that the logic sees asserts on a clock edge and is timed.
-     - Timing of the reset tail in both modes; bench run ``test=resets``.
+     - The reset tail is timed in both modes like any register path (the
+       early sign-off run holds it constrained); bench run ``test=resets``
+       passes.
    * - S2
      - high
      - Three one-word requests accepted whole, with ``ctl_out_ready`` low,
@@ -141,7 +151,8 @@ Second review
        applies.
      - The fabric domain counts outstanding requests and answers each with
        ``ABORTED`` after a compute reset.
-     - Bench run ``test=resets``.
+     - Bench run ``test=abort``: three responses held back, then three
+       ``ABORTED`` words. Passes.
    * - S3
      - high
      - A command that reaches the queue just after its symbol began waits a
@@ -149,25 +160,28 @@ Second review
      - Bit 27 carries the frame parity. Tags are compared modulo two frames,
        and a head command up to one frame old is dropped with
        ``COMMAND_LATE``.
-     - Bench run ``test=control`` (late push), model case ``control``.
+     - Bench run ``test=boundary`` (a late command). Passes.
    * - S4
      - medium
      - A strobe on phase 0 at the wrong symbol had no defined effect, so
        symbol boundaries could stay one period or hundreds of symbols off.
      - Every strobe loads phase 0 and symbol 0. Once locked, a strobe that is
        not at the expected frame start sets ``STROBE_ERROR``.
-     - Bench run ``test=pattern``.
+     - Bench runs ``test=pattern`` and ``test=boundary`` (erroneous
+       strobes). Pass.
    * - S5
      - medium
      - The SSB window had no defined end, and the PSS peak comes after its
        symbol, so a one-symbol window averages noise.
      - A window lasts the two symbols from its command's boundary, latches its
        index when it opens, and later commands neither close nor extend it.
-     - Bench run ``test=ssb``.
+     - Bench run ``test=ssb`` (two windows on one index, one window
+       command while a window is open). Passes.
    * - S6
      - medium
      - An off-phase strobe starts a period whose slot 0 reloads the
        accumulators before the interrupted period's result is taken.
      - An off-phase strobe cancels the period that it interrupts. Its tx slots
        stay idle, and earlier periods leave whole.
-     - Bench run ``test=pattern``.
+     - Bench run ``test=pattern``: the cancelled period's tx slots stay idle.
+       Passes.

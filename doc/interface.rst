@@ -387,7 +387,14 @@ Status word
 
 A ``STATUS_READ`` returns the word and clears every sticky bit that it
 returned as 1. An event in the same cycle as the clear leaves its bit set.
-Sticky bits are cleared by a compute reset.
+Sticky bits are cleared by a compute reset. A request with an error clears
+nothing.
+
+The live bits follow their own sources. ``FORWARDING``, ``DIRECTION`` and the
+queue occupancy change when the scheduler evaluates a boundary, up to eight
+cycles before the boundary's first period, while ``FRAME_PARITY`` changes at
+the frame start itself. A status word read in those few cycles can show the
+new state with the old parity.
 
 Where requests meet
 ===================

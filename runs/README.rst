@@ -1,0 +1,51 @@
+====
+Runs
+====
+
+Each row is a run that decided something. The record beside it gives the
+reports, the cause and the fix. Slacks are at the slow corner (SS, 0.63 V,
+100 C) in the functional mode, with 27 ps of setup uncertainty and 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - c58e5be
+     - synthesis
+     - -18.0 (estimate, ideal clocks)
+     - -1,038
+     - not timed
+     -
+     -
+     - 11,222
+     - :doc:`r01_first_synthesis`
+   * - r02
+     - 0efc3bc
+     - global placement
+     - -103.6
+     - not kept
+     - not timed
+     - not routed
+     -
+     - not kept
+     - :doc:`r02_placement_density`
+   * - r03
+     - c58e5be
+     - global placement
+     - +43.7
+     - 0
+     - not timed
+     - not routed
+     -
+     - 11,981 (cells, scan flops and macros)
+     - :doc:`r03_trial_netlist_placed`
