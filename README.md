@@ -20,13 +20,19 @@ are the next step.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS | 904.224 ps | placed WNS (see runs/) | placed |
-| Lanes, slots per period | 8 lanes, 8 of 9 cycles | 8, 8 of 9 | first synthesis |
-| Throughput | 9 cycles a period | bench figure | bench workload |
-| Latency | 16 cycles, constant | bench figure | every bench run |
-| Cells | about 48,000 | synthesis count | first synthesis |
-| SLVT share | at most 25% | | placed |
-| Outline | 1.6:1, 54% start | | floorplan |
+| Compute clock at SS, placed | 904.224 ps period | WNS +43.7 ps, TNS 0 (ideal clocks) | r03 |
+| Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r01 |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | bench, commit 1a7d142 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | bench, commit 1a7d142 |
+| Cells | about 48,000 (ceiling 96,000) | 36,338 at synthesis | r01 |
+| SLVT share | at most 25% of cells | 2.8% at synthesis | r01 |
+| Outline | 1.6:1 at 54% starting utilization | 193.968 x 120.960 um die, 1.604, 54.2% | r03 |
+| Line and branch coverage | at least 90% each | passes | bench, commit 1a7d142 |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (open), control passes | bench, commit 1a7d142 |
+| Clock tree, routing, hold, IR drop, DRC, LVS | see the specification | not run yet | |
+
+Run records are in [runs/](runs/README.rst). Bench figures come from
+`signoff run signoff/larches_bfe.toml --only bench,mutants,coverage`.
 
 ## Using it
 
