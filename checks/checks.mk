@@ -1,0 +1,125 @@
+# Check scripts for the targets that sign-off does not measure (simulator command lines in tools/checks.mk)
+
+CHECKS_BUILD := $(BUILD)/checks
+CHECKS_FLOW := $(or $(FLOW_WORK),$(abspath $(BUILD)/flow))
+
+# Inputs
+# The final layout once it exists, else the placed one. Any of these can be given on the command line,
+# such as the database after clock tree synthesis, written as DEF, for CHECKS_DEF.
+CHECKS_DEF ?= $(firstword $(wildcard $(CHECKS_FLOW)/final.def) $(CHECKS_FLOW)/placed.def)
+CHECKS_NETLIST ?= $(firstword $(wildcard $(CHECKS_FLOW)/final.v) $(CHECKS_FLOW)/placed.v)
+CHECKS_SPEF ?=
+CHECKS_SDC ?= $(FUNC_SDC)
+CHECKS_SCAN_REPORT ?= $(CHECKS_FLOW)/logs/asap7/$(TOP)/base/3_1_place_gp_skip_io.log
+CHECKS_RTL ?= $(RTL_FILES)
+SCAN_CHAINS := 16
+
+.PHONY: checks check-scan-shift check-x-reset check-slvt check-clock-tree check-fanout check-slack-spread check-faults
+
+checks: check-scan-shift check-x-reset check-slvt check-clock-tree check-fanout check-slack-spread
+
+# A run passes only with exit status 0 and a PASS line under its own key
+define run_check
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; { $(2); } > $(CHECKS_BUILD)/$(1).log 2>&1 || status=$$?; \
+	line=$$(grep -E '^$(1): (PASS|FAIL) ' $(CHECKS_BUILD)/$(1).log | tail -1); \
+	if [ $$status -eq 0 ] && [ "$${line#$(1): PASS }" != "$$line" ]; then \
+	  echo "$$line"; \
+	else \
+	  echo "$${line:-$(1): FAIL no verdict} [exit $$status, log $(CHECKS_BUILD)/$(1).log]"; exit 1; \
+	fi
+endef
+
+# Layout checks
+# OpenROAD runs through the flow's own make, which gives it the platform's LEF and Liberty files.
+CHECKS_OPENROAD = $(MAKE) --no-print-directory -C $(CHECKS_BUILD) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(CHECKS_BUILD))/flow FLOW_HOME=$(FLOW_HOME) \
+  NUM_CORES=1 OPENROAD_EXE=$(shell command -v openroad) CHECK_DEF=$(abspath $(CHECKS_DEF)) \
+  CHECK_SDC=$(abspath $(CHECKS_SDC)) CHECK_SPEF=$(if $(CHECKS_SPEF),$(abspath $(CHECKS_SPEF))) \
+  FAULT_DEF=$(abspath $(FAULT_DEF))
+
+layout_check = $(call run_check,$(1),$(CHECKS_OPENROAD) RUN_SCRIPT=$(CURDIR)/checks/$(1).tcl RUN_LOG_NAME_STEM=$(1) run)
+
+check-slvt:
+	$(call layout_check,slvt_share)
+
+check-clock-tree:
+	$(call layout_check,clock_tree)
+
+check-fanout:
+	$(call layout_check,broadcast_fanout)
+
+check-slack-spread:
+	$(call layout_check,stage_slack_spread)
+
+# Simulations
+# Cell models are written from the kit's Liberty for the cells that the netlist uses. The macros keep their own models.
+CELL_LIBERTY = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_*.lib*))
+MACRO_MODELS = $(wildcard sim/fakeram*.sv)
+require_simulation = $(if $(1),,$(error tools/checks.mk gives no simulator command line))
+
+check-scan-shift:
+	$(call require_simulation,$(SCAN_SHIFT_SIMULATION))
+	$(call run_check,scan_shift,\
+	  python3 checks/scan_chains.py $(CHECKS_SCAN_REPORT) $(CHECKS_NETLIST) $(SCAN_CHAINS) $(CHECKS_BUILD)/scan_chains.f && \
+	  python3 checks/cell_models.py $(CHECKS_NETLIST) $(CHECKS_BUILD)/cell_models.v $(CELL_LIBERTY) --models $(MACRO_MODELS) && \
+	  $(SCAN_SHIFT_SIMULATION) checks/scan_shift_tb.sv $(CHECKS_BUILD)/cell_models.v $(MACRO_MODELS) $(CHECKS_NETLIST) \
+	    -f $(CHECKS_BUILD)/scan_chains.f)
+
+check-x-reset:
+	$(call require_simulation,$(X_RESET_SIMULATION))
+	$(call run_check,x_after_reset,$(X_RESET_SIMULATION) checks/x_reset_tb.sv $(CHECKS_RTL) $(MODEL_FILES))
+
+# Planted faults
+# Each check runs once more on a scratch copy of its input with a fault planted, and must fail with its own
+# verdict. The clock tree check is given the placed layout, which has no tree.
+FAULTS := $(abspath $(CHECKS_BUILD))/faults
+FAULT_RTL = $(patsubst rtl/%,$(FAULTS)/rtl/%,$(RTL_FILES))
+
+define expect_failure
+	@if $(MAKE) --no-print-directory $(1) CHECKS_BUILD=$(FAULTS)/$(1) $(2) > $(FAULTS)/$(1).log 2>&1; then \
+	  echo "$(1): fault not caught, see $(FAULTS)/$(1).log"; exit 1; \
+	fi
+	@grep -q -E '^[a-z_]+: FAIL .*$(3)' $(FAULTS)/$(1).log || { echo "$(1): no verdict naming '$(3)'"; exit 1; }
+	@echo "$(1) caught the fault: $$(grep -E '^[a-z_]+: FAIL' $(FAULTS)/$(1).log | tail -1)"
+endef
+
+check-faults:
+	rm -rf $(FAULTS)
+	mkdir -p $(FAULTS)/rtl
+
+	@echo "scan_shift: chains 3 and 4 reported one flop longer and one shorter than stitched"
+	awk '/^Scan chain +3:/ {$$4 = $$4 + 1} /^Scan chain +4:/ {$$4 = $$4 - 1} {print}' \
+	  $(CHECKS_SCAN_REPORT) > $(FAULTS)/scan_report.log
+	$(call expect_failure,check-scan-shift,CHECKS_SCAN_REPORT=$(FAULTS)/scan_report.log,14 of 16)
+
+	@echo "x_after_reset: the sequencer's send count loses its reset"
+	cp $(RTL_FILES) $(FAULTS)/rtl/
+	sed -i "/send_count_q <= '0;/d" $(FAULTS)/rtl/bfe_sequencer.sv
+	! cmp -s rtl/bfe_sequencer.sv $(FAULTS)/rtl/bfe_sequencer.sv
+	$(call expect_failure,check-x-reset,CHECKS_RTL="$(FAULT_RTL)",unknown)
+
+	@echo "slvt_share: every LVT and RVT cell swapped for its SLVT twin"
+	sed 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(CHECKS_DEF) > $(FAULTS)/slvt.def
+	$(call expect_failure,check-slvt,CHECKS_DEF=$(FAULTS)/slvt.def,SLVT)
+
+	@echo "clock_tree: the placed layout, before any tree is built"
+	$(call expect_failure,check-clock-tree,CHECKS_DEF=$(CHECKS_FLOW)/placed.def,no clock tree)
+
+	@echo "broadcast_fanout: forty more loads moved onto a trunk register"
+	mkdir -p $(FAULTS)/plant
+	$(MAKE) --no-print-directory CHECKS_BUILD=$(FAULTS)/plant FAULT_DEF=$(FAULTS)/fanout.def plant-fanout \
+	  > $(FAULTS)/plant.log 2>&1 || { tail -5 $(FAULTS)/plant.log; exit 1; }
+	$(call expect_failure,check-fanout,CHECKS_DEF=$(FAULTS)/fanout.def,loads at u_lane_array.trunk_sample_q)
+
+	@echo "stage_slack_spread: the acc stage held to 400 ps by an added constraint"
+	{ echo "source $(abspath $(CHECKS_SDC))"; \
+	  echo "set_max_delay 400 -to [get_pins -hierarchical {u_lane_array.g_lane*.u_lane.acc_*/D}]"; } > $(FAULTS)/acc.sdc
+	$(call expect_failure,check-slack-spread,CHECKS_SDC=$(FAULTS)/acc.sdc,spread)
+
+	@echo "every planted fault was caught"
+
+.PHONY: plant-fanout
+plant-fanout:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_OPENROAD) RUN_SCRIPT=$(CURDIR)/checks/plant_fanout.tcl RUN_LOG_NAME_STEM=plant_fanout run
