@@ -826,6 +826,58 @@ def case_ssb(lanes, rng, pss_gain_db=0.0):
     return case
 
 
+def case_ssb_indices(lanes, rng):
+    case = Case("ssb_indices", lanes, "SSB windows on noise: one on index 5 while the history is "
+                "still filling, so its peak is 0, then windows on indices 15, 40, 15 again, 63 "
+                "and 0; every index read before and after the stream, then cleared")
+    config = 9
+    case.write_config(config, by_slot(random_weights(rng, lanes, limit=32)), 8)
+
+    # Symbols of 64 periods hold eight decimated samples each, so the history holds
+    # 131 samples from period 1,048 on, in symbol 16.
+    symbol_periods = 64
+    case.timing(symbol_periods, symbol_periods, 8, 2000)
+    alpha = 3
+    case.reg_write(SSB_CONTROL, 1 | 3 << 4 | 6 << 8 | 2 << 12 | alpha << 16)
+    case.reg_write(SSB_OFFSET, 0xF6C0)
+    for index in range(64):
+        case.send(case.packet(SSB_READ, index), 0)
+
+    windows = [(8, 5), (18, 15), (20, 40), (22, 15), (24, 63), (26, 0)]
+    case.push(make_command(0, config, 0, 1))
+    for symbol, index in windows:
+        case.push(make_command(symbol, config, symbol & 1, 1, 1, index))
+    case.push(make_command(28, config, 0, 0))
+
+    # Two donor streams carry small noise, so that no power saturates.
+    first = 13
+    total = 29 * symbol_periods + 4
+    stream = idle_stream(first + 9 * total + 20)
+    stream[first][0] = 1
+    fill_beats(stream, first, 0, len(stream), lanes, rng)
+    for period in range(total):
+        for slot in (3, 6):
+            i = rng.randrange(-300, 300)
+            q = rng.randrange(-300, 300)
+            stream[first + 9 * period + slot][2] = join_sample(i, q)
+    case.run(stream)
+
+    updates = case.engine.ssb.updates
+    assert [index for index, _ in updates] == [index for _, index in windows], updates
+    assert updates[0][1] == 0, updates
+    assert all(0 < value < (1 << 21) - 1 for _, value in updates[1:]), updates
+    case.meta["strobe_cycle"] = first
+    case.meta["ssb_updates"] = " ".join(f"{index}:{value}" for index, value in updates)
+
+    for index in range(64):
+        case.send(case.packet(SSB_READ, index), 0)
+    check_status(case, case.status(), 0, 1)
+    case.reg_write(SSB_CLEAR, 0)
+    for index in (15, 5, 15):
+        case.send(case.packet(SSB_READ, index), 0)
+    return case
+
+
 def case_scheduler(lanes, rng):
     case = Case("scheduler", lanes, "late, applied and waiting commands: a late head dropped alone "
                 "at the first strobe, several late commands dropped ahead of an applied one at "
@@ -894,6 +946,7 @@ def main():
         "pattern_strobe": case_pattern_strobe,
         "rewrite": case_rewrite,
         "ssb": case_ssb,
+        "ssb_indices": case_ssb_indices,
         "scheduler": case_scheduler,
     }
     for offset in range(9):

@@ -346,6 +346,7 @@ module larches_bfe_tb;
   int slot_alive_dut [RING];
   int slot_alive_file [RING];
   int period_count = 0;
+  int checked_periods [128];
 
   // phase history for the pattern checks
   int history_phase [RING];
@@ -479,6 +480,9 @@ module larches_bfe_tb;
     end
     slot = period_count % RING;
     period_count++;
+    if (!period_unknown) begin
+      checked_periods[period_config]++;
+    end
     slot_candidates[slot] = period_candidates;
     slot_unknown[slot] = period_unknown;
     for (int c = 0; c < period_candidates; c++) begin
@@ -1114,6 +1118,10 @@ module larches_bfe_tb;
     end
     if (reset_edges > FABRIC_RESET_GRACE_EDGES && (ctl_in_ready !== 1'b0 || ctl_out_valid !== 1'b0)) begin
       fail($sformatf("ctl_in_ready %b, ctl_out_valid %b while a reset is asserted (rst_n %b, fabric_rst_n %b)",
+                     ctl_in_ready, ctl_out_valid, rst_n, fabric_rst_n));
+    end
+    if (test_mode && (!rst_n || !fabric_rst_n) && (ctl_in_ready !== 1'b0 || ctl_out_valid !== 1'b0)) begin
+      fail($sformatf("ctl_in_ready %b, ctl_out_valid %b with a reset pin low in test mode (rst_n %b, fabric_rst_n %b)",
                      ctl_in_ready, ctl_out_valid, rst_n, fabric_rst_n));
     end
     if (link_checks && rst_n && fabric_rst_n) begin
@@ -1803,7 +1811,7 @@ module larches_bfe_tb;
     end
   endtask
 
-  // Each reset alone in mid-traffic, with a request in the first cycle after it ends
+  // Each reset alone in mid-traffic, with a request in the first cycle after it ends, then each in test mode
   task automatic run_resets();
     int ids [$];
     int id;
@@ -1916,9 +1924,32 @@ module larches_bfe_tb;
     start_forwarding(70, 1'b1);
     wait_periods(20);
     expect_status("forwarding after the compute reset");
+
+    // In test mode each reset pin acts at once, without its synchronizer.
+    reset_both();
+    expect_code(send_reg_write(REG_SYM_PERIODS, 77), CODE_OK, "SYM_PERIODS before test mode");
+    wait_all_responses();
+    test_mode = 1'b1;
+    fabric_wait(4);
+    hold_fabric_reset = 1'b1;
+    fabric_wait(8);
+    hold_fabric_reset = 1'b0;
+    fabric_wait(12);
+    test_mode = 1'b0;
+    fabric_wait(4);
+    check_registers("after a fabric reset in test mode");
+    test_mode = 1'b1;
+    fabric_wait(4);
+    compute_reset_pulse(-1, 40);
+    fabric_wait(12);
+    test_mode = 1'b0;
+    fabric_wait(4);
+    check_registers("after a compute reset in test mode");
+    expect_status("after a compute reset in test mode");
   endtask
 
-  // A compute reset cutting a request, cutting a response, and with three responses held back
+  // A compute reset cutting a request, cutting a response, with three responses held back, and held long;
+  // then responses held back until both FIFOs fill
   task automatic run_abort();
     int id;
     int cut;
@@ -2021,6 +2052,53 @@ module larches_bfe_tb;
     start_forwarding(12, 1'b1);
     wait_periods(20);
     expect_status("forwarding after the compute resets");
+
+    // A long compute reset cuts a request whose words the host goes on offering. The words
+    // must wait for the end of the reset, and are then dropped.
+    words.delete();
+    words.push_back({1'b0, request_header(OP_REG_READ, 4'd0, next_tag(), REG_ID)});
+    for (int i = 0; i < 10; i++) begin
+      words.push_back({i == 9, 32'(i)});
+    end
+    accepted = words_accepted;
+    @(posedge fabric_clk);
+    sender_budget = 2;
+    cut = queue_packet(words);
+    while (words_accepted < accepted + 2) begin
+      @(posedge fabric_clk);
+    end
+    fabric_wait(4);
+    sender_budget = -1;
+    compute_reset_pulse(-1, 60);
+    wait_response(cut);
+    if (!response_aborted[cut] || response_count[cut] != 1) begin
+      fail($sformatf("request cut by a long reset: response %h of %0d words, expected one word %h",
+                     response_word[cut][0], response_count[cut], ABORTED_WORD));
+    end
+    check_registers("after the long reset");
+    expect_status("after the long reset");
+
+    // Responses held back until both FIFOs are full, so that the host stalls inside a packet.
+    // The second round starts with a two-word packet, so it stalls at another word.
+    for (int round = 0; round < 2; round++) begin
+      @(posedge fabric_clk);
+      ready_mode = READY_LOW;
+      if (round == 1) begin
+        expect_code(send_reg_write(REG_SSB_OFFSET, 32'h0000_0F0F), CODE_OK, "SSB_OFFSET behind held responses");
+      end
+      for (int i = 0; i < 30; i++) begin
+        weight_random = next_random(weight_random);
+        expect_code(send_codebook_write(8 * 60 + i % 8, {4{weight_random}}), CODE_OK,
+                    "codebook write behind held responses");
+      end
+      fabric_wait(200);
+      if (send_queue.size() == 0) begin
+        fail("held responses did not stall the request stream");
+      end
+      ready_mode = READY_RANDOM;
+      wait_all_responses();
+    end
+    check_registers("after the held responses with full FIFOs");
   endtask
 
   // Codebook writes to the bank in use and to the configuration in use while it is forwarded
@@ -2078,6 +2156,102 @@ module larches_bfe_tb;
     sender_gap_percent = 10;
     wait_periods(6);
     expect_status("after changing writes");
+  endtask
+
+  // One symbol of each configuration from 0 to 127 in turn, then forwarding off. Every
+  // configuration must have had a period checked against known weights and shift.
+  task automatic sweep_configurations(string what);
+    int first_symbol;
+    int pushed;
+    int id;
+    for (int c = 0; c < 128; c++) begin
+      checked_periods[c] = 0;
+    end
+    first_symbol = model_symbol + 24;
+    pushed = 0;
+    while (pushed <= 128) begin
+      if (command_queue.size() + requests_queued - response_next >= 48) begin
+        @(posedge fabric_clk);
+        continue;
+      end
+      if (pushed < 128) begin
+        id = send_command(command_word(first_symbol + pushed, pushed, 1'(pushed % 3 == 1), 1'b1, 1'b0, 0, model_parity));
+      end else begin
+        id = send_command(command_word(first_symbol + pushed, 0, 1'b0, 1'b0, 1'b0, 0, model_parity));
+      end
+      expect_code(id, CODE_OK, $sformatf("%s, command %0d", what, pushed));
+      pushed++;
+    end
+    while (model_symbol <= first_symbol + 128) begin
+      @(posedge clk);
+    end
+    for (int c = 0; c < 128; c++) begin
+      if (checked_periods[c] == 0) begin
+        fail($sformatf("%s: no period of configuration %0d was checked", what, c));
+      end
+    end
+  endtask
+
+  // Every shift-table entry written, read back through its configuration, then written
+  // again with another value and read back again.
+  task automatic run_shift_table();
+    int id;
+    rx_mode = RX_PATTERN;
+    sender_gap_percent = 0;
+    ready_mode = READY_HIGH;
+    for (int c = 0; c < 128; c++) begin
+      load_config(c, 2, c % 13);
+    end
+    wait_all_responses();
+    sender_gap_percent = 10;
+    ready_mode = READY_RANDOM;
+    id = send_reg_write(REG_SYM_PERIODS, 8);
+    id = send_reg_write(REG_SYM_LONG_PERIODS, 8);
+    id = send_reg_write(REG_FRAME_SYMS, 1000);
+    wait_all_responses();
+    issue_strobe(0);
+    sweep_configurations("first shift of every entry");
+    for (int c = 0; c < 128; c++) begin
+      expect_code(send_shift_write(c, (c % 13 + 1 + c % 12) % 13), CODE_OK, "second shift");
+    end
+    wait_all_responses();
+    sweep_configurations("second shift of every entry");
+    expect_status("after the shift-table sweeps");
+  endtask
+
+  // Windows that close before the history holds 131 samples since the restart, so their peak
+  // is 0 and the first update loads 0. Enable is set at four successive decimation phases,
+  // so the restart falls at both parities of the clock cycle.
+  task automatic run_ssb_filling();
+    int id;
+    int start;
+    rx_mode = RX_PATTERN;
+    load_config(30, 0, 10);
+    id = send_reg_write(REG_SYM_PERIODS, 64);
+    id = send_reg_write(REG_SYM_LONG_PERIODS, 64);
+    id = send_reg_write(REG_FRAME_SYMS, 1000);
+    id = send_reg_write(REG_SSB_OFFSET, 32'h0000_0400);
+    wait_all_responses();
+    start_forwarding(30, 1'b0);
+    for (int trial = 0; trial < 4; trial++) begin
+      expect_code(send_reg_write(REG_SSB_CONTROL, 32'h0002_1520), CODE_OK, "SSB disabled");
+      wait_all_responses();
+      while (!(model_phase == 0 && model_period % 8 == trial)) begin
+        @(posedge clk);
+      end
+      id = send_reg_write(REG_SSB_CONTROL, 32'h0002_1521);
+      expect_code(id, CODE_OK, "SSB enabled");
+      wait_response(id);
+      start = model_symbol;
+      id = send_command(command_word(start + 9, 30, 1'b0, 1'b1, 1'b1, 40 + trial, model_parity));
+      expect_code(id, CODE_OK, "window command while the history fills");
+      while (model_symbol < start + 11 || model_period < 2) begin
+        @(posedge clk);
+      end
+      expect_read(send_simple(OP_SSB_READ, 16'(40 + trial)), 32'h8000_0000, 32'hFFFF_FFFF,
+                  $sformatf("window closed before the history filled, trial %0d", trial));
+      wait_all_responses();
+    end
   endtask
 
   // Symbol-boundary switching: direction, configuration and forwarding, expected and erroneous strobes
@@ -2228,6 +2402,12 @@ module larches_bfe_tb;
     expect_read(send_simple(OP_SSB_READ, 16'd0), 32'h0, 32'hFFE0_0000, "SSB index 0");
     expect_read(send_simple(OP_SSB_READ, 16'd63), 32'h0, 32'hFFE0_0000, "SSB index 63");
     expect_code(send_simple(OP_SSB_READ, 16'd64), CODE_BAD_ADDRESS, "SSB index 64");
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int index = 0; index < 64; index++) begin
+        expect_read(send_simple(OP_SSB_READ, 16'(index)), 32'h0, 32'hFFFF_FFFF, $sformatf("SSB index %0d, not loaded", index));
+      end
+      wait_all_responses();
+    end
     expect_code(send_simple(OP_STATUS_READ, 16'd1), CODE_BAD_ADDRESS, "STATUS_READ address 1");
 
     // forwarding, then pattern errors and a strobe error
@@ -2297,7 +2477,12 @@ module larches_bfe_tb;
         measure_period = 1'b1;
         run_case("workload");
       end
-      "rounding", "rewrite", "ssb": run_case(test_name);
+      "rounding", "rewrite": run_case(test_name);
+      "ssb": begin
+        run_cases('{"ssb", "ssb_indices"});
+        reset_both();
+        run_ssb_filling();
+      end
       "pattern": run_cases('{"pattern_donor", "pattern_access", "pattern_ignored", "pattern_strobe", "pattern"});
       "lock": begin
         run_cases('{"lock_0", "lock_1", "lock_2", "lock_3", "lock_4", "lock_5", "lock_6", "lock_7", "lock_8"});
@@ -2311,8 +2496,16 @@ module larches_bfe_tb;
       end
       "resets": run_resets();
       "abort": run_abort();
-      "codebook": run_codebook();
-      "boundary": run_boundary();
+      "codebook": begin
+        run_codebook();
+        reset_both();
+        run_shift_table();
+      end
+      "boundary": begin
+        run_case("scheduler");
+        reset_both();
+        run_boundary();
+      end
       default: fatal($sformatf("no run named %s", test_name));
     endcase
 
