@@ -27,8 +27,8 @@ are the next step.
 | Cells | about 48,000 (ceiling 96,000) | 36,338 at synthesis | r01 |
 | SLVT share | at most 25% of cells | 2.8% at synthesis | r01 |
 | Outline | 1.6:1 at 54% starting utilization | 193.968 x 120.960 um die, 1.604, 54.2% | r03 |
-| Line and branch coverage | at least 90% each | passes | bench, commit 1a7d142 |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (open), control passes | bench, commit 1a7d142 |
+| Line and branch coverage | at least 90% each | 99.6% of lines, 99.3% of branches | bench, commit c13ee35 |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 | bench, commit c13ee35 |
 | Clock tree, routing, hold, IR drop, DRC, LVS | see the specification | not run yet | |
 
 Run records are in [runs/](runs/README.rst). Bench figures come from
