@@ -27,55 +27,15 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # no scan twin, and scan flops are placed by our own swap, never by repair.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Floorplan
-# The outline is derived from the netlist in floorplan.tcl, so no
-# CORE_UTILIZATION or DIE_AREA is given here.
-export FLOORPLAN_UTILIZATION = 0.54
-export FLOORPLAN_ASPECT      = 1.6
-export FLOORPLAN_CORE_MARGIN = 2.16
-export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPT_DIR)/floorplan.tcl
-export FOOTPRINT_TCL         = $(FLOW_SCRIPT_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPT_DIR)/scan_swap.tcl
-export SKIP_REPORT_METRICS   = 1
-
-# Pins
-export PIN_LAYER_H   = M4
-export PIN_LAYER_V   = M5
-export PIN_PITCH     = 0.96
-
-# Macros
-export SSB_INSTANCE_PATTERN = *ssb*
-export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPT_DIR)/macro_place.tcl
-export MACRO_PORT_ZONE      = 17.5
-export MACRO_BANK_CHANNEL   = 6.0
-export MACRO_SSB_CHANNEL    = 4.0
-export MACRO_QUEUE_BAND     = 6.48
-export MACRO_PLACE_HALO     = 2.16 2.16
-export MACRO_ROWS_HALO_X    = 2.16
-export MACRO_ROWS_HALO_Y    = 2.16
-export NORTH_EAST_KEEPOUT   = 40.0
-
-# Taps
-export TAPCELL_TCL   = $(FLOW_SCRIPT_DIR)/tapcell.tcl
-export TAP_DISTANCE  = 25
-export ROW_MIN_WIDTH = 14.0
-
-# Power grid
-export PDN_TCL = $(FLOW_SCRIPT_DIR)/pdn.tcl
-
-# Placement
-# At the platform's 0.60 the lanes overflowed the array between the banks, and a
-# lane split around bank 2 missed setup by 100 ps. At 0.75 each lane stays whole.
-export PLACE_DENSITY                 = 0.75
-export GPL_TIMING_DRIVEN             = 1
-export GPL_ROUTABILITY_DRIVEN        = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPT_DIR)/scan_stitch.tcl
-export SCAN_CHAINS_CLK               = 15
-
-# Routing
+# Routing layers
+# Signals stay on M2 to M7, so that M8 and M9 carry the supply mesh alone.
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Final report
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPT_DIR)/layer_rc.tcl
+# Stages
+include $(FLOW_SCRIPT_DIR)/floorplan.mk
+include $(FLOW_SCRIPT_DIR)/place.mk
+include $(FLOW_SCRIPT_DIR)/cts.mk
+include $(FLOW_SCRIPT_DIR)/route.mk
+include $(FLOW_SCRIPT_DIR)/final.mk

@@ -81,9 +81,11 @@ proc drive_group {group master name} {
   return [$buffer findITerm A]
 }
 
-# Leaves of 20 loads in 10 um tiles, then branches of 16 leaves in 40 um tiles
+# Leaves of 20 loads in 10 um tiles, branches of 16 leaves in 40 um tiles, then trunks of 6 branches in 80 um
+# tiles. Without the trunks the root drove all 36 branches across the die, and their inputs saw a slew of 377 ps
+# against the library's 320.
 set ::scan_enable_tree {}
-set level_specs {{leaf BUFx4_ASAP7_75t_L 10 20} {branch BUFx8_ASAP7_75t_L 40 16}}
+set level_specs {{leaf BUFx4_ASAP7_75t_L 10 20} {branch BUFx8_ASAP7_75t_L 40 16} {trunk BUFx12f_ASAP7_75t_L 80 6}}
 set loads $sinks
 foreach spec $level_specs {
   lassign $spec level master tile size
@@ -104,4 +106,4 @@ foreach {buffer net} $::scan_enable_tree {
   $buffer setDoNotTouch 1
   $net setDoNotTouch 1
 }
-puts "Scan enable tree: [llength $sinks] SE pins, [llength $loads] branches under the root"
+puts "Scan enable tree: [llength $sinks] SE pins, [llength $loads] buffers under the root"

@@ -1,0 +1,32 @@
+# Clock tree settings
+
+# Own steps around the tree builder
+# Timing repair runs in the second one, after the constraints are read again on the built tree.
+export PRE_CTS_TCL            = $(FLOW_SCRIPT_DIR)/clock_tree.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPT_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Clock wire estimate
+# The platform's estimate is 51 ohm/um, about that of M2, while the tree is routed on M4 and above.
+export CLOCK_WIRE_LAYER = M5
+
+# Trunk
+export CLOCK_TRUNK_TARGET       = u_lane_array.*
+export CLOCK_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_START_OFFSET = 6
+export CLOCK_TRUNK_LAYERS       = M6-M7
+
+# SRAMs
+export SRAM_CLOCK_PIN = clk
+
+# Tree below the trunk
+# LVT buffers alone keep the insertion delay low, so that the 5% derates widen the skew by little. The skew limit is
+# half the target, because the tree builder keeps part of it back for routing.
+export CTS_ARGS = -max_skew 40 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Timing repair, here and at global route
+# The hold margin covers the step from estimated to extracted wires at the fast corner, where it left 9 ps.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 15
+export TNS_END_PERCENT    = 100
