@@ -1,5 +1,5 @@
-# Layout through placement: OpenROAD-flow-scripts run on laypnr
-# Included by the top Makefile. Outputs stand in build/flow.
+# Layout flow: OpenROAD-flow-scripts run on laypnr
+# Included by the top Makefile, which defines the stamp function. Outputs stand in build/flow.
 
 LAYPNR       ?= /usr/local/bin/laypnr
 OPENROAD     ?= openroad
@@ -7,60 +7,138 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/larches_bfe.v)
 FLOW_SDC     ?= $(or $(FUNC_SDC),constraints/larches_bfe_func.sdc)
 FLOW_WORK    := $(abspath $(or $(FLOW_WORK),build/flow))
-FLOW_FILES    = $(wildcard flow/*.tcl flow/*.mk) tools/flow.mk
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/larches_bfe/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/larches_bfe/base
+ECO_RESULTS   = $(FLOW_WORK)/results/asap7/larches_bfe/eco
+STAMPS        = $(FLOW_WORK)/stamps
+LAYPNR_VERSION = $(shell $(LAYPNR) -version 2>&1 | head -1)
+
+# Threads are pinned so that runs repeat: four up to placement, eight from the clock tree on.
+PLACE_THREADS := 4
+ROUTE_THREADS := 8
+
+# Sign-off's parasitics for the ECO, one SPEF a corner (SS and FF). Without them the ECO times the final report's.
+ECO_SPEF_SLOW ?=
+ECO_SPEF_FAST ?=
 
 PLACED_DEF     = $(FLOW_WORK)/placed.def
 PLACED_NETLIST = $(FLOW_WORK)/placed.v
+CTS_DEF        = $(FLOW_WORK)/cts.def
+ROUTED_DEF     = $(FLOW_WORK)/routed.def
+FINAL_DEF      = $(FLOW_WORK)/final.def
+FINAL_GDS      = $(FLOW_WORK)/final.gds
+FINAL_IMAGE    = $(FLOW_WORK)/final.png
 
-# The netlist comes from our own synthesis, so make must never try to remake
-# 1_2_yosys.v or its SDC with the stock synthesis (-o).
+# The netlist comes from our own synthesis, so make must never try to remake 1_2_yosys.v or its SDC with the
+# stock synthesis (-o). Stages are called by their do- targets, which ignore file dates: our stamps decide.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
-	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(FLOW_RESULTS)/1_2_yosys.sdc NUM_CORES=4 \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(FLOW_RESULTS)/1_2_yosys.sdc \
+	FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) CLOCK_TRUNK_LAYER_HOOK=$(CURDIR)/tools/hooks/clock_trunk_layers.tcl \
+	OPENROAD_EXE=$(LAYPNR) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STAGES = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+ROUTE_STAGES = 5_1_grt 5_2_route 5_3_fillcell
+
+# Files that each stage reads, besides the database of the stage before
+FLOW_COMMON = flow/config.mk $(wildcard constraints/*.sdc)
+FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.mk $(addprefix flow/,floorplan.tcl geometry.tcl pins.tcl \
+	macro_place.tcl tapcell.tcl pdn.tcl scan_swap.tcl write_def.tcl)
+PLACE_FILES = $(FLOW_COMMON) flow/place.mk $(addprefix flow/,scan_stitch.tcl scan_enable.tcl report_placed.tcl \
+	placed_image.tcl)
+CTS_FILES = $(FLOW_COMMON) flow/cts.mk $(addprefix flow/,clock_tree.tcl clock_nets.tcl post_cts.tcl) \
+	tools/hooks/clock_trunk_layers.tcl
+ROUTE_FILES = $(FLOW_COMMON) flow/cts.mk flow/route.mk $(addprefix flow/,global_route_pre.tcl clock_nets.tcl) \
+	tools/hooks/clock_trunk_layers.tcl
+FINAL_FILES = $(FLOW_COMMON) flow/final.mk $(addprefix flow/,layer_rc.tcl report_final.tcl final_image.tcl)
+ECO_FILES = $(FINAL_FILES) flow/cts.mk flow/eco.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 
 # DEF beside each saved database, for OpenROAD and signoff --early
 define stage_defs
-	for stage in $(1); do \
-	  STAGE_DB=$(FLOW_RESULTS)/$$stage.odb STAGE_DEF=$(FLOW_RESULTS)/$$stage.def \
+	for stage in $(2); do \
+	  STAGE_DB=$(1)/$$stage.odb STAGE_DEF=$(1)/$$stage.def \
 	    $(LAYPNR) -exit -no_splash $(CURDIR)/flow/write_def.tcl > $(FLOW_WORK)/write_def.log 2>&1 \
 	    || { tail -20 $(FLOW_WORK)/write_def.log; exit 1; }; \
 	done
 endef
 
-.PHONY: floorplan place check-floorplan floorplan-check clean-flow
+# Final timing of both modes, a picture, and the DEF and GDS under their sign-off names
+define final_outputs
+	for mode in func shift; do \
+	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) $(3) RUN_SCRIPT=$(CURDIR)/flow/report_final.tcl REPORT_MODE=$$mode \
+	    REPORT_DB=$(1)/6_final.odb REPORT_SPEF=$(1)/6_final.spef \
+	    REPORT_SDC=$(CURDIR)/constraints/larches_bfe_$$mode.sdc REPORT_FILE=$(FLOW_WORK)/$(2)_timing_$$mode.rpt \
+	    run > $(FLOW_WORK)/$(2)_timing_$$mode.log 2>&1 || { tail -20 $(FLOW_WORK)/$(2)_timing_$$mode.log; exit 1; }; \
+	  sed -n 3,5p $(FLOW_WORK)/$(2)_timing_$$mode.rpt; \
+	done
+	cp $(1)/6_final.def $(FINAL_DEF)
+	cp $(1)/6_final.gds $(FINAL_GDS)
+	cp $(1)/6_final.v $(FLOW_WORK)/final.v
+	cp $(1)/6_final.spef $(FLOW_WORK)/final.spef
+	$(ORFS) OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/final_image.tcl \
+	  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(FINAL_IMAGE) QT_QPA_PLATFORM=offscreen \
+	  run > $(FLOW_WORK)/final_image.log 2>&1
+endef
+
+.PHONY: floorplan place cts route final eco check-floorplan floorplan-check clean-flow
 
 floorplan: $(FLOW_WORK)/floorplan.def
 
 place: $(PLACED_DEF) $(PLACED_NETLIST)
 
+cts: $(CTS_DEF)
+
+route: $(ROUTED_DEF)
+
+final: $(FLOW_WORK)/final.done
+
+eco: $(FLOW_WORK)/eco.done
+
+# Stamps
+$(STAMPS)/netlist.sha256: $(FLOW_NETLIST) FORCE
+	$(call stamp,$(FLOW_NETLIST) $(FLOW_SDC),)
+
+$(STAMPS)/floorplan.sha256: $(FLOW_RESULTS)/1_2_yosys.v FORCE
+	$(call stamp,$(FLOW_RESULTS)/1_2_yosys.v $(FLOORPLAN_FILES),$(LAYPNR_VERSION) $(PLACE_THREADS))
+
+$(STAMPS)/place.sha256: $(FLOW_WORK)/floorplan.def FORCE
+	$(call stamp,$(FLOW_RESULTS)/2_floorplan.odb $(PLACE_FILES),$(LAYPNR_VERSION) $(PLACE_THREADS))
+
+$(STAMPS)/cts.sha256: $(PLACED_DEF) FORCE
+	$(call stamp,$(FLOW_RESULTS)/3_place.odb $(CTS_FILES),$(LAYPNR_VERSION) $(ROUTE_THREADS))
+
+$(STAMPS)/route.sha256: $(CTS_DEF) FORCE
+	$(call stamp,$(FLOW_RESULTS)/4_cts.odb $(ROUTE_FILES),$(LAYPNR_VERSION) $(ROUTE_THREADS))
+
+$(STAMPS)/final.sha256: $(ROUTED_DEF) FORCE
+	$(call stamp,$(FLOW_RESULTS)/5_route.odb $(FINAL_FILES),$(LAYPNR_VERSION) $(ROUTE_THREADS))
+
+$(STAMPS)/eco.sha256: $(FLOW_WORK)/final.done FORCE
+	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(ECO_FILES),$(LAYPNR_VERSION) $(ROUTE_THREADS))
+
+# Netlist and floorplan
 # The constraints are read where they stand, so that their own source lines find their neighbours.
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
+$(FLOW_RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.sha256
 	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	echo "source $(abspath $(FLOW_SDC))" > $(FLOW_RESULTS)/1_2_yosys.sdc
 	cp $(FLOW_NETLIST) $@
 
-$(FLOW_WORK)/floorplan.def: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_FILES)
-	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
-	$(ORFS) OPENROAD_EXE=$(LAYPNR) floorplan
+$(FLOW_WORK)/floorplan.def: $(STAMPS)/floorplan.sha256
+	$(ORFS) NUM_CORES=$(PLACE_THREADS) do-1_synth do-floorplan
 	@if grep -E 'not found|does nothing' $(FLOW_LOGS)/1_synth.log; then \
 	  echo "A constraint matches nothing" >&2; exit 1; fi
-	$(call stage_defs,$(FLOORPLAN_STAGES))
+	$(call stage_defs,$(FLOW_RESULTS),$(FLOORPLAN_STAGES))
 	cp $(FLOW_RESULTS)/2_4_floorplan_pdn.def $@
 
-$(PLACED_DEF): $(FLOW_WORK)/floorplan.def
-	rm -f $(FLOW_RESULTS)/3_*
-	$(ORFS) OPENROAD_EXE=$(LAYPNR) place
-	$(call stage_defs,$(PLACE_STAGES))
+# Placement
+$(PLACED_DEF): $(STAMPS)/place.sha256
+	$(ORFS) NUM_CORES=$(PLACE_THREADS) do-place
+	$(call stage_defs,$(FLOW_RESULTS),$(PLACE_STAGES))
 	STAGE_DB=$(FLOW_RESULTS)/3_place.odb STAGE_DEF=$@ STAGE_NETLIST=$(PLACED_NETLIST) \
 	  $(LAYPNR) -exit -no_splash $(CURDIR)/flow/write_def.tcl > $(FLOW_WORK)/write_def.log 2>&1
-	$(ORFS) OPENROAD_EXE=$(LAYPNR) RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl \
+	$(ORFS) NUM_CORES=$(PLACE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl \
 	  TIMING_REPORT=$(FLOW_WORK)/placed_timing.rpt run > $(FLOW_WORK)/report_placed.log 2>&1 \
 	  || { grep -E 'Placement gate|ERROR' $(FLOW_WORK)/report_placed.log; exit 1; }
 	head -1 $(FLOW_WORK)/placed_timing.rpt
@@ -69,6 +147,43 @@ $(PLACED_DEF): $(FLOW_WORK)/floorplan.def
 	  run > $(FLOW_WORK)/placed_image.log 2>&1
 
 $(PLACED_NETLIST): $(PLACED_DEF)
+
+# Clock tree and its repairs
+$(CTS_DEF): $(STAMPS)/cts.sha256
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-cts
+	$(call stage_defs,$(FLOW_RESULTS),4_1_cts)
+	cp $(FLOW_RESULTS)/4_1_cts.def $@
+	-grep -E 'Clock trunk|SRAM clock|CTS-0901|CTS-0928|worst slack' $(FLOW_LOGS)/4_1_cts.log
+
+# Global route with its repairs, detailed route and filler cells
+$(ROUTED_DEF): $(STAMPS)/route.sha256
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-route
+	$(call stage_defs,$(FLOW_RESULTS),$(ROUTE_STAGES))
+	cp $(FLOW_RESULTS)/5_3_fillcell.def $@
+	-grep -iE 'overflow' $(FLOW_LOGS)/5_1_grt.log | tail -3
+	-grep -iE 'violations' $(FLOW_LOGS)/5_2_route.log | tail -2
+
+# Extraction, final report and GDS
+$(FLOW_WORK)/final.done: $(STAMPS)/final.sha256
+	rm -f $@
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-finish
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-gds
+	$(call final_outputs,$(FLOW_RESULTS),final,)
+	date > $@
+
+# ECO on the routed layout, which always runs as a stage, and its own final report and GDS
+$(FLOW_WORK)/eco.done: $(STAMPS)/eco.sha256
+	rm -f $@
+	rm -rf $(ECO_RESULTS)
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_RESULTS=$(ECO_RESULTS) \
+	  ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) run > $(FLOW_WORK)/eco.log 2>&1 \
+	  || { tail -30 $(FLOW_WORK)/eco.log; exit 1; }
+	grep -E '^ECO' $(FLOW_WORK)/eco.log
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco do-gds
+	$(call final_outputs,$(ECO_RESULTS),eco,FLOW_VARIANT=eco)
+	date > $@
 
 check-floorplan: $(PLACED_DEF)
 	$(ORFS) OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl \
