@@ -100,8 +100,15 @@ check:
 	mkdir -p $(BUILD)/check
 	signoff run $(CONFIG) --only $(CHECK_GROUPS) | tee $(BUILD)/check/signoff.log
 
-signoff:
-	@echo "make signoff: the flow does not route yet, so there is no layout to sign off" >&2; exit 1
+# Whole sign-off
+# Rebuilds the layout through the ECO stage, runs every sign-off check on it, then the project's own checks on the
+# final database. The sign-off verdict decides the exit status; the own checks report each of their keys.
+SIGNOFF_FLAGS ?=
+
+signoff: eco
+	mkdir -p $(BUILD)/signoff
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/signoff.log
+	$(MAKE) -k checks CHECKS_SPEF=$(FLOW_WORK)/final.spef
 
 # Continuous integration
 ci: check synth place equiv early floorplan-check
