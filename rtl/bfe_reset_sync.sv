@@ -13,7 +13,9 @@ module bfe_reset_sync #(
 );
 
   logic [STAGES-1:0] chain_n_q;
-  logic [1:0] tail_n_q;
+  logic [1:0] tail_q;
+  logic pin_reset;
+  logic test_mode_n;
 
   always_ff @(posedge clk or negedge reset_n_async) begin
     if (!reset_n_async) begin
@@ -24,9 +26,30 @@ module bfe_reset_sync #(
   end
 
   always_ff @(posedge clk) begin
-    tail_n_q <= {tail_n_q[0], chain_n_q[STAGES-1]};
+    tail_q <= {tail_q[0], ~chain_n_q[STAGES-1]};
   end
 
-  assign reset = test_mode ? ~reset_n_async : ~tail_n_q[1];
+  // Test-mode bypass
+  // Kit cells that synthesis must not touch, so that the raw pin stays behind one
+  // AND term that test_mode = 0 visibly blocks. Left to synthesis, the multiplexer
+  // merged into the reset logic of every register, and timing and crossing checks
+  // could no longer see that the pin is cut off in functional mode.
+  INVx1_ASAP7_75t_L u_bypass_pin (
+    .A (reset_n_async),
+    .Y (pin_reset)
+  );
+
+  INVx1_ASAP7_75t_L u_bypass_select (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (pin_reset),
+    .B1 (test_mode_n),
+    .B2 (tail_q[1]),
+    .Y  (reset)
+  );
 
 endmodule
