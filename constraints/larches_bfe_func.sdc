@@ -29,8 +29,3 @@ set_input_delay {*}$fabric_reference -max 1800 $fabric_inputs
 set_input_delay {*}$fabric_reference -min 0 $fabric_inputs
 set_output_delay {*}$fabric_reference -max 1800 $fabric_outputs
 set_output_delay {*}$fabric_reference -min 0 $fabric_outputs
-
-# Reset bypass
-# The reset synchronizers have a test-mode bypass built of gates, so the timer still follows the reset pins through it
-# to the control link outputs although test_mode holds it off here. Only that bypass joins the two, so the paths are false.
-set_false_path -from [get_ports {rst_n fabric_rst_n}] -to [all_outputs]
