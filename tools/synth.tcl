@@ -48,6 +48,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # An instantiated gate whose enable is tied high would otherwise go.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# Reset bypass cells
+# Kept as instantiated, so the reset pins stay behind the test_mode gate.
+set_dont_touch [get_cells -hierarchical *u_bypass*]
+
 # Units by top-level instance
 set unit_modules {
   "lanes"                              {bfe_lane_array bfe_lane*}
