@@ -491,3 +491,88 @@ the kit's models OR a write into the old word and drive X while the macro is not
 enabled. Every SRAM view is typical-only, so SRAM-path timing and power are
 estimates. Static IR drop takes 2.5 mW for each codebook bank and 0.4 mW for
 each other macro.
+
+Size
+====
+
+The first synthesis (record r01 in ``runs/``) gave 36,338 cells at
+``LANES = 8``, against the 48,000 first planned. The plan's figures by unit,
+corrected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned
+     - First synthesis, logic cells
+   * - lane array, 8 lanes, with trunk and output chain
+     - 29,000
+     - 19,178
+   * - sequencer, codebook, shift table
+     - 3,000
+     - 2,849
+   * - SSB detector with mixers
+     - 8,500
+     - 7,961
+   * - scheduler
+     - 1,000
+     - 456
+   * - control port, FIFOs, registers
+     - 2,500
+     - 5,205
+   * - ports, resets, synchronizers, glue
+     - 4,000
+     - 661
+   * - total
+     - 48,000
+     - 36,310
+
+Eight lanes come nearest the planned size, since each lane is about 2,400
+logic cells. Scan, clock tree and repair add about 6,000 cells in the layout.
+
+Floorplan
+=========
+
+The die is derived from the netlist in ``flow/geometry.tcl``: 5,287 um2 of
+cells, 577 um2 more for the scan flip-flops and 6,118 um2 of macros need a
+core of 22,187 um2 at 54% starting utilization. At 1.6:1 and snapped to the
+rows (2.16 um) and the placement grid, that is a core of 189.648 by
+116.640 um and a die of 193.968 by 120.960 um.
+
+.. code-block:: text
+
+    north pins: ctl_in_*, ctl_out_*, fabric_clk, fabric_rst_n, frame_strobe
+   +---------------------------------------------------------------------+
+   | SSB history and        | control, scheduler    | keep-out (soft)    |
+   | average SRAMs          | queue SRAM            |                    |
+   +-----+-----------+-----------------------------+-----------+---------+
+   |donor| B0  |  B1 |  lane array                 | B2  |  B3 | access  |
+   | pins| MY  |  MY |  eight lanes, trunk halves, | R0  |  R0 |  pins   |
+   |     |pins |pins |  output chain               |pins |pins |         |
+   |     | east| east|                             |west |west |         |
+   +-----+-----------+-----------------------------+-----------+---------+
+    clk at the south-west corner, rst_n, test_mode, scan_en, scan_in/out: south
+
+The codebook banks stand upright on the south edge, two on each side of the
+lane array, with their pins (all on the macro's left edge, on M4) facing the
+array. Every macro has a 2.16 um halo. The north-east corner carries a soft
+placement keep-out, so that clock-domain logic does not settle at the point
+farthest from the clock entry. Signals use M1 to M7. The power grid has M1
+rails, M5 and M6 straps, M7 straps, and an M8 and M9 mesh (1.6 um straps at a
+10.8 um pitch) that carries the block's supply pins on M9. Each SRAM has its
+own M5 straps.
+
+Clock tree
+==========
+
+``clk`` enters at the south-west corner. Two large buffers carry it on M6 and
+M7 to the centre of the lane array, where most flip-flops sit, and the tree
+builder balances the leaves below that trunk with a skew bound of 40 ps. The
+trunk's rule is double spacing at minimum width, because ASAP7's M6 and M7
+allow no width between 0.032 um and 0.16 um, and the router draws a wider
+non-default width as a tapered wire without its spacing. The SRAM clock pins
+are left off the tree while it is built and are then each given a buffer off
+the register tree, so that the macros are clocked with the registers rather
+than ahead of them. The targets are at most 350 ps of insertion delay and 80
+ps of skew over every register and SRAM clock pin at SS, and port registers
+within 5% or 30 ps of the mean arrival.

@@ -41,3 +41,27 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.36]
 output_ns = [0.0, 0.36]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fabric_rst_n"]
+to = ["u_resets.u_clk_compute.chain_n_q", "u_resets.u_fabric_compute.chain_n_q", "u_resets.u_clk_fabric.chain_n_q", "u_resets.u_fabric_fabric.chain_n_q"]
+modes = ["func"]
+reason = "both reset pins are asynchronous; each reaches only the asynchronous-assert synchronizer chains of its two destinations, and test_mode = 0 cuts the bypass"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_request_fifo.read_gray_q", "u_control.u_request_fifo.write_gray_q", "u_control.u_response_fifo.read_gray_q", "u_control.u_response_fifo.write_gray_q"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, three stages into clk and two into fabric_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.fabric_link_reset_q"]
+reason = "the fabric side's link reset, a level held for many cycles, through three stages into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_request_fifo.words_q", "u_control.u_response_fifo.words_q"]
+to = ["u_control.u_request_fifo.read_data_q", "u_control.u_response_fifo.read_data_q"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written"
