@@ -49,3 +49,13 @@ reports, the cause and the fix. Slacks are at the slow corner (SS, 0.63 V,
      -
      - 11,981 (cells, scan flops and macros)
      - :doc:`r03_trial_netlist_placed`
+   * - r04
+     - dbadca7
+     - whole sign-off
+     - +27.2
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 6,428 (57.1%)
+     - :doc:`r04_first_signoff`
