@@ -209,21 +209,21 @@ Edges are counted from the cycle in which slot 0 of a period is at the rx pins
      - ``lane_x_*``, ``lane_w_*``
      - 150 ps (weight path from the SRAM)
    * - 4
-     - partial products reduced to carry-save
+     - partial products, each complex part reduced to four carry-save rows
      - ``mul_a_*``
-     - 400 to 450 ps
+     - 160 ps after placement
    * - 5
-     - complex product
+     - complex parts as binary words (two compressor levels and a carry-propagate sum)
      - ``mul_b_*``
-     - 400 to 450 ps
+     - 190 ps after placement
    * - 6 to 13
-     - accumulate, slot ``j`` at edge ``6 + j``, one-cycle loop
+     - accumulate, slot ``j`` at edge ``6 + j``, one 24-bit add a cycle, starting from a value that holds the rounding bias
      - ``acc_*``
-     - 400 to 450 ps
+     - 180 ps after placement
    * - 14
-     - shift, round half to even, saturate
+     - shift, settle ties to even, saturate
      - ``result_*``
-     - 400 to 450 ps
+     - 230 ps after placement
    * - 15
      - output chain, lane 0 first
      - ``chain_*``
@@ -233,11 +233,22 @@ Edges are counted from the cycle in which slot 0 of a period is at the rx pins
      - ``tx_*``
      - 300 ps (output budget 360 ps)
 
-The slack estimates assume 877 ps of usable period (904.2 ps less 27 ps of
-setup uncertainty) with 5% derate on cells and nets. The four arithmetic stages
-(``mul_a``, ``mul_b``, ``acc``, ``result``) are balanced to 350 to 450 ps of
-logic, so that their worst slacks, each taken over all lanes, lie within 150 ps
-of each other.
+The slack column is from the placed design with ideal clocks (record r05 in
+``runs/``), against 877 ps of usable period (904.2 ps less 27 ps of setup
+uncertainty) with 5% derate on cells and nets. The four arithmetic stages
+(``mul_a``, ``mul_b``, ``acc``, ``result``) are balanced so that their worst
+slacks, each taken over all lanes, lie within 150 ps of each other. The
+carry-propagate adders of ``mul_b``, ``acc`` and the rounding are parallel
+prefix adders whose carry levels are kept through synthesis, because area
+recovery otherwise turns them into ripple chains that use the whole period.
+
+Rounding is split between the accumulator and the result stage. The
+accumulator starts each period from ``2^(s-1)`` for shift ``s > 0`` (0 for
+``s = 0``) in place of zero, so the result stage only takes
+``floor(acc / 2^s)``, which is round half up. For a tie (the low ``s`` bits of
+the biased sum all zero) it clears bit 0 of the quotient, which gives round
+half to even, and it then saturates. The masks for the shift are decoded a
+cycle ahead, since the shift is known for the whole period.
 
 With ``LANES = 8`` the last product is accumulated at edge 13, the result is
 formed at edge 14, and output slot 0 leaves at edge 16, which is the latency

@@ -110,13 +110,15 @@ module bfe_codebook #(
   end
 
   // Bank selects
-  // The period's copies are taken in the sampling cycle and the per-lane copies one
-  // cycle later, in time for the first read data. Each copy drives eight mux bits.
-  logic       select_clk;
-  logic [3:0] select_pair_q;
-  logic [1:0] select_half_q;
-  logic [LANES-1:0][1:0][1:0] pair_select_q;
-  logic [LANES-1:0][1:0]      lane_select_q;
+  // The period's copies are taken in the sampling cycle and the pair selects one cycle
+  // later, in time for the first read data. Each nibble of a pair has a true and an
+  // inverted select register, so none drives more than eight pins however the 2:1
+  // maps. The lane selects are taken straight from the state, because the lanes copy
+  // them once more.
+  logic                             select_clk;
+  logic [2*LANES-1:0]               select_pair_q;
+  logic [LANES-1:0]                 lane_select_q;
+  logic [LANES-1:0][1:0][3:0][1:0]  pair_select_q;
 
   bfe_clock_gate u_select_gate (
     .clk         (clk),
@@ -126,25 +128,31 @@ module bfe_codebook #(
   );
 
   always_ff @(posedge select_clk) begin
-    select_pair_q <= {4{state_config[5]}};
-    select_half_q <= {2{state_config[6]}};
+    select_pair_q <= {(2*LANES){state_config[5]}};
+    lane_select_q <= {LANES{state_config[6]}};
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
-      pair_select_q[k] <= {{2{select_pair_q[(4*k)/LANES]}}, {2{select_pair_q[(4*k)/LANES]}}};
-      lane_select_q[k] <= {2{select_half_q[(2*k)/LANES]}};
+      for (int p = 0; p < 2; p++) begin
+        for (int n = 0; n < 4; n++) begin
+          pair_select_q[k][p][n] <= {~select_pair_q[2*k+p], select_pair_q[2*k+p]};
+        end
+      end
     end
   end
 
   // Pair selects beside the banks
   for (genvar k = 0; k < LANES; k++) begin : g_pair
-    assign weight_low[k][15:8] = pair_select_q[k][0][0] ? bank_data[1][16*k+15:16*k+8] : bank_data[0][16*k+15:16*k+8];
-    assign weight_low[k][7:0] = pair_select_q[k][0][1] ? bank_data[1][16*k+7:16*k] : bank_data[0][16*k+7:16*k];
-    assign weight_high[k][15:8] = pair_select_q[k][1][0] ? bank_data[3][16*k+15:16*k+8] : bank_data[2][16*k+15:16*k+8];
-    assign weight_high[k][7:0] = pair_select_q[k][1][1] ? bank_data[3][16*k+7:16*k] : bank_data[2][16*k+7:16*k];
-  end
+    for (genvar n = 0; n < 4; n++) begin : g_nibble
+      localparam int LOW = 16 * k + 4 * n;
 
-  assign weight_select = lane_select_q;
+      assign weight_low[k][4*n+3:4*n] = (bank_data[1][LOW+3:LOW] & {4{pair_select_q[k][0][n][0]}})
+                                      | (bank_data[0][LOW+3:LOW] & {4{pair_select_q[k][0][n][1]}});
+      assign weight_high[k][4*n+3:4*n] = (bank_data[3][LOW+3:LOW] & {4{pair_select_q[k][1][n][0]}})
+                                       | (bank_data[2][LOW+3:LOW] & {4{pair_select_q[k][1][n][1]}});
+    end
+    assign weight_select[k] = {2{lane_select_q[k]}};
+  end
 
 endmodule

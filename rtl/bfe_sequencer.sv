@@ -162,11 +162,12 @@ module bfe_sequencer #(
     end
   end
 
-  // The lanes copy the shift once more, so the copy here follows the token two
-  // stages ahead of the one that closes the period.
+  // The lanes register the shift twice more, for their start value as slot 0 enters
+  // mul_b and for their masks as slot 7 enters acc. The copy here follows the trunk
+  // token, so both see the period's own shift.
   always_ff @(posedge clk) begin
     first_slot_q <= {2{rx_phase == 4'd0}};
-    shift_copy_q <= {4{token_shift[3]}};
+    shift_copy_q <= {4{token_shift[1]}};
   end
 
   assign lane_enable = gate_lane_q;
