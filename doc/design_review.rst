@@ -6,9 +6,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again later by a second reading of the plan.
 Each row is a case that fails on the plan as first written, the fix now in
 :doc:`spec`, and the test or run that shows the fix. The state column says
-what has been run: bench results are from
-``signoff run --only bench,mutants,coverage`` at commit 1a7d142, and layout
-figures name their record in ``runs/``.
+what has been run: bench results are from the whole sign-off run r05, and
+layout figures name their record in ``runs/``.
 
 First review
 ============
@@ -63,8 +62,10 @@ First review
        registers reached 128 or more multiplexer pins.
      - Trunk duplicated per half of the array, bank select and weight control
        replicated per lane. The count includes scan-in pins.
-     - Routed broadcast-fanout script on the scan-stitched routed database.
-       Not run yet (no routed database).
+     - Routed broadcast-fanout script (``make check-fanout``) on the
+       scan-stitched routed database. The first layout reached 25 loads at a
+       bank select (r04); after replicating selects and weight sign bits, the
+       worst is 15 (r05).
    * - R6
      - high
      - A free-running phase counter makes the first strobe land on a random
@@ -86,16 +87,18 @@ First review
        about 430 ps.
      - Spread defined over ``mul_a``, ``mul_b``, ``acc`` and ``result``,
        worst over lanes, with the logic balanced to 350 to 450 ps a stage.
-     - Slack-spread script on the placed database, then on every routed run.
-       The synthesis estimate spreads 570 ps (r01); placed and routed figures
-       to come.
+     - Slack-spread script (``make check-slack-spread``) on every routed run.
+       446 ps on the first layout (r04); 59.8 ps after the stages were
+       rebalanced (r05).
    * - R9
      - medium
      - On the flow's clock wire estimate, a sink in the north-east corner
        needs about 370 ps of insertion delay.
      - Clock trunk on M6 and M7 with a non-default rule, control logic in the
-       north centre.
-     - Insertion and skew script after clock tree synthesis. Not run yet.
+       north centre. The rule is double spacing at minimum width, because
+       ASAP7's M6 and M7 allow no width between 0.032 and 0.16 um.
+     - Insertion and skew script (``make check-clock-tree``) on the routed
+       database: 271.5 ps and 36.8 ps at SS (r05).
    * - R10
      - medium
      - "Nearest 48,000" picks seven lanes, and then only seven slots in nine

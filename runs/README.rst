@@ -59,3 +59,13 @@ reports, the cause and the fix. Slacks are at the slow corner (SS, 0.63 V,
      - 0
      - 6,428 (57.1%)
      - :doc:`r04_first_signoff`
+   * - r05
+     - 58c7f54
+     - whole sign-off, PASS
+     - +28.9
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 6,586 (56.1%)
+     - :doc:`r05_signoff_pass`
