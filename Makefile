@@ -90,7 +90,7 @@ endif
 # Sign-off checks
 # These run at every call, because the locked limits that they compare with lie outside the project. early holds the
 # constraints and taps to the limits in both modes, and its best verdict is SIGNOFF PARTIAL.
-CHECK_GROUPS := lock,design,bench,mutants
+CHECK_GROUPS := lock,design,bench,mutants,coverage
 
 early: $(EARLY_INPUT)
 	mkdir -p $(BUILD)/early
