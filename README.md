@@ -9,30 +9,39 @@ beams, and configuration travels as packets on a 32-bit control link. It is
 one flat ASAP7 hard macro with ten SRAMs, clocked at 1105.92 MHz, nine cycles
 for each 122.88 Msps sample period.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/final.png)
 
-The block is **not signed off**. This checkout holds the trial netlist: the
-specification, both models, the full RTL and testbench, constraints, and the
-flow through global placement. Clock tree, routing and a whole sign-off run
-are the next step.
+The block is **signed off**: the whole sign-off run r05 (commit 58c7f54) gave
+SIGNOFF PASS at every check, and the project's own checks passed on the same
+layout. The RTL is frozen at commit 58c7f54. From then on an RTL change needs
+a reason from a report, a review or a failing test. The block is flat, so
+flat timing across a hierarchy has nothing to join. Every SRAM view is
+typical-only, so SRAM-path timing, power and IR drop are estimates.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, placed | 904.224 ps period | WNS +43.7 ps, TNS 0 (ideal clocks) | r03 |
+| Compute clock at SS, setup | 904.224 ps | +28.9 ps, TNS 0 | r05 |
+| Hold at SS / FF | 8 ps uncertainty | +22.4 / +12.3 ps | r05 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +7.18 ns | r05 |
 | Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r01 |
-| Throughput | 9 cycles a period | `bench_period_cycles` 9 | bench, commit 1a7d142 |
-| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | bench, commit 1a7d142 |
-| Cells | about 48,000 (ceiling 96,000) | 36,338 at synthesis | r01 |
-| SLVT share | at most 25% of cells | 2.8% at synthesis | r01 |
-| Outline | 1.6:1 at 54% starting utilization | 193.968 x 120.960 um die, 1.604, 54.2% | r03 |
-| Line and branch coverage | at least 90% each | 99.6% of lines, 99.3% of branches | bench, commit c13ee35 |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 | bench, commit c13ee35 |
-| Clock tree, routing, hold, IR drop, DRC, LVS | see the specification | not run yet | |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r05 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r05 |
+| Cells | about 48,000 (ceiling 96,000) | 40,139 synthesized, 44,776 placed | r05 |
+| SLVT share | at most 25% of cells | 1.5% | r05 |
+| Clock insertion and skew | 350 ps, 80 ps | 271.5 ps, 36.8 ps | r05 |
+| Broadcast fanout | at most 16 loads | 15 | r05 |
+| Lane stage slack spread | at most 150 ps | 59.8 ps | r05 |
+| Static IR drop | 3% per rail | 1.25% | r05 |
+| Outline | 1.6:1 at 54% starting utilization | 196.128 x 123.120 um (1.593), 53.8% | r05 |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r05 |
+| Power on the workload | | 46.6 mW (31.6 mW in macros) | r05 |
+| Line and branch coverage | at least 90% each | 99.6%, 99.2% | r05 |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 | r05 |
 
-Run records are in [runs/](runs/README.rst). Bench figures come from
-`signoff run signoff/larches_bfe.toml --only bench,mutants,coverage`.
+Run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds the
+recorded figures of r05.
 
 ## Using it
 
@@ -40,11 +49,15 @@ The test command, which CI runs on a clean clone:
 
     make ci
 
-It runs `signoff run signoff/larches_bfe.toml --only lock,design,bench`,
+It runs `signoff run signoff/larches_bfe.toml --only lock,design,bench,mutants,coverage`,
 synthesis, the flow through global placement, the equivalence check of the
 placed netlist against the RTL, `signoff run --early` on the placed DEF and the
 floorplan check. Other targets: `make lint`, `make bench`, `make cases`,
-`make synth`, `make place`, `make equiv`, `make early`.
+`make synth`, `make place`, `make cts`, `make route`, `make final`,
+`make eco`, `make equiv`, `make early`, `make checks` (the project's own
+checks) and `make signoff`, which rebuilds the layout through the ECO stage
+and runs the whole sign-off and the own checks. The hand-off views of the
+block (abstract LEF and Liberty) are not written yet.
 
 Required tools: the `signoff` command (sign-off checks), OpenROAD with
 OpenROAD-flow-scripts and its ASAP7 platform, Verilator, Python 3 with NumPy,
