@@ -82,3 +82,9 @@ max = 16
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline at RTL freeze: 1.6:1 at the specification's 54% starting utilization
+# (196.128 x 123.120 um); the block must fit in it from now on
+[[goal]]
+figure = "die_area_um2"
+max = 24150
