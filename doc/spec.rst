@@ -357,11 +357,29 @@ its bit 20 is set. When the queue is empty, or the head waits, the state stays
 as it is. After a compute reset the state is configuration 0, downlink, forward
 enable 0.
 
+Late commands are not left for the boundary. While the timebase is locked, the
+scheduler also compares the head with the current symbol's time ``t_cur``
+during the symbol, and drops it as late when
+``(t_cur - t) mod (2 * FRAME_SYMS)`` is below ``FRAME_SYMS``, which is the
+same rule as above for the coming boundary. Such a sweep drops one command
+every two cycles and starts at most three cycles after a command reaches the
+head, or after a symbol begins. A symbol of the default length has over 9,800
+cycles, so any number of late commands ahead of a due one is gone long before
+the boundary. For example, with four commands acknowledged well before a
+boundary, three of them for symbols already past and the fourth for the coming
+symbol, the first three are dropped within a few cycles and the fourth is
+applied at the boundary.
+
 A command whose push was acknowledged at least two sample periods before a
-boundary is considered at that boundary. At most one command is applied at a
-boundary, so a second command with the same time is late at the next one. At a
-boundary made by an unexpected strobe only the head command is examined: if it
-is late it is dropped, and the next command waits for the following boundary.
+boundary is considered at that boundary, provided that the symbol leaves two
+cycles for each late command ahead of it (a full queue of late commands needs
+128 cycles). At most one command is applied at a boundary, so a second
+command with the same time is late at the next one. At a boundary that the
+timebase did not expect (a strobe that sets ``STROBE_ERROR``, and the first
+strobe after reset) only the head command is examined: if it is late it is
+dropped, and the next command is left to the sweep of the new symbol. This
+holds wherever the strobe falls, also in the last symbol of a frame, where the
+boundary that it makes has the same time as the natural one would have had.
 While the timebase is unlocked, commands wait.
 
 A push into a full queue is refused with the ``QUEUE_FULL`` error. A command

@@ -202,6 +202,7 @@ class Engine:
         self.symbol_length = 0
 
         self.queue = deque()
+        self.sweep_next = 0
         self.config = 0
         self.direction = DOWNLINK
         self.forward = 0
@@ -274,6 +275,21 @@ class Engine:
                     return
                 continue
             return
+
+    def _sweep(self):
+        """Drop a head at or before the current symbol, at most one every two cycles."""
+        if not self.locked or not self.queue or self.cycle < self.sweep_next:
+            return
+        frame = self.registers[FRAME_SYMS]
+        modulus = 2 * frame if frame else 1
+        time_current = (self.parity * frame + self.symbol) % modulus
+        command = self.queue[0]
+        behind = (time_current - (command.parity * frame + command.symbol)) % modulus
+        if command.symbol >= frame or behind < frame:
+            self.queue.popleft()
+            self.sticky |= COMMAND_LATE
+            self.log.append(("late", self.cycle, self.parity, self.symbol, command.word))
+            self.sweep_next = self.cycle + 2
 
     # datapath
 
@@ -373,6 +389,8 @@ class Engine:
                 self.period = Period(self, self.cycle, muted, frame_start, symbol_start)
                 self.period.open_index = self.pending_open
                 self.pending_open = None
+
+        self._sweep()
 
         # rx beats
         if self.locked:

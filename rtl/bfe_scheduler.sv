@@ -1,17 +1,23 @@
 // Command scheduler: a 64-entry circular queue in one SRAM macro.
-// The head command is kept in a register ahead of time. At each `evaluate` we
-// compare it with the coming boundary, apply it and pop it when it is due, or drop
-// it when it is late and go on with the next one. The queue port serves these
-// reads first, and a push is written only while no boundary is being examined.
+// The head command is kept in a register ahead of time. During a symbol we sweep the
+// queue: a head whose time is at or before the current symbol is dropped, one every
+// two cycles, so at the boundary the head is due or lies in the future. At each
+// `evaluate` we compare the head with the coming boundary, apply it and pop it when
+// it is due, or drop it when it is late. The queue port serves reads first, and a
+// push is written only while no head is being examined.
 module bfe_scheduler (
   input  logic        clk,
   input  logic        reset,
   input  logic        test_mode,
 
   input  logic        locked,
+  input  logic [10:0] current_symbol,
+  input  logic        current_parity,
+  input  logic        symbol_start,
   input  logic [10:0] next_symbol,
   input  logic        next_parity,
   input  logic        evaluate,
+  input  logic        unexpected,
   input  logic [10:0] frame_syms,
 
   input  logic        push_request,
@@ -58,14 +64,19 @@ module bfe_scheduler (
   logic        decision_apply_q;
   logic        decision_late_q;
 
-  logic        boundary_valid_q;
+  logic        sweep_q;
+  logic        head_checked_q;
+  logic        symbol_start_q;
 
   logic        take_evaluate;
-  logic        successor;
-  logic [11:0] boundary_symbol_next;
+  logic        take_sweep;
 
+  logic [10:0] compare_symbol;
+  logic        compare_parity;
   logic        head_in_frame;
   logic        head_same_parity;
+  logic        head_below;
+  logic        head_equal;
   logic        head_on_time;
   logic        head_late;
 
@@ -100,22 +111,26 @@ module bfe_scheduler (
 
   // Command time against the boundary time, both below FRAME_SYMS: with equal
   // parities the command is late when its symbol is below the boundary's, and
-  // with different parities when it is at or above it.
+  // with different parities when it is at or above it. A sweep compares with the
+  // current symbol instead, so there a command for that symbol is late too.
+  assign compare_symbol = sweep_q ? current_symbol : boundary_symbol_q;
+  assign compare_parity = sweep_q ? current_parity : boundary_parity_q;
   assign head_in_frame = head_symbol < frame_syms;
-  assign head_same_parity = head_parity == boundary_parity_q;
-  assign head_on_time = head_in_frame & head_same_parity & (head_symbol == boundary_symbol_q);
-  assign head_late = ~head_in_frame | (head_same_parity ? (head_symbol < boundary_symbol_q) : (head_symbol >= boundary_symbol_q));
+  assign head_same_parity = head_parity == compare_parity;
+  assign head_below = head_symbol < compare_symbol;
+  assign head_equal = head_symbol == compare_symbol;
+  assign head_on_time = ~sweep_q & head_in_frame & head_same_parity & head_equal;
+  assign head_late = ~head_in_frame | (head_same_parity ? (head_below | (sweep_q & head_equal))
+                                                        : ~(head_below | (sweep_q & head_equal)));
 
-  // A boundary that does not follow the last one evaluated was made by an
-  // unexpected strobe. Only the head command is considered there.
+  // Only the head command is considered at a boundary that the timebase did not
+  // expect. A sweep starts on a head that has not been compared with the current
+  // symbol, while no boundary is being examined.
   assign take_evaluate = evaluate & locked;
-  assign boundary_symbol_next = {1'b0, boundary_symbol_q} + 12'd1;
-  assign successor = boundary_valid_q & (
-                       ((next_parity == boundary_parity_q) & ({1'b0, next_symbol} == boundary_symbol_next)) |
-                       ((next_parity != boundary_parity_q) & (next_symbol == 11'd0) & (boundary_symbol_next >= {1'b0, frame_syms})));
+  assign take_sweep = (phase_q == IDLE) & locked & head_ready & ~head_checked_q & ~take_evaluate;
 
   // pops
-  assign apply = (phase_q == ACT) & decision_apply_q & (boundary_age_q <= LAST_APPLY_AGE);
+  assign apply = (phase_q == ACT) & ~sweep_q & decision_apply_q & (boundary_age_q <= LAST_APPLY_AGE);
   assign drop = (phase_q == ACT) & decision_late_q;
   assign pop = apply | drop;
 
@@ -173,22 +188,24 @@ module bfe_scheduler (
     end
   end
 
-  // boundary examination
+  // boundary examination and sweep
   always_ff @(posedge clk) begin
     if (reset) begin
       phase_q <= IDLE;
+      sweep_q <= 1'b0;
       boundary_age_q <= '0;
-      boundary_valid_q <= 1'b0;
     end else begin
-      if (!locked) begin
-        boundary_valid_q <= 1'b0;
-      end
-
       if (phase_q != IDLE && boundary_age_q != 3'd7) begin
         boundary_age_q <= boundary_age_q + 3'd1;
       end
 
       case (phase_q)
+        IDLE: begin
+          if (take_sweep) begin
+            phase_q <= EXAMINE;
+            sweep_q <= 1'b1;
+          end
+        end
         EXAMINE: begin
           if (count_q == 7'd0) begin
             phase_q <= IDLE;
@@ -197,7 +214,7 @@ module bfe_scheduler (
           end
         end
         ACT: begin
-          if (drop & ~boundary_head_only_q) begin
+          if (drop & (sweep_q | ~boundary_head_only_q)) begin
             phase_q <= EXAMINE;
           end else begin
             phase_q <= IDLE;
@@ -210,8 +227,8 @@ module bfe_scheduler (
 
       if (take_evaluate) begin
         phase_q <= EXAMINE;
+        sweep_q <= 1'b0;
         boundary_age_q <= 3'd1;
-        boundary_valid_q <= 1'b1;
       end
     end
   end
@@ -220,7 +237,7 @@ module bfe_scheduler (
     if (take_evaluate) begin
       boundary_symbol_q <= next_symbol;
       boundary_parity_q <= next_parity;
-      boundary_head_only_q <= ~successor;
+      boundary_head_only_q <= unexpected;
     end
   end
 
@@ -228,6 +245,23 @@ module bfe_scheduler (
     if (phase_q == EXAMINE) begin
       decision_apply_q <= head_on_time;
       decision_late_q <= head_late;
+    end
+  end
+
+  // A head stays checked until it changes or a new symbol begins. A decision made
+  // in the cycle of a symbol start compared with the old symbol, so the cycle after
+  // it clears the flag too.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_checked_q <= 1'b0;
+      symbol_start_q <= 1'b0;
+    end else begin
+      symbol_start_q <= symbol_start;
+      if (symbol_start | symbol_start_q | pop | read_returning_q) begin
+        head_checked_q <= 1'b0;
+      end else if ((phase_q == ACT) & sweep_q) begin
+        head_checked_q <= 1'b1;
+      end
     end
   end
 
