@@ -117,9 +117,44 @@ check-faults:
 	  echo "set_max_delay 400 -to [get_pins -hierarchical {u_lane_array.g_lane*.u_lane.acc_*/D}]"; } > $(FAULTS)/acc.sdc
 	$(call expect_failure,check-slack-spread,CHECKS_SDC=$(FAULTS)/acc.sdc,spread)
 
+	$(MAKE) --no-print-directory check-floorplan-faults
 	@echo "every planted fault was caught"
 
 .PHONY: plant-fanout
 plant-fanout:
 	@mkdir -p $(CHECKS_BUILD)
 	$(CHECKS_OPENROAD) RUN_SCRIPT=$(CURDIR)/checks/plant_fanout.tcl RUN_LOG_NAME_STEM=plant_fanout run
+
+# Floorplan faults
+# The floorplan check runs in the layout flow, each time in its own FLOW_WORK folder. It must pass on an unchanged
+# copy of its input first, so that every failure after that comes from the planted fault.
+FLOORPLAN_FAULTS = $(FAULTS)/floorplan
+FLOORPLAN_FAULT_INPUT ?= $(CHECKS_FLOW)/placed.def
+
+check_floorplan_on = mkdir -p $(FLOORPLAN_FAULTS)/$(1) && $(MAKE) --no-print-directory check-floorplan \
+  FLOW_WORK=$(FLOORPLAN_FAULTS)/$(1) CHECK_DEF=$(2) > $(FLOORPLAN_FAULTS)/$(1).log 2>&1
+
+define expect_floorplan_failure
+	python3 checks/plant_floorplan.py $(1) $(FLOORPLAN_FAULT_INPUT) $(FLOORPLAN_FAULTS)/$(1).def
+	@if $(call check_floorplan_on,$(1),$(FLOORPLAN_FAULTS)/$(1).def); then \
+	  echo "floorplan: fault $(1) not caught, see $(FLOORPLAN_FAULTS)/$(1).log"; exit 1; \
+	fi
+	@grep -q -E '^floorplan: FAIL .*$(2)' $(FLOORPLAN_FAULTS)/$(1).log \
+	  || { echo "floorplan: no verdict naming '$(2)' for $(1), see $(FLOORPLAN_FAULTS)/$(1).log"; exit 1; }
+	@echo "floorplan caught $(1): $$(grep -E '^floorplan: FAIL' $(FLOORPLAN_FAULTS)/$(1).log)"
+endef
+
+.PHONY: check-floorplan-faults
+check-floorplan-faults:
+	rm -rf $(FLOORPLAN_FAULTS)
+	mkdir -p $(FLOORPLAN_FAULTS)
+	$(call check_floorplan_on,unchanged,$(FLOORPLAN_FAULT_INPUT)) \
+	  || { grep -E '^floorplan: ' $(FLOORPLAN_FAULTS)/unchanged.log; exit 1; }
+	@echo "floorplan on the unchanged layout: $$(grep -E '^floorplan: ' $(FLOORPLAN_FAULTS)/unchanged.log)"
+
+	$(call expect_floorplan_failure,bank-r0,u_macro R0. west of the array wants MY)
+	$(call expect_floorplan_failure,donor-east,donor_rx_valid \(east\))
+	$(call expect_floorplan_failure,signal-m8,no signal wire above M7 frame_strobe M8)
+	$(call expect_floorplan_failure,chain-domains,one domain \((clk fabric_clk|fabric_clk clk)\))
+	$(call expect_floorplan_failure,wider-die,die [0-9. x]+ um at [0-9. ]+. frozen)
+	@echo "the floorplan check caught every planted fault"

@@ -562,11 +562,15 @@ logic cells. Scan, clock tree and repair add about 6,000 cells in the layout.
 Floorplan
 =========
 
-The die is derived from the netlist in ``flow/geometry.tcl``: 5,287 um2 of
-cells, 577 um2 more for the scan flip-flops and 6,118 um2 of macros need a
-core of 22,187 um2 at 54% starting utilization. At 1.6:1 and snapped to the
-rows (2.16 um) and the placement grid, that is a core of 189.648 by
-116.640 um and a die of 193.968 by 120.960 um.
+The die was derived from the netlist at RTL freeze (r05): 5,576 um2 of cells,
+575 um2 more for the scan flip-flops and 6,118 um2 of macros needed a core of
+22,720 um2 at 54% starting utilization. At 1.6:1 with a 2.16 um core margin,
+and snapped to the rows (2.16 um) and the placement grid, that gave a core of
+191.808 by 118.800 um and a die of 196.128 by 123.120 um (1.593:1), 53.8%
+utilized at the start. The outline is frozen at RTL freeze and no longer
+derived. ``flow/floorplan.mk`` gives it as fixed numbers, the floorplan
+reports the starting utilization that the netlist gives in it, and the
+floorplan check fails on any other die.
 
 .. code-block:: text
 
@@ -588,7 +592,7 @@ array. Every macro has a 2.16 um halo. The north-east corner carries a soft
 placement keep-out, so that clock-domain logic does not settle at the point
 farthest from the clock entry. Signals use M1 to M7. The power grid has M1
 rails, M5 and M6 straps, M7 straps, and an M8 and M9 mesh (1.6 um straps at a
-10.8 um pitch) that carries the block's supply pins on M9. Each SRAM has its
+10.8 um pitch) whose straps are the block's supply pins on M8 and M9. Each SRAM has its
 own M5 straps.
 
 Clock tree

@@ -1,16 +1,26 @@
-# Floorplan and scan targets, checked on the floorplan and placed DEFs
+# Floorplan and scan targets, checked on the netlist and the placed DEF
 
-set failures 0
+set items 0
+set failed {}
 proc check {condition message} {
+  incr ::items
   if {[uplevel 1 [list expr $condition]]} {
     puts "pass  $message"
   } else {
     puts "FAIL  $message"
-    incr ::failures
+    lappend ::failed $message
+  }
+}
+
+proc require_file {path} {
+  if {![file readable $path]} {
+    puts "floorplan: FAIL cannot read $path"
+    exit 1
   }
 }
 
 proc load_def {path} {
+  require_file $path
   set db [odb::dbDatabase_create]
   odb::read_lef $db $::env(TECH_LEF)
   foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -18,7 +28,7 @@ proc load_def {path} {
   }
   set chip [odb::read_def [$db getTech] $path]
   if {$chip eq "NULL"} {
-    puts "FAIL  cannot read $path"
+    puts "floorplan: FAIL cannot read $path"
     exit 1
   }
   set ::dbu [[$db getTech] getDbUnitsPerMicron]
@@ -43,24 +53,43 @@ proc utilization {block} {
 }
 
 # Flow settings
-check {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq "M7"} \
-  "signal routing on M2 to M7 (flow: $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER))"
+set top_signal_layer M7
+check {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq $top_signal_layer} \
+  "signal routing on M2 to $top_signal_layer (flow: $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER))"
 
-# Utilization at the start, on the floorplan with scan flops and taps
-set start [utilization [load_def $::env(CHECK_FLOORPLAN_DEF)]]
-check {abs($start - 54.0) <= 2.0} [format "utilization at the start %.1f%%, target 54%%" $start]
+# Utilization at the start, from the netlist in the frozen outline
+# The floorplan's own script does the sums, on the netlist linked into the main database.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+require_file $::env(CHECK_NETLIST)
+read_verilog $::env(CHECK_NETLIST)
+link_design $::env(DESIGN_NAME)
+source [file join [file dirname [info script]] floorplan.tcl]
+puts [format "info  utilization at the start %.1f%% from the netlist" $start_utilization]
 
 set block [load_def $::env(CHECK_DEF)]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_width [microns [$die dx]]
-set die_height [microns [$die dy]]
 set placed [utilization $block]
 check {$placed <= 70.0} [format "utilization after placement %.1f%%, at most 70%%" $placed]
 
-# Outline
-check {abs($die_width / $die_height - 1.6) <= 0.02} [format "outline %.3f x %.3f um, aspect %.3f, target 1.6" \
-  $die_width $die_height [expr {$die_width / $die_height}]]
+# Outline, frozen at RTL freeze
+proc corners {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc outline_text {corners} {
+  lassign $corners lx ly ux uy
+  return [format "%.3f x %.3f um at %.3f %.3f" [microns [expr {$ux - $lx}]] [microns [expr {$uy - $ly}]] \
+    [microns $lx] [microns $ly]]
+}
+
+set frozen_die [lmap value $::env(DIE_AREA) {expr {round($value * $::dbu)}}]
+set frozen_core [lmap value $::env(CORE_AREA) {expr {round($value * $::dbu)}}]
+check {[corners $die] eq $frozen_die} "die [outline_text [corners $die]], frozen [outline_text $frozen_die]"
+check {[corners $core] eq $frozen_core} "core [outline_text [corners $core]], frozen [outline_text $frozen_core]"
 
 # Pin sides
 proc pin_side {bterm} {
@@ -118,6 +147,26 @@ check {[lsort [dict keys $layers]] eq {M4 M5}} "signal pins on M4 and M5 only ([
 set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set clock_x [microns [expr {[$clock_box xMin] - [$die xMin]}]]
 check {$clock_x <= 10.0} [format "clk %.1f um from the south-west corner, at most 10 um" $clock_x]
+
+# Signal wires, once routed, no higher than the top signal layer
+set top_level [[[$block getTech] findLayer $top_signal_layer] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
+set high {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      dict set high [$net getName] [$layer getName]
+      break
+    }
+  }
+}
+check {[dict size $high] == 0} "no signal wire above $top_signal_layer [lrange $high 0 5]"
 
 # Supply on the M8 and M9 mesh, with block pins on M9
 foreach name {VDD VSS} {
@@ -398,8 +447,8 @@ foreach inst [$block getInsts] {
 }
 check {$loose == 0} "every SE pin driven from scan_en through buffers ($loose not)"
 
-if {$failures > 0} {
-  puts "Floorplan check: $failures failed"
+if {[llength $failed] > 0} {
+  puts "floorplan: FAIL [llength $failed] of $items items: [join $failed {, }]"
   exit 1
 }
-puts "Floorplan check: all passed"
+puts "floorplan: PASS $items items"

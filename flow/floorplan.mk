@@ -1,14 +1,14 @@
 # Floorplan settings
 
-# The outline is derived from the netlist in floorplan.tcl, so no
-# CORE_UTILIZATION or DIE_AREA is given here.
-export FLOORPLAN_UTILIZATION = 0.54
-export FLOORPLAN_ASPECT      = 1.6
-export FLOORPLAN_CORE_MARGIN = 2.16
-export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPT_DIR)/floorplan.tcl
-export FOOTPRINT_TCL         = $(FLOW_SCRIPT_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPT_DIR)/scan_swap.tcl
-export SKIP_REPORT_METRICS   = 1
+# Outline, frozen at RTL freeze
+# floorplan.tcl reports the starting utilization that the netlist gives in it,
+# and the floorplan check fails on any other die.
+export DIE_AREA            = 0 0 196.128 123.120
+export CORE_AREA           = 2.16 2.16 193.968 120.960
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPT_DIR)/floorplan.tcl
+export FOOTPRINT_TCL       = $(FLOW_SCRIPT_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPT_DIR)/scan_swap.tcl
+export SKIP_REPORT_METRICS = 1
 
 # Pins
 export PIN_LAYER_H   = M4

@@ -1,4 +1,4 @@
-# Outline derived from the netlist's cell and macro area
+# Starting utilization of the netlist in the frozen outline
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -24,37 +24,24 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-
-set utilization $::env(FLOORPLAN_UTILIZATION)
-set aspect $::env(FLOORPLAN_ASPECT)
-set margin $::env(FLOORPLAN_CORE_MARGIN)
 set placed_area [expr {$cell_area + $scan_extra + $macro_area}]
-set core_target [expr {$placed_area / $utilization}]
 
-# Die height from (aspect * H - 2m) * (H - 2m) = core area
-set b [expr {2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
-# Core snapped to whole groups of eight rows and to the M5 track and site grid
-set row_step 2.16
-set column_step 0.432
-set core_height [expr {round(($die_height - 2.0 * $margin) / $row_step) * $row_step}]
-set core_width [expr {round(($aspect * $die_height - 2.0 * $margin) / $column_step) * $column_step}]
-set die_width [expr {$core_width + 2.0 * $margin}]
-set die_height [expr {$core_height + 2.0 * $margin}]
+# Outline from the settings
+lassign $::env(DIE_AREA) die_lx die_ly die_ux die_uy
+lassign $::env(CORE_AREA) core_lx core_ly core_ux core_uy
+set die_width [expr {$die_ux - $die_lx}]
+set die_height [expr {$die_uy - $die_ly}]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
 set core_area [expr {$core_width * $core_height}]
+set start_utilization [expr {100.0 * $placed_area / $core_area}]
 
-puts "Floorplan derivation"
+puts "Floorplan outline, frozen"
+puts [format "  die  %.3f x %.3f um, %.1f um2, aspect %.3f" $die_width $die_height \
+  [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
+puts [format "  core %.3f x %.3f um, %.1f um2" $core_width $core_height $core_area]
 puts [format "  standard cells       %9.1f um2" $cell_area]
 puts [format "  scan swap, %5d flops %8.1f um2" $scan_flops $scan_extra]
 puts [format "  macros               %9.1f um2" $macro_area]
 puts [format "  placed total         %9.1f um2" $placed_area]
-puts [format "  core at %.0f%%          %9.1f um2" [expr {$utilization * 100}] $core_target]
-puts [format "  core %.3f x %.3f um, %.1f um2" $core_width $core_height $core_area]
-puts [format "  die  %.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
-puts [format "  utilization at the start %.1f%%" [expr {100.0 * $placed_area / $core_area}]]
-
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-  [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+puts [format "  utilization at the start %.1f%%" $start_utilization]

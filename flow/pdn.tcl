@@ -1,4 +1,4 @@
-# Power grid of M1 rails, M5 and M6 straps, and an M8 and M9 mesh with the block pins
+# Power grid of M1 rails, M5 and M6 straps, and an M8 and M9 mesh whose straps are the block pins
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -6,7 +6,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
-define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
