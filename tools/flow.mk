@@ -185,10 +185,9 @@ $(FLOW_WORK)/eco.done: $(STAMPS)/eco.sha256
 	$(call final_outputs,$(ECO_RESULTS),eco,FLOW_VARIANT=eco)
 	date > $@
 
-check-floorplan: $(PLACED_DEF)
+check-floorplan: $(if $(CHECK_DEF),,$(PLACED_DEF))
 	$(ORFS) OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl \
-	  CHECK_FLOORPLAN_DEF=$(or $(CHECK_FLOORPLAN_DEF),$(FLOW_WORK)/floorplan.def) \
-	  CHECK_DEF=$(or $(CHECK_DEF),$(PLACED_DEF)) run
+	  CHECK_NETLIST=$(abspath $(FLOW_NETLIST)) CHECK_DEF=$(abspath $(or $(CHECK_DEF),$(PLACED_DEF))) run
 
 floorplan-check: check-floorplan
 
