@@ -382,6 +382,12 @@ holds wherever the strobe falls, also in the last symbol of a frame, where the
 boundary that it makes has the same time as the natural one would have had.
 While the timebase is unlocked, commands wait.
 
+A boundary is evaluated as the last period of the symbol before it begins, and
+the applied command's state is taken by every period from the boundary on. A
+strobe that arrives after that evaluation and before the boundary's first
+period does not undo it. The command applied there stays applied, and the
+strobe's own boundary examines the head that follows.
+
 A push into a full queue is refused with the ``QUEUE_FULL`` error. A command
 whose symbol index is not below ``FRAME_SYMS`` is refused with ``BAD_VALUE``.
 Queue reads take priority over pushes for the single macro port; a push waits
@@ -609,3 +615,31 @@ the register tree, so that the macros are clocked with the registers rather
 than ahead of them. The targets are at most 350 ps of insertion delay and 80
 ps of skew over every register and SRAM clock pin at SS, and port registers
 within 5% or 30 ps of the mean arrival.
+
+Verification
+============
+
+The fixed-point model in ``model/`` is the reference. It generates the cases
+in ``tests/cases``, each a stimulus with the tx words, responses and status
+words that the model gives, and its own tests hold it to the worked examples
+of this specification. The testbench runs the cases against the RTL and adds
+directed runs that check the rules above cycle by cycle with a reference of
+its own (``tb/runs.txt`` lists the runs). The sign-off command runs the same
+bench on the RTL, on the synthesized netlist and on the routed netlist, from
+several start states, measures line and branch coverage, and draws mutants
+of the RTL that the bench must catch.
+
+One drawn mutant cannot be caught by any test, and the mutation check proves
+it equivalent. It is the lost reset of the scheduler's ``ssb_open`` register.
+``ssb_open`` is a one-cycle pulse that only the SSB detector reads. Without
+its reset, a compute reset that reaches the logic while the pulse is high
+holds it high through the reset and in the first cycle after it, and the next
+edge clears it as before. The detector ignores it in that cycle, because the
+same reset has cleared the detector's ``running`` flag and the enable bit of
+``SSB_CONTROL``, and a window is requested only by ``ssb_open`` together with
+``running`` while the detector is enabled. The pulse also loads the
+detector's pending index with ``ssb_index``, which is 0 after the reset, and
+every later pulse loads that index again before a window can open from it. So
+no pin differs in any cycle. The ``resets`` run drives compute resets at four
+phases around the pulse, and with the mutant in place the pins matched the
+design's in every cycle.

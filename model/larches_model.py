@@ -384,11 +384,18 @@ class Engine:
                 self._evaluate(0, self.parity, head_only=True)
                 self.period = Period(self, self.cycle, muted, frame_start, symbol_start)
             else:
-                if symbol_start:
-                    self._evaluate(self.symbol, self.parity, head_only=False)
                 self.period = Period(self, self.cycle, muted, frame_start, symbol_start)
                 self.period.open_index = self.pending_open
                 self.pending_open = None
+                # The coming boundary is evaluated as the last period of its symbol begins, so a command
+                # applied there stays applied when a strobe comes first.
+                if self.period_count + 1 >= self.symbol_length:
+                    following = self.symbol + 1
+                    parity = self.parity
+                    if following >= self.registers[FRAME_SYMS]:
+                        following = 0
+                        parity ^= 1
+                    self._evaluate(following, parity, head_only=False)
 
         self._sweep()
 

@@ -128,7 +128,7 @@ def test_late_and_wait():
     late = [entry for entry in engine.log if entry[0] == "late"]
     assert [entry[3] for entry in applied] == [3]
     assert [entry[4] & 0x7FF for entry in late] == [2]
-    assert late[0][1] >= applied[0][1] and late[0][3] == 3
+    assert late[0][1] >= applied[0][1] and late[0][3] == 2
     engine.idle(9 * 8)
     applied = [entry for entry in engine.log if entry[0] == "apply"]
     late = [entry for entry in engine.log if entry[0] == "late"]

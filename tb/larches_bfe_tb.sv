@@ -309,6 +309,10 @@ module larches_bfe_tb;
   int model_symbol;
   bit model_parity;
   int model_symbol_length;
+  int model_boundary_symbol;
+  bit model_boundary_wrap;
+  bit boundary_applied;
+  int sweep_ready;
   int state_config;
   bit state_direction;
   bit state_forward;
@@ -360,6 +364,10 @@ module larches_bfe_tb;
     model_symbol = 0;
     model_parity = 1'b0;
     model_symbol_length = 8;
+    model_boundary_symbol = 0;
+    model_boundary_wrap = 1'b0;
+    boundary_applied = 1'b0;
+    sweep_ready = 0;
     state_config = 0;
     state_direction = 1'b0;
     state_forward = 1'b0;
@@ -389,26 +397,30 @@ module larches_bfe_tb;
     return int'(command[27]) * reg_frame_syms + int'(command[10:0]);
   endfunction
 
-  // Evaluate the queue head for the boundary into (model_symbol, model_parity).
-  function automatic void schedule_boundary(bit head_only);
-    int time_next;
+  // How many symbols the command lies behind the given time, modulo two frames
+  function automatic int command_behind(logic [27:0] command, int symbol, bit parity);
+    int behind;
+    behind = (int'(parity) * reg_frame_syms + symbol - command_time(command)) % (2 * reg_frame_syms);
+    return (behind < 0) ? behind + 2 * reg_frame_syms : behind;
+  endfunction
+
+  // Evaluate the queue head for the boundary into (symbol, parity). The state turns at once,
+  // as the scheduler's does, and the periods take it from the boundary on. Returns 1 when a
+  // command was applied.
+  function automatic bit schedule_boundary(int symbol, bit parity, bit head_only);
     int difference;
     logic [27:0] command;
-    time_next = int'(model_parity) * reg_frame_syms + model_symbol;
     while (command_queue.size() > 0) begin
       command = command_queue[0];
-      difference = (time_next - command_time(command)) % (2 * reg_frame_syms);
-      if (difference < 0) begin
-        difference += 2 * reg_frame_syms;
-      end
-      if (difference == 0) begin
+      difference = command_behind(command, symbol, parity);
+      if (int'(command[10:0]) < reg_frame_syms && difference == 0) begin
         state_config = int'(command[17:11]);
         state_direction = command[18];
         state_forward = command[19];
         void'(command_queue.pop_front());
-        break;
+        return 1'b1;
       end
-      if (difference > reg_frame_syms) begin
+      if (int'(command[10:0]) < reg_frame_syms && difference > reg_frame_syms) begin
         break;
       end
       void'(command_queue.pop_front());
@@ -416,6 +428,21 @@ module larches_bfe_tb;
       if (head_only) begin
         break;
       end
+    end
+    return 1'b0;
+  endfunction
+
+  // During a symbol a head at or before the current symbol is dropped, one every two cycles.
+  function automatic void sweep_queue();
+    logic [27:0] command;
+    if (!model_locked || command_queue.size() == 0 || cycle < sweep_ready) begin
+      return;
+    end
+    command = command_queue[0];
+    if (int'(command[10:0]) >= reg_frame_syms || command_behind(command, model_symbol, model_parity) < reg_frame_syms) begin
+      void'(command_queue.pop_front());
+      sticky_late = 1'b1;
+      sweep_ready = cycle + 2;
     end
   endfunction
 
@@ -508,7 +535,7 @@ module larches_bfe_tb;
     if (model_period + 1 < model_symbol_length) begin
       return 1'b0;
     end
-    return model_symbol + 1 >= reg_frame_syms;
+    return model_boundary_wrap;
   endfunction
 
   function automatic void model_cycle(logic strobe, logic donor_valid, logic [23:0] donor_data,
@@ -519,6 +546,7 @@ module larches_bfe_tb;
     bit head_only;
     bit expected_strobe;
     bit wrap;
+    bit preempted;
     logic read_valid;
     logic [23:0] read_data;
 
@@ -534,14 +562,15 @@ module larches_bfe_tb;
     muted = 1'b0;
     head_only = 1'b0;
     wrap = model_frame_wrap_next();
+    preempted = boundary_applied;
     if (model_locked && natural_phase == 0) begin
       model_period++;
       if (model_period >= model_symbol_length) begin
         model_period = 0;
         boundary = 1'b1;
-        model_symbol++;
-        if (model_symbol >= reg_frame_syms) begin
-          model_symbol = 0;
+        boundary_applied = 1'b0;
+        model_symbol = model_boundary_symbol;
+        if (model_boundary_wrap) begin
           model_parity = !model_parity;
         end
       end
@@ -551,6 +580,13 @@ module larches_bfe_tb;
     if (strobe) begin
       expected_strobe = wrap;
       if (!expected_strobe) begin
+        // A strobe after a boundary's evaluation pre-empts that boundary. The reference keeps a
+        // command applied there, as the scheduler does, and notes the strobe, because the other
+        // reading would drop the command at the strobe instead.
+        if (preempted) begin
+          $display("NOTE clk cycle %0d: the strobe pre-empts a boundary whose evaluation applied a command", cycle);
+        end
+        boundary_applied = 1'b0;
         if (model_locked) begin
           sticky_strobe = 1'b1;
           if (natural_phase != 0 && period_open) begin
@@ -586,11 +622,21 @@ module larches_bfe_tb;
       end
       if (boundary) begin
         model_symbol_length = (model_symbol % reg_half_subframe_syms == 0) ? reg_sym_long_periods : reg_sym_periods;
-        schedule_boundary(head_only);
+      end
+      if (head_only) begin
+        void'(schedule_boundary(0, model_parity, 1'b1));
       end
       open_period();
       period_valid = !muted && state_forward;
+
+      // The coming boundary is evaluated as the symbol's last period begins.
+      if (!muted && model_period + 1 >= model_symbol_length) begin
+        model_boundary_wrap = model_symbol + 1 >= reg_frame_syms;
+        model_boundary_symbol = model_boundary_wrap ? 0 : model_symbol + 1;
+        boundary_applied = schedule_boundary(model_boundary_symbol, model_parity ^ model_boundary_wrap, 1'b0);
+      end
     end
+    sweep_queue();
 
     // pattern checks and sample capture
     if (model_phase >= LANES) begin
@@ -1151,6 +1197,12 @@ module larches_bfe_tb;
         if (word[32]) begin
           requests_sent++;
           packet_words_accepted = 0;
+
+          // A request that ends while rst_n is low, before the reset reaches the fabric domain, is
+          // outstanding at the reset.
+          if (!rst_n) begin
+            request_abort_ok[requests_sent - 1] = 1'b1;
+          end
         end
       end
       ctl_in_valid = 1'b0;
@@ -1948,6 +2000,80 @@ module larches_bfe_tb;
     expect_status("after a compute reset in test mode");
   endtask
 
+  // A one-word request offered on an idle link as rst_n falls. The fabric domain sees the reset
+  // two or three of its edges later, so the word is taken on the first edge as an ordinary transfer,
+  // and the request is answered with ABORTED once the reset ends.
+  task automatic run_reset_edge_request();
+    int id;
+    int accepted;
+    wait_all_responses();
+    fabric_wait(8);
+    sender_gap_percent = 0;
+    @(posedge fabric_clk);
+    accepted = words_accepted;
+    id = send_status_read();
+    @(negedge fabric_clk);
+    hold_compute_reset = 1'b1;
+    fabric_wait(2);
+    if (words_accepted != accepted + 1) begin
+      fail("request offered on an idle link as rst_n fell was not taken on the first fabric edge");
+    end
+    clk_wait(8);
+    hold_compute_reset = 1'b0;
+    sender_gap_percent = 10;
+    wait_response(id);
+    if (!response_aborted[id] || response_count[id] != 1) begin
+      fail($sformatf("request taken as rst_n fell: response %h of %0d words, expected one word %h",
+                     response_word[id][0], response_count[id], ABORTED_WORD));
+    end
+    check_registers("after the request taken as rst_n fell");
+  endtask
+
+  // Compute resets reaching the logic around the cycle in which the scheduler opens an SSB window,
+  // one round for each of four phases of the last period before the window's symbol. The windows
+  // cut by the resets must leave their indices unloaded, and the first window after them must
+  // load its index as usual.
+  task automatic run_window_reset();
+    int id;
+    rx_mode = RX_PATTERN;
+    load_config(70, 0, 9);
+    for (int round = 0; round <= 4; round++) begin
+      id = send_reg_write(REG_SYM_PERIODS, 16);
+      id = send_reg_write(REG_SYM_LONG_PERIODS, 16);
+      id = send_reg_write(REG_HALF_SUBFRAME_SYMS, 4);
+      id = send_reg_write(REG_FRAME_SYMS, 8);
+      id = send_reg_write(REG_SSB_OFFSET, 32'h0000_0400);
+      id = send_reg_write(REG_SSB_CONTROL, 32'h0002_1521);
+      wait_all_responses();
+      start_forwarding(70, 1'b0);
+      id = send_command(command_word(2, 70, 1'b0, 1'b1, 1'b1, 40 + round, 1'b0));
+      expect_code(id, CODE_OK, "window command");
+      wait_all_responses();
+      if (round < 4) begin
+        while (!(model_symbol == 1 && model_period + 1 == model_symbol_length && model_phase == round)) begin
+          @(posedge clk);
+        end
+        hold_compute_reset = 1'b1;
+        clk_wait(6);
+        hold_compute_reset = 1'b0;
+        while (!rst_n) begin
+          @(posedge clk);
+        end
+        @(posedge clk);
+      end
+    end
+
+    // The last window closes at symbol 4, long before the history fills, so it loads a peak of 0.
+    while (model_symbol != 5) begin
+      @(posedge clk);
+    end
+    expect_read(send_simple(OP_SSB_READ, 16'd44), 32'h8000_0000, 32'hFFFF_FFFF, "first window after the resets");
+    for (int index = 40; index < 44; index++) begin
+      expect_read(send_simple(OP_SSB_READ, 16'(index)), 32'h0, 32'hFFFF_FFFF, $sformatf("window cut by a reset, index %0d", index));
+    end
+    expect_status("after the window");
+  endtask
+
   // A compute reset cutting a request, cutting a response, with three responses held back, and held long;
   // then responses held back until both FIFOs fill
   task automatic run_abort();
@@ -2254,7 +2380,56 @@ module larches_bfe_tb;
     end
   endtask
 
-  // Symbol-boundary switching: direction, configuration and forwarding, expected and erroneous strobes
+  // Command for the symbol that lies `offset` symbols from the current one, across frame parities
+  function automatic logic [27:0] command_from_now(int offset, int config_index, bit direction, bit forward);
+    int frame_time;
+    frame_time = (int'(model_parity) * reg_frame_syms + model_symbol + offset) % (2 * reg_frame_syms);
+    if (frame_time < 0) begin
+      frame_time += 2 * reg_frame_syms;
+    end
+    return command_word(frame_time % reg_frame_syms, config_index, direction, forward, 1'b0, 0,
+                        1'(frame_time / reg_frame_syms));
+  endfunction
+
+  task automatic wait_position(int symbol, int period);
+    while (!(model_locked && model_symbol == symbol && model_period == period)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Strobe in the cycle after the model stands at the given symbol, period (-1 for the last) and phase
+  task automatic strobe_after(int symbol, int period, int phase);
+    while (!(model_locked && model_symbol == symbol && model_phase == phase
+             && model_period == ((period < 0) ? model_symbol_length - 1 : period))) begin
+      @(posedge clk);
+    end
+    strobe_phase = (phase + 1) % PERIOD_CYCLES;
+    strobe_request = 1'b1;
+    while (strobe_request) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Pushes meant for a boundary must be answered two periods ahead of its evaluation.
+  function automatic void expect_pushed_before(int symbol, string what);
+    if (model_symbol != symbol || model_period + 3 > model_symbol_length) begin
+      fatal($sformatf("%s: pushes answered at symbol %0d period %0d, too late for the boundary after symbol %0d",
+                      what, model_symbol, model_period, symbol));
+    end
+  endfunction
+
+  // The reference must reach the outcome that the test was written for, or its tx checks prove nothing.
+  function automatic void expect_reference(int config_index, bit direction, bit forward, bit late, string what);
+    if (state_config != config_index || state_direction != direction || state_forward != forward
+        || sticky_late != late || command_queue.size() != 0) begin
+      fail($sformatf("%s: reference state configuration %0d, direction %0d, forward %0d, late %0d, %0d queued; expected %0d, %0d, %0d, %0d, none queued",
+                     what, state_config, state_direction, state_forward, sticky_late, command_queue.size(),
+                     config_index, direction, forward, late));
+    end
+  endfunction
+
+  // Symbol-boundary switching: direction, configuration and forwarding, expected and erroneous strobes,
+  // then late commands ahead of due ones and strobes in the last symbol of a frame
   task automatic run_boundary();
     int id;
     rx_mode = RX_PATTERN;
@@ -2311,6 +2486,129 @@ module larches_bfe_tb;
     wait_periods(10);
     expect_status("after erroneous strobes");
     expect_status("status cleared");
+
+    // The symbols from here on leave room for a full queue of late commands.
+    reset_both();
+    rx_mode = RX_PATTERN;
+    id = send_reg_write(REG_SYM_PERIODS, 24);
+    id = send_reg_write(REG_SYM_LONG_PERIODS, 20);
+    id = send_reg_write(REG_HALF_SUBFRAME_SYMS, 4);
+    id = send_reg_write(REG_FRAME_SYMS, 8);
+    wait_all_responses();
+    run_lookahead();
+    run_last_symbol_slip();
+  endtask
+
+  // Late commands ahead of a due one are swept during the symbol, so the due one is applied at its
+  // boundary however many there are.
+  task automatic run_lookahead();
+    int id;
+
+    // Full queue while unlocked: 63 commands of the frame before the first, then one for symbol 1.
+    // The first strobe drops the head alone, and the sweep of symbol 0 the other 62.
+    $display("look-ahead: 63 late commands ahead of a due one");
+    for (int i = 0; i < 63; i++) begin
+      id = send_command(command_word(1 + i % 7, (i % 2 == 0) ? 45 : 96, 1'(i % 3 == 0), 1'b1, 1'b0, 0, 1'b1));
+      expect_code(id, CODE_OK, $sformatf("late command %0d of a full queue", i));
+    end
+    expect_code(send_command(command_word(1, 77, 1'b1, 1'b1, 1'b0, 0, 1'b0)), CODE_OK, "due command behind 63 late ones");
+    expect_code(send_command(command_word(2, 2, 1'b0, 1'b1, 1'b0, 0, 1'b0)), CODE_QUEUE_FULL, "push into the full queue");
+    wait_all_responses();
+    expect_status("full queue before the first strobe");
+    auto_frame_strobe = 1'b1;
+    issue_strobe(0);
+    wait_position(2, 0);
+    expect_reference(77, 1'b1, 1'b1, 1'b1, "63 late commands ahead of one for symbol 1");
+    expect_status("63 late commands swept, the due one applied");
+
+    // Four commands pushed early in symbol 3: three for symbols already past, one for symbol 4.
+    wait_position(3, 0);
+    $display("look-ahead: three late commands ahead of a due one");
+    id = send_command(command_from_now(-3, 2, 1'b1, 1'b1));
+    id = send_command(command_from_now(-2, 45, 1'b1, 1'b1));
+    id = send_command(command_from_now(-1, 127, 1'b0, 1'b1));
+    id = send_command(command_from_now(1, 96, 1'b0, 1'b1));
+    wait_all_responses();
+    expect_pushed_before(3, "three late commands ahead of one for symbol 4");
+    wait_position(4, 1);
+    expect_reference(96, 1'b0, 1'b1, 1'b1, "three late commands ahead of one for symbol 4");
+    expect_status("three late commands swept, the fourth applied");
+
+    // Three late commands held behind a head that waits for symbol 6. Once it is applied they are
+    // swept back to back in the last period of symbol 5, and the command for symbol 7 is applied.
+    wait_position(5, 0);
+    $display("look-ahead: three late commands behind a waiting head");
+    id = send_command(command_from_now(1, 127, 1'b1, 1'b1));
+    id = send_command(command_from_now(-2, 2, 1'b0, 1'b1));
+    id = send_command(command_from_now(-1, 45, 1'b1, 1'b1));
+    id = send_command(command_from_now(0, 96, 1'b1, 1'b1));
+    id = send_command(command_from_now(2, 45, 1'b0, 1'b1));
+    wait_all_responses();
+    expect_pushed_before(5, "three late commands behind a waiting head");
+    wait_position(7, 1);
+    expect_reference(45, 1'b0, 1'b1, 1'b1, "three late commands behind a waiting head");
+    expect_status("late commands swept after the waiting head");
+  endtask
+
+  // Strobes in the last symbol of a frame, ahead of the frame start that the timebase expects.
+  // The boundary that they make has the time of the natural one, yet only its head is examined.
+  task automatic run_last_symbol_slip();
+    int id;
+    int last;
+    bit parity;
+    int kept_config;
+    bit kept_direction;
+    bit kept_forward;
+    last = reg_frame_syms - 1;
+    auto_frame_strobe = 1'b0;
+
+    // Mid-symbol at phase 4: the command for the last symbol is applied, the one with the same time
+    // again is swept, and the one for symbol 0 heads the queue and acts from the period after the
+    // muted one.
+    wait_position(1, 0);
+    $display("slip: strobe at phase 4 of the last symbol");
+    parity = model_parity;
+    id = send_command(command_from_now(last - 1, 2, 1'b1, 1'b1));
+    id = send_command(command_from_now(last - 1, 127, 1'b0, 1'b1));
+    id = send_command(command_from_now(last, 77, 1'b0, 1'b1));
+    wait_all_responses();
+    expect_status("commands queued for the slip");
+    strobe_after(last, 5, 3);
+    wait_periods(3);
+    expect_reference(77, 1'b0, 1'b1, 1'b1, "strobe at phase 4 of the last symbol");
+    if (model_parity == parity || sticky_strobe != 1'b1) begin
+      fail($sformatf("reference after the slip: parity %0d, strobe error %0d", model_parity, sticky_strobe));
+    end
+    expect_status("strobe at phase 4 of the last symbol");
+    expect_time("strobe at phase 4 of the last symbol");
+
+    // A strobe in the cycle in which the last symbol would begin, after its boundary was evaluated.
+    // It finds the second command for that symbol at the head and drops it alone, and the command
+    // for symbol 0 is then swept as late. The first command repeats the state in force, so the
+    // outcome is the same whether it counts as applied at the pre-empted boundary or as dropped at
+    // the strobe.
+    wait_position(1, 0);
+    $display("slip: strobe as the last symbol begins");
+    parity = model_parity;
+    kept_config = state_config;
+    kept_direction = state_direction;
+    kept_forward = state_forward;
+    id = send_command(command_from_now(last - 1, kept_config, kept_direction, kept_forward));
+    id = send_command(command_from_now(last - 1, 127, 1'b1, 1'b1));
+    id = send_command(command_from_now(last, 96, 1'b1, 1'b1));
+    wait_all_responses();
+    expect_status("commands queued for the slip at the last boundary");
+    strobe_after(last - 1, -1, PERIOD_CYCLES - 1);
+    wait_periods(3);
+    expect_reference(kept_config, kept_direction, kept_forward, 1'b1, "strobe as the last symbol begins");
+    if (model_parity == parity || sticky_strobe != 1'b1) begin
+      fail($sformatf("reference after the slip at the last boundary: parity %0d, strobe error %0d", model_parity,
+                     sticky_strobe));
+    end
+    expect_status("strobe as the last symbol begins");
+    expect_time("strobe as the last symbol begins");
+    wait_periods(30);
+    expect_status("after the slips");
   endtask
 
   // Every opcode and every error code
@@ -2494,7 +2792,12 @@ module larches_bfe_tb;
         reset_both();
         run_control();
       end
-      "resets": run_resets();
+      "resets": begin
+        run_resets();
+        run_reset_edge_request();
+        reset_both();
+        run_window_reset();
+      end
       "abort": run_abort();
       "codebook": begin
         run_codebook();
