@@ -34,6 +34,8 @@ include tools/tools.mk
 -include tools/flow.mk
 -include tools/checks.mk
 -include checks/checks.mk
+-include tools/handoff.mk
+-include checks/views.mk
 
 # The equivalence check takes the last netlist of the layout flow, else the synthesized one. early judges the
 # placed DEF, else the synthesized netlist.
@@ -101,14 +103,20 @@ check:
 	signoff run $(CONFIG) --only $(CHECK_GROUPS) | tee $(BUILD)/check/signoff.log
 
 # Whole sign-off
-# Rebuilds the layout through the ECO stage, runs every sign-off check on it, then the project's own checks on the
-# final database. The sign-off verdict decides the exit status; the own checks report each of their keys.
-SIGNOFF_FLAGS ?=
+# Rebuilds the layout through the ECO stage, runs every sign-off check on it with the figures recorded, then the
+# project's own checks on the final database, their planted faults, and writes and checks the hand-off views. Every step runs; the exit
+# status is nonzero when any of them fails.
+SIGNOFF_FLAGS ?= --record
 
 signoff: eco
 	mkdir -p $(BUILD)/signoff
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/signoff.log
-	$(MAKE) -k checks CHECKS_SPEF=$(FLOW_WORK)/final.spef
+	status=0; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/signoff.log || status=1; \
+	$(MAKE) -k checks CHECKS_SPEF=$(FLOW_WORK)/final.spef || status=1; \
+	$(MAKE) check-faults || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) check-views check-views-faults || status=1; \
+	exit $$status
 
 # Continuous integration
 ci: check synth place equiv early floorplan-check

@@ -1,0 +1,456 @@
+#!/usr/bin/env python3
+"""Agreement of the hand-off views with each other and with the final layout's timing."""
+
+import argparse
+import bisect
+import re
+import sys
+
+KEY = "handoff_views"
+SUPPLY_LAYERS = {"M8", "M9"}
+BLOCKED_LAYERS = {f"M{number}" for number in range(1, 8)}
+
+
+class CheckError(Exception):
+    pass
+
+
+# Ports
+def bus_ports(bits):
+    """{name: (direction, width)} from {bit or port name: direction}, checking that each bus is whole."""
+    buses = {}
+    for name, direction in bits.items():
+        match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+        base, index = (match.group(1), int(match.group(2))) if match else (name, None)
+        buses.setdefault(base, []).append((index, direction))
+    ports = {}
+    for base, members in buses.items():
+        directions = {direction for _, direction in members}
+        indices = sorted(index for index, _ in members if index is not None)
+        if len(directions) != 1:
+            raise CheckError(f"{base} has bits of several directions")
+        if indices and indices != list(range(len(members))):
+            raise CheckError(f"{base} has bits {indices[0]} to {indices[-1]} with gaps or repeats")
+        ports[base] = (directions.pop(), len(indices) if indices else 0)
+    return ports
+
+
+def read_lef(path):
+    text = open(path).read()
+    macro = re.search(r"^\s*MACRO\s+(\S+)", text, re.M)
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    if not macro or not size:
+        raise CheckError(f"{path} has no MACRO with a SIZE")
+    pins = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        body = match.group(2)
+        direction = re.search(r"DIRECTION\s+(\w+)", body)
+        use = re.search(r"USE\s+(\w+)", body)
+        pins[match.group(1)] = {
+            "direction": direction.group(1).lower() if direction else "",
+            "use": use.group(1).upper() if use else "SIGNAL",
+            "layers": set(re.findall(r"LAYER\s+(\S+)\s*;", body)),
+            "rects": [tuple(float(value) for value in rect) for rect in re.findall(
+                r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;", body)],
+        }
+    obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.M | re.S)
+    blocked = set(re.findall(r"LAYER\s+(\S+)\s*;", obstruction.group(1))) if obstruction else set()
+    return macro.group(1), (float(size.group(1)), float(size.group(2))), pins, blocked
+
+
+def read_netlist(path):
+    """The top module's name and {port: (direction, width)}."""
+    ports = {}
+    with open(path) as handle:
+        text = handle.read(1 << 20)
+    module = re.search(r"\bmodule\s+(\S+)\s*\((.*?)\);(.*?)\b(?:wire|endmodule)\b", text, re.S)
+    if not module:
+        raise CheckError(f"{path}: no module header")
+    for direction, msb, lsb, names in re.findall(
+            r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", module.group(3), re.M):
+        width = abs(int(msb) - int(lsb)) + 1 if msb else 0
+        for name in names.split(","):
+            ports[name.strip()] = (direction, width)
+    return module.group(1), ports
+
+
+def read_die(path):
+    units = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match and units:
+                x0, y0, x1, y1 = (int(value) for value in match.groups())
+                return (x1 - x0) / units, (y1 - y0) / units
+            if line.startswith("COMPONENTS"):
+                break
+    raise CheckError(f"{path}: no DIEAREA with units before the components")
+
+
+# Liberty
+def liberty_tokens(text):
+    pattern = re.compile(r'/\*.*?\*/|"(?:[^"\\]|\\.)*"|\\\n|[(){}:;,]|[^\s(){}:;,"]+', re.S)
+    for token in pattern.findall(text):
+        if token.startswith("/*") or token == "\\\n":
+            continue
+        yield token
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attributes = {}
+        self.groups = []
+
+    def find(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def parse_liberty(path):
+    tokens = list(liberty_tokens(open(path).read()))
+    position = 0
+
+    def arguments():
+        nonlocal position
+        values = []
+        position += 1
+        while tokens[position] != ")":
+            if tokens[position] != ",":
+                values.append(tokens[position].strip('"'))
+            position += 1
+        position += 1
+        return values
+
+    def body(group):
+        nonlocal position
+        while tokens[position] != "}":
+            name = tokens[position]
+            position += 1
+            if tokens[position] == ":":
+                position += 1
+                value = []
+                while tokens[position] != ";":
+                    value.append(tokens[position].strip('"'))
+                    position += 1
+                position += 1
+                group.attributes[name] = " ".join(value)
+            elif tokens[position] == "(":
+                values = arguments()
+                if tokens[position] == "{":
+                    position += 1
+                    child = Group(name, values)
+                    body(child)
+                    group.groups.append(child)
+                else:
+                    group.attributes[name] = values
+                    if tokens[position] == ";":
+                        position += 1
+            else:
+                raise CheckError(f"{path}: unexpected {tokens[position]!r} after {name}")
+        position += 1
+
+    if tokens[0] != "library" or tokens[1] != "(":
+        raise CheckError(f"{path} is no Liberty library")
+    position = 1
+    library = Group("library", arguments())
+    position += 1
+    body(library)
+    return library
+
+
+class LibertyView:
+    def __init__(self, path):
+        self.path = path
+        library = parse_liberty(path)
+        self.templates = {group.args[0]: group for group in library.find("lu_table_template")}
+        cells = library.find("cell")
+        if len(cells) != 1:
+            raise CheckError(f"{path} holds {len(cells)} cells, not one")
+        cell = cells[0]
+        self.name = cell.args[0]
+        self.pins = {}
+        bits = {}
+        for pin in cell.find("pin"):
+            self.pins[pin.args[0]] = pin
+            bits[pin.args[0]] = pin.attributes.get("direction", "")
+        for bus in cell.find("bus"):
+            for pin in bus.find("pin"):
+                self.pins[pin.args[0]] = pin
+                bits[pin.args[0]] = pin.attributes.get("direction", bus.attributes.get("direction", ""))
+        self.ports = bus_ports(bits)
+        self.supplies = {pin.args[0] for pin in cell.find("pg_pin")}
+
+    def table(self, group, values):
+        template = self.templates.get(group.args[0]) if group.args and group.args[0] != "scalar" else None
+        rows = [[float(value) for value in row.split(",")] for row in group.attributes["values"]]
+        if template is None:
+            return rows[0][0]
+        variables = [template.attributes.get(f"variable_{number}") for number in (1, 2)]
+        indices = []
+        for number in (1, 2):
+            index = group.attributes.get(f"index_{number}", template.attributes.get(f"index_{number}"))
+            indices.append([float(value) for value in index[0].split(",")] if index else None)
+        if variables[1] is None:
+            return interpolate(indices[0], rows[0] if len(rows) == 1 else [row[0] for row in rows],
+                               values[variables[0]])
+        column = [interpolate(indices[1], row, values[variables[1]]) for row in rows]
+        return interpolate(indices[0], column, values[variables[0]])
+
+    def arcs(self, port, clock, kind, tables, values):
+        pin = self.pins.get(port)
+        if pin is None:
+            raise CheckError(f"{self.path} has no pin {port}")
+        found = []
+        for timing in pin.find("timing"):
+            if timing.attributes.get("timing_type") != kind or timing.attributes.get("related_pin") != clock:
+                continue
+            found += [self.table(group, values) for group in timing.groups if group.kind in tables]
+        if not found:
+            raise CheckError(f"{self.path}: {port} has no {kind} arc from {clock}")
+        return found
+
+    def capacitance(self, port):
+        return float(self.pins[port].attributes.get("capacitance", 0))
+
+
+def interpolate(index, values, x):
+    if len(index) == 1:
+        return values[0]
+    at = min(max(bisect.bisect_right(index, x) - 1, 0), len(index) - 2)
+    x0, x1 = index[at], index[at + 1]
+    return values[at] + (values[at + 1] - values[at]) * (x - x0) / (x1 - x0)
+
+
+# Timing of the final layout
+def read_paths(path):
+    """{(port, delay): lines of its path} from the report of checks/views.tcl."""
+    paths = {}
+    current = None
+    for line in open(path):
+        match = re.match(r"Port (\S+) (input|output) (max|min)$", line.strip())
+        if match:
+            current = (match.group(1), match.group(3))
+            paths[current] = []
+        elif current:
+            paths[current].append(line.rstrip("\n"))
+    return paths
+
+
+def path_figures(lines, port):
+    rows = []
+    arrival = None
+    for line in lines:
+        match = re.match(r"\s*(-?[\d.]+)\s+(-?[\d.]+)\s+(?:[\^v]\s+)?(\S.*)$", line)
+        if match:
+            rows.append((float(match.group(1)), float(match.group(2)), match.group(3).strip()))
+            continue
+        match = re.match(r"\s*(-?[\d.]+)\s+data arrival time", line)
+        if match and arrival is None:
+            arrival = float(match.group(1))
+            rows.append((None, arrival, "data arrival time"))
+    if arrival is None:
+        raise CheckError(f"no timed path through {port}")
+    split = next(number for number, row in enumerate(rows) if row[2] == "data arrival time")
+    launch, capture = rows[:split], rows[split + 1:]
+
+    def first(part, pattern):
+        for delay, time, text in part:
+            match = re.fullmatch(pattern, text)
+            if match:
+                return delay, time, match
+        return None
+
+    edge = first(launch, r"clock (\S+) \((rise|fall) edge\)")
+    at_port = first(launch, re.escape(port) + r" \((in|out)\)")
+    if not edge or not at_port:
+        raise CheckError(f"path through {port} has no launching edge or no port line")
+    figures = {"launch_clock": edge[2].group(1), "launch_edge": edge[1], "arrival": arrival, "port": at_port[1]}
+    capture_edge = first(capture, r"clock (\S+) \((rise|fall) edge\)")
+    network = first(capture, r"clock network delay \(\w+\)")
+    pessimism = first(capture, r"clock reconvergence pessimism")
+    check = first(capture, r"library (setup|hold) time")
+    if capture_edge and network and check:
+        figures.update(capture_clock=capture_edge[2].group(1), capture_clock_arrival=network[0] + (
+            pessimism[0] if pessimism else 0.0), check=check[0])
+    return figures
+
+
+def read_constraints(path):
+    text = open(path).read()
+    if re.search(r"^\s*source\b", text, re.M) or "$" in re.sub(r"#.*", "", text):
+        raise CheckError(f"{path} sources a file or uses a variable")
+    derates = dict(((side, kind), float(value)) for side, kind, value in re.findall(
+        r"^set_timing_derate -(early|late) -(cell_delay|net_delay) ([\d.]+)\s*$", text, re.M))
+    load = re.search(r"^set_load ([\d.]+) \[all_outputs\]", text, re.M)
+    factors = {}
+    for side in ("early", "late"):
+        cell, net = derates.get((side, "cell_delay")), derates.get((side, "net_delay"))
+        if cell is None or cell != net:
+            raise CheckError(f"{path}: no single {side} derate of cells and nets")
+        factors[side] = cell
+    if not load:
+        raise CheckError(f"{path}: no set_load on all outputs")
+    return factors, float(load.group(1))
+
+
+def compare_timing(view, corner, report, ports, derates, load, tolerance):
+    """Rows of (corner, port, figure, Liberty, layout), and the problems found."""
+    rows, problems = [], []
+    paths = read_paths(report)
+    for port in ports:
+        for delay in ("max", "min"):
+            if (port, delay) not in paths:
+                raise CheckError(f"{report} has no {delay} path through {port}")
+            figures = path_figures(paths[(port, delay)], port)
+            direction = view.ports.get(re.sub(r"\[\d+\]$", "", port), ("", 0))[0]
+            factor = 1.0
+            if direction == "input":
+                if "check" not in figures:
+                    raise CheckError(f"{corner} {delay} path from {port} ends at no register check")
+                clock = figures["capture_clock"]
+                data = figures["arrival"] - figures["port"]
+                if delay == "max":
+                    figure = "setup"
+                    layout = data - figures["capture_clock_arrival"] - figures["check"]
+                    model = max(view.arcs(port, clock, "setup_rising", ("rise_constraint", "fall_constraint"), {
+                        "related_pin_transition": 0.0, "constrained_pin_transition": 0.0}))
+                else:
+                    figure = "hold"
+                    layout = figures["capture_clock_arrival"] + figures["check"] - data
+                    model = max(view.arcs(port, clock, "hold_rising", ("rise_constraint", "fall_constraint"), {
+                        "related_pin_transition": 0.0, "constrained_pin_transition": 0.0}))
+            elif direction == "output":
+                clock = figures["launch_clock"]
+                layout = figures["arrival"] - figures["launch_edge"]
+                values = {"input_net_transition": 0.0, "related_pin_transition": 0.0,
+                          "total_output_net_capacitance": view.capacitance(port) + load}
+                arcs = view.arcs(port, clock, "rising_edge", ("cell_rise", "cell_fall"), values)
+                # The model's delay arcs carry no derate: the timer that reads them applies its own, while the
+                # checks come derated. The layout's derates are applied here, as a top with the same ones would.
+                if delay == "max":
+                    figure, model, factor = "clock to output, late", max(arcs), derates["late"]
+                else:
+                    figure, model, factor = "clock to output, early", min(arcs), derates["early"]
+            else:
+                raise CheckError(f"{port} is no signal port of {view.path}")
+            rows.append((corner, port, figure, model, factor, layout))
+            if abs(model * factor - layout) > tolerance:
+                problems.append(f"{corner} {port} {figure}: Liberty {model * factor:.1f} ps, layout {layout:.1f} ps")
+    return rows, problems
+
+
+def named(pairs):
+    result = {}
+    for pair in pairs:
+        name, path = pair.split("=", 1)
+        result[name] = path
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--supply-netlist", required=True)
+    parser.add_argument("--def", dest="layout", required=True, help="the final layout's DEF")
+    parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE")
+    parser.add_argument("--timing", action="append", default=[], metavar="CORNER=REPORT",
+                        help="report of checks/views.tcl at that corner")
+    parser.add_argument("--sdc", required=True, help="the standalone functional constraints")
+    parser.add_argument("--ports", nargs="+", required=True)
+    parser.add_argument("--tolerance", type=float, default=3.0)
+    args = parser.parse_args()
+
+    problems = []
+    try:
+        libraries, reports = named(args.liberty), named(args.timing)
+        if not libraries or set(libraries) != set(reports):
+            raise CheckError("each corner needs a Liberty view and a timing report")
+        macro, size, pins, blocked = read_lef(args.lef)
+        die = read_die(args.layout)
+        views = {corner: LibertyView(path) for corner, path in libraries.items()}
+        module, netlist = read_netlist(args.netlist)
+        supply_module, supply_netlist = read_netlist(args.supply_netlist)
+        derates, load = read_constraints(args.sdc)
+
+        names = {"LEF": macro, "netlist": module, "supply netlist": supply_module}
+        names.update({f"{corner} Liberty": view.name for corner, view in views.items()})
+        if len(set(names.values())) != 1:
+            problems.append("block names differ: " + ", ".join(f"{name} in the {view}" for view, name in names.items()))
+
+        # Ports of every view
+        lef_signals = bus_ports({name: pin["direction"] for name, pin in pins.items()
+                                 if pin["use"] not in ("POWER", "GROUND")})
+        lef_supplies = {name for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
+        signal_views = {"LEF": lef_signals, "netlist": netlist,
+                        "supply netlist": {name: port for name, port in supply_netlist.items()
+                                           if name not in lef_supplies}}
+        signal_views.update({f"{corner} Liberty": view.ports for corner, view in views.items()})
+        for name, ports in signal_views.items():
+            for port in sorted(set(lef_signals) | set(ports)):
+                if port not in ports:
+                    problems.append(f"{name} lacks port {port}")
+                elif port not in lef_signals:
+                    problems.append(f"LEF lacks port {port} of the {name}")
+                elif ports[port] != lef_signals[port]:
+                    problems.append(f"{port} is {ports[port][0]} of width {ports[port][1]} in the {name}, "
+                                    f"{lef_signals[port][0]} of width {lef_signals[port][1]} in the LEF")
+        supply_ports = {name for name, port in supply_netlist.items() if port[0] == "inout"}
+        if not lef_supplies:
+            problems.append("LEF has no supply pin")
+        if supply_ports != lef_supplies:
+            problems.append(f"supply pins {sorted(lef_supplies)} in the LEF, {sorted(supply_ports)} in the supply netlist")
+        for corner, view in views.items():
+            if view.supplies != lef_supplies:
+                problems.append(f"supply pins {sorted(view.supplies)} in the {corner} Liberty")
+
+        # Abstract
+        for name in sorted(lef_supplies):
+            if not SUPPLY_LAYERS <= pins[name]["layers"]:
+                problems.append(f"supply pin {name} lies on {sorted(pins[name]['layers'])}, not on M8 and M9")
+        for name in sorted(name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")):
+            rects = pins[name]["rects"]
+            if not rects or not all(rect[0] <= 0 or rect[1] <= 0 or rect[2] >= size[0] or rect[3] >= size[1]
+                                    for rect in rects):
+                problems.append(f"pin {name} does not lie on the block's edge")
+        if blocked != BLOCKED_LAYERS:
+            problems.append(f"obstructions on {sorted(blocked)}, not on M1 to M7")
+        if abs(size[0] - die[0]) > 0.0005 or abs(size[1] - die[1]) > 0.0005:
+            problems.append(f"LEF size {size[0]:g} x {size[1]:g} um, die {die[0]:g} x {die[1]:g} um")
+
+        # Timing
+        rows = []
+        for corner, view in views.items():
+            corner_rows, corner_problems = compare_timing(view, corner, reports[corner], args.ports, derates, load,
+                                                          args.tolerance)
+            rows += corner_rows
+            problems += corner_problems
+    except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
+        print(f"{KEY}: FAIL could not check the views: {error}")
+        return 1
+
+    print(f"{'corner':6} {'port':18} {'figure':24} {'Liberty':>9} {'derate':>6} {'layout':>9} {'diff':>6}")
+    for corner, port, figure, model, factor, layout in rows:
+        print(f"{corner:6} {port:18} {figure:24} {model:9.2f} {factor:6.2f} {layout:9.2f} {model * factor - layout:6.2f}")
+    for problem in problems:
+        print(f"problem: {problem}")
+
+    worst = max(rows, key=lambda row: abs(row[3] * row[4] - row[5]))
+    if problems:
+        more = f" and {len(problems) - 3} more" if len(problems) > 3 else ""
+        print(f"{KEY}: FAIL {'; '.join(problems[:3])}{more}")
+        return 1
+    bits = sum(max(width, 1) for _, width in lef_signals.values())
+    print(f"{KEY}: PASS {len(lef_signals)} signal ports ({bits} bits) and {len(lef_supplies)} supply pins agree in "
+          f"LEF, netlists and {len(views)} Liberty views; LEF size {size[0]:g} x {size[1]:g} um is the die; "
+          f"{len(rows)} figures at {len(args.ports)} ports within {args.tolerance:g} ps of the layout (worst "
+          f"{abs(worst[3] * worst[4] - worst[5]):.1f} ps, {worst[0]} {worst[1]} {worst[2]})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
