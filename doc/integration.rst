@@ -1,0 +1,224 @@
+==============================
+Larches-BFE integration notes
+==============================
+
+Larches-BFE is a flat hard macro of 196.128 by 123.120 um. It relays the
+sample streams of the repeater between the donor and access sides, weighting
+eight streams at a time with a codebook that the base station loads over the
+control link, and it switches beams at symbol boundaries on the commands in its
+queue. This note is what the chip team needs to place it, feed it and close
+the top around it. Figures name the run that measured them (``runs/``).
+The views themselves are built with ``make handoff`` (see the README).
+
+Outline and pins
+================
+
+The block's origin is its lower-left corner. Signal pins stand on the die edge,
+on M4 on the west and east edges and on M5 on the north and south edges, at a
+pitch of 0.96 um and on the routing tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - M4
+     - ``donor_rx_valid``, ``donor_rx_data[23:0]``, ``donor_tx_valid``,
+       ``donor_tx_data[23:0]``, centred on the two west codebook banks
+   * - east
+     - M4
+     - the same for ``access_*``, centred on the two east banks
+   * - north
+     - M5
+     - ``fabric_clk``, ``fabric_rst_n``, ``frame_strobe``, ``ctl_in_*``,
+       ``ctl_out_*``, centred on the edge
+   * - south, west end
+     - M5
+     - ``clk`` at 3.16 um from the south-west corner, then ``rst_n``,
+       ``test_mode``, ``scan_en``
+   * - south, centre
+     - M5
+     - ``scan_in[15:0]`` and ``scan_out[15:0]``, each input beside its
+       chain's output, under the lane array
+
+``clk`` enters at the south-west corner, and the top should bring it there
+from the same side. The tree inside the block starts at that pin.
+The table gives the latency from the ``clk`` pin to the block's
+registers, which the top balances its own registers against.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival at the port registers
+     - Latest register or SRAM clock pin
+     - Run
+   * - ``clk``
+     - SS
+     - 225.4 ps
+     - 271.5 ps
+     - r05
+   * - ``clk``
+     - FF
+     - 137.2 ps
+     -
+     - r05
+   * - ``fabric_clk``
+     - SS
+     - 93.3 ps
+     -
+     - r05
+
+The Liberty views carry these latencies in their arcs, so a top timed with
+them needs no extra latency for the block.
+
+Resets and bring-up
+===================
+
+Both resets are active low and asynchronous at the pins, and each is
+synchronized inside the block. ``rst_n`` resets the ``clk`` side (registers,
+timebase, queue and forwarding), and ``fabric_rst_n`` the control link. The
+codebook, the shift table and the SSB averages survive both. The table of
+what each reset alone does is in the specification (Clocks, resets and test).
+
+The top brings the block up in this order:
+
+#. Start both clocks and hold both resets for at least four cycles of the
+   slower clock, ``fabric_clk``.
+#. Release ``fabric_rst_n`` and ``rst_n``, in either order. The control link
+   accepts requests once ``ctl_in_ready`` is high.
+#. Load the codebook and shift table, set the timing registers, and push the
+   first commands.
+#. Send the first ``frame_strobe``. The timebase locks on it, and forwarding
+   starts with the first command that is applied.
+
+A compute reset alone stops forwarding at once and answers every request still
+outstanding with ``ABORTED``. A fabric reset alone drops the link's requests
+in flight and leaves forwarding running.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 0.7 V. Its supply pins
+are the straps of an M8 and M9 mesh, 1.6 um wide at a pitch of 10.8 um,
+``VDD`` and ``VSS`` side by side, with M8 horizontal and M9 vertical. The top
+connects its own M9 grid or bumps to the M9 straps; the M8 straps are pins too,
+for a top whose grid lands on M8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - power on the workload at TT, of it in the SRAMs
+     - 46.6 mW, 31.6 mW
+     - r05
+   * - mean supply current on the workload
+     - 66.5 mA
+     - r05
+   * - static IR drop inside the block, of the 3% budget
+     - 1.25% (8.7 mV)
+     - r05
+
+The drop is measured with the supply held ideal at the block's M9 pins, so
+the top's own drop comes on top of it.
+
+Routing over the block
+======================
+
+The block uses M1 to M7 for its own signals and power, and its abstract
+blocks those layers over the whole die. The top may route over the block on
+M8 and M9 between the block's straps, keeping the layers' spacing to them. The
+gaps are about 6 um wide on both layers. Nothing else of the block lies on M8
+or M9.
+
+The block needs no keep-out outside its outline. The sample-bus pins face
+the top's data paths on the west and east, so the top's repeaters for them
+should sit beside those edges.
+
+Port budgets
+============
+
+The port delays assume a ``BUFx2_ASAP7_75t_L`` driving every input and a
+5 fF load on every output. Each is taken against the mean clock arrival of the
+port's registers inside the block, as in the table above, and leaves the rest
+of the period to the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+   * - ``donor_*``, ``access_*``, ``frame_strobe``
+     - ``clk`` (904.224 ps)
+     - 360 / 0 ps
+     - 360 / 0 ps
+   * - ``ctl_in_*``, ``ctl_out_*``
+     - ``fabric_clk`` (4069.01 ps)
+     - 1800 / 0 ps
+     - 1800 / 0 ps
+   * - ``rst_n``, ``fabric_rst_n``
+     - none
+     - bounded to 904.224 ps, not timed for hold
+     -
+
+The scan ports take the budget of their chain's clock in the functional mode,
+and 2,000 ps at 100 MHz in the shift mode.
+
+The timing models (``lib/larches_bfe_ss.lib``, ``_ff`` and ``_tt``) were each
+written with one corner loaded and without a driving cell on the ports. Their
+setup and hold arcs carry the block's 5% on-chip-variation derates, but the
+clock-to-output arcs do not. A top that times with the same 5% derates on
+cells and nets reproduces the block's own figures. Without them, the early
+clock-to-output at SS reads about 19 ps later than the layout gives, which
+hides hold misses at the receiving registers. The models leave out the
+clock-crossing bounds inside the block, which are closed there. The
+standalone constraints in ``sdc/`` give each port delay as a plain number for
+one corner, with the clock arrival it was taken against in a comment.
+
+Scan
+====
+
+Scan is full, with 16 chains of scan flip-flops whose outputs are inverted
+(the kit's scan flip-flop has only ``QN``), so a chain of odd length delivers
+its pattern inverted. Chains 0 to 14 shift on ``clk``, chain 15 on
+``fabric_clk``. Set ``test_mode`` and ``scan_en`` high to shift at up to
+100 MHz. ``test_mode`` also bypasses the reset synchronizers, so that
+``rst_n`` and ``fabric_rst_n`` act at once, and holds every SRAM disabled.
+Tie both low in operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flip-flops)
+   * - 0 to 14
+     - ``clk``
+     - 484 or 485
+   * - 15
+     - ``fabric_clk``
+     - 616
+
+Forwarding delay
+================
+
+Every output stream leaves exactly 16 ``clk`` cycles after its input slot was
+on the rx pins (14.47 ns). The base station should be told this delay for
+the repeater's timing advance. It holds for every period, whatever the
+configuration.
+
+Estimates
+=========
+
+The SRAM macros have typical-corner views only. Their timing at SS and FF is
+the typical figure with a 10% derate each way, and their power is what the
+typical view states. So the SRAM paths' slack, the block's power and the IR
+drop are estimates, and the Liberty views' arcs through the SRAMs are as good
+as that derate.
