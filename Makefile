@@ -36,6 +36,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include tools/handoff.mk
 -include checks/views.mk
+-include flow/paths.mk
 
 # The equivalence check takes the last netlist of the layout flow, else the synthesized one. early judges the
 # placed DEF, else the synthesized netlist.
