@@ -4,10 +4,13 @@ Larches-BFE design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again later by a second reading of the plan.
-Each row is a case that fails on the plan as first written, the fix now in
+After RTL freeze the repository itself was read once more (closure review).
+Each row is a case that fails on the design as first written, the fix now in
 :doc:`spec`, and the test or run that shows the fix. The state column says
-what has been run: bench results are from the whole sign-off run r05, and
-layout figures name their record in ``runs/``.
+what has been run: bench results are from the whole sign-off run r06, which
+ran every bench run on the RTL and, from four start states each, on the
+synthesized and the routed netlist, and layout figures name their record in
+``runs/``.
 
 First review
 ============
@@ -29,7 +32,8 @@ First review
      - Codebook writes take the phase-0 address cycle, in which no bank is
        read. The codebook asserts that a read and a write never meet.
      - Bench run ``test=codebook``: writes to the bank and the
-       configuration in use during forwarding, same and new values. Passes.
+       configuration in use during forwarding, same and new values. Passes
+       (r06).
    * - R2
      - high
      - One lane-array clock gate at phase 8 removes the edge at which four
@@ -39,7 +43,7 @@ First review
      - Each lane stage is gated by the valid bit of the slot at that stage.
        Forward enable travels with the period.
      - Bench runs ``test=workload`` (bit-exact, forward enable toggled at a
-       boundary) and ``test=boundary``. Pass.
+       boundary) and ``test=boundary``. Pass (r06).
    * - R3
      - medium
      - With 16 cycles of latency, tx stream ``s`` is at phase
@@ -47,15 +51,15 @@ First review
        every stream.
      - tx stream ``s`` at phase ``(s + 7) mod 9``, idle at phase 6 with
        eight lanes.
-     - The bench's tx monitor, in every run. Passes.
+     - The bench's tx monitor, in every run. Passes (r06).
    * - R4
      - high
      - The kit's models OR a write into the old word and drive X while not
        enabled, so rewriting 0x7F to 0x80 stores 0xFF.
      - Overwrite models for each macro type in ``sim/``, named in the sign-off
        configuration.
-     - Bench runs ``test=rewrite`` and ``test=ssb``. Pass on the RTL;
-       netlists not simulated yet.
+     - Bench runs ``test=rewrite`` and ``test=ssb``. Pass on the RTL and
+       on the synthesized and routed netlists with these models (r06).
    * - R5
      - high
      - One trunk drove 16 lane copies plus a scan-in pin, and the bank-select
@@ -72,7 +76,7 @@ First review
        phase, so most resets would never forward.
      - The first strobe loads phase 0 and symbol 0 without a check and locks.
      - Bench run ``test=lock``: reset released at each of the nine offsets.
-       Passes.
+       Passes (r06).
    * - R7
      - medium
      - Decimating to 15.36 Msps keeps 7.68 MHz about the carrier centre, so an
@@ -80,7 +84,7 @@ First review
      - A complex mixer with an NCO set by ``SSB_OFFSET`` ahead of each
        decimator, in the RTL and both models.
      - Bench run ``test=ssb``: SSB 17.28 MHz off centre at known indices.
-       Passes.
+       Passes (r06).
    * - R8
      - high
      - The planned stage contents leave the lane stages' slacks spread over
@@ -114,7 +118,8 @@ First review
        reset, so synchronous resets never act.
      - Every clock gate's enable is ORed with its domain's synchronous reset.
      - Bench run ``test=resets`` with a request in the first cycle after
-       each reset (passes), and the four-state reset script.
+       each reset, and the four-state reset script (``make check-x-reset``).
+       Both pass (r06).
    * - R12
      - high
      - A compute reset in mid-request makes the decoder take a data word as a
@@ -122,7 +127,7 @@ First review
      - Framing tracked in the fabric domain; a cut request is dropped and
        answered with ``ABORTED``, a cut response is closed by an aborted word.
      - Bench run ``test=abort``: compute reset after word 2 of a codebook
-       write and after word 0 of a response. Passes.
+       write and after word 0 of a response. Passes (r06).
 
 Second review
 =============
@@ -144,9 +149,9 @@ Second review
        lands in word 0.
      - Each reset synchronizer is followed by two plain flip-flops, so the
        reset that the logic sees asserts on a clock edge and is timed.
-     - The reset tail is timed in both modes like any register path (the
-       early sign-off run holds it constrained); bench run ``test=resets``
-       passes.
+     - The reset tail is timed in both modes like any register path, and
+       the whole sign-off's crossing and slack checks pass on it; bench run
+       ``test=resets`` passes (r06).
    * - S2
      - high
      - Three one-word requests accepted whole, with ``ctl_out_ready`` low,
@@ -155,7 +160,7 @@ Second review
      - The fabric domain counts outstanding requests and answers each with
        ``ABORTED`` after a compute reset.
      - Bench run ``test=abort``: three responses held back, then three
-       ``ABORTED`` words. Passes.
+       ``ABORTED`` words. Passes (r06).
    * - S3
      - high
      - A command that reaches the queue just after its symbol began waits a
@@ -163,7 +168,8 @@ Second review
      - Bit 27 carries the frame parity. Tags are compared modulo two frames,
        and a head command up to one frame old is dropped with
        ``COMMAND_LATE``.
-     - Bench run ``test=boundary`` (a late command). Passes.
+     - Bench run ``test=boundary`` (a late command). Passes (r06). Late
+       commands are now also swept during the symbol (F1).
    * - S4
      - medium
      - A strobe on phase 0 at the wrong symbol had no defined effect, so
@@ -171,7 +177,7 @@ Second review
      - Every strobe loads phase 0 and symbol 0. Once locked, a strobe that is
        not at the expected frame start sets ``STROBE_ERROR``.
      - Bench runs ``test=pattern`` and ``test=boundary`` (erroneous
-       strobes). Pass.
+       strobes, and strobes in the last symbol of a frame). Pass (r06).
    * - S5
      - medium
      - The SSB window had no defined end, and the PSS peak comes after its
@@ -179,7 +185,7 @@ Second review
      - A window lasts the two symbols from its command's boundary, latches its
        index when it opens, and later commands neither close nor extend it.
      - Bench run ``test=ssb`` (two windows on one index, one window
-       command while a window is open). Passes.
+       command while a window is open). Passes (r06).
    * - S6
      - medium
      - An off-phase strobe starts a period whose slot 0 reloads the
@@ -187,4 +193,4 @@ Second review
      - An off-phase strobe cancels the period that it interrupts. Its tx slots
        stay idle, and earlier periods leave whole.
      - Bench run ``test=pattern``: the cancelled period's tx slots stay idle.
-       Passes.
+       Passes (r06).

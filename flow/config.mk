@@ -8,8 +8,8 @@ export DESIGN_NICKNAME = larches_bfe
 export PLATFORM        = asap7
 
 # Libraries and corners
-# LVT comes first, because the platform takes the first flavour for taps, ties,
-# hold buffers and the clock tree.
+# LVT comes first, because the platform takes the first flavour for taps, ties
+# and the clock tree. Hold repair picks the slower RVT buffers by itself.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
