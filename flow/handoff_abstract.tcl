@@ -3,38 +3,21 @@
 read_db $::env(HANDOFF_DB)
 set block [ord::get_db_block]
 
-# Supply pins on M8
-# The grid may have made its block pins on M9 alone. Every M8 strap of VDD and VSS then becomes a pin shape as well,
-# so that a top whose grid lands on M8 can join the mesh there. This copy of the database is never written back.
+# Supply pins on M8 and M9
+# The power grid makes its M8 and M9 straps the block pins. A database without them would give an abstract that a
+# top can't join.
 foreach name {VDD VSS} {
-  set bterm [$block findBTerm $name]
-  set on_m8 0
-  foreach bpin [$bterm getBPins] {
+  set layers {}
+  foreach bpin [[$block findBTerm $name] getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] eq "M8"} {
-        set on_m8 1
-      }
+      lappend layers [[$box getTechLayer] getName]
     }
   }
-  if {$on_m8} {
-    continue
-  }
-  set bpin [odb::dbBPin_create $bterm]
-  set count 0
-  foreach swire [[$block findNet $name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} {
-        continue
-      }
-      odb::dbBox_create $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      incr count
+  foreach layer {M8 M9} {
+    if {$layer ni $layers} {
+      error "$name has no pin shape on $layer"
     }
   }
-  if {$count == 0} {
-    error "$name has no M8 strap to make a pin of"
-  }
-  $bpin setPlacementStatus FIRM
-  puts "$name: $count M8 straps added as pin shapes"
 }
 
 write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_RAW_LEF)
