@@ -66,7 +66,6 @@ handoff:
 	@echo "Abstract and supply netlist"
 	$(call handoff_run,abstract,handoff_abstract.tcl,HANDOFF_RAW_LEF=$(HANDOFF_WORK)/$(TOP)_raw.lef \
 	  HANDOFF_LEF=$(HANDOFF_OUT)/lef/$(TOP).lef HANDOFF_SUPPLY_NETLIST=$(HANDOFF_OUT)/netlist/$(TOP)_supply.v)
-	-grep -E 'M8 straps' $(HANDOFF_WORK)/abstract.log
 
 	@echo "Parasitics and timing models, one session a corner"
 	$(call corner_views,ss,slow)
