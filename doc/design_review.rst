@@ -69,7 +69,7 @@ First review
      - Routed broadcast-fanout script (``make check-fanout``) on the
        scan-stitched routed database. The first layout reached 25 loads at a
        bank select (r04); after replicating selects and weight sign bits, the
-       worst is 15 (r05).
+       worst is 15 (r05, r06).
    * - R6
      - high
      - A free-running phase counter makes the first strobe land on a random
@@ -93,7 +93,7 @@ First review
        worst over lanes, with the logic balanced to 350 to 450 ps a stage.
      - Slack-spread script (``make check-slack-spread``) on every routed run.
        446 ps on the first layout (r04); 59.8 ps after the stages were
-       rebalanced (r05).
+       rebalanced (r05), and 81.2 ps on r06.
    * - R9
      - medium
      - On the flow's clock wire estimate, a sink in the north-east corner
@@ -102,7 +102,8 @@ First review
        north centre. The rule is double spacing at minimum width, because
        ASAP7's M6 and M7 allow no width between 0.032 and 0.16 um.
      - Insertion and skew script (``make check-clock-tree``) on the routed
-       database: 271.5 ps and 36.8 ps at SS (r05).
+       database: 271.5 ps and 36.8 ps at SS (r05), 272.3 ps and 33.3 ps
+       (r06).
    * - R10
      - medium
      - "Nearest 48,000" picks seven lanes, and then only seven slots in nine
@@ -194,3 +195,80 @@ Second review
        stay idle, and earlier periods leave whole.
      - Bench run ``test=pattern``: the cancelled period's tx slots stay idle.
        Passes (r06).
+
+Closure review
+==============
+
+The repository was read once more after RTL freeze (r05). Nothing was run for
+the reading. Each finding was first shown by a test or a run on the design as
+it stood, and then fixed at its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, state
+   * - F1
+     - high
+     - Four commands are acknowledged well before a boundary, the first
+       three for symbols already past and the fourth for the coming one. The
+       scheduler examined at most two late commands at a boundary, so the
+       fourth and its beam switch missed their boundary.
+     - Late heads are swept during the symbol, one every two cycles, against
+       the current symbol. The specification (Scheduler) gives the latest
+       push that is still considered, and the model follows it.
+     - Bench run ``test=boundary``: three late commands ahead of a due one, a
+       full queue of 63 late commands ahead of a due one, and three late ones
+       behind a waiting head. It failed on the RTL of r05 (missing beam
+       switch at cycle 8652) and passes (r06).
+   * - F2
+     - medium
+     - A strobe slip in the last symbol of a frame was taken by the scheduler
+       as the expected frame start, with the whole queue examined, while the
+       timebase set ``STROBE_ERROR``.
+     - The scheduler takes the kind of every boundary from the timebase, so
+       such a boundary is examined head-only, as any unexpected one. A
+       command applied when the boundary was evaluated stays applied if a
+       strobe comes before it. Specification and model state both rules.
+     - Bench run ``test=boundary``: strobes in the last symbol of a frame at
+       phase 4 and in the cycle that symbol would begin. The second failed on
+       the RTL of r05 and passes (r06).
+   * - F3
+     - low
+     - Row R4 said that the netlists were not simulated, though r05 ran every
+       bench run on both netlists.
+     - Every state in this document was brought up to the last whole run.
+     - States name r06.
+   * - F4
+     - medium
+     - The floorplan check had never been seen to fail.
+     - ``make check-floorplan-faults`` plants five faults in copies of the
+       placed DEF (a west bank turned R0, a donor pin on the east edge, a
+       signal wire on M8, chains crossing clock domains, a die wider than the
+       frozen outline) and passes only if the check fails on each.
+     - Every fault caught in r06, after the check passed on the unchanged
+       copy (88 items).
+   * - F5
+     - medium
+     - No record showed the paths behind the worst setup and hold slacks.
+     - ``make paths`` lists the worst path of each timing group at SS and FF
+       in both modes, the hold buffers and the slack that rests on the
+       typical SRAM views.
+     - Record r06: worst setup +38.6 ps through the queue macro's read data,
+       kept while the real SS access is at most 1.28 times the typical view;
+       worst hold +4.4 ps at the ``donor_rx_data[0]`` input; 2,831 hold
+       buffers.
+   * - F6
+     - low
+     - One mutant, the lost reset of the scheduler's ``ssb_open``, survived
+       every test.
+     - A test of compute resets at four phases around the pulse, then the
+       first window after them. No output can show the mutant, and the
+       mutation check now proves it equivalent. The specification
+       (Verification) gives the reason. The design was not changed.
+     - Bench run ``test=resets`` passes; mutants 30 of 30 caught, 20 of 20 in
+       control, 3 proved equivalent (r06).

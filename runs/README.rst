@@ -69,3 +69,13 @@ reports, the cause and the fix. Slacks are at the slow corner (SS, 0.63 V,
      - 0
      - 6,586 (56.1%)
      - :doc:`r05_signoff_pass`
+   * - r06
+     - 797650a
+     - whole sign-off from an empty build, PASS
+     - +38.6
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 6,602 (56.2%)
+     - :doc:`r06_closure`

@@ -11,37 +11,48 @@ for each 122.88 Msps sample period.
 
 ![routed layout](runs/final.png)
 
-The block is **signed off**: the whole sign-off run r05 (commit 58c7f54) gave
-SIGNOFF PASS at every check, and the project's own checks passed on the same
-layout. The RTL is frozen at commit 58c7f54. From then on an RTL change needs
-a reason from a report, a review or a failing test. The block is flat, so
-flat timing across a hierarchy has nothing to join. Every SRAM view is
-typical-only, so SRAM-path timing, power and IR drop are estimates.
+The block is **signed off**: the whole sign-off run r06 (commit 797650a),
+made with `make signoff` from an empty build, gave SIGNOFF PASS at every
+check, and the project's own checks and their planted faults passed on the
+same layout. The RTL was frozen at commit 58c7f54. Since then it changed once,
+for two findings of the closure review (the scheduler's look-ahead and strobe
+slips in a frame's last symbol, see [doc/design_review.rst](doc/design_review.rst)).
+The outline is frozen at the r05 die. The block is flat, so flat timing
+across a hierarchy has nothing to join. Every SRAM view is typical-only, so
+SRAM-path timing, power and IR drop are estimates, and the worst setup path
+runs through the command queue's macro (see the worst paths in
+[runs/r06_closure.rst](runs/r06_closure.rst)).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, setup | 904.224 ps | +28.9 ps, TNS 0 | r05 |
-| Hold at SS / FF | 8 ps uncertainty | +22.4 / +12.3 ps | r05 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +7.18 ns | r05 |
+| Compute clock at SS, setup | 904.224 ps | +38.6 ps, TNS 0 | r06 |
+| Hold at SS / FF | 8 ps uncertainty | +21.1 / +4.4 ps | r06 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +7.18 ns | r06 |
 | Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r01 |
-| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r05 |
-| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r05 |
-| Cells | about 48,000 (ceiling 96,000) | 40,139 synthesized, 44,776 placed | r05 |
-| SLVT share | at most 25% of cells | 1.5% | r05 |
-| Clock insertion and skew | 350 ps, 80 ps | 271.5 ps, 36.8 ps | r05 |
-| Broadcast fanout | at most 16 loads | 15 | r05 |
-| Lane stage slack spread | at most 150 ps | 59.8 ps | r05 |
-| Static IR drop | 3% per rail | 1.25% | r05 |
-| Outline | 1.6:1 at 54% starting utilization | 196.128 x 123.120 um (1.593), 53.8% | r05 |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r05 |
-| Power on the workload | | 46.6 mW (31.6 mW in macros) | r05 |
-| Line and branch coverage | at least 90% each | 99.6%, 99.2% | r05 |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 | r05 |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r06 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r06 |
+| Cells | about 48,000 (ceiling 96,000) | 40,164 synthesized, 45,098 placed | r06 |
+| SLVT share | at most 25% of cells | 1.2% | r06 |
+| Clock insertion and skew | 350 ps, 80 ps | 272.3 ps, 33.3 ps | r06 |
+| Broadcast fanout | at most 16 loads | 15 | r06 |
+| Lane stage slack spread | at most 150 ps | 81.2 ps | r06 |
+| Static IR drop | 3% per rail | 1.25% | r06 |
+| Die area | at most 24,150 um2 | 24,147 um2, 196.128 x 123.120 um, 53.9% at the start | r06 |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r06 |
+| Power on the workload | | 46.9 mW (31.6 mW in macros) | r06 |
+| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r06 |
+| Mutants caught | at least 85%, and 70% in control | 30 of 30, and 20 of 20 in control | r06 |
+| Hand-off views | agree with each other and the layout | ports, size and timing within 3 ps | r06 |
+
+One drawn mutant, the lost reset of the scheduler's `ssb_open` pulse, can't be
+caught by any test: only the SSB detector reads the pulse, and the same reset
+holds the detector off while the pulse lingers. The mutation check proves it
+equivalent, and the specification's verification section gives the reason.
 
 Run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds the
-recorded figures of r05.
+recorded figures of r06.
 
 ## Using it
 
@@ -55,9 +66,19 @@ placed netlist against the RTL, `signoff run --early` on the placed DEF and the
 floorplan check. Other targets: `make lint`, `make bench`, `make cases`,
 `make synth`, `make place`, `make cts`, `make route`, `make final`,
 `make eco`, `make equiv`, `make early`, `make checks` (the project's own
-checks) and `make signoff`, which rebuilds the layout through the ECO stage
-and runs the whole sign-off and the own checks. The hand-off views of the
-block (abstract LEF and Liberty) are not written yet.
+checks), `make check-faults` (their planted faults), `make paths` (worst
+paths by timing group) and `make signoff`, which rebuilds the layout through
+the ECO stage, runs the whole sign-off with its figures recorded, the own
+checks and their faults, and writes and checks the hand-off views.
+
+The hand-off views are built from the final database with `make handoff`
+(after `make eco`, or as part of `make signoff`) into `build/handoff/`: the
+GDS that sign-off judged, the abstract LEF, Liberty and SPEF at SS, FF and TT,
+the final netlist with and without supply pins, standalone constraints of both
+modes, the specification, interface and integration notes, the fixed-point
+model and a SHA-256 manifest with the commit. `make check-views` holds them to
+each other and to the layout's timing. How to integrate the block is in
+[doc/integration.rst](doc/integration.rst).
 
 Required tools: the `signoff` command (sign-off checks), OpenROAD with
 OpenROAD-flow-scripts and its ASAP7 platform, Verilator, Python 3 with NumPy,
@@ -75,8 +96,8 @@ step each one runs.
 | model/ | fixed-point reference model, SSB floating-point model and range analysis, case generators |
 | tests/cases/ | test cases generated by model/gen_cases.py |
 | constraints/ | SDC for the functional and scan-shift modes |
-| flow/ | floorplan, power grid, scan and placement scripts, ORFS settings |
+| flow/ | floorplan, power grid, scan, placement, ECO, hand-off and path-report scripts, ORFS settings |
 | tools/ | tool commands and scripts |
 | signoff/ | sign-off configuration, locked limits, pending list |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, integration notes, design review |
 | runs/ | run table and run records |
