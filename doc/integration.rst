@@ -58,19 +58,19 @@ registers, which the top balances its own registers against.
      - Run
    * - ``clk``
      - SS
-     - 225.4 ps
-     - 271.5 ps
-     - r05
+     - 228.1 ps
+     - 272.3 ps
+     - r06
    * - ``clk``
      - FF
-     - 137.2 ps
+     - 141.1 ps
      -
-     - r05
+     - r06
    * - ``fabric_clk``
      - SS
-     - 93.3 ps
+     - 92.2 ps
      -
-     - r05
+     - r06
 
 The Liberty views carry these latencies in their arcs, so a top timed with
 them needs no extra latency for the block.
@@ -115,14 +115,14 @@ for a top whose grid lands on M8.
      - Value
      - Run
    * - power on the workload at TT, of it in the SRAMs
-     - 46.6 mW, 31.6 mW
-     - r05
+     - 46.9 mW, 31.6 mW
+     - r06
    * - mean supply current on the workload
-     - 66.5 mA
-     - r05
+     - 66.9 mA
+     - r06
    * - static IR drop inside the block, of the 3% budget
      - 1.25% (8.7 mV)
-     - r05
+     - r06
 
 The drop is measured with the supply held ideal at the block's M9 pins, so
 the top's own drop comes on top of it.
