@@ -168,6 +168,11 @@ of the period to the top.
      - bounded to 904.224 ps, not timed for hold
      -
 
+The minimum input delays of 0 are real requirements. The sample-bus inputs
+have the least hold slack of the block (+4.4 ps at FF at ``donor_rx_data[0]``
+in r06), so the top must not deliver them earlier than the mean clock arrival
+of the port registers.
+
 The scan ports take the budget of their chain's clock in the functional mode,
 and 2,000 ps at 100 MHz in the shift mode.
 
