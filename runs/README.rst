@@ -79,3 +79,13 @@ reports, the cause and the fix. Slacks are at the slow corner (SS, 0.63 V,
      - 0
      - 6,602 (56.2%)
      - :doc:`r06_closure`
+   * - r07
+     - 960b876
+     - release 1.0: whole sign-off from an empty build, then ``--release``, PASS
+     - +38.6
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 6,602 (56.2%)
+     - :doc:`r07_release`
