@@ -36,7 +36,7 @@ pitch of 0.96 um and on the routing tracks.
        ``ctl_out_*``, centred on the edge
    * - south, west end
      - M5
-     - ``clk`` at 3.16 um from the south-west corner, then ``rst_n``,
+     - ``clk`` at x = 3.18 um, then ``rst_n``,
        ``test_mode``, ``scan_en``
    * - south, centre
      - M5
