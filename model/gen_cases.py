@@ -829,14 +829,17 @@ def case_ssb(lanes, rng, pss_gain_db=0.0):
 def case_ssb_indices(lanes, rng):
     case = Case("ssb_indices", lanes, "SSB windows on noise: one on index 5 while the history is "
                 "still filling, so its peak is 0, then windows on indices 15, 40, 15 again, 63 "
-                "and 0; every index read before and after the stream, then cleared")
+                "and 0; every index read before and after the stream, then cleared; every "
+                "eighth symbol is 4 periods longer, so symbols also start at decimation phase 4")
     config = 9
     case.write_config(config, by_slot(random_weights(rng, lanes, limit=32)), 8)
 
-    # Symbols of 64 periods hold eight decimated samples each, so the history holds
-    # 131 samples from period 1,048 on, in symbol 16.
+    # Symbols 0, 8, 16 and 24 are long, with 68 periods, and the others have 64. Decimation
+    # follows the frame start alone, so it must run on across symbol starts at phase 4.
+    # The history holds 131 samples from period 1,048 on, in symbol 16.
     symbol_periods = 64
-    case.timing(symbol_periods, symbol_periods, 8, 2000)
+    long_periods = 68
+    case.timing(symbol_periods, long_periods, 8, 2000)
     alpha = 3
     case.reg_write(SSB_CONTROL, 1 | 3 << 4 | 6 << 8 | 2 << 12 | alpha << 16)
     case.reg_write(SSB_OFFSET, 0xF6C0)
@@ -851,7 +854,7 @@ def case_ssb_indices(lanes, rng):
 
     # Two donor streams carry small noise, so that no power saturates.
     first = 13
-    total = 29 * symbol_periods + 4
+    total = 25 * symbol_periods + 4 * long_periods + 4
     stream = idle_stream(first + 9 * total + 20)
     stream[first][0] = 1
     fill_beats(stream, first, 0, len(stream), lanes, rng)

@@ -2342,12 +2342,26 @@ module larches_bfe_tb;
     end
     wait_all_responses();
     sweep_configurations("second shift of every entry");
+
+    // Every entry must survive a compute reset. The refused shift of 15, which no entry holds,
+    // is still the decoder's last data word while the reset is held.
+    expect_code(send_shift_write(0, 15), CODE_BAD_VALUE, "shift 15 before a compute reset");
+    wait_all_responses();
+    compute_reset_pulse(-1, 16);
+    id = send_reg_write(REG_SYM_PERIODS, 8);
+    id = send_reg_write(REG_SYM_LONG_PERIODS, 8);
+    id = send_reg_write(REG_FRAME_SYMS, 1000);
+    wait_all_responses();
+    issue_strobe(0);
+    sweep_configurations("every entry after a compute reset");
     expect_status("after the shift-table sweeps");
   endtask
 
   // Windows that close before the history holds 131 samples since the restart, so their peak
   // is 0 and the first update loads 0. Enable is set at four successive decimation phases,
-  // so the restart falls at both parities of the clock cycle.
+  // so the restart falls at both parities of the clock cycle. Each enable follows its disable
+  // by one request, so the detector stops for about one period. The period under way at the
+  // enable then counts nine gated cycles, and only the enable itself restarts the sample path.
   task automatic run_ssb_filling();
     int id;
     int start;
@@ -2360,14 +2374,15 @@ module larches_bfe_tb;
     wait_all_responses();
     start_forwarding(30, 1'b0);
     for (int trial = 0; trial < 4; trial++) begin
-      expect_code(send_reg_write(REG_SSB_CONTROL, 32'h0002_1520), CODE_OK, "SSB disabled");
-      wait_all_responses();
       while (!(model_phase == 0 && model_period % 8 == trial)) begin
         @(posedge clk);
       end
+      sender_gap_percent = 0;
+      expect_code(send_reg_write(REG_SSB_CONTROL, 32'h0002_1520), CODE_OK, "SSB disabled");
       id = send_reg_write(REG_SSB_CONTROL, 32'h0002_1521);
       expect_code(id, CODE_OK, "SSB enabled");
       wait_response(id);
+      sender_gap_percent = 10;
       start = model_symbol;
       id = send_command(command_word(start + 9, 30, 1'b0, 1'b1, 1'b1, 40 + trial, model_parity));
       expect_code(id, CODE_OK, "window command while the history fills");
@@ -2614,6 +2629,8 @@ module larches_bfe_tb;
   // Every opcode and every error code
   task automatic run_control();
     int id;
+    int first;
+    int second;
     int ids [$];
     logic [32:0] words [$];
     rx_mode = RX_PATTERN;
@@ -2739,6 +2756,31 @@ module larches_bfe_tb;
     wait_all_responses();
     wait_periods(30);
     expect_status("late command dropped");
+
+    // A late push with a status read right behind it, so that the drop falls in or next to the
+    // cycle in which the read clears the sticky bits. COMMAND_LATE must show in exactly one of
+    // that read and the next.
+    sender_gap_percent = 0;
+    ready_mode = READY_HIGH;
+    for (int trial = 0; trial < 4; trial++) begin
+      wait_periods(3);
+      expect_code(send_command(command_word(model_symbol, 34, 1'b1, 1'b1, 1'b0, 0, model_parity)), CODE_OK,
+                  "late command ahead of a status read");
+      first = send_status_read();
+      expect_code(first, CODE_OK, "status read behind a late command");
+      wait_response(first);
+      wait_periods(2);
+      second = send_status_read();
+      expect_code(second, CODE_OK, "status read after the drop");
+      wait_response(second);
+      if (response_word[first][1][ST_COMMAND_LATE] == response_word[second][1][ST_COMMAND_LATE]) begin
+        fail($sformatf("late command against a status read, trial %0d: COMMAND_LATE read as %b, then %b", trial,
+                       response_word[first][1][ST_COMMAND_LATE], response_word[second][1][ST_COMMAND_LATE]));
+      end
+      sticky_late = 1'b0;
+    end
+    sender_gap_percent = 10;
+    ready_mode = READY_RANDOM;
     expect_code(send_command(command_word(1120, 34, 1'b0, 1'b1, 1'b0, 0, 1'b0)), CODE_BAD_VALUE, "symbol 1120");
     expect_code(send_command(command_word(2047, 34, 1'b0, 1'b1, 1'b0, 0, 1'b1)), CODE_BAD_VALUE, "symbol 2047");
     expect_code(send_with_word(OP_COMMAND_PUSH, 16'h1, {4'h0, command_word(900, 34, 1'b0, 1'b1, 1'b0, 0, model_parity)}),
