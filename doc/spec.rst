@@ -643,3 +643,31 @@ every later pulse loads that index again before a window can open from it. So
 no pin differs in any cycle. The ``resets`` run drives compute resets at four
 phases around the pulse, and with the mutant in place the pins matched the
 design's in every cycle.
+
+Two further draws of the mutation check (``--seed 1`` and ``--seed 2``) were
+run after release 1.0. They left eight mutants alive on the bench of that
+release. Four are caught by tests added since (a shift-table row that loads
+during a reset, a frame start taken at every symbol start, an SSB enable edge
+lost after a reset, and ``COMMAND_LATE`` lost in the cycle of the status
+read). The other four cannot reach a pin:
+
+* The SSB front end's second integrator restarted from a nonzero value. A
+  constant there only adds a ramp to the third integrator, and the combs'
+  second and third differences remove it exactly, because every sum wraps at
+  22 bits. Only the first three decimated samples after a restart differ, and
+  the correlator gives no power until 131 samples are written, reading
+  samples 3 to 130 in its first valid pass.
+* The clock gate of trunk half 0 held open. The trunk register then loads in
+  every cycle, but the lane input registers that read it load only on
+  ``lane_enable``, which is the trunk's own enable one cycle later, so every
+  sample that a lane takes was loaded by the trunk with its gate open in both
+  designs.
+* The cancel of an off-phase strobe ignored for the token entering
+  ``mul_b``. That token is slot 0 to 5 of the cut period, so the mutant makes
+  one extra accumulator load. The result register loads only on slot 7, and
+  the next period starts its sum from the bias at its slot 0, so the extra sum
+  is overwritten before it is read.
+* The bank-select registers' clock gate closed during a compute reset. The
+  selects then keep their old values through the reset, but a bank read starts
+  only at a period end while locked and forwarding, and the selects load at
+  every period end, so every read uses selects loaded in its own start cycle.

@@ -77,6 +77,17 @@ since it, and holds the SHA-256 of each view. The first 16 digits of each:
    e2415badc40518ea  sdc/larches_bfe_func_ss.sdc
    5ba49b69a81dfac2  sdc/larches_bfe_shift_ss.sdc
 
+Further draws
+=============
+
+After the release, ``signoff run --only drc,mutants`` with ``--seed 1`` and
+``--seed 2`` on the same build drew other DRC windows and other mutants. The
+DRC passed in both (52 more windows each, drawn at random, so they may
+overlap). The mutation check left 2 and 4 mutants alive (28 of 30 and 26 of
+30 caught, above the 85% bar). Four of the eight are caught by tests added
+after the release, and four can't reach a pin (see the specification's
+verification section). The release's own bench is unchanged by this.
+
 What stays open
 ===============
 

@@ -56,6 +56,10 @@ One drawn mutant, the lost reset of the scheduler's `ssb_open` pulse, can't be
 caught by any test: only the SSB detector reads the pulse, and the same reset
 holds the detector off while the pulse lingers. The mutation check proves it
 equivalent, and the specification's verification section gives the reason.
+Two further draws of the mutation check (`--seed 1` and `--seed 2`), run after
+the release, left eight mutants alive on the release bench. Tests added since
+catch four of them (29 of 30 and 28 of 30 are now caught in those draws), and
+the other four can't reach a pin, for the reasons in the same section.
 
 Run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds the
 recorded figures of r07, which equal those of r06.
