@@ -83,8 +83,9 @@ Further draws
 After the release, ``signoff run --only drc,mutants`` with ``--seed 1`` and
 ``--seed 2`` on the same build drew other DRC windows and other mutants. The
 DRC passed in both (52 more windows each, drawn at random, so they may
-overlap). The mutation check left 2 and 4 mutants alive (28 of 30 and 26 of
-30 caught, above the 85% bar). Four of the eight are caught by tests added
+overlap). The mutation check left four mutants alive in each (seed 1: 28 of
+30, and 18 of 20 in control; seed 2: 26 of 30, and 20 of 20), above the
+bars. Four of the eight are caught by tests added
 after the release, and four can't reach a pin (see the specification's
 verification section). The release's own bench is unchanged by this.
 
