@@ -105,7 +105,8 @@ check:
 
 # Whole sign-off
 # Rebuilds the layout through the ECO stage, runs every sign-off check on it with the figures recorded, then the
-# project's own checks on the final database, their planted faults, and writes and checks the hand-off views. Every step runs; the exit
+# project's own checks on the final database, their planted faults, and writes and checks the hand-off views and the
+# memory derates. Every step runs; the exit
 # status is nonzero when any of them fails.
 SIGNOFF_FLAGS ?= --record
 
@@ -116,6 +117,7 @@ signoff: eco
 	$(MAKE) -k checks CHECKS_SPEF=$(FLOW_WORK)/final.spef || status=1; \
 	$(MAKE) check-faults || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) check-derates check-derates-faults || status=1; \
 	$(MAKE) check-views check-views-faults || status=1; \
 	exit $$status
 

@@ -14,7 +14,8 @@ CHECKS_SCAN_REPORT ?= $(CHECKS_FLOW)/logs/asap7/$(TOP)/base/3_1_place_gp_skip_io
 CHECKS_RTL ?= $(RTL_FILES)
 SCAN_CHAINS := 16
 
-.PHONY: checks check-scan-shift check-x-reset check-slvt check-clock-tree check-fanout check-slack-spread check-faults
+.PHONY: checks check-scan-shift check-x-reset check-slvt check-clock-tree check-fanout check-slack-spread check-faults \
+  check-derates check-derates-faults derates
 
 checks: check-scan-shift check-x-reset check-slvt check-clock-tree check-fanout check-slack-spread
 
@@ -51,6 +52,43 @@ check-fanout:
 
 check-slack-spread:
 	$(call layout_check,stage_slack_spread)
+
+# Memory derates
+# The committed derates must be at least as pessimistic as the ratios measured at this layout's operating points,
+# which are read at the typical corner from the hand-off parasitics.
+DERATES_SDC ?= constraints/$(TOP)_sram_derates.sdc
+DERATES_SPEF ?= $(BUILD)/handoff/spef/$(TOP)_tt.spef
+KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+OPERATING_POINTS = test -f $(DERATES_SPEF) || { echo "corner_derates: FAIL no parasitics at $(DERATES_SPEF) before make handoff"; \
+  exit 1; }; mkdir -p $(CHECKS_BUILD) && $(CHECKS_OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/operating_points.tcl \
+  RUN_LOG_NAME_STEM=operating_points TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+  CHECK_SPEF=$(abspath $(DERATES_SPEF)) POINTS_OUT=$(abspath $(CHECKS_BUILD))/operating_points.tsv run
+
+check-derates:
+	$(call run_check,corner_derates,$(OPERATING_POINTS) && \
+	  python3 flow/corner_ratios.py $(CHECKS_BUILD)/operating_points.tsv --liberty $(KIT_LIBERTY) \
+	    --report $(CHECKS_BUILD)/corner_ratios.txt --compare $(DERATES_SDC))
+
+# The comparison on a copy of the table with the SS late derate eased to the bare 10%, on the points just measured
+check-derates-faults:
+	@test -f $(CHECKS_BUILD)/operating_points.tsv || { echo "corner_derates: no operating points, run make check-derates"; exit 1; }
+	mkdir -p $(FAULTS)
+	sed 's/^\(  SS {late\) [0-9.]*/\1 1.10/' $(DERATES_SDC) > $(FAULTS)/sram_derates.sdc
+	! cmp -s $(DERATES_SDC) $(FAULTS)/sram_derates.sdc
+	@if python3 flow/corner_ratios.py $(CHECKS_BUILD)/operating_points.tsv --liberty $(KIT_LIBERTY) \
+	    --compare $(FAULTS)/sram_derates.sdc > $(FAULTS)/corner_derates.log 2>&1; then \
+	  echo "corner_derates: fault not caught, see $(FAULTS)/corner_derates.log"; exit 1; \
+	fi
+	@grep -q '^corner_derates: FAIL SS late 1.10 below measured' $(FAULTS)/corner_derates.log \
+	  || { echo "corner_derates: no verdict naming SS late"; exit 1; }
+	@echo "corner_derates caught the fault: $$(grep '^corner_derates: FAIL' $(FAULTS)/corner_derates.log)"
+
+# The derates written afresh from the current layout, for a deliberate update of the committed table
+derates:
+	$(OPERATING_POINTS) > $(CHECKS_BUILD)/operating_points.log 2>&1 || { tail -5 $(CHECKS_BUILD)/operating_points.log; exit 1; }
+	python3 flow/corner_ratios.py $(CHECKS_BUILD)/operating_points.tsv --liberty $(KIT_LIBERTY) \
+	  --write $(DERATES_SDC) --widen --source "$(DERATES_SOURCE)"
 
 # Simulations
 # Cell models are written from the kit's Liberty for the cells that the netlist uses. The macros keep their own models.

@@ -30,6 +30,7 @@ if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
 set layout_name [file tail $check_def]
 
 if {$with_timing} {
+  set ::env(TIMING_CORNER) SS
   set clock_tree_built 0
   read_sdc $::env(CHECK_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl

@@ -13,6 +13,7 @@ read_def $::env(VIEWS_DEF)
 # The parasitics are read again after the constraints, which set the output loads.
 read_spef $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
+set ::env(TIMING_CORNER) [dict get {slow SS fast FF typ TT} $::env(VIEWS_CORNER)]
 source $::env(VIEWS_TIMING_SDC)
 read_spef $::env(VIEWS_SPEF)
 set_propagated_clock [all_clocks]

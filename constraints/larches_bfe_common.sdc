@@ -15,10 +15,26 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have typical views only, so their delays carry 10% each way.
+# Memories
+# The SRAM views are typical only. At each corner their arcs move by the kit's own ratio to typical, measured on the
+# cells, slews and loads of the layout, with the 10% of a typical-only view on top of the ratio: clock-to-output late
+# at SS and early at FF, setup and hold never below the view's own. Sign-off names the corner, and the project's
+# single-corner sessions set TIMING_CORNER. The flow loads both corners in one session, which can hold only one
+# derate, so it takes the bounding set, pessimistic at either corner.
+source [file join [file dirname [info script]] larches_bfe_sram_derates.sdc]
+if {[info exists ::SIGNOFF_CORNER]} {
+  set sram_corner $::SIGNOFF_CORNER
+} elseif {[info exists ::env(TIMING_CORNER)]} {
+  set sram_corner $::env(TIMING_CORNER)
+} else {
+  set sram_corner bound
+}
+array set sram_derate $sram_derates($sram_corner)
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28 */fakeram7_64x21}]
-set_timing_derate -early -cell_delay 0.90 $sram_cells
-set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -late -cell_delay $sram_derate(late) $sram_cells
+set_timing_derate -early -cell_delay $sram_derate(early) $sram_cells
+set_timing_derate -late -cell_check $sram_derate(setup) $sram_cells
+set_timing_derate -early -cell_check $sram_derate(hold) $sram_cells
 
 # Ports by clock
 # Scan chains 0 to 14 shift on clk and chain 15 on fabric_clk.

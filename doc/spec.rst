@@ -292,7 +292,8 @@ valid period, and only the bank of the period's configuration has its chip
 enable high.
 
 Read data appears 218 ps after the clock in the macro's typical-only model, and
-about 240 ps with the 10% derate on typical-only views. The bank select and the
+382 ps at SS with the corner derate of the memories (see Memory timing at the
+corners). The bank select and the
 wire to the lanes share that cycle, so the select is split into a 2:1 beside
 each bank pair and a 2:1 in each lane, ahead of the weight registers.
 
@@ -523,9 +524,120 @@ Memories
 Each macro sits behind a wrapper. The simulation models in ``sim/`` replace the
 addressed word on a write and hold ``rd_out`` while ``ce_in`` is low, because
 the kit's models OR a write into the old word and drive X while the macro is not
-enabled. Every SRAM view is typical-only, so SRAM-path timing and power are
-estimates. Static IR drop takes 2.5 mW for each codebook bank and 0.4 mW for
+enabled. Static IR drop takes 2.5 mW for each codebook bank and 0.4 mW for
 each other macro.
+
+Memory timing at the corners
+----------------------------
+
+Every SRAM view in the kit is typical-only: 218 ps from clock to read data, and
+50 ps of setup and of hold on every input. The macros are built from the same
+devices as the standard cells, so we time them at SS and FF with the ratios
+that the kit's own cells show between those corners and TT, and add the 10%
+that sign-off asks of a typical-only view on top.
+
+The ratios are measured on the cells, slews and loads of the layout itself.
+``flow/operating_points.tcl`` reads the routed block at TT and writes the
+input slew of every cell pin and the load of every cell output.
+``flow/corner_ratios.py`` then looks up each arc of each placed cell in the
+kit's TT, SS and FF Liberty of the cell's threshold voltage, at that cell's own
+slew and load, and divides. Delay arcs give the delay ratio, and setup and hold
+arcs of the flip-flops and clock gates give the check ratios. Arcs below 10 ps
+at TT are left out, because there a ratio of two small numbers follows the
+input slew rather than the drive (5 ps arcs read from 0.44 to 1.71). Set and
+clear arcs of the reset flops are left out too, since the macros have none.
+
+Measured on the release 1.0 layout (45,026 cells of 168 types, input slews
+30.9 ps median and 104.6 ps at the 99th percentile, loads 1.61 fF median and
+25.4 fF at the 99th percentile):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio to TT
+     - Arcs
+     - Least
+     - Median
+     - Largest
+   * - SS delay
+     - 990,001
+     - 1.162
+     - 1.387
+     - 1.581
+   * - SS setup
+     - 121,971
+     - 1.000
+     - 1.408
+     - 1.993
+   * - SS hold
+     - 46
+     - 0.941
+     - 1.408
+     - 1.548
+   * - FF delay
+     - 990,001
+     - 0.578
+     - 0.747
+     - 0.909
+   * - FF setup
+     - 121,971
+     - 0.478
+     - 0.791
+     - 1.155
+   * - FF hold
+     - 46
+     - 0.600
+     - 0.754
+     - 1.016
+
+Each macro arc is moved the pessimistic way for the check that it serves. The
+late clock-to-output delay takes the largest delay ratio and the early one the
+least, never on the wrong side of 1. Setup and hold requirements take the
+largest check ratio, and never fall below the typical value. The 10% then
+multiplies the result (late and check derates by 1.10, early ones by 0.90), so
+at every corner the derate is the ratio and the 10% together, which is more
+pessimistic than the 10% alone. The figures are rounded outward to steps of
+0.05, so that the small moves of the extremes from one layout to the next stay
+inside the table. The table is only ever widened: the first layout with these
+derates read a largest SS setup ratio of 2.013, which asked for 2.21, so that
+entry went from 2.20 to 2.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Late delay
+     - Early delay
+     - Setup
+     - Hold
+   * - SS
+     - 1.75 (382 ps)
+     - 0.90 (196 ps)
+     - 2.25 (113 ps)
+     - 1.75 (88 ps)
+   * - FF
+     - 1.10 (240 ps)
+     - 0.50 (109 ps)
+     - 1.30 (65 ps)
+     - 1.15 (58 ps)
+   * - TT
+     - 1.10 (240 ps)
+     - 0.90 (196 ps)
+     - 1.10 (55 ps)
+     - 1.10 (55 ps)
+
+The table is ``constraints/larches_bfe_sram_derates.sdc``, written by
+``make derates``, which widens it where a new layout asks for more. The
+constraints pick the row from the corner that sign-off names, or from
+``TIMING_CORNER`` in the project's single-corner sessions (the own checks, the
+path report and the hand-off views). The layout flow loads SS and FF in one
+session, which can hold one derate for each arc, so it takes the bounding row: 1.75 late, 0.50 early, 2.25 setup and 1.75 hold. That is
+pessimistic at both corners, and adds some hold buffers at FF that sign-off
+does not need. ``make check-derates`` measures the ratios again on the final
+layout and fails if the committed table is less pessimistic than they ask.
+
+These derates are still estimates of the real macros, whose own SS and FF views
+the kit does not have. Power and IR drop take the typical view as it stands.
 
 Size
 ====

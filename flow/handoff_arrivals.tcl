@@ -7,6 +7,7 @@ read_db $::env(HANDOFF_DB)
 
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
+set ::env(TIMING_CORNER) [dict get {slow SS fast FF typ TT} $::env(CORNERS)]
 source $::env(HANDOFF_SDC)
 read_spef $::env(HANDOFF_SPEF)
 set_propagated_clock [all_clocks]

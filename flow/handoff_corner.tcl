@@ -17,6 +17,7 @@ write_spef $::env(HANDOFF_SPEF)
 # them, because a load set by the constraints is timed wrongly until the parasitics are read again.
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
+set ::env(TIMING_CORNER) [dict get {slow SS fast FF typ TT} $::env(CORNERS)]
 source $::env(HANDOFF_SDC)
 read_spef $::env(HANDOFF_SPEF)
 set_propagated_clock [all_clocks]

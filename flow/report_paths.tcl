@@ -43,6 +43,7 @@ read_def $::env(PATHS_DEF)
 set spef $::env(PATHS_SPEF)
 read_spef $spef
 set ::clock_tree_built 1
+set ::env(TIMING_CORNER) $corner
 source $::env(PATHS_SDC)
 read_spef $spef
 set_propagated_clock [all_clocks]
@@ -247,8 +248,8 @@ foreach group $groups {
           lappend limits [format "%s %.1f ps" $check $margin]
         }
         if {[string match fakeram* $end_cell]} {
-          lappend sram_notes [format "%s %s %s, %s: %s %s %s is %.1f ps typical, not derated, slack %.1f ps,\
- lost once it is above %.1f ps" $mode $corner $check $label $end_cell [get_property $end lib_pin_name] $check \
+          lappend sram_notes [format "%s %s %s, %s: %s %s %s is timed as %.1f ps with the corner's derate, slack\
+ %.1f ps, lost once it is above %.1f ps" $mode $corner $check $label $end_cell [get_property $end lib_pin_name] $check \
             $margin $slack [expr {$margin + $slack}]]
         }
       }

@@ -34,6 +34,7 @@ class ConstraintWriter:
         self.emitted = False
         tkinter.wantobjects = False
         self.tcl = tkinter.Tcl()
+        self.tcl.eval(f"set ::env(TIMING_CORNER) {{{corner}}}")
         self.tcl.eval("proc ::quote_word {word} { return [list $word] }")
         for name in SDC_COMMANDS:
             self.tcl.createcommand(name, self.command(name))
