@@ -335,7 +335,7 @@ loads 48,949. A second window with a peak of 57,594 gives
 48,949 + floor(8,645 / 4) = 51,110.
 
 The update reads the average in the cycle of the closing period start, and
-writes it back three cycles later.
+writes it back four cycles later.
 
 .. list-table::
    :header-rows: 1

@@ -47,14 +47,14 @@ module bfe_scheduler (
   phase_t phase_q;
 
   logic [5:0]  head_q;
+  logic [5:0]  head_next_q;
   logic [5:0]  tail_q;
   logic [6:0]  count_q;
+  logic        count_above_one_q;
 
   logic [27:0] head_word_q;
   logic        head_loaded_q;
   logic        read_returning_q;
-  logic [10:0] head_symbol;
-  logic        head_parity;
   logic        head_ready;
 
   logic [10:0] boundary_symbol_q;
@@ -73,10 +73,10 @@ module bfe_scheduler (
 
   logic [10:0] compare_symbol;
   logic        compare_parity;
-  logic        head_in_frame;
-  logic        head_same_parity;
-  logic        head_below;
-  logic        head_equal;
+  logic        stored_on_time;
+  logic        stored_late;
+  logic        returning_on_time;
+  logic        returning_late;
   logic        head_on_time;
   logic        head_late;
 
@@ -104,24 +104,56 @@ module bfe_scheduler (
     .read_data  (ram_read_data)
   );
 
-  // head command
-  assign head_symbol = read_returning_q ? ram_read_data[10:0] : head_word_q[10:0];
-  assign head_parity = read_returning_q ? ram_read_data[27] : head_word_q[27];
-  assign head_ready = head_loaded_q | read_returning_q;
+  // Unsigned a < b as a parallel prefix over the bits, so that a late operand
+  // (the queue macro's read data) passes few gate levels. A ripple compare after
+  // the macro's access did not fit the period at the slow corner.
+  function automatic logic symbol_below(input logic [10:0] a, input logic [10:0] b);
+    logic [10:0] below;
+    logic [10:0] equal;
+    for (int bit_index = 0; bit_index < 11; bit_index++) begin
+      below[bit_index] = ~a[bit_index] & b[bit_index];
+      equal[bit_index] = ~(a[bit_index] ^ b[bit_index]);
+    end
+    for (int span = 1; span < 11; span = span * 2) begin
+      for (int bit_index = 10; bit_index >= span; bit_index--) begin
+        below[bit_index] = below[bit_index] | (equal[bit_index] & below[bit_index - span]);
+        equal[bit_index] = equal[bit_index] & equal[bit_index - span];
+      end
+    end
+    return below[10];
+  endfunction
 
   // Command time against the boundary time, both below FRAME_SYMS: with equal
   // parities the command is late when its symbol is below the boundary's, and
   // with different parities when it is at or above it. A sweep compares with the
   // current symbol instead, so there a command for that symbol is late too.
+  function automatic logic [1:0] decide(input logic [10:0] symbol, input logic parity,
+                                        input logic [10:0] compare, input logic compare_odd,
+                                        input logic [10:0] frame_length, input logic sweep);
+    logic in_frame;
+    logic same_parity;
+    logic equal;
+    logic passed;
+    in_frame = symbol_below(symbol, frame_length);
+    same_parity = parity == compare_odd;
+    equal = symbol == compare;
+    passed = symbol_below(symbol, compare) | (sweep & equal);
+    decide[1] = ~in_frame | (same_parity ? passed : ~passed);
+    decide[0] = ~sweep & in_frame & same_parity & equal;
+  endfunction
+
+  // head command
+  // The returning read and the stored head are judged side by side, and the
+  // choice between them is the last gate ahead of the decision registers.
+  assign head_ready = head_loaded_q | read_returning_q;
   assign compare_symbol = sweep_q ? current_symbol : boundary_symbol_q;
   assign compare_parity = sweep_q ? current_parity : boundary_parity_q;
-  assign head_in_frame = head_symbol < frame_syms;
-  assign head_same_parity = head_parity == compare_parity;
-  assign head_below = head_symbol < compare_symbol;
-  assign head_equal = head_symbol == compare_symbol;
-  assign head_on_time = ~sweep_q & head_in_frame & head_same_parity & head_equal;
-  assign head_late = ~head_in_frame | (head_same_parity ? (head_below | (sweep_q & head_equal))
-                                                        : ~(head_below | (sweep_q & head_equal)));
+  assign {stored_late, stored_on_time} = decide(head_word_q[10:0], head_word_q[27], compare_symbol,
+                                                compare_parity, frame_syms, sweep_q);
+  assign {returning_late, returning_on_time} = decide(ram_read_data[10:0], ram_read_data[27], compare_symbol,
+                                                      compare_parity, frame_syms, sweep_q);
+  assign head_on_time = read_returning_q ? returning_on_time : stored_on_time;
+  assign head_late = read_returning_q ? returning_late : stored_late;
 
   // Only the head command is considered at a boundary that the timebase did not
   // expect. A sweep starts on a head that has not been compared with the current
@@ -136,26 +168,29 @@ module bfe_scheduler (
 
   // port arbitration, reads first
   assign full = count_q == 7'd64;
-  assign read_needed = pop ? (count_q > 7'd1) : ((count_q != 7'd0) & ~head_loaded_q & ~read_returning_q);
+  assign read_needed = pop ? count_above_one_q : ((count_q != 7'd0) & ~head_loaded_q & ~read_returning_q);
   assign push_go = push_request & ~push_done & (phase_q == IDLE) & ~take_evaluate & ~read_needed;
   assign push_write = push_go & ~full;
 
   assign ram_enable = (read_needed | push_write) & ~reset;
   assign ram_write = ~read_needed;
-  assign ram_address = read_needed ? (pop ? head_q + 6'd1 : head_q) : tail_q;
+  assign ram_address = read_needed ? (pop ? head_next_q : head_q) : tail_q;
 
   // queue pointers
   always_ff @(posedge clk) begin
     if (reset) begin
       head_q <= '0;
+      head_next_q <= 6'd1;
       tail_q <= '0;
       count_q <= '0;
+      count_above_one_q <= 1'b0;
       head_loaded_q <= 1'b0;
       read_returning_q <= 1'b0;
     end else begin
       read_returning_q <= read_needed;
       if (pop) begin
-        head_q <= head_q + 6'd1;
+        head_q <= head_next_q;
+        head_next_q <= head_next_q + 6'd1;
         head_loaded_q <= 1'b0;
       end else if (read_returning_q) begin
         head_loaded_q <= 1'b1;
@@ -165,8 +200,10 @@ module bfe_scheduler (
       end
       if (push_write & ~pop) begin
         count_q <= count_q + 7'd1;
+        count_above_one_q <= count_q >= 7'd1;
       end else if (pop & ~push_write) begin
         count_q <= count_q - 7'd1;
+        count_above_one_q <= count_q >= 7'd3;
       end
     end
   end

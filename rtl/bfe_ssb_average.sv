@@ -1,7 +1,8 @@
 // SSB averages, loaded flags and the read port for the control path.
-// A window's update reads the average in the closing cycle, forms
-// avg + ((peak - avg) >>> alpha) over two cycles and writes it back in the
-// fourth, or writes the peak when the index was not loaded. Reads wait while
+// A window's update reads the average in the closing cycle, registers it as it
+// leaves the macro, forms avg + ((peak - avg) >>> alpha) over the next two
+// cycles and writes it back in the fifth, or writes the peak when the index was
+// not loaded. Reads wait while
 // an update is in progress, so a read that meets an update returns the new value.
 module bfe_ssb_average (
   input  logic        clk,
@@ -19,13 +20,14 @@ module bfe_ssb_average (
 );
 
   logic [63:0] loaded;
-  logic [3:1]  update_stage;
+  logic [4:1]  update_stage;
   logic [5:0]  index_q;
   logic [20:0] peak_q;
   logic [3:0]  alpha_q;
   logic        was_loaded;
   logic        cleared;
   logic signed [21:0] difference;
+  logic [20:0] read_average_q;
   logic [20:0] average_q;
   logic [20:0] blend;
 
@@ -44,7 +46,7 @@ module bfe_ssb_average (
     if (reset) begin
       update_stage <= '0;
     end else begin
-      update_stage <= {update_stage[2:1], update};
+      update_stage <= {update_stage[3:1], update};
     end
   end
 
@@ -66,9 +68,12 @@ module bfe_ssb_average (
     end
   end
 
+  // The read data is registered before the subtraction, because the macro's
+  // access at the slow corner leaves too little of the period for it.
   always_ff @(posedge clk) begin
-    difference <= $signed({1'b0, peak_q}) - $signed({1'b0, macro_read_data});
-    average_q <= macro_read_data;
+    read_average_q <= macro_read_data;
+    difference <= $signed({1'b0, peak_q}) - $signed({1'b0, read_average_q});
+    average_q <= read_average_q;
     blend <= 21'($signed({1'b0, average_q}) + (difference >>> alpha_q));
   end
 
@@ -77,7 +82,7 @@ module bfe_ssb_average (
       loaded <= '0;
     end else if (ssb_clear) begin
       loaded <= '0;
-    end else if (update_stage[3] & ~cleared) begin
+    end else if (update_stage[4] & ~cleared) begin
       loaded[index_q] <= 1'b1;
     end
   end
@@ -106,7 +111,7 @@ module bfe_ssb_average (
   end
 
   // averages macro
-  assign macro_write = update_stage[3];
+  assign macro_write = update_stage[4];
   assign macro_enable = update | macro_write | read_start;
   assign macro_address = update ? update_index : (macro_write ? index_q : ssb_read_index);
   assign macro_write_data = was_loaded ? blend : peak_q;
