@@ -6,3 +6,6 @@ SCAN_SHIFT_SIMULATION = $(POPPY) sim --threads 1 -nospecify --top scan_shift_tb
 
 # Reset run of the RTL in four states
 X_RESET_SIMULATION = $(POPPY) sim --threads 1 --top x_reset_tb
+
+# Scheduler alone, RTL with the queue macro's model
+SCHEDULER_SIMULATION = $(POPPY) sim --threads 1 --top scheduler_tb
