@@ -122,4 +122,4 @@ signoff: eco
 	exit $$status
 
 # Continuous integration
-ci: check synth place equiv early floorplan-check
+ci: check check-scheduler synth place equiv early floorplan-check

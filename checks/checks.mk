@@ -12,12 +12,13 @@ CHECKS_SPEF ?=
 CHECKS_SDC ?= $(FUNC_SDC)
 CHECKS_SCAN_REPORT ?= $(CHECKS_FLOW)/logs/asap7/$(TOP)/base/3_1_place_gp_skip_io.log
 CHECKS_RTL ?= $(RTL_FILES)
+CHECKS_SCHEDULER_RTL ?= rtl/bfe_scheduler.sv
 SCAN_CHAINS := 16
 
-.PHONY: checks check-scan-shift check-x-reset check-slvt check-clock-tree check-fanout check-slack-spread check-faults \
-  check-derates check-derates-faults derates
+.PHONY: checks check-scan-shift check-x-reset check-scheduler check-slvt check-clock-tree check-fanout \
+  check-slack-spread check-faults check-derates check-derates-faults derates
 
-checks: check-scan-shift check-x-reset check-slvt check-clock-tree check-fanout check-slack-spread
+checks: check-scan-shift check-x-reset check-scheduler check-slvt check-clock-tree check-fanout check-slack-spread
 
 # A run passes only with exit status 0 and a PASS line under its own key
 define run_check
@@ -108,6 +109,11 @@ check-x-reset:
 	$(call require_simulation,$(X_RESET_SIMULATION))
 	$(call run_check,x_after_reset,$(X_RESET_SIMULATION) checks/x_reset_tb.sv $(CHECKS_RTL) $(MODEL_FILES))
 
+check-scheduler:
+	$(call require_simulation,$(SCHEDULER_SIMULATION))
+	$(call run_check,scheduler_unit,$(SCHEDULER_SIMULATION) checks/scheduler_tb.sv $(CHECKS_SCHEDULER_RTL) \
+	  rtl/bfe_sram_64x28.sv sim/fakeram7_64x28.sv)
+
 # Planted faults
 # Each check runs once more on a scratch copy of its input with a fault planted, and must fail with its own
 # verdict. The clock tree check is given the placed layout, which has no tree.
@@ -136,6 +142,13 @@ check-faults:
 	sed -i "/send_count_q <= '0;/d" $(FAULTS)/rtl/bfe_sequencer.sv
 	! cmp -s rtl/bfe_sequencer.sv $(FAULTS)/rtl/bfe_sequencer.sv
 	$(call expect_failure,check-x-reset,CHECKS_RTL="$(FAULT_RTL)",unknown)
+
+	@echo "scheduler_unit: the frame length compare of a head returning from the queue loses its bit 10 term"
+	mkdir -p $(FAULTS)/scheduler
+	sed '/decide(ram_read_data\[10:0\]/{n;s/frame_syms/frame_syms \& {11{ram_read_data[10] | ~frame_syms[10]}}/;}' \
+	  rtl/bfe_scheduler.sv > $(FAULTS)/scheduler/bfe_scheduler.sv
+	! cmp -s rtl/bfe_scheduler.sv $(FAULTS)/scheduler/bfe_scheduler.sv
+	$(call expect_failure,check-scheduler,CHECKS_SCHEDULER_RTL=$(FAULTS)/scheduler/bfe_scheduler.sv,frame_2047_bit10)
 
 	@echo "slvt_share: every LVT and RVT cell swapped for its SLVT twin"
 	sed 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(CHECKS_DEF) > $(FAULTS)/slvt.def
