@@ -21,6 +21,7 @@ set ::env(TIMING_CORNER) [dict get {slow SS fast FF typ TT} $::env(CORNERS)]
 source $::env(HANDOFF_SDC)
 read_spef $::env(HANDOFF_SPEF)
 set_propagated_clock [all_clocks]
+puts "SRAM derates at $::sram_corner: $::sram_derates($::sram_corner)"
 
 # Timing model
 # The constraints have no driving cell, which the model would otherwise count into every arc.
