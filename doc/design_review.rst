@@ -272,3 +272,53 @@ it stood, and then fixed at its cause.
        (Verification) gives the reason. The design was not changed.
      - Bench run ``test=resets`` passes; mutants 30 of 30 caught, 20 of 20 in
        control, 3 proved equivalent (r06).
+
+Release 1.1 review
+==================
+
+Release 1.0 was read once more for margins that a chip team would not accept.
+The finding was shown on the release 1.0 layout, rebuilt from its tag, before
+anything was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, state
+   * - F7
+     - high
+     - Every SRAM view is typical-only, and the macros were timed at every
+       corner with 10% each way, while the kit's cells are up to 1.59 times
+       slower at SS. The worst setup path of release 1.0 held only while the
+       queue's SS access stayed below 1.28 times typical. With the kit's own
+       corner ratios the release 1.0 layout failed ten setup endpoints at SS:
+       the queue read into ``u_scheduler.decision_late_q`` (-104.4 ps), the
+       SSB average read into its subtraction (-65.8 ps) and the queue
+       address (-5.8 ps).
+     - The constraints carry corner derates for the macros, measured from
+       the kit's Liberty at the layout's operating points (specification,
+       Memory timing at the corners): SS 1.75 late, 2.25 setup, 1.75 hold, FF
+       0.50 early, 1.30 setup, 1.15 hold. The scheduler judges a returning
+       read with parallel-prefix compares beside the stored head, and
+       registers the head's successor and ``count > 1``. The SSB average
+       registers its read before the subtraction.
+     - Record r08: SIGNOFF PASS, setup +32.6 ps at SS, hold +4.3 ps at FF;
+       the queue read +59.1 ps, the SRAM inputs +47.9 ps. ``make
+       check-derates`` passes on the final layout and fails on an eased copy.
+       The locked bench passes unchanged.
+   * - F8
+     - medium
+     - The new returning-read compare is reached by the locked bench only at
+       frame lengths of 7, 8 and 40 and symbols up to 7: 18 of its 22
+       single-bit below-term variants pass every bench run, and one survived
+       the mutation draw of r08.
+     - ``make check-scheduler`` drives the scheduler alone through one case
+       for each bit of both compares. The bench is not changed in this
+       release.
+     - Every variant fails its own case, and the planted bit-10 variant,
+       which the bench misses, fails the check (release run r09). The other
+       survivor of the draw is equivalent (specification, Verification).

@@ -58,19 +58,19 @@ registers, which the top balances its own registers against.
      - Run
    * - ``clk``
      - SS
-     - 228.1 ps
-     - 272.3 ps
-     - r06
+     - 229.5 ps
+     - 270.0 ps
+     - r08
    * - ``clk``
      - FF
-     - 141.1 ps
+     - 141.2 ps
      -
-     - r06
+     - r08
    * - ``fabric_clk``
      - SS
-     - 92.2 ps
+     - 91.4 ps
      -
-     - r06
+     - r08
 
 The Liberty views carry these latencies in their arcs, so a top timed with
 them needs no extra latency for the block.
@@ -115,14 +115,14 @@ for a top whose grid lands on M8.
      - Value
      - Run
    * - power on the workload at TT, of it in the SRAMs
-     - 46.9 mW, 31.6 mW
-     - r06
+     - 46.6 mW, 31.6 mW
+     - r08
    * - mean supply current on the workload
-     - 66.9 mA
-     - r06
+     - 66.6 mA
+     - r08
    * - static IR drop inside the block, of the 3% budget
      - 1.25% (8.7 mV)
-     - r06
+     - r08
 
 The drop is measured with the supply held ideal at the block's M9 pins, so
 the top's own drop comes on top of it.
@@ -169,8 +169,8 @@ of the period to the top.
      -
 
 The minimum input delays of 0 are real requirements. The sample-bus inputs
-have the least hold slack of the block (+4.4 ps at FF at ``donor_rx_data[0]``
-in r06), so the top must not deliver them earlier than the mean clock arrival
+have the least hold slack of the block (+4.3 ps at FF at ``donor_rx_data[20]``
+in r08), so the top must not deliver them earlier than the mean clock arrival
 of the port registers.
 
 The scan ports take the budget of their chain's clock in the functional mode,
@@ -185,7 +185,9 @@ clock-to-output at SS reads about 19 ps later than the layout gives, which
 hides hold misses at the receiving registers. The models leave out the
 clock-crossing bounds inside the block, which are closed there. The
 standalone constraints in ``sdc/`` give each port delay as a plain number for
-one corner, with the clock arrival it was taken against in a comment.
+one corner, with the clock arrival it was taken against in a comment, and
+with that corner's derates on the SRAM macros. No port path passes a macro,
+so those derates move no arc of the Liberty views.
 
 Scan
 ====
@@ -222,8 +224,12 @@ configuration.
 Estimates
 =========
 
-The SRAM macros have typical-corner views only. Their timing at SS and FF is
-the typical figure with a 10% derate each way, and their power is what the
-typical view states. So the SRAM paths' slack, the block's power and the IR
-drop are estimates, and the Liberty views' arcs through the SRAMs are as good
-as that derate.
+The SRAM macros have typical-corner views only. Their timing at SS and FF
+takes the kit's own corner ratios, measured on the block's cells, slews and
+loads, with 10% on top: the read data is timed 382 ps after the clock at SS
+and 109 ps at FF, against 218 ps typical, and setup and hold move up in the
+same way (specification, Memory timing at the corners). Every path through the
+macros meets these at both corners (r08), but the real macros' corner
+behaviour is unknown, so the SRAM paths' slack remains an estimate. Their
+power is what the typical view states, so the block's power and the IR drop
+are estimates too.

@@ -783,3 +783,19 @@ read). The other four cannot reach a pin:
   selects then keep their old values through the reset, but a bank read starts
   only at a period end while locked and forwarding, and the selects load at
   every period end, so every read uses selects loaded in its own start cycle.
+
+Release 1.1 gave the scheduler a second compare, which judges a head as its
+word returns from the queue macro, and the bench was locked for that release.
+The bench reaches the new compare only in sweeps at frame lengths of 7, 8 and
+40 symbols with current symbols up to 7, so 18 of the 22 variants that force
+one bit's below term to 0 pass every bench run, and one of them survived the
+sign-off's own draw. ``make check-scheduler`` covers that gap outside the
+bench. It drives the scheduler alone through 25 cases, each a late head swept
+while the command behind it returns, with the first difference of the
+compared symbols at one bit of the frame length or of the current symbol, and
+every variant fails its own case. The same draw left a second survivor that no
+test can catch: ``~sweep_q`` forced to 1 in the apply condition. The decision
+register that the condition reads was written in the examination just before,
+from a term that already holds ``~sweep_q``, and ``sweep_q`` changes only
+when the scheduler leaves the idle phase or takes a boundary, neither of which
+can fall between that examination and the apply.

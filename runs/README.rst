@@ -4,7 +4,8 @@ Runs
 
 Each row is a run that decided something. The record beside it gives the
 reports, the cause and the fix. Slacks are at the slow corner (SS, 0.63 V,
-100 C) in the functional mode, with 27 ps of setup uncertainty and 5% derates.
+100 C) in the functional mode, with 27 ps of setup uncertainty and 5% derates,
+and from r08 on with the SRAM macros' corner derates (1.75 late at SS).
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +90,13 @@ reports, the cause and the fix. Slacks are at the slow corner (SS, 0.63 V,
      - 0
      - 6,602 (56.2%)
      - :doc:`r07_release`
+   * - r08
+     - 1954f71
+     - whole sign-off from an empty build, SRAM macros with corner derates, PASS
+     - +32.6
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 6,690 (56.6%)
+     - :doc:`r08_corner_derates`

@@ -1,17 +1,17 @@
 name,figure,value
 larches_bfe,bench_latency_cycles,16
 larches_bfe,bench_period_cycles,9
-larches_bfe,cell_area_um2,6602.12
+larches_bfe,cell_area_um2,6689.92
 larches_bfe,core_area_um2,22786.8
 larches_bfe,die_area_um2,24147.3
-larches_bfe,excepted_endpoints,4688
+larches_bfe,excepted_endpoints,4704
 larches_bfe,exceptions,10
-larches_bfe,hold_slack_ns,0.004439
+larches_bfe,hold_slack_ns,0.004306
 larches_bfe,latency_spread_cycles,0
 larches_bfe,max_delays_ns,10.9042
 larches_bfe,period_ns,0.904224
-larches_bfe,power_mw,46.8644
-larches_bfe,setup_slack_ns,0.03861
-larches_bfe,synth_cells,40164
-larches_bfe,timed_endpoints,33618
-larches_bfe,wire_length_um,228645
+larches_bfe,power_mw,46.6367
+larches_bfe,setup_slack_ns,0.032614
+larches_bfe,synth_cells,40280
+larches_bfe,timed_endpoints,33734
+larches_bfe,wire_length_um,231630
