@@ -11,58 +11,77 @@ for each 122.88 Msps sample period.
 
 ![routed layout](runs/final.png)
 
-**Release 1.0** is commit 960b876. The block is **signed off**: in a clean
-clone with an empty build, `make signoff` gave SIGNOFF PASS at every check,
-with every own check passing and every planted fault caught, and
-`signoff run signoff/larches_bfe.toml --release` on the same build gave
-SIGNOFF PASS with nothing open (run r07,
-[runs/r07_release.rst](runs/r07_release.rst)). The RTL was frozen at commit
-58c7f54 and changed once after, for two findings of the closure review (the
-scheduler's look-ahead and strobe slips in a frame's last symbol, see
-[doc/design_review.rst](doc/design_review.rst)). The outline is frozen at the
-RTL-freeze die. The block is flat, so flat timing across a hierarchy has
-nothing to join.
+**Release 1.1** closes the one margin that release 1.0 left to the SRAM
+views. Every SRAM view in the kit is typical-only, and release 1.0 timed the
+macros at every corner with 10% each way, while the kit's cells are up to 1.59
+times slower at SS. The constraints now move each macro arc by the kit's own
+SS/TT and FF/TT ratio, measured on the block's cells, slews and loads, with the
+10% on top (SS: 1.75 on the access, 2.25 on setup, 1.75 on hold; FF: 0.50 on
+the access, 1.30 on setup, 1.15 on hold). The method and figures are in the
+specification (Memory timing at the corners), and `make check-derates` holds
+the table to each new layout. Sign-off, the flow, the path report, the own
+checks and the hand-off views all apply them. With these derates the release
+1.0 layout failed three setup paths at SS, and the RTL was changed at their
+cause: the scheduler judges a head returning from the queue macro with
+parallel-prefix compares (-104.4 ps before), and the SSB average registers its
+read before the subtraction (-65.8 ps before). The pins' behaviour, latency 16
+and nine cycles a period are unchanged, and the locked bench passes unchanged.
+The record is [runs/r08_corner_derates.rst](runs/r08_corner_derates.rst), and
+finding F7 of [doc/design_review.rst](doc/design_review.rst) gives the failing
+case.
 
-What stays open is outside the sign-off. Every SRAM view is typical-only, so
-SRAM-path timing, power and IR drop are estimates, and the worst setup path
-runs through the command queue's macro (+38.6 ps, kept while its real SS
-access is at most 1.28 times the typical). The DRC deck judges 52 of the
-die's 260 windows, and ASAP7 has no LVS deck with device extraction.
+Release 1.0 is commit 960b876 (tag `release-1.0`, run r07,
+[runs/r07_release.rst](runs/r07_release.rst)), and it still builds from its
+tag. The RTL was frozen at commit 58c7f54 and changed after that only for
+findings of the reviews in [doc/design_review.rst](doc/design_review.rst). The
+outline is frozen at the RTL-freeze die. The block is flat, so flat timing
+across a hierarchy has nothing to join.
+
+What stays open is outside the sign-off. The SRAM views are still
+typical-only, so the memories' corner timing rests on the measured derates,
+and their power and the IR drop are estimates. The DRC deck judges 52 of the
+die's 260 windows, and ASAP7 has no LVS deck with device extraction. The
+sign-off's mutation draw left two survivors in the scheduler. One is
+equivalent. The other is in the new compare, which the locked bench reaches
+only at short frame lengths, and `make check-scheduler` covers it outside the
+bench (specification, Verification).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, setup | 904.224 ps | +38.6 ps, TNS 0 | r07 |
-| Hold at SS / FF | 8 ps uncertainty | +21.1 / +4.4 ps | r07 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +7.18 ns | r07 |
+| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +32.6 ps, TNS 0 | r08 |
+| Hold at SS / FF | 8 ps uncertainty | +27.1 / +4.3 ps | r08 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +7.16 ns | r08 |
 | Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r01 |
-| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r07 |
-| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r07 |
-| Cells | about 48,000 (ceiling 96,000) | 40,164 synthesized, 45,098 placed | r07 |
-| SLVT share | at most 25% of cells | 1.2% | r07 |
-| Clock insertion and skew | 350 ps, 80 ps | 272.3 ps, 33.3 ps | r07 |
-| Broadcast fanout | at most 16 loads | 15 | r07 |
-| Lane stage slack spread | at most 150 ps | 81.2 ps | r07 |
-| Static IR drop | 3% per rail | 1.25% | r07 |
-| Die area | at most 24,150 um2 | 24,147 um2, 196.128 x 123.120 um, 53.9% at the start | r07 |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r07 |
-| Power on the workload | | 46.9 mW (31.6 mW in macros) | r07 |
-| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r07 |
-| Mutants caught | at least 85%, and 70% in control | 30 of 30, and 20 of 20 in control | r07 |
-| Hand-off views | agree with each other and the layout | ports, size and timing within 3 ps | r07 |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r08 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r08 |
+| Cells | about 48,000 (ceiling 96,000) | 40,280 synthesized, 46,257 placed | r08 |
+| SLVT share | at most 25% of cells | 1.4% | r08 |
+| Clock insertion and skew | 350 ps, 80 ps | 270.0 ps, 32.7 ps | r08 |
+| Broadcast fanout | at most 16 loads | 16 | r08 |
+| Lane stage slack spread | at most 150 ps | 63.7 ps | r08 |
+| Static IR drop | 3% per rail | 1.25% | r08 |
+| Die area | at most 24,150 um2 | 24,147 um2, 196.128 x 123.120 um, 56.6% after routing | r08 |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r08 |
+| Power on the workload | | 46.6 mW (31.6 mW in macros) | r08 |
+| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r08 |
+| Mutants caught | at least 85%, and 70% in control | 30 of 30, and 18 of 20 in control | r08 |
+| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.748 needed, 1.75 set) | r08 |
+| Hand-off views | agree with each other and the layout | ports, size and timing within 3 ps | r08 |
 
 One drawn mutant, the lost reset of the scheduler's `ssb_open` pulse, can't be
 caught by any test: only the SSB detector reads the pulse, and the same reset
 holds the detector off while the pulse lingers. The mutation check proves it
 equivalent, and the specification's verification section gives the reason.
 Two further draws of the mutation check (`--seed 1` and `--seed 2`), run after
-the release, left eight mutants alive on the release bench. Tests added since
-catch four of them (29 of 30 and 28 of 30 are now caught in those draws), and
-the other four can't reach a pin, for the reasons in the same section.
+release 1.0, left eight mutants alive on that release's bench. Tests added
+since catch four of them, and the other four can't reach a pin, for the
+reasons in the same section. Those draws have not been repeated on release
+1.1's RTL.
 
 Run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds the
-recorded figures of r07, which equal those of r06.
+recorded figures of r08.
 
 ## Using it
 
@@ -73,13 +92,16 @@ The test command, which CI runs on a clean clone:
 It runs `signoff run signoff/larches_bfe.toml --only lock,design,bench,mutants,coverage`,
 synthesis, the flow through global placement, the equivalence check of the
 placed netlist against the RTL, `signoff run --early` on the placed DEF and the
-floorplan check. Other targets: `make lint`, `make bench`, `make cases`,
+floorplan check and the scheduler unit check. Other targets: `make lint`, `make bench`, `make cases`,
 `make synth`, `make place`, `make cts`, `make route`, `make final`,
 `make eco`, `make equiv`, `make early`, `make checks` (the project's own
 checks), `make check-faults` (their planted faults), `make paths` (worst
-paths by timing group) and `make signoff`, which rebuilds the layout through
-the ECO stage, runs the whole sign-off with its figures recorded, the own
-checks and their faults, and writes and checks the hand-off views.
+paths by timing group), `make check-scheduler` (the scheduler unit check),
+`make check-derates` (the memory derates against the final layout),
+`make derates` (widens the derate table from the final layout) and
+`make signoff`, which rebuilds the layout through the ECO stage, runs the
+whole sign-off with its figures recorded, the own checks and their faults,
+and writes and checks the hand-off views and the memory derates.
 
 The hand-off views are built from the final database with `make handoff`
 (after `make eco`, or as part of `make signoff`) into `build/handoff/`: the
@@ -88,8 +110,9 @@ the final netlist with and without supply pins, standalone constraints of both
 modes, the specification, interface and integration notes, the fixed-point
 model and a SHA-256 manifest with the commit. `make check-views` holds them to
 each other and to the layout's timing. A chip team builds the views of
-release 1.0 by checking out commit 960b876 and running `make signoff` (about 15
-minutes on 15 cores), or `make eco handoff` to skip the sign-off. How to
+release 1.1 by checking out tag `release-1.1` and running `make signoff` (18.8
+minutes on 15 cores in r08), or `make eco handoff` to skip the sign-off.
+Release 1.0 builds the same way from tag `release-1.0`. How to
 integrate the block is in [doc/integration.rst](doc/integration.rst).
 
 Required tools: the `signoff` command (sign-off checks), OpenROAD with
@@ -107,7 +130,7 @@ step each one runs.
 | tb/ | self-checking testbench |
 | model/ | fixed-point reference model, SSB floating-point model and range analysis, case generators |
 | tests/cases/ | test cases generated by model/gen_cases.py |
-| constraints/ | SDC for the functional and scan-shift modes |
+| constraints/ | SDC for the functional and scan-shift modes, and the SRAM corner derates |
 | flow/ | floorplan, power grid, scan, placement, ECO, hand-off and path-report scripts, ORFS settings |
 | tools/ | tool commands and scripts |
 | signoff/ | sign-off configuration, locked limits, pending list |
