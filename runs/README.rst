@@ -100,3 +100,13 @@ and from r08 on with the SRAM macros' corner derates (1.75 late at SS).
      - 0
      - 6,690 (56.6%)
      - :doc:`r08_corner_derates`
+   * - r09
+     - 1b1ab06
+     - release 1.1: whole sign-off from an empty build, then ``--release``, PASS
+     - +32.6
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 6,690 (56.6%)
+     - :doc:`r09_release`

@@ -11,10 +11,17 @@ for each 122.88 Msps sample period.
 
 ![routed layout](runs/final.png)
 
-**Release 1.1** closes the one margin that release 1.0 left to the SRAM
-views. Every SRAM view in the kit is typical-only, and release 1.0 timed the
-macros at every corner with 10% each way, while the kit's cells are up to 1.59
-times slower at SS. The constraints now move each macro arc by the kit's own
+**Release 1.1** is commit 1b1ab06 (tag `release-1.1`). The block is **signed
+off**: in a clean clone with an empty build, `make signoff` gave SIGNOFF PASS
+at every check, with every own check passing and every planted fault caught,
+in 17.3 minutes on 15 cores, and `signoff run signoff/larches_bfe.toml
+--release` on the same build gave SIGNOFF PASS with nothing open (run r09,
+[runs/r09_release.rst](runs/r09_release.rst)).
+
+Release 1.1 closes the one margin that release 1.0 left to the SRAM views.
+Every SRAM view in the kit is typical-only, and release 1.0 timed the macros
+at every corner with 10% each way, while the kit's cells are up to 1.59 times
+slower at SS. The constraints now move each macro arc by the kit's own
 SS/TT and FF/TT ratio, measured on the block's cells, slews and loads, with the
 10% on top (SS: 1.75 on the access, 2.25 on setup, 1.75 on hold; FF: 0.50 on
 the access, 1.30 on setup, 1.15 on hold). The method and figures are in the
@@ -50,25 +57,25 @@ bench (specification, Verification).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +32.6 ps, TNS 0 | r08 |
-| Hold at SS / FF | 8 ps uncertainty | +27.1 / +4.3 ps | r08 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +7.16 ns | r08 |
+| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +32.6 ps, TNS 0 | r09 |
+| Hold at SS / FF | 8 ps uncertainty | +27.1 / +4.3 ps | r09 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +7.16 ns | r09 |
 | Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r01 |
-| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r08 |
-| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r08 |
-| Cells | about 48,000 (ceiling 96,000) | 40,280 synthesized, 46,257 placed | r08 |
-| SLVT share | at most 25% of cells | 1.4% | r08 |
-| Clock insertion and skew | 350 ps, 80 ps | 270.0 ps, 32.7 ps | r08 |
-| Broadcast fanout | at most 16 loads | 16 | r08 |
-| Lane stage slack spread | at most 150 ps | 63.7 ps | r08 |
-| Static IR drop | 3% per rail | 1.25% | r08 |
-| Die area | at most 24,150 um2 | 24,147 um2, 196.128 x 123.120 um, 56.6% after routing | r08 |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r08 |
-| Power on the workload | | 46.6 mW (31.6 mW in macros) | r08 |
-| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r08 |
-| Mutants caught | at least 85%, and 70% in control | 30 of 30, and 18 of 20 in control | r08 |
-| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.748 needed, 1.75 set) | r08 |
-| Hand-off views | agree with each other and the layout | ports, size and timing within 3 ps | r08 |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r09 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r09 |
+| Cells | about 48,000 (ceiling 96,000) | 40,280 synthesized, 46,257 placed | r09 |
+| SLVT share | at most 25% of cells | 1.4% | r09 |
+| Clock insertion and skew | 350 ps, 80 ps | 270.0 ps, 32.7 ps | r09 |
+| Broadcast fanout | at most 16 loads | 16 | r09 |
+| Lane stage slack spread | at most 150 ps | 63.7 ps | r09 |
+| Static IR drop | 3% per rail | 1.25% | r09 |
+| Die area | at most 24,150 um2 | 24,147 um2, 196.128 x 123.120 um, 56.6% after routing | r09 |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r09 |
+| Power on the workload | | 46.6 mW (31.6 mW in macros) | r09 |
+| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r09 |
+| Mutants caught | at least 85%, and 70% in control | 30 of 30, and 18 of 20 in control | r09 |
+| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.748 needed, 1.75 set) | r09 |
+| Hand-off views | agree with each other and the layout | ports, size and timing within 3 ps | r09 |
 
 One drawn mutant, the lost reset of the scheduler's `ssb_open` pulse, can't be
 caught by any test: only the SSB detector reads the pulse, and the same reset
@@ -81,7 +88,7 @@ reasons in the same section. Those draws have not been repeated on release
 1.1's RTL.
 
 Run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds the
-recorded figures of r08.
+recorded figures of r08, which equal those of r09.
 
 ## Using it
 
@@ -110,8 +117,8 @@ the final netlist with and without supply pins, standalone constraints of both
 modes, the specification, interface and integration notes, the fixed-point
 model and a SHA-256 manifest with the commit. `make check-views` holds them to
 each other and to the layout's timing. A chip team builds the views of
-release 1.1 by checking out tag `release-1.1` and running `make signoff` (18.8
-minutes on 15 cores in r08), or `make eco handoff` to skip the sign-off.
+release 1.1 by checking out tag `release-1.1` and running `make signoff` (17.3
+minutes on 15 cores in r09), or `make eco handoff` to skip the sign-off.
 Release 1.0 builds the same way from tag `release-1.0`. How to
 integrate the block is in [doc/integration.rst](doc/integration.rst).
 
