@@ -761,7 +761,8 @@ run after release 1.0. They left eight mutants alive on the bench of that
 release. Four are caught by tests added since (a shift-table row that loads
 during a reset, a frame start taken at every symbol start, an SSB enable edge
 lost after a reset, and ``COMMAND_LATE`` lost in the cycle of the status
-read). The other four cannot reach a pin:
+read). The same two draws on release 1.1 left only the other four, and those
+cannot reach a pin:
 
 * The SSB front end's second integrator restarted from a nonzero value. A
   constant there only adds a ramp to the third integrator, and the combs'

@@ -74,7 +74,11 @@ came out the same. The figures, worst paths, derates and caveats of
 The scheduler unit check and its planted fault ran for the first time in a
 whole build here. The mutation check of sign-off left the same two survivors
 as in r08, both in the control draw (18 of 20 caught there, 30 of 30 in all),
-and the specification's Verification section gives their reasons.
+and the specification's Verification section gives their reasons. On the
+same build, ``signoff run --only mutants --seed 1`` and ``--seed 2`` left only
+the four mutants of those draws that cannot reach a pin (29 of 30 and 28 of 30
+caught, 19 of 20 and 20 of 20 in control), as on release 1.0 once its added
+tests were in.
 
 Release 1.0 was rebuilt from tag ``release-1.0`` through the ECO stage and
 the hand-off views during this work, and served as the layout on which the
