@@ -631,9 +631,9 @@ The table is ``constraints/larches_bfe_sram_derates.sdc``, written by
 constraints pick the row from the corner that sign-off names, or from
 ``TIMING_CORNER`` in the project's single-corner sessions (the own checks, the
 path report and the hand-off views). The layout flow loads SS and FF in one
-session, which can hold one derate for each arc, so it takes the bounding row: 1.75 late, 0.50 early, 2.25 setup and 1.75 hold. That is
-pessimistic at both corners, and adds some hold buffers at FF that sign-off
-does not need. ``make check-derates`` measures the ratios again on the final
+session, which can hold one derate for each arc, so it takes the bounding
+row: 1.75 late, 0.50 early, 2.25 setup and 1.75 hold. That is pessimistic at
+both corners, and adds some hold buffers at FF that sign-off does not need. ``make check-derates`` measures the ratios again on the final
 layout and fails if the committed table is less pessimistic than they ask.
 
 These derates are still estimates of the real macros, whose own SS and FF views
