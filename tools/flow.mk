@@ -42,18 +42,23 @@ FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_f
 PLACE_STAGES = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 ROUTE_STAGES = 5_1_grt 5_2_route 5_3_fillcell
 
+# Corner views of the SRAMs, written from the kit's typical views and the memory derates
+SRAM_NAMES = fakeram_256x128 fakeram7_64x28 fakeram7_64x21
+SRAM_VIEW_FILES = $(foreach name,$(SRAM_NAMES),$(FLOW_WORK)/sram_views/$(name)_ss.lib $(FLOW_WORK)/sram_views/$(name)_ff.lib)
+
 # Files that each stage reads, besides the database of the stage before
-FLOW_COMMON = flow/config.mk $(wildcard constraints/*.sdc)
+FLOW_COMMON = flow/config.mk $(wildcard constraints/*.sdc) flow/sram_views.py $(SRAM_VIEW_FILES)
 FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.mk $(addprefix flow/,floorplan.tcl geometry.tcl pins.tcl \
 	macro_place.tcl tapcell.tcl pdn.tcl scan_swap.tcl write_def.tcl)
 PLACE_FILES = $(FLOW_COMMON) flow/place.mk $(addprefix flow/,scan_stitch.tcl scan_enable.tcl report_placed.tcl \
 	placed_image.tcl)
 CTS_FILES = $(FLOW_COMMON) flow/cts.mk $(addprefix flow/,clock_tree.tcl clock_nets.tcl post_cts.tcl) \
 	tools/hooks/clock_trunk_layers.tcl
-ROUTE_FILES = $(FLOW_COMMON) flow/cts.mk flow/route.mk $(addprefix flow/,global_route_pre.tcl clock_nets.tcl) \
+ROUTE_FILES = $(FLOW_COMMON) flow/cts.mk flow/route.mk $(addprefix flow/,global_route_pre.tcl global_route_post.tcl \
+	hold_slacks.tcl clock_nets.tcl) \
 	tools/hooks/clock_trunk_layers.tcl
 FINAL_FILES = $(FLOW_COMMON) flow/final.mk $(addprefix flow/,layer_rc.tcl report_final.tcl final_image.tcl)
-ECO_FILES = $(FINAL_FILES) flow/cts.mk flow/eco.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+ECO_FILES = $(FINAL_FILES) flow/cts.mk flow/eco.tcl flow/hold_slacks.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 
 # DEF beside each saved database, for OpenROAD and signoff --early
 define stage_defs
@@ -117,6 +122,14 @@ $(STAMPS)/final.sha256: $(ROUTED_DEF) FORCE
 
 $(STAMPS)/eco.sha256: $(FLOW_WORK)/final.done FORCE
 	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(ECO_FILES),$(LAYPNR_VERSION) $(ROUTE_THREADS))
+
+$(SRAM_VIEW_FILES) &: flow/sram_views.py constraints/larches_bfe_sram_derates.sdc
+	python3 flow/sram_views.py --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	  --derates constraints/larches_bfe_sram_derates.sdc --out $(FLOW_WORK)/sram_views $(SRAM_NAMES)
+	touch $(SRAM_VIEW_FILES)
+
+$(addprefix $(STAMPS)/,floorplan.sha256 place.sha256 cts.sha256 route.sha256 final.sha256 eco.sha256): \
+  $(SRAM_VIEW_FILES)
 
 # Netlist and floorplan
 # The constraints are read where they stand, so that their own source lines find their neighbours.
