@@ -18,7 +18,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 if {$with_timing} {
-  foreach liberty $::env(SLOW_LIB_FILES) {
+  foreach liberty $::env(SS_LIB_FILES) {
     read_liberty $liberty
   }
 }

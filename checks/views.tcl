@@ -5,7 +5,7 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-foreach liberty $::env([string toupper $::env(VIEWS_CORNER)]_LIB_FILES) {
+foreach liberty $::env([dict get {slow SS_LIB_FILES fast FF_LIB_FILES typ TYP_LIB_FILES} $::env(VIEWS_CORNER)]) {
   read_liberty $liberty
 }
 read_def $::env(VIEWS_DEF)

@@ -19,7 +19,7 @@ set_timing_derate -late -net_delay 1.05
 # The SRAM views are typical only. At each corner their arcs move by the kit's own ratio to typical, measured on the
 # cells, slews and loads of the layout, with the 10% of a typical-only view on top of the ratio: clock-to-output late
 # at SS and early at FF, setup and hold never below the view's own. Sign-off names the corner, and the project's
-# single-corner sessions set TIMING_CORNER. The flow loads both corners in one session, which can hold only one
+# single-corner sessions set TIMING_CORNER. A session with both corners and the typical views can hold only one
 # derate, so it takes the bounding set, pessimistic at either corner.
 source [file join [file dirname [info script]] larches_bfe_sram_derates.sdc]
 if {[info exists ::SIGNOFF_CORNER]} {
@@ -30,11 +30,21 @@ if {[info exists ::SIGNOFF_CORNER]} {
   set sram_corner bound
 }
 array set sram_derate $sram_derates($sram_corner)
-set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28 */fakeram7_64x21}]
-set_timing_derate -late -cell_delay $sram_derate(late) $sram_cells
-set_timing_derate -early -cell_delay $sram_derate(early) $sram_cells
-set_timing_derate -late -cell_check $sram_derate(setup) $sram_cells
-set_timing_derate -early -cell_check $sram_derate(hold) $sram_cells
+set sram_cells [get_lib_cells -quiet {fakeram_256x128/fakeram_256x128 fakeram7_64x28/fakeram7_64x28
+  fakeram7_64x21/fakeram7_64x21}]
+if {[llength $sram_cells] > 0} {
+  set_timing_derate -late -cell_delay $sram_derate(late) $sram_cells
+  set_timing_derate -early -cell_delay $sram_derate(early) $sram_cells
+  set_timing_derate -late -cell_check $sram_derate(setup) $sram_cells
+  set_timing_derate -early -cell_check $sram_derate(hold) $sram_cells
+} else {
+  # The layout flow reads corner views of the macros instead, whose tables carry the SS row at the slow corner and
+  # the FF row at the fast one (flow/sram_views.py). Only the on-chip variation above is lifted from them, as the
+  # derates here replace it.
+  set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28 */fakeram7_64x21}]
+  set_timing_derate -late -cell_delay 1.0 $sram_cells
+  set_timing_derate -early -cell_delay 1.0 $sram_cells
+}
 
 # Ports by clock
 # Scan chains 0 to 14 shift on clk and chain 15 on fabric_clk.

@@ -14,14 +14,21 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
 
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
-                         $(PLATFORM_DIR)/lef/fakeram7_64x21.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x21.lib
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+SRAM_NAMES = fakeram_256x128 fakeram7_64x28 fakeram7_64x21
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# Each repair sees the memory derates of its own corner: the slow corner reads SRAM views that carry the SS row and
+# the fast corner views that carry the FF row. With the typical views, one session can hold only the bounding row,
+# which asked 87.5 ps of hold at the SRAM inputs at FF where sign-off asks 57.5.
+export SRAM_VIEW_DIR  ?= $(WORK_HOME)/sram_views
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(foreach name,$(SRAM_NAMES),$(SRAM_VIEW_DIR)/$(name)_ss.lib)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(foreach name,$(SRAM_NAMES),$(SRAM_VIEW_DIR)/$(name)_ff.lib)
+
+# Sessions of one corner read the typical views and take the derate row from the constraints.
+export SS_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FF_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TT_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform sets this list with '=', so ours must override it. DFFHQx4 has
 # no scan twin, and scan flops are placed by our own swap, never by repair.

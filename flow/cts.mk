@@ -26,7 +26,9 @@ export CTS_ARGS = -max_skew 40 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L B
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Timing repair, here and at global route
-# The hold margin covers the step from estimated to extracted wires at the fast corner, where it left 9 ps.
+# The hold margin covers the step from the global-route estimate to extracted wires at the fast corner. Over the
+# 8,609 endpoints that repair left within 30 ps, that step was -0.1 ps at the median, -3.8 ps at the 1st percentile
+# and -8.9 ps at the 0.1st (flow/hold_step.py). The few endpoints beyond it go to the ECO stage.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 15
+export HOLD_SLACK_MARGIN  = 9
 export TNS_END_PERCENT    = 100

@@ -46,6 +46,9 @@ proc show {label figures} {
     $label $setup $hold $slew $capacitance $fanout]
 }
 
+source [file join [file dirname [info script]] hold_slacks.tcl]
+write_hold_slacks $::env(REPORTS_DIR)/hold_slacks_extracted.tsv
+
 set before [violations]
 show before $before
 lassign $before setup hold slew capacitance fanout

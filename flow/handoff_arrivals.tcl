@@ -2,7 +2,11 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# The typical SRAM views, which the constraints derate to this corner
+foreach liberty $::env([dict get {slow SS_LIB_FILES fast FF_LIB_FILES typ TYP_LIB_FILES} $::env(CORNERS)]) {
+  read_liberty $liberty
+}
 read_db $::env(HANDOFF_DB)
 
 read_spef $::env(HANDOFF_SPEF)

@@ -18,7 +18,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 # without that condition, as sign-off does.
 set liberty_dir $out_dir/liberty/${mode}_$corner
 file mkdir $liberty_dir
-foreach liberty $::env([dict get {SS SLOW_LIB_FILES FF FAST_LIB_FILES} $corner]) {
+foreach liberty $::env([dict get {SS SS_LIB_FILES FF FF_LIB_FILES} $corner]) {
   if {[string match *_SEQ_* [file tail $liberty]]} {
     set file [open $liberty]
     set text [read $file]

@@ -1,7 +1,8 @@
 # Routing settings
 
 # Trunk nets back on their layers
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPT_DIR)/global_route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPT_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPT_DIR)/global_route_post.tcl
 
 # The router's only seed, pinned
 export OR_SEED = 1

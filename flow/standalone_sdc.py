@@ -51,6 +51,7 @@ class ConstraintWriter:
     # Object queries
     def query(self, name, kind):
         def run(*args):
+            args = [arg for arg in args if arg != "-quiet"]
             if any(arg.startswith("-") for arg in args):
                 raise ValueError(f"{name} {' '.join(args)}: options are not supported")
             patterns = [pattern for arg in args for pattern in self.tcl.splitlist(arg)]
