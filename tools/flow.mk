@@ -52,7 +52,8 @@ FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.mk $(addprefix flow/,floorplan.t
 	macro_place.tcl tapcell.tcl pdn.tcl scan_swap.tcl write_def.tcl)
 PLACE_FILES = $(FLOW_COMMON) flow/place.mk $(addprefix flow/,scan_stitch.tcl scan_enable.tcl report_placed.tcl \
 	placed_image.tcl)
-CTS_FILES = $(FLOW_COMMON) flow/cts.mk $(addprefix flow/,clock_tree.tcl clock_nets.tcl post_cts.tcl) \
+CTS_FILES = $(FLOW_COMMON) flow/cts.mk $(addprefix flow/,clock_tree.tcl clock_nets.tcl post_cts.tcl scan_restitch.tcl \
+	scan_stitch.tcl) \
 	tools/hooks/clock_trunk_layers.tcl
 ROUTE_FILES = $(FLOW_COMMON) flow/cts.mk flow/route.mk $(addprefix flow/,global_route_pre.tcl global_route_post.tcl \
 	hold_slacks.tcl clock_nets.tcl) \
