@@ -51,6 +51,11 @@ foreach entry $::sram_clocks {
 }
 global_connect
 
+# Scan chains along the leaf nets
+# Stitched before the tree existed, consecutive flops often sat on different leaves, and the skew between them cost
+# hold buffers on about a quarter of the links.
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Port budgets from the mean arrival of the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)

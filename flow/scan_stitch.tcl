@@ -1,11 +1,5 @@
 # Scan chains stitched by location after a first global placement
 
-set block [ord::get_db_block]
-set db [ord::get_db]
-
-# First placement, only to give the flops a location
-global_placement -density $::env(PLACE_DENSITY) -overflow 0.2
-
 # The input that carries a cell's clock or data through buffers and gates
 proc forward_input {inst} {
   set master [[$inst getMaster] getName]
@@ -102,39 +96,78 @@ proc u_order {flops} {
   return [concat $west $east]
 }
 
-# Flops by clock domain, and synchronizer first stages
-set domains [dict create clk {} fabric_clk {}]
-set root_of [dict create]
-set unclocked {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set root [clock_root [$inst findITerm CLK]]
-  if {![dict exists $domains $root]} {
-    lappend unclocked [$inst getName]
-    continue
-  }
-  dict lappend domains $root $inst
-  dict set root_of [$inst getName] $root
-}
-if {[llength $unclocked] > 0} {
-  utl::error FLW 905 "[llength $unclocked] scan flops reach neither clk nor fabric_clk, such as [lindex $unclocked 0]"
-}
-
-set first_stages [dict create]
-dict for {root flops} $domains {
-  foreach inst $flops {
-    set source [data_source_flop [$inst findITerm D]]
-    if {$source eq "NULL"} {
+# Scan flops by the clock port that reaches them
+proc scan_domains {block} {
+  set domains [dict create clk {} fabric_clk {}]
+  set unclocked {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
-    set source_root [clock_root [$source findITerm CLK]]
-    if {$source_root ne "" && $source_root ne $root} {
-      dict set first_stages [$inst getName] 1
+    set root [clock_root [$inst findITerm CLK]]
+    if {![dict exists $domains $root]} {
+      lappend unclocked [$inst getName]
+      continue
+    }
+    dict lappend domains $root $inst
+  }
+  if {[llength $unclocked] > 0} {
+    utl::error FLW 905 "[llength $unclocked] scan flops reach neither clk nor fabric_clk, such as [lindex $unclocked 0]"
+  }
+  return $domains
+}
+
+# Names of the flops whose data comes from another clock domain
+proc synchronizer_first_stages {domains} {
+  set first_stages [dict create]
+  dict for {root flops} $domains {
+    foreach inst $flops {
+      set source [data_source_flop [$inst findITerm D]]
+      if {$source eq "NULL"} {
+        continue
+      }
+      set source_root [clock_root [$source findITerm CLK]]
+      if {$source_root ne "" && $source_root ne $root} {
+        dict set first_stages [$inst getName] 1
+      }
     }
   }
+  return $first_stages
 }
+
+# The last flop that is no first stage moves to the end of the chain
+proc end_off_first_stage {chain first_stages} {
+  set end [expr {[llength $chain] - 1}]
+  while {$end >= 0 && [dict exists $first_stages [[lindex $chain $end] getName]]} {
+    incr end -1
+  }
+  if {$end < 0} {
+    utl::error FLW 906 "A scan chain holds only synchronizer first stages"
+  }
+  set tail [lindex $chain $end]
+  set chain [lreplace $chain $end $end]
+  lappend chain $tail
+  return $chain
+}
+
+proc report_chain {index chain clock} {
+  puts [format "Scan chain %2d: %4d flops on %s" $index [llength $chain] $clock]
+}
+
+# The restitching after the clock tree sources this file for the procedures above alone
+if {[info exists ::scan_procedures_only] && $::scan_procedures_only} {
+  return
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# First placement, only to give the flops a location
+global_placement -density $::env(PLACE_DENSITY) -overflow 0.2
+
+# Flops by clock domain, and synchronizer first stages
+set domains [scan_domains $block]
+set first_stages [synchronizer_first_stages $domains]
 puts "Scan: [llength [dict get $domains clk]] flops on clk, [llength [dict get $domains fabric_clk]] on fabric_clk,\
   [dict size $first_stages] synchronizer first stages"
 
@@ -153,19 +186,10 @@ lappend chains [u_order [dict get $domains fabric_clk]]
 # No chain may end on a synchronizer's first stage
 set ordered {}
 foreach chain $chains {
-  set end [expr {[llength $chain] - 1}]
-  while {$end >= 0 && [dict exists $first_stages [[lindex $chain $end] getName]]} {
-    incr end -1
-  }
-  if {$end < 0} {
-    utl::error FLW 906 "A scan chain holds only synchronizer first stages"
-  }
-  set tail [lindex $chain $end]
-  set chain [lreplace $chain $end $end]
-  lappend chain $tail
-  lappend ordered $chain
+  lappend ordered [end_off_first_stage $chain $first_stages]
 }
 set chains $ordered
+set clocks [concat [lrepeat $clk_chains clk] fabric_clk]
 
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -213,7 +237,7 @@ foreach chain $chains {
     [$buffer findITerm Y] connect $net
   }
   $scan_output connect $net
-  puts [format "Scan chain %2d: %4d flops on %s" $index [llength $chain] [dict get $root_of [[lindex $chain 0] getName]]]
+  report_chain $index $chain [lindex $clocks $index]
   incr index
 }
 

@@ -33,7 +33,7 @@ model = ["sim/fakeram7_64x21.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and chains are stitched by location after global placement"
+reason = "scan flip-flops are swapped in after the floorplan, chains are stitched by location after global placement and again along the leaf clock nets after the clock tree"
 
 # scan ports in functional mode, held to the sample-bus budget so that the chain ends stay timed
 [[timing.port]]
