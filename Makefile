@@ -34,6 +34,7 @@ include tools/tools.mk
 -include tools/flow.mk
 -include tools/checks.mk
 -include checks/checks.mk
+-include checks/measure.mk
 -include tools/handoff.mk
 -include checks/views.mk
 -include flow/paths.mk

@@ -1,0 +1,95 @@
+# Hold buffer and power reports of a finished layout and its sign-off run (needs checks/checks.mk)
+
+# Inputs
+# The final layout and the sign-off run of this build, unless given on the command line
+MEASURE_DEF ?= $(CHECKS_FLOW)/final.def
+MEASURE_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+MEASURE_POWER_TSV ?= $(MEASURE_SIGNOFF)/power/instances.tsv
+MEASURE_REPORT_JSON ?= $(MEASURE_SIGNOFF)/report.json
+MEASURE_CONFIG ?= $(CONFIG)
+MEASURE_SS_LEAKAGE ?=
+HOLD_BUFFER_LIMIT ?= 1876
+
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+MEASURE_LEFS = $(foreach flavour,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(wildcard $(KIT_LEF)/fakeram*.lef)
+
+.PHONY: report-hold-buffers report-power check-measure-faults
+
+report-hold-buffers:
+	$(call run_check,hold_buffers,python3 checks/hold_buffers.py $(MEASURE_DEF) --lef $(MEASURE_LEFS) \
+	  --limit $(HOLD_BUFFER_LIMIT))
+
+# SS leakage comes from an OpenROAD session of its own, unless a report of it is given as MEASURE_SS_LEAKAGE
+SS_LEAKAGE_REPORT = $(or $(MEASURE_SS_LEAKAGE),$(abspath $(CHECKS_BUILD))/ss_leakage.txt)
+SS_LEAKAGE_RUN = rm -f $(SS_LEAKAGE_REPORT) && $(CHECKS_OPENROAD) CHECK_DEF=$(abspath $(MEASURE_DEF)) \
+  RUN_SCRIPT=$(CURDIR)/checks/power_groups.tcl RUN_LOG_NAME_STEM=power_groups LEAKAGE_REPORT=$(SS_LEAKAGE_REPORT) run &&
+
+report-power:
+	$(call run_check,power_groups,$(if $(MEASURE_SS_LEAKAGE),,$(SS_LEAKAGE_RUN)) \
+	  python3 checks/power_groups.py $(MEASURE_DEF) $(MEASURE_POWER_TSV) $(MEASURE_REPORT_JSON) \
+	    --lef $(MEASURE_LEFS) --config $(MEASURE_CONFIG) --ss-leakage $(SS_LEAKAGE_REPORT))
+
+# Planted faults
+# Each report first runs on its unchanged inputs, where it must pass (the hold buffers with no real limit), and
+# then on scratch copies with one fault each.
+MEASURE_FAULTS = $(abspath $(CHECKS_BUILD))/measure_faults
+NO_LIMIT := 1000000
+
+define expect_measure_failure
+	@if $(MAKE) --no-print-directory $(2) CHECKS_BUILD=$(MEASURE_FAULTS)/$(1) $(3) > $(MEASURE_FAULTS)/$(1).log 2>&1; then \
+	  echo "$(1): fault not caught, see $(MEASURE_FAULTS)/$(1).log"; exit 1; \
+	fi
+	@grep -q -E '^[a-z_]+: FAIL .*$(4)' $(MEASURE_FAULTS)/$(1).log || { echo "$(1): no verdict naming '$(4)'"; exit 1; }
+	@echo "$(1) caught the fault: $$(grep -E '^[a-z_]+: FAIL' $(MEASURE_FAULTS)/$(1).log | tail -1)"
+endef
+
+# The scan link row and both scan link lines, as one list of numbers
+scan_link_figures = sed -n -e 's/^scan link  *//p' \
+  -e 's/^scan links, [a-z]*: \([0-9]*\) QN to SI, \([0-9]*\) with hold buffers/\1 \2/p' $(1) | tr -s ' ' '\n'
+
+# Any combinational cell with a plain name, whose power is far below the 0.01 mW that the sum can see
+DROPPED_INSTANCE = $(shell awk -F'\t' '$$2 ~ /^INVx1_/ && $$1 ~ /^[A-Za-z0-9_]+$$/ {print $$1; exit}' \
+  $(MEASURE_POWER_TSV))
+
+check-measure-faults:
+	rm -rf $(MEASURE_FAULTS)
+	mkdir -p $(MEASURE_FAULTS)
+
+	@echo "hold_buffers: the unchanged layout"
+	@$(MAKE) --no-print-directory report-hold-buffers CHECKS_BUILD=$(MEASURE_FAULTS)/unchanged \
+	  HOLD_BUFFER_LIMIT=$(NO_LIMIT)
+
+	@echo "hold_buffers: one more hold buffer in a scan link that had none, with the unchanged count as the limit"
+	@python3 checks/hold_buffers.py $(MEASURE_DEF) --lef $(MEASURE_LEFS) --plant scan-link \
+	  --plant-out $(MEASURE_FAULTS)/scan_link.def
+	$(call expect_measure_failure,scan_link,report-hold-buffers,MEASURE_DEF=$(MEASURE_FAULTS)/scan_link.def \
+	  HOLD_BUFFER_LIMIT=$$(sed -n 's/^\([0-9]*\) hold buffers in .*/\1/p' $(MEASURE_FAULTS)/unchanged/hold_buffers.log),over the limit)
+	@paste <($(call scan_link_figures,$(MEASURE_FAULTS)/unchanged/hold_buffers.log)) \
+	  <($(call scan_link_figures,$(MEASURE_FAULTS)/scan_link/hold_buffers.log)) \
+	  | awk '{change = change " " $$2 - $$1} \
+	    END {print "scan_link: buffers, chains, strict then wide, links and links with hold buffers, strict then wide," \
+	      " changed by" change; exit change != " 1 1 1 1 0 1 0 1"}'
+
+	@echo "hold_buffers: one more hold buffer, whose output drives nothing"
+	@python3 checks/hold_buffers.py $(MEASURE_DEF) --lef $(MEASURE_LEFS) --plant dangling \
+	  --plant-out $(MEASURE_FAULTS)/dangling.def
+	$(call expect_measure_failure,dangling,report-hold-buffers,MEASURE_DEF=$(MEASURE_FAULTS)/dangling.def \
+	  HOLD_BUFFER_LIMIT=$(NO_LIMIT),1 untraced. hold[0-9]+ output net hold[0-9]+_net has no load)
+
+	@echo "power_groups: the unchanged inputs"
+	@$(MAKE) --no-print-directory report-power CHECKS_BUILD=$(MEASURE_FAULTS)/power
+
+	@echo "power_groups: $(DROPPED_INSTANCE) dropped from the sign-off power"
+	test -n "$(DROPPED_INSTANCE)"
+	awk -F'\t' '$$1 != "$(DROPPED_INSTANCE)"' $(MEASURE_POWER_TSV) > $(MEASURE_FAULTS)/dropped.tsv
+	! cmp -s $(MEASURE_POWER_TSV) $(MEASURE_FAULTS)/dropped.tsv
+	$(call expect_measure_failure,dropped,report-power,MEASURE_POWER_TSV=$(MEASURE_FAULTS)/dropped.tsv \
+	  MEASURE_SS_LEAKAGE=$(MEASURE_FAULTS)/power/ss_leakage.txt,missing from dropped.tsv: $(DROPPED_INSTANCE))
+
+	@echo "power_groups: the last field of line 1000 cut short"
+	awk 'NR == 1000 {sub(/\t[^\t]*$$/, "\t1.5e")} {print}' $(MEASURE_POWER_TSV) > $(MEASURE_FAULTS)/cut.tsv
+	! cmp -s $(MEASURE_POWER_TSV) $(MEASURE_FAULTS)/cut.tsv
+	$(call expect_measure_failure,cut_line,report-power,MEASURE_POWER_TSV=$(MEASURE_FAULTS)/cut.tsv \
+	  MEASURE_SS_LEAKAGE=$(MEASURE_FAULTS)/power/ss_leakage.txt,line 1000 of cut.tsv cannot be parsed)
+	@echo "every planted fault of the measurement reports was caught"
