@@ -106,9 +106,9 @@ check:
 
 # Whole sign-off
 # Rebuilds the layout through the ECO stage, runs every sign-off check on it with the figures recorded, then the
-# project's own checks on the final database, their planted faults, and writes and checks the hand-off views and the
-# memory derates. Every step runs; the exit
-# status is nonzero when any of them fails.
+# project's own checks on the final database, the hold-buffer and power reports, their planted faults, and writes and
+# checks the hand-off views and the memory derates. Every step runs; the exit status is nonzero when any of them
+# fails.
 SIGNOFF_FLAGS ?= --record
 
 signoff: eco
@@ -116,7 +116,8 @@ signoff: eco
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/signoff.log || status=1; \
 	$(MAKE) -k checks CHECKS_SPEF=$(FLOW_WORK)/final.spef || status=1; \
-	$(MAKE) check-faults || status=1; \
+	$(MAKE) -k report-hold-buffers report-power || status=1; \
+	$(MAKE) check-faults check-measure-faults || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-derates check-derates-faults || status=1; \
 	$(MAKE) check-views check-views-faults || status=1; \
