@@ -476,11 +476,30 @@ Clock gates are ICG cells behind a wrapper, with the test enable from
 detector (off while disabled), the shift table rows and register rows (on
 write), and the weight registers. Every gate's enable is ORed with its domain's
 synchronous reset, so that every gated register sees clock edges while reset
-is held.
+is held. The FIFO words below are the one exception.
+
+Registers that copy a signal changing at most once a period are gated on a
+change of that signal. In each lane, the shift copy loads only when the
+sequencer's shift differs from it, and the start values, second shift copy and
+masks decoded from it load only in the cycle after it changed, which is when
+the shift copy and the second copy differ. The lane select registers load only
+when the codebook's select differs from the one they hold. Each of these
+registers thus holds the value that it would have loaded from a free clock,
+edge for edge. For example, a period with shift 6 after one with shift 4 opens
+the shift copy's gate for one cycle and the decode gate for the next, and both
+stay closed for the rest of that period and for any later period at the same
+shift.
+
+Each word of the request and response FIFOs has its own gate, in the write
+domain, opened by a write to that word. These gates have no reset term, because
+a word is read only after it has been written. The words stay unknown until
+then.
 
 Scan is full, with 16 chains: 15 balanced chains on ``clk`` and 1 on
 ``fabric_clk``. No chain crosses domains or ends on a synchronizer's first
-stage. ``test_mode`` bypasses the reset synchronizers and holds every SRAM
+stage. The chains are stitched again once the clock tree is built, along the
+leaf clock nets, so that consecutive flip-flops share a leaf buffer wherever
+they can and their links need no hold buffers against leaf-to-leaf skew. ``test_mode`` bypasses the reset synchronizers and holds every SRAM
 chip enable low.
 
 .. list-table::
@@ -631,10 +650,16 @@ The table is ``constraints/larches_bfe_sram_derates.sdc``, written by
 constraints pick the row from the corner that sign-off names, or from
 ``TIMING_CORNER`` in the project's single-corner sessions (the own checks, the
 path report and the hand-off views). The layout flow loads SS and FF in one
-session, which can hold one derate for each arc, so it takes the bounding
-row: 1.75 late, 0.50 early, 2.25 setup and 1.75 hold. That is pessimistic at
-both corners, and adds some hold buffers at FF that sign-off does not need. ``make check-derates`` measures the ratios again on the final
-layout and fails if the committed table is less pessimistic than they ask.
+session, which can hold only one derate for each arc. It therefore reads
+corner views of the macros instead, written by ``flow/sram_views.py`` from the
+typical views with each corner's row in their tables: the SS view carries the
+late delay, setup and hold of the SS row, and the FF view the early delay,
+setup and hold of the FF row. The constraints derate only the typical views, so
+the corner views are left as they are. Release 1.1 took the bounding row in the
+flow instead, which asked 87.5 ps of hold at the SRAM inputs at FF where
+sign-off asks 57.5 ps. ``make check-derates`` measures the ratios again on the
+final layout and fails if the committed table is less pessimistic than they
+ask.
 
 These derates are still estimates of the real macros, whose own SS and FF views
 the kit does not have. Power and IR drop take the typical view as it stands.

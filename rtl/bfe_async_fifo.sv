@@ -1,13 +1,15 @@
 // Asynchronous FIFO with Gray-coded pointers.
 // The words sit in write-domain flip-flops. The read side loads the word at its
 // pointer into an output register only when the synchronized write pointer shows
-// it, so that register's enable is the one qualifier of the crossing.
+// it, so that register's enable is the one qualifier of the crossing. Each word has
+// its own clock gate, opened by a write to that word.
 module bfe_async_fifo #(
   parameter int WIDTH = 33,
   parameter int WRITE_SYNC_STAGES = 2,
   parameter int READ_SYNC_STAGES = 3
 ) (
   input  logic             write_clk,
+  input  logic             scan_enable,
   input  logic             write_reset,
   input  logic             write_valid,
   output logic             write_ready,
@@ -22,7 +24,9 @@ module bfe_async_fifo #(
 
   localparam int DEPTH = 16;
 
-  logic [WIDTH-1:0] words_q [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] words_q;
+  logic [DEPTH-1:0][WIDTH-1:0] words;
+  logic [DEPTH-1:0]            word_clk;
 
   logic [4:0] write_binary_q;
   logic [4:0] write_gray_q;
@@ -62,10 +66,22 @@ module bfe_async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_enable) begin
-      words_q[write_binary_q[3:0]] <= write_data;
+  // Word gates have no reset term, because a word is read only after it has been
+  // written. The read side takes the words through a copy indexed by constants alone.
+  // A variable index into words_q makes lint see the word clocks as multiple drivers.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    bfe_clock_gate u_word_gate (
+      .clk         (write_clk),
+      .enable      (write_enable & (write_binary_q[3:0] == 4'(i))),
+      .scan_enable (scan_enable),
+      .gated_clk   (word_clk[i])
+    );
+
+    always_ff @(posedge word_clk[i]) begin
+      words_q[i] <= write_data;
     end
+
+    assign words[i] = words_q[i];
   end
 
   // read side
@@ -89,7 +105,7 @@ module bfe_async_fifo #(
       read_binary_q <= read_binary_next;
       read_gray_q <= read_binary_next ^ (read_binary_next >> 1);
       read_valid_q <= 1'b1;
-      read_data_q <= words_q[read_binary_q[3:0]];
+      read_data_q <= words[read_binary_q[3:0]];
     end else if (read_ready) begin
       read_valid_q <= 1'b0;
     end

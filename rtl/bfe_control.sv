@@ -145,6 +145,7 @@ module bfe_control #(
     .READ_SYNC_STAGES  (3)
   ) u_request_fifo (
     .write_clk   (fabric_clk),
+    .scan_enable (scan_enable),
     .write_reset (fabric_link_reset),
     .write_valid (fabric_request_valid),
     .write_ready (fabric_request_ready),
@@ -162,6 +163,7 @@ module bfe_control #(
     .READ_SYNC_STAGES  (2)
   ) u_response_fifo (
     .write_clk   (clk),
+    .scan_enable (scan_enable),
     .write_reset (clk_link_reset),
     .write_valid (response_valid),
     .write_ready (response_ready),

@@ -158,11 +158,23 @@ module bfe_lane #(
   // Lane select
   // Each nibble of the weight has a true and an inverted select register, so no select
   // register drives more than eight pins however the 2:1 maps. They are loaded a cycle
-  // after the codebook's copy, still ahead of the first read data.
+  // after the codebook's copy, still ahead of the first read data. Their clock opens
+  // only when the codebook's copy differs from the one held.
   logic [3:0][1:0] lane_w_select_q;
   logic [15:0]     weight;
+  logic            select_change;
+  logic            select_clk;
 
-  always_ff @(posedge clk) begin
+  assign select_change = weight_select != {lane_w_select_q[0][0], lane_w_select_q[2][0]};
+
+  bfe_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_change | reset),
+    .scan_enable (scan_enable),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     for (int n = 0; n < 4; n++) begin
       lane_w_select_q[n] <= {~weight_select[(n < 2) ? 1 : 0], weight_select[(n < 2) ? 1 : 0]};
     end
@@ -318,7 +330,9 @@ module bfe_lane #(
   // Shift decode
   // The shift copy arrives at every edge. The start values are registered from it in
   // time for slot 0 at the accumulator, and a second shift copy and the masks in time
-  // for the result edge.
+  // for the result edge. round_shift_q loads only when the sequencer's copy differs
+  // from it, and the registers decoded from it only in the cycle after it changed, so
+  // each holds what it would have loaded at every edge.
   logic [1:0][3:0]      round_shift_q;
   logic [1:0][15:0]     round_start_q;
   logic [1:0][23:0]     start;
@@ -329,6 +343,10 @@ module bfe_lane #(
   logic [15:0]          half_step;
   logic [14:0]          tie_mask;
   logic [22:11]         range_mask;
+  logic                 shift_change;
+  logic                 decode_change;
+  logic                 shift_clk;
+  logic                 decode_clk;
 
   assign half_step = (round_shift_q[0] == 4'd0) ? 16'd0 : 16'd1 << (round_shift_q[0] - 4'd1);
 
@@ -341,8 +359,29 @@ module bfe_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // round_select_q holds the shift of the edge before
+  assign shift_change = result_shift != round_shift_q;
+  assign decode_change = round_shift_q != round_select_q;
+
+  bfe_clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (shift_change | reset),
+    .scan_enable (scan_enable),
+    .gated_clk   (shift_clk)
+  );
+
+  bfe_clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (decode_change | reset),
+    .scan_enable (scan_enable),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
     round_shift_q <= result_shift;
+  end
+
+  always_ff @(posedge decode_clk) begin
     round_start_q <= {{1'b0, IMAG_START[14:0]} + half_step, {1'b0, REAL_START[14:0]} + half_step};
     round_select_q <= round_shift_q;
     round_tie_mask_q <= tie_mask;
