@@ -53,61 +53,59 @@ set sta_gated_clock_checks_enabled 1
 # Groups
 # Each entry is a name and the -from and -to words that select its paths.
 set groups [list [list "whole design" {}]]
-if {$mode eq "func"} {
-  set lane_cells {}
-  set stage_cells [dict create mul_a {} mul_b {} acc {} result {}]
-  set trunk_cells {}
-  set broadcast_cells {}
-  set codebook_macros {}
-  set other_macros {}
-  foreach cell [get_cells *] {
-    set name [get_full_name $cell]
-    if {[string match fakeram* [get_property $cell ref_name]]} {
-      if {[regexp {^u_codebook\.g_bank\[\d+\]\.} $name]} {
-        lappend codebook_macros $cell
-      } else {
-        lappend other_macros $cell
-      }
-    } elseif {[regexp {^u_lane_array\.g_lane\[\d+\]\.u_lane\.(\w+?)_q} $name -> register]} {
-      lappend lane_cells $cell
-      foreach stage {mul_a mul_b acc result} {
-        if {[string match ${stage}* $register]} {
-          dict lappend stage_cells $stage $cell
-        }
-      }
-    } elseif {[regexp {^u_lane_array\.trunk_sample_q} $name]} {
-      lappend trunk_cells $cell
-      lappend broadcast_cells $cell
-    } elseif {[regexp {^u_codebook\.(pair_select|lane_select)_q} $name]} {
-      lappend broadcast_cells $cell
+set lane_cells {}
+set stage_cells [dict create mul_a {} mul_b {} acc {} result {}]
+set trunk_cells {}
+set broadcast_cells {}
+set codebook_macros {}
+set other_macros {}
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  if {[string match fakeram* [get_property $cell ref_name]]} {
+    if {[regexp {^u_codebook\.g_bank\[\d+\]\.} $name]} {
+      lappend codebook_macros $cell
+    } else {
+      lappend other_macros $cell
     }
+  } elseif {[regexp {^u_lane_array\.g_lane\[\d+\]\.u_lane\.(\w+?)_q} $name -> register]} {
+    lappend lane_cells $cell
+    foreach stage {mul_a mul_b acc result} {
+      if {[string match ${stage}* $register]} {
+        dict lappend stage_cells $stage $cell
+      }
+    }
+  } elseif {[regexp {^u_lane_array\.trunk_sample_q} $name]} {
+    lappend trunk_cells $cell
+    lappend broadcast_cells $cell
+  } elseif {[regexp {^u_codebook\.(pair_select|lane_select)_q} $name]} {
+    lappend broadcast_cells $cell
   }
-  set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
-
-  # Register groups end at D, so that the scan paths into SI stay with the whole design.
-  foreach stage {mul_a mul_b acc result} {
-    set data_pins [get_pins -of_objects [dict get $stage_cells $stage] -filter "lib_pin_name == D"]
-    lappend groups [list "lane $stage" [list -to $data_pins]]
-  }
-  lappend groups [list "codebook read" [list -from $codebook_macros]]
-  lappend groups [list "trunk load" [list -to [get_pins -of_objects $trunk_cells -filter "lib_pin_name == D"]]]
-  lappend groups [list "broadcast" \
-    [list -from $broadcast_cells -to [get_pins -of_objects $lane_cells -filter "lib_pin_name == D"]]]
-  lappend groups [list "other SRAM reads" [list -from $other_macros]]
-  lappend groups [list "SRAM inputs" [list -to [concat $codebook_macros $other_macros]]]
-  lappend groups [list "sample-bus inputs" [list -from [get_ports {donor_rx_* access_rx_*}]]]
-  lappend groups [list "sample-bus outputs" [list -to [get_ports {donor_tx_* access_tx_*}]]]
-  lappend groups [list "link inputs" [list -from [get_ports -filter "direction == input" ctl_*]]]
-  lappend groups [list "link outputs" [list -to [get_ports -filter "direction == output" ctl_*]]]
-  lappend groups [list "crossing clk to fabric_clk" [list -from [get_clocks clk] -to [get_clocks fabric_clk]]]
-  lappend groups [list "crossing fabric_clk to clk" [list -from [get_clocks fabric_clk] -to [get_clocks clk]]]
-  lappend groups [list "reset pins" [list -from [get_ports {rst_n fabric_rst_n}]]]
-  lappend groups [list "clock-gate enables" \
-    [list -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == ENA"]]]
 }
+set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
 
-# Setup at the slow corner and hold at the fast one, by group. The whole design gets both checks, with its five
-# worst endpoints for the corner's own check.
+# Register groups end at D, so that the scan paths into SI stay with the whole design.
+foreach stage {mul_a mul_b acc result} {
+  set data_pins [get_pins -of_objects [dict get $stage_cells $stage] -filter "lib_pin_name == D"]
+  lappend groups [list "lane $stage" [list -to $data_pins]]
+}
+lappend groups [list "codebook read" [list -from $codebook_macros]]
+lappend groups [list "trunk load" [list -to [get_pins -of_objects $trunk_cells -filter "lib_pin_name == D"]]]
+lappend groups [list "broadcast" \
+  [list -from $broadcast_cells -to [get_pins -of_objects $lane_cells -filter "lib_pin_name == D"]]]
+lappend groups [list "other SRAM reads" [list -from $other_macros]]
+lappend groups [list "SRAM inputs" [list -to [concat $codebook_macros $other_macros]]]
+lappend groups [list "sample-bus inputs" [list -from [get_ports {donor_rx_* access_rx_*}]]]
+lappend groups [list "sample-bus outputs" [list -to [get_ports {donor_tx_* access_tx_*}]]]
+lappend groups [list "link inputs" [list -from [get_ports -filter "direction == input" ctl_*]]]
+lappend groups [list "link outputs" [list -to [get_ports -filter "direction == output" ctl_*]]]
+lappend groups [list "crossing clk to fabric_clk" [list -from [get_clocks clk] -to [get_clocks fabric_clk]]]
+lappend groups [list "crossing fabric_clk to clk" [list -from [get_clocks fabric_clk] -to [get_clocks clk]]]
+lappend groups [list "reset pins" [list -from [get_ports {rst_n fabric_rst_n}]]]
+lappend groups [list "clock-gate enables" \
+  [list -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == ENA"]]]
+
+# Setup and hold at the slow corner and hold at the fast one, by group. The whole design gets both checks at both
+# corners, with its five worst endpoints for the corner's own check.
 set own_delay [expr {$corner eq "FF" ? "min" : "max"}]
 set sram_notes {}
 set rows {}
@@ -117,7 +115,7 @@ close $report
 
 foreach group $groups {
   lassign $group label selection
-  if {$label eq "whole design"} {
+  if {$label eq "whole design" || $corner eq "SS"} {
     set checks {max min}
   } else {
     set checks $own_delay
