@@ -5,7 +5,7 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-foreach liberty $::env(SLOW_LIB_FILES) {
+foreach liberty $::env(SS_LIB_FILES) {
   read_liberty $liberty
 }
 read_def $::env(CHECK_DEF)
