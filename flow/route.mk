@@ -6,3 +6,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPT_DIR)/global_route_post.tcl
 
 # The router's only seed, pinned
 export OR_SEED = 1
+
+# Power recovery, after the global-route repairs
+export POWER_RECOVERY_PERCENT      = 100
+export POWER_RECOVERY_SETUP_MARGIN = 10
