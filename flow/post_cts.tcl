@@ -5,9 +5,10 @@ source [file join [file dirname [info script]] clock_nets.tcl]
 set block [ord::get_db_block]
 
 # SRAM clock pins
-# Each SRAM gets a buffer of its own, driven from the net above the register leaf nearest its clock pin, so that it
-# sits at the depth of the leaves. Hung on a leaf itself, two history SRAMs slowed that leaf's edges to 76 ps at the
-# typical corner, over sign-off's 60. Leaves behind an odd number of inverters are passed over.
+# Each SRAM gets a buffer of its own, driven from a net SRAM_CLOCK_LEVELS_ABOVE_LEAF buffers above the register leaf
+# nearest its clock pin. Hung on a leaf itself, two history SRAMs slowed that leaf's edges to 76 ps at the typical
+# corner, over sign-off's 60. Leaves behind an odd number of inverters are passed over, and the climb passes only
+# buffers, so the edge keeps its sense.
 set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach entry $::sram_clocks {
@@ -36,6 +37,13 @@ foreach entry $::sram_clocks {
     utl::error FLW 913 "No buffered leaf of $net_name for the clock of $inst_name"
   }
   set parent [[$best findITerm A] getNet]
+  for {set level 1} {$level < $::env(SRAM_CLOCK_LEVELS_ABOVE_LEAF)} {incr level} {
+    set driver [net_driver $parent]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
   set master [$best getMaster]
   set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_net_$index"]
