@@ -322,3 +322,55 @@ anything was changed.
      - Every variant fails its own case, and the planted bit-10 variant,
        which the bench misses, fails the check (release run r09). The other
        survivor of the draw is equivalent (specification, Verification).
+
+Release 1.2 review
+==================
+
+Release 1.1 was read again for what a chip team would question in its
+layout and in its instructions. Each finding was shown on release 1.1,
+rebuilt from its commit, before anything was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, state
+   * - F9
+     - medium
+     - The README and the integration notes told a chip team to build a
+       release from its tag, but tags do not travel with the repository: in a
+       fresh clone ``git checkout release-1.1`` fails with "pathspec
+       'release-1.1' did not match".
+     - The README has a release table of name, commit, run and change, and
+       every build instruction names the commit (``git checkout 1b1ab06``).
+       Local tags may still be made, but no instruction depends on one.
+     - Releases 1.0 (960b876), 1.1 (1b1ab06) and 1.2 check out by commit in
+       a fresh clone; release 1.2 was built that way in its release run.
+   * - F10
+     - medium
+     - Hold repair added 3,752 of the 46,257 placed cells of release 1.1.
+       ``make report-hold-buffers`` on that layout fails its limit of 1,876:
+       2,013 buffers sat on scan links (chains stitched before the clock
+       tree, so consecutive flops hung from different leaves), 1,347 at SRAM
+       inputs (the flow repaired against the bounding derate row, 87.5 ps of
+       hold at FF where sign-off asks 57.5 ps) and 304 on register paths, all
+       repaired to a margin of 15 ps. The lanes' shift
+       decode registers and the FIFO words loaded at every edge, and took
+       1.7 mW of clock-pin power on the workload.
+     - The scan chains are stitched again along the leaf clock nets after the
+       tree. The flow reads SRAM corner views with the SS row at its slow
+       corner and the FF row at its fast one, and the SRAMs' clock buffers
+       hang one level higher in the tree. The hold margin is 9 ps, from the
+       measured step between the global-route estimate and extraction, and
+       the ECO margin 7 ps, from the step between the flow's extraction and
+       sign-off's. The decode and select registers load only on a change of
+       their input, each FIFO word has its own clock gate, and cells with
+       setup to spare move to a slower threshold voltage.
+     - Record r10: 979 hold buffers, the report passes; standard-cell power
+       12.86 mW against 15.01 mW; setup +32.6 ps at SS, hold +4.4 ps at FF;
+       SIGNOFF PASS. The locked bench passes unchanged, and the planted
+       faults of both reports are caught.

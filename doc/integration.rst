@@ -8,7 +8,9 @@ eight streams at a time with a codebook that the base station loads over the
 control link, and it switches beams at symbol boundaries on the commands in its
 queue. This note is what the chip team needs to place it, feed it and close
 the top around it. Figures name the run that measured them (``runs/``).
-The views themselves are built with ``make handoff`` (see the README).
+The views themselves are built with ``make handoff`` (see the README), from
+the commit that the README's release table gives for the release, for example
+``git checkout 1b1ab06`` for release 1.1.
 
 Outline and pins
 ================
@@ -58,19 +60,19 @@ registers, which the top balances its own registers against.
      - Run
    * - ``clk``
      - SS
-     - 229.5 ps
-     - 270.0 ps
-     - r08
+     - 232.6 ps
+     - 265.3 ps
+     - r10
    * - ``clk``
      - FF
-     - 141.2 ps
+     - 142.5 ps
      -
-     - r08
+     - r10
    * - ``fabric_clk``
      - SS
-     - 91.4 ps
+     - 132.2 ps
      -
-     - r08
+     - r10
 
 The Liberty views carry these latencies in their arcs, so a top timed with
 them needs no extra latency for the block.
@@ -115,14 +117,14 @@ for a top whose grid lands on M8.
      - Value
      - Run
    * - power on the workload at TT, of it in the SRAMs
-     - 46.6 mW, 31.6 mW
-     - r08
+     - 44.5 mW, 31.6 mW
+     - r10
    * - mean supply current on the workload
-     - 66.6 mA
-     - r08
+     - 63.6 mA
+     - r10
    * - static IR drop inside the block, of the 3% budget
-     - 1.25% (8.7 mV)
-     - r08
+     - 1.24% (8.7 mV)
+     - r10
 
 The drop is measured with the supply held ideal at the block's M9 pins, so
 the top's own drop comes on top of it.
@@ -169,8 +171,8 @@ of the period to the top.
      -
 
 The minimum input delays of 0 are real requirements. The sample-bus inputs
-have the least hold slack of the block (+4.3 ps at FF at ``donor_rx_data[20]``
-in r08), so the top must not deliver them earlier than the mean clock arrival
+have the least hold slack of the block (+4.4 ps at FF at ``access_rx_data[12]``
+in r10), so the top must not deliver them earlier than the mean clock arrival
 of the port registers.
 
 The scan ports take the budget of their chain's clock in the functional mode,
@@ -208,7 +210,7 @@ Tie both low in operation.
      - Length (flip-flops)
    * - 0 to 14
      - ``clk``
-     - 484 or 485
+     - 486 or 487
    * - 15
      - ``fabric_clk``
      - 616
@@ -227,9 +229,9 @@ Estimates
 The SRAM macros have typical-corner views only. Their timing at SS and FF
 takes the kit's own corner ratios, measured on the block's cells, slews and
 loads, with 10% on top: the read data is timed 382 ps after the clock at SS
-and 109 ps at FF, against 218 ps typical, and setup and hold move up in the
+and 98 ps at FF, against 218 ps typical, and setup and hold move up in the
 same way (specification, Memory timing at the corners). Every path through the
-macros meets these at both corners (r08), but the real macros' corner
+macros meets these at both corners (r10), but the real macros' corner
 behaviour is unknown, so the SRAM paths' slack remains an estimate. Their
 power is what the typical view states, so the block's power and the IR drop
 are estimates too.

@@ -619,7 +619,10 @@ pessimistic than the 10% alone. The figures are rounded outward to steps of
 0.05, so that the small moves of the extremes from one layout to the next stay
 inside the table. The table is only ever widened: the first layout with these
 derates read a largest SS setup ratio of 2.013, which asked for 2.21, so that
-entry went from 2.20 to 2.25.
+entry went from 2.20 to 2.25. The first layout with the clock-gated lane
+decode registers read a least FF delay ratio of 0.534 (0.709 at the 1st
+percentile), which asked for 0.481, so the FF early entry went from 0.50 to
+0.45.
 
 .. list-table::
    :header-rows: 1
@@ -636,7 +639,7 @@ entry went from 2.20 to 2.25.
      - 1.75 (88 ps)
    * - FF
      - 1.10 (240 ps)
-     - 0.50 (109 ps)
+     - 0.45 (98 ps)
      - 1.30 (65 ps)
      - 1.15 (58 ps)
    * - TT
@@ -825,3 +828,15 @@ register that the condition reads was written in the examination just before,
 from a term that already holds ``~sweep_q``, and ``sweep_q`` changes only
 when the scheduler leaves the idle phase or takes a boundary, neither of which
 can fall between that examination and the apply.
+
+Release 1.2 gated the lanes' shift decode and select registers on a change of
+their input. The two further draws on its build caught 28 of 30 mutants each.
+Beside the four unreachable mutants above, two in each draw, they left two new ones,
+both of which hold a lane's select gate open: its ``scan_enable`` pin forced
+to 1, and ``select_change`` forced to 1. An open gate makes the select
+registers load at every edge, and each register then loads the value that it
+holds whenever the codebook's select has not changed, so the outputs are the
+same in every cycle. This is so for every gate that opens on a change of its
+register's input, by the way such a gate is built. The locked bench also
+never reaches the reset term of the decode gate: a period at shift 0 would
+have to be forwarded before the first shift change after power-up.

@@ -110,3 +110,13 @@ and from r08 on with the SRAM macros' corner derates (1.75 late at SS).
      - 0
      - 6,690 (56.6%)
      - :doc:`r09_release`
+   * - r10
+     - 79712b0
+     - whole sign-off from an empty build, hold buffers and power recovered, PASS
+     - +32.6
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 6,313 (54.9%)
+     - :doc:`r10_hold_power`

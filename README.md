@@ -11,35 +11,39 @@ for each 122.88 Msps sample period.
 
 ![routed layout](runs/final.png)
 
-**Release 1.1** is commit 1b1ab06 (tag `release-1.1`). The block is **signed
-off**: in a clean clone with an empty build, `make signoff` gave SIGNOFF PASS
-at every check, with every own check passing and every planted fault caught,
-in 17.3 minutes on 15 cores, and `signoff run signoff/larches_bfe.toml
---release` on the same build gave SIGNOFF PASS with nothing open (run r09,
-[runs/r09_release.rst](runs/r09_release.rst)).
+**Release 1.2** cuts the hold repair of release 1.1 to about a quarter and
+lowers its power. Hold repair had added 3,752 buffers to the 46,257 placed
+cells, for four reasons. The scan chains were stitched before the clock tree
+existed, so consecutive flip-flops hung from different leaf buffers, and about
+2,000 buffers held the links against the skew at FF. The flow timed both
+corners in one session with the typical SRAM views, so it could hold only the
+bounding derate row and repaired 87.5 ps of hold at the SRAM inputs at FF
+where sign-off asks 57.5 ps. The SRAMs' own clock buffers clocked them after
+the registers that write them. And every repair aimed at a 15 ps margin. Now
+the chains are stitched again along the leaf clock nets after the tree, the
+flow reads corner views of the SRAMs with each corner's own row, the SRAM
+clock buffers hang one level higher, and the margins come from the measured
+step between estimated and extracted wires (9 ps for the flow, 7 ps for the
+ECO stage). For power, the lanes' shift decode and select registers, which
+reloaded an unchanged value at every edge, and the words of both FIFOs sit
+behind their own clock gates, and cells with setup to spare move to a slower
+threshold voltage. Run r10 ([runs/r10_hold_power.rst](runs/r10_hold_power.rst))
+gives 979 hold buffers and 12.86 mW of standard-cell power on the sign-off
+workload, against 15.01 mW in release 1.1, with setup still +32.6 ps at SS
+and SIGNOFF PASS. The pins' behaviour, latency 16 and nine cycles a period are
+unchanged, and the locked bench passes unchanged. Findings F9 and F10 of
+[doc/design_review.rst](doc/design_review.rst) give the failing cases.
 
-Release 1.1 closes the one margin that release 1.0 left to the SRAM views.
-Every SRAM view in the kit is typical-only, and release 1.0 timed the macros
-at every corner with 10% each way, while the kit's cells are up to 1.59 times
-slower at SS. The constraints now move each macro arc by the kit's own
-SS/TT and FF/TT ratio, measured on the block's cells, slews and loads, with the
-10% on top (SS: 1.75 on the access, 2.25 on setup, 1.75 on hold; FF: 0.50 on
-the access, 1.30 on setup, 1.15 on hold). The method and figures are in the
-specification (Memory timing at the corners), and `make check-derates` holds
-the table to each new layout. Sign-off, the flow, the path report, the own
-checks and the hand-off views all apply them. With these derates the release
-1.0 layout failed three setup paths at SS, and the RTL was changed at their
-cause: the scheduler judges a head returning from the queue macro with
-parallel-prefix compares (-104.4 ps before), and the SSB average registers its
-read before the subtraction (-65.8 ps before). The pins' behaviour, latency 16
-and nine cycles a period are unchanged, and the locked bench passes unchanged.
-The record is [runs/r08_corner_derates.rst](runs/r08_corner_derates.rst), and
-finding F7 of [doc/design_review.rst](doc/design_review.rst) gives the failing
-case.
+Releases are named by commit, because tags do not travel with a clone. Each
+one builds from its commit in a fresh clone, as the table says.
 
-Release 1.0 is commit 960b876 (tag `release-1.0`, run r07,
-[runs/r07_release.rst](runs/r07_release.rst)), and it still builds from its
-tag. The RTL was frozen at commit 58c7f54 and changed after that only for
+| Release | Commit | Run | What changed |
+|---|---|---|---|
+| 1.0 | 960b876 | r07 | first signed-off block |
+| 1.1 | 1b1ab06 | r09 | SRAM macros timed with measured corner derates; scheduler compare and SSB average read fixed to meet them |
+| 1.2 | named after its release run | | hold buffers 3,752 to 979, standard-cell power 15.01 to 12.86 mW |
+
+The RTL was frozen at commit 58c7f54 and changed after that only for
 findings of the reviews in [doc/design_review.rst](doc/design_review.rst). The
 outline is frozen at the RTL-freeze die. The block is flat, so flat timing
 across a hierarchy has nothing to join.
@@ -49,33 +53,36 @@ typical-only, so the memories' corner timing rests on the measured derates,
 and their power and the IR drop are estimates. The DRC deck judges 52 of the
 die's 260 windows, and ASAP7 has no LVS deck with device extraction. The
 sign-off's mutation draw left two survivors in the scheduler. One is
-equivalent. The other is in the new compare, which the locked bench reaches
-only at short frame lengths, and `make check-scheduler` covers it outside the
-bench (specification, Verification).
+equivalent. The other is in the compare that the locked bench reaches only at
+short frame lengths, and `make check-scheduler` covers it outside the bench
+(specification, Verification). The reset term of the new lane decode gate is
+not reached by the locked bench either: without it the bench still passes,
+because no period at shift 0 is forwarded before the first shift change.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +32.6 ps, TNS 0 | r09 |
-| Hold at SS / FF | 8 ps uncertainty | +27.1 / +4.3 ps | r09 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +7.16 ns | r09 |
+| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +32.6 ps, TNS 0 | r10 |
+| Hold at SS / FF | 8 ps uncertainty | +22.5 / +4.4 ps | r10 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +7.24 ns | r10 |
 | Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r01 |
-| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r09 |
-| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r09 |
-| Cells | about 48,000 (ceiling 96,000) | 40,280 synthesized, 46,257 placed | r09 |
-| SLVT share | at most 25% of cells | 1.4% | r09 |
-| Clock insertion and skew | 350 ps, 80 ps | 270.0 ps, 32.7 ps | r09 |
-| Broadcast fanout | at most 16 loads | 16 | r09 |
-| Lane stage slack spread | at most 150 ps | 63.7 ps | r09 |
-| Static IR drop | 3% per rail | 1.25% | r09 |
-| Die area | at most 24,150 um2 | 24,147 um2, 196.128 x 123.120 um, 56.6% after routing | r09 |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r09 |
-| Power on the workload | | 46.6 mW (31.6 mW in macros) | r09 |
-| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r09 |
-| Mutants caught | at least 85%, and 70% in control | 30 of 30, and 18 of 20 in control | r09 |
-| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.748 needed, 1.75 set) | r09 |
-| Hand-off views | agree with each other and the layout | ports, size and timing within 3 ps | r09 |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r10 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r10 |
+| Cells | about 48,000 (ceiling 96,000) | 38,300 synthesized, 40,869 placed | r10 |
+| Hold buffers | at most 1,876 (half of release 1.1) | 979 | r10 |
+| SLVT share | at most 25% of cells | 1.9% | r10 |
+| Clock insertion and skew | 350 ps, 80 ps | 265.3 ps, 39.9 ps | r10 |
+| Broadcast fanout | at most 16 loads | 15 | r10 |
+| Lane stage slack spread | at most 150 ps | 115.6 ps | r10 |
+| Static IR drop | 3% per rail | 1.24% | r10 |
+| Die area | at most 24,150 um2 | 24,147 um2, 196.128 x 123.120 um, 54.9% after routing | r10 |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r10 |
+| Power on the workload | below release 1.1 in standard cells (15.01 mW) | 44.5 mW, 12.86 mW of it in standard cells, 31.6 mW in macros; SS leakage of the standard cells 0.32 mW (0.31 mW in 1.1) | r10 |
+| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r10 |
+| Mutants caught | at least 85%, and 70% in control | 30 of 30, and 18 of 20 in control | r10 |
+| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.736 and hold 1.735 needed, 1.75 set) | r10 |
+| Hand-off views | agree with each other and the layout | ports, size and timing within 3 ps | r10 |
 
 One drawn mutant, the lost reset of the scheduler's `ssb_open` pulse, can't be
 caught by any test: only the SSB detector reads the pulse, and the same reset
@@ -85,10 +92,14 @@ Two further draws of the mutation check (`--seed 1` and `--seed 2`), run after
 release 1.0, left eight mutants alive on that release's bench. Tests added
 since catch four of them, and the other four can't reach a pin, for the
 reasons in the same section. Repeated on the build of release 1.1 (r09), the
-two draws left only those four alive (29 of 30 and 28 of 30 caught).
+two draws left only those four alive (29 of 30 and 28 of 30 caught). On the
+build of r10 they caught 28 of 30 each: beside two of those four in each draw,
+one mutant in each holds a lane's new select gate open, which changes no
+output, since such a gate opens on a change of its register's input
+(specification, Verification).
 
 Run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds the
-recorded figures of r08, which equal those of r09.
+recorded figures of r10.
 
 ## Using it
 
@@ -105,10 +116,13 @@ floorplan check and the scheduler unit check. Other targets: `make lint`, `make 
 checks), `make check-faults` (their planted faults), `make paths` (worst
 paths by timing group), `make check-scheduler` (the scheduler unit check),
 `make check-derates` (the memory derates against the final layout),
-`make derates` (widens the derate table from the final layout) and
-`make signoff`, which rebuilds the layout through the ECO stage, runs the
-whole sign-off with its figures recorded, the own checks and their faults,
-and writes and checks the hand-off views and the memory derates.
+`make derates` (widens the derate table from the final layout),
+`make report-hold-buffers` (hold buffers by class), `make report-power`
+(sign-off's power by group, and leakage at SS), `make check-measure-faults`
+(their planted faults) and `make signoff`, which rebuilds the layout through
+the ECO stage, runs the whole sign-off with its figures recorded, the own
+checks, the two reports and their faults, and writes and checks the hand-off
+views and the memory derates.
 
 The hand-off views are built from the final database with `make handoff`
 (after `make eco`, or as part of `make signoff`) into `build/handoff/`: the
@@ -116,11 +130,11 @@ GDS that sign-off judged, the abstract LEF, Liberty and SPEF at SS, FF and TT,
 the final netlist with and without supply pins, standalone constraints of both
 modes, the specification, interface and integration notes, the fixed-point
 model and a SHA-256 manifest with the commit. `make check-views` holds them to
-each other and to the layout's timing. A chip team builds the views of
-release 1.1 by checking out tag `release-1.1` and running `make signoff` (17.3
-minutes on 15 cores in r09), or `make eco handoff` to skip the sign-off.
-Release 1.0 builds the same way from tag `release-1.0`. How to
-integrate the block is in [doc/integration.rst](doc/integration.rst).
+each other and to the layout's timing. A chip team builds the views of a
+release from its commit in the table above, for example release 1.1 with
+`git checkout 1b1ab06` and `make signoff` (17.3 minutes on 15 cores in r09),
+or `make eco handoff` to skip the sign-off. How to integrate the block is in
+[doc/integration.rst](doc/integration.rst).
 
 Required tools: the `signoff` command (sign-off checks), OpenROAD with
 OpenROAD-flow-scripts and its ASAP7 platform, Verilator, Python 3 with NumPy,
