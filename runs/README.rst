@@ -120,3 +120,13 @@ and from r08 on with the SRAM macros' corner derates (1.75 late at SS).
      - 0
      - 6,313 (54.9%)
      - :doc:`r10_hold_power`
+   * - r11
+     - 5b122dd
+     - release 1.2: whole sign-off from an empty build, then ``--release``, PASS
+     - +32.6
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 6,313 (54.9%)
+     - :doc:`r11_release`

@@ -11,7 +11,14 @@ for each 122.88 Msps sample period.
 
 ![routed layout](runs/final.png)
 
-**Release 1.2** cuts the hold repair of release 1.1 to about a quarter and
+**Release 1.2** is commit 5b122dd. The block is **signed off**: in a clean
+clone with an empty build, `make signoff` gave SIGNOFF PASS at every check,
+with every own check passing and every planted fault caught, in 20.0 minutes
+on 15 cores, and `signoff run signoff/larches_bfe.toml --release` on the same
+build gave SIGNOFF PASS with nothing open (run r11,
+[runs/r11_release.rst](runs/r11_release.rst)).
+
+Release 1.2 cuts the hold repair of release 1.1 to about a quarter and
 lowers its power. Hold repair had added 3,752 buffers to the 46,257 placed
 cells, for four reasons. The scan chains were stitched before the clock tree
 existed, so consecutive flip-flops hung from different leaf buffers, and about
@@ -41,7 +48,7 @@ one builds from its commit in a fresh clone, as the table says.
 |---|---|---|---|
 | 1.0 | 960b876 | r07 | first signed-off block |
 | 1.1 | 1b1ab06 | r09 | SRAM macros timed with measured corner derates; scheduler compare and SSB average read fixed to meet them |
-| 1.2 | named after its release run | | hold buffers 3,752 to 979, standard-cell power 15.01 to 12.86 mW |
+| 1.2 | 5b122dd | r11 | hold buffers 3,752 to 979, standard-cell power 15.01 to 12.86 mW; SRAM corner views in the flow, scan restitched after the tree, measured hold margins, clock gates on the lane decode and FIFO words |
 
 The RTL was frozen at commit 58c7f54 and changed after that only for
 findings of the reviews in [doc/design_review.rst](doc/design_review.rst). The
@@ -131,8 +138,8 @@ the final netlist with and without supply pins, standalone constraints of both
 modes, the specification, interface and integration notes, the fixed-point
 model and a SHA-256 manifest with the commit. `make check-views` holds them to
 each other and to the layout's timing. A chip team builds the views of a
-release from its commit in the table above, for example release 1.1 with
-`git checkout 1b1ab06` and `make signoff` (17.3 minutes on 15 cores in r09),
+release from its commit in the table above, for example release 1.2 with
+`git checkout 5b122dd` and `make signoff` (20.0 minutes on 15 cores in r11),
 or `make eco handoff` to skip the sign-off. How to integrate the block is in
 [doc/integration.rst](doc/integration.rst).
 
