@@ -373,9 +373,33 @@ proc is_first_stage {inst} {
   return 0
 }
 
+# Spare flops stay off the chains, with SE and SI tied low
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
+set spare_flops 0
+set spare_flops_tied 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    if {[tied_low [$inst findITerm SE]] && [tied_low [$inst findITerm SI]]} {
+      incr spare_flops_tied
+    }
+  } else {
     incr scan_flops
   }
 }
@@ -435,13 +459,14 @@ if {[llength $clk_lengths] > 0} {
   set spread [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths]}]
   check {$spread <= 1} "clk chains balanced, lengths differ by $spread"
 }
-check {$chained == $scan_flops} "every scan flop on a chain ($chained of $scan_flops)"
+check {$chained == $scan_flops} "every functional scan flop on a chain ($chained of $scan_flops)"
+check {$spare_flops_tied == $spare_flops} "every spare flop off the chains, SE and SI tied low ($spare_flops_tied of $spare_flops)"
 
-# Every SE pin driven from scan_en through buffers alone
+# Every SE pin but the spares' driven from scan_en through buffers alone
 set loose 0
 foreach inst [$block getInsts] {
   set se [$inst findITerm SE]
-  if {$se ne "NULL" && [clock_port $se] ne "scan_en"} {
+  if {$se ne "NULL" && ![string match spare_* [$inst getName]] && [clock_port $se] ne "scan_en"} {
     incr loose
   }
 }

@@ -6,4 +6,14 @@ export PLACE_DENSITY                 = 0.75
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPT_DIR)/scan_stitch.tcl
+
+# Spare cells, fixed on a checkerboard lattice before the first placement (flow/spare_cells.tcl)
+# A lattice point P apart from its neighbours in x and y, on every other one, leaves no point of the core farther than
+# P (Manhattan) from a cluster; the cluster itself adds up to half its width. The search reach moves a point that
+# falls on a macro or a tap to the nearest free spot.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPT_DIR)/spare_cells.tcl
+export SPARE_PITCH                   = 18
+export SPARE_SEARCH                  = 12
+export SPARE_REACH                   = 20
+export SPARE_FLAVOUR                 = L
 export SCAN_CHAINS_CLK               = 15

@@ -37,22 +37,28 @@ set failures {}
 # Unconstrained endpoints and unclocked registers
 # The functional mode false-paths the scan data, whose shift timing belongs to the
 # shift mode, so scan_out and the SI pins fed straight from scan_in are excused.
+# The spare flops have their clocks tied, so their pins are excused too.
 set setup_report $::env(TIMING_REPORT).setup
 check_setup -verbose -unconstrained_endpoints -no_clock -loops > $setup_report
 set stream [open $setup_report]
 set lines [split [string trim [read $stream]] "\n"]
 close $stream
 set gaps {}
+set unclocked ""
 foreach line $lines {
   set item [string trim $line]
   if {$item eq "" || [string match "Warning: There are * unconstrained endpoints." $line]} {
+    continue
+  }
+  if {[string match "Warning: There are * unclocked register/latch pins." $line]} {
+    set unclocked $item
     continue
   }
   if {[string match "Warning:*" $line]} {
     lappend gaps $item
     continue
   }
-  if {[string match scan_out* $item]} {
+  if {[string match scan_out* $item] || [string match spare_c*_dff/* $item]} {
     continue
   }
   set pins [get_pins -quiet $item]
@@ -61,6 +67,10 @@ foreach line $lines {
     if {[llength $sources] > 0 && [llength [lsearch -all -inline -not -glob $sources scan_in*]] == 0} {
       continue
     }
+  }
+  if {$unclocked ne ""} {
+    lappend gaps $unclocked
+    set unclocked ""
   }
   lappend gaps $item
 }

@@ -4,12 +4,12 @@ set block [ord::get_db_block]
 set scan_enable [$block findBTerm scan_en]
 set root_net [$scan_enable getNet]
 
-# Every SE pin, of scan flops and clock gates, must hang on scan_en now
+# Every SE pin, of scan flops and clock gates, must hang on scan_en now, but the spares', which are tied
 set sinks {}
 set old_buffers {}
 foreach inst [$block getInsts] {
   set se [$inst findITerm SE]
-  if {$se eq "NULL"} {
+  if {$se eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [$se getNet]

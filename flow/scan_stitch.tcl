@@ -101,7 +101,7 @@ proc scan_domains {block} {
   set domains [dict create clk {} fabric_clk {}]
   set unclocked {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set root [clock_root [$inst findITerm CLK]]
