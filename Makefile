@@ -35,6 +35,7 @@ include tools/tools.mk
 -include tools/checks.mk
 -include checks/checks.mk
 -include checks/measure.mk
+-include checks/spares.mk
 -include tools/handoff.mk
 -include checks/views.mk
 -include flow/paths.mk
@@ -117,7 +118,9 @@ signoff: eco
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/signoff.log || status=1; \
 	$(MAKE) -k checks CHECKS_SPEF=$(FLOW_WORK)/final.spef || status=1; \
 	$(MAKE) -k report-hold-buffers report-power || status=1; \
+	$(MAKE) -k report-spares || status=1; \
 	$(MAKE) check-faults check-measure-faults || status=1; \
+	$(MAKE) check-spare-faults || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-derates check-derates-faults || status=1; \
 	$(MAKE) check-views check-views-faults || status=1; \
