@@ -756,6 +756,94 @@ than ahead of them. The targets are at most 350 ps of insertion delay and 80
 ps of skew over every register and SRAM clock pin at SS, and port registers
 within 5% or 30 ps of the mean arrival.
 
+Spare cells
+===========
+
+The block carries spare cells, so that a later release can change a small
+piece of logic (a gate in a status term, a select, an inverted enable, one
+more register) by changing metal and vias only, with every base layer kept.
+They are placed by ``flow/spare_cells.tcl`` before the first placement, are
+never in a functional path, and are named ``spare_cNN_KIND``, so that a change
+and the sign-off's frozen check can name each one.
+
+Each cluster holds 16 cells in two adjacent rows, all in the LVT flavour,
+which is the flavour of most of the logic a spare would join. A spare taken
+into a path then times like the cells around it, and a change can't swap the
+threshold, because the implant is a base layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Kind
+     - Cell
+     - Use in a change
+   * - ``inv_x1``, ``inv_x4``
+     - INVx1, INVx4
+     - inverted enables and polarity fixes; the strong one drives a long net
+   * - ``buf_x2``, ``buf_x4``
+     - BUFx2, BUFx4f
+     - delay on a hold path, or a repeater on a rerouted net
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - one more term in a condition
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - a term with a qualifier, in one stage
+   * - ``xor2``, ``xnor2``
+     - XOR2x1, XNOR2x1
+     - parity and compare bits
+   * - ``ao22``
+     - AO22x1
+     - a two-way select with an inverter (the kit has no MUX2)
+   * - ``dff``
+     - SDFHx1
+     - one more register, scannable like the others
+   * - ``icg``
+     - ICGx1
+     - a clock gate for a new register group
+   * - ``tielo_a``, ``tielo_b``, ``tiehi``
+     - TIELOx1, TIEHIx1
+     - the cluster's constants
+
+Every input of a cluster is tied low through its two TIELO cells: ``tielo_a``
+drives the lower row's inputs and ``tielo_b`` the upper row's, at most 15
+pins each. A change reuses these nets for a constant 0 and the ``tiehi`` cell
+for a constant 1, so it needs no tie cell of its own. Outputs are left
+unconnected.
+
+The spare flop has its clock, scan enable and scan input tied as well, so it
+is neither a sink of the clock tree nor on a scan chain. It then costs no
+clock power and no skew, and the tree and the chains are the same as without
+spares. A change that takes it joins its CLK to the nearest leaf clock net and
+stitches it into the nearest chain, which is also metal only, so every
+functional flop and every flop that a change adds is scanned. The spare clock
+gate has its clock and enable tied for the same reason.
+
+The clusters stand on a checkerboard lattice with an 18 um pitch (a point on
+every other crossing of an 18 um grid), whose farthest point lies 18 um
+(Manhattan) from the nearest lattice point. A point that falls on a macro, a
+halo or a tap moves to the nearest free spot within 12 um. Where that leaves
+rows farther than 20 um from every cluster (beside the SSB SRAMs and in the
+channels between the codebook banks), the script adds a cluster at the free
+spot nearest to the farthest row point, until none is left. The targets are
+that no functional cell lies more than 25 um from the nearest spare of each
+logic kind and more than 40 um from the nearest spare flop, and that the
+spares are 1 to 3% of the placed standard cells. ``make report-spares``
+measures both on the final layout.
+
+Spares are fixed when they are created and marked dont_touch, so placement
+works around them and no repair resizes, moves or removes one. The scan
+stitch, the scan enable tree and the floorplan check name them apart.
+
+A metal-only change may touch the metals M1 to M9 and the vias V1 to V9. A
+signal change in practice adds V1 vias on the spares' M1 pins and wires on M2
+to M7, because M8 and M9 carry the supply mesh. V0 and every layer below it
+are base layers and must not change: wells, fins, gates and gate cuts, active
+areas, the select and threshold implants, and the local interconnect (LIG,
+LISD). So every cell, tap and filler stays where it is, with its master.
+``doc/integration.rst`` gives the procedure and how the sign-off judges it.
+
 Verification
 ============
 
