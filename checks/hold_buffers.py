@@ -20,6 +20,18 @@ def is_hold_buffer(name):
     return HOLD_NAME.match(name) is not None
 
 
+# Spare cells for metal-only changes, by the rows of their cluster
+SPARE_NAME = re.compile(r"^spare_c(\d+)_([a-z0-9_]+)$")
+SPARE_TIE_NET = re.compile(r"^spare_c\d+_lo_[ab]$")
+SPARE_ROWS = [["tielo_a", "inv_x1", "inv_x4", "buf_x2", "buf_x4", "nand2", "nor2", "aoi21", "oai21"],
+              ["tielo_b", "xor2", "xnor2", "ao22", "dff", "icg", "tiehi"]]
+SPARE_KINDS = [kind for row in SPARE_ROWS for kind in row]
+
+
+def is_spare(name):
+    return plain(name).startswith("spare_")
+
+
 # Layout
 def read_lef(paths):
     """Class and pin directions of every macro in the LEF files"""
@@ -375,6 +387,10 @@ def scan_links(netlist):
     for (inst, pin), net in netlist.pin_net.items():
         if pin != "SI" or not netlist.master(inst).startswith("SDFH"):
             continue
+        # Spare flops have SI tied low and stay off the chains
+        if is_spare(inst):
+            links["spare"] += 1
+            continue
         drivers = netlist.drivers[net]
         if len(drivers) != 1:
             links["untraced"] += 1
@@ -389,6 +405,40 @@ def scan_links(netlist):
             elif view == "wide":
                 links["from ports" if source[0] == "PIN" else "from logic"] += 1
     return links
+
+
+# Spares
+def spare_cells(netlist, chains):
+    """Spare cells by kind, and the spares that are named or classed as hold buffers"""
+    layout = netlist.layout
+    kinds = Counter()
+    clusters = set()
+    unknown = []
+    for inst in layout.masters:
+        if not is_spare(inst):
+            continue
+        match = SPARE_NAME.match(plain(inst))
+        if match is not None and match.group(2) in SPARE_KINDS:
+            clusters.add(match.group(1))
+            kinds[match.group(2)] += 1
+        else:
+            unknown.append(plain(inst))
+
+    # A cell on a spare tie net is a spare whatever its name
+    hold_spares = []
+    for net, terminals in layout.nets.items():
+        if SPARE_TIE_NET.match(plain(net)):
+            hold_spares.extend("%s on %s named as a hold buffer" % (plain(inst), plain(net))
+                               for inst, _ in terminals if is_hold_buffer(inst))
+
+    # Spares wired into a chain of hold buffers
+    for inst in chains.buffers:
+        driver = chains.driver.get(inst)
+        if driver is not None and is_spare(driver[0]):
+            hold_spares.append("%s drives the hold chain at %s" % (plain(driver[0]), plain(inst)))
+        hold_spares.extend("%s %s loads the hold chain at %s" % (plain(load[0]), load[1], plain(inst))
+                           for load in chains.own_loads.get(inst, []) if is_spare(load[0]))
+    return kinds, len(clusters), sorted(unknown), sorted(hold_spares)
 
 
 # Planted faults
@@ -442,6 +492,64 @@ def plant(layout_path, masters, fault, output_path):
         print("planted %s on %s, its output on %s alone" % (buffer, plain(net), new_net))
 
 
+def net_statement(text, net):
+    """Span of a net's statement in the NETS section, up to its closing semicolon"""
+    match = re.search(r"^    - %s .*?;\n" % re.escape(net), text, re.M | re.S)
+    if match is None:
+        sys.exit("hold_buffers: no net %s to plant into" % plain(net))
+    return match.start(), match.end()
+
+
+def plant_spare(layout_path, masters, fault, output_path):
+    """A copy of the DEF with a spare buffer named as a hold buffer, or spliced in ahead of a chain of them"""
+    layout = Layout(layout_path)
+    netlist = Netlist(layout, masters)
+    candidates = sorted(inst for inst in layout.masters if is_spare(inst) and plain(inst).endswith("_buf_x2"))
+    if not candidates:
+        sys.exit("hold_buffers: no spare buffer to plant")
+    spare = candidates[0]
+    with open(layout_path) as source:
+        text = source.read()
+
+    if fault == "spare-named":
+        numbers = [int(name[4:]) for name in layout.masters if re.fullmatch(r"hold\d+", name)]
+        buffer = "hold%d" % (max(numbers, default=0) + 1)
+        text, count = re.subn(r"(?<=[\s(])%s(?=\s)" % re.escape(spare), buffer, text)
+        if count < 2:
+            sys.exit("hold_buffers: %s found %d times in the DEF" % (spare, count))
+        message = "planted %s in place of %s, its input still on the spare tie net" % (buffer, plain(spare))
+    else:
+        # The first chain by name whose head has a single driver that is not a hold buffer
+        chains = Chains(netlist)
+        heads = [inst for inst in chains.buffers if inst in chains.driver and inst not in chains.untraced]
+        if not heads:
+            sys.exit("hold_buffers: no chain of hold buffers to plant ahead of")
+        head = heads[0]
+        head_pin = netlist.signal_pins(head, "INPUT")[0]
+        spare_in = netlist.signal_pins(spare, "INPUT")[0]
+        spare_out = netlist.signal_pins(spare, "OUTPUT")[0]
+        tie_net = netlist.pin_net[(spare, spare_in)]
+        new_net = plain(spare) + "_net"
+
+        # The spare's input leaves its tie net for the head's input net, and the spare drives the head
+        for net, old, new in ((tie_net, "( %s %s )" % (spare, spare_in), ""),
+                              (netlist.input_net(head), "( %s %s )" % (head, head_pin),
+                               "( %s %s )" % (spare, spare_in))):
+            start, end = net_statement(text, net)
+            statement = text[start:end]
+            if old not in statement:
+                sys.exit("hold_buffers: %s not on net %s" % (old, plain(net)))
+            text = text[:start] + statement.replace(old, new, 1) + text[end:]
+        added = "    - %s ( %s %s ) ( %s %s ) + USE SIGNAL ;\n" % (new_net, spare, spare_out, head, head_pin)
+        text = re.sub(r"^NETS (\d+) ;\n", lambda m: "NETS %d ;\n%s" % (int(m.group(1)) + 1, added),
+                      text, count=1, flags=re.M)
+        message = "planted %s ahead of hold buffer %s, on %s" % (plain(spare), plain(head),
+                                                                   plain(netlist.input_net(head)))
+    with open(output_path, "w") as output:
+        output.write(text)
+    print(message)
+
+
 # Report
 def fail(message):
     print("hold_buffers: FAIL " + message)
@@ -453,14 +561,17 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limit", type=int)
-    parser.add_argument("--plant", choices=["scan-link", "dangling"])
+    parser.add_argument("--plant", choices=["scan-link", "dangling", "spare-named", "spare-chain"])
     parser.add_argument("--plant-out")
     arguments = parser.parse_args()
 
     try:
         masters = read_lef(arguments.lef)
-        if arguments.plant:
+        if arguments.plant in ("scan-link", "dangling"):
             plant(arguments.def_file, masters, arguments.plant, arguments.plant_out)
+            return
+        if arguments.plant:
+            plant_spare(arguments.def_file, masters, arguments.plant, arguments.plant_out)
             return
         layout = Layout(arguments.def_file)
     except OSError as error:
@@ -515,6 +626,13 @@ def main():
                            else counts[view, unit, name])
         print("%-26s %8d %7d %8d %7d" % (name, *row))
     print("%-26s %8d" % ("untraced", len(chains.untraced)))
+
+    # Spares stand apart from every class above
+    kinds, clusters, unknown_kinds, hold_spares = spare_cells(netlist, chains)
+    spares = sum(kinds.values()) + len(unknown_kinds)
+    print("%-26s %8d in %d clusters, none of them counted above" % ("spares", spares, clusters))
+    for row in SPARE_ROWS:
+        print("%-26s %s" % ("", ", ".join("%s %d" % (kind, kinds[kind]) for kind in row)))
     print()
     for view in ("strict", "wide"):
         classes = ", ".join("%d %s" % (mixed[view, name], name) for name in CLASSES if mixed[view, name])
@@ -526,20 +644,27 @@ def main():
     print("scan links, strict: %d QN to SI, %d with hold buffers" % (links["strict"],
                                                                      links["strict with hold buffers"]))
     print("scan links, wide: %d QN to SI, %d with hold buffers" % (links["wide"], links["wide with hold buffers"]))
-    print("SI pins fed from input ports %d, from logic %d, untraced %d" % (
-        links["from ports"], links["from logic"], links["untraced"]))
+    print("SI pins fed from input ports %d, from logic %d, untraced %d, of spare flops %d" % (
+        links["from ports"], links["from logic"], links["untraced"], links["spare"]))
 
     for inst, reason in sorted(chains.untraced.items())[:20]:
         print("untraced %s: %s" % (plain(inst), reason))
 
+    for item in hold_spares[:20]:
+        print("spare as a hold buffer: " + item)
+
     problems = []
+    if hold_spares:
+        problems.append("%d of the spares named or classed as hold buffers, %s" % (len(hold_spares), hold_spares[0]))
+    if unknown_kinds:
+        problems.append("%d of the spares of no known kind, such as %s" % (len(unknown_kinds), unknown_kinds[0]))
     if chains.untraced:
         first = sorted(chains.untraced)[0]
         problems.append("%d untraced, %s %s" % (len(chains.untraced), plain(first), chains.untraced[first]))
     if total > arguments.limit:
         problems.append("%d over the limit of %d" % (total, arguments.limit))
-    summary = "%d hold buffers (limit %d), %d on scan links, on %s" % (
-        total, arguments.limit, counts["strict", "buffers", "scan link"], layout_name)
+    summary = "%d hold buffers (limit %d), %d on scan links, %d spares apart, on %s" % (
+        total, arguments.limit, counts["strict", "buffers", "scan link"], spares, layout_name)
     if problems:
         fail("; ".join(problems) + ": " + summary)
     print("hold_buffers: PASS " + summary)

@@ -77,6 +77,18 @@ check-measure-faults:
 	$(call expect_measure_failure,dangling,report-hold-buffers,MEASURE_DEF=$(MEASURE_FAULTS)/dangling.def \
 	  HOLD_BUFFER_LIMIT=$(NO_LIMIT),1 untraced. hold[0-9]+ output net hold[0-9]+_net has no load)
 
+	@echo "hold_buffers: a spare buffer renamed as a hold buffer"
+	@python3 checks/hold_buffers.py $(MEASURE_DEF) --lef $(MEASURE_LEFS) --plant spare-named \
+	  --plant-out $(MEASURE_FAULTS)/spare_named.def
+	$(call expect_measure_failure,spare_named,report-hold-buffers,MEASURE_DEF=$(MEASURE_FAULTS)/spare_named.def \
+	  HOLD_BUFFER_LIMIT=$(NO_LIMIT),spares named or classed as hold buffers. hold[0-9]+ on spare_c[0-9]+_lo_a named)
+
+	@echo "hold_buffers: a spare buffer spliced in ahead of a chain of hold buffers"
+	@python3 checks/hold_buffers.py $(MEASURE_DEF) --lef $(MEASURE_LEFS) --plant spare-chain \
+	  --plant-out $(MEASURE_FAULTS)/spare_chain.def
+	$(call expect_measure_failure,spare_chain,report-hold-buffers,MEASURE_DEF=$(MEASURE_FAULTS)/spare_chain.def \
+	  HOLD_BUFFER_LIMIT=$(NO_LIMIT),spares named or classed as hold buffers. spare_c[0-9]+_buf_x2 drives the hold chain)
+
 	@echo "power_groups: the unchanged inputs"
 	@$(MAKE) --no-print-directory report-power CHECKS_BUILD=$(MEASURE_FAULTS)/power
 
