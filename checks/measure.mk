@@ -48,8 +48,8 @@ endef
 scan_link_figures = sed -n -e 's/^scan link  *//p' \
   -e 's/^scan links, [a-z]*: \([0-9]*\) QN to SI, \([0-9]*\) with hold buffers/\1 \2/p' $(1) | tr -s ' ' '\n'
 
-# Any combinational cell with a plain name, whose power is far below the 0.01 mW that the sum can see
-DROPPED_INSTANCE = $(shell awk -F'\t' '$$2 ~ /^INVx1_/ && $$1 ~ /^[A-Za-z0-9_]+$$/ {print $$1; exit}' \
+# Any combinational cell with a plain name, spares left out, whose power is far below the 0.01 mW that the sum can see
+DROPPED_INSTANCE = $(shell awk -F'\t' '$$2 ~ /^INVx1_/ && $$1 ~ /^[A-Za-z0-9_]+$$/ && $$1 !~ /^spare_/ {print $$1; exit}' \
   $(MEASURE_POWER_TSV))
 
 check-measure-faults:
@@ -104,4 +104,11 @@ check-measure-faults:
 	! cmp -s $(MEASURE_POWER_TSV) $(MEASURE_FAULTS)/cut.tsv
 	$(call expect_measure_failure,cut_line,report-power,MEASURE_POWER_TSV=$(MEASURE_FAULTS)/cut.tsv \
 	  MEASURE_SS_LEAKAGE=$(MEASURE_FAULTS)/power/ss_leakage.txt,line 1000 of cut.tsv cannot be parsed)
+
+	@echo "power_groups: a spare flop with internal power in the SS leakage report, as if its tie net toggled"
+	awk '!done && $$5 ~ /^spare_c[0-9]+_dff$$/ {$$1 = "1.000000e-06"; done = 1} {print}' \
+	  $(MEASURE_FAULTS)/power/ss_leakage.txt > $(MEASURE_FAULTS)/toggling.txt
+	! cmp -s $(MEASURE_FAULTS)/power/ss_leakage.txt $(MEASURE_FAULTS)/toggling.txt
+	$(call expect_measure_failure,toggling,report-power,MEASURE_SS_LEAKAGE=$(MEASURE_FAULTS)/toggling.txt,\
+	  spares toggle in the SS leakage session. such as spare_c[0-9]+_dff)
 	@echo "every planted fault of the measurement reports was caught"

@@ -11,9 +11,9 @@ import sys
 import tomllib
 from collections import defaultdict
 
-from hold_buffers import Layout, Netlist, is_hold_buffer, plain, read_lef
+from hold_buffers import Layout, Netlist, is_hold_buffer, is_spare, plain, read_lef
 
-GROUPS = ["clock tree", "registers", "clock gates", "hold buffers", "combinational"]
+GROUPS = ["clock tree", "registers", "clock gates", "hold buffers", "spares", "combinational"]
 COLUMNS = ["internal_w", "switching_w", "leakage_w", "total_w"]
 TOLERANCE_MW = 0.01
 
@@ -21,6 +21,10 @@ TOLERANCE_MW = 0.01
 def fail(message):
     print("power_groups: FAIL " + message)
     sys.exit(1)
+
+
+def share(part, whole):
+    return "%.2f%%" % (100.0 * part / whole) if whole else "-"
 
 
 def clock_tree(netlist):
@@ -55,6 +59,8 @@ def group_of(netlist, inst, tree):
         return "physical"
     if kind.startswith("BLOCK"):
         return "macros"
+    if is_spare(inst):
+        return "spares"
     if master.startswith("ICG"):
         return "clock gates"
     if "CLK" in netlist.lef.get(master, {}).get("pins", {}):
@@ -91,9 +97,9 @@ def read_tsv(path):
     return rows
 
 
-def read_ss_leakage(path):
-    """Per-instance lines of the timer's instance power report, leakage only"""
-    leakage = {}
+def read_ss_power(path):
+    """Per-instance lines of the timer's instance power report: internal, switching and leakage"""
+    power = {}
     line_pattern = re.compile(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
     with open(path) as report:
         for line in report:
@@ -104,8 +110,8 @@ def read_ss_leakage(path):
                 values = [float(value) for value in match.groups()[:4]]
             except ValueError:
                 continue
-            leakage[plain(match.group(5))] = values[2]
-    return leakage
+            power[plain(match.group(5))] = values[:3]
+    return power
 
 
 def macro_budgets(config_path):
@@ -140,13 +146,15 @@ def main():
         with open(arguments.report_json) as source:
             report = json.load(source)
         budgets = macro_budgets(arguments.config)
-        ss_leakage = read_ss_leakage(arguments.ss_leakage) if arguments.ss_leakage else None
+        ss_power = read_ss_power(arguments.ss_leakage) if arguments.ss_leakage else None
         with open(arguments.def_file, "rb") as source:
             layout_sum = hashlib.sha256(source.read()).hexdigest()
     except OSError as error:
         fail("cannot read %s" % error.filename)
     except (ValueError, tomllib.TOMLDecodeError) as error:
         fail("cannot parse an input: %s" % error)
+
+    ss_leakage = {name: values[2] for name, values in ss_power.items()} if ss_power is not None else None
 
     power_mw = report.get("figures", {}).get("power_mw")
     if not isinstance(power_mw, (int, float)):
@@ -196,6 +204,13 @@ def main():
         if unmeasured:
             problems.append("%d instances with no SS leakage, such as %s" % (len(unmeasured), unmeasured[0]))
 
+        # Every input of a spare hangs on a tie net, so power beyond leakage means the ties were left toggling
+        toggling = sorted(name for name, group in groups.items()
+                          if group == "spares" and name in ss_power and any(ss_power[name][:2]))
+        if toggling:
+            problems.append("%d of the spares toggle in the SS leakage session, such as %s, their tie nets not held" % (
+                len(toggling), toggling[0]))
+
     budget_mw = sum(budgets.get(layout.masters[inst], 0.0) for inst in layout.masters
                     if groups[plain(inst)] == "macros")
 
@@ -230,13 +245,18 @@ def main():
     print("sign-off figures: internal %.4f, switching %.4f, leakage %.4f, power_mw %.4f mW" % (
         figures.get("internal_power_mw", float("nan")), figures.get("switching_power_mw", float("nan")),
         figures.get("leakage_power_mw", float("nan")), power_mw))
+    spare_leakage = "%.2f uW, %s of the standard cells' %.4f mW" % (
+        sums["spares"][4] * 1e3, share(sums["spares"][4], standard[4]), standard[4]) if ss_leakage is not None else "-"
+    print("spares: %d cells, %.2f uW at TT, %s of the standard cells' %.4f mW; SS leakage %s" % (
+        cells["spares"], sums["spares"][3] * 1e3, share(sums["spares"][3], standard[3]), standard[3], spare_leakage))
     print("groups %.4f mW with the macro budget, %+.4f mW from power_mw (limit %.2f)" % (total_mw, difference,
                                                                                         TOLERANCE_MW))
 
     if abs(difference) > TOLERANCE_MW:
         problems.append("groups sum to %.4f mW, %+.4f mW from power_mw %.4f" % (total_mw, difference, power_mw))
-    summary = "standard cells %.3f mW, hold buffers %.3f mW, of %.3f mW at TT, groups %+.4f mW from power_mw, on %s" % (
-        standard[3], sums["hold buffers"][3], power_mw, difference, layout_name)
+    summary = ("standard cells %.3f mW, hold buffers %.3f mW, spares %.3f mW, of %.3f mW at TT, groups %+.4f mW "
+               "from power_mw, on %s" % (standard[3], sums["hold buffers"][3], sums["spares"][3], power_mw,
+                                         difference, layout_name))
     if problems:
         fail("; ".join(problems) + ": " + summary)
     print("power_groups: PASS " + summary)
