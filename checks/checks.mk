@@ -119,13 +119,15 @@ check-scheduler:
 # verdict. The clock tree check is given the placed layout, which has no tree.
 FAULTS := $(abspath $(CHECKS_BUILD))/faults
 FAULT_RTL = $(patsubst rtl/%,$(FAULTS)/rtl/%,$(RTL_FILES))
+SPARE_FAULT_NETLIST = $(FAULTS)/spare_si.v
 
+# A fourth argument names the fault's folder and log where a target has more than one fault
 define expect_failure
-	@if $(MAKE) --no-print-directory $(1) CHECKS_BUILD=$(FAULTS)/$(1) $(2) > $(FAULTS)/$(1).log 2>&1; then \
-	  echo "$(1): fault not caught, see $(FAULTS)/$(1).log"; exit 1; \
+	@if $(MAKE) --no-print-directory $(1) CHECKS_BUILD=$(FAULTS)/$(or $(4),$(1)) $(2) > $(FAULTS)/$(or $(4),$(1)).log 2>&1; then \
+	  echo "$(1): fault not caught, see $(FAULTS)/$(or $(4),$(1)).log"; exit 1; \
 	fi
-	@grep -q -E '^[a-z_]+: FAIL .*$(3)' $(FAULTS)/$(1).log || { echo "$(1): no verdict naming '$(3)'"; exit 1; }
-	@echo "$(1) caught the fault: $$(grep -E '^[a-z_]+: FAIL' $(FAULTS)/$(1).log | tail -1)"
+	@grep -q -E '^[a-z_]+: FAIL .*$(3)' $(FAULTS)/$(or $(4),$(1)).log || { echo "$(1): no verdict naming '$(3)'"; exit 1; }
+	@echo "$(1) caught the fault: $$(grep -E '^[a-z_]+: FAIL' $(FAULTS)/$(or $(4),$(1)).log | tail -1)"
 endef
 
 check-faults:
@@ -136,6 +138,13 @@ check-faults:
 	awk '/^Scan chain +3:/ {$$4 = $$4 + 1} /^Scan chain +4:/ {$$4 = $$4 - 1} {print}' \
 	  $(CHECKS_SCAN_REPORT) > $(FAULTS)/scan_report.log
 	$(call expect_failure,check-scan-shift,CHECKS_SCAN_REPORT=$(FAULTS)/scan_report.log,14 of 16)
+
+	@echo "scan_shift: the first spare flop's SI moved onto scan_in[0]"
+	awk '!done && /^ *SDF[A-Za-z0-9_]+ spare_c[0-9]+_dff / {spare = 1} \
+	  spare && sub(/\.SI\(spare_c[0-9]+_lo_b\)/, ".SI(scan_in[0])") {spare = 0; done = 1} {print}' \
+	  $(CHECKS_NETLIST) > $(SPARE_FAULT_NETLIST)
+	! cmp -s $(CHECKS_NETLIST) $(SPARE_FAULT_NETLIST)
+	$(call expect_failure,check-scan-shift,CHECKS_NETLIST=$(SPARE_FAULT_NETLIST),spare_c[0-9]+_dff is not tied off,spare_si)
 
 	@echo "x_after_reset: the sequencer's send count loses its reset"
 	cp $(RTL_FILES) $(FAULTS)/rtl/
