@@ -32,6 +32,7 @@ endif
 
 include tools/tools.mk
 -include tools/flow.mk
+-include tools/metal_trial.mk
 -include tools/checks.mk
 -include checks/checks.mk
 -include checks/measure.mk
