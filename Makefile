@@ -108,9 +108,9 @@ check:
 
 # Whole sign-off
 # Rebuilds the layout through the ECO stage, runs every sign-off check on it with the figures recorded, then the
-# project's own checks on the final database, the hold-buffer and power reports, their planted faults, and writes and
-# checks the hand-off views and the memory derates. Every step runs; the exit status is nonzero when any of them
-# fails.
+# project's own checks on the final database, the hold-buffer, power and spare-cell reports, their planted faults,
+# writes and checks the hand-off views and the memory derates, and makes the metal-only change trial on a copy.
+# Every step runs; the exit status is nonzero when any of them fails.
 SIGNOFF_FLAGS ?= --record
 
 signoff: eco
@@ -125,6 +125,7 @@ signoff: eco
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-derates check-derates-faults || status=1; \
 	$(MAKE) check-views check-views-faults || status=1; \
+	$(MAKE) metal-trial check-metal-trial-fault || status=1; \
 	exit $$status
 
 # Continuous integration
