@@ -374,3 +374,37 @@ rebuilt from its commit, before anything was changed.
        12.86 mW against 15.01 mW; setup +32.6 ps at SS, hold +4.4 ps at FF;
        SIGNOFF PASS. The locked bench passes unchanged, and the planted
        faults of both reports are caught.
+
+Release 1.3 review
+==================
+
+Release 1.2 was read again for what a chip team needs once the block is in
+silicon. The finding was shown on release 1.2 before anything was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, state
+   * - F11
+     - medium
+     - Release 1.2 has no spare cells. Its 40,869 placed cells are all in
+       the logic, and its free sites hold only fillers, so one more gate in
+       the status word (``STATUS_READ``) can't be made without new base
+       layers: every mask would be made again.
+     - 688 spare cells in 43 clusters of 16 (gates, a scan flop, a clock gate
+       and the tie cells) stand on a checkerboard lattice over the standard
+       cell area, fixed and dont_touch from before placement, with their
+       inputs tied and outputs unconnected (specification, Spare cells).
+       ``flow/metal_eco.tcl`` makes a metal-only change on a copy of the
+       routed database, and the sign-off judges it with ``[frozen]``.
+     - Record r12: the spares are 1.65% of the placed cells, every
+       functional cell lies within 20.8 um of a spare of each logic kind and
+       19.3 um of a spare flop, and ``make report-spares`` passes and catches
+       its four planted faults. SIGNOFF PASS with every target of release
+       1.2 held. The metal-only trial is in r12.
+

@@ -60,19 +60,19 @@ registers, which the top balances its own registers against.
      - Run
    * - ``clk``
      - SS
-     - 232.6 ps
-     - 265.3 ps
-     - r10
+     - 228.6 ps
+     - 257.8 ps
+     - r12
    * - ``clk``
      - FF
-     - 142.5 ps
+     - 141.9 ps
      -
-     - r10
+     - r12
    * - ``fabric_clk``
      - SS
-     - 132.2 ps
+     - 134.4 ps
      -
-     - r10
+     - r12
 
 The Liberty views carry these latencies in their arcs, so a top timed with
 them needs no extra latency for the block.
@@ -117,14 +117,14 @@ for a top whose grid lands on M8.
      - Value
      - Run
    * - power on the workload at TT, of it in the SRAMs
-     - 44.5 mW, 31.6 mW
-     - r10
+     - 44.4 mW, 31.6 mW
+     - r12
    * - mean supply current on the workload
-     - 63.6 mA
-     - r10
+     - 63.4 mA
+     - r12
    * - static IR drop inside the block, of the 3% budget
      - 1.24% (8.7 mV)
-     - r10
+     - r12
 
 The drop is measured with the supply held ideal at the block's M9 pins, so
 the top's own drop comes on top of it.
@@ -171,8 +171,8 @@ of the period to the top.
      -
 
 The minimum input delays of 0 are real requirements. The sample-bus inputs
-have the least hold slack of the block (+4.4 ps at FF at ``access_rx_data[12]``
-in r10), so the top must not deliver them earlier than the mean clock arrival
+have the least hold slack of the block (+2.0 ps at FF at ``access_rx_data[4]``
+in r12), so the top must not deliver them earlier than the mean clock arrival
 of the port registers.
 
 The scan ports take the budget of their chain's clock in the functional mode,
@@ -214,6 +214,46 @@ Tie both low in operation.
    * - 15
      - ``fabric_clk``
      - 616
+
+Metal-only changes
+==================
+
+From release 1.3 the block carries 688 spare cells in 43 clusters, 1.65% of
+its placed cells (specification, Spare cells). A later release can take them
+into the logic by changing metal and vias only, so that the base masks of a
+release already made are kept. Every functional cell lies within 20.8 um of a
+spare of each logic kind and within 19.3 um of a spare flop (r12).
+
+A change is made on the routed database of the release, never by running
+the flow again:
+
+#. Synthesize the changed RTL and compare it with the release's netlist, to
+   find the gates to add. Map them onto spares near the logic they join,
+   using ``make report-spares`` for the clusters' places.
+#. Write the change as a script on a copy of the release's final database, in
+   the way of ``flow/metal_eco.tcl``. It takes the dont_touch off the spares
+   used and their tie nets, reconnects their pins, destroys the wires of every
+   touched net and routes them again (global route between
+   ``-start_incremental`` and ``-end_incremental``, then detailed route). It
+   runs no placement, so no cell moves, and it stops if any cell moved, was
+   added or removed, or changed master.
+#. Run the sign-off on the result with a ``[frozen]`` table against the
+   release's final DEF: ``keep = ["base_layers", "pins", "outline"]``.
+   ``signoff/metal_variant.py`` writes that configuration from the release's
+   own. With a functional change, ``files.synth`` must be the resynthesized
+   netlist, so that the equivalence and RTL checks compare the new function.
+
+A spare flop joins the tree and a chain only when it is used. Its CLK goes to
+the nearest leaf clock net and its SE and SI to the nearest chain, so scan
+stays full. Such a change moves the chain's length by one and adds one pin to
+a leaf, and both are judged by the sign-off like any other figure.
+
+Release 1.3 was qualified with one such change on a copy of its database
+(``make metal-trial``, r12). The spare buffer ``spare_c24_buf_x2`` was put
+before the D input of ``u_ssb.u_average.read_average_q[6]``, 0.6 um away. Three
+nets were routed again with no cell moved and no router violation, the
+block's worst slacks did not move, and the sign-off with the frozen table
+passed: base layers, pins and outline unchanged.
 
 Forwarding delay
 ================

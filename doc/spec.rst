@@ -824,13 +824,13 @@ The clusters stand on a checkerboard lattice with an 18 um pitch (a point on
 every other crossing of an 18 um grid), whose farthest point lies 18 um
 (Manhattan) from the nearest lattice point. A point that falls on a macro, a
 halo or a tap moves to the nearest free spot within 12 um. Where that leaves
-rows farther than 20 um from every cluster (beside the SSB SRAMs and in the
-channels between the codebook banks), the script adds a cluster at the free
-spot nearest to the farthest row point, until none is left. The targets are
-that no functional cell lies more than 25 um from the nearest spare of each
-logic kind and more than 40 um from the nearest spare flop, and that the
-spares are 1 to 3% of the placed standard cells. ``make report-spares``
-measures both on the final layout.
+rows farther than 20 um from every cluster (along the core's north and south
+edges, between the lattice's outer points, and beside the SSB SRAMs), the
+script adds a cluster at the free spot nearest to the farthest row point,
+until none is left. The targets are that no functional cell lies more than
+25 um from the nearest spare of each logic kind and more than 40 um from the
+nearest spare flop, and that the spares are 1 to 3% of the placed standard
+cells. ``make report-spares`` measures both on the final layout.
 
 Spares are fixed when they are created and marked dont_touch, so placement
 works around them and no repair resizes, moves or removes one. The scan

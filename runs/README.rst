@@ -130,3 +130,13 @@ and from r08 on with the SRAM macros' corner derates (1.75 late at SS).
      - 0
      - 6,313 (54.9%)
      - :doc:`r11_release`
+   * - r12
+     - 19dad02
+     - whole sign-off from an empty build with 688 spare cells, metal-only trial on a copy, PASS
+     - +25.0
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 6,412 (55.4%)
+     - :doc:`r12_spare_cells`

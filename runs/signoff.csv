@@ -1,17 +1,17 @@
 name,figure,value
 larches_bfe,bench_latency_cycles,16
 larches_bfe,bench_period_cycles,9
-larches_bfe,cell_area_um2,6313.29
+larches_bfe,cell_area_um2,6412.43
 larches_bfe,core_area_um2,22786.8
 larches_bfe,die_area_um2,24147.3
 larches_bfe,excepted_endpoints,2704
 larches_bfe,exceptions,10
-larches_bfe,hold_slack_ns,0.004438
+larches_bfe,hold_slack_ns,0.001962
 larches_bfe,latency_spread_cycles,0
 larches_bfe,max_delays_ns,10.9042
 larches_bfe,period_ns,0.904224
-larches_bfe,power_mw,44.4939
-larches_bfe,setup_slack_ns,0.032556
+larches_bfe,power_mw,44.3917
+larches_bfe,setup_slack_ns,0.025013
 larches_bfe,synth_cells,38300
 larches_bfe,timed_endpoints,33846
-larches_bfe,wire_length_um,226739
+larches_bfe,wire_length_um,227110

@@ -11,35 +11,33 @@ for each 122.88 Msps sample period.
 
 ![routed layout](runs/final.png)
 
-**Release 1.2** is commit 5b122dd. The block is **signed off**: in a clean
-clone with an empty build, `make signoff` gave SIGNOFF PASS at every check,
-with every own check passing and every planted fault caught, in 20.0 minutes
-on 15 cores, and `signoff run signoff/larches_bfe.toml --release` on the same
-build gave SIGNOFF PASS with nothing open (run r11,
-[runs/r11_release.rst](runs/r11_release.rst)).
+**Release 1.3** adds spare cells, so that a later change of function can be
+made in metal and vias alone, with every base layer of a made block kept.
+Release 1.2 had none, so even one gate more in the status word would have
+needed every mask again (finding F11 of
+[doc/design_review.rst](doc/design_review.rst)). 688 spares in 43 clusters of
+16 (inverters and buffers of two strengths, NAND2, NOR2, AOI21, OAI21, XOR2,
+XNOR2, AO22, a scan flop, a clock gate and the tie cells) stand on a
+checkerboard lattice over the standard-cell area. They are fixed and marked
+dont_touch before the first placement, with every input tied low through the
+cluster's own tie cells and every output unconnected, and they stay off the
+clock tree and the scan chains (specification, Spare cells). They are 1.65% of
+the placed cells, and every functional cell lies within 20.8 um of a spare of
+each logic kind and within 19.3 um of a spare flop. `make report-spares`
+measures that on the final layout and checks that no repair moved, resized or
+removed a spare. The hatched boxes in the picture are the clusters. A
+metal-only change was made on a copy of the routed database
+(`make metal-trial`): a spare buffer went before a register's D input, three
+nets were routed again with no cell moved, and the sign-off with a frozen
+table of base layers, pins and outline passed. Every target of release 1.2
+still holds, the pins' behaviour is unchanged, and the locked bench passes
+unchanged (run r12, [runs/r12_spare_cells.rst](runs/r12_spare_cells.rst)).
 
-Release 1.2 cuts the hold repair of release 1.1 to about a quarter and
-lowers its power. Hold repair had added 3,752 buffers to the 46,257 placed
-cells, for four reasons. The scan chains were stitched before the clock tree
-existed, so consecutive flip-flops hung from different leaf buffers, and about
-2,000 buffers held the links against the skew at FF. The flow timed both
-corners in one session with the typical SRAM views, so it could hold only the
-bounding derate row and repaired 87.5 ps of hold at the SRAM inputs at FF
-where sign-off asks 57.5 ps. The SRAMs' own clock buffers clocked them after
-the registers that write them. And every repair aimed at a 15 ps margin. Now
-the chains are stitched again along the leaf clock nets after the tree, the
-flow reads corner views of the SRAMs with each corner's own row, the SRAM
-clock buffers hang one level higher, and the margins come from the measured
-step between estimated and extracted wires (9 ps for the flow, 7 ps for the
-ECO stage). For power, the lanes' shift decode and select registers, which
-reloaded an unchanged value at every edge, and the words of both FIFOs sit
-behind their own clock gates, and cells with setup to spare move to a slower
-threshold voltage. Run r10 ([runs/r10_hold_power.rst](runs/r10_hold_power.rst))
-gives 979 hold buffers and 12.86 mW of standard-cell power on the sign-off
-workload, against 15.01 mW in release 1.1, with setup still +32.6 ps at SS
-and SIGNOFF PASS. The pins' behaviour, latency 16 and nine cycles a period are
-unchanged, and the locked bench passes unchanged. Findings F9 and F10 of
-[doc/design_review.rst](doc/design_review.rst) give the failing cases.
+A metal-only change may touch the metals M1 to M9 and the vias V1 to V9. A
+signal change lands on the spares' M1 pins and on M2 to M7. V0 and every
+layer below it are base layers and stay as they are: wells, fins, gates and
+gate cuts, active areas, the select and threshold implants, and the local
+interconnect. [doc/integration.rst](doc/integration.rst) gives the procedure.
 
 Releases are named by commit, because tags do not travel with a clone. Each
 one builds from its commit in a fresh clone, as the table says.
@@ -49,6 +47,7 @@ one builds from its commit in a fresh clone, as the table says.
 | 1.0 | 960b876 | r07 | first signed-off block |
 | 1.1 | 1b1ab06 | r09 | SRAM macros timed with measured corner derates; scheduler compare and SSB average read fixed to meet them |
 | 1.2 | 5b122dd | r11 | hold buffers 3,752 to 979, standard-cell power 15.01 to 12.86 mW; SRAM corner views in the flow, scan restitched after the tree, measured hold margins, clock gates on the lane decode and FIFO words |
+| 1.3 | named after its release run | r12 | 688 spare cells in 43 clusters for metal-only changes; metal-only change trial and its sign-off configuration |
 
 The RTL was frozen at commit 58c7f54 and changed after that only for
 findings of the reviews in [doc/design_review.rst](doc/design_review.rst). The
@@ -64,32 +63,37 @@ equivalent. The other is in the compare that the locked bench reaches only at
 short frame lengths, and `make check-scheduler` covers it outside the bench
 (specification, Verification). The reset term of the new lane decode gate is
 not reached by the locked bench either: without it the bench still passes,
-because no period at shift 0 is forwarded before the first shift change.
+because no period at shift 0 is forwarded before the first shift change. The
+metal-only trial used a spare buffer. A change that takes the spare flop must
+also join it to a leaf clock net and a scan chain, and that was not tried.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +32.6 ps, TNS 0 | r10 |
-| Hold at SS / FF | 8 ps uncertainty | +22.5 / +4.4 ps | r10 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +7.24 ns | r10 |
+| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +25.0 ps, TNS 0 | r12 |
+| Hold at SS / FF | 8 ps uncertainty | +19.9 / +2.0 ps | r12 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +7.34 ns | r12 |
 | Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r01 |
-| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r10 |
-| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r10 |
-| Cells | about 48,000 (ceiling 96,000) | 38,300 synthesized, 40,869 placed | r10 |
-| Hold buffers | at most 1,876 (half of release 1.1) | 979 | r10 |
-| SLVT share | at most 25% of cells | 1.9% | r10 |
-| Clock insertion and skew | 350 ps, 80 ps | 265.3 ps, 39.9 ps | r10 |
-| Broadcast fanout | at most 16 loads | 15 | r10 |
-| Lane stage slack spread | at most 150 ps | 115.6 ps | r10 |
-| Static IR drop | 3% per rail | 1.24% | r10 |
-| Die area | at most 24,150 um2 | 24,147 um2, 196.128 x 123.120 um, 54.9% after routing | r10 |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r10 |
-| Power on the workload | below release 1.1 in standard cells (15.01 mW) | 44.5 mW, 12.86 mW of it in standard cells, 31.6 mW in macros; SS leakage of the standard cells 0.32 mW (0.31 mW in 1.1) | r10 |
-| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r10 |
-| Mutants caught | at least 85%, and 70% in control | 30 of 30, and 18 of 20 in control | r10 |
-| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.736 and hold 1.735 needed, 1.75 set) | r10 |
-| Hand-off views | agree with each other and the layout | ports, size and timing within 3 ps | r10 |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r12 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r12 |
+| Cells | about 48,000 (ceiling 96,000) | 38,300 synthesized, 41,779 placed with 688 spares | r12 |
+| Spare cells | 1 to 3% of the placed cells | 688, 1.65% (84.6 um2, 1.32% of the cell area) | r12 |
+| Spare reach | 25 um to each logic kind, 40 um to a flop | 20.8 um (INVx1), 19.3 um | r12 |
+| Hold buffers | at most 1,876 (half of release 1.1) | 837 | r12 |
+| SLVT share | at most 25% of cells | 1.6% | r12 |
+| Clock insertion and skew | 350 ps, 80 ps | 257.8 ps, 35.9 ps | r12 |
+| Broadcast fanout | at most 16 loads | 15 | r12 |
+| Lane stage slack spread | at most 150 ps | 53.8 ps | r12 |
+| Static IR drop | 3% per rail | 1.24% | r12 |
+| Die area | at most 24,150 um2 | 24,147 um2, 196.128 x 123.120 um, 55.4% after routing | r12 |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r12 |
+| Power on the workload | standard cells at most release 1.2 (12.86 mW) and the spares' share | 44.4 mW, 12.76 mW of it in standard cells (spares 0.001 mW), 31.6 mW in macros; SS leakage of the standard cells 0.32 mW | r12 |
+| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r12 |
+| Mutants caught | at least 85%, and 70% in control | 30 of 30, and 18 of 20 in control | r12 |
+| Memory derates | at least the measured ratios, with 10% | table covers the layout | r12 |
+| Hand-off views | agree with each other and the layout | ports, size and timing within 3 ps | r12 |
+| Metal-only change | base layers, pins and outline unchanged | one spare buffer taken in, 3 nets rerouted, 0 cells moved, SIGNOFF PASS with `[frozen]` | r12 |
 
 One drawn mutant, the lost reset of the scheduler's `ssb_open` pulse, can't be
 caught by any test: only the SSB detector reads the pulse, and the same reset
@@ -106,7 +110,7 @@ output, since such a gate opens on a change of its register's input
 (specification, Verification).
 
 Run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds the
-recorded figures of r10.
+recorded figures of r12.
 
 ## Using it
 
@@ -126,10 +130,14 @@ paths by timing group), `make check-scheduler` (the scheduler unit check),
 `make derates` (widens the derate table from the final layout),
 `make report-hold-buffers` (hold buffers by class), `make report-power`
 (sign-off's power by group, and leakage at SS), `make check-measure-faults`
-(their planted faults) and `make signoff`, which rebuilds the layout through
-the ECO stage, runs the whole sign-off with its figures recorded, the own
-checks, the two reports and their faults, and writes and checks the hand-off
-views and the memory derates.
+(their planted faults), `make report-spares` (spare cells, their reach and
+wiring), `make check-spare-faults` (its planted faults), `make metal-trial`
+(a metal-only change on a copy of the final layout, with its sign-off
+configuration in `build/metal_trial/`), `make check-metal-trial-fault` and
+`make signoff`, which rebuilds the layout through the ECO stage, runs the
+whole sign-off with its figures recorded, the own checks, the three reports
+and their faults, writes and checks the hand-off views and the memory
+derates, and makes the metal-only trial.
 
 The hand-off views are built from the final database with `make handoff`
 (after `make eco`, or as part of `make signoff`) into `build/handoff/`: the
