@@ -140,3 +140,13 @@ and from r08 on with the SRAM macros' corner derates (1.75 late at SS).
      - 0
      - 6,412 (55.4%)
      - :doc:`r12_spare_cells`
+   * - r13
+     - ec4bf47
+     - release 1.3: whole sign-off from an empty build, then ``--release``, PASS
+     - +25.0
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 6,412 (55.4%)
+     - :doc:`r13_release`

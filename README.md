@@ -11,7 +11,14 @@ for each 122.88 Msps sample period.
 
 ![routed layout](runs/final.png)
 
-**Release 1.3** adds spare cells, so that a later change of function can be
+**Release 1.3** is commit ec4bf47. The block is **signed off**: in a clean
+clone with an empty build, `make signoff` gave SIGNOFF PASS at every check,
+with every own check passing and every planted fault caught, in 23.4 minutes
+on 15 cores, and `signoff run signoff/larches_bfe.toml --release` on the same
+build gave SIGNOFF PASS with nothing open (run r13,
+[runs/r13_release.rst](runs/r13_release.rst)).
+
+Release 1.3 adds spare cells, so that a later change of function can be
 made in metal and vias alone, with every base layer of a made block kept.
 Release 1.2 had none, so even one gate more in the status word would have
 needed every mask again (finding F11 of
@@ -47,7 +54,7 @@ one builds from its commit in a fresh clone, as the table says.
 | 1.0 | 960b876 | r07 | first signed-off block |
 | 1.1 | 1b1ab06 | r09 | SRAM macros timed with measured corner derates; scheduler compare and SSB average read fixed to meet them |
 | 1.2 | 5b122dd | r11 | hold buffers 3,752 to 979, standard-cell power 15.01 to 12.86 mW; SRAM corner views in the flow, scan restitched after the tree, measured hold margins, clock gates on the lane decode and FIFO words |
-| 1.3 | named after its release run | r12 | 688 spare cells in 43 clusters for metal-only changes; metal-only change trial and its sign-off configuration |
+| 1.3 | ec4bf47 | r12, r13 | 688 spare cells in 43 clusters for metal-only changes; metal-only change trial and its sign-off configuration |
 
 The RTL was frozen at commit 58c7f54 and changed after that only for
 findings of the reviews in [doc/design_review.rst](doc/design_review.rst). The
@@ -71,29 +78,30 @@ also join it to a leaf clock net and a scan chain, and that was not tried.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +25.0 ps, TNS 0 | r12 |
-| Hold at SS / FF | 8 ps uncertainty | +19.9 / +2.0 ps | r12 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +7.34 ns | r12 |
+| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +25.0 ps, TNS 0 | r13 |
+| Hold at SS / FF | 8 ps uncertainty | +19.9 / +2.0 ps | r13 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +7.34 ns | r13 |
 | Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r01 |
-| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r12 |
-| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r12 |
-| Cells | about 48,000 (ceiling 96,000) | 38,300 synthesized, 41,779 placed with 688 spares | r12 |
-| Spare cells | 1 to 3% of the placed cells | 688, 1.65% (84.6 um2, 1.32% of the cell area) | r12 |
-| Spare reach | 25 um to each logic kind, 40 um to a flop | 20.8 um (INVx1), 19.3 um | r12 |
-| Hold buffers | at most 1,876 (half of release 1.1) | 837 | r12 |
-| SLVT share | at most 25% of cells | 1.6% | r12 |
-| Clock insertion and skew | 350 ps, 80 ps | 257.8 ps, 35.9 ps | r12 |
-| Broadcast fanout | at most 16 loads | 15 | r12 |
-| Lane stage slack spread | at most 150 ps | 53.8 ps | r12 |
-| Static IR drop | 3% per rail | 1.24% | r12 |
-| Die area | at most 24,150 um2 | 24,147 um2, 196.128 x 123.120 um, 55.4% after routing | r12 |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r12 |
-| Power on the workload | standard cells at most release 1.2 (12.86 mW) and the spares' share | 44.4 mW, 12.76 mW of it in standard cells (spares 0.001 mW), 31.6 mW in macros; SS leakage of the standard cells 0.32 mW | r12 |
-| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r12 |
-| Mutants caught | at least 85%, and 70% in control | 30 of 30, and 18 of 20 in control | r12 |
-| Memory derates | at least the measured ratios, with 10% | table covers the layout | r12 |
-| Hand-off views | agree with each other and the layout | ports, size and timing within 3 ps | r12 |
-| Metal-only change | base layers, pins and outline unchanged | one spare buffer taken in, 3 nets rerouted, 0 cells moved, SIGNOFF PASS with `[frozen]` | r12 |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r13 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r13 |
+| Cells | about 48,000 (ceiling 96,000) | 38,300 synthesized, 41,779 placed with 688 spares | r13 |
+| Spare cells | 1 to 3% of the placed cells | 688, 1.65% (84.6 um2, 1.32% of the cell area) | r13 |
+| Spare reach | 25 um to each logic kind, 40 um to a flop | 20.8 um (INVx1), 19.3 um | r13 |
+| Hold buffers | at most 1,876 (half of release 1.1) | 837 | r13 |
+| SLVT share | at most 25% of cells | 1.6% | r13 |
+| Clock insertion and skew | 350 ps, 80 ps | 257.8 ps, 35.9 ps | r13 |
+| Broadcast fanout | at most 16 loads | 15 | r13 |
+| Lane stage slack spread | at most 150 ps | 53.8 ps | r13 |
+| Static IR drop | 3% per rail | 1.24% | r13 |
+| Die area | at most 24,150 um2 | 24,147 um2, 196.128 x 123.120 um, 55.4% after routing | r13 |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r13 |
+| Power on the workload | standard cells at most release 1.2 (12.86 mW) and the spares' share | 44.4 mW, 12.76 mW of it in standard cells (spares 0.001 mW), 31.6 mW in macros; SS leakage of the standard cells 0.32 mW | r13 |
+| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r13 |
+| Mutants caught | at least 85%, and 70% in control | 30 of 30, and 18 of 20 in control | r13 |
+| Memory derates | at least the measured ratios, with 10% | table covers the layout | r13 |
+| Hand-off views | agree with each other and the layout | ports, size and timing within 3 ps | r13 |
+| Metal-only change | base layers, pins and outline unchanged | one spare buffer taken in, 3 nets rerouted, 0 cells moved, SIGNOFF PASS with `[frozen]` on the trial | r12, r13 |
+| Rebuild from an empty build | none | `make signoff` 1,401 s (23.4 minutes) on 15 cores, `--release` 490 s | r13 |
 
 One drawn mutant, the lost reset of the scheduler's `ssb_open` pulse, can't be
 caught by any test: only the SSB detector reads the pulse, and the same reset
@@ -110,7 +118,7 @@ output, since such a gate opens on a change of its register's input
 (specification, Verification).
 
 Run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds the
-recorded figures of r12.
+recorded figures of r12, which r13 reproduced unchanged.
 
 ## Using it
 
@@ -146,8 +154,8 @@ the final netlist with and without supply pins, standalone constraints of both
 modes, the specification, interface and integration notes, the fixed-point
 model and a SHA-256 manifest with the commit. `make check-views` holds them to
 each other and to the layout's timing. A chip team builds the views of a
-release from its commit in the table above, for example release 1.2 with
-`git checkout 5b122dd` and `make signoff` (20.0 minutes on 15 cores in r11),
+release from its commit in the table above, for example release 1.3 with
+`git checkout ec4bf47` and `make signoff` (23.4 minutes on 15 cores in r13),
 or `make eco handoff` to skip the sign-off. How to integrate the block is in
 [doc/integration.rst](doc/integration.rst).
 
