@@ -66,7 +66,8 @@ module bfe_control #(
   input  logic         donor_pattern_error,
   input  logic         access_pattern_error,
   input  logic         command_late,
-  input  logic         ssb_window_overlap
+  input  logic         ssb_window_overlap,
+  input  logic         saturation
 );
 
   logic        fabric_request_valid;
@@ -248,6 +249,7 @@ module bfe_control #(
     .access_pattern_error (access_pattern_error),
     .command_late         (command_late),
     .ssb_window_overlap   (ssb_window_overlap),
+    .saturation           (saturation),
     .capture              (status_capture),
     .status_word          (status_word)
   );

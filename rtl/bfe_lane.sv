@@ -24,7 +24,9 @@ module bfe_lane #(
   input  logic [1:0][3:0] result_shift,
   input  logic        chain_enable,
   input  logic [23:0] chain_in,
-  output logic [23:0] chain_out
+  output logic [23:0] chain_out,
+  input  logic        clamp_in,
+  output logic        clamp_out
 );
 
   // The complex parts carry known offsets (see mul_a below). Starting the
@@ -86,6 +88,11 @@ module bfe_lane #(
             csa_carry(rows[0], rows[1], rows[2]), csa_sum(rows[0], rows[1], rows[2])};
   endfunction
 
+  // A result is clamped when a bit above its 12-bit range differs from the sign
+  function automatic logic out_of_range(input logic [23:0] value, input logic [22:11] range_mask);
+    return |((value[22:11] ^ {12{value[23]}}) & range_mask);
+  endfunction
+
   // Arithmetic shift right with round half to even, then saturation to 12 bits.
   // The value already holds half an output step, so the shift rounds half up. A tie
   // (the bits shifted out all zero) is then settled to even by clearing bit 0, and
@@ -95,11 +102,9 @@ module bfe_lane #(
                                                   input logic [22:11] range_mask);
     logic [23:0] shifted;
     logic        tie;
-    logic        out_of_range;
     shifted = 24'($signed(value) >>> shift);
     tie = tie_enable & ~|(value[14:0] & tie_mask);
-    out_of_range = |((value[22:11] ^ {12{value[23]}}) & range_mask);
-    if (out_of_range) begin
+    if (out_of_range(value, range_mask)) begin
       return value[23] ? 12'h800 : 12'h7FF;
     end
     return {shifted[11:1], shifted[0] & ~tie};
@@ -443,5 +448,21 @@ module bfe_lane #(
   end
 
   assign chain_out = chain_q;
+
+  // Clamp flags
+  // result_clamp_q is loaded with the result, and chain_clamp_q moves down the chain with it, so that the
+  // flag leaves lane 0 in the cycle its sample does.
+  logic result_clamp_q;
+  logic chain_clamp_q;
+
+  always_ff @(posedge result_clk) begin
+    result_clamp_q <= out_of_range(acc_real_q, round_range_mask_q) | out_of_range(acc_imag_q, round_range_mask_q);
+  end
+
+  always_ff @(posedge chain_clk) begin
+    chain_clamp_q <= chain_load_q[0] ? result_clamp_q : clamp_in;
+  end
+
+  assign clamp_out = chain_clamp_q;
 
 endmodule

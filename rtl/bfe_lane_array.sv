@@ -22,7 +22,8 @@ module bfe_lane_array #(
   input  logic [1:0]           result_enable,
   input  logic [1:0][1:0][3:0] result_shift,
   input  logic [1:0]           chain_enable,
-  output logic [23:0]          chain_out
+  output logic [23:0]          chain_out,
+  output logic                 clamp_out
 );
 
   localparam int LOW_HALF = (LANES + 1) / 2;
@@ -60,8 +61,10 @@ module bfe_lane_array #(
 
   // Lanes
   logic [LANES:0][23:0] chain;
+  logic [LANES:0]       clamp_chain;
 
   assign chain[LANES] = '0;
+  assign clamp_chain[LANES] = 1'b0;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     localparam int H = (k < LOW_HALF) ? 0 : 1;
@@ -85,10 +88,13 @@ module bfe_lane_array #(
       .result_shift  (result_shift[H]),
       .chain_enable  (chain_enable[H]),
       .chain_in      (chain[k+1]),
-      .chain_out     (chain[k])
+      .chain_out     (chain[k]),
+      .clamp_in      (clamp_chain[k+1]),
+      .clamp_out     (clamp_chain[k])
     );
   end
 
   assign chain_out = chain[0];
+  assign clamp_out = clamp_chain[0];
 
 endmodule

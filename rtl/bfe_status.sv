@@ -15,15 +15,17 @@ module bfe_status (
   input  logic        access_pattern_error,
   input  logic        command_late,
   input  logic        ssb_window_overlap,
+  input  logic        saturation,
 
   input  logic        capture,
   output logic [31:0] status_word
 );
 
-  logic [4:0] events;
-  logic [4:0] sticky_q;
+  logic [5:0] events;
+  logic [5:0] sticky_q;
 
-  assign events = {ssb_window_overlap, command_late, access_pattern_error, donor_pattern_error, strobe_error};
+  assign events = {saturation, ssb_window_overlap, command_late, access_pattern_error, donor_pattern_error,
+                   strobe_error};
 
   // A capture returns the sticky bits and clears them. Events of the capture cycle
   // still set their bits.
@@ -37,6 +39,6 @@ module bfe_status (
     end
   end
 
-  assign status_word = {9'd0, queue_count, 3'd0, sticky_q, 3'd0, ssb_window_open, state_direction, state_forward, frame_parity, locked};
+  assign status_word = {9'd0, queue_count, 2'd0, sticky_q, 3'd0, ssb_window_open, state_direction, state_forward, frame_parity, locked};
 
 endmodule
