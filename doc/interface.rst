@@ -381,6 +381,9 @@ Status word
    * - 12
      - ``SSB_WINDOW_OVERLAP``
      - sticky
+   * - 13
+     - ``SATURATION``: a clamped sample left on a tx bus
+     - sticky
    * - 22:16
      - queue occupancy, 0 to 64
      - live

@@ -183,6 +183,31 @@ Saturation then clamps to -2048 and 2047. Worked example, ``s = 2``:
 ``a = 6`` (1.5) gives 2, ``a = 10`` (2.5) gives 2, ``a = -6`` (-1.5) gives -2,
 ``a = -10`` (-2.5) gives -2, ``a = 11`` gives 3.
 
+Clamped samples
+---------------
+
+A part is clamped when ``rhe`` gives a value outside -2048 to 2047, so that
+``sat12`` changes it. A part that rounds to exactly -2048 or 2047 is not
+clamped. For example, with ``s = 0`` a sum of 2047 leaves as 2047 unclamped,
+and a sum of 2048 leaves as 2047 clamped. With ``s = 12`` no part can clamp.
+
+The sticky status bit ``SATURATION`` (bit 13) is set when a sample that was
+clamped on I or on Q, in any lane, leaves on a tx bus. Only a forwarded period
+sends, so a clamped sample of a period that is not forwarded (muted, cancelled
+or before the first strobe) sets nothing.
+
+Each lane registers a clamp flag beside its result, and a second flag moves
+down the output chain with the sample. The flag that leaves lane 0 sets the
+bit at the edge that puts its sample on the tx pins. A status capture is the
+``clk`` cycle in which the decoder executes a ``STATUS_READ``
+(``u_control.status_capture`` high). It returns the status word of that cycle
+and clears every sticky bit that it returned as 1, while an event in the same
+cycle leaves its bit set. A capture in the tx slot of a clamped sample (the
+cycle in which the sample is on the tx pins with valid high, cycle ``16 + s``
+for stream ``s`` counted from phase 0) or later returns ``SATURATION`` as 1.
+A capture in the cycle before returns it as 0, unless an earlier sample set
+it. A compute reset clears the bit.
+
 Pipeline
 --------
 
