@@ -1,4 +1,4 @@
-# Metal-only change: a spare buffer taken into a register's D input, with no cell moved
+# Metal-only change on the routed base layout: spares taken into the logic, pins moved, no cell placed
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -48,130 +48,204 @@ proc wire_states {} {
 set start_instances [instance_states]
 set start_wires [wire_states]
 
-# Spare buffers
-set spare_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match spare_c*_buf_x2 [$inst getName]]} {
-    lappend spare_buffers $inst
-  }
-}
-if {[llength $spare_buffers] == 0} {
-  utl::error FLW 960 "Metal ECO: the layout holds no spare buffer"
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Register choice
-# A D input qualifies when its worst slack over both corners clears the floors below, so that the buffer's delay
-# costs setup nothing that matters and hold only gains. Among those whose nearest spare buffer lies within the
-# spares' reach, the one nearest to its buffer is taken, so that the new wiring stays short.
-set setup_floor 150.0
-set hold_floor 50.0
-set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
-
-set candidates {}
-set qualified 0
-foreach pin [all_registers -edge_triggered -data_pins] {
-  if {[get_property $pin lib_pin_name] ne "D"} {
-    continue
-  }
-  set register [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  if {$register eq "NULL"} {
-    utl::error FLW 966 "Metal ECO: [get_full_name $pin] has no instance in the database"
-  }
-  set net [[$register findITerm D] getNet]
-  if {[string match spare_* [$register getName]] || $net eq "NULL" || [$net isDoNotTouch]
-      || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
-    continue
-  }
-  set setup [get_property $pin slack_max]
-  set hold [get_property $pin slack_min]
-  if {![string is double -strict $setup] || ![string is double -strict $hold]
-      || abs($setup) > 1e6 || abs($hold) > 1e6 || $setup < $setup_floor || $hold < $hold_floor} {
-    continue
-  }
-  incr qualified
-  lassign [center $register] x y
-  set nearest ""
-  foreach buffer $spare_buffers {
-    lassign [center $buffer] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $buffer]
+# Scan chains
+# A chain runs from its scan_in port along SI pins, through buffers, to the buffer of its scan_out port.
+proc scan_loads {net} {
+  set found {}
+  set seen [dict create]
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set front [lassign $front current]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master] && ![string match spare_* [$inst getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
     }
   }
-  lassign $nearest distance buffer
-  if {$distance <= $reach} {
-    lappend candidates [list $distance [$register getName] $buffer $pin]
-  }
+  return $found
 }
-puts [format "Metal ECO: %d D inputs clear %.0f ps of setup and %.0f ps of hold slack, %d within %s um of a spare" \
-  $qualified $setup_floor $hold_floor [llength $candidates] $::env(SPARE_REACH)]
-if {[llength $candidates] == 0} {
-  utl::error FLW 961 "Metal ECO: no register qualifies"
-}
-lassign [lindex [lsort -integer -index 0 [lsort -index 1 $candidates]] 0] distance register_name buffer d_pin
-set register [$block findInst $register_name]
-set d_iterm [$register findITerm D]
 
-proc pin_slacks {pin} {
-  set figures {}
-  foreach corner {slow fast} {
-    foreach delay {max min} {
-      lappend figures [get_property [find_timing_paths -to $pin -corner $corner -path_delay $delay] slack]
+proc scan_chains {} {
+  set block [ord::get_db_block]
+  set lengths {}
+  for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set count 0
+    while 1 {
+      set next [scan_loads $net]
+      if {[llength $next] != 1} {
+        utl::error FLW 977 "Metal ECO: scan chain $index forks or ends after $count flops ([llength $next] successors)"
+      }
+      set next [lindex $next 0]
+      if {[string match scan_out* $next]} {
+        break
+      }
+      incr count
+      set net [[$next findITerm QN] getNet]
+      if {$count > 100000 || $net eq "NULL"} {
+        utl::error FLW 978 "Metal ECO: scan chain $index does not reach a scan_out port"
+      }
     }
+    lappend lengths $count
   }
-  return $figures
+  return $lengths
 }
 
-proc show_slacks {label pin} {
-  lassign [pin_slacks $pin] slow_setup slow_hold fast_setup fast_hold
-  puts [format "Metal ECO: D slack %-6s setup %6.1f ps slow, %6.1f ps fast; hold %6.1f ps slow, %6.1f ps fast" \
-    $label $slow_setup $fast_setup $slow_hold $fast_hold]
-}
+set chains_before [scan_chains]
 
 # The change
-set buffer_name [$buffer getName]
-set tie_net [[$buffer findITerm A] getNet]
-set d_net [$d_iterm getNet]
-set out_net_name "${buffer_name}_y"
-puts [format "Metal ECO: spare %s (%s) at %.1f um from register %s (%s)" $buffer_name [[$buffer getMaster] getName] \
-  [expr {double($distance) / $dbu}] $register_name [[$register getMaster] getName]]
-puts "Metal ECO: D net [$d_net getName] into ${buffer_name}/A, new net $out_net_name into ${register_name}/D"
-puts "Metal ECO: ${buffer_name}/A taken off tie net [$tie_net getName]"
-show_slacks before $d_pin
+# take_spare SPARE {PIN NET ...} moves the pins of a spare off their tie nets onto the nets named, creating nets that
+# don't exist yet. move_pin INSTANCE PIN NET moves one input of a base cell. Every net touched is routed again.
+set ::touched [dict create]
+set ::used_spares {}
+
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] $net
+  }
+}
+
+# Nets that the flow keeps as dont_touch (ties, scan enable, clock) stay so: the flag is lifted only while a pin
+# is moved.
+proc connect_pin {iterm net} {
+  set old [$iterm getNet]
+  set kept [dict create]
+  foreach each [list $old $net] {
+    if {$each ne "NULL"} {
+      dict set kept [$each getName] [list $each [$each isDoNotTouch]]
+      $each setDoNotTouch 0
+    }
+  }
+  if {$old ne "NULL"} {
+    touch $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+  dict for {name state} $kept {
+    lassign $state each flag
+    $each setDoNotTouch $flag
+  }
+}
+
+proc change_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+proc take_spare {name connections} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match spare_c* $name]} {
+    utl::error FLW 969 "Metal ECO: $name is not a spare cell of the layout"
+  }
+  if {[lsearch -exact $::used_spares $name] >= 0} {
+    utl::error FLW 970 "Metal ECO: spare $name is taken twice"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal]
+        && ![regexp {^spare_c[0-9]+_lo_[ab]$} [$net getName]]} {
+      utl::error FLW 971 "Metal ECO: spare $name is in use, [[$iterm getMTerm] getName] on [$net getName]"
+    }
+  }
+  lappend ::used_spares $name
+  $inst setDoNotTouch 0
+  foreach {pin net_name} $connections {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 972 "Metal ECO: $name has no pin $pin"
+    }
+    connect_pin $iterm [change_net $net_name]
+  }
+}
+
+proc move_pin {name pin net_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [string match spare_* $name]} {
+    utl::error FLW 973 "Metal ECO: $name is not a base cell of the layout"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+    utl::error FLW 974 "Metal ECO: $name has no input $pin"
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 975 "Metal ECO: net $net_name does not exist when $name/$pin moves onto it"
+  }
+  connect_pin $iterm $net
+}
 
 global_route -start_incremental
+source $::env(METAL_CHANGE_TCL)
 
-$buffer setDoNotTouch 0
-$tie_net setDoNotTouch 0
-[$buffer findITerm A] disconnect
-$d_iterm disconnect
-set out_net [odb::dbNet_create $block $out_net_name]
-[$buffer findITerm A] connect $d_net
-[$buffer findITerm Y] connect $out_net
-$d_iterm connect $out_net
+# A net left without a driver or load means a change that was written wrongly
+dict for {name net} $::touched {
+  set drivers 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } else {
+      incr sinks
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    } else {
+      incr sinks
+    }
+  }
+  if {$drivers != 1 || ($sinks == 0 && ![regexp {^spare_c[0-9]+_lo_[ab]$} $name])} {
+    utl::error FLW 976 "Metal ECO: net $name has $drivers drivers and $sinks loads"
+  }
+}
+puts [format "Metal ECO: %d spares taken, %d nets touched" [llength $::used_spares] [dict size $::touched]]
 
 # Planted fault of the metal-only check below (checks/plant_metal_change.tcl), set by its own target alone
 source_env_var_if_exists METAL_PLANT_TCL
 
-set touched [list $d_net $out_net $tie_net]
-foreach net $touched {
+dict for {name net} $::touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 
+# Routing on the flow's signal layers
 set start_time [clock milliseconds]
 global_route -end_incremental
 set global_time [clock milliseconds]
 set drc_report $::env(REPORTS_DIR)/metal_eco_drc.rpt
 file delete -force $drc_report
-detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) -verbose 1
+detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 set end_time [clock milliseconds]
 
 # Routing figures
@@ -232,21 +306,40 @@ dict for {name state} $start_instances {
 puts "Metal ECO: instances added $added, removed $removed, moved $moved, new master $remastered"
 
 set unrouted {}
-foreach net $touched {
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
+dict for {name net} $::touched {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    lappend unrouted $name
   }
+}
+
+# Chains after the change, in the form of the stitching report
+set chains_after [scan_chains]
+set index 0
+foreach before $chains_before after $chains_after {
+  puts "Scan chain $index: $after flops"
+  if {$after != $before} {
+    puts "Metal ECO: scan chain $index grew from $before to $after flops"
+  }
+  incr index
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 set change [open $::env(METAL_CHANGE_FILE) w]
-puts $change "spare\t$buffer_name"
-puts $change "register\t$register_name"
-puts $change "d_net\t[$d_net getName]"
-puts $change "new_net\t$out_net_name"
-puts $change "tie_net\t[$tie_net getName]"
+foreach name $::used_spares {
+  set inst [$block findInst $name]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend pins "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+    }
+  }
+  puts $change "spare\t$name\t[[$inst getMaster] getName]\t[join $pins { }]"
+}
+foreach name [lsort [dict keys $::touched]] {
+  puts $change "net\t$name"
+}
 close $change
 
 if {$added + $removed + $moved + $remastered > 0} {
@@ -262,11 +355,28 @@ if {$violations > 0} {
   utl::error FLW 965 "Metal ECO: $violations DRC violations after detailed route, see $drc_report"
 }
 
-# Slack at the changed input on the new wires, extracted as the final report does. Extraction drops the router's
+# Slack at the new registers on the new wires, extracted as the final report does. Extraction drops the router's
 # patches, so it runs only once the database is written.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/metal_eco.spef
 write_spef $spef
 read_parasitics $spef
-show_slacks after $d_pin
+
+foreach name $::used_spares {
+  set inst [$block findInst $name]
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set figures {}
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      lappend figures [get_property [find_timing_paths -to [get_pins $name/D] -corner $corner -path_delay $delay] slack]
+    }
+  }
+  lassign $figures slow_setup slow_hold fast_setup fast_hold
+  puts [format "Metal ECO: %-16s D setup %6.1f ps slow, %6.1f ps fast; hold %6.1f ps slow, %6.1f ps fast" \
+    $name $slow_setup $fast_setup $slow_hold $fast_hold]
+}
+report_worst_slack -max
+report_worst_slack -min
