@@ -32,7 +32,7 @@ endif
 
 include tools/tools.mk
 -include tools/flow.mk
--include tools/metal_trial.mk
+-include tools/metal.mk
 -include tools/checks.mk
 -include checks/checks.mk
 -include checks/measure.mk
@@ -107,13 +107,13 @@ check:
 	signoff run $(CONFIG) --only $(CHECK_GROUPS) | tee $(BUILD)/check/signoff.log
 
 # Whole sign-off
-# Rebuilds the layout through the ECO stage, runs every sign-off check on it with the figures recorded, then the
-# project's own checks on the final database, the hold-buffer, power and spare-cell reports, their planted faults,
-# writes and checks the hand-off views and the memory derates, and makes the metal-only change trial on a copy.
+# Rebuilds the base layout through the ECO stage, makes the metal-only change on it, runs every sign-off check on
+# the result with the figures recorded, then the project's own checks on the final database, the hold-buffer, power
+# and spare-cell reports, their planted faults, and writes and checks the hand-off views and the memory derates.
 # Every step runs; the exit status is nonzero when any of them fails.
 SIGNOFF_FLAGS ?= --record
 
-signoff: eco
+signoff: metal
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/signoff.log || status=1; \
@@ -125,7 +125,7 @@ signoff: eco
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-derates check-derates-faults || status=1; \
 	$(MAKE) check-views check-views-faults || status=1; \
-	$(MAKE) metal-trial check-metal-trial-fault || status=1; \
+	$(MAKE) check-metal-fault || status=1; \
 	exit $$status
 
 # Continuous integration
