@@ -10,7 +10,11 @@ CHECKS_DEF ?= $(firstword $(wildcard $(CHECKS_FLOW)/final.def) $(CHECKS_FLOW)/pl
 CHECKS_NETLIST ?= $(firstword $(wildcard $(CHECKS_FLOW)/final.v) $(CHECKS_FLOW)/placed.v)
 CHECKS_SPEF ?=
 CHECKS_SDC ?= $(FUNC_SDC)
-CHECKS_SCAN_REPORT ?= $(CHECKS_FLOW)/logs/asap7/$(TOP)/base/4_1_cts.log
+# The chain lengths come from the clock tree stage's restitching, or from the metal change's log once that reports
+# them.
+SCAN_METAL_LOG = $(CHECKS_FLOW)/logs/asap7/$(TOP)/metal/metal_eco.log
+CHECKS_SCAN_REPORT ?= $(if $(shell grep -ls '^Scan chain' $(SCAN_METAL_LOG)),$(SCAN_METAL_LOG),\
+  $(CHECKS_FLOW)/logs/asap7/$(TOP)/base/4_1_cts.log)
 CHECKS_RTL ?= $(RTL_FILES)
 CHECKS_SCHEDULER_RTL ?= rtl/bfe_scheduler.sv
 SCAN_CHAINS := 16
@@ -100,10 +104,11 @@ require_simulation = $(if $(1),,$(error tools/checks.mk gives no simulator comma
 check-scan-shift:
 	$(call require_simulation,$(SCAN_SHIFT_SIMULATION))
 	$(call run_check,scan_shift,\
-	  python3 checks/scan_chains.py $(CHECKS_SCAN_REPORT) $(CHECKS_NETLIST) $(SCAN_CHAINS) $(CHECKS_BUILD)/scan_chains.f && \
+	  python3 checks/scan_chains.py $(CHECKS_NETLIST) --chains $(SCAN_CHAINS) --report $(CHECKS_SCAN_REPORT) \
+	    --plusargs $(CHECKS_BUILD)/scan_chains.f && \
 	  python3 checks/cell_models.py $(CHECKS_NETLIST) $(CHECKS_BUILD)/cell_models.v $(CELL_LIBERTY) --models $(MACRO_MODELS) && \
 	  $(SCAN_SHIFT_SIMULATION) checks/scan_shift_tb.sv $(CHECKS_BUILD)/cell_models.v $(MACRO_MODELS) $(CHECKS_NETLIST) \
-	    -f $(CHECKS_BUILD)/scan_chains.f)
+	    -f $(or $(SCAN_SHIFT_PLUSARGS),$(CHECKS_BUILD)/scan_chains.f))
 
 check-x-reset:
 	$(call require_simulation,$(X_RESET_SIMULATION))
@@ -120,6 +125,7 @@ check-scheduler:
 FAULTS := $(abspath $(CHECKS_BUILD))/faults
 FAULT_RTL = $(patsubst rtl/%,$(FAULTS)/rtl/%,$(RTL_FILES))
 SPARE_FAULT_NETLIST = $(FAULTS)/spare_si.v
+SPARE_CLOCK_FAULT_NETLIST = $(FAULTS)/spare_clock.v
 
 # A fourth argument names the fault's folder and log where a target has more than one fault
 define expect_failure
@@ -134,17 +140,7 @@ check-faults:
 	rm -rf $(FAULTS)
 	mkdir -p $(FAULTS)/rtl
 
-	@echo "scan_shift: chains 3 and 4 reported one flop longer and one shorter than stitched"
-	awk '/^Scan chain +3:/ {$$4 = $$4 + 1} /^Scan chain +4:/ {$$4 = $$4 - 1} {print}' \
-	  $(CHECKS_SCAN_REPORT) > $(FAULTS)/scan_report.log
-	$(call expect_failure,check-scan-shift,CHECKS_SCAN_REPORT=$(FAULTS)/scan_report.log,14 of 16)
-
-	@echo "scan_shift: the first spare flop's SI moved onto scan_in[0]"
-	awk '!done && /^ *SDF[A-Za-z0-9_]+ spare_c[0-9]+_dff / {spare = 1} \
-	  spare && sub(/\.SI\(spare_c[0-9]+_lo_b\)/, ".SI(scan_in[0])") {spare = 0; done = 1} {print}' \
-	  $(CHECKS_NETLIST) > $(SPARE_FAULT_NETLIST)
-	! cmp -s $(CHECKS_NETLIST) $(SPARE_FAULT_NETLIST)
-	$(call expect_failure,check-scan-shift,CHECKS_NETLIST=$(SPARE_FAULT_NETLIST),spare_c[0-9]+_dff is not tied off,spare_si)
+	$(MAKE) --no-print-directory check-scan-faults
 
 	@echo "x_after_reset: the sequencer's send count loses its reset"
 	cp $(RTL_FILES) $(FAULTS)/rtl/
@@ -179,6 +175,39 @@ check-faults:
 
 	$(MAKE) --no-print-directory check-floorplan-faults
 	@echo "every planted fault was caught"
+
+# Scan faults
+# Three copies of the inputs fail in the trace of the netlist, and one in the simulation itself.
+.PHONY: check-scan-faults
+check-scan-faults:
+	mkdir -p $(FAULTS)
+
+	@echo "scan_shift: chains 3 and 4 reported one flop longer and one shorter than stitched"
+	awk '/^Scan chain +3:/ {$$4 = $$4 + 1} /^Scan chain +4:/ {$$4 = $$4 - 1} {print}' \
+	  $(CHECKS_SCAN_REPORT) > $(FAULTS)/scan_report.log
+	$(call expect_failure,check-scan-shift,CHECKS_SCAN_REPORT=$(FAULTS)/scan_report.log,chain 3 has [0-9]+ flops .* report gives)
+
+	@echo "scan_shift: the first spare flop's SI moved onto scan_in[0]"
+	awk '!done && /^ *SDF[A-Za-z0-9_]+ spare_c[0-9]+_dff / {spare = 1} \
+	  spare && sub(/\.SI\(spare_c[0-9]+_lo_b\)/, ".SI(scan_in[0])") {spare = 0; done = 1} {print}' \
+	  $(CHECKS_NETLIST) > $(SPARE_FAULT_NETLIST)
+	! cmp -s $(CHECKS_NETLIST) $(SPARE_FAULT_NETLIST)
+	$(call expect_failure,check-scan-shift,CHECKS_NETLIST=$(SPARE_FAULT_NETLIST),chain 0 from scan_in\[0\] reaches .*spare_c[0-9]+_dff,spare_si)
+
+	@echo "scan_shift: the first spare flop's CLK moved onto a leaf clock net, with SE and SI left tied"
+	leaf=$$(grep -m1 -o -E '\.CLK\(clknet_leaf_[A-Za-z0-9_]+' $(CHECKS_NETLIST) | cut -c6-); test -n "$$leaf"; \
+	awk -v leaf=$$leaf '!done && /^ *SDF[A-Za-z0-9_]+ spare_c[0-9]+_dff \(\.CLK\(spare_c[0-9]+_lo_b\)/ { \
+	  sub(/\.CLK\(spare_c[0-9]+_lo_b\)/, ".CLK(" leaf ")"); done = 1} {print}' \
+	  $(CHECKS_NETLIST) > $(SPARE_CLOCK_FAULT_NETLIST)
+	! cmp -s $(CHECKS_NETLIST) $(SPARE_CLOCK_FAULT_NETLIST)
+	$(call expect_failure,check-scan-shift,CHECKS_NETLIST=$(SPARE_CLOCK_FAULT_NETLIST),used spare flop spare_c[0-9]+_dff .CLK off its tie nets. is on no chain,spare_clock)
+
+	@echo "scan_shift: the simulator given the wrong parity for chain 3"
+	python3 checks/scan_chains.py $(CHECKS_NETLIST) --chains $(SCAN_CHAINS) --plusargs $(FAULTS)/scan_chains.f \
+	  > $(FAULTS)/scan_chains.log
+	awk -F= '$$1 == "+parity3" {$$0 = $$1 "=" (1 - $$2)} {print}' $(FAULTS)/scan_chains.f > $(FAULTS)/scan_parity.f
+	! cmp -s $(FAULTS)/scan_chains.f $(FAULTS)/scan_parity.f
+	$(call expect_failure,check-scan-shift,SCAN_SHIFT_PLUSARGS=$(FAULTS)/scan_parity.f,15 of 16,scan_parity)
 
 .PHONY: plant-fanout
 plant-fanout:

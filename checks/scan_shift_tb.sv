@@ -53,6 +53,7 @@ module scan_shift_tb;
   );
 
   int length [CHAINS];
+  int parity [CHAINS];
   int longest;
   bit pattern [CHAINS][$];
   int known_after [CHAINS];
@@ -67,6 +68,9 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain])) begin
         $fatal(1, "scan shift: no +length%0d given", chain);
+      end
+      if (!$value$plusargs($sformatf("parity%0d=%%d", chain), parity[chain])) begin
+        $fatal(1, "scan shift: no +parity%0d given", chain);
       end
       longest = (length[chain] > longest) ? length[chain] : longest;
       known_after[chain] = -1;
@@ -95,8 +99,8 @@ module scan_shift_tb;
           known_after[chain] = cycle;
         end
         if (cycle >= length[chain] && cycle < length[chain] + PATTERN_BITS) begin
-          // Every ASAP7 scan flop passes SI on to QN inverted
-          expected = pattern[chain][cycle - length[chain]] ^ length[chain][0];
+          // The parity counts every inversion from scan_in to scan_out, each flop's SI to QN and any inverter
+          expected = pattern[chain][cycle - length[chain]] ^ parity[chain][0];
           if (scan_out[chain] !== expected) begin
             mismatches[chain]++;
           end
