@@ -26,6 +26,8 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--repository", default=".")
     parser.add_argument("--name", default="manifest.sha256")
+    parser.add_argument("--layout", help="the database that the views were written from")
+    parser.add_argument("--require", nargs="*", default=[], help="files that the folder must hold")
     args = parser.parse_args()
 
     try:
@@ -42,9 +44,14 @@ def main():
                 files.append(path)
     if not files:
         sys.exit(f"manifest: {args.folder} holds no file")
+    missing = [path for path in args.require if path not in files]
+    if missing:
+        sys.exit(f"manifest: {args.folder} lacks {', '.join(missing)}")
 
     # The header lines are comments, which sha256sum -c passes over.
     lines = [f"# commit {commit}"]
+    if args.layout:
+        lines.append(f"# layout {args.layout}")
     if changes:
         lines.append(f"# built with {len(changes)} files changed or added since that commit:")
         lines += [f"#   {change.strip()}" for change in changes]
