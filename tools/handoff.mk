@@ -1,4 +1,4 @@
-# Hand-off views of the final layout: laypnr writes them from the ECO stage's database
+# Hand-off views of the final layout: laypnr writes them from the database that sign-off judges
 # Included by the top Makefile after tools/flow.mk. The views stand in build/handoff, scratch files in build/handoff_work.
 
 LAYPNR ?= /usr/local/bin/laypnr
@@ -7,8 +7,11 @@ HANDOFF_OUT = $(abspath $(HANDOFF))
 HANDOFF_WORK = $(abspath $(BUILD)/handoff_work)
 HANDOFF_THREADS := 4
 
-# The database that sign-off judges, and the files that signoff/larches_bfe.toml names for it
-HANDOFF_RESULTS = $(or $(ECO_RESULTS),$(abspath $(BUILD)/flow/results/asap7/$(TOP)/eco))
+# The database that sign-off judges, and the files that signoff/larches_bfe.toml names for it. A metal-only change
+# writes its own variant beside the ECO stage, and its results take over once they exist.
+HANDOFF_ECO_RESULTS = $(or $(ECO_RESULTS),$(abspath $(BUILD)/flow/results/asap7/$(TOP)/eco))
+HANDOFF_METAL_RESULTS ?= $(dir $(HANDOFF_ECO_RESULTS))metal
+HANDOFF_RESULTS ?= $(if $(wildcard $(HANDOFF_METAL_RESULTS)/6_final.odb),$(HANDOFF_METAL_RESULTS),$(HANDOFF_ECO_RESULTS))
 HANDOFF_DB = $(HANDOFF_RESULTS)/6_final.odb
 signoff_file = $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(CONFIG)", "rb"))["files"]["$(1)"])')
 HANDOFF_GDS = $(call signoff_file,gds)
@@ -54,10 +57,12 @@ handoff:
 	@test -f $(HANDOFF_DB) || { echo "handoff: no final database at $(HANDOFF_DB), run make eco" >&2; exit 1; }
 	@for pair in $(HANDOFF_GDS):6_final.gds $(HANDOFF_DEF):6_final.def $(HANDOFF_NETLIST):6_final.v; do \
 	  cmp -s $${pair%%:*} $(HANDOFF_RESULTS)/$${pair##*:} || { \
-	    echo "handoff: $${pair%%:*} is not the ECO stage's $${pair##*:}" >&2; exit 1; }; \
+	    echo "handoff: $${pair%%:*} is not $(HANDOFF_RESULTS)/$${pair##*:}, set HANDOFF_RESULTS to the stage" \
+	      "that wrote the sign-off files" >&2; exit 1; }; \
 	done
+	@echo "Views of $(HANDOFF_DB)"
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
-	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc doc model) $(HANDOFF_WORK)/sdc
+	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc scan doc model) $(HANDOFF_WORK)/sdc
 
 	@echo "Constraints without the driving cell, for the timing models"
 	for file in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(HANDOFF_WORK)/sdc/$$(basename $$file); done
@@ -97,5 +102,10 @@ handoff:
 	cp $(HANDOFF_MODEL) $(HANDOFF)/model/
 	cd $(HANDOFF)/model && python3 -B test_model.py | tail -1
 
-	python3 flow/manifest.py $(HANDOFF)
+	@echo "Scan chain order of the netlist"
+	python3 checks/scan_chains.py $(HANDOFF)/netlist/$(TOP).v --chains $(SCAN_CHAINS) --key handoff \
+	  --write $(HANDOFF)/scan/$(TOP)_chains.txt
+
+	python3 flow/manifest.py $(HANDOFF) --layout $(notdir $(HANDOFF_RESULTS))/6_final.odb \
+	  --require netlist/$(TOP).v lef/$(TOP).lef scan/$(TOP)_chains.txt
 	@cd $(HANDOFF) && find . -type f -printf '%10s  %P\n' | sort -k2
