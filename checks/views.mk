@@ -13,8 +13,15 @@ VIEWS_LIB_TT ?= $(VIEWS_DIR)/lib/$(TOP)_tt.lib
 VIEWS_DEF ?= $(or $(FINAL_DEF),$(BUILD)/flow/final.def)
 VIEWS_PORTS := donor_rx_data[0] access_tx_data[5] ctl_in_data[0] ctl_out_valid
 VIEWS_TOLERANCE := 3
+VIEWS_SCAN_CHAINS ?= $(VIEWS_DIR)/scan/$(TOP)_chains.txt
+VIEWS_MANIFEST ?= $(VIEWS_DIR)/manifest.sha256
+VIEWS_FINAL_NETLIST ?= $(dir $(VIEWS_DEF))final.v
+VIEWS_FINAL_GDS ?= $(dir $(VIEWS_DEF))final.gds
 
-.PHONY: check-views check-views-faults
+# Pins and size of the release whose base layers are made, which a metal-only release must keep
+VIEWS_FROZEN_PINS := checks/$(TOP)_r13_pins.txt
+
+.PHONY: check-views check-views-faults frozen-pins
 
 # Layout timing
 # The functional constraints without their driving cell, as the views were written, and one OpenROAD session a corner.
@@ -55,7 +62,11 @@ check-views: $(VIEWS_REPORTS)
 	  --liberty SS=$(VIEWS_LIB_SS) --liberty FF=$(VIEWS_LIB_FF) --liberty TT=$(VIEWS_LIB_TT) \
 	  --timing SS=$(VIEWS_BUILD)/timing_ss.rpt --timing FF=$(VIEWS_BUILD)/timing_ff.rpt \
 	  --timing TT=$(VIEWS_BUILD)/timing_tt.rpt \
-	  --ports $(foreach port,$(VIEWS_PORTS),'$(port)') --tolerance $(VIEWS_TOLERANCE) > $(VIEWS_LOG) 2>&1 || status=$$?; \
+	  --ports $(foreach port,$(VIEWS_PORTS),'$(port)') --tolerance $(VIEWS_TOLERANCE) \
+	  --frozen-pins $(VIEWS_FROZEN_PINS) --scan-chains $(VIEWS_SCAN_CHAINS) --chains $(SCAN_CHAINS) \
+	  --manifest $(VIEWS_MANIFEST) --listed scan/$(TOP)_chains.txt \
+	  --same $(VIEWS_DIR)/netlist/$(TOP).v=$(VIEWS_FINAL_NETLIST) --same $(VIEWS_DIR)/gds/$(TOP).gds=$(VIEWS_FINAL_GDS) \
+	  > $(VIEWS_LOG) 2>&1 || status=$$?; \
 	line=$$(grep -E '^handoff_views: (PASS|FAIL) ' $(VIEWS_LOG) | tail -1); \
 	if [ $$status -eq 0 ] && [ "$${line#handoff_views: PASS }" != "$$line" ]; then \
 	  echo "$$line"; \
@@ -96,4 +107,24 @@ check-views-faults: $(VIEWS_REPORTS)
 	! cmp -s $(VIEWS_LIB_SS) $(VIEWS_FAULTS)/setup.lib
 	$(call views_expect_failure,liberty_setup,VIEWS_LIB_SS=$(VIEWS_FAULTS)/setup.lib,SS donor_rx_data\[0\] setup)
 
+	@echo "LEF with scan_in[3] moved by one pin pitch along its edge"
+	awk '/^  PIN scan_in\[3\]$$/ {inside = 1} inside && $$1 == "RECT" {$$2 += 0.96; $$4 += 0.96; $$0 = "        " $$0} \
+	  /^  END scan_in\[3\]$$/ {inside = 0} {print}' $(VIEWS_LEF) > $(VIEWS_FAULTS)/moved_pin.lef
+	! cmp -s $(VIEWS_LEF) $(VIEWS_FAULTS)/moved_pin.lef
+	$(call views_expect_failure,moved_pin,VIEWS_LEF=$(VIEWS_FAULTS)/moved_pin.lef,pin scan_in\[3\] differs from release)
+
+	@echo "Scan chain order with flops 10 and 11 of chain 5 swapped"
+	awk '$$1 == "flop" && $$2 == 5 && $$3 == 10 {held = $$0; next} {print} \
+	  $$1 == "flop" && $$2 == 5 && $$3 == 11 {print held}' $(VIEWS_SCAN_CHAINS) > $(VIEWS_FAULTS)/swapped_chains.txt
+	! cmp -s $(VIEWS_SCAN_CHAINS) $(VIEWS_FAULTS)/swapped_chains.txt
+	$(call views_expect_failure,scan_order,VIEWS_SCAN_CHAINS=$(VIEWS_FAULTS)/swapped_chains.txt,flop line [0-9]+ of)
+
 	@echo "every planted fault was caught"
+
+# Frozen pins
+# Written only on purpose, from the hand-off abstract of the release whose pins a metal-only release keeps, given as
+# FROZEN_LEF with its release and commit as FROZEN_RELEASE.
+frozen-pins:
+	@test -f "$(FROZEN_LEF)" && test -n "$(FROZEN_RELEASE)" \
+	  || { echo "frozen-pins: give FROZEN_LEF, the release's abstract, and FROZEN_RELEASE" >&2; exit 1; }
+	python3 checks/lef_pins.py $(FROZEN_LEF) --release "$(FROZEN_RELEASE)" --write $(VIEWS_FROZEN_PINS)

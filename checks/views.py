@@ -1,10 +1,16 @@
 #!/usr/bin/env python3
-"""Agreement of the hand-off views with each other and with the final layout's timing."""
+"""Agreement of the hand-off views with each other, with the final layout and with the frozen pins."""
 
 import argparse
 import bisect
+import hashlib
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import lef_pins  # noqa: E402
+import scan_chains  # noqa: E402
 
 KEY = "handoff_views"
 SUPPLY_LAYERS = {"M8", "M9"}
@@ -343,6 +349,38 @@ def compare_timing(view, corner, report, ports, derates, load, tolerance):
     return rows, problems
 
 
+# Hand-off folder
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for chunk in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(chunk)
+    return sha.hexdigest()
+
+
+def check_manifest(path, listed_paths):
+    """Problems of a manifest against the folder that holds it"""
+    folder = os.path.dirname(path)
+    listed = {}
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        match = re.fullmatch(r"([0-9a-f]{64})  (\S.*)", line.rstrip("\n"))
+        if not match:
+            raise CheckError(f"{path} line {number} is neither a comment nor a digest")
+        listed[match.group(2)] = match.group(1)
+    present = set()
+    for root, _, names in os.walk(folder):
+        present |= {os.path.relpath(os.path.join(root, name), folder) for name in names}
+    present.discard(os.path.basename(path))
+    problems = [f"the manifest lacks {name}" for name in sorted(present - set(listed))]
+    problems += [f"the manifest lists {name}, which the hand-off lacks" for name in sorted(set(listed) - present)]
+    problems += [f"{name} differs from its digest in the manifest" for name in sorted(set(listed) & present)
+                 if digest(os.path.join(folder, name)) != listed[name]]
+    problems += [f"the manifest does not list {name}" for name in listed_paths if name not in listed]
+    return len(listed), problems
+
+
 def named(pairs):
     result = {}
     for pair in pairs:
@@ -363,6 +401,13 @@ def main():
     parser.add_argument("--sdc", required=True, help="the standalone functional constraints")
     parser.add_argument("--ports", nargs="+", required=True)
     parser.add_argument("--tolerance", type=float, default=3.0)
+    parser.add_argument("--frozen-pins", required=True, help="pins and size of the release whose pins are frozen")
+    parser.add_argument("--scan-chains", required=True, help="the chain order file of the hand-off")
+    parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--manifest", required=True)
+    parser.add_argument("--listed", nargs="*", default=[], help="files that the manifest must list")
+    parser.add_argument("--same", action="append", default=[], metavar="VIEW=LAYOUT",
+                        help="a hand-off file that must equal a file of the final layout")
     args = parser.parse_args()
 
     problems = []
@@ -422,6 +467,25 @@ def main():
         if abs(size[0] - die[0]) > 0.0005 or abs(size[1] - die[1]) > 0.0005:
             problems.append(f"LEF size {size[0]:g} x {size[1]:g} um, die {die[0]:g} x {die[1]:g} um")
 
+        # Pins against the frozen release
+        release, frozen_count, pin_problems = lef_pins.compare(args.frozen_pins, args.lef)
+        problems += pin_problems
+
+        # Scan chain order
+        try:
+            chains = scan_chains.Chains(scan_chains.Netlist(args.netlist), args.chains)
+            problems += scan_chains.compare_order(chains, args.scan_chains)
+        except scan_chains.ChainError as error:
+            chains = None
+            problems.append(f"scan chains of the netlist: {error}")
+
+        # Manifest and source layout
+        listed, manifest_problems = check_manifest(args.manifest, args.listed)
+        problems += manifest_problems
+        for view, layout in named(args.same).items():
+            if digest(view) != digest(layout):
+                problems.append(f"{view} is not the final layout's {os.path.basename(layout)}")
+
         # Timing
         rows = []
         for corner, view in views.items():
@@ -429,7 +493,8 @@ def main():
                                                           args.tolerance)
             rows += corner_rows
             problems += corner_problems
-    except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
+    except (CheckError, lef_pins.PinError, scan_chains.ChainError, OSError, KeyError, ValueError,
+            IndexError) as error:
         print(f"{KEY}: FAIL could not check the views: {error}")
         return 1
 
@@ -447,6 +512,8 @@ def main():
     bits = sum(max(width, 1) for _, width in lef_signals.values())
     print(f"{KEY}: PASS {len(lef_signals)} signal ports ({bits} bits) and {len(lef_supplies)} supply pins agree in "
           f"LEF, netlists and {len(views)} Liberty views; LEF size {size[0]:g} x {size[1]:g} um is the die; "
+          f"{frozen_count} pins and the size as in release {release}; scan order of {chains.count} chains "
+          f"({chains.flop_count()} flops) as traced in the netlist; {listed} files in the manifest; "
           f"{len(rows)} figures at {len(args.ports)} ports within {args.tolerance:g} ps of the layout (worst "
           f"{abs(worst[3] * worst[4] - worst[5]):.1f} ps, {worst[0]} {worst[1]} {worst[2]})")
     return 0
