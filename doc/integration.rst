@@ -215,6 +215,16 @@ Tie both low in operation.
      - ``fabric_clk``
      - 616
 
+The order of the flip-flops is delivered with the views in
+``scan/larches_bfe_chains.txt``. It lists each chain from its ``scan_in`` to
+its ``scan_out`` port with every flip-flop in shift order, the clock of each,
+and the parity of the inversions from ``scan_in`` up to its SI pin, as traced
+in the delivered netlist. Flop 1 is the one nearest ``scan_in``, so after a
+chain of length L has been loaded, flop k holds the bit shifted in at cycle
+L - k + 1, inverted when its parity is 1. A metal-only change that takes a
+spare flip-flop puts it into one chain, and the file then gives the new
+length and order.
+
 Metal-only changes
 ==================
 

@@ -150,10 +150,12 @@ derates, and makes the metal-only trial.
 The hand-off views are built from the final database with `make handoff`
 (after `make eco`, or as part of `make signoff`) into `build/handoff/`: the
 GDS that sign-off judged, the abstract LEF, Liberty and SPEF at SS, FF and TT,
-the final netlist with and without supply pins, standalone constraints of both
-modes, the specification, interface and integration notes, the fixed-point
-model and a SHA-256 manifest with the commit. `make check-views` holds them to
-each other and to the layout's timing. A chip team builds the views of a
+the final netlist with and without supply pins, the scan chain order,
+standalone constraints of both modes, the specification, interface and
+integration notes, the fixed-point model and a SHA-256 manifest with the
+commit. Once a metal-only change has written its own database, the views come
+from that one. `make check-views` holds them to each other, to the layout's
+timing and netlist, and the pins and size to those of release 1.3. A chip team builds the views of a
 release from its commit in the table above, for example release 1.3 with
 `git checkout ec4bf47` and `make signoff` (23.4 minutes on 15 cores in r13),
 or `make eco handoff` to skip the sign-off. How to integrate the block is in
