@@ -87,6 +87,7 @@ proc scan_loads {net} {
 
 proc scan_chains {} {
   set block [ord::get_db_block]
+  set ::scan_clocks {}
   set lengths {}
   for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -101,6 +102,9 @@ proc scan_chains {} {
         break
       }
       incr count
+      if {$count == 1} {
+        lappend ::scan_clocks [get_name [lindex [get_property [get_pins [$next getName]/CLK] clocks] 0]]
+      }
       set net [[$next findITerm QN] getNet]
       if {$count > 100000 || $net eq "NULL"} {
         utl::error FLW 978 "Metal ECO: scan chain $index does not reach a scan_out port"
@@ -315,8 +319,8 @@ dict for {name net} $::touched {
 # Chains after the change, in the form of the stitching report
 set chains_after [scan_chains]
 set index 0
-foreach before $chains_before after $chains_after {
-  puts "Scan chain $index: $after flops"
+foreach before $chains_before after $chains_after clock $::scan_clocks {
+  puts [format "Scan chain %2d: %4d flops on %s" $index $after $clock]
   if {$after != $before} {
     puts "Metal ECO: scan chain $index grew from $before to $after flops"
   }
