@@ -122,6 +122,7 @@ set chains_before [scan_chains]
 # don't exist yet. move_pin INSTANCE PIN NET moves one input of a base cell. Every net touched is routed again.
 set ::touched [dict create]
 set ::used_spares {}
+set ::moved_pins {}
 
 proc touch {net} {
   if {$net ne "NULL"} {
@@ -203,6 +204,7 @@ proc move_pin {name pin net_name} {
     utl::error FLW 975 "Metal ECO: net $net_name does not exist when $name/$pin moves onto it"
   }
   connect_pin $iterm $net
+  lappend ::moved_pins $name/$pin
 }
 
 global_route -start_incremental
@@ -367,20 +369,22 @@ set spef $::env(RESULTS_DIR)/metal_eco.spef
 write_spef $spef
 read_parasitics $spef
 
+set endpoints $::moved_pins
 foreach name $::used_spares {
-  set inst [$block findInst $name]
-  if {![string match SDF* [[$inst getMaster] getName]]} {
-    continue
+  if {[string match SDF* [[[$block findInst $name] getMaster] getName]]} {
+    lappend endpoints $name/D
   }
+}
+foreach endpoint $endpoints {
   set figures {}
   foreach corner {slow fast} {
     foreach delay {max min} {
-      lappend figures [get_property [find_timing_paths -to [get_pins $name/D] -corner $corner -path_delay $delay] slack]
+      lappend figures [get_property [find_timing_paths -to [get_pins $endpoint] -corner $corner -path_delay $delay] slack]
     }
   }
   lassign $figures slow_setup slow_hold fast_setup fast_hold
-  puts [format "Metal ECO: %-16s D setup %6.1f ps slow, %6.1f ps fast; hold %6.1f ps slow, %6.1f ps fast" \
-    $name $slow_setup $fast_setup $slow_hold $fast_hold]
+  puts [format "Metal ECO: %-48s setup %6.1f ps slow, %6.1f ps fast; hold %6.1f ps slow, %6.1f ps fast" \
+    $endpoint $slow_setup $fast_setup $slow_hold $fast_hold]
 }
 report_worst_slack -max
 report_worst_slack -min
