@@ -9,13 +9,15 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 MODEL_FILES := $(wildcard sim/*.sv sim/cells/*.sv)
 CASE_FILES := $(shell find tests -type f 2>/dev/null)
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+BASE_SYNTH := $(BUILD)/base/synth
+BASE_SYNTH_NETLIST := $(BASE_SYNTH)/$(TOP).v
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all lint bench cases synth place equiv early check ci signoff FORCE
+.PHONY: all lint bench cases synth base-synth place equiv early check ci signoff FORCE
 
 all: synth
 
@@ -30,6 +32,15 @@ RTL_FILES := $(wildcard rtl/*.sv)
 BENCH_FILES := $(wildcard tb/*.sv)
 endif
 
+# Base layers
+# Release 1.4 changes metal alone, so the layout is built from release 1.3's RTL. base/rtl holds release 1.3's copy of
+# each file changed since, and the list keeps design.json's order with those copies in place of the working files.
+BASE_SOURCES := $(wildcard base/rtl/*.sv)
+BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(or $(filter base/$(file),$(BASE_SOURCES)),$(file)))
+ifneq ($(filter-out $(addprefix base/,$(RTL_FILES)),$(BASE_SOURCES)),)
+$(error base/rtl holds $(filter-out $(addprefix base/,$(RTL_FILES)),$(BASE_SOURCES)), which design.json does not list)
+endif
+
 include tools/tools.mk
 -include tools/flow.mk
 -include tools/metal_trial.mk
@@ -41,9 +52,11 @@ include tools/tools.mk
 -include checks/views.mk
 -include flow/paths.mk
 
-# The equivalence check takes the last netlist of the layout flow, else the synthesized one. early judges the
-# placed DEF, else the synthesized netlist.
-EQUIV_NETLIST ?= $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
+# The equivalence check takes the last netlist of the layout flow, else the base synthesis, and holds it to the base
+# RTL with the base synthesis's stages as hints. early judges the placed DEF, else the synthesized netlist.
+EQUIV_NETLIST ?= $(or $(PLACED_NETLIST),$(BASE_SYNTH_NETLIST))
+EQUIV_SYNTH ?= $(BASE_SYNTH)
+EQUIV_RTL_FILES ?= $(BASE_RTL_FILES)
 EARLY_INPUT ?= $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 
 # Content stamps
@@ -67,8 +80,11 @@ $(BUILD)/cases/inputs.sha256: FORCE
 $(BUILD)/synth/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES),$(TOOL_VERSIONS))
 
-$(BUILD)/equiv/inputs.sha256: $(EQUIV_NETLIST) $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_TOOL_FILES),$(TOOL_VERSIONS))
+$(BASE_SYNTH)/inputs.sha256: FORCE
+	$(call stamp,$(BASE_RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES),$(TOOL_VERSIONS))
+
+$(BUILD)/equiv/inputs.sha256: $(EQUIV_NETLIST) $(EQUIV_SYNTH)/$(TOP).v FORCE
+	$(call stamp,$(EQUIV_NETLIST) $(EQUIV_SYNTH)/$(TOP).v $(EQUIV_RTL_FILES) $(EQUIV_TOOL_FILES),$(TOOL_VERSIONS))
 
 # Stages
 lint: $(BUILD)/lint/lint.log
@@ -83,8 +99,11 @@ $(BUILD)/cases/done: $(BUILD)/cases/inputs.sha256
 
 synth: $(SYNTH_NETLIST)
 
+base-synth: $(BASE_SYNTH_NETLIST)
+
 # The layout flow names the netlist by its full path.
 $(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST) ;
+$(abspath $(BASE_SYNTH_NETLIST)): $(BASE_SYNTH_NETLIST) ;
 
 equiv: $(BUILD)/equiv/pass
 
@@ -110,10 +129,10 @@ check:
 # Rebuilds the layout through the ECO stage, runs every sign-off check on it with the figures recorded, then the
 # project's own checks on the final database, the hold-buffer, power and spare-cell reports, their planted faults,
 # writes and checks the hand-off views and the memory derates, and makes the metal-only change trial on a copy.
-# Every step runs; the exit status is nonzero when any of them fails.
+# Every step runs; the exit status is nonzero when any of them fails. Sign-off also reads the working RTL's netlist.
 SIGNOFF_FLAGS ?= --record
 
-signoff: eco
+signoff: eco synth
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/signoff.log || status=1; \
