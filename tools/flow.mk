@@ -4,7 +4,7 @@
 LAYPNR       ?= /usr/local/bin/laypnr
 OPENROAD     ?= openroad
 FLOW_HOME    ?= /opt/orfs/flow
-FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/larches_bfe.v)
+FLOW_NETLIST ?= $(or $(BASE_SYNTH_NETLIST),build/base/synth/larches_bfe.v)
 FLOW_SDC     ?= $(or $(FUNC_SDC),constraints/larches_bfe_func.sdc)
 FLOW_WORK    := $(abspath $(or $(FLOW_WORK),build/flow))
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/larches_bfe/base

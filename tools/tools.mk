@@ -26,22 +26,29 @@ $(BUILD)/bench/summary.txt: $(BUILD)/bench/inputs.sha256
 	mv $@.tmp $@
 
 # Synthesis
-# One job at a time on this machine, at four threads, which the script pins.
+# One job at a time on this machine, at four threads, which the script pins. $(1) output folder, $(2) RTL files
 SYNTH_TOOL_FILES := tools/synth.tcl /opt/signoff/sdc.tcl
 
+define synthesize
+	rm -rf $(1)/stages
+	$(GATESYN) tools/synth.tcl $(1) $(FUNC_SDC) $(2) > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
+	grep -E 'FLOW-040|ERROR' $(1)/synth.log || true
+	cat $(1)/cells_by_unit.txt
+endef
+
 $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
-	rm -rf $(BUILD)/synth/stages
-	$(GATESYN) tools/synth.tcl $(BUILD)/synth $(FUNC_SDC) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 \
-	  || { tail -40 $(BUILD)/synth/synth.log; exit 1; }
-	grep -E 'FLOW-040|ERROR' $(BUILD)/synth/synth.log || true
-	cat $(BUILD)/synth/cells_by_unit.txt
+	$(call synthesize,$(BUILD)/synth,$(RTL_FILES))
+
+# The base layers' netlist, from release 1.3's RTL, which the layout flow takes
+$(BASE_SYNTH_NETLIST): $(BASE_SYNTH)/inputs.sha256
+	$(call synthesize,$(BASE_SYNTH),$(BASE_RTL_FILES))
 
 # Equivalence check
 EQUIV_TOOL_FILES := tools/equiv.sh
 
 $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 	rm -f $@
-	tools/equiv.sh $(EQUIV_NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv $(RTL_FILES) > $(BUILD)/equiv/equiv.log 2>&1 \
+	tools/equiv.sh $(EQUIV_NETLIST) $(EQUIV_SYNTH)/stages $(BUILD)/equiv $(EQUIV_RTL_FILES) > $(BUILD)/equiv/equiv.log 2>&1 \
 	  || { tail -20 $(BUILD)/equiv/equiv.log; exit 1; }
 	grep 'Verdict' $(BUILD)/equiv/equiv.log | tee $@
 
