@@ -25,9 +25,13 @@ PLACED_DEF     = $(FLOW_WORK)/placed.def
 PLACED_NETLIST = $(FLOW_WORK)/placed.v
 CTS_DEF        = $(FLOW_WORK)/cts.def
 ROUTED_DEF     = $(FLOW_WORK)/routed.def
-FINAL_DEF      = $(FLOW_WORK)/final.def
-FINAL_GDS      = $(FLOW_WORK)/final.gds
-FINAL_IMAGE    = $(FLOW_WORK)/final.png
+
+# The ECO stage's layout is the base of the metal-only change, which writes final.* from it.
+BASE_DEF       = $(FLOW_WORK)/base.def
+BASE_GDS       = $(FLOW_WORK)/base.gds
+BASE_VERILOG   = $(FLOW_WORK)/base.v
+BASE_SPEF      = $(FLOW_WORK)/base.spef
+BASE_IMAGE     = $(FLOW_WORK)/base.png
 
 # The netlist comes from our own synthesis, so make must never try to remake 1_2_yosys.v or its SDC with the
 # stock synthesis (-o). Stages are called by their do- targets, which ignore file dates: our stamps decide.
@@ -70,7 +74,7 @@ define stage_defs
 	done
 endef
 
-# Final timing of both modes, a picture, and the DEF and GDS under their sign-off names
+# Final timing of both modes, a picture, and the layout under its base names
 define final_outputs
 	for mode in func shift; do \
 	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) $(3) RUN_SCRIPT=$(CURDIR)/flow/report_final.tcl REPORT_MODE=$$mode \
@@ -79,12 +83,12 @@ define final_outputs
 	    run > $(FLOW_WORK)/$(2)_timing_$$mode.log 2>&1 || { tail -20 $(FLOW_WORK)/$(2)_timing_$$mode.log; exit 1; }; \
 	  sed -n 3,5p $(FLOW_WORK)/$(2)_timing_$$mode.rpt; \
 	done
-	cp $(1)/6_final.def $(FINAL_DEF)
-	cp $(1)/6_final.gds $(FINAL_GDS)
-	cp $(1)/6_final.v $(FLOW_WORK)/final.v
-	cp $(1)/6_final.spef $(FLOW_WORK)/final.spef
+	cp $(1)/6_final.def $(BASE_DEF)
+	cp $(1)/6_final.gds $(BASE_GDS)
+	cp $(1)/6_final.v $(BASE_VERILOG)
+	cp $(1)/6_final.spef $(BASE_SPEF)
 	$(ORFS) OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/final_image.tcl \
-	  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(FINAL_IMAGE) QT_QPA_PLATFORM=offscreen \
+	  LAYOUT_DEF=$(BASE_DEF) LAYOUT_IMAGE=$(BASE_IMAGE) QT_QPA_PLATFORM=offscreen \
 	  run > $(FLOW_WORK)/final_image.log 2>&1
 endef
 
