@@ -48,6 +48,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include checks/measure.mk
 -include checks/spares.mk
+-include checks/base.mk
 -include tools/handoff.mk
 -include checks/views.mk
 -include flow/paths.mk
@@ -126,15 +127,17 @@ check:
 	signoff run $(CONFIG) --only $(CHECK_GROUPS) | tee $(BUILD)/check/signoff.log
 
 # Whole sign-off
-# Rebuilds the layout through the ECO stage, runs every sign-off check on it with the figures recorded, then the
-# project's own checks on the final database, the hold-buffer, power and spare-cell reports, their planted faults,
-# writes and checks the hand-off views and the memory derates, and makes the metal-only change trial on a copy.
-# Every step runs; the exit status is nonzero when any of them fails. Sign-off also reads the working RTL's netlist.
+# Rebuilds the base layers through the ECO stage and holds them to release 1.3's digest, runs every sign-off check with
+# the figures recorded, then the project's own checks on the final database, the hold-buffer, power and spare-cell
+# reports, their planted faults, writes and checks the hand-off views and the memory derates, and makes the metal-only
+# change trial on a copy. Every step runs; the exit status is nonzero when any of them fails. Sign-off also reads
+# the working RTL's netlist.
 SIGNOFF_FLAGS ?= --record
 
 signoff: eco synth
 	mkdir -p $(BUILD)/signoff
 	status=0; \
+	$(MAKE) check-base check-base-fault || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/signoff.log || status=1; \
 	$(MAKE) -k checks CHECKS_SPEF=$(FLOW_WORK)/final.spef || status=1; \
 	$(MAKE) -k report-hold-buffers report-power || status=1; \
