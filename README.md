@@ -128,9 +128,10 @@ The test command, which CI runs on a clean clone:
 
 It runs `signoff run signoff/larches_bfe.toml --only lock,design,bench,mutants,coverage`,
 synthesis, the flow through global placement, the equivalence check of the
-placed netlist against the RTL, `signoff run --early` on the placed DEF and the
+placed netlist against the base RTL, `signoff run --early` on the placed DEF and the
 floorplan check and the scheduler unit check. Other targets: `make lint`, `make bench`, `make cases`,
-`make synth`, `make place`, `make cts`, `make route`, `make final`,
+`make synth`, `make base-synth` (the netlist of the base layers), `make place`,
+`make cts`, `make route`, `make final`,
 `make eco`, `make equiv`, `make early`, `make checks` (the project's own
 checks), `make check-faults` (their planted faults), `make paths` (worst
 paths by timing group), `make check-scheduler` (the scheduler unit check),
@@ -141,8 +142,10 @@ paths by timing group), `make check-scheduler` (the scheduler unit check),
 (their planted faults), `make report-spares` (spare cells, their reach and
 wiring), `make check-spare-faults` (its planted faults), `make metal-trial`
 (a metal-only change on a copy of the final layout, with its sign-off
-configuration in `build/metal_trial/`), `make check-metal-trial-fault` and
-`make signoff`, which rebuilds the layout through the ECO stage, runs the
+configuration in `build/metal_trial/`), `make check-metal-trial-fault`,
+`make check-base` (the base layers against release 1.3's), `make check-base-fault`
+(its planted fault) and `make signoff`, which rebuilds the layout through the
+ECO stage, holds its base layers to release 1.3's, runs the
 whole sign-off with its figures recorded, the own checks, the three reports
 and their faults, writes and checks the hand-off views and the memory
 derates, and makes the metal-only trial.
@@ -170,6 +173,7 @@ step each one runs.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
+| base/ | release 1.3's copies of the RTL files changed since, from which the base layers are built, and the digest of release 1.3's layout |
 | sim/ | simulation models of the SRAM macros and the clock-gate cell |
 | tb/ | self-checking testbench |
 | model/ | fixed-point reference model, SSB floating-point model and range analysis, case generators |
