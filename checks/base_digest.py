@@ -18,10 +18,10 @@ ATTRIBUTE_WORDS = {"SOURCE": 1, "WEIGHT": 1, "REGION": 1, "EEQMASTER": 1, "MASKS
                    "HALO": 4, "ROUTEHALO": 3}
 
 # Statements and sections of a DEF that the digest skips whole
-OTHER_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "HISTORY", "TRACKS", "GCELLGRID"}
+OTHER_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "HISTORY", "TRACKS", "GCELLGRID",
+                    "COMPONENTMASKSHIFT"}
 SKIPPED = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "PINS", "PINPROPERTIES",
-           "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "NETS", "SCANCHAINS", "GROUPS", "BEGINEXT",
-           "COMPONENTMASKSHIFT"}
+           "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "NETS", "SCANCHAINS", "GROUPS", "BEGINEXT"}
 
 # Difference table
 # Three hash functions, each with its own part of the table. A moved or resized component takes two entries and an added
@@ -84,11 +84,13 @@ def component(words, number):
             place = ("UNPLACED", 0, 0, "N")
             index += 2
         elif attribute == "PROPERTY":
-            index += 4
-        elif attribute in ATTRIBUTE_WORDS:
-            index += 2 + ATTRIBUTE_WORDS[attribute]
-            if attribute == "HALO" and index < len(words) and words[index] == "SOFT":
+            index += 2
+            while index < len(words) and words[index] != "+":
                 index += 1
+        elif attribute in ATTRIBUTE_WORDS:
+            if attribute == "HALO" and index + 2 < len(words) and words[index + 2] == "SOFT":
+                index += 1
+            index += 2 + ATTRIBUTE_WORDS[attribute]
         else:
             raise DefError("line %d: unknown attribute +%s of component %s" % (number, attribute, name))
     if place is None:
@@ -138,8 +140,9 @@ class Layout:
                     declared = int(words[1])
                     self.read_components(numbered, lines)
                 elif head in SKIPPED:
+                    end = ["ENDEXT"] if head == "BEGINEXT" else ["END", head]
                     for number, line in numbered:
-                        if line.split()[:2] == ["END", head]:
+                        if line.split()[:len(end)] == end:
                             break
                     else:
                         raise DefError("the file ends inside the %s section" % head)
