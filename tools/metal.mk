@@ -6,6 +6,9 @@ METAL_WORK    = $(abspath $(BUILD)/metal)
 METAL_RESULTS = $(FLOW_WORK)/results/asap7/larches_bfe/metal
 METAL_CHANGE  = flow/saturation_change.tcl
 METAL_FILES   = flow/metal_eco.tcl flow/saturation_change.py $(METAL_CHANGE) $(FINAL_FILES)
+FINAL_DEF     = $(FLOW_WORK)/final.def
+FINAL_GDS     = $(FLOW_WORK)/final.gds
+FINAL_IMAGE   = $(FLOW_WORK)/final.png
 
 .PHONY: metal check-metal-fault
 
@@ -19,7 +22,7 @@ $(FLOW_WORK)/metal.done: $(STAMPS)/metal.sha256
 	rm -f $@
 	rm -rf $(METAL_WORK) $(METAL_RESULTS)
 	mkdir -p $(METAL_WORK)
-	python3 flow/saturation_change.py $(FLOW_WORK)/base.v $(FLOW_WORK)/base.def $(METAL_WORK)/change.tcl
+	python3 flow/saturation_change.py $(BASE_VERILOG) $(BASE_DEF) $(METAL_WORK)/change.tcl
 	@cmp -s $(METAL_WORK)/change.tcl $(METAL_CHANGE) || { diff $(METAL_CHANGE) $(METAL_WORK)/change.tcl | head -20; \
 	  echo "metal: $(METAL_CHANGE) is not what flow/saturation_change.py writes from the base" >&2; exit 1; }
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=metal RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl \
