@@ -2,7 +2,8 @@
 
 The sample ports are modelled cycle by cycle and the control port request by
 request. A request is applied between two cycles, so the model says nothing
-about how long the control link takes.
+about how long the control link takes. A status read applied after the step of
+cycle C returns what a status capture in cycle C returns.
 """
 
 from collections import deque
@@ -80,6 +81,7 @@ DONOR_PATTERN_ERROR = 1 << 9
 ACCESS_PATTERN_ERROR = 1 << 10
 COMMAND_LATE = 1 << 11
 SSB_WINDOW_OVERLAP = 1 << 12
+SATURATION = 1 << 13
 
 QUEUE_DEPTH = 64
 DOWNLINK = 0
@@ -117,14 +119,26 @@ def saturate(value, bits=12):
     return max(-top - 1, min(top, value))
 
 
-def lane_output(samples, weights, shift):
-    """One lane's output part pair from LANES samples and their weights."""
+def clamped(value, shift):
+    """True when saturation changes the rounded part, that is when it leaves the 12-bit range."""
+    rounded = round_half_even(value, shift)
+    return saturate(rounded) != rounded
+
+
+def lane_sums(samples, weights):
+    """One lane's accumulator pair, before rounding."""
     acc_i = 0
     acc_q = 0
     for (xi, xq), (wi, wq) in zip(samples, weights):
         acc_i += xi * wi - xq * wq
         acc_q += xi * wq + xq * wi
     assert -(1 << 23) <= acc_i < (1 << 23) and -(1 << 23) <= acc_q < (1 << 23)
+    return acc_i, acc_q
+
+
+def lane_output(samples, weights, shift):
+    """One lane's output part pair from LANES samples and their weights."""
+    acc_i, acc_q = lane_sums(samples, weights)
     return (saturate(round_half_even(acc_i, shift)),
             saturate(round_half_even(acc_q, shift)))
 
@@ -319,9 +333,12 @@ class Engine:
             slot_weights = [self._weights(period, slot) for slot in range(self.lanes)]
             for lane in range(self.lanes):
                 weights = [slot_weights[slot][lane] for slot in range(self.lanes)]
-                i, q = lane_output(samples, weights, period.shift)
+                acc_i, acc_q = lane_sums(samples, weights)
+                i = saturate(round_half_even(acc_i, period.shift))
+                q = saturate(round_half_even(acc_q, period.shift))
+                clamp = clamped(acc_i, period.shift) or clamped(acc_q, period.shift)
                 bus = "access" if period.direction == DOWNLINK else "donor"
-                self.tx[period.start + LATENCY + lane] = (bus, join_sample(i, q))
+                self.tx[period.start + LATENCY + lane] = (bus, join_sample(i, q), clamp)
             self.log.append(("forward", period.start, period.direction, period.config))
         self._ssb_period(period)
 
@@ -424,10 +441,14 @@ class Engine:
         self.shift_writes = []
 
         # tx pins
+        # A clamped sample sets SATURATION in the cycle in which it is on the pins, so a request
+        # applied after this step sees it.
         out = self.tx.pop(self.cycle, None)
         self.cycle += 1
         if out is None:
             return 0, 0, 0, 0
+        if out[2]:
+            self.sticky |= SATURATION
         if out[0] == "donor":
             return 1, out[1], 0, 0
         return 0, 0, 1, out[1]

@@ -7,10 +7,12 @@ import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import copy  # noqa: E402
+
 from larches_model import (  # noqa: E402
     CODEBOOK_WRITE, COMMAND_LATE, COMMAND_PUSH, DONOR_PATTERN_ERROR, Engine, FRAME_SYMS,
-    REG_READ, REG_WRITE, SHIFT_WRITE, STATUS_READ, STROBE_ERROR, SYM_LONG_PERIODS, SYM_PERIODS,
-    join_sample, make_command, round_half_even, saturate, split_sample,
+    REG_READ, REG_WRITE, SATURATION, SHIFT_WRITE, STATUS_READ, STROBE_ERROR, SYM_LONG_PERIODS,
+    SYM_PERIODS, clamped, join_sample, make_command, round_half_even, saturate, split_sample,
 )
 
 
@@ -18,11 +20,11 @@ def header(opcode, length, address, tag=0):
     return opcode << 28 | length << 24 | tag << 16 | address
 
 
-def identity_engine(config=5, shift=3, lanes=8):
-    """Engine whose configuration passes slot k to lane k, scaled by 2^shift."""
+def identity_engine(config=5, shift=3, lanes=8, gain=1):
+    """Engine whose configuration passes slot k to lane k, times gain after the shift."""
     engine = Engine(lanes)
     for slot in range(8):
-        word = (1 << shift) << 8 << (16 * slot)
+        word = (gain << shift) << 8 << (16 * slot)
         data = [(word >> (32 * index)) & 0xFFFF_FFFF for index in range(4)]
         assert engine.request([header(CODEBOOK_WRITE, 4, 8 * config + slot)] + data)[0] & 0xF == 0
     assert engine.request([header(SHIFT_WRITE, 1, config), shift])[0] & 0xF == 0
@@ -172,6 +174,125 @@ def test_write_timing():
     assert outputs[27 + 17][3] == 0x010010
     assert outputs[36 + 16][3] == 0x010010
     assert outputs[36 + 17][3] == 0x008008
+
+
+def test_clamp_examples():
+    assert not clamped(2047, 0) and clamped(2048, 0)
+    assert not clamped(-2048, 0) and clamped(-2049, 0)
+    # ties at the rails: 2047.5 rounds to 2048, -2048.5 to -2048
+    assert clamped(4095, 1) and not clamped(4093, 1)
+    assert not clamped(-4097, 1) and clamped(-4099, 1)
+    assert not clamped(2047 * 64 + 31, 6) and clamped(2047 * 64 + 32, 6)
+    # the accumulator of eight lanes spans -8 * 524160 to 8 * 524288
+    for value in (8 * 524288, -8 * 524160):
+        assert not clamped(value, 12)
+    assert clamped(8 * 524288, 11) and not clamped(-8 * 524160, 11)
+
+
+def saturation_stream(engine, clamps, strobe=0):
+    """Stimulus around one strobe, with small samples except where clamps, keyed by (period, slot) from
+    the strobe's period, gives a word. Returns a function that steps the engine through a given cycle."""
+    def stimulus(cycle):
+        period, slot = divmod(cycle - strobe, 9)
+        if slot >= 8:
+            return 0, 0
+        return 1, clamps.get((period, slot), join_sample(300 + slot, -200 - slot))
+
+    state = {"cycle": 0}
+
+    def run_to(cycle):
+        while state["cycle"] <= cycle:
+            valid, word = stimulus(state["cycle"])
+            engine.step(int(state["cycle"] == strobe), valid, word, 0, 0)
+            state["cycle"] += 1
+
+    return run_to
+
+
+def tx_slot(period, stream, strobe=0):
+    return strobe + 9 * period + 16 + stream
+
+
+def test_saturation_at_tx_slot():
+    # I and Q, both rails, in the first and the last lane, each from a clear bit
+    for stream, word in ((0, join_sample(1024, 5)), (0, join_sample(5, -1025)),
+                         (7, join_sample(-1025, 5)), (7, join_sample(5, 1024))):
+        engine = identity_engine(gain=2)
+        engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
+        run_to = saturation_stream(engine, {(2, stream): word})
+        slot = tx_slot(2, stream)
+        run_to(slot - 1)
+        before = copy.deepcopy(engine)
+        assert status(before) & SATURATION == 0, (stream, hex(word))
+        run_to(slot)
+        assert status(engine) & SATURATION, (stream, hex(word))
+        assert status(engine) & SATURATION == 0
+        run_to(slot + 40)
+        assert status(engine) & SATURATION == 0
+
+
+def test_saturation_full_scale_unclamped():
+    engine = identity_engine(gain=2)
+    engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
+    rails = {(2, slot): join_sample(-1024, 1023) for slot in range(8)}
+    run_to = saturation_stream(engine, rails)
+    run_to(tx_slot(4, 0))
+    assert status(engine) & SATURATION == 0
+    engine = identity_engine(shift=0)
+    engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
+    rails = {(2, slot): join_sample(2047 if slot & 1 else -2048, -2048 if slot & 1 else 2047)
+             for slot in range(8)}
+    run_to = saturation_stream(engine, rails)
+    run_to(tx_slot(4, 0))
+    assert status(engine) & SATURATION == 0
+
+
+def test_saturation_read_clears_and_keeps_capture_cycle_event():
+    clamps = {(2, 3): join_sample(1500, 0), (2, 4): join_sample(1500, 0)}
+    for capture, second in ((tx_slot(2, 3) - 1, True), (tx_slot(2, 3), True), (tx_slot(2, 4), False)):
+        engine = identity_engine(gain=2)
+        engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
+        run_to = saturation_stream(engine, clamps)
+        run_to(capture)
+        first = bool(status(engine) & SATURATION)
+        run_to(capture + 30)
+        assert first == (capture >= tx_slot(2, 3)), capture
+        assert bool(status(engine) & SATURATION) == second, capture
+
+
+def test_saturation_only_when_forwarded():
+    word = join_sample(2000, -2000)
+    # before the first strobe, and in the strobe's own muted period
+    engine = identity_engine(gain=2)
+    engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
+    run_to = saturation_stream(engine, {(-2, 0): word, (-1, 5): word, (0, 0): word, (0, 7): word}, strobe=27)
+    run_to(27 + 9 * 6)
+    assert status(engine) & SATURATION == 0
+    # forwarding off
+    engine = identity_engine(gain=2)
+    engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5, forward=0)])
+    run_to = saturation_stream(engine, {(period, 0): word for period in range(1, 5)})
+    run_to(9 * 8)
+    assert status(engine) & SATURATION == 0
+    # a period cancelled by a strobe at its phase 4, with clamps in slots 0 to 3
+    engine = identity_engine(gain=2)
+    engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
+    for cycle in range(120):
+        strobe = cycle in (0, 40)
+        slot = (cycle - (0 if cycle < 40 else 40)) % 9
+        data = word if 36 <= cycle < 40 else join_sample(100, 100)
+        engine.step(int(strobe), int(slot < 8), data, 0, 0)
+    assert status(engine) & (SATURATION | STROBE_ERROR) == STROBE_ERROR
+
+
+def test_saturation_cleared_by_compute_reset():
+    engine = identity_engine(gain=2)
+    engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
+    run_to = saturation_stream(engine, {(2, 0): join_sample(1200, 0), (2, 6): join_sample(1200, 0)})
+    run_to(tx_slot(2, 3))
+    engine.compute_reset()
+    engine.idle(40)
+    assert status(engine) & SATURATION == 0
 
 
 def main():
