@@ -13,10 +13,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from larches_model import (  # noqa: E402
     ACCESS_PATTERN_ERROR, CODEBOOK_WRITE, COMMAND_LATE, COMMAND_PUSH, DONOR_PATTERN_ERROR,
-    DOWNLINK, Engine, FRAME_SYMS, ID, HALF_SUBFRAME_SYMS, REG_READ, REG_WRITE, SHIFT_WRITE,
-    SSB_CLEAR, SSB_CONTROL, SSB_OFFSET, SSB_READ, STATUS_READ, STROBE_ERROR, SYM_LONG_PERIODS,
-    SSB_WINDOW_OVERLAP, SYM_PERIODS, TIME, join_sample, make_command, round_half_even,
-    saturate,
+    DOWNLINK, Engine, FRAME_SYMS, ID, HALF_SUBFRAME_SYMS, REG_READ, REG_WRITE, SATURATION,
+    SHIFT_WRITE, SSB_CLEAR, SSB_CONTROL, SSB_OFFSET, SSB_READ, STATUS_READ, STROBE_ERROR,
+    SYM_LONG_PERIODS, SSB_WINDOW_OVERLAP, SYM_PERIODS, TIME, join_sample, make_command,
+    round_half_even, saturate,
 )
 import pss  # noqa: E402
 
@@ -219,7 +219,7 @@ def applied(case):
 
 def check_status(case, response, sticky, live=None):
     word = response[1]
-    assert word & 0x1F00 == sticky, (case.name, hex(word), hex(sticky))
+    assert word & 0x3F00 == sticky, (case.name, hex(word), hex(sticky))
     if live is not None:
         assert word & 0x7F001F == live, (case.name, hex(word), hex(live))
 
@@ -403,7 +403,7 @@ def case_workload(lanes, rng):
     downlink = sum(1 for entry in case.engine.log if entry[0] == "forward" and entry[2] == DOWNLINK)
     assert 0 < downlink < forwarded
 
-    check_status(case, case.status(), 0, 1 | 2 | (states[-1][1] << 3))
+    check_status(case, case.status(), SATURATION, 1 | 2 | (states[-1][1] << 3))
     check_status(case, case.status(), 0)
     case.meta["strobe_cycles"] = f"{first} {second}"
     case.meta["frame_periods"] = frame_periods
@@ -534,7 +534,7 @@ def case_rounding(lanes, rng):
         if round_half_even(-lanes * 524160, shift) < -2048:
             assert (shift, "saturate", False) in covered, shift
 
-    check_status(case, case.status(), 0, 1)
+    check_status(case, case.status(), SATURATION, 1)
     case.meta["strobe_cycle"] = first
     high = [shift for shift in range(13) if round_half_even(lanes * 524288, shift) > 2047]
     low = [shift for shift in range(13) if round_half_even(-lanes * 524160, shift) < -2048]
@@ -587,7 +587,7 @@ def case_pattern_ignored(lanes, rng):
     # after the last forwarded symbol
     stream[beat(4, 1, 0)][1] = stream[beat(4, 1, 0)][3] = 0
     case.run(stream)
-    check_status(case, case.status(), 0, 1)
+    check_status(case, case.status(), SATURATION, 1)
     return case
 
 
@@ -612,7 +612,7 @@ def case_pattern_donor(lanes, rng):
     stream[beat(1, 4, 8)][1] = 1
     stream[beat(1, 4, 8)][2] = 0xABCDEF
     case.run(stream)
-    check_status(case, case.status(), DONOR_PATTERN_ERROR, 1)
+    check_status(case, case.status(), DONOR_PATTERN_ERROR | SATURATION, 1)
     check_status(case, case.status(), 0, 1)
     return case
 
@@ -638,7 +638,7 @@ def case_pattern_access(lanes, rng):
     stream[beat(3, 2, 8)][3] = 1
     stream[beat(3, 2, 8)][4] = 0x123456
     case.run(stream)
-    check_status(case, case.status(), ACCESS_PATTERN_ERROR, 1 | 8)
+    check_status(case, case.status(), ACCESS_PATTERN_ERROR | SATURATION, 1 | 8)
     check_status(case, case.status(), 0, 1 | 8)
     return case
 
@@ -690,7 +690,7 @@ def case_pattern_strobe(lanes, rng, beat_errors=False):
     interrupted = second - 4
     for cycle in range(interrupted + 16, interrupted + 16 + lanes):
         assert case.tx[cycle] == (0, 0, 0, 0)
-    sticky = STROBE_ERROR
+    sticky = STROBE_ERROR | SATURATION
     if beat_errors:
         sticky |= DONOR_PATTERN_ERROR | ACCESS_PATTERN_ERROR
     check_status(case, case.status(), sticky, 1 | 2)
@@ -734,7 +734,7 @@ def case_rewrite(lanes, rng):
     stream[first][0] = 1
     fill_beats(stream, first, 0, len(stream), lanes, rng)
     case.run(stream)
-    check_status(case, case.status(), 0, 1)
+    check_status(case, case.status(), SATURATION, 1)
     return case
 
 
@@ -754,7 +754,7 @@ def case_lock(lanes, rng, offset):
     case.run(stream)
     forwarded = [entry for entry in case.engine.log if entry[0] == "forward"]
     assert forwarded[0][1] == first + 9
-    check_status(case, case.status(), 0, 1)
+    check_status(case, case.status(), SATURATION, 1)
     case.meta["strobe_cycle"] = first
     case.meta["pattern_phase_at_cycle_0"] = (9 - offset) % 9
     case.meta["note"] = ("the case format has no compute reset, so each of the nine offsets is a "
@@ -820,7 +820,7 @@ def case_ssb(lanes, rng, pss_gain_db=0.0):
 
     for index in (5, 20, 9, 0):
         case.send(case.packet(SSB_READ, index), 0)
-    check_status(case, case.status(), SSB_WINDOW_OVERLAP, 1 | 8)
+    check_status(case, case.status(), SSB_WINDOW_OVERLAP | SATURATION, 1 | 8)
     case.reg_write(SSB_CLEAR, 0)
     case.send(case.packet(SSB_READ, 5), 0)
     return case
@@ -921,7 +921,7 @@ def case_scheduler(lanes, rng):
              for parity, symbol, config, direction, forward, _ in plan]
     assert events == [(kind, parity, symbol, words[index])
                       for kind, parity, symbol, index in expected], events
-    check_status(case, case.status(), COMMAND_LATE, 1 | 2)
+    check_status(case, case.status(), COMMAND_LATE | SATURATION, 1 | 2)
     check_status(case, case.status(), 0, 1 | 2)
     case.meta["strobe_cycle"] = first
     case.meta["commands"] = "; ".join(f"p{parity} s{symbol}: {note}"
