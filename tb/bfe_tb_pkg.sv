@@ -49,6 +49,7 @@ package bfe_tb_pkg;
   localparam int ST_ACCESS_PATTERN_ERROR = 10;
   localparam int ST_COMMAND_LATE = 11;
   localparam int ST_SSB_WINDOW_OVERLAP = 12;
+  localparam int ST_SATURATION = 13;
 
   function automatic logic [31:0] request_header(logic [3:0] opcode, logic [3:0] length, logic [7:0] tag,
                                                  logic [15:0] address);
@@ -93,6 +94,13 @@ package bfe_tb_pkg;
     return quotient;
   endfunction
 
+  // Saturation changes the rounded part when it lies outside -2048 to 2047
+  function automatic bit part_clamped(int value, int shift);
+    int rounded;
+    rounded = round_half_even(value, shift);
+    return rounded > 2047 || rounded < -2048;
+  endfunction
+
   function automatic int saturate12(int value);
     if (value > 2047) begin
       return 2047;
@@ -103,9 +111,10 @@ package bfe_tb_pkg;
     return value;
   endfunction
 
-  // One output sample of one lane: sum over slots of weight times sample, then shift, round, saturate
+  // One output sample of one lane: sum over slots of weight times sample, then shift, round, saturate.
+  // clamped tells whether saturation changed I or Q.
   function automatic logic [23:0] beam_sample(logic [23:0] samples [LANES], logic [127:0] weights [LANES],
-                                              int lane, int shift);
+                                              int lane, int shift, output bit clamped);
     int sum_i;
     int sum_q;
     int xi;
@@ -126,6 +135,7 @@ package bfe_tb_pkg;
     end
     out_i = 12'(saturate12(round_half_even(sum_i, shift)));
     out_q = 12'(saturate12(round_half_even(sum_q, shift)));
+    clamped = part_clamped(sum_i, shift) || part_clamped(sum_q, shift);
     return {out_i, out_q};
   endfunction
 

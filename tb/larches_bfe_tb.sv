@@ -110,6 +110,14 @@ module larches_bfe_tb;
   int inject_extra = 0;
   int inject_missing = 0;
   bit unhold_at_compute_release = 1'b0;
+  bit rx_small = 1'b0;
+
+  // samples of one period that a test sets, from the next slot 0 on
+  bit override_armed = 1'b0;
+  bit override_active = 1'b0;
+  int override_start = -1;
+  logic [LANES-1:0] override_mask = '0;
+  logic [23:0] override_sample [LANES];
 
   // case stream
   logic [51:0] case_rx [MAX_CASE_CYCLES];
@@ -173,6 +181,9 @@ module larches_bfe_tb;
   logic [31:0] request_expect_data [MAX_REQUESTS];
   logic [31:0] request_expect_mask [MAX_REQUESTS];
   string request_what [MAX_REQUESTS];
+  int request_accept_cycle [MAX_REQUESTS];
+  int request_sat_before [MAX_REQUESTS];
+  bit request_sat_checked [MAX_REQUESTS];
 
   bit in_fire = 1'b0;
   bit out_fire = 1'b0;
@@ -322,6 +333,16 @@ module larches_bfe_tb;
   bit sticky_access;
   bit sticky_late;
 
+  // SATURATION in the reference: clear, set, or unknown when a read or a beat left it open
+  localparam int SAT_CLEAR = 0;
+  localparam int SAT_SET = 1;
+  localparam int SAT_UNKNOWN = 2;
+  int sat_state;
+  int sat_last_event = -1;
+  int sat_last_clamp = -1;
+  int sat_clamp_count = 0;
+  int rail_parts = 0;
+
   // the period being assembled
   bit period_open;
   int period_start;
@@ -345,6 +366,7 @@ module larches_bfe_tb;
 
   expect_t expect_ring [RING];
   logic [23:0] slot_output [RING][4][LANES];
+  logic [LANES-1:0] slot_clamp [RING][4];
   int slot_candidates [RING];
   bit slot_unknown [RING];
   int slot_alive_dut [RING];
@@ -376,6 +398,7 @@ module larches_bfe_tb;
     sticky_donor = 1'b0;
     sticky_access = 1'b0;
     sticky_late = 1'b0;
+    sat_state = SAT_CLEAR;
     period_open = 1'b0;
     registers_to_defaults();
   endfunction
@@ -501,6 +524,7 @@ module larches_bfe_tb;
   function automatic void close_period();
     int slot;
     int index;
+    bit clamped;
     period_open = 1'b0;
     if (!period_valid) begin
       return;
@@ -514,7 +538,8 @@ module larches_bfe_tb;
     slot_unknown[slot] = period_unknown;
     for (int c = 0; c < period_candidates; c++) begin
       for (int k = 0; k < LANES; k++) begin
-        slot_output[slot][c][k] = beam_sample(period_samples, candidate_words[c], k, candidate_shift[c]);
+        slot_output[slot][c][k] = beam_sample(period_samples, candidate_words[c], k, candidate_shift[c], clamped);
+        slot_clamp[slot][c][k] = clamped;
       end
     end
     for (int k = 0; k < LANES; k++) begin
@@ -687,6 +712,9 @@ module larches_bfe_tb;
     rx_random = next_random(rx_random);
     part_i = rx_random[11:0];
     part_q = rx_random[23:12];
+    if (rx_small) begin
+      return {{2{part_i[11]}}, part_i[11:2], {2{part_q[11]}}, part_q[11:2]};
+    end
     case (rx_random[31:29])
       3'd0: part_i = 12'h800;
       3'd1: part_q = 12'h7FF;
@@ -757,6 +785,41 @@ module larches_bfe_tb;
     return $sformatf("%s_tx valid 1 data %h (lane %0d of the period whose slot 0 entered in cycle %0d%s)",
                      (entry.bus == 2'd1) ? "donor" : "access", slot_output[entry.slot][0][entry.lane],
                      entry.lane, entry.source, (slot_candidates[entry.slot] > 1) ? ", one of several candidates" : "");
+  endfunction
+
+  // A beat on the tx pins sets SATURATION when every candidate still alive for its period clamped there.
+  // Beats in the grace cycles of a compute reset are left out, because the reset clears the bit after them.
+  function automatic void note_clamp(expect_t entry, int alive);
+    bit any;
+    bit every;
+    if (entry.bus == 2'd0 || entry.or_idle) begin
+      return;
+    end
+    any = 1'b0;
+    every = 1'b1;
+    for (int c = 0; c < slot_candidates[entry.slot]; c++) begin
+      if (alive[c]) begin
+        if (slot_clamp[entry.slot][c][entry.lane]) begin
+          any = 1'b1;
+        end else begin
+          every = 1'b0;
+        end
+      end
+    end
+    if (slot_unknown[entry.slot] || alive == 0) begin
+      any = 1'b1;
+      every = 1'b0;
+    end
+    if (any && every) begin
+      sat_state = SAT_SET;
+      sat_last_clamp = cycle;
+      sat_clamp_count++;
+    end else if (any && sat_state == SAT_CLEAR) begin
+      sat_state = SAT_UNKNOWN;
+    end
+    if (any) begin
+      sat_last_event = cycle;
+    end
   endfunction
 
   function automatic void pair_bursts(int now);
@@ -861,6 +924,8 @@ module larches_bfe_tb;
     logic [51:0] word;
     expect_t entry;
     bit tx_valid;
+    bit agree;
+    logic [23:0] beat;
 
     cycle++;
     grid_phase = (grid_phase == PERIOD_CYCLES - 1) ? 0 : grid_phase + 1;
@@ -910,11 +975,22 @@ module larches_bfe_tb;
       if (strobe_now) begin
         grid_phase = 0;
       end
+      if (grid_phase == 0) begin
+        override_active = override_armed;
+        if (override_armed) begin
+          override_armed = 1'b0;
+          override_start = cycle;
+        end
+      end
       if (grid_phase < LANES) begin
         valid_d = 1'b1;
         data_d = random_sample();
         valid_a = 1'b1;
         data_a = random_sample();
+        if (override_active && override_mask[grid_phase]) begin
+          data_d = override_sample[grid_phase];
+          data_a = override_sample[grid_phase];
+        end
       end
       if (grid_phase == PERIOD_CYCLES - 1 && inject_extra != 0) begin
         if (inject_extra == 1) begin
@@ -977,7 +1053,11 @@ module larches_bfe_tb;
           expected_starts.push_back(cycle);
           expected_start_bus.push_back(word[49] ? 1 : 2);
         end
-        if (!model_agrees(entry, word[49], word[48:25], word[24], word[23:0], 1'b0)) begin
+        agree = model_agrees(entry, word[49], word[48:25], word[24], word[23:0], 1'b0);
+        if (word[49] || word[24]) begin
+          note_clamp(entry, agree ? slot_alive_file[entry.slot] : 0);
+        end
+        if (!agree) begin
           model_disagreements++;
           if (first_disagreement < 0) begin
             first_disagreement = case_cycle;
@@ -986,9 +1066,16 @@ module larches_bfe_tb;
           end
         end
       end else if (rx_mode != RX_CASE) begin
-        if (!model_agrees(entry, donor_tx_valid, donor_tx_data, access_tx_valid, access_tx_data, 1'b1)) begin
+        agree = model_agrees(entry, donor_tx_valid, donor_tx_data, access_tx_valid, access_tx_data, 1'b1);
+        if (!agree) begin
           fail($sformatf("tx mismatch: expected %s, got %s", expected_text(entry),
                          tx_text(donor_tx_valid, donor_tx_data, access_tx_valid, access_tx_data)));
+        end
+        if (tx_valid) begin
+          note_clamp(entry, agree ? slot_alive_dut[entry.slot] : 0);
+          beat = (donor_tx_valid === 1'b1) ? donor_tx_data : access_tx_data;
+          rail_parts += int'(agree && (beat[23:12] == 12'h7FF || beat[23:12] == 12'h800));
+          rail_parts += int'(agree && (beat[11:0] == 12'h7FF || beat[11:0] == 12'h800));
         end
         if (entry.bus != 0 && entry.lane == 0) begin
           expected_starts.push_back(cycle);
@@ -1028,6 +1115,9 @@ module larches_bfe_tb;
   function automatic void host_fabric_reset();
     for (int id = response_next; id < requests_queued; id++) begin
       request_forgotten[id] = 1'b1;
+      if (id < requests_sent && request_header_word[id][31:28] == OP_STATUS_READ && sat_state == SAT_SET) begin
+        sat_state = SAT_UNKNOWN;
+      end
     end
     send_queue.delete();
     requests_sent = requests_queued;
@@ -1121,6 +1211,9 @@ module larches_bfe_tb;
     end
     if (code == CODE_OK && !response_aborted[id]) begin
       apply_update(id);
+      if (opcode == OP_STATUS_READ && response_count[id] == 2) begin
+        status_response(id);
+      end
     end else if (!response_aborted[id]) begin
       release_pending(id);
     end
@@ -1132,6 +1225,48 @@ module larches_bfe_tb;
                    && (response_word[id][1] & request_expect_mask[id]) !== (request_expect_data[id] & request_expect_mask[id])) begin
         fail($sformatf("%s: read %h, expected %h (mask %h)", request_what[id], response_word[id][1],
                        request_expect_data[id], request_expect_mask[id]));
+      end
+    end
+  endfunction
+
+  // The capture of a status read lies between the cycle its request was taken and the cycle its response
+  // arrived. SATURATION must show every clamp before the first, and none unless a clamp may have left
+  // before the second. A clamp between the two leaves the bit unknown after a read that returned 1.
+  function automatic void status_response(int id);
+    logic [31:0] word;
+    bit window;
+    word = response_word[id][1];
+    window = sat_last_event > request_accept_cycle[id];
+    if (request_sat_checked[id]) begin
+      if (!word[ST_SATURATION] && request_sat_before[id] == SAT_SET) begin
+        fail($sformatf("%s: status %h without SATURATION, though a clamped sample left before the request was taken",
+                       request_what[id], word));
+      end
+      if (word[ST_SATURATION] && sat_state == SAT_CLEAR) begin
+        fail($sformatf("%s: status %h with SATURATION, though no clamped sample left since it was cleared",
+                       request_what[id], word));
+      end
+    end
+    if (word[ST_SATURATION]) begin
+      sat_state = window ? SAT_UNKNOWN : SAT_CLEAR;
+    end else if (!window) begin
+      sat_state = SAT_CLEAR;
+    end
+
+    // expect_status compares the other sticky bits before it clears the reference's copies; any other
+    // read clears them here.
+    if (!request_sat_checked[id]) begin
+      if (word[ST_STROBE_ERROR]) begin
+        sticky_strobe = 1'b0;
+      end
+      if (word[ST_DONOR_PATTERN_ERROR]) begin
+        sticky_donor = 1'b0;
+      end
+      if (word[ST_ACCESS_PATTERN_ERROR]) begin
+        sticky_access = 1'b0;
+      end
+      if (word[ST_COMMAND_LATE]) begin
+        sticky_late = 1'b0;
       end
     end
   endfunction
@@ -1197,6 +1332,8 @@ module larches_bfe_tb;
         if (word[32]) begin
           requests_sent++;
           packet_words_accepted = 0;
+          request_accept_cycle[requests_sent - 1] = cycle;
+          request_sat_before[requests_sent - 1] = sat_state;
 
           // A request that ends while rst_n is low, before the reset reaches the fabric domain, is
           // outstanding at the reset.
@@ -1358,6 +1495,7 @@ module larches_bfe_tb;
     end
     requests_queued++;
     request_check[id] = 0;
+    request_sat_checked[id] = 1'b0;
     request_abort_ok[id] = 1'b0;
     request_forgotten[id] = 1'b0;
     response_done[id] = 1'b0;
@@ -1506,7 +1644,7 @@ module larches_bfe_tb;
     group_masks[0] = 32'h0000_0003;
     group_masks[1] = 32'h007F_001C;
     group_masks[2] = 32'h0000_1F00;
-    if ((status & 32'hFF80_E0E0) != 0) begin
+    if ((status & 32'hFF80_C0E0) != 0) begin
       return 1'b0;
     end
     foreach (group_masks[g]) begin
@@ -1523,6 +1661,8 @@ module larches_bfe_tb;
     logic [31:0] earlier;
     logic [31:0] later;
     id = send_status_read();
+    request_sat_checked[id] = 1'b1;
+    request_what[id] = what;
     wait_taken(id);
     earlier = model_status();
     wait_response(id);
@@ -1571,7 +1711,8 @@ module larches_bfe_tb;
   logic [31:0] weight_random = 32'h0BAD_F00D;
 
   // Kinds: 0 random weights, 1 identity (64 on the diagonal, with shift 6 the output equals the input),
-  // 2 small weights.
+  // 2 small weights, 3 twice the identity at shift 0 (2 on the diagonal), 4 identity plus a 64th of the
+  // next slot at shift 6 (64 on the diagonal, 1 from slot k + 1 into lane k).
   task automatic load_config(int config_index, int kind, int shift);
     logic [127:0] word;
     int id;
@@ -1584,6 +1725,8 @@ module larches_bfe_tb;
         case (kind)
           1: word[16 * k +: 16] = (j == k) ? 16'h4000 : 16'h0000;
           2: word[16 * k +: 16] = {{5{weight_random[2]}}, weight_random[2:0], {5{weight_random[10]}}, weight_random[10:8]};
+          3: word[16 * k +: 16] = (j == k) ? 16'h0200 : 16'h0000;
+          4: word[16 * k +: 16] = (j == k) ? 16'h4000 : ((j == (k + 1) % LANES) ? 16'h0100 : 16'h0000);
           default: word[16 * k +: 16] = weight_random[15:0];
         endcase
       end
@@ -2798,6 +2941,395 @@ module larches_bfe_tb;
     expect_time("full queue");
   endtask
 
+  // SATURATION, from clamped samples placed in chosen slots of chosen periods
+
+  // configurations, and the first offset tried when a read is landed
+  localparam int SAT_DOUBLE = 0;
+  localparam int SAT_FINE = 51;
+  localparam int LAND_OFFSET = 8;
+
+  function automatic void clear_override();
+    override_mask = '0;
+    for (int slot = 0; slot < LANES; slot++) begin
+      override_sample[slot] = '0;
+    end
+  endfunction
+
+  function automatic void set_part(int slot, bit on_q, int value);
+    if (on_q) begin
+      override_sample[slot][11:0] = 12'(value);
+    end else begin
+      override_sample[slot][23:12] = 12'(value);
+    end
+    override_mask[slot] = 1'b1;
+  endfunction
+
+  // With configuration SAT_FINE, lane k gives slot k plus a 64th of slot k + 1. A rail in slot k with 32 or
+  // -33 in the next slot clamps (2047.5 rounds to 2048, -2048.52 to -2049). With 31 or -32 it leaves
+  // exactly at the rail (2047.48, and -2048.5, whose tie goes to the even -2048).
+  function automatic void rail_part(int lane, bit on_q, bit high, bit clamp);
+    set_part(lane, on_q, high ? 2047 : -2048);
+    set_part((lane + 1) % LANES, on_q, high ? (clamp ? 32 : 31) : (clamp ? -33 : -32));
+  endfunction
+
+  task automatic next_period(output int start);
+    override_start = -1;
+    override_armed = 1'b1;
+    while (override_start < 0) begin
+      @(posedge clk);
+    end
+    start = override_start;
+  endtask
+
+  // The samples set go into the next period, and the task returns once its output slots are past.
+  task automatic send_period(output int start);
+    next_period(start);
+    while (cycle < start + LATENCY + LANES + 1) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // The reference must have seen the clamps that a test meant, or the test proves nothing.
+  function automatic void check_clamps(int earlier_count, int count, int last, string what);
+    if (sat_clamp_count != earlier_count + count || (count > 0 && sat_last_clamp != last)) begin
+      fail($sformatf("%s: the reference saw %0d clamped samples, the last in cycle %0d; the test meant %0d, the last in cycle %0d",
+                     what, sat_clamp_count - earlier_count, sat_last_clamp, count, last));
+    end
+  endfunction
+
+  task automatic read_saturation(output bit value, input string what);
+    int id;
+    id = send_status_read();
+    expect_code(id, CODE_OK, what);
+    wait_response(id);
+    value = response_word[id][1][ST_SATURATION];
+  endtask
+
+  task automatic expect_saturation(bit expected, string what);
+    bit value;
+    read_saturation(value, what);
+    if (value !== expected) begin
+      fail($sformatf("%s: SATURATION read as %0d, expected %0d", what, value, expected));
+    end
+  endtask
+
+  // I and Q, both rails, in the first and the last lane, each from a cleared bit, and each read twice
+  task automatic saturation_lanes();
+    int start;
+    int clamps;
+    int lane;
+    bit on_q;
+    bit high;
+    string what;
+    for (int test = 0; test < 4; test++) begin
+      lane = (test < 2) ? 0 : LANES - 1;
+      on_q = test[0];
+      high = (test == 0 || test == 3);
+      what = $sformatf("%s clamped %s in lane %0d", on_q ? "Q" : "I", high ? "high" : "low", lane);
+      expect_saturation(1'b0, {what, ", read before"});
+      clamps = sat_clamp_count;
+      clear_override();
+      rail_part(lane, on_q, high, 1'b1);
+      send_period(start);
+      check_clamps(clamps, 1, start + LATENCY + lane, what);
+      expect_saturation(1'b1, what);
+      expect_saturation(1'b0, {what, ", read again"});
+    end
+  endtask
+
+  // Rails reached exactly and by rounding, on I and Q, in the first, a middle and the last lane
+  task automatic saturation_full_scale();
+    int start;
+    int clamps;
+    int rails;
+    clamps = sat_clamp_count;
+    rails = rail_parts;
+    clear_override();
+    rail_part(0, 1'b0, 1'b1, 1'b0);
+    rail_part(0, 1'b1, 1'b0, 1'b0);
+    rail_part(3, 1'b0, 1'b0, 1'b0);
+    rail_part(3, 1'b1, 1'b1, 1'b0);
+    set_part(6, 1'b0, 2047);
+    set_part(6, 1'b1, -2048);
+    set_part(7, 1'b0, 0);
+    send_period(start);
+    clear_override();
+    rail_part(LANES - 1, 1'b0, 1'b0, 1'b0);
+    rail_part(LANES - 1, 1'b1, 1'b1, 1'b0);
+    set_part(2, 1'b0, -2048);
+    set_part(2, 1'b1, 2047);
+    set_part(3, 1'b0, 0);
+    send_period(start);
+    check_clamps(clamps, 0, 0, "rails reached without clamping");
+    if (rail_parts != rails + 10) begin
+      fail($sformatf("rails reached without clamping: %0d parts left at -2048 or 2047, the test meant 10", rail_parts - rails));
+    end
+    expect_saturation(1'b0, "rails reached without clamping");
+  endtask
+
+  // One trial of the capture timing: clamps in count lanes from lane on, in the next period, and a status
+  // read queued offset cycles after that period's slot 0 entered. first is its SATURATION bit, and second
+  // that of a read once every output slot of the period is past.
+  task automatic capture_trial(int lane, int count, int offset, output bit first, output bit second);
+    int start;
+    int id;
+    int clamps;
+    wait_all_responses();
+    clamps = sat_clamp_count;
+    clear_override();
+    if (count == 2) begin
+      set_part(lane, 1'b0, 2047);
+      set_part(lane + 1, 1'b0, 2047);
+      set_part((lane + 2) % LANES, 1'b0, 32);
+    end else begin
+      rail_part(lane, 1'b0, 1'b1, 1'b1);
+    end
+    next_period(start);
+    while (cycle < start + offset) begin
+      @(posedge clk);
+    end
+    id = send_status_read();
+    expect_code(id, CODE_OK, "status read near a clamped sample");
+    wait_response(id);
+    first = response_word[id][1][ST_SATURATION];
+    while (cycle < start + LATENCY + LANES + 1) begin
+      @(posedge clk);
+    end
+    read_saturation(second, "status read after a clamped sample");
+    check_clamps(clamps, count, start + LATENCY + lane + count - 1, "capture trial");
+  endtask
+
+  // Clamped samples in two adjacent lanes give a ruler: a read that returns SATURATION as 1, with a later
+  // read that returns it as 1 again, captured exactly in the first sample's tx slot, since the second
+  // sample's event then falls in the capture cycle. Earlier captures give 0 then 1, later ones 1 then 0.
+  // The lane and the read's offset are moved until the ruler reads 1 and 1.
+  task automatic land_capture(output int lane, output int offset);
+    bit first;
+    bit second;
+    int later_lane;
+    int earlier_lane;
+    int last_offset;
+    lane = 3;
+    offset = LAND_OFFSET;
+    later_lane = -10;
+    earlier_lane = -10;
+    last_offset = offset;
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      if (offset != last_offset) begin
+        later_lane = -10;
+        earlier_lane = -10;
+        last_offset = offset;
+      end
+      capture_trial(lane, 2, offset, first, second);
+      if (first && second) begin
+        return;
+      end
+      if (!first && !second) begin
+        fail($sformatf("clamped samples in lanes %0d and %0d: SATURATION read as 0 by both reads", lane, lane + 1));
+        break;
+      end
+      if (first) begin
+        later_lane = lane;
+      end else begin
+        earlier_lane = lane;
+      end
+      if (earlier_lane == later_lane + 1) begin
+        fail($sformatf("the ruler reads the capture after the tx slot of lane %0d and before that of lane %0d, one cycle later: the event of the capture cycle was lost",
+                       later_lane, earlier_lane));
+        break;
+      end
+      if (first) begin
+        if (lane < LANES - 2) begin
+          lane++;
+        end else begin
+          offset--;
+        end
+      end else begin
+        if (lane > 0) begin
+          lane--;
+        end else begin
+          offset++;
+        end
+      end
+    end
+    if (error_count == 0) begin
+      fail("no status read landed in the tx slot of a clamped sample after 24 trials");
+    end
+    lane = -1;
+  endtask
+
+  // The bench cannot see the capture cycle, so each read is placed by the ruler. A read with the landed
+  // timing then meets a sample one slot later (the capture falls one cycle before its tx slot) and one in
+  // the slot itself. The ruler is read again afterwards, and all three count only if it still lands, since
+  // the two clocks drift slowly against each other and can move the capture by a cycle.
+  task automatic saturation_capture_cycle();
+    int lane;
+    int offset;
+    bit settled;
+    bit before_first;
+    bit before_second;
+    bit at_first;
+    bit at_second;
+    bit again_first;
+    bit again_second;
+    settled = 1'b0;
+    for (int round = 0; round < 3 && !settled && error_count == 0; round++) begin
+      land_capture(lane, offset);
+      if (lane < 0) begin
+        return;
+      end
+      capture_trial(lane + 1, 1, offset, before_first, before_second);
+      capture_trial(lane, 1, offset, at_first, at_second);
+      capture_trial(lane, 2, offset, again_first, again_second);
+      settled = again_first && again_second;
+      if (!settled) begin
+        $display("NOTE clk cycle %0d: the capture moved off the tx slot of lane %0d during the trials; landing again", cycle, lane);
+      end
+    end
+    if (!settled) begin
+      fail("the capture did not stay in the tx slot of a clamped sample over three trials");
+      return;
+    end
+    $display("capture landed in the tx slot of lane %0d, with the read queued %0d cycles after slot 0 entered", lane, offset);
+    if (before_first || !before_second) begin
+      fail($sformatf("capture one cycle before the tx slot of a clamped sample in lane %0d: SATURATION read as %0d, then %0d; expected 0, then 1",
+                     lane + 1, before_first, before_second));
+    end
+    if (!at_first || at_second) begin
+      fail($sformatf("capture in the tx slot of a clamped sample in lane %0d: SATURATION read as %0d, then %0d; expected 1, then 0",
+                     lane, at_first, at_second));
+    end
+  endtask
+
+  // Clamped samples of periods that are not forwarded: forwarding off, muted by a strobe, cut by a strobe
+  task automatic saturation_not_forwarded();
+    int id;
+    int start;
+    int clamps;
+    int symbol;
+    expect_code(send_command(command_from_now(2, SAT_FINE, 1'b1, 1'b0)), CODE_OK, "forwarding off");
+    expect_code(send_command(command_from_now(3, SAT_FINE, 1'b1, 1'b1)), CODE_OK, "forwarding on");
+    symbol = model_symbol + 2;
+    wait_all_responses();
+
+    // The last forwarded period clamps in the last lane, whose flag then stays at the head of the output
+    // chain while nothing is sent. It sets the bit once.
+    wait_position(symbol - 1, model_symbol_length - 2);
+    clamps = sat_clamp_count;
+    clear_override();
+    rail_part(LANES - 1, 1'b0, 1'b1, 1'b1);
+    send_period(start);
+    check_clamps(clamps, 1, start + LATENCY + LANES - 1, "clamped sample in the last lane of the last forwarded period");
+    wait_position(symbol, 2);
+    expect_saturation(1'b1, "clamped sample in the last lane of the last forwarded period");
+    expect_saturation(1'b0, "forwarding off after a clamped sample in the last lane");
+    clamps = sat_clamp_count;
+    clear_override();
+    rail_part(0, 1'b0, 1'b1, 1'b1);
+    rail_part(4, 1'b1, 1'b0, 1'b1);
+    send_period(start);
+    clear_override();
+    rail_part(LANES - 1, 1'b1, 1'b1, 1'b1);
+    send_period(start);
+    if (state_forward) begin
+      fail("reference forwards in the symbol meant to have forwarding off");
+    end
+    check_clamps(clamps, 0, 0, "clamped samples with forwarding off");
+    expect_saturation(1'b0, "clamped samples with forwarding off");
+    wait_position(symbol + 1, 2);
+
+    // A strobe at phase 0 in mid-symbol mutes its own period.
+    clamps = sat_clamp_count;
+    clear_override();
+    rail_part(0, 1'b0, 1'b1, 1'b1);
+    rail_part(3, 1'b1, 1'b0, 1'b1);
+    rail_part(5, 1'b0, 1'b0, 1'b1);
+    while (grid_phase != 5) begin
+      @(posedge clk);
+    end
+    strobe_phase = 0;
+    strobe_request = 1'b1;
+    send_period(start);
+    if (strobe_request || !sticky_strobe) begin
+      fail("the strobe meant to mute a period with clamped samples did not come");
+    end
+    check_clamps(clamps, 0, 0, "clamped samples in a period muted by a strobe");
+    wait_periods(3);
+    expect_saturation(1'b0, "clamped samples in a period muted by a strobe");
+
+    // A strobe at phase 4 cuts the period whose slots 0 to 3 would clamp lanes 0 to 2.
+    clamps = sat_clamp_count;
+    clear_override();
+    for (int slot = 0; slot < 4; slot++) begin
+      set_part(slot, 1'b0, 2047);
+    end
+    while (grid_phase != 5) begin
+      @(posedge clk);
+    end
+    strobe_phase = 4;
+    strobe_request = 1'b1;
+    next_period(start);
+    while (strobe_request) begin
+      @(posedge clk);
+    end
+    wait_periods(4);
+    check_clamps(clamps, 0, 0, "clamped samples in a period cut by a strobe");
+    expect_saturation(1'b0, "clamped samples in a period cut by a strobe");
+  endtask
+
+  task automatic run_saturation();
+    int id;
+    int start;
+    int clamps;
+    rx_mode = RX_PATTERN;
+    sender_gap_percent = 0;
+    ready_mode = READY_HIGH;
+    load_config(SAT_DOUBLE, 3, 0);
+    load_config(SAT_FINE, 4, 6);
+    wait_all_responses();
+
+    // Before the first strobe nothing is forwarded, so samples that clamp at twice the identity set nothing.
+    clear_override();
+    set_part(0, 1'b0, 2047);
+    set_part(LANES - 1, 1'b1, -2048);
+    send_period(start);
+    wait_periods(2);
+    expect_saturation(1'b0, "clamping samples before the first strobe");
+
+    // Both shift copies of every lane hold 0, the shift of configuration 0, and no other shift has been read
+    // since power-up. The compute reset opens the decode gates through their reset term alone, and the
+    // first periods after it, at shift 0, are checked against the reference.
+    compute_reset_pulse(-1, 8);
+    id = send_reg_write(REG_SYM_PERIODS, 48);
+    id = send_reg_write(REG_SYM_LONG_PERIODS, 24);
+    id = send_reg_write(REG_FRAME_SYMS, 1000);
+    expect_code(send_command(command_word(0, SAT_DOUBLE, 1'b0, 1'b1, 1'b0, 0, 1'b0)), CODE_OK, "shift 0 for symbol 0");
+    expect_code(send_command(command_word(1, SAT_FINE, 1'b1, 1'b1, 1'b0, 0, 1'b0)), CODE_OK, "shift 6 from symbol 1");
+    wait_all_responses();
+    issue_strobe(0);
+    wait_periods(12);
+    rx_small = 1'b1;
+    wait_periods(4);
+    expect_saturation(1'b1, "clamped samples at shift 0");
+    expect_saturation(1'b0, "read after the one that returned SATURATION");
+
+    wait_position(1, 2);
+    saturation_full_scale();
+    saturation_lanes();
+    saturation_capture_cycle();
+    saturation_not_forwarded();
+
+    // A compute reset clears the bit.
+    wait_periods(2);
+    clamps = sat_clamp_count;
+    clear_override();
+    rail_part(2, 1'b1, 1'b1, 1'b1);
+    send_period(start);
+    check_clamps(clamps, 1, start + LATENCY + 2, "clamped sample before a compute reset");
+    compute_reset_pulse(-1, 8);
+    expect_saturation(1'b0, "after a compute reset");
+  endtask
+
   // main
 
   initial begin
@@ -2851,6 +3383,7 @@ module larches_bfe_tb;
         reset_both();
         run_boundary();
       end
+      "saturation": run_saturation();
       default: fatal($sformatf("no run named %s", test_name));
     endcase
 
