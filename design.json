@@ -79,7 +79,8 @@
       "+test=resets",
       "+test=abort",
       "+test=codebook",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",
