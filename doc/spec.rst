@@ -953,3 +953,23 @@ same in every cycle. This is so for every gate that opens on a change of its
 register's input, by the way such a gate is built. The locked bench also
 never reaches the reset term of the decode gate: a period at shift 0 would
 have to be forwarded before the first shift change after power-up.
+
+Release 1.4 added ``SATURATION`` and a bench run for it. The bench cannot see
+the cycle in which a ``STATUS_READ`` is captured, so it places the read with
+two clamped samples in adjacent output slots. Only a capture in the first
+sample's tx slot returns the bit as 1 and leaves it set for the next read,
+because the second sample's event then falls in the capture cycle. The bench
+moves the read until both reads return 1. With that timing a read then meets
+a single clamped sample one slot later, which it must miss, and one in the
+slot itself, which it must return, and the pair of samples is landed again
+afterwards to show that the drift between the two clocks has not moved the
+capture meanwhile. The capture is thus placed by the bit's own rule, so a
+design that set the bit one cycle late everywhere would still pass this run.
+The run also forwards its first periods at shift 0, before any other shift
+has reached the lanes, so a decode gate without its reset term gives wrong
+outputs there in a simulation that starts from zeros, as the mutation check's
+does. A four-state simulation loads the decode registers from the unknown
+shift copies in any case. Two further draws of the mutation check on the
+release 1.4 bench (``--seed 1`` and ``--seed 2``) left only survivors of the
+kinds described above, and none in the clamp flags, the clamp chain or the
+status bit.
