@@ -201,11 +201,12 @@ down the output chain with the sample. The flag that leaves lane 0 sets the
 bit at the edge that puts its sample on the tx pins. A status capture is the
 ``clk`` cycle in which the decoder executes a ``STATUS_READ``. It returns the
 status word of that cycle, live bits included, and clears every sticky bit
-that it returned as 1, while an event in the same cycle leaves its bit set. A capture in the tx slot of a clamped sample (the
-cycle in which the sample is on the tx pins with valid high, cycle ``16 + s``
-for stream ``s`` counted from phase 0) or later returns ``SATURATION`` as 1.
-A capture in the cycle before returns it as 0, unless an earlier sample set
-it. A compute reset clears the bit.
+that it returned as 1, while an event in the same cycle leaves its bit set.
+A capture in the tx slot of a clamped sample (the cycle in which the sample
+is on the tx pins with valid high, cycle ``16 + s`` for stream ``s`` counted
+from phase 0) or later returns ``SATURATION`` as 1. A capture in the cycle
+before returns it as 0, unless an earlier sample set it. A compute reset
+clears the bit.
 
 Pipeline
 --------
