@@ -121,6 +121,7 @@ set chains_before [scan_chains]
 # take_spare SPARE {PIN NET ...} moves the pins of a spare off their tie nets onto the nets named, creating nets that
 # don't exist yet. move_pin INSTANCE PIN NET moves one input of a base cell. Every net touched is routed again.
 set ::touched [dict create]
+set ::bared [dict create]
 set ::used_spares {}
 set ::moved_pins {}
 
@@ -143,6 +144,7 @@ proc connect_pin {iterm net} {
   }
   if {$old ne "NULL"} {
     touch $old
+    dict set ::bared [$old getName] $old
     $iterm disconnect
   }
   $iterm connect $net
@@ -237,7 +239,9 @@ puts [format "Metal ECO: %d spares taken, %d nets touched" [llength $::used_spar
 # Planted fault of the metal-only check below (checks/plant_metal_change.tcl), set by its own target alone
 source_env_var_if_exists METAL_PLANT_TCL
 
-dict for {name net} $::touched {
+# A net that lost a pin is routed again whole, so that no stub is left where the pin was. A net that only gained
+# pins keeps its wires, and the router adds the branch: a clock net's route to its flops then stays as it was.
+dict for {name net} $::bared {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

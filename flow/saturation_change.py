@@ -144,13 +144,27 @@ if not clusters:
     fail('the netlist holds no spare cells')
 cluster_place = {number: place(cells['dff']) for number, cells in clusters.items()}
 
-# New flops and where they should sit
+# New flops and what they pull on
+# Each flop's cost is the distance to each cell it connects to, weighted by that net's transitions a cycle, since
+# the wire is what a change adds to power: a lane's chain clock runs in eight cycles of nine, its result clock and
+# load select once a period, the flags themselves seldom.
+CLOCK_RUNNING, ONCE_A_PERIOD, SELDOM = 16 / 9, 2 / 9, 0.02
+for lane, info in enumerate(lanes):
+    result_clock = collections.Counter(instances[cell][1]['CLK'] for cell in info['results']).most_common(1)[0][0]
+    chain_clock = collections.Counter(instances[cell][1]['CLK'] for cell in info['chains']).most_common(1)[0][0]
+    info.update(result_clock=result_clock, chain_clock=chain_clock)
 flops = {}
 for lane, info in enumerate(lanes):
-    flops['result%d' % lane] = centroid(net_cells(info['in_range'][0]) + net_cells(info['in_range'][1])
-                                        + info['results'][:1])
-    flops['chain%d' % lane] = centroid(info['chains'] + [drivers[info['load_n']][0]])
-flops['sticky'] = centroid([register('u_control.u_status.sticky_q[0]'), read_register])
+    flops['result%d' % lane] = [(ONCE_A_PERIOD, place(drivers[info['result_clock']][0])),
+                                (SELDOM, centroid(info['results']))]
+    flops['chain%d' % lane] = [(CLOCK_RUNNING, place(drivers[info['chain_clock']][0])),
+                               (ONCE_A_PERIOD, place(drivers[info['load']][0])),
+                               (ONCE_A_PERIOD, place(drivers[info['load_n']][0]))]
+flops['sticky'] = [(SELDOM, centroid([register('u_control.u_status.sticky_q[0]'), read_register]))]
+
+
+def pull(name, point):
+    return sum(weight * distance(anchor, point) for weight, anchor in flops[name])
 
 
 # Flops to clusters at the least total distance (Hungarian method)
@@ -192,7 +206,7 @@ def assign(cost):
 
 flop_names = sorted(flops)
 cluster_numbers = sorted(clusters)
-cost = [[distance(flops[name], cluster_place[number]) for number in cluster_numbers] for name in flop_names]
+cost = [[pull(name, cluster_place[number]) for number in cluster_numbers] for name in flop_names]
 choice = {flop_names[row]: cluster_numbers[column] for row, column in assign(cost).items()}
 
 
@@ -200,14 +214,14 @@ def spare(flop, kind):
     return clusters[choice[flop]][kind]
 
 
-# Scan: each new flop goes into a chain after a flop of the same leaf clock net, nearest first, whose
-# output feeds exactly one scan input directly.
-def scan_link(flop, clock_net, candidates):
-    here = cluster_place[choice[flop]]
+# Scan: a new flop goes into a chain after a flop of the given leaf clock net, nearest first, whose output feeds
+# exactly one scan input directly. Synchronizer stages are left alone.
+def scan_link(here, clock_net, candidates):
     best = None
     for cell in candidates:
         master, pins = instances[cell]
-        if not master.startswith('SDF') or pins.get('CLK') != clock_net or cell.startswith('spare_'):
+        if (not master.startswith('SDF') or pins.get('CLK') != clock_net or cell.startswith('spare_')
+                or re.search(r'sync|u_resets|gray', cell)):
             continue
         followers = [(load, pin) for load, pin in loads.get(pins['QN'], []) if pin == 'SI']
         if len(followers) != 1:
@@ -216,9 +230,25 @@ def scan_link(flop, clock_net, candidates):
         if best is None or key < best[0]:
             best = (key, cell, followers[0][0])
     if best is None:
-        fail('%s: no chain link on %s' % (flop, clock_net))
+        fail('no chain link on %s' % clock_net)
     _, before, after = best
     return before, after
+
+
+# Each lane's NAND2 sits by the two AND4s whose outputs it reads, which change with the accumulator, so that those
+# nets gain the least wire. Its own output changes only with the clamp flag.
+nand_cluster = {}
+for lane, info in enumerate(lanes):
+    here = centroid([drivers[net][0] for net in info['in_range']])
+    free = [number for number in cluster_numbers if number not in nand_cluster.values()]
+    nand_cluster[lane] = min(free, key=lambda number: (distance(cluster_place[number], here), number))
+
+# The sticky flop takes the nearest leaf of the free-running clock that the status registers are on.
+status_clock_name = instances[register('u_control.u_status.sticky_q[0]')][1]['CLK']
+domain = re.sub(r'^clknet_leaf_\d+_', '', status_clock_name)
+leaves = [net for net in drivers if re.fullmatch(r'clknet_leaf_\d+_' + re.escape(domain), net)]
+sticky_place = cluster_place[choice['sticky']]
+leaves.sort(key=lambda net: (distance(place(drivers[net][0]), sticky_place), net))
 
 
 lines = []
@@ -240,20 +270,17 @@ links = []
 for lane, info in enumerate(lanes):
     last = lane == LANES - 1
     result_flop, chain_flop = 'result%d' % lane, 'chain%d' % lane
-    result_clock = collections.Counter(instances[cell][1]['CLK'] for cell in info['results']).most_common(1)[0][0]
-    chain_clock = collections.Counter(instances[cell][1]['CLK'] for cell in info['chains']).most_common(1)[0][0]
     result_n = 'clamp_lane%d_result_n' % lane
     chain_n = 'clamp_lane%d_chain_n' % lane
     next_n = 'spare_c%d_hi' % choice[chain_flop] if last else 'clamp_lane%d_chain_n' % (lane + 1)
 
+    # The two flops go into one chain together, behind a result register, which changes once a period at most.
+    before, after = scan_link(cluster_place[choice[result_flop]], info['result_clock'], info['results'])
     emit('# Lane %d: result_clamp_q and chain_clamp_q' % lane)
-    take(spare(result_flop, 'nand2'), [('A', info['in_range'][0]), ('B', info['in_range'][1]),
-                                      ('Y', 'clamp_lane%d_result_d' % lane)])
-    before, after = scan_link(result_flop, result_clock, info['results'] + info['chains'])
-    take(spare(result_flop, 'dff'), [('CLK', result_clock), ('D', 'clamp_lane%d_result_d' % lane),
+    take(clusters[nand_cluster[lane]]['nand2'], [('A', info['in_range'][0]), ('B', info['in_range'][1]),
+                                                 ('Y', 'clamp_lane%d_result_d' % lane)])
+    take(spare(result_flop, 'dff'), [('CLK', info['result_clock']), ('D', 'clamp_lane%d_result_d' % lane),
                                     ('SE', pin_net(before, 'SE')), ('SI', pin_net(before, 'QN')), ('QN', result_n)])
-    move(after, 'SI', result_n)
-    links.append((spare(result_flop, 'dff'), before, after))
 
     # Load selects the result, else the flag of the lane behind; the AO22 gives the inverse.
     if last:
@@ -261,21 +288,24 @@ for lane, info in enumerate(lanes):
     take(spare(chain_flop, 'ao22'), [('A1', info['load']), ('A2', result_n), ('B1', info['load_n']),
                                      ('B2', next_n), ('Y', 'clamp_lane%d_chain_dn' % lane)])
     take(spare(chain_flop, 'inv_x1'), [('A', 'clamp_lane%d_chain_dn' % lane), ('Y', 'clamp_lane%d_chain_d' % lane)])
-    before, after = scan_link(chain_flop, chain_clock, info['chains'] + info['results'])
-    take(spare(chain_flop, 'dff'), [('CLK', chain_clock), ('D', 'clamp_lane%d_chain_d' % lane),
-                                   ('SE', pin_net(before, 'SE')), ('SI', pin_net(before, 'QN')), ('QN', chain_n)])
+    take(spare(chain_flop, 'dff'), [('CLK', info['chain_clock']), ('D', 'clamp_lane%d_chain_d' % lane),
+                                   ('SE', pin_net(before, 'SE')), ('SI', result_n), ('QN', chain_n)])
     move(after, 'SI', chain_n)
-    links.append((spare(chain_flop, 'dff'), before, after))
+    links.append((before, spare(result_flop, 'dff'), spare(chain_flop, 'dff'), after))
     emit('')
 
 # Sticky bit
 # event = lane 0's flag & (send_donor | send_access); hold_n = ~(sticky & ~capture | event);
 # sticky_d = ~hold_n & ~reset; the read takes sticky where the decoder loads the status word.
-here = cluster_place[choice['sticky']]
-reset = min(reset_nets, key=lambda net: (distance(place(drivers[net][0]), here), net))
-status_flops = [cell for cell in instances if cell.startswith('u_control.u_status.') or
-                cell.startswith('u_control.u_decoder.')]
-status_clock = instances[register('u_control.u_status.sticky_q[0]')][1]['CLK']
+reset = min(reset_nets, key=lambda net: (distance(place(drivers[net][0]), sticky_place), net))
+for status_clock in leaves:
+    try:
+        before, after = scan_link(sticky_place, status_clock, [cell for cell, pin in loads[status_clock] if pin == 'CLK'])
+        break
+    except SystemExit:
+        continue
+else:
+    fail('no leaf of %s has a chain link' % domain)
 emit('# Status: sticky_q[5] and status bit 13 of the read')
 take(spare('chain0', 'aoi21'), [('A1', send_donor_n), ('A2', send_access_n), ('B', 'clamp_lane0_chain_n'),
                                 ('Y', 'saturation_event')])
@@ -283,23 +313,27 @@ take(spare('sticky', 'inv_x1'), [('A', 'saturation_sticky_n'), ('Y', 'saturation
 take(spare('sticky', 'aoi21'), [('A1', 'saturation_sticky'), ('A2', capture_n), ('B', 'saturation_event'),
                                 ('Y', 'saturation_hold_n')])
 take(spare('sticky', 'nor2'), [('A', 'saturation_hold_n'), ('B', reset), ('Y', 'saturation_sticky_d')])
-before, after = scan_link('sticky', status_clock, status_flops)
 take(spare('sticky', 'dff'), [('CLK', status_clock), ('D', 'saturation_sticky_d'), ('SE', pin_net(before, 'SE')),
                               ('SI', pin_net(before, 'QN')), ('QN', 'saturation_sticky_n')])
 move(after, 'SI', 'saturation_sticky_n')
-links.append((spare('sticky', 'dff'), before, after))
+links.append((before, spare('sticky', 'dff'), after))
 take(spare('sticky', 'tiehi'), [('H', 'spare_c%d_hi' % choice['sticky'])])
 take(spare('sticky', 'ao22'), [('A1', status_select), ('A2', 'saturation_sticky'), ('B1', read_d),
                                ('B2', 'spare_c%d_hi' % choice['sticky']), ('Y', 'status_read_bit13')])
 move(read_register, 'D', 'status_read_bit13')
 emit('')
 
-emit('# Flops and clusters, with the distance from each flop\'s logic')
+emit('# Flops, their clusters and the distance to their clock drivers')
+clock_of = {'sticky': status_clock}
+for lane, info in enumerate(lanes):
+    clock_of['result%d' % lane] = info['result_clock']
+    clock_of['chain%d' % lane] = info['chain_clock']
 for name in flop_names:
-    emit('#   %-8s cluster %2d, %5.1f um' % (name, choice[name], distance(flops[name], cluster_place[choice[name]])))
-emit('# Scan links, spare between two flops of the same chain')
-for flop, before, after in links:
-    emit('#   %s: %s -> %s' % (flop, before, after))
+    emit('#   %-8s cluster %2d, %5.1f um' % (
+        name, choice[name], distance(place(drivers[clock_of[name]][0]), cluster_place[choice[name]])))
+emit('# Scan links')
+for link in links:
+    emit('#   ' + ' -> '.join(link))
 
 with open(output_path, 'w') as output:
     output.write('\n'.join(lines) + '\n')
