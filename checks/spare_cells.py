@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of a layout: share, reach, wiring, and whether they stand as inserted"""
+"""Spare cells of a layout: share, use, reach, wiring, and whether they stand as inserted"""
 
 import argparse
 import os
@@ -32,6 +32,43 @@ def plain(name):
 def cell_kind(master):
     """Master without its threshold suffix, such as INVx1"""
     return re.sub(r"_ASAP7_75t_\w+$", "", master)
+
+
+def tie_nets(name):
+    cluster = spare_cluster(name)
+    return {"spare_c%s_lo_a" % cluster, "spare_c%s_lo_b" % cluster}
+
+
+# Spares in use
+# A spare is used when an input sits on a net other than its cluster's tie nets, or its output drives a pin. A
+# cluster's TIELO output always drives the inputs of the cluster's spares, so it counts as used only when its net
+# reaches some other pin, such as a functional input that takes the constant. The hold-buffer and power reports
+# take the same rule from here.
+def spare_use(instance_masters, lef_pins, pin_net, nets):
+    """Each used spare with the pins that show it"""
+    used = {}
+    for name, master in instance_masters.items():
+        if not spare_cluster(name):
+            continue
+        ties = tie_nets(name)
+        evidence = []
+        for pin, direction in sorted(lef_pins[master].items()):
+            net = pin_net.get((name, pin))
+            if net is None:
+                continue
+            others = [terminal for terminal in nets[net] if terminal != (name, pin)]
+            if direction == "INPUT" and plain(net) not in ties:
+                evidence.append(pin)
+            elif direction == "OUTPUT" and master.startswith("TIELO"):
+                if any(terminal[0] == "PIN" or spare_cluster(terminal[0]) != spare_cluster(name)
+                       or lef_pins[instance_masters[terminal[0]]].get(terminal[1]) != "INPUT"
+                       for terminal in others):
+                    evidence.append(pin)
+            elif direction == "OUTPUT" and others:
+                evidence.append(pin)
+        if evidence:
+            used[name] = evidence
+    return used
 
 
 # LEF
@@ -177,34 +214,72 @@ def centre(cell, masters):
 
 
 # Checks
-def wiring_problems(layout, spares, masters):
-    """Inputs on the cluster's tie nets, outputs and the high tie driving nothing, no spare on a functional net"""
+def drivers(layout, net, masters):
+    found = []
+    for inst, pin in layout.nets[net]:
+        if inst == "PIN":
+            if layout.ports.get(pin) in ("INPUT", "INOUT"):
+                found.append((inst, pin))
+        elif masters[layout.cells[inst][0]]["pins"].get(pin) in ("OUTPUT", "INOUT"):
+            found.append((inst, pin))
+    return found
+
+
+def signal_pins(master, masters, direction):
+    return sorted(pin for pin, kind in masters[master]["pins"].items() if kind == direction)
+
+
+def unused_problems(layout, unused, masters):
+    """Every input on one of the cluster's tie nets, driven by a TIELO cell alone"""
     problems = []
-    for name in sorted(spares):
-        cluster = spare_cluster(name)
+    for name in sorted(unused):
         master = layout.cells[name][0]
-        for pin, direction in sorted(masters[master]["pins"].items()):
-            if direction not in ("INPUT", "OUTPUT"):
-                continue
+        for pin in signal_pins(master, masters, "INPUT"):
             net = layout.pin_net.get((name, pin))
             if net is None:
-                if direction == "INPUT":
-                    problems.append("%s %s unconnected" % (name, pin))
+                problems.append("%s %s unconnected" % (name, pin))
                 continue
-            others = [terminal for terminal in layout.nets[net] if terminal != (name, pin)]
-            outside = [terminal for terminal in others if terminal[0] == "PIN" or spare_cluster(terminal[0]) != cluster]
-            if outside:
-                problems.append("%s %s on functional net %s with %s %s" % (name, pin, plain(net), plain(outside[0][0]),
-                                                                            outside[0][1]))
-            elif direction == "INPUT":
-                drivers = [terminal for terminal in others
-                           if masters[layout.cells[terminal[0]][0]]["pins"].get(terminal[1]) in ("OUTPUT", "INOUT")]
-                if len(drivers) != 1 or masters[layout.cells[drivers[0][0]][0]]["class"] != "CORE TIELOW":
-                    problems.append("%s %s on %s driven by %s" % (
-                        name, pin, plain(net), ", ".join("%s %s" % driver for driver in drivers) or "nothing"))
-            elif others and masters[master]["class"] != "CORE TIELOW":
-                problems.append("%s %s drives %s %s" % (name, pin, plain(others[0][0]), others[0][1]))
+            found = drivers(layout, net, masters)
+            if len(found) != 1 or found[0][0] == "PIN" or masters[layout.cells[found[0][0]][0]]["class"] != "CORE TIELOW":
+                problems.append("%s %s on %s driven by %s" % (
+                    name, pin, plain(net), ", ".join("%s %s" % driver for driver in found) or "nothing"))
     return problems
+
+
+def used_problems(layout, used, masters):
+    """Every input on a driven net, and every output driving a net of its own"""
+    problems = []
+    held = []
+    for name in sorted(used):
+        master = layout.cells[name][0]
+        ties = tie_nets(name)
+        inputs = signal_pins(master, masters, "INPUT")
+        tied = 0
+        for pin in inputs:
+            net = layout.pin_net.get((name, pin))
+            if net is None:
+                problems.append("%s used, %s unconnected" % (name, pin))
+                continue
+            found = drivers(layout, net, masters)
+            if len(found) != 1:
+                problems.append("%s used, %s on %s driven by %s" % (
+                    name, pin, plain(net), ", ".join("%s %s" % driver for driver in found) or "nothing"))
+            if plain(net) in ties:
+                tied += 1
+                held.append("%s %s" % (name, pin))
+        for pin in signal_pins(master, masters, "OUTPUT"):
+            net = layout.pin_net.get((name, pin))
+            loads = [terminal for terminal in layout.nets[net] if terminal != (name, pin)] if net else []
+            if not loads:
+                problems.append("%s used, %s drives nothing" % (name, pin))
+                continue
+            found = drivers(layout, net, masters)
+            if len(found) != 1:
+                problems.append("%s used, %s on %s with %d drivers" % (name, pin, plain(net), len(found)))
+            # A gate whose inputs all stay low is a constant, which the cluster's tie cells give
+            if inputs and tied == len(inputs):
+                problems.append("%s used, %s drives %s with every input on its tie nets" % (name, pin, plain(net)))
+    return problems, held
 
 
 def held_problems(layout, inserted, dbu):
@@ -234,15 +309,48 @@ def held_problems(layout, inserted, dbu):
 
 
 # Planted faults
+def nearest_input(layout, masters, spare):
+    """The functional input nearest to a spare, not a clock pin, on a net of functional cells alone"""
+    spare_x, spare_y = centre(layout.cells[spare], masters)
+    best = None
+    for net, terminals in layout.nets.items():
+        if spare_cluster(net) or any(spare_cluster(inst) or inst == "PIN" for inst, _ in terminals):
+            continue
+        for inst, pin in terminals:
+            cell = layout.cells[inst]
+            if masters[cell[0]]["pins"].get(pin) != "INPUT" or pin in ("CLK", "GCLK"):
+                continue
+            x, y = centre(cell, masters)
+            distance = abs(x - spare_x) + abs(y - spare_y)
+            if best is None or distance < best[0]:
+                best = (distance, net, inst, pin)
+    return best[1:]
+
+
 def plant(path, masters, fault, spare, output_path):
-    """A copy of the DEF with one spare taken into the logic, removed, moved by three sites or resized"""
+    """A copy of the DEF with one spare untied, half taken into the logic, removed, moved or resized"""
     layout = Layout(path)
     if spare not in layout.cells:
         sys.exit("spare_cells: no %s in %s to plant into" % (spare, layout.name))
+
+    # A spare that a change has taken gives way to the nearest unused one of its kind
+    used = spare_use({name: cell[0] for name, cell in layout.cells.items()},
+                     {master: masters[master]["pins"] for master in masters}, layout.pin_net, layout.nets)
+    if spare in used:
+        kind = SPARE_NAME.match(spare).group(2)
+        here = centre(layout.cells[spare], masters)
+        others = [(sum(abs(a - b) for a, b in zip(centre(cell, masters), here)), name)
+                  for name, cell in layout.cells.items()
+                  if spare_cluster(name) and SPARE_NAME.match(name).group(2) == kind and name not in used]
+        if not others:
+            sys.exit("spare_cells: every %s spare is used" % kind)
+        spare = min(others)[1]
     with open(path) as source:
         text = source.read()
     master, _, x, y, _ = layout.cells[spare]
     line = re.compile(r"^    - %s %s .*\n" % (re.escape(spare), re.escape(master)), re.M)
+    inputs = signal_pins(master, masters, "INPUT")
+    outputs = signal_pins(master, masters, "OUTPUT")
 
     def replace(old, new):
         nonlocal text
@@ -256,31 +364,27 @@ def plant(path, masters, fault, spare, output_path):
                       text, count=1, flags=re.M)
 
     component = line.search(text).group(0)
-    if fault == "functional":
-        # The nearest input of a functional cell that is not a clock pin goes to the spare's output, and the spare's
-        # input joins the net that fed it.
-        spare_x, spare_y = centre(layout.cells[spare], masters)
-        best = None
-        for net, terminals in layout.nets.items():
-            if spare_cluster(net) or any(spare_cluster(inst) or inst == "PIN" for inst, _ in terminals):
-                continue
-            for inst, pin in terminals:
-                cell = layout.cells[inst]
-                if masters[cell[0]]["pins"].get(pin) != "INPUT" or pin in ("CLK", "GCLK"):
-                    continue
-                x, y = centre(cell, masters)
-                distance = abs(x - spare_x) + abs(y - spare_y)
-                if best is None or distance < best[0]:
-                    best = (distance, net, inst, pin)
-        _, net, inst, pin = best
-        input_pin, output_pin = [next(pin for pin, direction in masters[master]["pins"].items() if direction == kind)
-                                 for kind in ("INPUT", "OUTPUT")]
-        replace(" ( %s %s )" % (spare, input_pin), "")
-        replace("( %s %s )" % (inst, pin), "( %s %s )" % (spare, input_pin))
-        recount("NETS", 1)
-        text = re.sub(r"^(NETS \d+ ;\n)", lambda m: "%s    - %s_y ( %s %s ) ( %s %s ) + USE SIGNAL ;\n" % (
-            m.group(1), spare, spare, output_pin, inst, pin), text, count=1, flags=re.M)
-        print("planted: %s between %s and %s %s" % (spare, plain(net), plain(inst), pin))
+    if fault == "untied":
+        replace(" ( %s %s )" % (spare, inputs[0]), "")
+        print("planted: %s %s taken off its tie net and left open" % (spare, inputs[0]))
+    elif fault in ("floating", "held-low"):
+        # Every input but the last of a held-low spare joins the net of the nearest functional input. A held-low
+        # spare also takes that input onto a new net from its output, and a floating one leaves its output open.
+        net, inst, pin = nearest_input(layout, masters, spare)
+        taken = inputs if fault == "floating" else inputs[:-1]
+        for spare_pin in taken:
+            replace(" ( %s %s )" % (spare, spare_pin), "")
+        joined = "".join(" ( %s %s )" % (spare, spare_pin) for spare_pin in taken)
+        if fault == "floating":
+            replace("( %s %s )" % (inst, pin), "( %s %s )%s" % (inst, pin, joined))
+            print("planted: %s %s on %s, %s left open" % (spare, " ".join(taken), plain(net), outputs[0]))
+        else:
+            replace("( %s %s )" % (inst, pin), joined.strip())
+            recount("NETS", 1)
+            text = re.sub(r"^(NETS \d+ ;\n)", lambda m: "%s    - %s_y ( %s %s ) ( %s %s ) + USE SIGNAL ;\n" % (
+                m.group(1), spare, spare, outputs[0], inst, pin), text, count=1, flags=re.M)
+            print("planted: %s %s on %s, %s into %s %s, %s left on its tie net" % (
+                spare, " ".join(taken), plain(net), outputs[0], plain(inst), pin, inputs[-1]))
     elif fault == "removed":
         replace(component, "")
         recount("COMPONENTS", -1)
@@ -311,7 +415,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--inserted", help="DEF of the stage where the spares were inserted")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--plant", choices=["functional", "removed", "moved", "resized"])
+    parser.add_argument("--plant", choices=["untied", "floating", "held-low", "removed", "moved", "resized"])
     parser.add_argument("--spare", help="spare to plant the fault on")
     parser.add_argument("--plant-out")
     arguments = parser.parse_args()
@@ -342,11 +446,15 @@ def main():
     standard = {name: cell for name, cell in layout.cells.items()
                 if cell[1] in PLACED and cell_role(cell[0], masters) == "standard"}
     spares = {name: cell for name, cell in standard.items() if spare_cluster(name)}
-    functional = {name: cell for name, cell in standard.items() if name not in spares}
-    if not spares or not functional:
-        fail("%d spares and %d functional cells in %s" % (len(spares), len(functional), layout.name))
+    if not spares or len(spares) == len(standard):
+        fail("%d spares and %d other cells in %s" % (len(spares), len(standard) - len(spares), layout.name))
+    used = spare_use({name: cell[0] for name, cell in layout.cells.items()},
+                     {master: masters[master]["pins"] for master in masters}, layout.pin_net, layout.nets)
+    unused = sorted(name for name in spares if name not in used)
+    functional = {name: cell for name, cell in standard.items() if name not in spares or name in used}
     standard_area = sum(area(cell) for cell in standard.values())
     print("Placed standard cells are every placed instance except macros, fillers, decaps and taps, spares included.")
+    print("Functional cells are the other placed standard cells and the used spares.")
     print("%d placed standard cells, %.1f um2, in %s" % (len(standard), standard_area, layout.name))
     print()
 
@@ -354,57 +462,99 @@ def main():
     kinds = defaultdict(list)
     for name, cell in spares.items():
         kinds[cell_kind(cell[0])].append(name)
-    print("%-10s %-18s %6s %10s" % ("cell", "spares", "count", "area um2"))
+    print("%-10s %-18s %6s %10s %5s %5s" % ("cell", "spares", "count", "area um2", "used", "left"))
     for kind in sorted(kinds):
         names = sorted({SPARE_NAME.match(name).group(2) for name in kinds[kind]})
-        print("%-10s %-18s %6d %10.2f" % (kind, ", ".join(names), len(kinds[kind]),
-                                          sum(area(spares[name]) for name in kinds[kind])))
+        taken = sum(1 for name in kinds[kind] if name in used)
+        print("%-10s %-18s %6d %10.2f %5d %5d" % (kind, ", ".join(names), len(kinds[kind]),
+                                                  sum(area(spares[name]) for name in kinds[kind]), taken,
+                                                  len(kinds[kind]) - taken))
     spare_area = sum(area(cell) for cell in spares.values())
     clusters = len({spare_cluster(name) for name in spares})
     count_share = 100.0 * len(spares) / len(standard)
     area_share = 100.0 * spare_area / standard_area
-    print("%-10s %-18s %6d %10.2f" % ("total", "%d clusters" % clusters, len(spares), spare_area))
+    print("%-10s %-18s %6d %10.2f %5d %5d" % ("total", "%d clusters" % clusters, len(spares), spare_area,
+                                              len(used), len(unused)))
     print("share of the placed standard cells: %.2f%% by count, %.2f%% by area" % (count_share, area_share))
     print()
 
+    # Used spares
+    print("used spares: %d" % len(used))
+    if used:
+        order = sorted(used, key=lambda name: (cell_kind(spares[name][0]), spares[name][3], spares[name][2], name))
+        print("%-20s %-22s %8s %8s %-7s %s" % ("spare", "cell", "x um", "y um", "cluster", "pins"))
+        for name in order:
+            master, _, x, y, _ = spares[name]
+            pins = []
+            for pin in signal_pins(master, masters, "INPUT") + signal_pins(master, masters, "OUTPUT"):
+                net = layout.pin_net.get((name, pin))
+                note = " (low)" if net is not None and plain(net) in tie_nets(name) else ""
+                pins.append("%s=%s%s" % (pin, plain(net) if net else "-", note))
+            print("%-20s %-22s %8.3f %8.3f %-7s %s" % (name, master, x / layout.dbu, y / layout.dbu,
+                                                      "c" + spare_cluster(name), " ".join(pins)))
+    print()
+
     # Reach
-    # The distance from every functional cell centre to the nearest spare of each kind, Manhattan
+    # The distance from every functional cell centre to the nearest spare of each kind, Manhattan, over every spare
+    # as placed and over the spares left unused. The targets hold for the spares as placed. What a change leaves is
+    # reported beside them, because the change takes the spares nearest its own logic.
     names = sorted(functional)
     points = numpy.array([centre(functional[name], masters) for name in names]) / layout.dbu
+
+    def reach(sites):
+        if not sites:
+            return float("inf"), None
+        nearest = numpy.full(len(points), numpy.inf)
+        for site in numpy.array([centre(spares[name], masters) for name in sites]) / layout.dbu:
+            nearest = numpy.minimum(nearest, numpy.abs(points - site).sum(axis=1))
+        far = int(nearest.argmax())
+        return float(nearest[far]), far
+
+    def where(index):
+        return "%s (%.2f, %.2f)" % (plain(names[index]), *points[index]) if index is not None else "none left"
+
     problems = []
     worst = {}
-    print("%-10s %6s %9s %6s  %s" % ("cell", "spares", "reach um", "limit", "farthest functional cell, at um"))
+    worst_left = {}
+    print("%-10s %6s %9s %6s %5s %9s  %-52s %s" % ("cell", "spares", "reach um", "limit", "left", "left um",
+                                                   "farthest functional cell, at um", "farthest from those left"))
     for kind in sorted(kinds, key=lambda kind: (spare_role(spares[kinds[kind][0]][0], masters), kind)):
         role = spare_role(spares[kinds[kind][0]][0], masters)
         limit = {"logic": LOGIC_REACH, "flop": FLOP_REACH}.get(role)
-        sites = numpy.array([centre(spares[name], masters) for name in kinds[kind]]) / layout.dbu
-        nearest = numpy.full(len(points), numpy.inf)
-        for site in sites:
-            nearest = numpy.minimum(nearest, numpy.abs(points - site).sum(axis=1))
-        far = int(nearest.argmax())
-        reach = float(nearest[far])
-        print("%-10s %6d %9.1f %6s  %s (%.2f, %.2f)" % (kind, len(sites), reach, "%.0f" % limit if limit else "-",
-                                                        plain(names[far]), *points[far]))
+        left = [name for name in kinds[kind] if name not in used]
+        distance, far = reach(kinds[kind])
+        left_distance, left_far = reach(left) if len(left) < len(kinds[kind]) else (distance, far)
+        over = "*" if limit is not None and left_distance > limit else ""
+        print("%-10s %6d %9.1f %6s %5d %8.1f%1s  %-52s %s" % (
+            kind, len(kinds[kind]), distance, "%.0f" % limit if limit else "-", len(left), left_distance, over,
+            where(far), where(left_far) if left_far != far else "same"))
         if limit is not None:
-            worst[role] = max(worst.get(role, (0, "")), (reach, kind))
-            if reach > limit:
-                problems.append("%s reach %.1f um over %.0f at %s" % (kind, reach, limit, plain(names[far])))
+            worst[role] = max(worst.get(role, (0, "")), (distance, kind))
+            worst_left[role] = max(worst_left.get(role, (0, "")), (left_distance, kind))
+            if distance > limit:
+                problems.append("%s reach %.1f um over %.0f at %s" % (kind, distance, limit, plain(names[far])))
+    if any(worst_left[role][0] > {"logic": LOGIC_REACH, "flop": FLOP_REACH}[role] for role in worst_left):
+        print("* the spares left lie beyond the target from some functional cell")
     print()
 
     # Wiring and insertion
-    wiring = wiring_problems(layout, spares, masters)
-    held = held_problems(layout, inserted, layout.dbu)
-    print("wiring: %d problems, held as inserted in %s: %d problems" % (len(wiring), inserted.name, len(held)))
-    problems = held + wiring + problems
+    unused_wiring = unused_problems(layout, unused, masters)
+    used_wiring, held = used_problems(layout, used, masters)
+    inserted_problems = held_problems(layout, inserted, layout.dbu)
+    print("wiring of the unused spares: %d problems; of the used spares: %d problems, %d inputs held low on a tie net%s"
+          % (len(unused_wiring), len(used_wiring), len(held), " (%s)" % ", ".join(held[:8]) if held else ""))
+    print("held as inserted in %s: %d problems" % (inserted.name, len(inserted_problems)))
+    problems = inserted_problems + used_wiring + unused_wiring + problems
     if not SHARE_RANGE[0] <= count_share <= SHARE_RANGE[1]:
         problems.append("count share %.2f%% outside %.0f%% to %.0f%%" % (count_share, *SHARE_RANGE))
     for problem in problems:
         print("problem: " + problem)
 
-    summary = ("%d spares in %d clusters, %.2f%% of %d placed standard cells (%.2f%% of area), "
-               "reach %.1f um (%s) and %.1f um (%s), on %s" % (
-                   len(spares), clusters, count_share, len(standard), area_share, *worst.get("logic", (0, "none")),
-                   *worst.get("flop", (0, "none")), layout.name))
+    summary = ("%d spares in %d clusters, %d used, %.2f%% of %d placed standard cells (%.2f%% of area), "
+               "reach %.1f um (%s) and %.1f um (%s), of those left %.1f um (%s) and %.1f um (%s), on %s" % (
+                   len(spares), clusters, len(used), count_share, len(standard), area_share,
+                   *worst.get("logic", (0, "none")), *worst.get("flop", (0, "none")),
+                   *worst_left.get("logic", (0, "none")), *worst_left.get("flop", (0, "none")), layout.name))
     if problems:
         more = " and %d more" % (len(problems) - 3) if len(problems) > 3 else ""
         fail("; ".join(problems[:3]) + more + ": " + summary)

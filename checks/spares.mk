@@ -13,19 +13,25 @@ report-spares:
 
 # Planted faults
 # The report first runs on the unchanged final layout, where it must pass, then on scratch copies with one fault
-# each, all planted on one cluster in the middle of the lattice.
+# each, all planted on one cluster in the middle of the lattice. Where a change has taken the spare named, the
+# nearest unused spare of its kind takes the fault, and the verdict must name that one.
 SPARE_FAULTS = $(abspath $(CHECKS_BUILD))/spare_faults
 SPARE_FAULT_CLUSTER ?= spare_c21
 
+plant_spare = python3 checks/spare_cells.py $(SPARES_DEF) --lef $(MEASURE_LEFS) --plant $(1) \
+  --spare $(SPARE_FAULT_CLUSTER)_$(2) --plant-out $(SPARE_FAULTS)/$(1).def > $(SPARE_FAULTS)/$(1).plant \
+  && cat $(SPARE_FAULTS)/$(1).plant
+report_spares_on = $(MAKE) --no-print-directory report-spares CHECKS_BUILD=$(SPARE_FAULTS)/$(1) \
+  SPARES_DEF=$(SPARE_FAULTS)/$(1).def > $(SPARE_FAULTS)/$(1).log 2>&1
+planted_spare = $$(sed -n 's/^planted: \([^ ]*\) .*/\1/p' $(SPARE_FAULTS)/$(1).plant)
+
 define expect_spare_failure
-	@python3 checks/spare_cells.py $(SPARES_DEF) --lef $(MEASURE_LEFS) --plant $(1) \
-	  --spare $(SPARE_FAULT_CLUSTER)_$(2) --plant-out $(SPARE_FAULTS)/$(1).def
-	@if $(MAKE) --no-print-directory report-spares CHECKS_BUILD=$(SPARE_FAULTS)/$(1) \
-	    SPARES_DEF=$(SPARE_FAULTS)/$(1).def > $(SPARE_FAULTS)/$(1).log 2>&1; then \
+	@$(call plant_spare,$(1),$(2))
+	@if $(call report_spares_on,$(1)); then \
 	  echo "$(1): fault not caught, see $(SPARE_FAULTS)/$(1).log"; exit 1; \
 	fi
-	@grep -q -E '^spare_cells: FAIL .*$(SPARE_FAULT_CLUSTER)_$(2) $(3)' $(SPARE_FAULTS)/$(1).log \
-	  || { echo "$(1): no verdict naming '$(SPARE_FAULT_CLUSTER)_$(2) $(3)'"; exit 1; }
+	@spare=$(call planted_spare,$(1)); test -n "$$spare" && grep -q -E "^spare_cells: FAIL .*$$spare $(3)" \
+	  $(SPARE_FAULTS)/$(1).log || { echo "$(1): no verdict naming '$$spare $(3)'"; exit 1; }
 	@echo "$(1) caught the fault: $$(grep -E '^spare_cells: FAIL' $(SPARE_FAULTS)/$(1).log | tail -1)"
 endef
 
@@ -36,8 +42,21 @@ check-spare-faults:
 	@echo "spare_cells: the unchanged layout"
 	@$(MAKE) --no-print-directory report-spares CHECKS_BUILD=$(SPARE_FAULTS)/unchanged
 
-	@echo "spare_cells: a spare buffer taken into the logic, between a functional net and its nearest load"
-	$(call expect_spare_failure,functional,buf_x2,A on functional net)
+	@echo "spare_cells: an unused inverter's input taken off its tie net and left open"
+	$(call expect_spare_failure,untied,inv_x1,A unconnected)
+
+	@echo "spare_cells: a NAND's inputs on a functional net and its output left open, so it is used and drives nothing"
+	$(call expect_spare_failure,floating,nand2,used, Y drives nothing)
+
+	@echo "spare_cells: an AOI21 taken into the logic with B left on its tie net, which is a constant 0 and passes"
+	@$(call plant_spare,held-low,aoi21)
+	@$(call report_spares_on,held-low) || { echo "held-low: the report failed, see $(SPARE_FAULTS)/held-low.log"; exit 1; }
+	@spare=$(call planted_spare,held-low); \
+	  grep -q -E "^$$spare +AOI21x1_\S+ .* B=spare_c[0-9]+_lo_[ab] \(low\) Y=$${spare}_y$$" \
+	    $(SPARE_FAULTS)/held-low/spare_cells.log \
+	  && grep -q -E "^spare_cells: PASS .* [1-9][0-9]* used" $(SPARE_FAULTS)/held-low.log \
+	  || { echo "held-low: $$spare not listed as used with B held low"; exit 1; }
+	@echo "held-low passed with the AOI21 listed as used: $$(grep -E '^spare_cells: PASS' $(SPARE_FAULTS)/held-low.log)"
 
 	@echo "spare_cells: a spare NAND removed"
 	$(call expect_spare_failure,removed,nand2,removed)
