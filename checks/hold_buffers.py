@@ -7,6 +7,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from spare_cells import spare_use
+
 HOLD_NAME = re.compile(r"^(hold\d+|eco_hold_\d+)$")
 
 CLASSES = ["scan link", "input port", "SRAM input", "output port", "functional register path", "other"]
@@ -30,6 +32,13 @@ SPARE_KINDS = [kind for row in SPARE_ROWS for kind in row]
 
 def is_spare(name):
     return plain(name).startswith("spare_")
+
+
+def used_spares(netlist):
+    """Spares that a change has taken into the logic, which count as functional cells"""
+    layout = netlist.layout
+    return set(spare_use(layout.masters, {master: netlist.lef[master]["pins"] for master in netlist.lef},
+                         netlist.pin_net, layout.nets))
 
 
 # Layout
@@ -381,14 +390,14 @@ def classify(driver, loads):
     return "other"
 
 
-def scan_links(netlist):
+def scan_links(netlist, used):
     """Every SI pin of a scan flop traced back to a QN, in both views, and the links that pass hold buffers"""
     links = Counter()
     for (inst, pin), net in netlist.pin_net.items():
         if pin != "SI" or not netlist.master(inst).startswith("SDFH"):
             continue
-        # Spare flops have SI tied low and stay off the chains
-        if is_spare(inst):
+        # Unused spare flops have SI tied low and stay off the chains
+        if is_spare(inst) and inst not in used:
             links["spare"] += 1
             continue
         drivers = netlist.drivers[net]
@@ -408,10 +417,10 @@ def scan_links(netlist):
 
 
 # Spares
-def spare_cells(netlist, chains):
-    """Spare cells by kind, and the spares that are named or classed as hold buffers"""
+def spare_cells(netlist, used):
+    """Unused and used spare cells by kind, and the cells on spare tie nets that carry a hold buffer's name"""
     layout = netlist.layout
-    kinds = Counter()
+    kinds = {"unused": Counter(), "used": Counter()}
     clusters = set()
     unknown = []
     for inst in layout.masters:
@@ -420,7 +429,7 @@ def spare_cells(netlist, chains):
         match = SPARE_NAME.match(plain(inst))
         if match is not None and match.group(2) in SPARE_KINDS:
             clusters.add(match.group(1))
-            kinds[match.group(2)] += 1
+            kinds["used" if inst in used else "unused"][match.group(2)] += 1
         else:
             unknown.append(plain(inst))
 
@@ -430,14 +439,6 @@ def spare_cells(netlist, chains):
         if SPARE_TIE_NET.match(plain(net)):
             hold_spares.extend("%s on %s named as a hold buffer" % (plain(inst), plain(net))
                                for inst, _ in terminals if is_hold_buffer(inst))
-
-    # Spares wired into a chain of hold buffers
-    for inst in chains.buffers:
-        driver = chains.driver.get(inst)
-        if driver is not None and is_spare(driver[0]):
-            hold_spares.append("%s drives the hold chain at %s" % (plain(driver[0]), plain(inst)))
-        hold_spares.extend("%s %s loads the hold chain at %s" % (plain(load[0]), load[1], plain(inst))
-                           for load in chains.own_loads.get(inst, []) if is_spare(load[0]))
     return kinds, len(clusters), sorted(unknown), sorted(hold_spares)
 
 
@@ -500,13 +501,31 @@ def net_statement(text, net):
     return match.start(), match.end()
 
 
+def edit_net(text, net, old, new):
+    start, end = net_statement(text, net)
+    statement = text[start:end]
+    if old not in statement:
+        sys.exit("hold_buffers: %s not on net %s" % (old, plain(net)))
+    return text[:start] + statement.replace(old, new, 1) + text[end:]
+
+
+def add_net(text, name, terminals):
+    added = "    - %s %s + USE SIGNAL ;\n" % (name, " ".join("( %s %s )" % terminal for terminal in terminals))
+    return re.sub(r"^NETS (\d+) ;\n", lambda m: "NETS %d ;\n%s" % (int(m.group(1)) + 1, added), text, count=1,
+                  flags=re.M)
+
+
 def plant_spare(layout_path, masters, fault, output_path):
-    """A copy of the DEF with a spare buffer named as a hold buffer, or spliced in ahead of a chain of them"""
+    """A copy of the DEF with a spare buffer named as a hold buffer or spliced in ahead of a chain of them, or a
+    spare flop stitched into a scan link"""
     layout = Layout(layout_path)
     netlist = Netlist(layout, masters)
-    candidates = sorted(inst for inst in layout.masters if is_spare(inst) and plain(inst).endswith("_buf_x2"))
+    used = used_spares(netlist)
+    kind = "_dff" if fault == "spare-link" else "_buf_x2"
+    candidates = sorted(inst for inst in layout.masters
+                        if is_spare(inst) and plain(inst).endswith(kind) and inst not in used)
     if not candidates:
-        sys.exit("hold_buffers: no spare buffer to plant")
+        sys.exit("hold_buffers: no unused spare%s to plant" % kind)
     spare = candidates[0]
     with open(layout_path) as source:
         text = source.read()
@@ -518,7 +537,7 @@ def plant_spare(layout_path, masters, fault, output_path):
         if count < 2:
             sys.exit("hold_buffers: %s found %d times in the DEF" % (spare, count))
         message = "planted %s in place of %s, its input still on the spare tie net" % (buffer, plain(spare))
-    else:
+    elif fault == "spare-chain":
         # The first chain by name whose head has a single driver that is not a hold buffer
         chains = Chains(netlist)
         heads = [inst for inst in chains.buffers if inst in chains.driver and inst not in chains.untraced]
@@ -528,23 +547,38 @@ def plant_spare(layout_path, masters, fault, output_path):
         head_pin = netlist.signal_pins(head, "INPUT")[0]
         spare_in = netlist.signal_pins(spare, "INPUT")[0]
         spare_out = netlist.signal_pins(spare, "OUTPUT")[0]
-        tie_net = netlist.pin_net[(spare, spare_in)]
-        new_net = plain(spare) + "_net"
 
         # The spare's input leaves its tie net for the head's input net, and the spare drives the head
-        for net, old, new in ((tie_net, "( %s %s )" % (spare, spare_in), ""),
-                              (netlist.input_net(head), "( %s %s )" % (head, head_pin),
-                               "( %s %s )" % (spare, spare_in))):
-            start, end = net_statement(text, net)
-            statement = text[start:end]
-            if old not in statement:
-                sys.exit("hold_buffers: %s not on net %s" % (old, plain(net)))
-            text = text[:start] + statement.replace(old, new, 1) + text[end:]
-        added = "    - %s ( %s %s ) ( %s %s ) + USE SIGNAL ;\n" % (new_net, spare, spare_out, head, head_pin)
-        text = re.sub(r"^NETS (\d+) ;\n", lambda m: "NETS %d ;\n%s" % (int(m.group(1)) + 1, added),
-                      text, count=1, flags=re.M)
+        text = edit_net(text, netlist.pin_net[(spare, spare_in)], "( %s %s )" % (spare, spare_in), "")
+        text = edit_net(text, netlist.input_net(head), "( %s %s )" % (head, head_pin), "( %s %s )" % (spare, spare_in))
+        text = add_net(text, plain(spare) + "_net", [(spare, spare_out), (head, head_pin)])
         message = "planted %s ahead of hold buffer %s, on %s" % (plain(spare), plain(head),
                                                                    plain(netlist.input_net(head)))
+    else:
+        # The first bare scan link by name gets the spare flop between its QN and SI, clocked and enabled like the
+        # flop that drives it. D stays on the tie net.
+        link = None
+        for net in sorted(netlist.drivers):
+            drivers = netlist.drivers[net]
+            loads = netlist.loads[net]
+            scan_inputs = [load for load in loads if load_kind(netlist, load) == "SI"]
+            if (len(drivers) == 1 and netlist.master(drivers[0][0]).startswith("SDFH") and drivers[0][1] == "QN"
+                    and not is_spare(drivers[0][0]) and len(scan_inputs) == 1
+                    and not any(is_hold_buffer(load[0]) for load in loads)):
+                link = (net, drivers[0][0], scan_inputs[0])
+                break
+        if link is None:
+            sys.exit("hold_buffers: no bare scan link to stitch a spare flop into")
+        net, flop, load = link
+        for pin in ("SI", "SE", "CLK"):
+            text = edit_net(text, netlist.pin_net[(spare, pin)], "( %s %s )" % (spare, pin), "")
+        text = edit_net(text, net, "( %s %s )" % load, "( %s SI )" % spare)
+        for pin in ("SE", "CLK"):
+            text = edit_net(text, netlist.pin_net[(flop, pin)], "( %s %s )" % (flop, pin),
+                            "( %s %s ) ( %s %s )" % (flop, pin, spare, pin))
+        text = add_net(text, plain(spare) + "_qn", [(spare, "QN"), load])
+        message = "planted %s between %s QN and %s SI, on the clock net %s" % (
+            plain(spare), plain(flop), plain(load[0]), plain(netlist.pin_net[(flop, "CLK")]))
     with open(output_path, "w") as output:
         output.write(text)
     print(message)
@@ -561,7 +595,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limit", type=int)
-    parser.add_argument("--plant", choices=["scan-link", "dangling", "spare-named", "spare-chain"])
+    parser.add_argument("--plant", choices=["scan-link", "dangling", "spare-named", "spare-chain", "spare-link"])
     parser.add_argument("--plant-out")
     arguments = parser.parse_args()
 
@@ -587,6 +621,7 @@ def main():
         fail("%d cells with no LEF, such as %s, in %s" % (len(netlist.unknown_cells), netlist.unknown_cells[0],
                                                          layout_name))
     chains = Chains(netlist)
+    used = used_spares(netlist)
 
     counts = Counter()
     mixed = Counter()
@@ -627,12 +662,15 @@ def main():
         print("%-26s %8d %7d %8d %7d" % (name, *row))
     print("%-26s %8d" % ("untraced", len(chains.untraced)))
 
-    # Spares stand apart from every class above
-    kinds, clusters, unknown_kinds, hold_spares = spare_cells(netlist, chains)
-    spares = sum(kinds.values()) + len(unknown_kinds)
+    # Unused spares stand apart from every class above. Used ones are functional cells like any other.
+    kinds, clusters, unknown_kinds, hold_spares = spare_cells(netlist, used)
+    spares = sum(kinds["unused"].values()) + len(unknown_kinds)
+    taken = sum(kinds["used"].values())
     print("%-26s %8d in %d clusters, none of them counted above" % ("spares", spares, clusters))
     for row in SPARE_ROWS:
-        print("%-26s %s" % ("", ", ".join("%s %d" % (kind, kinds[kind]) for kind in row)))
+        print("%-26s %s" % ("", ", ".join("%s %d" % (kind, kinds["unused"][kind]) for kind in row)))
+    print("%-26s %8d, among the functional cells%s" % ("used spares", taken, ": " + ", ".join(
+        "%s %d" % (kind, kinds["used"][kind]) for kind in SPARE_KINDS if kinds["used"][kind]) if taken else ""))
     print()
     for view in ("strict", "wide"):
         classes = ", ".join("%d %s" % (mixed[view, name], name) for name in CLASSES if mixed[view, name])
@@ -640,11 +678,11 @@ def main():
                                                           " (%s)" % classes if classes else ""))
     print("chain lengths: " + ", ".join("%d of %d" % (count, length) for length, count in sorted(lengths.items())))
 
-    links = scan_links(netlist)
+    links = scan_links(netlist, used)
     print("scan links, strict: %d QN to SI, %d with hold buffers" % (links["strict"],
                                                                      links["strict with hold buffers"]))
     print("scan links, wide: %d QN to SI, %d with hold buffers" % (links["wide"], links["wide with hold buffers"]))
-    print("SI pins fed from input ports %d, from logic %d, untraced %d, of spare flops %d" % (
+    print("SI pins fed from input ports %d, from logic %d, untraced %d, of unused spare flops %d" % (
         links["from ports"], links["from logic"], links["untraced"], links["spare"]))
 
     for inst, reason in sorted(chains.untraced.items())[:20]:
@@ -663,8 +701,8 @@ def main():
         problems.append("%d untraced, %s %s" % (len(chains.untraced), plain(first), chains.untraced[first]))
     if total > arguments.limit:
         problems.append("%d over the limit of %d" % (total, arguments.limit))
-    summary = "%d hold buffers (limit %d), %d on scan links, %d spares apart, on %s" % (
-        total, arguments.limit, counts["strict", "buffers", "scan link"], spares, layout_name)
+    summary = "%d hold buffers (limit %d), %d on scan links, %d spares apart and %d used, on %s" % (
+        total, arguments.limit, counts["strict", "buffers", "scan link"], spares, taken, layout_name)
     if problems:
         fail("; ".join(problems) + ": " + summary)
     print("hold_buffers: PASS " + summary)

@@ -48,6 +48,22 @@ endef
 scan_link_figures = sed -n -e 's/^scan link  *//p' \
   -e 's/^scan links, [a-z]*: \([0-9]*\) QN to SI, \([0-9]*\) with hold buffers/\1 \2/p' $(1) | tr -s ' ' '\n'
 
+# A planted use of a spare must pass and move the figures below by the given steps, in this order: hold buffers,
+# used spares, scan links strict and wide, and SI pins of unused spare flops
+spare_use_figures = sed -n -e 's/^\([0-9]*\) hold buffers in .*/\1/p' -e 's/^used spares  *\([0-9]*\).*/\1/p' \
+  -e 's/^scan links, [a-z]*: \([0-9]*\) QN to SI.*/\1/p' -e 's/.* of unused spare flops \([0-9]*\)$$/\1/p' $(1)
+
+define expect_measure_use
+	@$(MAKE) --no-print-directory report-hold-buffers CHECKS_BUILD=$(MEASURE_FAULTS)/$(1) \
+	  MEASURE_DEF=$(MEASURE_FAULTS)/$(1).def HOLD_BUFFER_LIMIT=$(NO_LIMIT) > $(MEASURE_FAULTS)/$(1).log 2>&1 \
+	  || { echo "$(1): the report failed, see $(MEASURE_FAULTS)/$(1).log"; exit 1; }
+	@paste <($(call spare_use_figures,$(MEASURE_FAULTS)/unchanged/hold_buffers.log)) \
+	  <($(call spare_use_figures,$(MEASURE_FAULTS)/$(1)/hold_buffers.log)) \
+	  | awk -v expected="$(2)" '{change = change " " $$2 - $$1} \
+	    END {print "$(1): hold buffers, used spares, scan links strict and wide, SI of unused spare flops changed by" \
+	      change ", expected" " " expected; exit substr(change " ", 2, length(expected) + 1) != expected " "}'
+endef
+
 # Any combinational cell with a plain name, spares left out, whose power is far below the 0.01 mW that the sum can see
 DROPPED_INSTANCE = $(shell awk -F'\t' '$$2 ~ /^INVx1_/ && $$1 ~ /^[A-Za-z0-9_]+$$/ && $$1 !~ /^spare_/ {print $$1; exit}' \
   $(MEASURE_POWER_TSV))
@@ -83,11 +99,15 @@ check-measure-faults:
 	$(call expect_measure_failure,spare_named,report-hold-buffers,MEASURE_DEF=$(MEASURE_FAULTS)/spare_named.def \
 	  HOLD_BUFFER_LIMIT=$(NO_LIMIT),spares named or classed as hold buffers. hold[0-9]+ on spare_c[0-9]+_lo_a named)
 
-	@echo "hold_buffers: a spare buffer spliced in ahead of a chain of hold buffers"
+	@echo "hold_buffers: a spare buffer taken in ahead of a chain of hold buffers, which is a functional cell and passes"
 	@python3 checks/hold_buffers.py $(MEASURE_DEF) --lef $(MEASURE_LEFS) --plant spare-chain \
 	  --plant-out $(MEASURE_FAULTS)/spare_chain.def
-	$(call expect_measure_failure,spare_chain,report-hold-buffers,MEASURE_DEF=$(MEASURE_FAULTS)/spare_chain.def \
-	  HOLD_BUFFER_LIMIT=$(NO_LIMIT),spares named or classed as hold buffers. spare_c[0-9]+_buf_x2 drives the hold chain)
+	$(call expect_measure_use,spare_chain,0 1)
+
+	@echo "hold_buffers: a spare flop stitched into a scan link, which must count as one more link and passes"
+	@python3 checks/hold_buffers.py $(MEASURE_DEF) --lef $(MEASURE_LEFS) --plant spare-link \
+	  --plant-out $(MEASURE_FAULTS)/spare_link.def
+	$(call expect_measure_use,spare_link,0 1 1 1 -1)
 
 	@echo "power_groups: the unchanged inputs"
 	@$(MAKE) --no-print-directory report-power CHECKS_BUILD=$(MEASURE_FAULTS)/power
@@ -105,9 +125,10 @@ check-measure-faults:
 	$(call expect_measure_failure,cut_line,report-power,MEASURE_POWER_TSV=$(MEASURE_FAULTS)/cut.tsv \
 	  MEASURE_SS_LEAKAGE=$(MEASURE_FAULTS)/power/ss_leakage.txt,line 1000 of cut.tsv cannot be parsed)
 
-	@echo "power_groups: a spare flop with internal power in the SS leakage report, as if its tie net toggled"
-	awk '!done && $$5 ~ /^spare_c[0-9]+_dff$$/ {$$1 = "1.000000e-06"; done = 1} {print}' \
-	  $(MEASURE_FAULTS)/power/ss_leakage.txt > $(MEASURE_FAULTS)/toggling.txt
+	@echo "power_groups: an unused spare flop with internal power in the SS leakage report, as if its tie net toggled"
+	@python3 checks/power_groups.py $(MEASURE_DEF) $(MEASURE_POWER_TSV) $(MEASURE_REPORT_JSON) --lef $(MEASURE_LEFS) \
+	  --config $(MEASURE_CONFIG) --ss-leakage $(MEASURE_FAULTS)/power/ss_leakage.txt \
+	  --plant-toggling $(MEASURE_FAULTS)/toggling.txt
 	! cmp -s $(MEASURE_FAULTS)/power/ss_leakage.txt $(MEASURE_FAULTS)/toggling.txt
 	$(call expect_measure_failure,toggling,report-power,MEASURE_SS_LEAKAGE=$(MEASURE_FAULTS)/toggling.txt,\
 	  spares toggle in the SS leakage session. such as spare_c[0-9]+_dff)

@@ -11,7 +11,7 @@ import sys
 import tomllib
 from collections import defaultdict
 
-from hold_buffers import Layout, Netlist, is_hold_buffer, is_spare, plain, read_lef
+from hold_buffers import Layout, Netlist, is_hold_buffer, is_spare, plain, read_lef, used_spares
 
 GROUPS = ["clock tree", "registers", "clock gates", "hold buffers", "spares", "combinational"]
 COLUMNS = ["internal_w", "switching_w", "leakage_w", "total_w"]
@@ -52,14 +52,15 @@ def clock_tree(netlist):
     return ports, tree, reached
 
 
-def group_of(netlist, inst, tree):
+def group_of(netlist, inst, tree, used):
     master = netlist.master(inst)
     kind = netlist.lef.get(master, {}).get("class", "")
     if master.startswith(("FILLER", "DECAP", "TAPCELL")) or kind in ("CORE SPACER", "CORE WELLTAP"):
         return "physical"
     if kind.startswith("BLOCK"):
         return "macros"
-    if is_spare(inst):
+    # A spare that a change has taken joins the group of its function
+    if is_spare(inst) and inst not in used:
         return "spares"
     if master.startswith("ICG"):
         return "clock gates"
@@ -128,6 +129,28 @@ def macro_budgets(config_path):
     return budgets
 
 
+def plant_toggling(def_path, masters, ss_path, output_path):
+    """A copy of the SS report with internal power on the first unused spare flop, as if its tie nets toggled"""
+    netlist = Netlist(Layout(def_path), masters)
+    used = used_spares(netlist)
+    flops = sorted(plain(inst) for inst in netlist.layout.masters
+                   if is_spare(inst) and inst not in used and re.search(r"_dff$", inst))
+    if not flops:
+        sys.exit("power_groups: no unused spare flop to plant on")
+    with open(ss_path) as source:
+        lines = source.readlines()
+    for index, line in enumerate(lines):
+        words = line.split()
+        if len(words) == 5 and plain(words[4]) == flops[0]:
+            lines[index] = line.replace(words[0], "1.000000e-06", 1)
+            break
+    else:
+        sys.exit("power_groups: %s not in %s" % (flops[0], ss_path))
+    with open(output_path, "w") as output:
+        output.writelines(lines)
+    print("planted internal power on %s" % flops[0])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -136,7 +159,12 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--ss-leakage")
+    parser.add_argument("--plant-toggling", metavar="OUTPUT", help="copy of the SS report with one spare flop toggling")
     arguments = parser.parse_args()
+
+    if arguments.plant_toggling:
+        plant_toggling(arguments.def_file, read_lef(arguments.lef), arguments.ss_leakage, arguments.plant_toggling)
+        return
 
     layout_name = os.path.basename(arguments.def_file)
     try:
@@ -186,11 +214,12 @@ def main():
             len(renamed), os.path.basename(arguments.power_tsv), " ".join(renamed[:5])))
 
     ports, tree, clock_nets = clock_tree(netlist)
+    used = used_spares(netlist)
     sums = defaultdict(lambda: [0.0] * 5)
     cells = defaultdict(int)
     groups = {}
     for name, inst in instances.items():
-        group = group_of(netlist, inst, tree)
+        group = group_of(netlist, inst, tree, used)
         groups[name] = group
         cells[group] += 1
         if name in rows:
@@ -204,7 +233,7 @@ def main():
         if unmeasured:
             problems.append("%d instances with no SS leakage, such as %s" % (len(unmeasured), unmeasured[0]))
 
-        # Every input of a spare hangs on a tie net, so power beyond leakage means the ties were left toggling
+        # Every input of an unused spare hangs on a tie net, so power beyond leakage means the ties were left toggling
         toggling = sorted(name for name, group in groups.items()
                           if group == "spares" and name in ss_power and any(ss_power[name][:2]))
         if toggling:
@@ -247,16 +276,22 @@ def main():
         figures.get("leakage_power_mw", float("nan")), power_mw))
     spare_leakage = "%.2f uW, %s of the standard cells' %.4f mW" % (
         sums["spares"][4] * 1e3, share(sums["spares"][4], standard[4]), standard[4]) if ss_leakage is not None else "-"
-    print("spares: %d cells, %.2f uW at TT, %s of the standard cells' %.4f mW; SS leakage %s" % (
+    print("spares: %d unused cells, %.2f uW at TT, %s of the standard cells' %.4f mW; SS leakage %s" % (
         cells["spares"], sums["spares"][3] * 1e3, share(sums["spares"][3], standard[3]), standard[3], spare_leakage))
+    taken = defaultdict(int)
+    for inst in used:
+        taken[groups[plain(inst)]] += 1
+    print("used spares: %d, in the groups of their function%s" % (len(used), ": " + ", ".join(
+        "%s %d" % (group, taken[group]) for group in GROUPS if taken[group]) if used else ""))
     print("groups %.4f mW with the macro budget, %+.4f mW from power_mw (limit %.2f)" % (total_mw, difference,
                                                                                         TOLERANCE_MW))
 
     if abs(difference) > TOLERANCE_MW:
         problems.append("groups sum to %.4f mW, %+.4f mW from power_mw %.4f" % (total_mw, difference, power_mw))
-    summary = ("standard cells %.3f mW, hold buffers %.3f mW, spares %.3f mW, of %.3f mW at TT, groups %+.4f mW "
-               "from power_mw, on %s" % (standard[3], sums["hold buffers"][3], sums["spares"][3], power_mw,
-                                         difference, layout_name))
+    summary = ("standard cells %.3f mW, hold buffers %.3f mW, %d unused spares %.3f mW, %d used spares in their "
+               "groups, of %.3f mW at TT, groups %+.4f mW from power_mw, on %s" % (
+                   standard[3], sums["hold buffers"][3], cells["spares"], sums["spares"][3], len(used), power_mw,
+                   difference, layout_name))
     if problems:
         fail("; ".join(problems) + ": " + summary)
     print("power_groups: PASS " + summary)

@@ -12,8 +12,9 @@ read_def $::env(CHECK_DEF)
 
 # Spare tie outputs held constant
 # The default activity would toggle the spares' tie nets like any other net, and weight the spares' leakage over
-# every input state instead of the one they hold. The functional tie cells keep the default activity, so that the
-# other groups are measured as before.
+# every input state instead of the one they hold. A spare tie cell that a change has taken is held as well, because
+# its net still reaches the unused spares of its cluster. The functional tie cells keep the default activity, so
+# that the other groups are measured as before.
 set ties 0
 foreach cell [get_cells -quiet spare_*] {
   set master [get_property $cell ref_name]
