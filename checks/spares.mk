@@ -1,11 +1,16 @@
-# Spare cell report of a finished layout (needs checks/checks.mk and checks/measure.mk)
+# Spare cell and metal layer reports of a finished layout (needs checks/checks.mk and checks/measure.mk)
 
 # Inputs
 # The final layout and the placement stage where the spares were inserted, unless given on the command line
 SPARES_DEF ?= $(CHECKS_FLOW)/final.def
 SPARES_INSERTED_DEF ?= $(CHECKS_FLOW)/results/asap7/$(TOP)/base/3_1_place_gp_skip_io.def
 
-.PHONY: report-spares check-spare-faults
+# The metal-only change, against the layout it started from
+LAYERS_BASE_DEF ?= $(CHECKS_FLOW)/base.def
+LAYERS_DEF ?= $(CHECKS_FLOW)/final.def
+LAYERS_TECH_LEF ?= $(KIT_LEF)/asap7_tech_1x_201209.lef
+
+.PHONY: report-spares check-spare-faults report-layers check-layer-faults
 
 report-spares:
 	$(call run_check,spare_cells,python3 checks/spare_cells.py $(SPARES_DEF) --inserted $(SPARES_INSERTED_DEF) \
@@ -67,3 +72,39 @@ check-spare-faults:
 	@echo "spare_cells: a spare inverter resized to the next drive strength"
 	$(call expect_spare_failure,resized,inv_x1,resized from INVx1_ASAP7_75t_[A-Z]+ to INVx2)
 	@echo "every planted fault of the spare cell report was caught"
+
+# Layers of a metal-only change
+# Both layouts are needed, so the report fails until the ECO stage has written base.def.
+report-layers:
+	$(call run_check,metal_layers,python3 checks/metal_layers.py $(LAYERS_BASE_DEF) $(LAYERS_DEF) \
+	  --tech-lef $(LAYERS_TECH_LEF) --lef $(MEASURE_LEFS) --out $(abspath $(CHECKS_BUILD)))
+
+LAYER_FAULTS = $(abspath $(CHECKS_BUILD))/layer_faults
+
+define expect_layer_failure
+	@python3 checks/metal_layers.py $(LAYERS_BASE_DEF) $(LAYERS_DEF) --tech-lef $(LAYERS_TECH_LEF) --plant $(1) \
+	  --plant-out $(LAYER_FAULTS)/$(1).def
+	@if $(MAKE) --no-print-directory report-layers CHECKS_BUILD=$(LAYER_FAULTS)/$(1) LAYERS_DEF=$(LAYER_FAULTS)/$(1).def \
+	    > $(LAYER_FAULTS)/$(1).log 2>&1; then \
+	  echo "$(1): fault not caught, see $(LAYER_FAULTS)/$(1).log"; exit 1; \
+	fi
+	@grep -q -E '^metal_layers: FAIL .*$(2)' $(LAYER_FAULTS)/$(1).log || { echo "$(1): no verdict naming '$(2)'"; exit 1; }
+	@echo "$(1) caught the fault: $$(grep -E '^metal_layers: FAIL' $(LAYER_FAULTS)/$(1).log | tail -1)"
+endef
+
+check-layer-faults:
+	rm -rf $(LAYER_FAULTS)
+	mkdir -p $(LAYER_FAULTS)
+
+	@echo "metal_layers: the unchanged layouts"
+	@$(MAKE) --no-print-directory report-layers CHECKS_BUILD=$(LAYER_FAULTS)/unchanged
+
+	@echo "metal_layers: a filler moved by one site in the changed layout"
+	$(call expect_layer_failure,filler-moved,1 components differ. FILLER[^ ]* moved from)
+
+	@echo "metal_layers: a via down to V0 added under a V1 via"
+	$(call expect_layer_failure,v0-via,V0 changed. below M1)
+
+	@echo "metal_layers: the changed layout cut off in the middle of its nets"
+	$(call expect_layer_failure,truncated,cannot parse: NETS in truncated.def has no END NETS)
+	@echo "every planted fault of the layer report was caught"
