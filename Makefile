@@ -141,9 +141,9 @@ signoff: metal synth
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/signoff.log || status=1; \
 	$(MAKE) -k checks CHECKS_SPEF=$(FLOW_WORK)/final.spef || status=1; \
 	$(MAKE) -k report-hold-buffers report-power || status=1; \
-	$(MAKE) -k report-spares || status=1; \
+	$(MAKE) -k report-spares report-layers || status=1; \
 	$(MAKE) check-faults check-measure-faults || status=1; \
-	$(MAKE) check-spare-faults || status=1; \
+	$(MAKE) check-spare-faults check-layer-faults || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-derates check-derates-faults || status=1; \
 	$(MAKE) check-views check-views-faults || status=1; \
