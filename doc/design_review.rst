@@ -408,3 +408,38 @@ silicon. The finding was shown on release 1.2 before anything was changed.
        its four planted faults. SIGNOFF PASS with every target of release
        1.2 held. The metal-only trial is in r12.
 
+
+Release 1.4 review
+==================
+
+Release 1.3 was read again for what a field team needs once the repeater is
+deployed. The finding was shown on release 1.3's RTL before anything was
+changed: the new bench run ``+test=saturation`` fails on it with
+``SATURATION read as 0, expected 1`` in each of its clamping cases (r14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, state
+   * - F12
+     - medium
+     - A configuration with shift 0 and full-scale weights and inputs: every
+       lane clamps its outputs to -2048 or 2047 and the beams distort, but
+       no status bit says so, and the host can't tell that its shift is too
+       small.
+     - Sticky status bit 13, ``SATURATION``, set when a clamped sample leaves
+       on a tx bus (specification, Clamped samples). Each lane registers a
+       clamp flag beside its result, and a second flag moves down the output
+       chain with the sample. The change is made in metal only, from 48
+       spare cells of release 1.3, on its base layers
+       (``flow/metal_eco.tcl``, ``flow/saturation_change.py``).
+     - Bench run ``+test=saturation`` (I and Q, lanes 0 and 7, full scale
+       without clamping, periods not forwarded, read and reset clears, both
+       sides of the stated capture cycle). Record r14: SIGNOFF PASS with
+       ``[frozen]`` keeping base layers, pins and outline, and ``equiv`` and
+       ``rtl`` against the changed RTL. Release run r15.
