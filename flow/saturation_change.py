@@ -214,6 +214,17 @@ def spare(flop, kind):
     return clusters[choice[flop]][kind]
 
 
+# Scan enable is static in operation, and any leaf of its tree serves: each new flop takes the nearest one.
+enable_leaves = sorted(net for net in drivers if re.fullmatch(r'scan_enable_leaf_\d+_net', net))
+if not enable_leaves:
+    fail('no scan_enable leaf nets in the netlist')
+
+
+def enable_leaf(flop):
+    here = cluster_place[choice[flop]]
+    return min(enable_leaves, key=lambda net: (distance(place(drivers[net][0]), here), net))
+
+
 # Scan: a new flop goes into a chain after a flop of the given leaf clock net, nearest first, whose output feeds
 # exactly one scan input directly. Synchronizer stages are left alone.
 def scan_link(here, clock_net, candidates):
@@ -280,7 +291,7 @@ for lane, info in enumerate(lanes):
     take(clusters[nand_cluster[lane]]['nand2'], [('A', info['in_range'][0]), ('B', info['in_range'][1]),
                                                  ('Y', 'clamp_lane%d_result_d' % lane)])
     take(spare(result_flop, 'dff'), [('CLK', info['result_clock']), ('D', 'clamp_lane%d_result_d' % lane),
-                                    ('SE', pin_net(before, 'SE')), ('SI', pin_net(before, 'QN')), ('QN', result_n)])
+                                    ('SE', enable_leaf(result_flop)), ('SI', pin_net(before, 'QN')), ('QN', result_n)])
 
     # Load selects the result, else the flag of the lane behind; the AO22 gives the inverse.
     if last:
@@ -289,7 +300,7 @@ for lane, info in enumerate(lanes):
                                      ('B2', next_n), ('Y', 'clamp_lane%d_chain_dn' % lane)])
     take(spare(chain_flop, 'inv_x1'), [('A', 'clamp_lane%d_chain_dn' % lane), ('Y', 'clamp_lane%d_chain_d' % lane)])
     take(spare(chain_flop, 'dff'), [('CLK', info['chain_clock']), ('D', 'clamp_lane%d_chain_d' % lane),
-                                   ('SE', pin_net(before, 'SE')), ('SI', result_n), ('QN', chain_n)])
+                                   ('SE', enable_leaf(chain_flop)), ('SI', result_n), ('QN', chain_n)])
     move(after, 'SI', chain_n)
     links.append((before, spare(result_flop, 'dff'), spare(chain_flop, 'dff'), after))
     emit('')
@@ -313,7 +324,7 @@ take(spare('sticky', 'inv_x1'), [('A', 'saturation_sticky_n'), ('Y', 'saturation
 take(spare('sticky', 'aoi21'), [('A1', 'saturation_sticky'), ('A2', capture_n), ('B', 'saturation_event'),
                                 ('Y', 'saturation_hold_n')])
 take(spare('sticky', 'nor2'), [('A', 'saturation_hold_n'), ('B', reset), ('Y', 'saturation_sticky_d')])
-take(spare('sticky', 'dff'), [('CLK', status_clock), ('D', 'saturation_sticky_d'), ('SE', pin_net(before, 'SE')),
+take(spare('sticky', 'dff'), [('CLK', status_clock), ('D', 'saturation_sticky_d'), ('SE', enable_leaf('sticky')),
                               ('SI', pin_net(before, 'QN')), ('QN', 'saturation_sticky_n')])
 move(after, 'SI', 'saturation_sticky_n')
 links.append((before, spare('sticky', 'dff'), after))

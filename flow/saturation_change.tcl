@@ -3,67 +3,67 @@
 
 # Lane 0: result_clamp_q and chain_clamp_q
 take_spare spare_c15_nand2 {A u_lane_array.g_lane[0].u_lane._0568_ B u_lane_array.g_lane[0].u_lane._0675_ Y clamp_lane0_result_d}
-take_spare spare_c26_dff {CLK clknet_0_u_lane_array_g_lane_0__u_lane__0460_ D clamp_lane0_result_d SE scan_enable_leaf_201_net SI u_lane_array.g_lane[0].u_lane._0044_ QN clamp_lane0_result_n}
+take_spare spare_c26_dff {CLK clknet_0_u_lane_array_g_lane_0__u_lane__0460_ D clamp_lane0_result_d SE scan_enable_leaf_271_net SI u_lane_array.g_lane[0].u_lane._0044_ QN clamp_lane0_result_n}
 take_spare spare_c20_ao22 {A1 u_lane_array.g_lane[0].u_lane._0516_ A2 clamp_lane0_result_n B1 u_lane_array.g_lane[0].u_lane._0025_ B2 clamp_lane1_chain_n Y clamp_lane0_chain_dn}
 take_spare spare_c20_inv_x1 {A clamp_lane0_chain_dn Y clamp_lane0_chain_d}
-take_spare spare_c20_dff {CLK clknet_0_u_lane_array_g_lane_0__u_lane__0459_ D clamp_lane0_chain_d SE scan_enable_leaf_201_net SI clamp_lane0_result_n QN clamp_lane0_chain_n}
+take_spare spare_c20_dff {CLK clknet_0_u_lane_array_g_lane_0__u_lane__0459_ D clamp_lane0_chain_d SE scan_enable_leaf_149_net SI clamp_lane0_result_n QN clamp_lane0_chain_n}
 move_pin {u_lane_array.g_lane[0].u_lane.result_q[14]$_DFF_P_} SI {clamp_lane0_chain_n}
 
 # Lane 1: result_clamp_q and chain_clamp_q
 take_spare spare_c14_nand2 {A u_lane_array.g_lane[1].u_lane._0568_ B u_lane_array.g_lane[1].u_lane._0675_ Y clamp_lane1_result_d}
-take_spare spare_c05_dff {CLK clknet_0_u_lane_array_g_lane_1__u_lane__0460_ D clamp_lane1_result_d SE scan_enable_leaf_199_net SI u_lane_array.g_lane[1].u_lane._0038_ QN clamp_lane1_result_n}
+take_spare spare_c05_dff {CLK clknet_0_u_lane_array_g_lane_1__u_lane__0460_ D clamp_lane1_result_d SE scan_enable_leaf_128_net SI u_lane_array.g_lane[1].u_lane._0038_ QN clamp_lane1_result_n}
 take_spare spare_c10_ao22 {A1 u_lane_array.g_lane[1].u_lane._0516_ A2 clamp_lane1_result_n B1 u_lane_array.g_lane[1].u_lane._0025_ B2 clamp_lane2_chain_n Y clamp_lane1_chain_dn}
 take_spare spare_c10_inv_x1 {A clamp_lane1_chain_dn Y clamp_lane1_chain_d}
-take_spare spare_c10_dff {CLK clknet_0_u_lane_array_g_lane_1__u_lane__0459_ D clamp_lane1_chain_d SE scan_enable_leaf_199_net SI clamp_lane1_result_n QN clamp_lane1_chain_n}
+take_spare spare_c10_dff {CLK clknet_0_u_lane_array_g_lane_1__u_lane__0459_ D clamp_lane1_chain_d SE scan_enable_leaf_193_net SI clamp_lane1_result_n QN clamp_lane1_chain_n}
 move_pin {u_lane_array.g_lane[1].u_lane.result_q[10]$_DFF_P_} SI {clamp_lane1_chain_n}
 
 # Lane 2: result_clamp_q and chain_clamp_q
 take_spare spare_c20_nand2 {A u_lane_array.g_lane[2].u_lane._0568_ B u_lane_array.g_lane[2].u_lane._0675_ Y clamp_lane2_result_d}
-take_spare spare_c25_dff {CLK clknet_0_u_lane_array_g_lane_2__u_lane__0460_ D clamp_lane2_result_d SE scan_enable_leaf_148_net SI u_lane_array.g_lane[2].u_lane._0044_ QN clamp_lane2_result_n}
+take_spare spare_c25_dff {CLK clknet_0_u_lane_array_g_lane_2__u_lane__0460_ D clamp_lane2_result_d SE scan_enable_leaf_111_net SI u_lane_array.g_lane[2].u_lane._0044_ QN clamp_lane2_result_n}
 take_spare spare_c14_ao22 {A1 u_lane_array.g_lane[2].u_lane._0516_ A2 clamp_lane2_result_n B1 u_lane_array.g_lane[2].u_lane._0025_ B2 clamp_lane3_chain_n Y clamp_lane2_chain_dn}
 take_spare spare_c14_inv_x1 {A clamp_lane2_chain_dn Y clamp_lane2_chain_d}
-take_spare spare_c14_dff {CLK clknet_0_u_lane_array_g_lane_2__u_lane__0459_ D clamp_lane2_chain_d SE scan_enable_leaf_148_net SI clamp_lane2_result_n QN clamp_lane2_chain_n}
+take_spare spare_c14_dff {CLK clknet_0_u_lane_array_g_lane_2__u_lane__0459_ D clamp_lane2_chain_d SE scan_enable_leaf_139_net SI clamp_lane2_result_n QN clamp_lane2_chain_n}
 move_pin {u_lane_array.g_lane[2].u_lane.result_q[18]$_DFF_P_} SI {clamp_lane2_chain_n}
 
 # Lane 3: result_clamp_q and chain_clamp_q
 take_spare spare_c11_nand2 {A u_lane_array.g_lane[3].u_lane._0568_ B u_lane_array.g_lane[3].u_lane._0675_ Y clamp_lane3_result_d}
-take_spare spare_c06_dff {CLK clknet_0_u_lane_array_g_lane_3__u_lane__0460_ D clamp_lane3_result_d SE scan_enable_leaf_254_net SI u_lane_array.g_lane[3].u_lane._0041_ QN clamp_lane3_result_n}
+take_spare spare_c06_dff {CLK clknet_0_u_lane_array_g_lane_3__u_lane__0460_ D clamp_lane3_result_d SE scan_enable_leaf_244_net SI u_lane_array.g_lane[3].u_lane._0041_ QN clamp_lane3_result_n}
 take_spare spare_c15_ao22 {A1 u_lane_array.g_lane[3].u_lane._0516_ A2 clamp_lane3_result_n B1 u_lane_array.g_lane[3].u_lane._0025_ B2 clamp_lane4_chain_n Y clamp_lane3_chain_dn}
 take_spare spare_c15_inv_x1 {A clamp_lane3_chain_dn Y clamp_lane3_chain_d}
-take_spare spare_c15_dff {CLK clknet_0_u_lane_array_g_lane_3__u_lane__0459_ D clamp_lane3_chain_d SE scan_enable_leaf_254_net SI clamp_lane3_result_n QN clamp_lane3_chain_n}
+take_spare spare_c15_dff {CLK clknet_0_u_lane_array_g_lane_3__u_lane__0459_ D clamp_lane3_chain_d SE scan_enable_leaf_257_net SI clamp_lane3_result_n QN clamp_lane3_chain_n}
 move_pin {u_lane_array.g_lane[3].u_lane.result_q[23]$_DFF_P_} SI {clamp_lane3_chain_n}
 
 # Lane 4: result_clamp_q and chain_clamp_q
 take_spare spare_c21_nand2 {A u_lane_array.g_lane[4].u_lane._0568_ B u_lane_array.g_lane[4].u_lane._0675_ Y clamp_lane4_result_d}
-take_spare spare_c22_dff {CLK clknet_0_u_lane_array_g_lane_4__u_lane__0460_ D clamp_lane4_result_d SE scan_enable_leaf_366_net SI u_lane_array.g_lane[4].u_lane._0037_ QN clamp_lane4_result_n}
+take_spare spare_c22_dff {CLK clknet_0_u_lane_array_g_lane_4__u_lane__0460_ D clamp_lane4_result_d SE scan_enable_leaf_473_net SI u_lane_array.g_lane[4].u_lane._0037_ QN clamp_lane4_result_n}
 take_spare spare_c11_ao22 {A1 u_lane_array.g_lane[4].u_lane._0516_ A2 clamp_lane4_result_n B1 u_lane_array.g_lane[4].u_lane._0025_ B2 clamp_lane5_chain_n Y clamp_lane4_chain_dn}
 take_spare spare_c11_inv_x1 {A clamp_lane4_chain_dn Y clamp_lane4_chain_d}
-take_spare spare_c11_dff {CLK clknet_0_u_lane_array_g_lane_4__u_lane__0459_ D clamp_lane4_chain_d SE scan_enable_leaf_366_net SI clamp_lane4_result_n QN clamp_lane4_chain_n}
+take_spare spare_c11_dff {CLK clknet_0_u_lane_array_g_lane_4__u_lane__0459_ D clamp_lane4_chain_d SE scan_enable_leaf_420_net SI clamp_lane4_result_n QN clamp_lane4_chain_n}
 move_pin {u_lane_array.g_lane[7].u_lane.chain_q[8]$_DFF_P_} SI {clamp_lane4_chain_n}
 
 # Lane 5: result_clamp_q and chain_clamp_q
 take_spare spare_c07_nand2 {A u_lane_array.g_lane[5].u_lane._0568_ B u_lane_array.g_lane[5].u_lane._0675_ Y clamp_lane5_result_d}
-take_spare spare_c07_dff {CLK clknet_0_u_lane_array_g_lane_5__u_lane__0460_ D clamp_lane5_result_d SE scan_enable_leaf_355_net SI u_lane_array.g_lane[5].u_lane._0043_ QN clamp_lane5_result_n}
+take_spare spare_c07_dff {CLK clknet_0_u_lane_array_g_lane_5__u_lane__0460_ D clamp_lane5_result_d SE scan_enable_leaf_346_net SI u_lane_array.g_lane[5].u_lane._0043_ QN clamp_lane5_result_n}
 take_spare spare_c27_ao22 {A1 net589 A2 clamp_lane5_result_n B1 u_lane_array.g_lane[5].u_lane._0025_ B2 clamp_lane6_chain_n Y clamp_lane5_chain_dn}
 take_spare spare_c27_inv_x1 {A clamp_lane5_chain_dn Y clamp_lane5_chain_d}
-take_spare spare_c27_dff {CLK clknet_0_u_lane_array_g_lane_5__u_lane__0459_ D clamp_lane5_chain_d SE scan_enable_leaf_355_net SI clamp_lane5_result_n QN clamp_lane5_chain_n}
+take_spare spare_c27_dff {CLK clknet_0_u_lane_array_g_lane_5__u_lane__0459_ D clamp_lane5_chain_d SE scan_enable_leaf_444_net SI clamp_lane5_result_n QN clamp_lane5_chain_n}
 move_pin {u_lane_array.g_lane[5].u_lane.result_q[1]$_DFF_P_} SI {clamp_lane5_chain_n}
 
 # Lane 6: result_clamp_q and chain_clamp_q
 take_spare spare_c16_nand2 {A u_lane_array.g_lane[6].u_lane._0568_ B u_lane_array.g_lane[6].u_lane._0675_ Y clamp_lane6_result_d}
-take_spare spare_c02_dff {CLK clknet_0_u_lane_array_g_lane_6__u_lane__0460_ D clamp_lane6_result_d SE scan_enable_leaf_431_net SI u_lane_array.g_lane[6].u_lane._0046_ QN clamp_lane6_result_n}
+take_spare spare_c02_dff {CLK clknet_0_u_lane_array_g_lane_6__u_lane__0460_ D clamp_lane6_result_d SE scan_enable_leaf_338_net SI u_lane_array.g_lane[6].u_lane._0046_ QN clamp_lane6_result_n}
 take_spare spare_c16_ao22 {A1 u_lane_array.g_lane[6].u_lane._0516_ A2 clamp_lane6_result_n B1 u_lane_array.g_lane[6].u_lane._0025_ B2 clamp_lane7_chain_n Y clamp_lane6_chain_dn}
 take_spare spare_c16_inv_x1 {A clamp_lane6_chain_dn Y clamp_lane6_chain_d}
-take_spare spare_c16_dff {CLK clknet_0_u_lane_array_g_lane_6__u_lane__0459_ D clamp_lane6_chain_d SE scan_enable_leaf_431_net SI clamp_lane6_result_n QN clamp_lane6_chain_n}
+take_spare spare_c16_dff {CLK clknet_0_u_lane_array_g_lane_6__u_lane__0459_ D clamp_lane6_chain_d SE scan_enable_leaf_358_net SI clamp_lane6_result_n QN clamp_lane6_chain_n}
 move_pin {u_lane_array.g_lane[6].u_lane.result_q[22]$_DFF_P_} SI {clamp_lane6_chain_n}
 
 # Lane 7: result_clamp_q and chain_clamp_q
 take_spare spare_c26_nand2 {A u_lane_array.g_lane[7].u_lane._0568_ B u_lane_array.g_lane[7].u_lane._0675_ Y clamp_lane7_result_d}
-take_spare spare_c31_dff {CLK clknet_0_u_lane_array_g_lane_7__u_lane__0460_ D clamp_lane7_result_d SE scan_enable_leaf_373_net SI u_lane_array.g_lane[7].u_lane._0035_ QN clamp_lane7_result_n}
+take_spare spare_c31_dff {CLK clknet_0_u_lane_array_g_lane_7__u_lane__0460_ D clamp_lane7_result_d SE scan_enable_leaf_396_net SI u_lane_array.g_lane[7].u_lane._0035_ QN clamp_lane7_result_n}
 take_spare spare_c21_tiehi {H spare_c21_hi}
 take_spare spare_c21_ao22 {A1 u_lane_array.g_lane[7].u_lane._0516_ A2 clamp_lane7_result_n B1 u_lane_array.g_lane[7].u_lane._0025_ B2 spare_c21_hi Y clamp_lane7_chain_dn}
 take_spare spare_c21_inv_x1 {A clamp_lane7_chain_dn Y clamp_lane7_chain_d}
-take_spare spare_c21_dff {CLK clknet_0_u_lane_array_g_lane_7__u_lane__0459_ D clamp_lane7_chain_d SE scan_enable_leaf_373_net SI clamp_lane7_result_n QN clamp_lane7_chain_n}
+take_spare spare_c21_dff {CLK clknet_0_u_lane_array_g_lane_7__u_lane__0459_ D clamp_lane7_chain_d SE scan_enable_leaf_310_net SI clamp_lane7_result_n QN clamp_lane7_chain_n}
 move_pin {u_lane_array.g_lane[7].u_lane.result_q[10]$_DFF_P_} SI {clamp_lane7_chain_n}
 
 # Status: sticky_q[5] and status bit 13 of the read
@@ -71,7 +71,7 @@ take_spare spare_c20_aoi21 {A1 _1088_ A2 _0245_ B clamp_lane0_chain_n Y saturati
 take_spare spare_c30_inv_x1 {A saturation_sticky_n Y saturation_sticky}
 take_spare spare_c30_aoi21 {A1 saturation_sticky A2 u_control.u_status._01_ B saturation_event Y saturation_hold_n}
 take_spare spare_c30_nor2 {A saturation_hold_n B _1727_ Y saturation_sticky_d}
-take_spare spare_c30_dff {CLK clknet_leaf_101_clock_trunk_1_out D saturation_sticky_d SE scan_enable_leaf_158_net SI u_control._025_ QN saturation_sticky_n}
+take_spare spare_c30_dff {CLK clknet_leaf_101_clock_trunk_1_out D saturation_sticky_d SE scan_enable_leaf_228_net SI u_control._025_ QN saturation_sticky_n}
 move_pin {u_control.u_fabric_reset_sync.stage_q[0]$_DFF_P_} SI {saturation_sticky_n}
 take_spare spare_c30_tiehi {H spare_c30_hi}
 take_spare spare_c30_ao22 {A1 u_control._160_ A2 saturation_sticky B1 u_control.u_decoder._0107_ B2 spare_c30_hi Y status_read_bit13}
