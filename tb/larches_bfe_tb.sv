@@ -182,10 +182,14 @@ module larches_bfe_tb;
   logic [31:0] request_expect_mask [MAX_REQUESTS];
   string request_what [MAX_REQUESTS];
   int request_accept_cycle [MAX_REQUESTS];
+  int request_take_cycle [MAX_REQUESTS];
+  real request_take_position [MAX_REQUESTS];
   int request_sat_before [MAX_REQUESTS];
   bit request_sat_checked [MAX_REQUESTS];
 
   bit in_fire = 1'b0;
+  int in_take_cycle = 0;
+  real in_take_position = 0.0;
   bit out_fire = 1'b0;
   logic [32:0] out_word;
   int reset_edges = 0;
@@ -378,6 +382,13 @@ module larches_bfe_tb;
   int history_phase [RING];
   bit history_cancel [RING];
   int reset_assert_cycle = 0;
+
+  // the last falling clk edge, and the last frame_strobe with the parity before it
+  real clk_fall_time = 0.0;
+  real clk_fall_period = 1.0;
+  int strobe_cycle = -1;
+  bit strobe_expected = 1'b0;
+  bit strobe_parity = 1'b0;
 
   function automatic void model_compute_reset();
     model_locked = 1'b0;
@@ -928,6 +939,8 @@ module larches_bfe_tb;
     logic [23:0] beat;
 
     cycle++;
+    clk_fall_period = $realtime - clk_fall_time;
+    clk_fall_time = $realtime;
     grid_phase = (grid_phase == PERIOD_CYCLES - 1) ? 0 : grid_phase + 1;
     if (cycle > watchdog_cycles) begin
       fatal($sformatf("watchdog: run still going after %0d clk cycles", watchdog_cycles));
@@ -1029,6 +1042,11 @@ module larches_bfe_tb;
     access_rx_valid = valid_a;
     access_rx_data = data_a;
 
+    if (strobe_now) begin
+      strobe_cycle = cycle;
+      strobe_expected = model_frame_wrap_next();
+      strobe_parity = model_parity;
+    end
     model_cycle(strobe_now, valid_d, data_d, valid_a, data_a);
 
     // tx checks
@@ -1290,6 +1308,10 @@ module larches_bfe_tb;
 
   always @(posedge fabric_clk) begin
     in_fire = (ctl_in_valid === 1'b1) && (ctl_in_ready === 1'b1);
+    if (in_fire) begin
+      in_take_cycle = cycle;
+      in_take_position = ($realtime - clk_fall_time) / clk_fall_period;
+    end
     out_fire = (ctl_out_valid === 1'b1) && (ctl_out_ready === 1'b1);
     out_word = {ctl_out_last, ctl_out_data};
     if (!rst_n || !fabric_rst_n) begin
@@ -1333,6 +1355,8 @@ module larches_bfe_tb;
           requests_sent++;
           packet_words_accepted = 0;
           request_accept_cycle[requests_sent - 1] = cycle;
+          request_take_cycle[requests_sent - 1] = in_take_cycle;
+          request_take_position[requests_sent - 1] = in_take_position;
           request_sat_before[requests_sent - 1] = sat_state;
 
           // A request that ends while rst_n is low, before the reset reaches the fabric domain, is
@@ -2943,10 +2967,9 @@ module larches_bfe_tb;
 
   // SATURATION, from clamped samples placed in chosen slots of chosen periods
 
-  // configurations, and the first offset tried when a read is landed
+  // configurations
   localparam int SAT_DOUBLE = 0;
   localparam int SAT_FINE = 51;
-  localparam int LAND_OFFSET = 8;
 
   function automatic void clear_override();
     override_mask = '0;
@@ -3067,137 +3090,316 @@ module larches_bfe_tb;
     expect_saturation(1'b0, "rails reached without clamping");
   endtask
 
-  // One trial of the capture timing: clamps in count lanes from lane on, in the next period, and a status
-  // read queued offset cycles after that period's slot 0 entered. first is its SATURATION bit, and second
-  // that of a read once every output slot of the period is past.
-  task automatic capture_trial(int lane, int count, int offset, output bit first, output bit second);
+  // Status reads timed against both clocks. The last word of a read is taken by a rising fabric_clk edge,
+  // and these trials use only edges in the low half of a clk cycle, at least a sixteenth of a period from
+  // either clk edge. Such a read is captured a fixed number of cycles after the cycle of its taking edge,
+  // and the anchor measures that number against the frame parity, from the pins alone.
+  localparam int ANCHOR_PERIODS = 8;
+  localparam int ANCHOR_FRAME_CYCLES = ANCHOR_PERIODS * PERIOD_CYCLES;
+  localparam real EDGE_MARGIN = 0.0625;
+  localparam int EVENT_NONE = 0;
+  localparam int EVENT_STROBE = 1;
+  localparam int EVENT_PERIOD = 2;
+
+  int capture_delay = -1;
+
+  function automatic bit usable_edge(real position);
+    return position >= EDGE_MARGIN && position <= 0.5 - EDGE_MARGIN;
+  endfunction
+
+  function automatic int residue(int value);
+    return ((value % PERIOD_CYCLES) + PERIOD_CYCLES) % PERIOD_CYCLES;
+  endfunction
+
+  // Waits for a rising fabric_clk edge and predicts the clk cycle of the next one and its position in that
+  // cycle (0 at the falling clk edge), from the fabric period measured over the last two edges.
+  task automatic next_fabric_edge(inout real last_rise, output bit known, output int next_cycle,
+                                  output real position);
+    real now;
+    real ahead;
+    @(posedge fabric_clk);
+    now = $realtime;
+    known = last_rise > 0.0;
+    ahead = (2.0 * now - last_rise - clk_fall_time) / clk_fall_period;
+    next_cycle = cycle + int'($floor(ahead));
+    position = ahead - $floor(ahead);
+    last_rise = now;
+  endtask
+
+  // Two fabric periods are nine clk periods to within a few picoseconds, so a usable edge recurs every
+  // nine cycles until the drift moves it out of the low half.
+  task automatic find_usable_edge(output int edge_cycle);
+    real last_rise;
+    bit known;
+    real position;
+    last_rise = 0.0;
+    edge_cycle = -1;
+    for (int rise = 0; rise < 400 && edge_cycle < 0; rise++) begin
+      next_fabric_edge(last_rise, known, edge_cycle, position);
+      if (!known || !usable_edge(position)) begin
+        edge_cycle = -1;
+      end
+    end
+    if (edge_cycle < 0) begin
+      fatal("no rising fabric_clk edge in the low half of a clk cycle within 400 fabric periods");
+    end
+  endtask
+
+  // A strobe restarts the frame unless periods already start in cycles of this residue.
+  task automatic align_periods(int start_residue);
+    int phase;
+    phase = residue(start_residue - (cycle - grid_phase));
+    if (phase == 0) begin
+      return;
+    end
+    strobe_phase = phase;
+    strobe_request = 1'b1;
+    while (strobe_request) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // A status read taken by the usable fabric_clk edge in clk cycle take. On the way, a strobe or the samples
+  // set for the period starting then are armed for event_cycle. taken is 0, and no read is sent, when the
+  // drift has moved that edge out of the low half.
+  task automatic timed_status_read(int take, int event_kind, int event_cycle, output int id, output bit taken);
+    real last_rise;
+    bit known;
+    int next_cycle;
+    real position;
+    bit armed;
+    bit decided;
+    last_rise = 0.0;
+    armed = event_kind == EVENT_NONE;
+    decided = 1'b0;
+    taken = 1'b0;
+    id = -1;
+    while (!armed || !decided) begin
+      next_fabric_edge(last_rise, known, next_cycle, position);
+      if (!armed && cycle >= event_cycle - PERIOD_CYCLES) begin
+        if (cycle >= event_cycle) begin
+          fatal($sformatf("timed status read: the event of cycle %0d was armed too late", event_cycle));
+          return;
+        end
+        if (event_kind == EVENT_STROBE) begin
+          strobe_phase = residue(event_cycle - (cycle - grid_phase));
+          strobe_request = 1'b1;
+        end else begin
+          override_start = -1;
+          override_armed = 1'b1;
+        end
+        armed = 1'b1;
+      end
+      if (!decided && known && next_cycle >= take - 4) begin
+        decided = 1'b1;
+        if (next_cycle == take && usable_edge(position)) begin
+          id = send_status_read();
+          taken = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  function automatic void check_take(int id, int take, string what);
+    if (request_take_cycle[id] != take || !usable_edge(request_take_position[id])) begin
+      fail($sformatf("%s: read taken in clk cycle %0d at %0.3f of the period, planned for cycle %0d in the low half",
+                     what, request_take_cycle[id], request_take_position[id], take));
+    end
+  endfunction
+
+  // A read taken offset cycles after the cycle of an expected strobe. result is 1 for the new parity, 0 for
+  // the old one, and -1 when the taking edge was lost to the drift.
+  task automatic parity_trial(int offset, output int result);
+    int edge_cycle;
+    int frame;
+    int id;
+    bit taken;
+    result = -1;
+    wait_all_responses();
+    find_usable_edge(edge_cycle);
+    align_periods(edge_cycle - offset);
+    frame = strobe_cycle + ANCHOR_FRAME_CYCLES;
+    while (frame + offset < cycle + 12) begin
+      frame += ANCHOR_FRAME_CYCLES;
+    end
+    timed_status_read(frame + offset, EVENT_NONE, 0, id, taken);
+    while (cycle <= frame) begin
+      @(posedge clk);
+    end
+    if (strobe_cycle != frame || !strobe_expected) begin
+      fail($sformatf("parity anchor: no expected frame strobe in cycle %0d", frame));
+      return;
+    end
+    if (!taken) begin
+      return;
+    end
+    wait_response(id);
+    check_take(id, frame + offset, "parity anchor");
+    result = response_word[id][1][ST_FRAME_PARITY] != strobe_parity;
+  endtask
+
+  // The read is moved across an expected frame strobe one cycle at a time until it returns the old parity
+  // at one step and the new parity at the next. A capture returns the new parity from the cycle after the
+  // strobe's on, so the read of the later step is captured there.
+  task automatic anchor_capture();
+    int seen [33];
+    int offset;
+    int turn;
+    int result;
+    int errors;
+    foreach (seen[i]) begin
+      seen[i] = -1;
+    end
+    errors = error_count;
+    offset = -5;
+    turn = -100;
+    for (int trial = 0; trial < 24 && turn == -100 && error_count == errors; trial++) begin
+      parity_trial(offset, result);
+      if (result < 0) begin
+        continue;
+      end
+      seen[offset + 16] = result;
+      if (result == 1 && offset > -16 && seen[offset + 15] == 0) begin
+        turn = offset;
+      end else if (result == 0 && offset < 16 && seen[offset + 17] == 1) begin
+        turn = offset + 1;
+      end else begin
+        offset += result ? -1 : 1;
+        if (offset < -16 || offset > 16) begin
+          break;
+        end
+      end
+    end
+    if (turn == -100) begin
+      if (error_count == errors) begin
+        fail("parity anchor: no read turned from the old frame parity to the new one");
+      end
+      return;
+    end
+    capture_delay = 1 - turn;
+    $display("parity anchor: old parity with the read taken %0d cycles after the strobe's cycle, new parity at %0d, so a read is captured %0d cycles after the cycle of its taking edge",
+             turn - 1, turn, capture_delay);
+  endtask
+
+  // A strobe that restarts the frame, captured delay cycles after the strobe's cycle. result as for
+  // parity_trial.
+  task automatic restart_trial(int delay, output int result);
+    int edge_cycle;
+    int take;
+    int strobe_at;
+    int id;
+    bit taken;
+    result = -1;
+    wait_all_responses();
+    find_usable_edge(edge_cycle);
+    take = edge_cycle;
+    strobe_at = take + capture_delay - delay;
+    while (strobe_at < cycle + 12 || take < cycle + 12 || (strobe_at - strobe_cycle) % ANCHOR_FRAME_CYCLES == 0) begin
+      take += PERIOD_CYCLES;
+      strobe_at += PERIOD_CYCLES;
+    end
+    timed_status_read(take, EVENT_STROBE, strobe_at, id, taken);
+    while (cycle <= strobe_at) begin
+      @(posedge clk);
+    end
+    if (strobe_cycle != strobe_at || strobe_expected) begin
+      fail($sformatf("restart parity: no unexpected strobe in cycle %0d", strobe_at));
+      return;
+    end
+    if (!taken) begin
+      return;
+    end
+    wait_response(id);
+    check_take(id, take, "restart parity");
+    result = response_word[id][1][ST_FRAME_PARITY] != strobe_parity;
+    $display("capture in clk cycle %0d, %0d after a strobe that restarts the frame: %s parity", take + capture_delay,
+             delay, result ? "new" : "old");
+  endtask
+
+  // A clamped sample in lane that leaves slot_offset cycles after the capture cycle of a timed read. first
+  // is that read's SATURATION bit, and second that of a read once every output slot of the period is past.
+  task automatic anchored_clamp_trial(int lane, int slot_offset, output bit first, output bit second,
+                                      output bit taken);
+    int edge_cycle;
+    int take;
     int start;
     int id;
     int clamps;
+    first = 1'b0;
     wait_all_responses();
+    find_usable_edge(edge_cycle);
+    align_periods(edge_cycle + capture_delay + slot_offset - LATENCY - lane);
+    take = edge_cycle;
+    start = take + capture_delay + slot_offset - LATENCY - lane;
+    while (start < strobe_cycle + PERIOD_CYCLES || start < cycle + 12 || take < cycle + 12) begin
+      take += PERIOD_CYCLES;
+      start += PERIOD_CYCLES;
+    end
     clamps = sat_clamp_count;
     clear_override();
-    if (count == 2) begin
-      set_part(lane, 1'b0, 2047);
-      set_part(lane + 1, 1'b0, 2047);
-      set_part((lane + 2) % LANES, 1'b0, 32);
-    end else begin
-      rail_part(lane, 1'b0, 1'b1, 1'b1);
+    rail_part(lane, 1'b0, 1'b1, 1'b1);
+    timed_status_read(take, EVENT_PERIOD, start, id, taken);
+    if (taken) begin
+      wait_response(id);
+      first = response_word[id][1][ST_SATURATION];
+      check_take(id, take, "anchored capture");
     end
-    next_period(start);
-    while (cycle < start + offset) begin
-      @(posedge clk);
-    end
-    id = send_status_read();
-    expect_code(id, CODE_OK, "status read near a clamped sample");
-    wait_response(id);
-    first = response_word[id][1][ST_SATURATION];
     while (cycle < start + LATENCY + LANES + 1) begin
       @(posedge clk);
     end
     read_saturation(second, "status read after a clamped sample");
-    check_clamps(clamps, count, start + LATENCY + lane + count - 1, "capture trial");
+    if (taken) begin
+      $display("capture in clk cycle %0d, clamped sample of lane %0d on the tx pins in cycle %0d: SATURATION read as %0d, then %0d",
+               take + capture_delay, lane, start + LATENCY + lane, first, second);
+    end
+    if (override_start != start) begin
+      fail($sformatf("anchored capture: clamped samples went into the period of cycle %0d, planned for %0d",
+                     override_start, start));
+    end
+    check_clamps(clamps, 1, start + LATENCY + lane, "anchored capture");
   endtask
 
-  // Clamped samples in two adjacent lanes give a ruler: a read that returns SATURATION as 1, with a later
-  // read that returns it as 1 again, captured exactly in the first sample's tx slot, since the second
-  // sample's event then falls in the capture cycle. Earlier captures give 0 then 1, later ones 1 then 0.
-  // The lane and the read's offset are moved until the ruler reads 1 and 1.
-  task automatic land_capture(output int lane, output int offset);
+  // The capture cycle is anchored to the parity first. A read captured in a clamped sample's tx slot must
+  // return SATURATION and clear it, and one captured in the cycle before must miss it and leave it set, in
+  // the first and the last lanes.
+  task automatic saturation_capture_cycle();
+    int result;
     bit first;
     bit second;
-    int later_lane;
-    int earlier_lane;
-    int last_offset;
-    lane = 3;
-    offset = LAND_OFFSET;
-    later_lane = -10;
-    earlier_lane = -10;
-    last_offset = offset;
-    for (int attempt = 0; attempt < 24; attempt++) begin
-      if (offset != last_offset) begin
-        later_lane = -10;
-        earlier_lane = -10;
-        last_offset = offset;
-      end
-      capture_trial(lane, 2, offset, first, second);
-      if (first && second) begin
-        return;
-      end
-      if (!first && !second) begin
-        fail($sformatf("clamped samples in lanes %0d and %0d: SATURATION read as 0 by both reads", lane, lane + 1));
-        break;
-      end
-      if (first) begin
-        later_lane = lane;
-      end else begin
-        earlier_lane = lane;
-      end
-      if (earlier_lane == later_lane + 1) begin
-        fail($sformatf("the ruler reads the capture after the tx slot of lane %0d and before that of lane %0d, one cycle later: the event of the capture cycle was lost",
-                       later_lane, earlier_lane));
-        break;
-      end
-      if (first) begin
-        if (lane < LANES - 2) begin
-          lane++;
-        end else begin
-          offset--;
-        end
-      end else begin
-        if (lane > 0) begin
-          lane--;
-        end else begin
-          offset++;
-        end
-      end
-    end
-    if (error_count == 0) begin
-      fail("no status read landed in the tx slot of a clamped sample after 24 trials");
-    end
-    lane = -1;
-  endtask
-
-  // The bench cannot see the capture cycle, so each read is placed by the ruler. A read with the landed
-  // timing then meets a sample one slot later (the capture falls one cycle before its tx slot) and one in
-  // the slot itself. The ruler is read again afterwards, and all three count only if it still lands, since
-  // the two clocks drift slowly against each other and can move the capture by a cycle.
-  task automatic saturation_capture_cycle();
+    bit taken;
     int lane;
-    int offset;
-    bit settled;
-    bit before_first;
-    bit before_second;
-    bit at_first;
-    bit at_second;
-    bit again_first;
-    bit again_second;
-    settled = 1'b0;
-    for (int round = 0; round < 3 && !settled && error_count == 0; round++) begin
-      land_capture(lane, offset);
-      if (lane < 0) begin
-        return;
-      end
-      capture_trial(lane + 1, 1, offset, before_first, before_second);
-      capture_trial(lane, 1, offset, at_first, at_second);
-      capture_trial(lane, 2, offset, again_first, again_second);
-      settled = again_first && again_second;
-      if (!settled) begin
-        $display("NOTE clk cycle %0d: the capture moved off the tx slot of lane %0d during the trials; landing again", cycle, lane);
-      end
-    end
-    if (!settled) begin
-      fail("the capture did not stay in the tx slot of a clamped sample over three trials");
+    anchor_capture();
+    if (capture_delay < 0) begin
       return;
     end
-    $display("capture landed in the tx slot of lane %0d, with the read queued %0d cycles after slot 0 entered", lane, offset);
-    if (before_first || !before_second) begin
-      fail($sformatf("capture one cycle before the tx slot of a clamped sample in lane %0d: SATURATION read as %0d, then %0d; expected 0, then 1",
-                     lane + 1, before_first, before_second));
+
+    for (int delay = 1; delay <= 2; delay++) begin
+      result = -1;
+      for (int attempt = 0; attempt < 3 && result < 0; attempt++) begin
+        restart_trial(delay, result);
+      end
+      if (result != delay - 1) begin
+        fail($sformatf("capture %0d cycles after a strobe that restarts the frame: %s parity, expected the %s one",
+                       delay, (result == 1) ? "new" : ((result == 0) ? "old" : "no read of the"),
+                       (delay == 2) ? "new" : "old"));
+      end
     end
-    if (!at_first || at_second) begin
-      fail($sformatf("capture in the tx slot of a clamped sample in lane %0d: SATURATION read as %0d, then %0d; expected 1, then 0",
-                     lane, at_first, at_second));
+
+    for (int test = 0; test < 4; test++) begin
+      lane = (test < 2) ? test : LANES - 4 + test;
+      taken = 1'b0;
+      for (int attempt = 0; attempt < 3 && !taken; attempt++) begin
+        anchored_clamp_trial(lane, test % 2, first, second, taken);
+      end
+      if (!taken) begin
+        fail($sformatf("anchored capture: no usable fabric_clk edge for lane %0d in three trials", lane));
+      end else if (test % 2 == 0 && (!first || second)) begin
+        fail($sformatf("capture in the tx slot of a clamped sample in lane %0d: SATURATION read as %0d, then %0d; expected 1, then 0",
+                       lane, first, second));
+      end else if (test % 2 == 1 && (first || !second)) begin
+        fail($sformatf("capture one cycle before the tx slot of a clamped sample in lane %0d: SATURATION read as %0d, then %0d; expected 0, then 1",
+                       lane, first, second));
+      end
     end
   endtask
 
@@ -3316,7 +3518,6 @@ module larches_bfe_tb;
     wait_position(1, 2);
     saturation_full_scale();
     saturation_lanes();
-    saturation_capture_cycle();
     saturation_not_forwarded();
 
     // A compute reset clears the bit.
@@ -3328,6 +3529,17 @@ module larches_bfe_tb;
     check_clamps(clamps, 1, start + LATENCY + 2, "clamped sample before a compute reset");
     compute_reset_pulse(-1, 8);
     expect_saturation(1'b0, "after a compute reset");
+
+    // Frames of one symbol of eight periods, each started by an expected strobe, for the timed reads
+    id = send_reg_write(REG_SYM_PERIODS, ANCHOR_PERIODS);
+    id = send_reg_write(REG_SYM_LONG_PERIODS, ANCHOR_PERIODS);
+    id = send_reg_write(REG_FRAME_SYMS, 1);
+    expect_code(send_command(command_word(0, SAT_FINE, 1'b0, 1'b1, 1'b0, 0, 1'b0)), CODE_OK, "forwarding in one-symbol frames");
+    wait_all_responses();
+    auto_frame_strobe = 1'b1;
+    issue_strobe(0);
+    wait_periods(2);
+    saturation_capture_cycle();
   endtask
 
   // main
