@@ -395,9 +395,14 @@ nothing.
 
 The live bits follow their own sources. ``FORWARDING``, ``DIRECTION`` and the
 queue occupancy change when the scheduler evaluates a boundary, up to eight
-cycles before the boundary's first period, while ``FRAME_PARITY`` changes at
-the frame start itself. A status word read in those few cycles can show the
-new state with the old parity.
+cycles before the boundary's first period, and ``FRAME_PARITY`` changes one
+cycle after the frame starts. A ``STATUS_READ`` captured in the cycle in which
+the frame's first slot 0 is on the rx pins, which is the cycle of an expected
+``frame_strobe``, returns the old parity, and one captured in the next cycle or
+later returns the new parity. A strobe that restarts the frame changes the
+parity one cycle later than that, so a read captured in the cycle after such a
+strobe still returns the old parity. A status word read in the cycles before
+the parity changes can show the new state with the old parity.
 
 Where requests meet
 ===================
