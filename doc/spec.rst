@@ -955,21 +955,39 @@ never reaches the reset term of the decode gate: a period at shift 0 would
 have to be forwarded before the first shift change after power-up.
 
 Release 1.4 added ``SATURATION`` and a bench run for it. The bench cannot see
-the cycle in which a ``STATUS_READ`` is captured, so it places the read with
-two clamped samples in adjacent output slots. Only a capture in the first
-sample's tx slot returns the bit as 1 and leaves it set for the next read,
-because the second sample's event then falls in the capture cycle. The bench
-moves the read until both reads return 1. With that timing a read then meets
-a single clamped sample one slot later, which it must miss, and one in the
-slot itself, which it must return, and the pair of samples is landed again
-afterwards to show that the drift between the two clocks has not moved the
-capture meanwhile. The capture is thus placed by the bit's own rule, so a
-design that set the bit one cycle late everywhere would still pass this run.
+the cycle in which a ``STATUS_READ`` is captured, so it measures that cycle
+against the change of ``FRAME_PARITY``, which the interface gives to the
+cycle. The last word of a read crosses into the ``clk`` domain from the rising
+``fabric_clk`` edge that takes it, and the run times its reads only on edges
+in the low half of a ``clk`` cycle, clear of both ``clk`` edges. Such a read is
+captured a fixed number of cycles after the cycle of its taking edge, and the
+slow drift between the two clocks only changes which edges can be used. In
+frames of one symbol of eight periods, the run restarts the frame with a strobe
+to move the next expected strobe against the taking edge one cycle at a time,
+until a read returns the old parity at one step and the new parity at the
+next. The later read was captured in the cycle after the expected strobe's,
+which gives the delay (six cycles in the RTL).
+
+Reads with that timing then check the rest from port events alone. After a
+strobe that restarts the frame, a capture one cycle later must return the old
+parity and one two cycles later the new parity. A capture in the tx slot of a
+clamped sample in lane 0 or lane 6 must return ``SATURATION`` as 1 and clear
+it. A capture one cycle before the tx slot of a clamped sample in lane 1 or
+lane 7 must return 0 and leave the bit set, because that sample's event falls
+in the capture cycle. These trials replaced a landing that placed the read by
+the bit's own rule, with two clamped samples in adjacent slots, which a design
+that set the bit one cycle late everywhere still passed. With the bit
+registered one cycle late in a copy of the RTL, the earlier run passes and this
+one fails at lanes 0 and 6. What the run still cannot tell from a correct
+design is one whose parity and ``SATURATION`` are both late by the same number
+of cycles, because the anchor then moves with them.
+
 The run also forwards its first periods at shift 0, before any other shift
 has reached the lanes, so a decode gate without its reset term gives wrong
 outputs there in a simulation that starts from zeros, as the mutation check's
 does. A four-state simulation loads the decode registers from the unknown
 shift copies in any case. Two further draws of the mutation check on the
-release 1.4 bench (``--seed 1`` and ``--seed 2``) left only survivors of the
-kinds described above, and none in the clamp flags, the clamp chain or the
-status bit.
+release 1.4 bench (``--seed 1`` and ``--seed 2``) left the same survivors
+before and after the anchored trials replaced the landing, all of the kinds
+described above, and none in the clamp flags, the clamp chain or the status
+bit.
