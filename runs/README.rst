@@ -150,3 +150,13 @@ and from r08 on with the SRAM macros' corner derates (1.75 late at SS).
      - 0
      - 6,412 (55.4%)
      - :doc:`r13_release`
+   * - r14
+     - 9ae5faf
+     - SATURATION made from 48 spares in metal on release 1.3's rebuilt base layers, whole sign-off from an empty build, PASS
+     - +25.0
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 6,412 (55.4%)
+     - :doc:`r14_saturation`
