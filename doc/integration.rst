@@ -60,19 +60,19 @@ registers, which the top balances its own registers against.
      - Run
    * - ``clk``
      - SS
-     - 228.6 ps
-     - 257.8 ps
-     - r12
+     - 228.9 ps
+     - 258.0 ps
+     - r14
    * - ``clk``
      - FF
-     - 141.9 ps
+     - 142.0 ps
      -
-     - r12
+     - r14
    * - ``fabric_clk``
      - SS
      - 134.4 ps
      -
-     - r12
+     - r14
 
 The Liberty views carry these latencies in their arcs, so a top timed with
 them needs no extra latency for the block.
@@ -118,13 +118,13 @@ for a top whose grid lands on M8.
      - Run
    * - power on the workload at TT, of it in the SRAMs
      - 44.4 mW, 31.6 mW
-     - r12
+     - r14
    * - mean supply current on the workload
-     - 63.4 mA
-     - r12
+     - 63.5 mA
+     - r14
    * - static IR drop inside the block, of the 3% budget
      - 1.24% (8.7 mV)
-     - r12
+     - r14
 
 The drop is measured with the supply held ideal at the block's M9 pins, so
 the top's own drop comes on top of it.
@@ -171,8 +171,8 @@ of the period to the top.
      -
 
 The minimum input delays of 0 are real requirements. The sample-bus inputs
-have the least hold slack of the block (+2.0 ps at FF at ``access_rx_data[4]``
-in r12), so the top must not deliver them earlier than the mean clock arrival
+have the least hold slack of the block (+2.7 ps at FF at ``access_rx_data[4]``
+in r14), so the top must not deliver them earlier than the mean clock arrival
 of the port registers.
 
 The scan ports take the budget of their chain's clock in the functional mode,
@@ -208,12 +208,18 @@ Tie both low in operation.
    * - Chains
      - Clock
      - Length (flip-flops)
-   * - 0 to 14
+   * - 0 to 5, 9, 10, 14
      - ``clk``
      - 486 or 487
+   * - 6, 7, 8, 11, 12, 13
+     - ``clk``
+     - 490, 489, 488, 491, 488, 489
    * - 15
      - ``fabric_clk``
      - 616
+
+Release 1.4's 17 new flip-flops sit in chains 4, 6, 7, 8, 11, 12 and 13,
+which grew by one to four (r14). Every other chain is as in release 1.3.
 
 The order of the flip-flops is delivered with the views in
 ``scan/larches_bfe_chains.txt``. It lists each chain from its ``scan_in`` to
@@ -231,39 +237,73 @@ Metal-only changes
 From release 1.3 the block carries 688 spare cells in 43 clusters, 1.65% of
 its placed cells (specification, Spare cells). A later release can take them
 into the logic by changing metal and vias only, so that the base masks of a
-release already made are kept. Every functional cell lies within 20.8 um of a
-spare of each logic kind and within 19.3 um of a spare flop (r12).
+release already made are kept.
+
+Release 1.4 is such a change. It adds the sticky status bit 13,
+``SATURATION`` (interface, Status word), and shares every base layer with
+release 1.3: the same cells in the same places and orientations, the same
+fill, the same pins and outline. The masks that differ from release 1.3 are
+M2 to M7 and the vias V1 to V6. M1 gains wiring only inside the cells' own
+pin shapes, so its mask is unchanged, and V0 and every layer below it are
+untouched (``make report-layers``, r14). The LEF and the pins are release
+1.3's, and the hand-off check compares them with a committed copy at every
+build.
+
+The change took 48 spares: 17 flip-flops, nine AO22, nine inverters, eight
+NAND2, two AOI21, one NOR2 and two TIEHI cells. A further change has these
+left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Left
+     - Farthest functional cell from one, um
+   * - SDFHx1 flip-flop
+     - 26 of 43
+     - 71.0
+   * - AO22x1, INVx1, NAND2x1
+     - 34, 34, 35
+     - 52.9, 52.8, 53.9
+   * - AOI21x1, NOR2x1, TIEHIx1
+     - 41, 42, 41
+     - 34.8, 30.2, 34.9
+   * - BUFx2, BUFx4f, INVx4, OAI21x1, XOR2x1, XNOR2x1, ICGx1, TIELOx1
+     - all
+     - 20.0 to 20.6
+
+The clusters in the middle of the lane array gave most of what was taken, so
+a further change there will reach 50 to 70 um for a flip-flop or an AO22.
 
 A change is made on the routed database of the release, never by running
 the flow again:
 
-#. Synthesize the changed RTL and compare it with the release's netlist, to
-   find the gates to add. Map them onto spares near the logic they join,
-   using ``make report-spares`` for the clusters' places.
-#. Write the change as a script on a copy of the release's final database, in
-   the way of ``flow/metal_eco.tcl``. It takes the dont_touch off the spares
-   used and their tie nets, reconnects their pins, destroys the wires of every
-   touched net and routes them again (global route between
-   ``-start_incremental`` and ``-end_incremental``, then detailed route). It
-   runs no placement, so no cell moves, and it stops if any cell moved, was
-   added or removed, or changed master.
-#. Run the sign-off on the result with a ``[frozen]`` table against the
-   release's final DEF: ``keep = ["base_layers", "pins", "outline"]``.
-   ``signoff/metal_variant.py`` writes that configuration from the release's
-   own. With a functional change, ``files.synth`` must be the resynthesized
-   netlist, so that the equivalence and RTL checks compare the new function.
+#. Synthesize the changed RTL and find the gates it adds against the
+   release's netlist. ``flow/saturation_change.py`` does this for release
+   1.4: it names the release's nets that the new logic reads and maps each
+   new gate onto a spare, placing each flip-flop by the distance to the cells
+   it joins, weighted by how often each net switches.
+#. Apply it on a copy of the release's final database, as
+   ``flow/metal_eco.tcl`` does. It takes the spares off their tie nets,
+   connects their pins, routes every net that lost a pin again and adds a
+   branch to every net that only gained one (global route between
+   ``-start_incremental`` and ``-end_incremental``, then detailed route on M2
+   to M7). It runs no placement, so no cell moves, and it stops if any cell
+   moved, was added or removed, or changed master.
+#. Run the sign-off with a ``[frozen]`` table against the release's final
+   DEF, ``keep = ["base_layers", "pins", "outline"]``, and with
+   ``files.synth`` the resynthesized netlist, so that the equivalence and RTL
+   checks compare the new function. Release 1.4's configuration carries both.
 
-A spare flop joins the tree and a chain only when it is used. Its CLK goes to
-the nearest leaf clock net and its SE and SI to the nearest chain, so scan
-stays full. Such a change moves the chain's length by one and adds one pin to
-a leaf, and both are judged by the sign-off like any other figure.
+A spare flip-flop joins the tree and a chain only when it is used. In
+release 1.4 each new flip-flop hangs on the gated clock of the registers it
+works beside (a lane's result or chain clock, or a leaf of ``clk`` for the
+sticky bit), takes the nearest leaf of the scan-enable tree, and goes into
+the chain behind one of its lane's result registers. The timing of the new
+paths is in run record r14.
 
 Release 1.3 was qualified with one such change on a copy of its database
-(``make metal-trial``, r12). The spare buffer ``spare_c24_buf_x2`` was put
-before the D input of ``u_ssb.u_average.read_average_q[6]``, 0.6 um away. Three
-nets were routed again with no cell moved and no router violation, the
-block's worst slacks did not move, and the sign-off with the frozen table
-passed: base layers, pins and outline unchanged.
+(r12), which put a spare buffer before a register's D input.
 
 Forwarding delay
 ================

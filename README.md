@@ -11,34 +11,41 @@ for each 122.88 Msps sample period.
 
 ![routed layout](runs/final.png)
 
-**Release 1.3** is commit ec4bf47. The block is **signed off**: in a clean
-clone with an empty build, `make signoff` gave SIGNOFF PASS at every check,
-with every own check passing and every planted fault caught, in 23.4 minutes
-on 15 cores, and `signoff run signoff/larches_bfe.toml --release` on the same
-build gave SIGNOFF PASS with nothing open (run r13,
-[runs/r13_release.rst](runs/r13_release.rst)).
+**Release 1.4** is a metal-only change of release 1.3 and shares every base
+layer with it: the same cells in the same places and
+orientations, the same fill, pins and outline. In a clean clone with an empty
+build, `make signoff` rebuilt release 1.3's layout from its committed RTL
+(`base/rtl/`), held it to the committed digest of release 1.3's final layout,
+made the change on it in metal and vias, and gave SIGNOFF PASS at every check,
+with every own check passing and every planted fault caught, in 22.5 minutes
+on 15 cores (run r14, [runs/r14_saturation.rst](runs/r14_saturation.rst)).
+The release run, `make signoff` and then
+`signoff run signoff/larches_bfe.toml --release` from a clean clone of the
+release's commit, is run r15, and the table below names the commit.
 
-Release 1.3 adds spare cells, so that a later change of function can be
-made in metal and vias alone, with every base layer of a made block kept.
-Release 1.2 had none, so even one gate more in the status word would have
-needed every mask again (finding F11 of
-[doc/design_review.rst](doc/design_review.rst)). 688 spares in 43 clusters of
-16 (inverters and buffers of two strengths, NAND2, NOR2, AOI21, OAI21, XOR2,
-XNOR2, AO22, a scan flop, a clock gate and the tie cells) stand on a
-checkerboard lattice over the standard-cell area. They are fixed and marked
-dont_touch before the first placement, with every input tied low through the
-cluster's own tie cells and every output unconnected, and they stay off the
-clock tree and the scan chains (specification, Spare cells). They are 1.65% of
-the placed cells, and every functional cell lies within 20.8 um of a spare of
-each logic kind and within 19.3 um of a spare flop. `make report-spares`
-measures that on the final layout and checks that no repair moved, resized or
-removed a spare. The hatched boxes in the picture are the clusters. A
-metal-only change was made on a copy of the routed database
-(`make metal-trial`): a spare buffer went before a register's D input, three
-nets were routed again with no cell moved, and the sign-off with a frozen
-table of base layers, pins and outline passed. Every target of release 1.2
-still holds, the pins' behaviour is unchanged, and the locked bench passes
-unchanged (run r12, [runs/r12_spare_cells.rst](runs/r12_spare_cells.rst)).
+Release 1.4 adds the sticky status bit 13, `SATURATION`, which tells the host
+that a clamped sample left on a tx bus (specification, Clamped samples).
+Release 1.3 had no such bit, so a shift too small for a strong donor signal
+distorted the beams with nothing in the status word (finding F12 of
+[doc/design_review.rst](doc/design_review.rst)). Each lane registers a clamp
+flag beside its result, a second flag moves down the output chain with the
+sample, and the flag that leaves lane 0 with a sent sample sets the bit. The
+bit is built from 48 of release 1.3's 688 spare cells: 17 flip-flops on the
+lanes' result and chain clocks and on `clk`, all in the scan chains, and 31
+gates. No cell moved, came or went. The sign-off's `[frozen]` table keeps
+base layers, pins and outline against release 1.3's DEF, and its equivalence
+and RTL checks compare the final netlist with the release 1.4 RTL. The masks
+that change are M2 to M7 and V1 to V6; M1 gains wiring only inside the cells'
+pin shapes, and V0 and every layer below are release 1.3's. The hatched boxes
+in the picture are the spare clusters, the magenta ones the spares in use and
+the yellow lines their nets.
+
+Release 1.3 still builds from its commit, ec4bf47, where `make signoff` gave
+SIGNOFF PASS in run r13 ([runs/r13_release.rst](runs/r13_release.rst)). It
+added the spare cells, so that a change of function could be made in metal
+and vias alone (finding F11): 688 spares in 43 clusters of 16, fixed and tied
+off before the first placement, 1.65% of the placed cells
+(specification, Spare cells).
 
 A metal-only change may touch the metals M1 to M9 and the vias V1 to V9. A
 signal change lands on the spares' M1 pins and on M2 to M7. V0 and every
@@ -55,53 +62,62 @@ one builds from its commit in a fresh clone, as the table says.
 | 1.1 | 1b1ab06 | r09 | SRAM macros timed with measured corner derates; scheduler compare and SSB average read fixed to meet them |
 | 1.2 | 5b122dd | r11 | hold buffers 3,752 to 979, standard-cell power 15.01 to 12.86 mW; SRAM corner views in the flow, scan restitched after the tree, measured hold margins, clock gates on the lane decode and FIFO words |
 | 1.3 | ec4bf47 | r12, r13 | 688 spare cells in 43 clusters for metal-only changes; metal-only change trial and its sign-off configuration |
+| 1.4 | named after its release run | r14 | status bit 13 `SATURATION`, made from 48 spares in metal and vias on release 1.3's base layers |
 
 The RTL was frozen at commit 58c7f54 and changed after that only for
 findings of the reviews in [doc/design_review.rst](doc/design_review.rst). The
 outline is frozen at the RTL-freeze die. The block is flat, so flat timing
 across a hierarchy has nothing to join.
 
-What stays open is outside the sign-off. The SRAM views are still
-typical-only, so the memories' corner timing rests on the measured derates,
-and their power and the IR drop are estimates. The DRC deck judges 52 of the
-die's 260 windows, and ASAP7 has no LVS deck with device extraction. The
-sign-off's mutation draw left two survivors in the scheduler. One is
-equivalent. The other is in the compare that the locked bench reaches only at
-short frame lengths, and `make check-scheduler` covers it outside the bench
-(specification, Verification). The reset term of the new lane decode gate is
-not reached by the locked bench either: without it the bench still passes,
-because no period at shift 0 is forwarded before the first shift change. The
-metal-only trial used a spare buffer. A change that takes the spare flop must
-also join it to a leaf clock net and a scan chain, and that was not tried.
+What stays open: the standard-cell power on the workload is 0.017 mW over
+its target when only the used spares' own cells count as their share. Most of
+it is the charge of the new flops' clock pins and the branches to them on the
+lanes' chain clocks, which run eight cycles in nine, and three placements of
+the spares brought it from 0.024 to 0.017 mW (r14). It stands in
+`signoff/pending`. The spares left in the middle of the lane array are far
+apart now: 71.0 um from the farthest functional cell to an unused flop, and
+up to 53.9 um to an unused AO22, INVx1 or NAND2. The bench times a status
+read's capture from the frame parity's change at the ports, so a design whose
+parity and saturation bit were both one cycle late would pass it
+(specification, Verification). The SRAM views are still typical-only, so the
+memories' corner timing rests on the measured derates, and their power and
+the IR drop are estimates. The DRC deck judges 52 of the die's 260 windows,
+and ASAP7 has no LVS deck with device extraction. The sign-off's mutation
+draw left two survivors in the scheduler. One is equivalent. The other is in
+the compare that the bench reaches only at short frame lengths, and
+`make check-scheduler` covers it outside the bench (specification,
+Verification).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +25.0 ps, TNS 0 | r13 |
-| Hold at SS / FF | 8 ps uncertainty | +19.9 / +2.0 ps | r13 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +7.34 ns | r13 |
+| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +25.0 ps, TNS 0 | r14 |
+| Hold at SS / FF | 8 ps uncertainty | +21.5 / +2.7 ps | r14 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +7.34 ns | r14 |
 | Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r01 |
-| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r13 |
-| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r13 |
-| Cells | about 48,000 (ceiling 96,000) | 38,300 synthesized, 41,779 placed with 688 spares | r13 |
-| Spare cells | 1 to 3% of the placed cells | 688, 1.65% (84.6 um2, 1.32% of the cell area) | r13 |
-| Spare reach | 25 um to each logic kind, 40 um to a flop | 20.8 um (INVx1), 19.3 um | r13 |
-| Hold buffers | at most 1,876 (half of release 1.1) | 837 | r13 |
-| SLVT share | at most 25% of cells | 1.6% | r13 |
-| Clock insertion and skew | 350 ps, 80 ps | 257.8 ps, 35.9 ps | r13 |
-| Broadcast fanout | at most 16 loads | 15 | r13 |
-| Lane stage slack spread | at most 150 ps | 53.8 ps | r13 |
-| Static IR drop | 3% per rail | 1.24% | r13 |
-| Die area | at most 24,150 um2 | 24,147 um2, 196.128 x 123.120 um, 55.4% after routing | r13 |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r13 |
-| Power on the workload | standard cells at most release 1.2 (12.86 mW) and the spares' share | 44.4 mW, 12.76 mW of it in standard cells (spares 0.001 mW), 31.6 mW in macros; SS leakage of the standard cells 0.32 mW | r13 |
-| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r13 |
-| Mutants caught | at least 85%, and 70% in control | 30 of 30, and 18 of 20 in control | r13 |
-| Memory derates | at least the measured ratios, with 10% | table covers the layout | r13 |
-| Hand-off views | agree with each other and the layout | ports, size and timing within 3 ps | r13 |
-| Metal-only change | base layers, pins and outline unchanged | one spare buffer taken in, 3 nets rerouted, 0 cells moved, SIGNOFF PASS with `[frozen]` on the trial | r12, r13 |
-| Rebuild from an empty build | none | `make signoff` 1,401 s (23.4 minutes) on 15 cores, `--release` 490 s | r13 |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r14 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r14 |
+| Cells | about 48,000 (ceiling 96,000) | 38,448 synthesized from the release 1.4 RTL, 41,779 placed with 688 spares | r14 |
+| Base layers | release 1.3's | 91,927 components, rows and die as in release 1.3's digest; `[frozen]` base layers, pins and outline unchanged | r14 |
+| Metal-only change | metal and vias only, no cell added, removed, moved or resized | 48 spares taken, 48 nets added and 109 rerouted on M2 to M7, 0 router violations; masks M2 to M7 and V1 to V6 | r14 |
+| Spare cells | 1 to 3% of the placed cells | 688, 1.65%; 48 used, 640 left | r14 |
+| Spare reach | 25 um to each logic kind, 40 um to a flop | 20.8 um (INVx1), 19.3 um over all spares; of those left up to 53.9 um and 71.0 um | r14 |
+| Full scan | every functional flop on a chain | 7,931 flops on 16 chains, the 17 used spare flops among them | r14 |
+| Hold buffers | at most 1,876 (half of release 1.1) | 837 | r14 |
+| SLVT share | at most 25% of cells | 1.6% | r14 |
+| Clock insertion and skew | 350 ps, 80 ps | 258.0 ps, 36.0 ps | r14 |
+| Broadcast fanout | at most 16 loads | 15 | r14 |
+| Lane stage slack spread | at most 150 ps | 35.7 ps | r14 |
+| Static IR drop | 3% per rail | 1.24% | r14 |
+| Die area | at most 24,150 um2 | 24,147 um2, 196.128 x 123.120 um, 55.4% after routing | r14 |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r14 |
+| Power on the workload | standard cells at most release 1.3 (12.760 mW) and the used spares' own share | 44.4 mW, 12.791 mW of it in standard cells: the used spares' cells 0.014 mW, and 0.017 mW over the target in the base cells that drive their pins (pending) | r14 |
+| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r14 |
+| Mutants caught | at least 85%, and 70% in control | 30 of 30, and 18 of 20 in control | r14 |
+| Memory derates | at least the measured ratios, with 10% | table covers the layout | r14 |
+| Hand-off views | agree with each other and the layout; LEF and pins release 1.3's | ports, size and timing within 3 ps; 211 pins and the size as in release 1.3 | r14 |
+| Rebuild from an empty build | none | `make signoff` 1,352 s (22.5 minutes) on 15 cores | r14 |
 
 One drawn mutant, the lost reset of the scheduler's `ssb_open` pulse, can't be
 caught by any test: only the SSB detector reads the pulse, and the same reset
@@ -118,7 +134,7 @@ output, since such a gate opens on a change of its register's input
 (specification, Verification).
 
 Run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds the
-recorded figures of r12, which r13 reproduced unchanged.
+recorded figures of r14.
 
 ## Using it
 
@@ -139,16 +155,17 @@ paths by timing group), `make check-scheduler` (the scheduler unit check),
 `make derates` (widens the derate table from the final layout),
 `make report-hold-buffers` (hold buffers by class), `make report-power`
 (sign-off's power by group, and leakage at SS), `make check-measure-faults`
-(their planted faults), `make report-spares` (spare cells, their reach and
-wiring), `make check-spare-faults` (its planted faults), `make metal-trial`
-(a metal-only change on a copy of the final layout, with its sign-off
-configuration in `build/metal_trial/`), `make check-metal-trial-fault`,
+(their planted faults), `make report-spares` (spare cells, the ones used,
+their reach and wiring), `make check-spare-faults` (its planted faults),
 `make check-base` (the base layers against release 1.3's), `make check-base-fault`
-(its planted fault) and `make signoff`, which rebuilds the layout through the
-ECO stage, holds its base layers to release 1.3's, runs the
-whole sign-off with its figures recorded, the own checks, the three reports
-and their faults, writes and checks the hand-off views and the memory
-derates, and makes the metal-only trial.
+(its planted fault), `make metal` (the metal-only change on the base layout),
+`make check-metal-fault` (the planted fault of its metal-only check),
+`make report-layers` (the nets and masks the change touched),
+`make check-layer-faults` and `make signoff`, which rebuilds the base layout
+through the ECO stage, holds it to release 1.3's, makes the metal-only change,
+runs the whole sign-off with its figures recorded, the own checks, the four
+reports and their faults, and writes and checks the hand-off views and the
+memory derates.
 
 The hand-off views are built from the final database with `make handoff`
 (after `make eco`, or as part of `make signoff`) into `build/handoff/`: the
