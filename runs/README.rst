@@ -160,3 +160,13 @@ and from r08 on with the SRAM macros' corner derates (1.75 late at SS).
      - 0
      - 6,412 (55.4%)
      - :doc:`r14_saturation`
+   * - r15
+     - 181f60d
+     - release 1.4: whole sign-off from an empty build, then ``--release``, PASS
+     - +25.0
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 6,412 (55.4%)
+     - :doc:`r15_release`

@@ -11,17 +11,17 @@ for each 122.88 Msps sample period.
 
 ![routed layout](runs/final.png)
 
-**Release 1.4** is a metal-only change of release 1.3 and shares every base
-layer with it: the same cells in the same places and
+**Release 1.4** is commit 181f60d. It is a metal-only change of release 1.3
+and shares every base layer with it: the same cells in the same places and
 orientations, the same fill, pins and outline. In a clean clone with an empty
 build, `make signoff` rebuilt release 1.3's layout from its committed RTL
 (`base/rtl/`), held it to the committed digest of release 1.3's final layout,
 made the change on it in metal and vias, and gave SIGNOFF PASS at every check,
 with every own check passing and every planted fault caught, in 22.5 minutes
 on 15 cores (run r14, [runs/r14_saturation.rst](runs/r14_saturation.rst)).
-The release run, `make signoff` and then
-`signoff run signoff/larches_bfe.toml --release` from a clean clone of the
-release's commit, is run r15, and the table below names the commit.
+From a clean clone of 181f60d, `make signoff` and then
+`signoff run signoff/larches_bfe.toml --release` both gave SIGNOFF PASS, in
+23.9 minutes and 8 minutes (run r15, [runs/r15_release.rst](runs/r15_release.rst)).
 
 Release 1.4 adds the sticky status bit 13, `SATURATION`, which tells the host
 that a clamped sample left on a tx bus (specification, Clamped samples).
@@ -32,7 +32,7 @@ flag beside its result, a second flag moves down the output chain with the
 sample, and the flag that leaves lane 0 with a sent sample sets the bit. The
 bit is built from 48 of release 1.3's 688 spare cells: 17 flip-flops on the
 lanes' result and chain clocks and on `clk`, all in the scan chains, and 31
-gates. No cell moved, came or went. The sign-off's `[frozen]` table keeps
+gates and tie cells. No cell moved, came or went. The sign-off's `[frozen]` table keeps
 base layers, pins and outline against release 1.3's DEF, and its equivalence
 and RTL checks compare the final netlist with the release 1.4 RTL. The masks
 that change are M2 to M7 and V1 to V6; M1 gains wiring only inside the cells'
@@ -62,7 +62,7 @@ one builds from its commit in a fresh clone, as the table says.
 | 1.1 | 1b1ab06 | r09 | SRAM macros timed with measured corner derates; scheduler compare and SSB average read fixed to meet them |
 | 1.2 | 5b122dd | r11 | hold buffers 3,752 to 979, standard-cell power 15.01 to 12.86 mW; SRAM corner views in the flow, scan restitched after the tree, measured hold margins, clock gates on the lane decode and FIFO words |
 | 1.3 | ec4bf47 | r12, r13 | 688 spare cells in 43 clusters for metal-only changes; metal-only change trial and its sign-off configuration |
-| 1.4 | named after its release run | r14 | status bit 13 `SATURATION`, made from 48 spares in metal and vias on release 1.3's base layers |
+| 1.4 | 181f60d | r14, r15 | status bit 13 `SATURATION`, made from 48 spares in metal and vias on release 1.3's base layers |
 
 The RTL was frozen at commit 58c7f54 and changed after that only for
 findings of the reviews in [doc/design_review.rst](doc/design_review.rst). The
@@ -117,7 +117,7 @@ Verification).
 | Mutants caught | at least 85%, and 70% in control | 30 of 30, and 18 of 20 in control | r14 |
 | Memory derates | at least the measured ratios, with 10% | table covers the layout | r14 |
 | Hand-off views | agree with each other and the layout; LEF and pins release 1.3's | ports, size and timing within 3 ps; 211 pins and the size as in release 1.3 | r14 |
-| Rebuild from an empty build | none | `make signoff` 1,352 s (22.5 minutes) on 15 cores | r14 |
+| Rebuild from an empty build | none | `make signoff` 1,436 s (23.9 minutes) on 15 cores, `--release` 477 s | r15 |
 
 One drawn mutant, the lost reset of the scheduler's `ssb_open` pulse, can't be
 caught by any test: only the SSB detector reads the pulse, and the same reset
@@ -134,7 +134,7 @@ output, since such a gate opens on a change of its register's input
 (specification, Verification).
 
 Run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds the
-recorded figures of r14.
+recorded figures of r14, which r15 reproduced unchanged.
 
 ## Using it
 
