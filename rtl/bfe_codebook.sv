@@ -1,4 +1,4 @@
-// Codebook of four 256x128 banks, read one slot word a cycle and written in the free cycle.
+// Codebook of four banks, read one slot word a cycle and written in the free cycle.
 // The address for slot j is driven in rx phase j, so the bank is clocked at the end of
 // that cycle and the lanes take the word one cycle later, together with the sample.
 // Only the bank of a valid period's configuration is enabled. Writes are set up in rx
@@ -93,11 +93,15 @@ module bfe_codebook #(
   // An unexpected strobe mutes its period from its first slot, so the read already
   // set up for that slot is blocked at the bank.
   logic [3:0] bank_access;
-  logic [3:0][127:0] bank_data;
+  logic [3:0][16*LANES-1:0] bank_data;
 
   assign bank_access = bank_enable_q & {4{bank_write_q | ~mute}};
 
-  for (genvar b = 0; b < 4; b++) begin : g_bank
+  // Eight lanes read a 128-bit word from one fakeram_256x128 a bank. Six lanes read a
+  // 96-bit word from a bank of one fakeram_256x64 and one fakeram7_256x32, which store
+  // the write data of lanes 0 to 5 and drop the bits of lanes 6 and 7. Each loop runs
+  // for its own lane count only, so each level keeps one instance name per bank.
+  for (genvar b = 0; b < (LANES == 8 ? 4 : 0); b++) begin : g_bank
     bfe_sram_256x128 u_bank (
       .clk        (clk),
       .test_mode  (test_mode),
@@ -105,6 +109,18 @@ module bfe_codebook #(
       .write      (bank_write_q),
       .address    (bank_address_q),
       .write_data (codebook_write_data),
+      .read_data  (bank_data[b])
+    );
+  end
+
+  for (genvar b = 0; b < (LANES == 6 ? 4 : 0); b++) begin : g_split_bank
+    bfe_sram_256x96 u_bank (
+      .clk        (clk),
+      .test_mode  (test_mode),
+      .enable     (bank_access[b]),
+      .write      (bank_write_q),
+      .address    (bank_address_q),
+      .write_data (codebook_write_data[95:0]),
       .read_data  (bank_data[b])
     );
   end
