@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run every testbench run of design.json in the simulator: tools/bench.py OUT_DIR"""
+"""Run every testbench run of a design file in the simulator: tools/bench.py DESIGN_JSON OUT_DIR"""
 import glob
 import json
 import os
@@ -7,12 +7,12 @@ import re
 import subprocess
 import sys
 
-out_dir = sys.argv[1]
+design_path, out_dir = sys.argv[1:3]
 os.makedirs(out_dir, exist_ok=True)
-design = json.load(open('design.json'))
+design = json.load(open(design_path))
 bench = design.get('bench')
 if not bench:
-    sys.exit('bench: design.json names no testbench')
+    sys.exit('bench: %s names no testbench' % design_path)
 
 # Sources: the design, the macro and cell models, then the bench
 sources = list(design['files']) + sorted(glob.glob('sim/*.sv')) + sorted(glob.glob('sim/cells/*.sv'))

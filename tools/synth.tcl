@@ -1,8 +1,8 @@
 # Larches-BFE synthesis at the slow corner
 
-lassign $argv out_dir sdc_file
-set rtl_files [lrange $argv 2 end]
-set top larches_bfe
+# Arguments: output folder, constraints, top module, the macros' names as one list, then the RTL files
+lassign $argv out_dir sdc_file top macros
+set rtl_files [lrange $argv 4 end]
 file mkdir $out_dir
 
 set_thread_count 4
@@ -19,7 +19,7 @@ foreach flavour {LVT SLVT} {
     $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib]
 }
-read_liberty [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x28.lib $lib_dir/fakeram7_64x21.lib]
+read_liberty [lmap name $macros { set path $lib_dir/$name.lib }]
 
 # Cells
 # Flip-flops map to DFFHQNx1 to x3, whose scan twins SDFHx1 to x3 replace them after the floorplan. Other flip-flops
@@ -53,17 +53,24 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 set_dont_touch [get_cells -hierarchical *u_bypass*]
 
 # Units by top-level instance
+# A top of one larches_bfe instance (the six-lane derivative) counts the units one level down.
 set unit_modules {
   "lanes"                              {bfe_lane_array bfe_lane*}
-  "sequencer, codebook, shift table"   {bfe_timebase bfe_sequencer bfe_codebook bfe_shift_table bfe_sram_256x128}
+  "sequencer, codebook, shift table"   {bfe_timebase bfe_sequencer bfe_codebook bfe_shift_table bfe_sram_256x*}
   "SSB detector"                       {bfe_ssb*}
   "scheduler"                          {bfe_scheduler}
   "control port, FIFOs, registers"     {bfe_control bfe_ctl_* bfe_async_fifo bfe_registers}
   "ports, trunk, output chain"         {bfe_rx_port bfe_tx_port bfe_trunk bfe_chain*}
   "clock gates, synchronizers, resets" {bfe_resets bfe_reset_sync bfe_sync bfe_clock_gate}
 }
+set unit_prefix ""
+set top_cells [get_cells *]
+if {[llength $top_cells] == 1 && [string match larches_bfe* [get_property [lindex $top_cells 0] ref_name]]} {
+  set unit_prefix "[get_full_name [lindex $top_cells 0]]/"
+  set top_cells [get_cells ${unit_prefix}*]
+}
 set unit_of {}
-foreach cell [get_cells *] {
+foreach cell $top_cells {
   if {![get_property $cell is_hierarchical]} continue
   regsub {__[0-9a-f]+$} [get_property $cell ref_name] {} module
   set unit "top level"
@@ -73,7 +80,7 @@ foreach cell [get_cells *] {
     }
   }
   if {$unit eq "top level"} { set unit "other ($module)" }
-  dict set unit_of [get_full_name $cell] $unit
+  dict set unit_of [string range [get_full_name $cell] [string length $unit_prefix] end] $unit
 }
 
 synthesize -stages $out_dir/stages
@@ -136,6 +143,9 @@ set kinds {logic registers buffers ties macros slvt}
 set units {}
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
+  if {$unit_prefix ne "" && [string first $unit_prefix $name] == 0} {
+    set name [string range $name [string length $unit_prefix] end]
+  }
   set unit "top level"
   set slash [string first / $name]
   if {$slash > 0 && [dict exists $unit_of [string range $name 0 $slash-1]]} {

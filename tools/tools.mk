@@ -22,7 +22,7 @@ $(BUILD)/lint/lint.log: $(BUILD)/lint/inputs.sha256
 
 # Testbench
 $(BUILD)/bench/summary.txt: $(BUILD)/bench/inputs.sha256
-	python3 tools/bench.py $(@D) | tee $@.tmp
+	python3 tools/bench.py $(DESIGN_JSON) $(@D) | tee $@.tmp
 	mv $@.tmp $@
 
 # Synthesis
@@ -31,7 +31,7 @@ SYNTH_TOOL_FILES := tools/synth.tcl /opt/signoff/sdc.tcl
 
 define synthesize
 	rm -rf $(1)/stages
-	$(GATESYN) tools/synth.tcl $(1) $(FUNC_SDC) $(2) > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
+	$(GATESYN) tools/synth.tcl $(1) $(FUNC_SDC) $(TOP) '$(MACROS)' $(2) > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
 	grep -E 'FLOW-040|ERROR' $(1)/synth.log || true
 	cat $(1)/cells_by_unit.txt
 endef
@@ -40,8 +40,10 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
 	$(call synthesize,$(BUILD)/synth,$(RTL_FILES))
 
 # The base layers' netlist, from release 1.3's RTL, which the layout flow takes
+ifneq ($(BASE_SYNTH),$(BUILD)/synth)
 $(BASE_SYNTH_NETLIST): $(BASE_SYNTH)/inputs.sha256
 	$(call synthesize,$(BASE_SYNTH),$(BASE_RTL_FILES))
+endif
 
 # Equivalence check
 EQUIV_TOOL_FILES := tools/equiv.sh
