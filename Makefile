@@ -1,15 +1,23 @@
 # Larches-BFE build
 # The tool commands stand in tools/tools.mk and the layout flow in tools/flow.mk.
 
-TOP := larches_bfe
-BUILD := build
+# Levels
+# larches_bfe builds in build/ from design.json, and the six-lane derivative larches_bfe6 (make TOP=larches_bfe6) in
+# build/larches_bfe6 from larches_bfe6.json. Both read the same constraints.
+LEVELS := larches_bfe larches_bfe6
+TOP ?= larches_bfe
+ifeq ($(filter $(TOP),$(LEVELS)),)
+$(error TOP is $(TOP); the levels are $(LEVELS))
+endif
+DESIGN_JSON := $(if $(filter larches_bfe,$(TOP)),design.json,$(TOP).json)
+BUILD := $(if $(filter larches_bfe,$(TOP)),build,build/$(TOP))
 CONFIG := signoff/$(TOP).toml
-FUNC_SDC := constraints/$(TOP)_func.sdc
+FUNC_SDC := constraints/larches_bfe_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 MODEL_FILES := $(wildcard sim/*.sv sim/cells/*.sv)
 CASE_FILES := $(shell find tests -type f 2>/dev/null)
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
-BASE_SYNTH := $(BUILD)/base/synth
+BASE_SYNTH := $(if $(filter larches_bfe,$(TOP)),$(BUILD)/base/synth,$(BUILD)/synth)
 BASE_SYNTH_NETLIST := $(BASE_SYNTH)/$(TOP).v
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -23,10 +31,11 @@ all: synth
 
 # Sources
 # design.json lists the RTL and the testbench. Until it exists the RTL folder stands in for it.
-json_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1) or []))')
-ifneq ($(wildcard design.json),)
+json_list = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1) or []))')
+ifneq ($(wildcard $(DESIGN_JSON)),)
 RTL_FILES := $(call json_list,d["files"])
 BENCH_FILES := $(call json_list,(d["bench"] or {}).get("files"))
+MACROS := $(call json_list,d["macros"])
 else
 RTL_FILES := $(wildcard rtl/*.sv)
 BENCH_FILES := $(wildcard tb/*.sv)
@@ -35,7 +44,8 @@ endif
 # Base layers
 # Release 1.4 changes metal alone, so the layout is built from release 1.3's RTL. base/rtl holds release 1.3's copy of
 # each file changed since, and the list keeps design.json's order with those copies in place of the working files.
-BASE_SOURCES := $(wildcard base/rtl/*.sv)
+# larches_bfe6 is laid out from its own RTL.
+BASE_SOURCES := $(if $(filter larches_bfe,$(TOP)),$(wildcard base/rtl/*.sv))
 BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(or $(filter base/$(file),$(BASE_SOURCES)),$(file)))
 ifneq ($(filter-out $(addprefix base/,$(RTL_FILES)),$(BASE_SOURCES)),)
 $(error base/rtl holds $(filter-out $(addprefix base/,$(RTL_FILES)),$(BASE_SOURCES)), which design.json does not list)
@@ -73,7 +83,7 @@ $(BUILD)/lint/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(MODEL_FILES),$(TOOL_VERSIONS))
 
 $(BUILD)/bench/inputs.sha256: FORCE
-	$(call stamp,design.json $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(wildcard tb/*) $(CASE_FILES) tools/bench.py,$(TOOL_VERSIONS))
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(wildcard tb/*) $(CASE_FILES) tools/bench.py,$(TOOL_VERSIONS))
 
 $(BUILD)/cases/inputs.sha256: FORCE
 	$(call stamp,$(wildcard model/*.py),)
@@ -81,8 +91,10 @@ $(BUILD)/cases/inputs.sha256: FORCE
 $(BUILD)/synth/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES),$(TOOL_VERSIONS))
 
+ifneq ($(BASE_SYNTH),$(BUILD)/synth)
 $(BASE_SYNTH)/inputs.sha256: FORCE
 	$(call stamp,$(BASE_RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES),$(TOOL_VERSIONS))
+endif
 
 $(BUILD)/equiv/inputs.sha256: $(EQUIV_NETLIST) $(EQUIV_SYNTH)/$(TOP).v FORCE
 	$(call stamp,$(EQUIV_NETLIST) $(EQUIV_SYNTH)/$(TOP).v $(EQUIV_RTL_FILES) $(EQUIV_TOOL_FILES),$(TOOL_VERSIONS))
@@ -104,7 +116,9 @@ base-synth: $(BASE_SYNTH_NETLIST)
 
 # The layout flow names the netlist by its full path.
 $(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST) ;
+ifneq ($(BASE_SYNTH),$(BUILD)/synth)
 $(abspath $(BASE_SYNTH_NETLIST)): $(BASE_SYNTH_NETLIST) ;
+endif
 
 equiv: $(BUILD)/equiv/pass
 

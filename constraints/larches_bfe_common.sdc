@@ -30,8 +30,9 @@ if {[info exists ::SIGNOFF_CORNER]} {
   set sram_corner bound
 }
 array set sram_derate $sram_derates($sram_corner)
-set sram_cells [get_lib_cells -quiet {fakeram_256x128/fakeram_256x128 fakeram7_64x28/fakeram7_64x28
-  fakeram7_64x21/fakeram7_64x21}]
+# Both levels read this file: larches_bfe has no fakeram_256x64 or fakeram7_256x32, and larches_bfe6 no fakeram_256x128.
+set sram_cells [get_lib_cells -quiet {fakeram_256x128/fakeram_256x128 fakeram_256x64/fakeram_256x64
+  fakeram7_256x32/fakeram7_256x32 fakeram7_64x28/fakeram7_64x28 fakeram7_64x21/fakeram7_64x21}]
 if {[llength $sram_cells] > 0} {
   set_timing_derate -late -cell_delay $sram_derate(late) $sram_cells
   set_timing_derate -early -cell_delay $sram_derate(early) $sram_cells
@@ -41,7 +42,8 @@ if {[llength $sram_cells] > 0} {
   # The layout flow reads corner views of the macros instead, whose tables carry the SS row at the slow corner and
   # the FF row at the fast one (flow/sram_views.py). Only the on-chip variation above is lifted from them, as the
   # derates here replace it.
-  set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28 */fakeram7_64x21}]
+  set sram_cells [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32 */fakeram7_64x28
+    */fakeram7_64x21}]
   set_timing_derate -late -cell_delay 1.0 $sram_cells
   set_timing_derate -early -cell_delay 1.0 $sram_cells
 }
