@@ -3,9 +3,11 @@
 FLOW_SCRIPT_DIR := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
 
 # Design
-export DESIGN_NAME     = larches_bfe
-export DESIGN_NICKNAME = larches_bfe
-export PLATFORM        = asap7
+# The build names the level (larches_bfe or larches_bfe6), whose own settings come from flow/LEVEL.mk.
+export DESIGN_NAME     ?= larches_bfe
+export DESIGN_NICKNAME  = $(DESIGN_NAME)
+export PLATFORM         = asap7
+include $(FLOW_SCRIPT_DIR)/$(DESIGN_NAME).mk
 
 # Libraries and corners
 # LVT comes first, because the platform takes the first flavour for taps, ties
@@ -14,7 +16,6 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
 
-SRAM_NAMES = fakeram_256x128 fakeram7_64x28 fakeram7_64x21
 export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 

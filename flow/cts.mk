@@ -11,7 +11,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_WIRE_LAYER = M5
 
 # Trunk
-export CLOCK_TRUNK_TARGET       = u_lane_array.*
 export CLOCK_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_START_OFFSET = 6
 export CLOCK_TRUNK_LAYERS       = M6-M7

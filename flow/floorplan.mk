@@ -1,10 +1,7 @@
 # Floorplan settings
 
-# Outline, frozen at RTL freeze
-# floorplan.tcl reports the starting utilization that the netlist gives in it,
-# and the floorplan check fails on any other die.
-export DIE_AREA            = 0 0 196.128 123.120
-export CORE_AREA           = 2.16 2.16 193.968 120.960
+# The outline is the level's (flow/LEVEL.mk). floorplan.tcl reports the starting
+# utilization that the netlist gives in it, and the floorplan check fails on any other die.
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPT_DIR)/floorplan.tcl
 export FOOTPRINT_TCL       = $(FLOW_SCRIPT_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPT_DIR)/scan_swap.tcl

@@ -53,20 +53,42 @@ proc macro_plan {} {
   set plan [dict create]
 
   # Codebook banks upright on the south edge, pins toward the lane array
-  lassign [master_size fakeram_256x128] bank_width bank_height
   set zone $::env(MACRO_PORT_ZONE)
   set channel $::env(MACRO_BANK_CHANNEL)
   set bank_y [snap_up $core_ly $::macro_grid_y]
-  set b0 [snap_up [expr {$core_lx + $zone}] $::macro_grid_x]
-  set b1 [snap_up [expr {$b0 + $bank_width + $channel}] $::macro_grid_x]
-  set b3 [snap_down [expr {$core_ux - $zone - $bank_width}] $::macro_grid_x]
-  set b2 [snap_down [expr {$b3 - $channel - $bank_width}] $::macro_grid_x]
-  dict set plan bank0 [list $b0 $bank_y MY]
-  dict set plan bank1 [list $b1 $bank_y MY]
-  dict set plan bank2 [list $b2 $bank_y R0]
-  dict set plan bank3 [list $b3 $bank_y R0]
-  dict set plan array_span [list [expr {$b1 + $bank_width}] $b2]
-  dict set plan bank_span [list $bank_y [expr {$bank_y + $bank_height}]]
+  if {[llength [find_macros fakeram_256x64]] == 0} {
+    lassign [master_size fakeram_256x128] bank_width bank_height
+    set b0 [snap_up [expr {$core_lx + $zone}] $::macro_grid_x]
+    set b1 [snap_up [expr {$b0 + $bank_width + $channel}] $::macro_grid_x]
+    set b3 [snap_down [expr {$core_ux - $zone - $bank_width}] $::macro_grid_x]
+    set b2 [snap_down [expr {$b3 - $channel - $bank_width}] $::macro_grid_x]
+    dict set plan bank0 [list $b0 $bank_y MY]
+    dict set plan bank1 [list $b1 $bank_y MY]
+    dict set plan bank2 [list $b2 $bank_y R0]
+    dict set plan bank3 [list $b3 $bank_y R0]
+    dict set plan array_span [list [expr {$b1 + $bank_width}] $b2]
+    dict set plan bank_span [list $bank_y [expr {$bank_y + $bank_height}]]
+  } else {
+    # Split banks: on each side the fakeram_256x64 halves stack in the outer column and the fakeram7_256x32
+    # halves in the inner one, the lower bank of each pair at the bottom.
+    lassign [master_size fakeram_256x64] outer_width half_height
+    lassign [master_size fakeram7_256x32] inner_width
+    set upper_y [snap_up [expr {$bank_y + $half_height}] $::macro_grid_y]
+    set outer_west [snap_up [expr {$core_lx + $zone}] $::macro_grid_x]
+    set inner_west [snap_up [expr {$outer_west + $outer_width + $channel}] $::macro_grid_x]
+    set outer_east [snap_down [expr {$core_ux - $zone - $outer_width}] $::macro_grid_x]
+    set inner_east [snap_down [expr {$outer_east - $channel - $inner_width}] $::macro_grid_x]
+    dict set plan bank0_low [list $outer_west $bank_y MY]
+    dict set plan bank1_low [list $outer_west $upper_y MY]
+    dict set plan bank0_high [list $inner_west $bank_y MY]
+    dict set plan bank1_high [list $inner_west $upper_y MY]
+    dict set plan bank2_high [list $inner_east $bank_y R0]
+    dict set plan bank3_high [list $inner_east $upper_y R0]
+    dict set plan bank2_low [list $outer_east $bank_y R0]
+    dict set plan bank3_low [list $outer_east $upper_y R0]
+    dict set plan array_span [list [expr {$inner_west + $inner_width}] $inner_east]
+    dict set plan bank_span [list $bank_y [expr {$upper_y + $half_height}]]
+  }
 
   # SSB history and average macros in two rows in the north-west corner, pins east
   lassign [master_size fakeram7_64x28] history_width history_height

@@ -3,20 +3,30 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
 set plan [macro_plan]
-set banks [find_macros fakeram_256x128]
 set history [find_macros fakeram7_64x28 $::env(SSB_INSTANCE_PATTERN)]
 set average [find_macros fakeram7_64x21]
 set queue [find_macros fakeram7_64x28 * $::env(SSB_INSTANCE_PATTERN)]
+if {[dict exists $plan bank0]} {
+  set bank_sets [list {} [find_macros fakeram_256x128]]
+} else {
+  set bank_sets [list _low [find_macros fakeram_256x64] _high [find_macros fakeram7_256x32]]
+}
 
-foreach {role count found} [list bank 4 $banks history 4 $history average 1 $average queue 1 $queue] {
+set counts [list history 4 $history average 1 $average queue 1 $queue]
+foreach {half banks} $bank_sets {
+  lappend counts bank$half 4 $banks
+}
+foreach {role count found} $counts {
   if {[llength $found] != $count} {
     utl::error FLW 902 "Expected $count $role macros, found [llength $found]"
   }
 }
 
 set roles {}
-foreach inst $banks index {0 1 2 3} {
-  lappend roles bank$index $inst
+foreach {half banks} $bank_sets {
+  foreach inst $banks index {0 1 2 3} {
+    lappend roles bank$index$half $inst
+  }
 }
 foreach inst $history index {0 1 2 3} {
   lappend roles history$index $inst

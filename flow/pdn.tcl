@@ -30,7 +30,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Each macro has horizontal M4 supply pins across its width, which dense M5
 # straps cross on their way to the core grid's M6.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeram7_64x28 fakeram7_64x21} \
+  -cells $::env(SRAM_NAMES) \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
