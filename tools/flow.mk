@@ -6,10 +6,11 @@ OPENROAD     ?= openroad
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_NETLIST ?= $(or $(BASE_SYNTH_NETLIST),build/base/synth/larches_bfe.v)
 FLOW_SDC     ?= $(or $(FUNC_SDC),constraints/larches_bfe_func.sdc)
-FLOW_WORK    := $(abspath $(or $(FLOW_WORK),build/flow))
-FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/larches_bfe/base
-FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/larches_bfe/base
-ECO_RESULTS   = $(FLOW_WORK)/results/asap7/larches_bfe/eco
+FLOW_TOP     ?= $(or $(TOP),larches_bfe)
+FLOW_WORK    := $(abspath $(or $(FLOW_WORK),$(BUILD)/flow,build/flow))
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/$(FLOW_TOP)/base
+FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/$(FLOW_TOP)/base
+ECO_RESULTS   = $(FLOW_WORK)/results/asap7/$(FLOW_TOP)/eco
 STAMPS        = $(FLOW_WORK)/stamps
 LAYPNR_VERSION = $(shell $(LAYPNR) -version 2>&1 | head -1)
 
@@ -26,17 +27,19 @@ PLACED_NETLIST = $(FLOW_WORK)/placed.v
 CTS_DEF        = $(FLOW_WORK)/cts.def
 ROUTED_DEF     = $(FLOW_WORK)/routed.def
 
-# The ECO stage's layout is the base of the metal-only change, which writes final.* from it.
-BASE_DEF       = $(FLOW_WORK)/base.def
-BASE_GDS       = $(FLOW_WORK)/base.gds
-BASE_VERILOG   = $(FLOW_WORK)/base.v
-BASE_SPEF      = $(FLOW_WORK)/base.spef
-BASE_IMAGE     = $(FLOW_WORK)/base.png
+# larches_bfe's ECO stage gives the base of the metal-only change, which writes final.* from it. larches_bfe6's ECO
+# stage gives its final layout.
+LAYOUT_NAME    = $(if $(filter larches_bfe,$(FLOW_TOP)),base,final)
+BASE_DEF       = $(FLOW_WORK)/$(LAYOUT_NAME).def
+BASE_GDS       = $(FLOW_WORK)/$(LAYOUT_NAME).gds
+BASE_VERILOG   = $(FLOW_WORK)/$(LAYOUT_NAME).v
+BASE_SPEF      = $(FLOW_WORK)/$(LAYOUT_NAME).spef
+BASE_IMAGE     = $(FLOW_WORK)/$(LAYOUT_NAME).png
 
 # The netlist comes from our own synthesis, so make must never try to remake 1_2_yosys.v or its SDC with the
 # stock synthesis (-o). Stages are called by their do- targets, which ignore file dates: our stamps decide.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_NAME=$(FLOW_TOP) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(FLOW_RESULTS)/1_2_yosys.sdc \
 	FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) CLOCK_TRUNK_LAYER_HOOK=$(CURDIR)/tools/hooks/clock_trunk_layers.tcl \
 	OPENROAD_EXE=$(LAYPNR) \
@@ -47,11 +50,12 @@ PLACE_STAGES = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized
 ROUTE_STAGES = 5_1_grt 5_2_route 5_3_fillcell
 
 # Corner views of the SRAMs, written from the kit's typical views and the memory derates
-SRAM_NAMES = fakeram_256x128 fakeram7_64x28 fakeram7_64x21
+SRAM_NAMES = $(or $(MACROS),fakeram_256x128 fakeram7_64x28 fakeram7_64x21)
 SRAM_VIEW_FILES = $(foreach name,$(SRAM_NAMES),$(FLOW_WORK)/sram_views/$(name)_ss.lib $(FLOW_WORK)/sram_views/$(name)_ff.lib)
 
 # Files that each stage reads, besides the database of the stage before
-FLOW_COMMON = flow/config.mk $(wildcard constraints/*.sdc) flow/sram_views.py $(SRAM_VIEW_FILES)
+FLOW_COMMON = flow/config.mk flow/$(FLOW_TOP).mk $(if $(filter larches_bfe6,$(FLOW_TOP)),flow/larches_bfe6_outline.mk) \
+	$(wildcard constraints/*.sdc) flow/sram_views.py $(SRAM_VIEW_FILES)
 FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.mk $(addprefix flow/,floorplan.tcl geometry.tcl pins.tcl \
 	macro_place.tcl tapcell.tcl pdn.tcl scan_swap.tcl write_def.tcl)
 PLACE_FILES = $(FLOW_COMMON) flow/place.mk $(addprefix flow/,spare_cells.tcl scan_stitch.tcl scan_enable.tcl report_placed.tcl \
