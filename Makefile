@@ -12,6 +12,7 @@ endif
 DESIGN_JSON := $(if $(filter larches_bfe,$(TOP)),design.json,$(TOP).json)
 BUILD := $(if $(filter larches_bfe,$(TOP)),build,build/$(TOP))
 CONFIG := signoff/$(TOP).toml
+export LEVEL := $(TOP)
 FUNC_SDC := constraints/larches_bfe_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 MODEL_FILES := $(wildcard sim/*.sv sim/cells/*.sv)

@@ -3,8 +3,8 @@
 FLOW_SCRIPT_DIR := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
 
 # Design
-# The build names the level (larches_bfe or larches_bfe6), whose own settings come from flow/LEVEL.mk.
-export DESIGN_NAME     ?= larches_bfe
+# The build names the level (larches_bfe or larches_bfe6) in LEVEL, and its own settings come from flow/LEVEL.mk.
+export DESIGN_NAME     ?= $(or $(LEVEL),larches_bfe)
 export DESIGN_NICKNAME  = $(DESIGN_NAME)
 export PLATFORM         = asap7
 include $(FLOW_SCRIPT_DIR)/$(DESIGN_NAME).mk
