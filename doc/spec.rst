@@ -17,7 +17,8 @@ The control link runs on ``fabric_clk`` at 245.76 MHz, asynchronous to ``clk``.
 
 This document is the reference for the RTL, the fixed-point model in
 ``model/`` and the testbench. What is visible at the ports and registers,
-with every ordering rule, is in :doc:`interface`.
+with every ordering rule, is in :doc:`interface`. The six-lane derivative,
+``larches_bfe6``, has a chapter of its own at the end.
 
 Parameters and sizes
 ====================
@@ -305,8 +306,8 @@ The codebook holds 128 configurations of 8 slot words: 1,024 words of 128 bits
 in four 256x128 banks. The word address is ``a = 8c + j``. The bank is
 ``a[9:8] = c[6:5]`` and the row ``a[7:0] = {c[4:0], j}``. A word holds one
 slot's weight for every lane: lane ``k`` in bits ``16k+15:16k``, with I in the
-upper byte and Q in the lower byte. With ``LANES`` below 8 the upper lanes'
-bits are stored but not used.
+upper byte and Q in the lower byte. The six-lane derivative has narrower
+banks, which keep lanes 0 to 5 only (Derivative larches_bfe6).
 
 The weights for slot ``j`` must be in the lanes' weight registers at edge
 ``3 + j``. The bank is therefore clocked at edge ``2 + j``, with its address
@@ -991,3 +992,301 @@ release 1.4 bench (``--seed 1`` and ``--seed 2``) left the same survivors
 before and after the anchored trials replaced the landing, all of the kinds
 described above, and none in the clamp flags, the clamp chain or the status
 bit.
+
+Derivative larches_bfe6
+=======================
+
+``larches_bfe6`` is a six-beam version of the engine for a lower-cost repeater
+whose front ends carry six streams per side. It is the same RTL at
+``LANES = 6``. The top, ``rtl/larches_bfe6.sv``, holds one instance
+(``u_bfe``) of ``larches_bfe`` with ``LANES = 6`` and has the same ports. Its
+codebook memories are cut to the 96-bit word that six lanes read, and it has
+its own, smaller outline. ``larches_bfe`` stays as release 1.4 and is built
+beside it. ``make TOP=larches_bfe6`` builds the derivative in
+``build/larches_bfe6/``, and it is signed off with
+``signoff/larches_bfe6.toml``.
+
+The chapters above hold for the derivative with ``LANES = 6``, except for the
+codebook memories, the size, the outline and the floorplan, which this chapter
+gives. The status word, timebase, scheduler, SSB detector, control port,
+resets and scan are those of ``larches_bfe``, ``SATURATION`` included.
+
+Sample buses and latency
+------------------------
+
+Each rx bus carries six slots in every nine cycles, stream ``s`` at phase
+``s`` for ``s < 6``, and is idle at phases 6 to 8. A beat at phase 6, 7 or 8 is
+ignored and sets the pattern bit of its bus, by the rule of Pattern checks.
+Lane ``k`` forms its output as the weighted sum of six inputs, which is the
+formula of Beamforming datapath with ``L = 6``. Six 21-bit terms fit the same
+24-bit accumulator.
+
+The latency is that of ``larches_bfe``. The model puts output stream ``s`` of
+a period on the tx bus in cycle ``16 + s``, counted from the cycle in which
+slot 0 of that period was on the rx pins. So the latency from a period's first
+input slot to its first output slot is 16 cycles, the same for every period,
+and the tx bus is idle at phases 4, 5 and 6. The last product is accumulated
+at edge 11, and the accumulator holds the sum until the result stage at edge
+14. The bench measures the latency in every run and prints it as
+``FIGURE latency_cycles``, and the derivative's first bench run records the
+figure.
+
+Codebook
+--------
+
+The codebook holds 128 configurations of six slot words of 96 bits, with lane
+``k`` in bits ``16k+15:16k`` and I in the upper byte, as on ``larches_bfe``.
+Bank and row are taken as on ``larches_bfe``, bank ``c[6:5]`` and row
+``{c[4:0], j}``. Only
+rows with ``j`` from 0 to 5 are read, so the rows with ``j = 6`` and ``j = 7``
+(64 in each bank) are never read. Reads take the address cycles of phases 1
+to 6, and writes keep the phase-0 address cycle.
+
+Each bank is one ``fakeram_256x64``, which holds lanes 0 to 3, and one
+``fakeram7_256x32``, which holds lanes 4 and 5. The bank wrapper
+``bfe_sram_256x96`` gives the two macros one address, one chip enable and one
+clock, so they are always read and written together, and ``test_mode`` holds
+the chip enable low. Both macros are 42 um tall, half a ``fakeram_256x128``,
+and the kit's typical views give them the read timing of ``fakeram_256x128``
+(218 ps from clock to read data, 50 ps of setup and hold). The memory derates
+of Memory timing at the corners and the split bank select apply as they stand.
+The simulation models in ``sim/`` replace the addressed word on a write and
+hold ``rd_out`` while ``ce_in`` is low, like those of the other macros.
+
+The codebook write is the ``CODEBOOK_WRITE`` request of ``larches_bfe``, with
+four data words and the word address ``8c + j``, so one host driver serves both
+macros. The derivative stores the first three data words (lanes 0 to 5) and
+drops the fourth (lanes 6 and 7). A write to a row with ``j = 6`` or ``j = 7``
+is accepted and answered exactly as on ``larches_bfe``, and lands in a row
+that no period reads. The low nibble of the ``ID`` register reads the lane
+count, 6, which tells a driver that lanes 6 and 7 are dropped.
+
+Memories and IR drop
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+   * - codebook banks, lanes 0 to 3
+     - ``fakeram_256x64``
+     - 4
+   * - codebook banks, lanes 4 and 5
+     - ``fakeram7_256x32``
+     - 4
+   * - SSB history, two a polarization
+     - ``fakeram7_64x28``
+     - 4
+   * - SSB averages
+     - ``fakeram7_64x21``
+     - 1
+   * - command queue
+     - ``fakeram7_64x28``
+     - 1
+
+The requirements name four ``fakeram_256x128`` codebook SRAMs and ten macros
+for Larches-BFE, and ``larches_bfe`` keeps them. The derivative is a separate
+product whose codebook is sized to its own word, so its fourteen macros differ
+by design.
+
+Static IR drop takes 2.5 mW for each codebook macro, counting both halves of a
+bank, and 0.4 mW for each other macro. That is 22.4 mW of macro load against
+12.4 mW on ``larches_bfe``, on a smaller die. A ``fakeram7_256x32`` draws its
+2.5 mW from a quarter of the area of a ``fakeram_256x128``, so four times the
+power density. Every macro must be crossed by at least two M5 straps of each
+rail, and the floorplan check counts them. The macros' own M5 straps stand
+1.35 um apart, which puts about six of each rail over an 8.36 um wide
+``fakeram7_256x32``.
+
+Targets
+-------
+
+Every target of ``larches_bfe`` holds for ``larches_bfe6``:
+
+* ``clk`` at 1105.92 MHz and ``fabric_clk`` at 245.76 MHz, with 27 ps of
+  setup and 8 ps of hold uncertainty, timed with the memory derates, hold
+  also at FF
+* both modes, ``func`` and ``shift``, with full scan and the clock gates
+* port budgets of 360 ps on the sample buses and ``frame_strobe``, 1.8 ns on
+  the control link and 2 ns in ``shift``
+* one period in nine cycles, and a constant latency of 16 cycles
+* clock insertion delay at most 350 ps and skew at most 80 ps, port registers
+  within 5% or 30 ps of the mean arrival
+* SLVT at most 25% of the cells
+* signals on M1 to M7, the supply mesh on M8 and M9
+* static IR drop within 3% on each rail
+* at most 16 loads on every broadcast register after routing
+* lane stage slack spread within 150 ps
+* spare cells at 1 to 3% of the placed cells, within 25 um of every functional
+  cell for each logic kind and within 40 um for the flop
+
+The cell ceiling is 64,000 cells, against 96,000 for ``larches_bfe``.
+
+Size
+----
+
+The first synthesis of the derivative (run r16) by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Logic cells
+     - Registers
+     - Macros
+   * - SSB detector
+     - 7,980
+     - 1,655
+     - 5
+   * - clock gates, synchronizers, resets
+     - 46
+     - 18
+     - 0
+   * - control port, FIFOs, registers
+     - 3,029
+     - 1,482
+     - 0
+   * - lanes
+     - 17,563
+     - 2,808
+     - 0
+   * - ports, trunk, output chain
+     - 166
+     - 111
+     - 0
+   * - scheduler
+     - 517
+     - 98
+     - 1
+   * - sequencer, codebook, shift table
+     - 2,876
+     - 779
+     - 8
+   * - top level
+     - 415
+     - 0
+     - 0
+   * - total
+     - 32,592
+     - 6,951
+     - 14
+
+25 buffers and 8 ties come on top, and SLVT cells are 2.4% of the standard
+cells.
+
+The plan was about 31,500 logic cells: the eight-lane count of the first
+synthesis of ``larches_bfe`` (36,310, r01) less two lanes of about 2,400 cells
+and their share of trunk and output chain. The derivative comes out 3.5% over
+the plan, because the plan started from an old eight-lane count. At eight
+lanes, the current RTL synthesizes to release 1.4's netlist byte for byte
+(38,448 cells with buffers and ties in r14), which holds 38,413 logic cells,
+23,203 of them in the lanes. Against that, the six lanes are 5,640 cells
+smaller (2,820 a lane), and the rest of the block is 181 cells smaller.
+
+Outline
+-------
+
+The outline is derived from r16's netlist by ``flow/outline.py``, with the
+rule of ``larches_bfe``, and written to ``flow/larches_bfe6_outline.mk``.
+The netlist has 4,675.4 um2 of cells, 506.0 um2 more once its 6,941 flip-flops
+become scan flip-flops, and 4,714.1 um2 of macros, so 9,895.5 um2 are placed.
+At 54% starting utilization that asks for a core of 18,324.9 um2, which at
+1.6:1 would be about 171 by 107 um. The height is snapped down to whole rows
+(49 of 2.16 um, 105.840 um), and the width up to 0.864 um, two steps of the
+macro grid, so that the core's centre line falls on the grid and mirrored
+macros stand alike. That gives a core of 173.664 by 105.840 um and, with the
+2.16 um margin, a die of 177.984 by 110.160 um (19,606.7 um2, 1.616:1), 53.8%
+utilized at the start.
+
+The outline is frozen at the derivative's first full pass. From then on the
+floorplan check and a die-area goal in ``signoff/larches_bfe6.toml`` hold it.
+
+Floorplan
+---------
+
+The floorplan follows the data flow as on ``larches_bfe``. Donor pins are on
+the west edge, access pins on the east, the control link and
+``frame_strobe`` on the north, and the clock enters at the south-west
+corner. The SSB detector and its memories take the north-west, the control
+path and the queue the north centre, and the lane array the middle, with the
+output chain's tap at mid-height. The codebook stands beside the array with
+its pins facing it, and the same floorplan, pin, power-grid and clock scripts
+place both levels by query.
+
+On each side of the array the two ``fakeram_256x64`` are stacked in the outer
+column and the two ``fakeram7_256x32`` in the inner column, the lower bank of
+each pair at the bottom. A side then takes 25.08 by 84 um, where
+``larches_bfe`` takes 33.44 by 84 um. Stacking one bank's two halves in one
+column would keep the 16.72 by 84 um box of a ``fakeram_256x128`` and save
+nothing.
+
+The first floorplan places the macros as follows (lower-left to upper-right,
+um). Every macro has a 2.16 um halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - x
+     - y
+   * - bank 0 and bank 1, ``fakeram_256x64``
+     - MY
+     - 19.872 to 36.592
+     - 2.160 to 44.160 and 45.360 to 87.360
+   * - bank 0 and bank 1, ``fakeram7_256x32``
+     - MY
+     - 42.768 to 51.128
+     - 2.160 to 44.160 and 45.360 to 87.360
+   * - bank 2 and bank 3, ``fakeram7_256x32``
+     - R0
+     - 126.576 to 134.936
+     - 2.160 to 44.160 and 45.360 to 87.360
+   * - bank 2 and bank 3, ``fakeram_256x64``
+     - R0
+     - 141.264 to 157.984
+     - 2.160 to 44.160 and 45.360 to 87.360
+   * - SSB history 0 and 2
+     - MY
+     - 2.160 to 16.790
+     - 101.520 to 107.520 and 90.720 to 96.720
+   * - SSB history 1 and 3
+     - MY
+     - 21.168 to 35.798
+     - 101.520 to 107.520 and 90.720 to 96.720
+   * - SSB averages
+     - MY
+     - 40.176 to 45.686
+     - 95.040 to 106.240
+   * - command queue
+     - MY
+     - 81.648 to 96.278
+     - 95.040 to 101.040
+
+.. code-block:: text
+
+    north pins: ctl_in_*, ctl_out_*, fabric_clk, fabric_rst_n, frame_strobe
+   +-----------------------------------------------------------------------+
+   | SSB history and       | control, scheduler    | keep-out (soft)       |
+   | average SRAMs         | queue SRAM            |                       |
+   +-----+-------+----+-----------------------------+----+-------+---------+
+   |donor| B1    | B1 |  lane array                 | B3 | B3    | access  |
+   | pins| low   |high|  six lanes, trunk halves,   |high| low   |  pins   |
+   |     | MY    | MY |  output chain tap at        | R0 | R0    |         |
+   |     +-------+----+  mid-height                 +----+-------+         |
+   |     | B0    | B0 |                             | B2 | B2    |         |
+   |     | low   |high|                             |high| low   |         |
+   |     | MY    | MY |                             | R0 | R0    |         |
+   +-----+-------+----+-----------------------------+----+-------+---------+
+    clk at the south-west corner, rst_n, test_mode, scan_en, scan_in/out: south
+
+The columns reach y = 87.36 um and the core ends at 108.0 um, so the north
+band over them is only about 20 um high, against about 35 um on
+``larches_bfe``. The SSB detector, the control path and the queue do not
+shrink with the lanes, so the band has less room for the same logic. What
+does not fit in the north band at about 70% takes the north end of the lane
+region. The first floorplan's record (r17) reports the fill of each region
+(north band, lane region and the strips beside the codebook columns) and the
+placed density map.
