@@ -470,3 +470,118 @@ Example: the host sends three one-word ``STATUS_READ`` requests and holds
 ``ctl_out_ready`` low. ``rst_n`` is pulsed. After the reset the link returns
 three words 0x0000_0006, each with ``ctl_out_last``, and then accepts new
 requests.
+
+Derivative larches_bfe6
+=======================
+
+``larches_bfe6`` has the ports of ``larches_bfe``, with the same names,
+widths, edges, clocks and budgets, so the two macros are pin-compatible by
+name. Everything above holds for it except what follows.
+
+Sample buses
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - rx stream (LANES = 6)
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - idle
+     - idle
+     - idle
+   * - tx stream (LANES = 6)
+     - 2
+     - 3
+     - 4
+     - 5
+     - idle
+     - idle
+     - idle
+     - 0
+     - 1
+
+Each sample bus carries six slots in every nine cycles. A beat with valid high
+at phase 6, 7 or 8 is ignored and sets the sticky pattern bit of its bus.
+Output stream ``s`` leaves exactly 16 cycles after slot ``s`` was on the rx
+pins, as on ``larches_bfe``.
+
+Example: with the timebase locked and the direction downlink, a period whose
+slot 0 is on ``donor_rx`` in cycle 100 has its stream 0 on ``access_tx`` in
+cycle 116 and its stream 5 in cycle 121. ``access_tx`` is idle in cycles 122
+to 124, and the next period's stream 0 follows in cycle 125.
+
+Codebook write
+--------------
+
+``CODEBOOK_WRITE`` has the header, length, word address (``8c + j``, 0 to
+1023) and error codes of ``larches_bfe``, so a host driver written for
+``larches_bfe`` runs unchanged. Only the use of the data words differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data word
+     - Bits
+     - Lanes
+     - ``larches_bfe6``
+   * - 1
+     - 31:0
+     - 0, 1
+     - stored
+   * - 2
+     - 63:32
+     - 2, 3
+     - stored
+   * - 3
+     - 95:64
+     - 4, 5
+     - stored
+   * - 4
+     - 127:96
+     - 6, 7
+     - dropped
+
+A write to a row with ``j = 6`` or ``j = 7`` is accepted and answered exactly
+as on ``larches_bfe``. It lands in a row that no period reads, so it changes
+no output.
+
+Example: to give lane 4 the weight I = 0x40, Q = 0 in slot 2 of
+configuration 5, with every other lane zero, the host sends the header
+0x3401_002A (tag 1, word address 42) and the data words 0x0000_0000,
+0x0000_0000, 0x0000_4000 and 0x0000_0000, and gets the response
+0x3001_0000. ``larches_bfe`` takes and answers the same packet in the
+same way, and also stores the zero weights of lanes 6 and 7.
+
+Registers
+---------
+
+``ID`` reads 0x4C42_0106. Its low nibble is the lane count, 6, which tells a
+driver that the weights of lanes 6 and 7 are dropped.
+
+The polarization stream fields of ``SSB_CONTROL`` still take 0 to 7. Streams
+6 and 7 carry no samples on ``larches_bfe6``, so a polarization set to either
+sees zeros.
+
+Memories
+--------
+
+The derivative has fourteen SRAM macros. Each of its four codebook banks is
+one ``fakeram_256x64`` and one ``fakeram7_256x32`` behind one address, chip
+enable and clock, and the other six macros are those of ``larches_bfe``
+(:doc:`spec`, Derivative larches_bfe6). What a reset keeps is the same as on
+``larches_bfe``.
