@@ -443,3 +443,101 @@ changed: the new bench run ``+test=saturation`` fails on it with
        sides of the stated capture cycle). Record r14: SIGNOFF PASS with
        ``[frozen]`` keeping base layers, pins and outline, and ``equiv`` and
        ``rtl`` against the changed RTL. Release run r15.
+
+Derivative review
+=================
+
+The plan for the six-lane derivative ``larches_bfe6`` was reviewed before its
+design work, against the budgets and between its parts, in ordinary
+operation, at limits and at mode changes. The rows carry on the numbering of
+the first review. A row whose test or run has not been made says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, state
+   * - R13
+     - high
+     - A bank split into a ``fakeram_256x64`` and a ``fakeram7_256x32``
+       stacked in one column keeps the 16.72 by 84 um box of a
+       ``fakeram_256x128``, so the split saves no area. The 84 um columns
+       leave a north band only about 20 um high, and the SSB detector,
+       control and queue, which do not shrink with the lanes, crowd it far
+       more than on ``larches_bfe``.
+     - On each side the two ``fakeram_256x64`` stack in the outer column and
+       the two ``fakeram7_256x32`` in the inner one, 25.08 by 84 um a side
+       against 33.44 by 84 um. The outline is derived from the first
+       synthesis. What does not fit in the north band at about 70% takes the
+       north end of the lane region.
+     - Floorplan record r17 with the fill of each region and the placed
+       density map, and the placed and routed timing of the SSB and control
+       paths (r18). Not yet run.
+   * - R14
+     - high
+     - Release 1.3's base layout is rebuilt by the current floorplan, pin,
+       power-grid and clock scripts. An edit for the derivative (a second
+       macro kind in each bank, 8.36 um wide macros) that moves a macro, a
+       pin or a strap of ``larches_bfe`` takes the base off its digest, and
+       release 1.4 fails in ``make signoff``. CI did not rebuild the base, so
+       no landing would show it.
+     - A shared script may change only in ways that leave the base exactly
+       as its digest says. Where the derivative needs something else, it
+       gets a setting of its own in ``flow/larches_bfe6.mk`` or finds its
+       macros by query. CI rebuilds release 1.3's base layout and checks its
+       digest on every landing.
+     - CI's base rebuild and digest check on every landing, and ``make
+       signoff`` at the release. Not yet run.
+   * - R15
+     - medium
+     - Release 1.4's ``equiv`` and ``rtl`` checks compare it with the current
+       RTL. A fault that the six-lane bench finds in shared logic, once
+       fixed, changes the eight-lane function and fails those checks and the
+       locked expected responses.
+     - An edit to a shared RTL file keeps ``larches_bfe`` at ``LANES = 8``
+       equal in function to release 1.4. A fault found in shared logic is
+       listed with its failing test, and its fix is a new eight-lane release,
+       not part of the derivative. The ``ID`` register already reads the lane
+       count.
+     - Release 1.4's ``equiv`` and ``rtl`` checks against the current RTL in
+       ``make signoff``, and the eight-lane bench on the current RTL in CI. At
+       eight lanes the current RTL synthesizes to a netlist byte-identical to
+       release 1.4's.
+   * - R16
+     - medium
+     - A 96-bit codebook word written as three data words makes every
+       codebook write of a host driver written for ``larches_bfe`` fail with
+       ``BAD_LENGTH`` on the derivative.
+     - The codebook write keeps four data words on both. The derivative
+       stores lanes 0 to 5, drops the bits of lanes 6 and 7, and answers a
+       write to a row with ``j`` of 6 or 7 as ``larches_bfe`` does. The
+       ``ID`` register's lane count tells the driver (:doc:`interface`,
+       Derivative larches_bfe6).
+     - The six-lane bench's codebook run, which writes words with nonzero
+       lane 6 and 7 bits and rows with ``j`` of 6 and 7, and checks the
+       outputs and responses against the model. Not yet run.
+   * - R17
+     - medium
+     - At 2.5 mW per codebook macro, both halves of a bank counted, the eight
+       codebook macros load 20 mW, 22.4 mW of macros in all against 12.4 mW,
+       on a smaller die. A ``fakeram7_256x32`` draws four times the power
+       density of a ``fakeram_256x128``. A grid that held the IR drop of
+       ``larches_bfe`` need not hold here, and no IR figure would come before
+       closure.
+     - Every macro, the 8.36 um wide ones included, is crossed by at least
+       two M5 straps of each rail. The macro grid's M5 straps stand 1.35 um
+       apart, about six of each rail over an 8.36 um macro. The sign-off's IR
+       drop is read on the first routed layout, before closure.
+     - IR drop of the first routed ``larches_bfe6`` layout in r18, with the
+       worst macro and rail, and the floorplan check's count of supply
+       straps over each macro. Not yet run.
+
+One point was not adopted. The requirements name four ``fakeram_256x128``
+codebook SRAMs and ten macros for Larches-BFE, and ``larches_bfe`` keeps
+them. The derivative is a separate product whose codebook is sized to its own
+word, so its memories differ by design, and the specification says so
+(:doc:`spec`, Derivative larches_bfe6).
