@@ -1189,16 +1189,16 @@ Outline
 -------
 
 The outline is derived from r16's netlist by ``flow/outline.py``, with the
-rule of ``larches_bfe``, and written to ``flow/larches_bfe6_outline.mk``.
-The netlist has 4,675.4 um2 of cells, 506.0 um2 more once its 6,941 flip-flops
+rule of ``larches_bfe``, and written to ``flow/larches_bfe6_outline.mk``. The
+netlist has 4,675.4 um2 of cells, 506.0 um2 more once its 6,941 flip-flops
 become scan flip-flops, and 4,714.1 um2 of macros, so 9,895.5 um2 are placed.
 At 54% starting utilization that asks for a core of 18,324.9 um2, which at
 1.6:1 would be about 171 by 107 um. The height is snapped down to whole rows
-(49 of 2.16 um, 105.840 um), and the width up to 0.864 um, two steps of the
-macro grid, so that the core's centre line falls on the grid and mirrored
-macros stand alike. That gives a core of 173.664 by 105.840 um and, with the
-2.16 um margin, a die of 177.984 by 110.160 um (19,606.7 um2, 1.616:1), 53.8%
-utilized at the start.
+(49 of 2.16 um, 105.840 um), and the width up to a multiple of 0.864 um, two
+steps of the macro grid, so that the core's centre line falls on the grid and
+mirrored macros stand alike. That gives a core of 173.664 by 105.840 um and,
+with the 2.16 um margin, a die of 177.984 by 110.160 um (19,606.7 um2,
+1.616:1), 53.8% utilized at the start.
 
 The outline is frozen at the derivative's first full pass. From then on the
 floorplan check and a die-area goal in ``signoff/larches_bfe6.toml`` hold it.
