@@ -172,7 +172,7 @@ class Period:
         self.open_index = None
         self.words = None
         if self.valid:
-            self.words = [engine.codebook[8 * self.config + slot] for slot in range(8)]
+            self.words = [engine.codebook[8 * self.config + slot] for slot in range(engine.lanes)]
         self.donor = [(0, 0)] * engine.lanes
         self.access = [(0, 0)] * engine.lanes
 
@@ -191,6 +191,7 @@ class Engine:
     def __init__(self, lanes=8):
         assert 6 <= lanes <= 8
         self.lanes = lanes
+        self.stored_bits = (1 << (16 * lanes)) - 1
 
         # configuration storage, kept through both resets and unknown at power-up
         self.codebook = [None] * 1024
@@ -517,7 +518,9 @@ class Engine:
         if opcode == CODEBOOK_WRITE:
             if address >= 1024:
                 return BAD_ADDRESS, []
-            word = data[0] | data[1] << 32 | data[2] << 64 | data[3] << 96
+            # Below eight lanes the upper lanes' bits are dropped, and rows j >= LANES are stored
+            # but never read.
+            word = (data[0] | data[1] << 32 | data[2] << 64 | data[3] << 96) & self.stored_bits
             if self.locked:
                 self.codebook_writes.append((address, word))
             else:

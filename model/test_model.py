@@ -8,12 +8,16 @@ import traceback
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import copy  # noqa: E402
+import random  # noqa: E402
 
 from larches_model import (  # noqa: E402
-    CODEBOOK_WRITE, COMMAND_LATE, COMMAND_PUSH, DONOR_PATTERN_ERROR, Engine, FRAME_SYMS,
-    REG_READ, REG_WRITE, SATURATION, SHIFT_WRITE, STATUS_READ, STROBE_ERROR, SYM_LONG_PERIODS,
-    SYM_PERIODS, clamped, join_sample, make_command, round_half_even, saturate, split_sample,
+    ACCESS_PATTERN_ERROR, CODEBOOK_WRITE, COMMAND_LATE, COMMAND_PUSH, DONOR_PATTERN_ERROR, Engine,
+    FRAME_SYMS, ID, REG_READ, REG_WRITE, SATURATION, SHIFT_WRITE, STATUS_READ, STROBE_ERROR,
+    SYM_LONG_PERIODS, SYM_PERIODS, clamped, join_sample, make_command, round_half_even, saturate,
+    split_sample,
 )
+
+LANE_COUNTS = (8, 6)
 
 
 def header(opcode, length, address, tag=0):
@@ -56,67 +60,90 @@ def test_sample_format():
 
 
 def test_tx_phase_example():
-    engine = identity_engine()
-    engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5, direction=0)])
-    strobe = 91 - 9 * 10
-    samples = {}
-    for cycle in range(140):
-        slot = (cycle - strobe) % 9
-        donor = join_sample(100 + cycle, -cycle) if slot < 8 else 0
-        samples[cycle] = donor
-        out = engine.step(int(cycle == strobe), int(slot < 8), donor, int(slot < 8), 0x123456)
-        donor_valid, donor_data, access_valid, access_data = out
-        assert donor_valid == 0 and donor_data == 0
-        if 116 <= cycle <= 123:
-            assert access_valid == 1
-            assert access_data == samples[cycle - 16], cycle
-        elif cycle in (115, 124):
-            assert access_valid == 0 and access_data == 0
-        elif cycle == 125:
-            assert access_valid == 1
+    # the period whose slot 0 enters in cycle 100 sends slot s in cycle 116 + s, phase (s + 7) mod 9
+    for lanes in LANE_COUNTS:
+        engine = identity_engine(lanes=lanes)
+        engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5, direction=0)])
+        strobe = 91 - 9 * 10
+        samples = {}
+        for cycle in range(140):
+            slot = (cycle - strobe) % 9
+            donor = join_sample(100 + cycle, -cycle) if slot < lanes else 0
+            samples[cycle] = donor
+            out = engine.step(int(cycle == strobe), int(slot < lanes), donor, int(slot < lanes), 0x123456)
+            donor_valid, donor_data, access_valid, access_data = out
+            assert donor_valid == 0 and donor_data == 0
+            if 116 <= cycle < 116 + lanes:
+                assert access_valid == 1
+                assert access_data == samples[cycle - 16], (lanes, cycle)
+                assert (cycle - strobe) % 9 == (cycle - 116 + 7) % 9
+            elif cycle == 115 or 116 + lanes <= cycle <= 124:
+                assert access_valid == 0 and access_data == 0, (lanes, cycle)
+            elif cycle == 125:
+                assert access_valid == 1
 
 
 def test_first_strobe_mutes_its_period():
-    engine = identity_engine()
-    engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
-    outputs = []
-    for cycle in range(60):
-        slot = (cycle - 4) % 9
-        outputs.append(engine.step(int(cycle == 4), int(slot < 8), 0x001001, 0, 0))
-    assert all(out[2] == 0 for out in outputs[:4 + 9 + 16])
-    assert outputs[4 + 9 + 16][2] == 1
-    assert status(engine) & 0x1F00 == 0
+    for lanes in LANE_COUNTS:
+        engine = identity_engine(lanes=lanes)
+        engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
+        outputs = []
+        for cycle in range(60):
+            slot = (cycle - 4) % 9
+            outputs.append(engine.step(int(cycle == 4), int(slot < lanes), 0x001001, 0, 0))
+        assert all(out[2] == 0 for out in outputs[:4 + 9 + 16])
+        assert outputs[4 + 9 + 16][2] == 1
+        assert status(engine) & 0x1F00 == 0
 
 
 def test_off_phase_strobe_cancels():
-    engine = identity_engine()
-    engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
-    valid = []
-    for cycle in range(120):
-        strobe = cycle in (0, 40)
-        anchor = 0 if cycle < 40 else 40
-        slot = (cycle - anchor) % 9
-        valid.append(engine.step(int(strobe), int(slot < 8), 0x010010, 0, 0)[2])
-    # periods at 9, 18 and 27 whole, 36 cancelled by the strobe at its phase 4, 40 muted
-    assert valid[25:33] == [1] * 8 and valid[43:51] == [1] * 8
-    assert sum(valid[51:65]) == 0
-    assert valid[65] == 1
-    assert status(engine) & STROBE_ERROR
-    assert status(engine) & STROBE_ERROR == 0
+    for lanes in LANE_COUNTS:
+        engine = identity_engine(lanes=lanes)
+        engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
+        valid = []
+        for cycle in range(120):
+            strobe = cycle in (0, 40)
+            anchor = 0 if cycle < 40 else 40
+            slot = (cycle - anchor) % 9
+            valid.append(engine.step(int(strobe), int(slot < lanes), 0x010010, 0, 0)[2])
+        # periods at 9, 18 and 27 whole, 36 cancelled by the strobe at its phase 4, 40 muted
+        assert valid[25:34] == [1] * lanes + [0] * (9 - lanes)
+        assert valid[43:52] == [1] * lanes + [0] * (9 - lanes)
+        assert sum(valid[52:65]) == 0
+        assert valid[65] == 1
+        assert status(engine) & STROBE_ERROR
+        assert status(engine) & STROBE_ERROR == 0
 
 
 def test_missing_beat_reads_zero():
-    engine = identity_engine(shift=0)
-    engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
-    outputs = []
-    for cycle in range(50):
-        slot = cycle % 9
-        missing = cycle == 9 + 3
-        outputs.append(engine.step(int(cycle == 0), int(slot < 8 and not missing), 0x005005, 0, 0))
-    assert outputs[25 + 3][3] == 0 and outputs[25 + 3][2] == 1
-    assert outputs[25 + 2][3] == 0x005005
-    word = status(engine)
-    assert word & DONOR_PATTERN_ERROR and word & 0x1 and word & 0x4
+    for lanes in LANE_COUNTS:
+        engine = identity_engine(shift=0, lanes=lanes)
+        engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
+        outputs = []
+        for cycle in range(50):
+            slot = cycle % 9
+            missing = cycle == 9 + lanes - 1
+            outputs.append(engine.step(int(cycle == 0), int(slot < lanes and not missing), 0x005005, 0, 0))
+        assert outputs[25 + lanes - 1][3] == 0 and outputs[25 + lanes - 1][2] == 1
+        assert outputs[25 + lanes - 2][3] == 0x005005
+        word = status(engine)
+        assert word & DONOR_PATTERN_ERROR and word & 0x1 and word & 0x4
+
+
+def test_beat_at_idle_phase():
+    # phase LANES is the first idle phase: a beat there is ignored and flags its bus
+    for lanes in LANE_COUNTS:
+        engine = identity_engine(shift=0, lanes=lanes)
+        engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
+        outputs = []
+        for cycle in range(50):
+            slot = cycle % 9
+            extra = cycle == 9 + lanes
+            outputs.append(engine.step(int(cycle == 0), int(slot < lanes), 0x003003,
+                                       int(slot < lanes or extra), 0x7FF800))
+        assert outputs[25 + lanes][2] == 0 and outputs[25 + lanes][3] == 0
+        assert [out[3] for out in outputs[25:25 + lanes]] == [0x003003] * lanes
+        assert status(engine) & (DONOR_PATTERN_ERROR | ACCESS_PATTERN_ERROR) == ACCESS_PATTERN_ERROR
 
 
 def test_late_and_wait():
@@ -140,6 +167,12 @@ def test_late_and_wait():
     assert frame == engine.registers[FRAME_SYMS]
 
 
+def test_id_lane_count():
+    for lanes in (8, 7, 6):
+        engine = Engine(lanes)
+        assert engine.request([header(REG_READ, 0, ID, tag=3)]) == [0x2103_0000, 0x4C42_0100 | lanes]
+
+
 def test_request_errors():
     engine = Engine()
     assert engine.request([header(REG_READ, 0, 0, tag=9)]) == [0x2109_0000, 0x4C42_0108]
@@ -157,23 +190,84 @@ def test_request_errors():
 
 
 def test_write_timing():
-    engine = identity_engine(shift=0)
+    for lanes in LANE_COUNTS:
+        engine = identity_engine(shift=0, lanes=lanes)
+        engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
+        outputs = {}
+        for cycle in range(80):
+            if cycle == 27:
+                # phase 0 of the period at 27: the new word is read, the new shift is not
+                word = 2 << 8
+                data = [word, 0, 0, 0]
+                assert engine.request([header(CODEBOOK_WRITE, 4, 8 * 5)] + data)[0] & 0xF == 0
+                assert engine.request([header(SHIFT_WRITE, 1, 5), 1])[0] & 0xF == 0
+            slot = cycle % 9
+            outputs[cycle] = engine.step(int(cycle == 0), int(slot < lanes), 0x010010, 0, 0)
+        assert outputs[18 + 16][3] == 0x010010
+        assert outputs[27 + 16][3] == 0x020020
+        assert outputs[27 + 17][3] == 0x010010
+        assert outputs[36 + 16][3] == 0x010010
+        assert outputs[36 + 17][3] == 0x008008
+
+
+def random_data(rng):
+    return [rng.randrange(1 << 32) | 0x8000_0001 for _ in range(4)]
+
+
+def test_upper_lanes_dropped():
+    # Six lanes store the low 96 bits of a four-word write and never read rows j = 6 and 7.
+    rng = random.Random(6)
+    engine = identity_engine(lanes=6)
+    for row in range(6):
+        address = 8 * 5 + row
+        kept = engine.codebook[address]
+        data = [kept & 0xFFFF_FFFF, (kept >> 32) & 0xFFFF_FFFF, (kept >> 64) & 0xFFFF_FFFF,
+                rng.randrange(1 << 32)]
+        assert engine.request([header(CODEBOOK_WRITE, 4, address)] + data) == [0x3000_0000]
+        assert engine.codebook[address] == kept and kept < 1 << 96
+    for row in (6, 7):
+        data = random_data(rng)
+        assert engine.request([header(CODEBOOK_WRITE, 4, 8 * 5 + row, tag=row)] + data) == [0x3000_0000 | row << 16]
+        assert engine.codebook[8 * 5 + row] == data[0] | data[1] << 32 | data[2] << 64
     engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
-    outputs = {}
-    for cycle in range(80):
-        if cycle == 27:
-            # phase 0 of the period at 27: the new word is read, the new shift is not
-            word = 2 << 8
-            data = [word, 0, 0, 0]
-            assert engine.request([header(CODEBOOK_WRITE, 4, 8 * 5)] + data)[0] & 0xF == 0
-            assert engine.request([header(SHIFT_WRITE, 1, 5), 1])[0] & 0xF == 0
-        slot = cycle % 9
-        outputs[cycle] = engine.step(int(cycle == 0), int(slot < 8), 0x010010, 0, 0)
-    assert outputs[18 + 16][3] == 0x010010
-    assert outputs[27 + 16][3] == 0x020020
-    assert outputs[27 + 17][3] == 0x010010
-    assert outputs[36 + 16][3] == 0x010010
-    assert outputs[36 + 17][3] == 0x008008
+    outputs = [engine.step(int(cycle == 0), int(cycle % 9 < 6), join_sample(cycle, -cycle), 0, 0)
+               for cycle in range(60)]
+    for cycle in range(9, 9 + 6):
+        assert outputs[cycle + 16][2:] == (1, join_sample(cycle, -cycle)), cycle
+
+
+def test_unread_rows_never_needed():
+    # A configuration whose rows 6 and 7 were never written forwards at six lanes; eight need them.
+    for lanes, complete in ((6, True), (8, False)):
+        engine = Engine(lanes)
+        for row in range(6):
+            word = 1 << 14 << (16 * row)
+            data = [(word >> (32 * index)) & 0xFFFF_FFFF for index in range(4)]
+            engine.request([header(CODEBOOK_WRITE, 4, 8 * 9 + row)] + data)
+        engine.request([header(SHIFT_WRITE, 1, 9), 6])
+        engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=9)])
+        try:
+            engine.idle(1)
+            engine.step(1, 0, 0, 0, 0)
+            engine.idle(30)
+            forwarded = True
+        except ValueError:
+            forwarded = False
+        assert forwarded == complete, lanes
+
+
+def test_codebook_answers_alike():
+    # Every codebook write, good or bad, is answered alike at six and eight lanes.
+    rng = random.Random(8)
+    six = Engine(6)
+    eight = Engine(8)
+    packets = []
+    for address in (0, 6, 7, 8 * 77 + 6, 1023, 1024, 0xFFFF):
+        packets.append([header(CODEBOOK_WRITE, 4, address, tag=address & 0xFF)] + random_data(rng))
+    packets.append([header(CODEBOOK_WRITE, 3, 14)] + random_data(rng)[:3])
+    packets.append([header(CODEBOOK_WRITE, 4, 15)] + random_data(rng)[:3])
+    for words in packets:
+        assert six.request(words) == eight.request(words), [hex(word) for word in words]
 
 
 def test_clamp_examples():
@@ -187,6 +281,10 @@ def test_clamp_examples():
     for value in (8 * 524288, -8 * 524160):
         assert not clamped(value, 12)
     assert clamped(8 * 524288, 11) and not clamped(-8 * 524160, 11)
+    # six lanes reach neither rail from shift 11 on
+    for value in (6 * 524288, -6 * 524160):
+        assert not clamped(value, 11)
+    assert clamped(6 * 524288, 10) and clamped(-6 * 524160, 10)
 
 
 def saturation_stream(engine, clamps, strobe=0):
