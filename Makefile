@@ -106,8 +106,11 @@ bench: $(BUILD)/bench/summary.txt
 
 cases: $(BUILD)/cases/done
 
+# Both levels' cases, whichever TOP is given: the eight-lane set in tests/cases and the six-lane set in
+# tests/cases/lanes6. The eight-lane set is locked, so a change to it fails the lock check.
 $(BUILD)/cases/done: $(BUILD)/cases/inputs.sha256
 	python3 model/gen_cases.py
+	python3 model/gen_cases.py --lanes 6 --out tests/cases/lanes6
 	touch $@
 
 synth: $(SYNTH_NETLIST)

@@ -929,6 +929,78 @@ def case_scheduler(lanes, rng):
     return case
 
 
+def case_upper_lanes(lanes, rng):
+    case = Case("upper_lanes", lanes, "codebook writes of four data words with random bits in every "
+                "lane field, also in the lanes at and above LANES, which the engine drops; rows with "
+                "j at and above LANES, which no period reads, written after the rows read, before "
+                "them, and while locked; words rewritten in the dropped lanes alone; codebook writes "
+                "of three and five data words refused; the ID register's lane count read before and "
+                "after the stream")
+
+    def random_word():
+        word = rng.randrange(1 << 128)
+        # every lane field nonzero, so that a dropped lane that reached a kept one would show
+        for lane in range(8):
+            if (word >> (16 * lane)) & 0xFFFF == 0:
+                word |= 0x8001 << (16 * lane)
+        return word
+
+    def write_rows(config, rows):
+        for row in rows:
+            case.codebook_write(8 * config + row, random_word())
+
+    read_rows = list(range(lanes))
+    unread_rows = list(range(lanes, 8))
+    case.reg_read(ID)
+
+    # unread rows after the rows read
+    after = 52
+    write_rows(after, read_rows)
+    write_rows(after, unread_rows)
+    case.send(case.packet(SHIFT_WRITE, after, [9]), 0)
+
+    # unread rows before the rows read
+    before = 53
+    write_rows(before, unread_rows)
+    write_rows(before, read_rows)
+    case.send(case.packet(SHIFT_WRITE, before, [10]), 0)
+
+    # every row, then the rows read again with only their dropped lanes changed
+    dropped = 116
+    write_rows(dropped, range(8))
+    kept_bits = (1 << (16 * lanes)) - 1
+    for row in read_rows:
+        word = case.engine.codebook[8 * dropped + row]
+        case.codebook_write(8 * dropped + row, word | (random_word() & ~kept_bits))
+    case.send(case.packet(SHIFT_WRITE, dropped, [9]), 0)
+
+    # a host that sends a 96-bit word as three data words is refused, as by larches_bfe
+    case.send(case.packet(CODEBOOK_WRITE, 8 * after, [1, 2, 3]), 2)
+    case.send(case.packet(CODEBOOK_WRITE, 8 * after, [1, 2, 3], length=4), 2)
+    case.send(case.packet(CODEBOOK_WRITE, 8 * after + 7, [1, 2, 3, 4, 5], length=4), 2)
+
+    case.timing(8, 8, 8, 100)
+    for symbol, config, direction in ((0, after, 0), (1, before, 1), (2, dropped, 0), (3, after, 1)):
+        case.push(make_command(symbol, config, direction, 1))
+    case.push(make_command(4, after, 0, 0))
+    first = 15
+    stream = idle_stream(first + 9 * 8 * 5 + 20)
+    stream[first][0] = 1
+    fill_beats(stream, first, 0, len(stream), lanes, rng)
+    case.run(stream)
+    forwarded = [entry[3] for entry in case.engine.log if entry[0] == "forward"]
+    assert sorted(set(forwarded)) == [after, before, dropped], forwarded
+
+    # unread rows written while locked, answered as any other write
+    case.status()
+    write_rows(after, unread_rows)
+    write_rows(0, unread_rows)
+    write_rows(127, unread_rows)
+    case.reg_read(ID)
+    case.meta["strobe_cycle"] = first
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lanes", type=int, default=8)
@@ -954,8 +1026,13 @@ def main():
     }
     for offset in range(9):
         builders[f"lock_{offset}"] = lambda lanes, rng, offset=offset: case_lock(lanes, rng, offset)
+    if args.lanes < 8:
+        builders["upper_lanes"] = case_upper_lanes
 
     names = args.cases or list(builders)
+    unknown = [name for name in names if name not in builders]
+    if unknown:
+        parser.error(f"no case {', '.join(unknown)} at {args.lanes} lanes")
     for name in builders:
         if name not in names:
             continue
