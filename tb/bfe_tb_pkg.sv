@@ -1,7 +1,13 @@
 // Packet fields, lane arithmetic and random numbers for the larches_bfe testbench
+
+// Lane count of the top under test: 8 for larches_bfe, 6 for larches_bfe6
+`ifndef BFE_LANES
+`define BFE_LANES 8
+`endif
+
 package bfe_tb_pkg;
 
-  localparam int LANES = 8;
+  localparam int LANES = `BFE_LANES;
   localparam int PERIOD_CYCLES = 9;
   localparam int LATENCY = 16;
 
@@ -36,7 +42,7 @@ package bfe_tb_pkg;
   localparam logic [15:0] REG_SSB_CLEAR = 16'h007;
   localparam logic [15:0] REG_TIME = 16'h008;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C42_0108;
+  localparam logic [31:0] ID_VALUE = {28'h4C4_2010, 4'(LANES)};
 
   // status bits
   localparam int ST_LOCKED = 0;

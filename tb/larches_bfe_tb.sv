@@ -1,4 +1,4 @@
-// Self-checking top-level testbench of larches_bfe
+// Self-checking top-level testbench of larches_bfe, and of larches_bfe6 with LARCHES_BFE6 and BFE_LANES=6 defined
 module larches_bfe_tb;
 
   import bfe_tb_pkg::*;
@@ -44,7 +44,11 @@ module larches_bfe_tb;
   wire         ctl_out_last;
   wire  [15:0] scan_out;
 
+`ifdef LARCHES_BFE6
+  larches_bfe6 dut (
+`else
   larches_bfe dut (
+`endif
     .clk             (clk),
     .rst_n           (rst_n),
     .donor_rx_data   (donor_rx_data),
@@ -234,6 +238,33 @@ module larches_bfe_tb;
   int last_match_expected = -100;
   int last_match_dut = 0;
 
+  // Timebase phases at which each output slot left, one bit a phase. Beats of a period that a later strobe
+  // moved to another grid are left out.
+  int tx_phases [LANES] = '{default: 0};
+
+  function automatic void report_tx_phases();
+    string text;
+    int phase;
+    text = "";
+    for (int slot = 0; slot < LANES; slot++) begin
+      phase = -1;
+      for (int p = 0; p < PERIOD_CYCLES; p++) begin
+        if (tx_phases[slot] == 1 << p) begin
+          phase = p;
+        end
+      end
+      text = {text, $sformatf(" %0d", phase)};
+      if (phase != (slot + LATENCY) % PERIOD_CYCLES) begin
+        error_count++;
+        if (first_error == "") begin
+          first_error = $sformatf("tx slot %0d left at phases %b, not at phase %0d alone", slot, tx_phases[slot],
+                                  (slot + LATENCY) % PERIOD_CYCLES);
+        end
+      end
+    end
+    $display("tx phases of output slots 0 to %0d:%s", LANES - 1, text);
+  endfunction
+
   function automatic void finish_run();
     if (run_over) begin
       return;
@@ -246,6 +277,7 @@ module larches_bfe_tb;
       end
     end else begin
       $display("FIGURE latency_cycles %0d", latency_max);
+      report_tx_phases();
       if (latency_min != latency_max) begin
         error_count++;
         if (first_error == "") begin
@@ -915,6 +947,9 @@ module larches_bfe_tb;
       end
       burst_open = 1'b0;
       return;
+    end
+    if (state != 0 && strobe_cycle <= cycle - LATENCY - phase) begin
+      tx_phases[phase] |= 1 << history_phase[cycle % RING];
     end
     if (phase == 0) begin
       burst_open = 1'b1;
@@ -1960,7 +1995,8 @@ module larches_bfe_tb;
     string directory;
     int lanes;
     int latency;
-    directory = {"tests/cases/", name};
+    // The eight-lane cases sit in tests/cases, those of other lane counts in a folder of their own.
+    directory = (LANES == 8) ? {"tests/cases/", name} : $sformatf("tests/cases/lanes%0d/%s", LANES, name);
     case_done = 1'b0;
     model_disagreements = 0;
     first_disagreement = -1;
@@ -3060,7 +3096,8 @@ module larches_bfe_tb;
     end
   endtask
 
-  // Rails reached exactly and by rounding, on I and Q, in the first, a middle and the last lane
+  // Rails reached exactly and by rounding, on I and Q, in the first, a middle and the last lane.
+  // Each lane takes the slot of its number and the next, so the lanes of one period use disjoint slots.
   task automatic saturation_full_scale();
     int start;
     int clamps;
@@ -3070,11 +3107,11 @@ module larches_bfe_tb;
     clear_override();
     rail_part(0, 1'b0, 1'b1, 1'b0);
     rail_part(0, 1'b1, 1'b0, 1'b0);
-    rail_part(3, 1'b0, 1'b0, 1'b0);
-    rail_part(3, 1'b1, 1'b1, 1'b0);
-    set_part(6, 1'b0, 2047);
-    set_part(6, 1'b1, -2048);
-    set_part(7, 1'b0, 0);
+    rail_part(LANES / 2 - 1, 1'b0, 1'b0, 1'b0);
+    rail_part(LANES / 2 - 1, 1'b1, 1'b1, 1'b0);
+    set_part(LANES - 2, 1'b0, 2047);
+    set_part(LANES - 2, 1'b1, -2048);
+    set_part(LANES - 1, 1'b0, 0);
     send_period(start);
     clear_override();
     rail_part(LANES - 1, 1'b0, 1'b0, 1'b0);
@@ -3445,7 +3482,7 @@ module larches_bfe_tb;
     clear_override();
     rail_part(0, 1'b0, 1'b1, 1'b1);
     rail_part(3, 1'b1, 1'b0, 1'b1);
-    rail_part(5, 1'b0, 1'b0, 1'b1);
+    rail_part(LANES - 3, 1'b0, 1'b0, 1'b1);
     while (grid_phase != 5) begin
       @(posedge clk);
     end
@@ -3586,6 +3623,11 @@ module larches_bfe_tb;
       end
       "abort": run_abort();
       "codebook": begin
+        // Below eight lanes the engine drops the upper lanes of every codebook word and never reads the upper rows.
+        if (LANES < 8) begin
+          run_case("upper_lanes");
+          reset_both();
+        end
         run_codebook();
         reset_both();
         run_shift_table();
