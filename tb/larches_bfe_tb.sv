@@ -2066,6 +2066,23 @@ module larches_bfe_tb;
     end
   endtask
 
+  // In test mode the link takes words again within a rising fabric_clk edge of fabric_rst_n's release and
+  // three of rst_n's, where the synchronizers alone would take four and six.
+  task automatic expect_prompt_release(string pin, int limit);
+    int edges;
+    while (!rst_n || !fabric_rst_n) begin
+      @(posedge fabric_clk);
+    end
+    edges = 0;
+    while (ctl_in_ready !== 1'b1 && edges <= limit) begin
+      @(posedge fabric_clk);
+      edges++;
+    end
+    if (edges > limit) begin
+      fail($sformatf("%s released in test mode: ctl_in_ready still low after %0d rising fabric_clk edges", pin, limit));
+    end
+  endtask
+
   // Each reset alone in mid-traffic, with a request in the first cycle after it ends, then each in test mode
   task automatic run_resets();
     int ids [$];
@@ -2189,6 +2206,7 @@ module larches_bfe_tb;
     hold_fabric_reset = 1'b1;
     fabric_wait(8);
     hold_fabric_reset = 1'b0;
+    expect_prompt_release("fabric_rst_n", 1);
     fabric_wait(12);
     test_mode = 1'b0;
     fabric_wait(4);
@@ -2196,6 +2214,7 @@ module larches_bfe_tb;
     test_mode = 1'b1;
     fabric_wait(4);
     compute_reset_pulse(-1, 40);
+    expect_prompt_release("rst_n", 3);
     fabric_wait(12);
     test_mode = 1'b0;
     fabric_wait(4);
