@@ -1019,7 +1019,9 @@ Each rx bus carries six slots in every nine cycles, stream ``s`` at phase
 ignored and sets the pattern bit of its bus, by the rule of Pattern checks.
 Lane ``k`` forms its output as the weighted sum of six inputs, which is the
 formula of Beamforming datapath with ``L = 6``. Six 21-bit terms fit the same
-24-bit accumulator.
+24-bit accumulator. Their sum stays within 3 x 2^20 in magnitude, so at shifts
+11 and 12 no output can reach the rails, and samples clamp (and set
+``SATURATION``) only at shifts 0 to 10.
 
 The latency is that of ``larches_bfe``. The model puts output stream ``s`` of
 a period on the tx bus in cycle ``16 + s``, counted from the cycle in which
