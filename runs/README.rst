@@ -5,7 +5,9 @@ Runs
 Each row is a run that decided something. The record beside it gives the
 reports, the cause and the fix. Slacks are at the slow corner (SS, 0.63 V,
 100 C) in the functional mode, with 27 ps of setup uncertainty and 5% derates,
-and from r08 on with the SRAM macros' corner derates (1.75 late at SS).
+and from r08 on with the SRAM macros' corner derates (1.75 late at SS). Runs
+up to r15 are of ``larches_bfe``. From r16 on, each row names its level, and
+runs of the six-lane derivative ``larches_bfe6`` are marked (6).
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +172,23 @@ and from r08 on with the SRAM macros' corner derates (1.75 late at SS).
      - 0
      - 6,412 (55.4%)
      - :doc:`r15_release`
+   * - r16 (6)
+     - 900f093
+     - first synthesis of ``larches_bfe6``, outline derived
+     - -153 (estimate)
+     -
+     - not timed
+     -
+     -
+     - 4,675 (cells), die 19,607
+     - :doc:`r16_derivative_synthesis`
+   * - r17 (6)
+     - 00e856b, 81cd5be
+     - ``larches_bfe6`` first full pass, sign-off of every check but the record
+     - +29.0
+     - 0
+     - +4.2 (FF)
+     - 8 tracks after repair
+     - 0
+     - 5,543
+     - :doc:`r17_derivative_first_pass`
