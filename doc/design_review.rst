@@ -535,6 +535,33 @@ the first review. A row whose test or run has not been made says so.
      - IR drop of the first routed ``larches_bfe6`` layout in r18, with the
        worst macro and rail, and the floorplan check's count of supply
        straps over each macro. Not yet run.
+   * - R18
+     - low
+     - Found in the derivative's first sign-off. Both halves of a bank are
+       enabled together, and the kit's typical views give a
+       ``fakeram7_256x32`` and a ``fakeram_256x64`` the same energy per
+       access as a ``fakeram_256x128``. So the eight codebook macros draw
+       24.87 mW on the workload against 12.45 mW for the four of
+       ``larches_bfe``, and the derivative's power on the workload (62.72
+       mW) is higher than the eight-lane block's (44.42 mW), although its
+       standard cells draw a third less (8.67 against 12.80 mW).
+     - Kept. The memories are the plan's, the views are estimates (the
+       fakeram views do not scale energy with the word), and the IR drop
+       stays within 1.35%. The specification and the integration notes give
+       the power by part, so that a top budgets for it.
+     - Power by instance in r17's sign-off run, and the standard-cell power
+       by group in the closing run.
+   * - R19
+     - low
+     - Found in the derivative's first full pass. The first global routes
+       overflowed 11,184 tracks on 3,032 gcell edges, 3.5 times
+       ``larches_bfe``'s, since the SSB detector and control keep their size
+       on a die 19% smaller.
+     - Kept. The router's own passes brought the overflow to 8 tracks on 8
+       edges, and detailed routing ended with no violation and the layout
+       clean at sign-off. A later change that grows the SSB detector or the
+       control port should first be judged at global route.
+     - r17: overflow after repair, 0 router and DRC violations.
 
 One point was not adopted. The requirements name four ``fakeram_256x128``
 codebook SRAMs and ten macros for Larches-BFE, and ``larches_bfe`` keeps

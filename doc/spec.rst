@@ -1102,6 +1102,14 @@ rail, and the floorplan check counts them. The macros' own M5 straps stand
 1.35 um apart, which puts about six of each rail over an 8.36 um wide
 ``fakeram7_256x32``.
 
+Both halves of a bank are read together, and the kit's typical views give
+each of the two macros the energy per access of a ``fakeram_256x128``. On the
+workload the codebook therefore draws about twice the power of
+``larches_bfe``'s (24.87 against 12.45 mW in r17), while the standard cells
+draw 8.67 mW against 12.80 mW. The block's power on the workload, 62.72 mW
+with the macros' IR loads, is above the eight-lane block's 44.42 mW
+(review finding R18).
+
 Targets
 -------
 
