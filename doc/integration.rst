@@ -325,3 +325,103 @@ macros meets these at both corners (r10), but the real macros' corner
 behaviour is unknown, so the SRAM paths' slack remains an estimate. Their
 power is what the typical view states, so the block's power and the IR drop
 are estimates too.
+
+Derivative larches_bfe6
+=======================
+
+``larches_bfe6`` is the six-lane version of the block for a repeater with six
+streams per side (specification, Derivative larches_bfe6). It is a flat hard
+macro of 177.984 by 110.160 um, 19,606.7 um2 against 24,147.3 um2, and both
+macros can sit in one library, since every view carries its own name
+(``larches_bfe6.gds``, ``.lef``, ``lib/larches_bfe6_ss.lib`` and so on). This
+section gives what differs. Everything else above holds for it.
+
+Pins
+----
+
+The ports have the names, widths, directions, clocks and budgets of
+``larches_bfe``, so the two macros are pin-compatible by name, and they stand
+on the same edges and layers at the same 0.96 um pitch. The positions follow
+the smaller outline and the derivative's own codebook columns, and the LEF
+gives them exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - larches_bfe6
+     - larches_bfe
+   * - ``donor_*`` (west) and ``access_*`` (east), valid first
+     - y 21.228 to 68.268 um
+     - y 20.652 to 67.692 um
+   * - ``fabric_clk`` to ``ctl_out_data[0]`` (north)
+     - x 54.444 to 123.564 um
+     - x 63.516 to 132.636 um
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` (south-west)
+     - x 3.180 to 6.060 um
+     - the same
+   * - ``scan_in`` and ``scan_out`` (south)
+     - x 73.980 to 103.740 um
+     - x 83.100 to 112.860 um
+
+Function at the pins
+--------------------
+
+Each sample bus carries six slots in every nine cycles, stream ``s`` at
+phase ``s`` for ``s`` below 6, and phases 6 to 8 are idle. Output stream ``s``
+leaves 16 cycles after its input slot, as on ``larches_bfe``, so the tx slots
+stand at phases 7, 8, 0, 1, 2 and 3, and the forwarding delay is the same
+14.47 ns (interface, Derivative larches_bfe6).
+
+``CODEBOOK_WRITE`` keeps its four data words, so one host driver serves both
+macros. The derivative stores lanes 0 to 5 and drops the fourth data word
+(lanes 6 and 7). A write to a row with ``j`` of 6 or 7 is answered as on
+``larches_bfe`` and changes no output. ``ID`` reads 0x4C42_0106, whose low
+nibble, the lane count, is how a driver tells the two apart.
+
+Memories and power
+------------------
+
+The derivative has fourteen SRAM macros: four codebook banks of one
+``fakeram_256x64`` and one ``fakeram7_256x32`` each, four ``fakeram7_64x28``
+for the SSB history, one ``fakeram7_64x21`` for the SSB averages and one
+``fakeram7_64x28`` for the command queue. The views of the two new macro
+types are typical-only, like the others, and are timed with the same derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - larches_bfe6
+     - Run
+   * - power on the workload at TT
+     - 62.72 mW
+     - r17
+   * - of it in the SRAMs by their views, in the standard cells
+     - 31.65 mW, 8.67 mW
+     - r17
+   * - static IR drop inside the block, worst rail
+     - 1.35% (9.45 mV, at the command queue macro)
+     - r17
+
+The codebook draws about twice the power of ``larches_bfe``'s, because both
+halves of a bank are read together and the typical views give each half the
+energy of a whole ``fakeram_256x128`` (review finding R18). The supply pins
+are the same M8 and M9 mesh at a 10.8 um pitch, and the top connects to it
+in the same way.
+
+Scan
+----
+
+Scan is full, with the same 16 chains, ports and modes. Chains 0 to 14 shift
+on ``clk`` and hold 421 or 422 flip-flops each, and chain 15 shifts on
+``fabric_clk`` with 616. The order is delivered in
+``scan/larches_bfe6_chains.txt``, in the format described above.
+
+Metal-only changes
+------------------
+
+The derivative carries 576 spare cells in 36 clusters of the same sixteen
+cells, on the lattice of ``larches_bfe``. A change is made on its routed
+database by the procedure above, with a ``[frozen]`` table in
+``signoff/larches_bfe6.toml`` against the release's final DEF.
