@@ -12,6 +12,7 @@ set groups {
   bank_select   {u_codebook.select_pair_q* u_codebook.select_half_q* u_codebook.pair_select_q* u_codebook.lane_select_q*}
   stage_control {u_sequencer.period_direction_q* u_sequencer.gate_*_q* u_sequencer.first_slot_q* u_sequencer.shift_copy_q*}
 }
+set groups [dict map {group patterns} $groups {lmap pattern $patterns {string cat $prefix $pattern}}]
 
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)[x0-9]} [[$inst getMaster] getName]]

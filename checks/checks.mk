@@ -1,6 +1,18 @@
 # Check scripts for the targets that sign-off does not measure (simulator command lines in tools/checks.mk)
 
 CHECKS_BUILD := $(BUILD)/checks
+
+# Levels
+# larches_bfe6 is one instance of larches_bfe, u_bfe, so its register and macro paths carry that prefix. The
+# testbenches instantiate the level's own top, which reaches larches_bfe at CHECKS_CORE.
+CHECKS_PREFIX_larches_bfe :=
+CHECKS_PREFIX_larches_bfe6 := u_bfe.
+ifeq ($(filter $(TOP),larches_bfe larches_bfe6),)
+$(error checks/checks.mk knows no instance prefix for $(TOP))
+endif
+CHECKS_PREFIX := $(CHECKS_PREFIX_$(TOP))
+CHECKS_CORE := dut$(if $(CHECKS_PREFIX),.$(CHECKS_PREFIX:.=))
+CHECKS_MACROS = CHECK_TOP=$(TOP)
 CHECKS_FLOW := $(or $(FLOW_WORK),$(abspath $(BUILD)/flow))
 
 # Inputs
@@ -19,20 +31,21 @@ CHECKS_RTL ?= $(RTL_FILES)
 CHECKS_SCHEDULER_RTL ?= rtl/bfe_scheduler.sv
 SCAN_CHAINS := 16
 
-.PHONY: checks check-scan-shift check-x-reset check-scheduler check-slvt check-clock-tree check-fanout \
+.PHONY: checks check-scan-shift check-x-reset check-x-reset-netlist check-scheduler check-slvt check-clock-tree check-fanout \
   check-slack-spread check-faults check-derates check-derates-faults derates
 
-checks: check-scan-shift check-x-reset check-scheduler check-slvt check-clock-tree check-fanout check-slack-spread
+checks: check-scan-shift check-x-reset check-x-reset-netlist check-scheduler check-slvt check-clock-tree check-fanout check-slack-spread
 
-# A run passes only with exit status 0 and a PASS line under its own key
+# A run passes only with exit status 0 and a PASS line under its own key. A third argument names the log where
+# two runs share a key.
 define run_check
 	@mkdir -p $(CHECKS_BUILD)
-	@status=0; { $(2); } > $(CHECKS_BUILD)/$(1).log 2>&1 || status=$$?; \
-	line=$$(grep -E '^$(1): (PASS|FAIL) ' $(CHECKS_BUILD)/$(1).log | tail -1); \
+	@status=0; { $(2); } > $(CHECKS_BUILD)/$(or $(3),$(1)).log 2>&1 || status=$$?; \
+	line=$$(grep -E '^$(1): (PASS|FAIL) ' $(CHECKS_BUILD)/$(or $(3),$(1)).log | tail -1); \
 	if [ $$status -eq 0 ] && [ "$${line#$(1): PASS }" != "$$line" ]; then \
 	  echo "$$line"; \
 	else \
-	  echo "$${line:-$(1): FAIL no verdict} [exit $$status, log $(CHECKS_BUILD)/$(1).log]"; exit 1; \
+	  echo "$${line:-$(1): FAIL no verdict} [exit $$status, log $(CHECKS_BUILD)/$(or $(3),$(1)).log]"; exit 1; \
 	fi
 endef
 
@@ -42,7 +55,7 @@ CHECKS_OPENROAD = $(MAKE) --no-print-directory -C $(CHECKS_BUILD) -f $(FLOW_HOME
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(CHECKS_BUILD))/flow FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=1 OPENROAD_EXE=$(shell command -v openroad) CHECK_DEF=$(abspath $(CHECKS_DEF)) \
   CHECK_SDC=$(abspath $(CHECKS_SDC)) CHECK_SPEF=$(if $(CHECKS_SPEF),$(abspath $(CHECKS_SPEF))) \
-  FAULT_DEF=$(abspath $(FAULT_DEF))
+  FAULT_DEF=$(abspath $(FAULT_DEF)) CHECK_PREFIX=$(CHECKS_PREFIX)
 
 layout_check = $(call run_check,$(1),$(CHECKS_OPENROAD) RUN_SCRIPT=$(CURDIR)/checks/$(1).tcl RUN_LOG_NAME_STEM=$(1) run)
 
@@ -61,7 +74,7 @@ check-slack-spread:
 # Memory derates
 # The committed derates must be at least as pessimistic as the ratios measured at this layout's operating points,
 # which are read at the typical corner from the hand-off parasitics.
-DERATES_SDC ?= constraints/$(TOP)_sram_derates.sdc
+DERATES_SDC ?= constraints/larches_bfe_sram_derates.sdc
 DERATES_SPEF ?= $(BUILD)/handoff/spef/$(TOP)_tt.spef
 KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -110,9 +123,27 @@ check-scan-shift:
 	  $(SCAN_SHIFT_SIMULATION) checks/scan_shift_tb.sv $(CHECKS_BUILD)/cell_models.v $(MACRO_MODELS) $(CHECKS_NETLIST) \
 	    -f $(or $(SCAN_SHIFT_PLUSARGS),$(CHECKS_BUILD)/scan_chains.f))
 
+# The reset run watches the same signals in the RTL and in the final netlist, each from a list of its own.
+X_RESET_RTL_DIR = $(abspath $(CHECKS_BUILD))/x_reset_rtl
+X_RESET_NETLIST_DIR = $(abspath $(CHECKS_BUILD))/x_reset_netlist
+
 check-x-reset:
 	$(call require_simulation,$(X_RESET_SIMULATION))
-	$(call run_check,x_after_reset,$(X_RESET_SIMULATION) checks/x_reset_tb.sv $(CHECKS_RTL) $(MODEL_FILES))
+	@mkdir -p $(X_RESET_RTL_DIR)
+	$(call run_check,x_after_reset,\
+	  python3 checks/x_reset_watch.py $(X_RESET_RTL_DIR)/x_reset_watch.svh --top $(TOP) --core $(CHECKS_CORE) && \
+	  $(call X_RESET_SIMULATION,$(X_RESET_RTL_DIR)) checks/x_reset_tb.sv $(CHECKS_RTL) $(MODEL_FILES))
+
+check-x-reset-netlist:
+	$(call require_simulation,$(X_RESET_NETLIST_SIMULATION))
+	@mkdir -p $(X_RESET_NETLIST_DIR)
+	$(call run_check,x_after_reset,\
+	  python3 checks/x_reset_watch.py $(X_RESET_NETLIST_DIR)/x_reset_watch.svh --top $(TOP) --netlist $(CHECKS_NETLIST) \
+	    --prefix '$(CHECKS_PREFIX)' && \
+	  python3 checks/cell_models.py $(CHECKS_NETLIST) $(X_RESET_NETLIST_DIR)/cell_models.v $(CELL_LIBERTY) \
+	    --models $(MACRO_MODELS) && \
+	  $(call X_RESET_NETLIST_SIMULATION,$(X_RESET_NETLIST_DIR)) checks/x_reset_tb.sv \
+	    $(X_RESET_NETLIST_DIR)/cell_models.v $(MACRO_MODELS) $(CHECKS_NETLIST),x_after_reset_netlist)
 
 check-scheduler:
 	$(call require_simulation,$(SCHEDULER_SIMULATION))
@@ -148,6 +179,12 @@ check-faults:
 	! cmp -s rtl/bfe_sequencer.sv $(FAULTS)/rtl/bfe_sequencer.sv
 	$(call expect_failure,check-x-reset,CHECKS_RTL="$(FAULT_RTL)",unknown)
 
+	@echo "x_after_reset: the netlist's first send count flop takes its own output as D, so it never leaves X"
+	perl -0pe 's/(\\$(subst .,\.,$(CHECKS_PREFIX))u_sequencer\.send_count_q\[0\]\S* +\((?:(?!\);).)*?\.QN\(([^()]*)\)(?:(?!\);).)*?\.D\()[^()]*\)/$$1$$2)/s' \
+	  $(CHECKS_NETLIST) > $(FAULTS)/held_count.v
+	! cmp -s $(CHECKS_NETLIST) $(FAULTS)/held_count.v
+	$(call expect_failure,check-x-reset-netlist,CHECKS_NETLIST=$(FAULTS)/held_count.v,unknown,x_reset_netlist)
+
 	@echo "scheduler_unit: the frame length compare of a head returning from the queue loses its bit 10 term"
 	mkdir -p $(FAULTS)/scheduler
 	sed '/decide(ram_read_data\[10:0\]/{n;s/frame_syms/frame_syms \& {11{ram_read_data[10] | ~frame_syms[10]}}/;}' \
@@ -166,11 +203,11 @@ check-faults:
 	mkdir -p $(FAULTS)/plant
 	$(MAKE) --no-print-directory CHECKS_BUILD=$(FAULTS)/plant FAULT_DEF=$(FAULTS)/fanout.def plant-fanout \
 	  > $(FAULTS)/plant.log 2>&1 || { tail -5 $(FAULTS)/plant.log; exit 1; }
-	$(call expect_failure,check-fanout,CHECKS_DEF=$(FAULTS)/fanout.def,loads at u_lane_array.trunk_sample_q)
+	$(call expect_failure,check-fanout,CHECKS_DEF=$(FAULTS)/fanout.def,loads at $(CHECKS_PREFIX)u_lane_array.trunk_sample_q)
 
 	@echo "stage_slack_spread: the acc stage held to 400 ps by an added constraint"
 	{ echo "source $(abspath $(CHECKS_SDC))"; \
-	  echo "set_max_delay 400 -to [get_pins -hierarchical {u_lane_array.g_lane*.u_lane.acc_*/D}]"; } > $(FAULTS)/acc.sdc
+	  echo "set_max_delay 400 -to [get_pins -hierarchical {$(CHECKS_PREFIX)u_lane_array.g_lane*.u_lane.acc_*/D}]"; } > $(FAULTS)/acc.sdc
 	$(call expect_failure,check-slack-spread,CHECKS_SDC=$(FAULTS)/acc.sdc,spread)
 
 	$(MAKE) --no-print-directory check-floorplan-faults
@@ -220,11 +257,18 @@ plant-fanout:
 FLOORPLAN_FAULTS = $(FAULTS)/floorplan
 FLOORPLAN_FAULT_INPUT ?= $(CHECKS_FLOW)/placed.def
 
+SPLIT_BANKS := $(filter larches_bfe6,$(TOP))
+
+# Straps are taken off the narrowest macro at larches_bfe and off a fakeram7_256x32 at larches_bfe6
+STRAP_FAULT_MACRO_larches_bfe := fakeram7_64x21
+STRAP_FAULT_MACRO_larches_bfe6 := fakeram7_256x32
+
 check_floorplan_on = mkdir -p $(FLOORPLAN_FAULTS)/$(1) && $(MAKE) --no-print-directory check-floorplan \
   FLOW_WORK=$(FLOORPLAN_FAULTS)/$(1) CHECK_DEF=$(2) > $(FLOORPLAN_FAULTS)/$(1).log 2>&1
 
 define expect_floorplan_failure
-	python3 checks/plant_floorplan.py $(1) $(FLOORPLAN_FAULT_INPUT) $(FLOORPLAN_FAULTS)/$(1).def
+	python3 checks/plant_floorplan.py $(1) $(FLOORPLAN_FAULT_INPUT) $(FLOORPLAN_FAULTS)/$(1).def \
+	  --lef-dir $(KIT_LEF) --macro $(STRAP_FAULT_MACRO_$(TOP))
 	@if $(call check_floorplan_on,$(1),$(FLOORPLAN_FAULTS)/$(1).def); then \
 	  echo "floorplan: fault $(1) not caught, see $(FLOORPLAN_FAULTS)/$(1).log"; exit 1; \
 	fi
@@ -241,9 +285,11 @@ check-floorplan-faults:
 	  || { grep -E '^floorplan: ' $(FLOORPLAN_FAULTS)/unchanged.log; exit 1; }
 	@echo "floorplan on the unchanged layout: $$(grep -E '^floorplan: ' $(FLOORPLAN_FAULTS)/unchanged.log)"
 
-	$(call expect_floorplan_failure,bank-r0,u_macro R0. west of the array wants MY)
+	$(call expect_floorplan_failure,bank-r0,u_bank\.u_[a-z]+ R0. west of the array wants MY)
+	$(if $(SPLIT_BANKS),$(call expect_floorplan_failure,halves-swapped,west low halves in the outer column))
 	$(call expect_floorplan_failure,donor-east,donor_rx_valid \(east\))
 	$(call expect_floorplan_failure,signal-m8,no signal wire above M7 frame_strobe M8)
 	$(call expect_floorplan_failure,chain-domains,one domain \((clk fabric_clk|fabric_clk clk)\))
 	$(call expect_floorplan_failure,wider-die,die [0-9. x]+ um at [0-9. ]+. frozen)
+	$(call expect_floorplan_failure,strap-gap,u_(macro|high) .fakeram7_[0-9x]+. [0-9.]+ um wide. crossed by [01] VDD)
 	@echo "the floorplan check caught every planted fault"

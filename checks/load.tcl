@@ -7,6 +7,12 @@ proc verdict {passed text} {
   }
 }
 
+# The level's path to larches_bfe: empty at larches_bfe, u_bfe. at larches_bfe6
+if {![info exists ::env(CHECK_PREFIX)]} {
+  verdict 0 "no instance prefix given (CHECK_PREFIX)"
+}
+set prefix $::env(CHECK_PREFIX)
+
 set check_def $::env(CHECK_DEF)
 if {![file readable $check_def]} {
   verdict 0 "no layout at $check_def"

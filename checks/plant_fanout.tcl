@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 set register ""
 foreach inst [$block getInsts] {
-  if {[string match {u_lane_array.trunk_sample_q*} [string map {\\ ""} [$inst getName]]]} {
+  if {[string match ${prefix}u_lane_array.trunk_sample_q* [string map {\\ ""} [$inst getName]]]} {
     set register $inst
     break
   }

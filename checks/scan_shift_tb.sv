@@ -24,7 +24,8 @@ module scan_shift_tb;
   always #(HALF_PERIOD) clk = ~clk;
   always #(HALF_PERIOD) fabric_clk = ~fabric_clk;
 
-  larches_bfe dut (
+  // The level's top, larches_bfe or larches_bfe6, which the build names
+  `CHECK_TOP dut (
     .clk             (clk),
     .rst_n           (1'b1),
     .donor_rx_data   (24'd0),

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] load.tcl]
 set limit 150.0
 set slacks {}
 foreach stage {mul_a mul_b acc result} {
-  set pins [get_pins -quiet -hierarchical "u_lane_array.g_lane*.u_lane.${stage}_*/D"]
+  set pins [get_pins -quiet -hierarchical "${prefix}u_lane_array.g_lane*.u_lane.${stage}_*/D"]
   if {[llength $pins] == 0} {
     verdict 0 "no ${stage}_* register in $layout_name"
   }

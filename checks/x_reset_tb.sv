@@ -1,4 +1,4 @@
-// Four-state run of the RTL from all X: both resets, one frame strobe, then no unknown control output
+// Four-state run from all X: both resets, one frame strobe, then no unknown control output
 `timescale 1ns / 1ps
 
 module x_reset_tb;
@@ -28,7 +28,7 @@ module x_reset_tb;
   always #(FABRIC_HALF) fabric_clk = ~fabric_clk;
 
   // Every input is driven from time 0; only the design's own state starts unknown
-  larches_bfe dut (
+  `CHECK_TOP dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .donor_rx_data   (24'd0),
@@ -56,38 +56,8 @@ module x_reset_tb;
     .scan_out        (scan_out)
   );
 
-  // Control outputs, then the symbol counters and tx valid registers
-  localparam int WATCHED = 19;
-  logic [WATCHED-1:0] unknown;
-  string names [WATCHED] = '{
-    "ctl_in_ready", "ctl_out_valid", "ctl_out_last", "donor_tx_valid", "access_tx_valid",
-    "timebase count_q", "timebase locked_q", "timebase period_q", "timebase length_q", "timebase symbol_q",
-    "timebase half_count_q", "timebase parity_q", "timebase new_frame_q", "sequencer period_valid_q",
-    "sequencer send_count_q", "sequencer send_donor_q", "sequencer send_access_q",
-    "tx_port tx_donor_valid_q", "tx_port tx_access_valid_q"
-  };
-
-  assign unknown = {
-    $isunknown(dut.u_tx_port.tx_access_valid_q),
-    $isunknown(dut.u_tx_port.tx_donor_valid_q),
-    $isunknown(dut.u_sequencer.send_access_q),
-    $isunknown(dut.u_sequencer.send_donor_q),
-    $isunknown(dut.u_sequencer.send_count_q),
-    $isunknown(dut.u_sequencer.period_valid_q),
-    $isunknown(dut.u_timebase.new_frame_q),
-    $isunknown(dut.u_timebase.parity_q),
-    $isunknown(dut.u_timebase.half_count_q),
-    $isunknown(dut.u_timebase.symbol_q),
-    $isunknown(dut.u_timebase.length_q),
-    $isunknown(dut.u_timebase.period_q),
-    $isunknown(dut.u_timebase.locked_q),
-    $isunknown(dut.u_timebase.count_q),
-    $isunknown(access_tx_valid),
-    $isunknown(donor_tx_valid),
-    $isunknown(ctl_out_last),
-    $isunknown(ctl_out_valid),
-    $isunknown(ctl_in_ready)
-  };
+  // Control outputs, then the symbol counters and tx valid registers, of the RTL or the netlist
+  `include "x_reset_watch.svh"
 
   int first_unknown_cycle [WATCHED];
   int known_from [WATCHED];
@@ -145,12 +115,12 @@ module x_reset_tb;
       end
     end
     if (failures > 0) begin
-      $display("x_after_reset: FAIL %0d of %0d control outputs and registers unknown after reset and strobe",
-               failures, WATCHED);
+      $display("x_after_reset: FAIL %0d of %0d control outputs and registers unknown after reset and strobe on %s",
+               failures, WATCHED, WATCHED_ON);
       $error("x after reset failed");
     end else begin
-      $display("x_after_reset: PASS %0d control outputs and registers known for %0d cycles after reset and strobe",
-               WATCHED, WATCH_CYCLES);
+      $display("x_after_reset: PASS %0d control outputs and registers known for %0d cycles after reset and strobe on %s",
+               WATCHED, WATCH_CYCLES, WATCHED_ON);
     end
     $finish;
   end

@@ -207,22 +207,110 @@ proc macros {block master {pattern *} {exclude ""}} {
 
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set banks [macros $block fakeram_256x128]
-check {[llength $banks] == 4} "four codebook banks"
-foreach inst $banks {
-  set box [$inst getBBox]
-  set west [expr {[$box xMax] < $middle}]
-  set expected [expr {$west ? "MY" : "R0"}]
-  check {[$inst getOrient] eq $expected} "[$inst getName] [$inst getOrient], [expr {$west ? "west" : "east"}] of the array wants $expected"
-  check {[microns [expr {[$box yMin] - [$core yMin]}]] <= 2.2} "[$inst getName] on the south edge"
-  check {[$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]} "[$inst getName] upright"
+set low_halves [macros $block fakeram_256x64]
+set high_halves [macros $block fakeram7_256x32]
+if {[llength $low_halves] + [llength $high_halves] == 0} {
+  check {[llength $banks] == 4} "four codebook banks"
+  foreach inst $banks {
+    set box [$inst getBBox]
+    set west [expr {[$box xMax] < $middle}]
+    set expected [expr {$west ? "MY" : "R0"}]
+    check {[$inst getOrient] eq $expected} "[$inst getName] [$inst getOrient], [expr {$west ? "west" : "east"}] of the array wants $expected"
+    check {[microns [expr {[$box yMin] - [$core yMin]}]] <= 2.2} "[$inst getName] on the south edge"
+    check {[$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]} "[$inst getName] upright"
+  }
+  set west_banks 0
+  foreach inst $banks {
+    if {[[$inst getBBox] xMax] < $middle} {
+      incr west_banks
+    }
+  }
+  check {$west_banks == 2} "two banks on each side of the lane array"
+} else {
+  # Split banks
+  # Each bank is a fakeram_256x64 low half and a fakeram7_256x32 high half side by side. On each side of the array
+  # the low halves stack in the outer column and the high halves in the inner one, the lower bank on the south edge.
+  check {[llength $low_halves] == 4 && [llength $high_halves] == 4} \
+    "four codebook banks, each of a fakeram_256x64 and a fakeram7_256x32 ([llength $low_halves] and [llength $high_halves])"
+  set columns [dict create]
+  set rows [dict create]
+  foreach inst [concat $low_halves $high_halves] {
+    set box [$inst getBBox]
+    set west [expr {[$box xMax] < $middle}]
+    set side [expr {$west ? "west" : "east"}]
+    set half [expr {[[$inst getMaster] getName] eq "fakeram_256x64" ? "low" : "high"}]
+    set expected [expr {$west ? "MY" : "R0"}]
+    check {[$inst getOrient] eq $expected} "[$inst getName] [$inst getOrient], $side of the array wants $expected"
+    check {[$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]} "[$inst getName] upright"
+    dict lappend columns "$side $half" $inst
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp {^(.*)\.u_(low|high)$} $name -> bank]} {
+      set bank $name
+    }
+    dict lappend rows $bank [list $side [$box yMin] $half]
+  }
+  foreach side {west east} {
+    foreach half {low high} {
+      set column {}
+      if {[dict exists $columns "$side $half"]} {
+        set by_height [lmap inst [dict get $columns "$side $half"] {list [[$inst getBBox] yMin] $inst}]
+        set column [lmap entry [lsort -integer -index 0 $by_height] {lindex $entry 1}]
+      }
+      set xs [lsort -unique [lmap inst $column {[$inst getBBox] xMin}]]
+      set stacked [expr {[llength $column] == 2 && [llength $xs] == 1}]
+      if {$stacked} {
+        lassign $column lower upper
+        set stacked [expr {[[$upper getBBox] yMin] >= [[$lower getBBox] yMax] &&
+          [microns [expr {[[$lower getBBox] yMin] - [$core yMin]}]] <= 2.2}]
+      }
+      check {$stacked} "$side $half halves stacked in one column from the south edge ([llength $column], x [lmap x $xs {microns $x}])"
+      dict set column_x $side $half [lindex $xs 0]
+    }
+    lassign [list [dict get $column_x $side low] [dict get $column_x $side high]] low_x high_x
+    set outer [expr {$low_x ne "" && $high_x ne "" && ($side eq "west" ? $low_x < $high_x : $low_x > $high_x)}]
+    check {$outer} "$side low halves in the outer column, high halves in the inner one"
+  }
+  set paired {west 0 east 0}
+  foreach {bank halves} $rows {
+    lassign [lindex $halves 0] side y
+    if {[llength $halves] == 2 && [lindex $halves 1 0] eq $side && [lindex $halves 1 1] == $y} {
+      dict incr paired $side
+    }
+  }
+  check {[dict get $paired west] == 2 && [dict get $paired east] == 2} \
+    "two banks on each side of the lane array, halves side by side ([dict get $paired west] west, [dict get $paired east] east)"
 }
-set west_banks 0
-foreach inst $banks {
-  if {[[$inst getBBox] xMax] < $middle} {
-    incr west_banks
+
+# Supply straps over the macros
+# The macro grid's M5 straps join each macro's M4 supply pins to the core grid. A strap counts where it runs over
+# at least nine tenths of the macro's height, because the straps stop at the outermost supply pins.
+set straps {}
+foreach rail {VDD VSS} {
+  foreach swire [[$block findNet $rail] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+        lappend straps [list $rail [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
   }
 }
-check {$west_banks == 2} "two banks on each side of the lane array"
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set crossing {VDD 0 VSS 0}
+  foreach strap $straps {
+    lassign $strap rail x bottom top
+    set overlap [expr {min($top, [$box yMax]) - max($bottom, [$box yMin])}]
+    if {$x > [$box xMin] && $x < [$box xMax] && $overlap >= 0.9 * [$box getDY]} {
+      dict incr crossing $rail
+    }
+  }
+  check {[dict get $crossing VDD] >= 2 && [dict get $crossing VSS] >= 2} [format \
+    "%s (%s, %.2f um wide) crossed by %d VDD and %d VSS M5 straps, at least 2 of each" [$inst getName] \
+    [[$inst getMaster] getName] [microns [$box getDX]] [dict get $crossing VDD] [dict get $crossing VSS]]
+}
 
 set north [expr {([$die yMin] + [$die yMax]) / 2}]
 set ssb [concat [macros $block fakeram7_64x28 *ssb*] [macros $block fakeram7_64x21]]
