@@ -7,8 +7,8 @@ HANDOFF_OUT = $(abspath $(HANDOFF))
 HANDOFF_WORK = $(abspath $(BUILD)/handoff_work)
 HANDOFF_THREADS := 4
 
-# The database that sign-off judges, and the files that signoff/larches_bfe.toml names for it. A metal-only change
-# writes its own variant beside the ECO stage, and its results take over once they exist.
+# The database that sign-off judges, and the files that the level's sign-off configuration names for it. A metal-only
+# change writes its own variant beside the ECO stage, and its results take over once they exist.
 HANDOFF_ECO_RESULTS = $(or $(ECO_RESULTS),$(abspath $(BUILD)/flow/results/asap7/$(TOP)/eco))
 HANDOFF_METAL_RESULTS ?= $(dir $(HANDOFF_ECO_RESULTS))metal
 HANDOFF_RESULTS ?= $(if $(wildcard $(HANDOFF_METAL_RESULTS)/6_final.odb),$(HANDOFF_METAL_RESULTS),$(HANDOFF_ECO_RESULTS))
@@ -29,6 +29,9 @@ HANDOFF_ORFS = $(MAKE) --no-print-directory -C $(HANDOFF_WORK) -f $(FLOW_HOME)/M
 	NUM_CORES=$(HANDOFF_THREADS) OPENROAD_EXE=$(LAYPNR) HANDOFF_DB=$(HANDOFF_DB) \
 	TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
+# Both levels read the same constraints, one file a mode beside the functional one
+mode_sdc = $(FUNC_SDC:_func.sdc=_$(1).sdc)
+
 # $(1) log name, $(2) script in flow/, $(3) its variables
 define handoff_run
 	$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/$(2) RUN_LOG_NAME_STEM=$(1) $(3) run \
@@ -39,13 +42,13 @@ endef
 define corner_views
 	$(call handoff_run,corner_$(1),handoff_corner.tcl,CORNERS=$(2) \
 	  HANDOFF_SPEF=$(HANDOFF_OUT)/spef/$(TOP)_$(1).spef HANDOFF_LIB=$(HANDOFF_OUT)/lib/$(TOP)_$(1).lib \
-	  HANDOFF_LIBRARY=$(TOP)_$(1) HANDOFF_SDC=$(HANDOFF_WORK)/sdc/$(TOP)_func.sdc)
+	  HANDOFF_LIBRARY=$(TOP)_$(1) HANDOFF_SDC=$(HANDOFF_WORK)/sdc/$(notdir $(FUNC_SDC)))
 endef
 
 # $(1) mode, $(2) view corner, $(3) flow corner: the clock arrivals that the mode's own constraints take
 define arrivals
 	$(call handoff_run,arrivals_$(1)_$(2),handoff_arrivals.tcl,CORNERS=$(3) \
-	  HANDOFF_SPEF=$(HANDOFF_OUT)/spef/$(TOP)_$(2).spef HANDOFF_SDC=$(CURDIR)/constraints/$(TOP)_$(1).sdc \
+	  HANDOFF_SPEF=$(HANDOFF_OUT)/spef/$(TOP)_$(2).spef HANDOFF_SDC=$(CURDIR)/$(call mode_sdc,$(1)) \
 	  HANDOFF_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1)_$(2).json)
 	grep -E '^(clk|fabric_clk) ' $(HANDOFF_WORK)/arrivals_$(1)_$(2).log | sed 's/^/$(1) $(2): /'
 endef
@@ -90,7 +93,7 @@ handoff:
 	$(call arrivals,shift,ff,fast)
 	$(call arrivals,shift,tt,typ)
 	for mode in func shift; do for corner in ss ff tt; do \
-	  python3 flow/standalone_sdc.py constraints/$(TOP)_$$mode.sdc $(HANDOFF)/sdc/$(TOP)_$${mode}_$$corner.sdc \
+	  python3 flow/standalone_sdc.py $(call mode_sdc,$$mode) $(HANDOFF)/sdc/$(TOP)_$${mode}_$$corner.sdc \
 	    --corner $$(echo $$corner | tr a-z A-Z) --arrivals $(HANDOFF_WORK)/arrivals_$${mode}_$$corner.json \
 	    --helper $(HANDOFF_SDC_HELPER) || exit 1; \
 	done; done
