@@ -14,7 +14,7 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 MEASURE_LEFS = $(foreach flavour,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(wildcard $(KIT_LEF)/fakeram*.lef)
 
-.PHONY: report-hold-buffers report-power check-measure-faults
+.PHONY: report-hold-buffers report-power check-measure-faults check-hold-faults check-power-faults
 
 report-hold-buffers:
 	$(call run_check,hold_buffers,python3 checks/hold_buffers.py $(MEASURE_DEF) --lef $(MEASURE_LEFS) \
@@ -68,8 +68,14 @@ endef
 DROPPED_INSTANCE = $(shell awk -F'\t' '$$2 ~ /^INVx1_/ && $$1 ~ /^[A-Za-z0-9_]+$$/ && $$1 !~ /^spare_/ {print $$1; exit}' \
   $(MEASURE_POWER_TSV))
 
+# The power faults need the level's sign-off power run, so each report's faults can also run alone.
 check-measure-faults:
 	rm -rf $(MEASURE_FAULTS)
+	$(MAKE) --no-print-directory check-hold-faults
+	$(MAKE) --no-print-directory check-power-faults
+	@echo "every planted fault of the measurement reports was caught"
+
+check-hold-faults:
 	mkdir -p $(MEASURE_FAULTS)
 
 	@echo "hold_buffers: the unchanged layout"
@@ -109,6 +115,10 @@ check-measure-faults:
 	  --plant-out $(MEASURE_FAULTS)/spare_link.def
 	$(call expect_measure_use,spare_link,0 1 1 1 -1)
 
+check-power-faults:
+	mkdir -p $(MEASURE_FAULTS)
+	@test -f $(MEASURE_POWER_TSV) || { echo "power_groups: FAIL no sign-off power at $(MEASURE_POWER_TSV)"; exit 1; }
+
 	@echo "power_groups: the unchanged inputs"
 	@$(MAKE) --no-print-directory report-power CHECKS_BUILD=$(MEASURE_FAULTS)/power
 
@@ -132,4 +142,3 @@ check-measure-faults:
 	! cmp -s $(MEASURE_FAULTS)/power/ss_leakage.txt $(MEASURE_FAULTS)/toggling.txt
 	$(call expect_measure_failure,toggling,report-power,MEASURE_SS_LEAKAGE=$(MEASURE_FAULTS)/toggling.txt,\
 	  spares toggle in the SS leakage session. such as spare_c[0-9]+_dff)
-	@echo "every planted fault of the measurement reports was caught"

@@ -18,8 +18,10 @@ VIEWS_MANIFEST ?= $(VIEWS_DIR)/manifest.sha256
 VIEWS_FINAL_NETLIST ?= $(dir $(VIEWS_DEF))final.v
 VIEWS_FINAL_GDS ?= $(dir $(VIEWS_DEF))final.gds
 
-# Pins and size of the release whose base layers are made, which a metal-only release must keep
-VIEWS_FROZEN_PINS := checks/$(TOP)_r13_pins.txt
+# Pins and size of the release whose base layers are made, which a metal-only release must keep. larches_bfe6 has
+# no such release.
+VIEWS_FROZEN_PINS_larches_bfe := checks/larches_bfe_r13_pins.txt
+VIEWS_FROZEN_PINS := $(VIEWS_FROZEN_PINS_$(TOP))
 
 .PHONY: check-views check-views-faults frozen-pins
 
@@ -30,16 +32,17 @@ VIEWS_OPENROAD = $(MAKE) --no-print-directory -C $(VIEWS_BUILD) -f $(FLOW_HOME)/
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(VIEWS_BUILD)/flow FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=1 OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/checks/views.tcl \
   TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' VIEWS_DEF=$(abspath $(VIEWS_DEF)) \
-  VIEWS_TIMING_SDC=$(VIEWS_BUILD)/sdc/$(TOP)_func.sdc VIEWS_PORTS='$(VIEWS_PORTS)'
+  VIEWS_TIMING_SDC=$(VIEWS_TIMING_SDC) VIEWS_PORTS='$(VIEWS_PORTS)'
+VIEWS_TIMING_SDC = $(VIEWS_BUILD)/sdc/$(notdir $(FUNC_SDC))
 
-$(VIEWS_BUILD)/sdc/$(TOP)_func.sdc: $(SDC_FILES)
+$(VIEWS_TIMING_SDC): $(SDC_FILES)
 	mkdir -p $(@D)
 	for file in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 	! grep -n set_driving_cell $(@D)/*.sdc
 
 # $(1) view corner, $(2) flow corner
 define views_timing
-$(VIEWS_BUILD)/timing_$(1).rpt: $(VIEWS_BUILD)/sdc/$(TOP)_func.sdc checks/views.tcl \
+$(VIEWS_BUILD)/timing_$(1).rpt: $(VIEWS_TIMING_SDC) checks/views.tcl \
     $(wildcard $(VIEWS_DEF) $(VIEWS_DIR)/spef/$(TOP)_$(1).spef)
 	@test -f $(VIEWS_DIR)/spef/$(TOP)_$(1).spef || { \
 	  echo "handoff_views: FAIL no parasitics at $(VIEWS_DIR)/spef/$(TOP)_$(1).spef, run make handoff"; exit 1; }
@@ -63,7 +66,7 @@ check-views: $(VIEWS_REPORTS)
 	  --timing SS=$(VIEWS_BUILD)/timing_ss.rpt --timing FF=$(VIEWS_BUILD)/timing_ff.rpt \
 	  --timing TT=$(VIEWS_BUILD)/timing_tt.rpt \
 	  --ports $(foreach port,$(VIEWS_PORTS),'$(port)') --tolerance $(VIEWS_TOLERANCE) \
-	  --frozen-pins $(VIEWS_FROZEN_PINS) --scan-chains $(VIEWS_SCAN_CHAINS) --chains $(SCAN_CHAINS) \
+	  --top $(TOP) $(if $(VIEWS_FROZEN_PINS),--frozen-pins $(VIEWS_FROZEN_PINS),--own-pins) --scan-chains $(VIEWS_SCAN_CHAINS) --chains $(SCAN_CHAINS) \
 	  --manifest $(VIEWS_MANIFEST) --listed scan/$(TOP)_chains.txt \
 	  --same $(VIEWS_DIR)/netlist/$(TOP).v=$(VIEWS_FINAL_NETLIST) --same $(VIEWS_DIR)/gds/$(TOP).gds=$(VIEWS_FINAL_GDS) \
 	  > $(VIEWS_LOG) 2>&1 || status=$$?; \
@@ -78,6 +81,7 @@ check-views: $(VIEWS_REPORTS)
 # Each fault goes into a scratch copy of one view, and the check must fail on it naming the port. The layout's
 # timing is read once and serves every run.
 VIEWS_FAULTS := $(abspath $(BUILD))/checks/views_faults
+VIEWS_OTHER_LEVEL := $(if $(filter larches_bfe,$(TOP)),larches_bfe6,larches_bfe)
 
 define views_expect_failure
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views VIEWS_LOG=$(VIEWS_FAULTS)/$(1).log $(2) > $(VIEWS_FAULTS)/$(1).out 2>&1; then \
@@ -107,11 +111,19 @@ check-views-faults: $(VIEWS_REPORTS)
 	! cmp -s $(VIEWS_LIB_SS) $(VIEWS_FAULTS)/setup.lib
 	$(call views_expect_failure,liberty_setup,VIEWS_LIB_SS=$(VIEWS_FAULTS)/setup.lib,SS donor_rx_data\[0\] setup)
 
+ifneq ($(VIEWS_FROZEN_PINS),)
 	@echo "LEF with scan_in[3] moved by one pin pitch along its edge"
 	awk '/^  PIN scan_in\[3\]$$/ {inside = 1} inside && $$1 == "RECT" {$$2 += 0.96; $$4 += 0.96; $$0 = "        " $$0} \
 	  /^  END scan_in\[3\]$$/ {inside = 0} {print}' $(VIEWS_LEF) > $(VIEWS_FAULTS)/moved_pin.lef
 	! cmp -s $(VIEWS_LEF) $(VIEWS_FAULTS)/moved_pin.lef
 	$(call views_expect_failure,moved_pin,VIEWS_LEF=$(VIEWS_FAULTS)/moved_pin.lef,pin scan_in\[3\] differs from release)
+endif
+
+	@echo "LEF naming the block $(VIEWS_OTHER_LEVEL), the other level"
+	sed -e 's/^MACRO $(TOP)$$/MACRO $(VIEWS_OTHER_LEVEL)/' -e 's/^END $(TOP)$$/END $(VIEWS_OTHER_LEVEL)/' $(VIEWS_LEF) \
+	  > $(VIEWS_FAULTS)/renamed.lef
+	! cmp -s $(VIEWS_LEF) $(VIEWS_FAULTS)/renamed.lef
+	$(call views_expect_failure,block_name,VIEWS_LEF=$(VIEWS_FAULTS)/renamed.lef,block names differ: $(VIEWS_OTHER_LEVEL) in the LEF)
 
 	@echo "Scan chain order with flops 10 and 11 of chain 5 swapped"
 	awk '$$1 == "flop" && $$2 == 5 && $$3 == 10 {held = $$0; next} {print} \

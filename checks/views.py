@@ -401,7 +401,10 @@ def main():
     parser.add_argument("--sdc", required=True, help="the standalone functional constraints")
     parser.add_argument("--ports", nargs="+", required=True)
     parser.add_argument("--tolerance", type=float, default=3.0)
-    parser.add_argument("--frozen-pins", required=True, help="pins and size of the release whose pins are frozen")
+    parser.add_argument("--top", required=True, help="the level, which every view must name")
+    pins_given = parser.add_mutually_exclusive_group(required=True)
+    pins_given.add_argument("--frozen-pins", help="pins and size of the release whose pins are frozen")
+    pins_given.add_argument("--own-pins", action="store_true", help="the level has no release whose pins it keeps")
     parser.add_argument("--scan-chains", required=True, help="the chain order file of the hand-off")
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--manifest", required=True)
@@ -426,6 +429,9 @@ def main():
         names.update({f"{corner} Liberty": view.name for corner, view in views.items()})
         if len(set(names.values())) != 1:
             problems.append("block names differ: " + ", ".join(f"{name} in the {view}" for view, name in names.items()))
+        elif macro != args.top:
+            problems.append(f"the views name the block {macro}, not {args.top}")
+        print(f"block {macro} in the LEF, both netlists and {len(views)} Liberty views")
 
         # Ports of every view
         lef_signals = bus_ports({name: pin["direction"] for name, pin in pins.items()
@@ -468,8 +474,12 @@ def main():
             problems.append(f"LEF size {size[0]:g} x {size[1]:g} um, die {die[0]:g} x {die[1]:g} um")
 
         # Pins against the frozen release
-        release, frozen_count, pin_problems = lef_pins.compare(args.frozen_pins, args.lef)
-        problems += pin_problems
+        if args.frozen_pins:
+            release, frozen_count, pin_problems = lef_pins.compare(args.frozen_pins, args.lef)
+            problems += pin_problems
+            pins_text = f"{frozen_count} pins and the size as in release {release}"
+        else:
+            pins_text = f"{len(pins)} pins of its own, none frozen"
 
         # Scan chain order
         try:
@@ -512,7 +522,7 @@ def main():
     bits = sum(max(width, 1) for _, width in lef_signals.values())
     print(f"{KEY}: PASS {len(lef_signals)} signal ports ({bits} bits) and {len(lef_supplies)} supply pins agree in "
           f"LEF, netlists and {len(views)} Liberty views; LEF size {size[0]:g} x {size[1]:g} um is the die; "
-          f"{frozen_count} pins and the size as in release {release}; scan order of {chains.count} chains "
+          f"{pins_text}; scan order of {chains.count} chains "
           f"({chains.flop_count()} flops) as traced in the netlist; {listed} files in the manifest; "
           f"{len(rows)} figures at {len(args.ports)} ports within {args.tolerance:g} ps of the layout (worst "
           f"{abs(worst[3] * worst[4] - worst[5]):.1f} ps, {worst[0]} {worst[1]} {worst[2]})")

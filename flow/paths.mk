@@ -10,7 +10,8 @@ PATHS_TABLES := $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).tsv)
 # OpenROAD runs through the flow's own make, which gives it the platform's LEF and Liberty files.
 PATHS_OPENROAD = $(MAKE) --no-print-directory -C $(PATHS_DIR) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(PATHS_DIR)/flow FLOW_HOME=$(FLOW_HOME) \
-  NUM_CORES=1 OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl
+  NUM_CORES=1 OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl \
+  PATHS_PREFIX=$(CHECKS_PREFIX)
 
 .PHONY: paths
 
@@ -25,7 +26,7 @@ $(PATHS_TABLES): $(PATHS_DIR)/%.tsv: $(PATHS_DEF) flow/report_paths.tcl $(SDC_FI
 	if [ ! $$spef -nt $(PATHS_DEF) ]; then spef=$(PATHS_FLOW)/final.spef; fi; \
 	$(PATHS_OPENROAD) PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) \
 	  PATHS_DIR=$(PATHS_DIR) PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$$spef \
-	  PATHS_SDC=$(CURDIR)/constraints/$(TOP)_$(word 1,$(subst _, ,$*)).sdc RUN_LOG_NAME_STEM=paths_$* run \
+	  PATHS_SDC=$(CURDIR)/$(FUNC_SDC:_func.sdc=_$(word 1,$(subst _, ,$*)).sdc) RUN_LOG_NAME_STEM=paths_$* run \
 	  > $(PATHS_DIR)/$*.log 2>&1 || { tail -20 $(PATHS_DIR)/$*.log; exit 1; }
 
 # One table for every session, then the files read, hold buffers and SRAM view shares

@@ -53,6 +53,8 @@ set sta_gated_clock_checks_enabled 1
 # Groups
 # Each entry is a name and the -from and -to words that select its paths.
 set groups [list [list "whole design" {}]]
+# larches_bfe6 holds larches_bfe as u_bfe, and its codebook banks are split into two macros each.
+set prefix ^[string map {. \\.} $::env(PATHS_PREFIX)]
 set lane_cells {}
 set stage_cells [dict create mul_a {} mul_b {} acc {} result {}]
 set trunk_cells {}
@@ -62,26 +64,39 @@ set other_macros {}
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
   if {[string match fakeram* [get_property $cell ref_name]]} {
-    if {[regexp {^u_codebook\.g_bank\[\d+\]\.} $name]} {
+    if {[regexp [string cat $prefix {u_codebook\.g_(split_)?bank\[\d+\]\.}] $name]} {
       lappend codebook_macros $cell
     } else {
       lappend other_macros $cell
     }
-  } elseif {[regexp {^u_lane_array\.g_lane\[\d+\]\.u_lane\.(\w+?)_q} $name -> register]} {
+  } elseif {[regexp [string cat $prefix {u_lane_array\.g_lane\[\d+\]\.u_lane\.(\w+?)_q}] $name -> register]} {
     lappend lane_cells $cell
     foreach stage {mul_a mul_b acc result} {
       if {[string match ${stage}* $register]} {
         dict lappend stage_cells $stage $cell
       }
     }
-  } elseif {[regexp {^u_lane_array\.trunk_sample_q} $name]} {
+  } elseif {[regexp [string cat $prefix {u_lane_array\.trunk_sample_q}] $name]} {
     lappend trunk_cells $cell
     lappend broadcast_cells $cell
-  } elseif {[regexp {^u_codebook\.(pair_select|lane_select)_q} $name]} {
+  } elseif {[regexp [string cat $prefix {u_codebook\.(pair_select|lane_select)_q}] $name]} {
     lappend broadcast_cells $cell
   }
 }
 set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
+
+# An empty group would widen its paths to the whole design
+foreach {label cells} [list "codebook macro" $codebook_macros "lane register" $lane_cells "trunk register" $trunk_cells \
+    "broadcast register" $broadcast_cells] {
+  if {![llength $cells]} {
+    error "no $label in $::env(PATHS_DEF)"
+  }
+}
+foreach stage {mul_a mul_b acc result} {
+  if {![llength [dict get $stage_cells $stage]]} {
+    error "no $stage register in $::env(PATHS_DEF)"
+  }
+}
 
 # Register groups end at D, so that the scan paths into SI stay with the whole design.
 foreach stage {mul_a mul_b acc result} {
