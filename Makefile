@@ -142,28 +142,57 @@ check:
 	signoff run $(CONFIG) --only $(CHECK_GROUPS) | tee $(BUILD)/check/signoff.log
 
 # Whole sign-off
-# Rebuilds the base layers through the ECO stage and holds them to release 1.3's digest, makes the metal-only change
-# on them, runs every sign-off check on the result with the figures recorded, then the project's own checks on the
-# final database, the hold-buffer, power and spare-cell reports, their planted faults, and writes and checks the
-# hand-off views and the memory derates. Every step runs; the exit status is nonzero when any of them fails.
-# Sign-off also reads the working RTL's netlist.
+# Both levels, each built and judged in full. larches_bfe is release 1.4: the base layers are rebuilt through the ECO
+# stage and held to release 1.3's digest, the metal-only change is made on them, every sign-off check runs on the
+# result with the figures recorded, then the project's own checks on the final database, the hold-buffer, power and
+# spare-cell reports, their planted faults, and the hand-off views and memory derates, each with their faults.
+# larches_bfe6 is built from its RTL to its final layout and then judged in the same way, with the floorplan check
+# and the worst paths added, and without the base layers and the metal change, which it does not have. Every step
+# runs; the exit status is nonzero when any of them fails. Sign-off also reads the working RTL's netlist.
 SIGNOFF_FLAGS ?= --record
 
-signoff: metal synth
-	mkdir -p $(BUILD)/signoff
+signoff:
 	status=0; \
-	$(MAKE) check-base check-base-fault || status=1; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/signoff.log || status=1; \
-	$(MAKE) -k checks CHECKS_SPEF=$(FLOW_WORK)/final.spef || status=1; \
-	$(MAKE) -k report-hold-buffers report-power || status=1; \
-	$(MAKE) -k report-spares report-layers || status=1; \
-	$(MAKE) check-faults check-measure-faults || status=1; \
-	$(MAKE) check-spare-faults check-layer-faults || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) check-derates check-derates-faults || status=1; \
-	$(MAKE) check-views check-views-faults || status=1; \
-	$(MAKE) check-metal-fault || status=1; \
+	if $(MAKE) TOP=larches_bfe metal synth; then \
+	  mkdir -p build/signoff; \
+	  $(MAKE) TOP=larches_bfe check-base check-base-fault || status=1; \
+	  signoff run signoff/larches_bfe.toml $(SIGNOFF_FLAGS) | tee build/signoff/signoff.log || status=1; \
+	  $(MAKE) TOP=larches_bfe -k checks CHECKS_SPEF=build/flow/final.spef || status=1; \
+	  $(MAKE) TOP=larches_bfe -k report-hold-buffers report-power || status=1; \
+	  $(MAKE) TOP=larches_bfe -k report-spares report-layers || status=1; \
+	  $(MAKE) TOP=larches_bfe check-faults check-measure-faults || status=1; \
+	  $(MAKE) TOP=larches_bfe check-spare-faults check-layer-faults || status=1; \
+	  $(MAKE) TOP=larches_bfe handoff || status=1; \
+	  $(MAKE) TOP=larches_bfe check-derates check-derates-faults || status=1; \
+	  $(MAKE) TOP=larches_bfe check-views check-views-faults || status=1; \
+	  $(MAKE) TOP=larches_bfe check-metal-fault || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	if $(MAKE) TOP=larches_bfe6 eco synth; then \
+	  mkdir -p build/larches_bfe6/signoff; \
+	  signoff run signoff/larches_bfe6.toml $(SIGNOFF_FLAGS) | tee build/larches_bfe6/signoff/signoff.log || status=1; \
+	  $(MAKE) TOP=larches_bfe6 -k checks check-floorplan CHECKS_SPEF=build/larches_bfe6/flow/final.spef || status=1; \
+	  $(MAKE) TOP=larches_bfe6 -k report-hold-buffers report-power || status=1; \
+	  $(MAKE) TOP=larches_bfe6 -k report-spares paths || status=1; \
+	  $(MAKE) TOP=larches_bfe6 -k check-faults check-hold-faults check-power-faults || status=1; \
+	  $(MAKE) TOP=larches_bfe6 check-spare-faults || status=1; \
+	  $(MAKE) TOP=larches_bfe6 handoff || status=1; \
+	  $(MAKE) TOP=larches_bfe6 -k check-derates check-derates-faults || status=1; \
+	  $(MAKE) TOP=larches_bfe6 -k check-views check-views-faults || status=1; \
+	else \
+	  status=1; \
+	fi; \
 	exit $$status
 
 # Continuous integration
+# The prerequisites take larches_bfe to its placed layout and judge it. Release 1.3's base layout is then rebuilt
+# and held to its digest, because a change to a script that both levels share can move it. larches_bfe6 runs the
+# sign-off's lock, design and bench checks, its layout through global placement with the equivalence check against
+# its RTL, and the early sign-off of that placement.
 ci: check check-scheduler synth place equiv early floorplan-check
+	$(MAKE) TOP=larches_bfe eco
+	$(MAKE) TOP=larches_bfe check-base
+	$(MAKE) TOP=larches_bfe6 check CHECK_GROUPS=lock,design,bench
+	$(MAKE) TOP=larches_bfe6 place equiv
+	$(MAKE) TOP=larches_bfe6 early

@@ -6,6 +6,7 @@ BASE_CHECK_DEF ?= $(or $(BASE_DEF),$(abspath $(BUILD)/flow/base.def))
 .PHONY: check-base check-base-fault
 
 check-base:
+	$(call larches_bfe_only,base_digest)
 	$(call run_check,base_digest,python3 checks/base_digest.py check $(BASE_DIGEST) $(BASE_CHECK_DEF))
 
 # Planted fault
@@ -13,6 +14,7 @@ check-base:
 BASE_FAULTS = $(abspath $(CHECKS_BUILD))/base_faults
 
 check-base-fault:
+	$(call larches_bfe_only,base_digest)
 	rm -rf $(BASE_FAULTS)
 	mkdir -p $(BASE_FAULTS)
 	@test -s $(BASE_CHECK_DEF) || { echo "base_digest: FAIL no layout at $(BASE_CHECK_DEF), run make eco"; exit 1; }

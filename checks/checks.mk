@@ -36,6 +36,11 @@ SCAN_CHAINS := 16
 
 checks: check-scan-shift check-x-reset check-x-reset-netlist check-scheduler check-slvt check-clock-tree check-fanout check-slack-spread
 
+# Release 1.4's metal-only change and release 1.3's base layers are larches_bfe's alone, so their checks refuse the
+# other levels.
+larches_bfe_only = $(if $(filter larches_bfe,$(TOP)),,\
+  @echo "$(1): FAIL $(TOP) has no metal-only change on release 1.3's base layers"; exit 1)
+
 # A run passes only with exit status 0 and a PASS line under its own key. A third argument names the log where
 # two runs share a key.
 define run_check

@@ -3,7 +3,8 @@
 # Inputs
 # The final layout and the sign-off run of this build, unless given on the command line
 MEASURE_DEF ?= $(CHECKS_FLOW)/final.def
-MEASURE_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+# Sign-off writes the run of every level to its own default folder, build/signoff/LEVEL.
+MEASURE_SIGNOFF ?= build/signoff/$(TOP)
 MEASURE_POWER_TSV ?= $(MEASURE_SIGNOFF)/power/instances.tsv
 MEASURE_REPORT_JSON ?= $(MEASURE_SIGNOFF)/report.json
 MEASURE_CONFIG ?= $(CONFIG)

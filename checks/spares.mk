@@ -76,6 +76,7 @@ check-spare-faults:
 # Layers of a metal-only change
 # Both layouts are needed, so the report fails until the ECO stage has written base.def.
 report-layers:
+	$(call larches_bfe_only,metal_layers)
 	$(call run_check,metal_layers,python3 checks/metal_layers.py $(LAYERS_BASE_DEF) $(LAYERS_DEF) \
 	  --tech-lef $(LAYERS_TECH_LEF) --lef $(MEASURE_LEFS) --out $(abspath $(CHECKS_BUILD)))
 
@@ -93,6 +94,7 @@ define expect_layer_failure
 endef
 
 check-layer-faults:
+	$(call larches_bfe_only,metal_layers)
 	rm -rf $(LAYER_FAULTS)
 	mkdir -p $(LAYER_FAULTS)
 

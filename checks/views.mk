@@ -137,6 +137,7 @@ endif
 # Written only on purpose, from the hand-off abstract of the release whose pins a metal-only release keeps, given as
 # FROZEN_LEF with its release and commit as FROZEN_RELEASE.
 frozen-pins:
+	$(call larches_bfe_only,frozen-pins)
 	@test -f "$(FROZEN_LEF)" && test -n "$(FROZEN_RELEASE)" \
 	  || { echo "frozen-pins: give FROZEN_LEF, the release's abstract, and FROZEN_RELEASE" >&2; exit 1; }
 	python3 checks/lef_pins.py $(FROZEN_LEF) --release "$(FROZEN_RELEASE)" --write $(VIEWS_FROZEN_PINS)

@@ -3,7 +3,7 @@
 PATHS_DIR := $(abspath $(BUILD)/paths)
 PATHS_FLOW := $(or $(FLOW_WORK),$(abspath $(BUILD)/flow))
 PATHS_DEF ?= $(PATHS_FLOW)/final.def
-PATHS_SIGNOFF_SPEF := $(abspath $(BUILD)/signoff/$(TOP)/parasitics)
+PATHS_SIGNOFF_SPEF := $(abspath build/signoff/$(TOP)/parasitics)
 PATHS_SESSIONS := func_SS func_FF shift_SS shift_FF
 PATHS_TABLES := $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).tsv)
 
