@@ -7,7 +7,8 @@ stages=$(realpath "$2")
 out=$3
 shift 3
 rtl_files=("$@")
-top=larches_bfe
+top=${EQUIV_TOP:-larches_bfe}
+macros=${EQUIV_MACROS:-fakeram_256x128 fakeram7_64x28 fakeram7_64x21}
 
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with the inputs
 # one level down.
@@ -27,7 +28,7 @@ for flavour in LVT RVT SLVT; do
          "$lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz"
          "$lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib")
 done
-libs+=("$lib_dir/fakeram_256x128.lib" "$lib_dir/fakeram7_64x28.lib" "$lib_dir/fakeram7_64x21.lib")
+for macro in $macros; do libs+=("$lib_dir/$macro.lib"); done
 lib_words=()
 for lib in "${libs[@]}"; do lib_words+=(--lib "$lib"); done
 

@@ -50,7 +50,7 @@ EQUIV_TOOL_FILES := tools/equiv.sh
 
 $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 	rm -f $@
-	tools/equiv.sh $(EQUIV_NETLIST) $(EQUIV_SYNTH)/stages $(BUILD)/equiv $(EQUIV_RTL_FILES) \
+	EQUIV_TOP=$(TOP) EQUIV_MACROS='$(MACROS)' tools/equiv.sh $(EQUIV_NETLIST) $(EQUIV_SYNTH)/stages $(BUILD)/equiv $(EQUIV_RTL_FILES) \
 	  > $(BUILD)/equiv/equiv.log 2>&1 || { tail -20 $(BUILD)/equiv/equiv.log; exit 1; }
 	grep 'Verdict' $(BUILD)/equiv/equiv.log | tee $@
 
