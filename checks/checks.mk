@@ -13,6 +13,7 @@ endif
 CHECKS_PREFIX := $(CHECKS_PREFIX_$(TOP))
 CHECKS_CORE := dut$(if $(CHECKS_PREFIX),.$(CHECKS_PREFIX:.=))
 CHECKS_MACROS = CHECK_TOP=$(TOP)
+
 CHECKS_FLOW := $(or $(FLOW_WORK),$(abspath $(BUILD)/flow))
 
 # Inputs
@@ -31,10 +32,11 @@ CHECKS_RTL ?= $(RTL_FILES)
 CHECKS_SCHEDULER_RTL ?= rtl/bfe_scheduler.sv
 SCAN_CHAINS := 16
 
-.PHONY: checks check-scan-shift check-x-reset check-x-reset-netlist check-scheduler check-slvt check-clock-tree check-fanout \
-  check-slack-spread check-faults check-derates check-derates-faults derates
+.PHONY: checks check-scan-shift check-x-reset check-x-reset-netlist check-scheduler check-slvt check-clock-tree \
+  check-fanout check-slack-spread check-faults check-derates check-derates-faults derates
 
-checks: check-scan-shift check-x-reset check-x-reset-netlist check-scheduler check-slvt check-clock-tree check-fanout check-slack-spread
+checks: check-scan-shift check-x-reset check-x-reset-netlist check-scheduler check-slvt check-clock-tree check-fanout \
+  check-slack-spread
 
 # Release 1.4's metal-only change and release 1.3's base layers are larches_bfe's alone, so their checks refuse the
 # other levels.
@@ -160,6 +162,8 @@ check-scheduler:
 # verdict. The clock tree check is given the placed layout, which has no tree.
 FAULTS := $(abspath $(CHECKS_BUILD))/faults
 FAULT_RTL = $(patsubst rtl/%,$(FAULTS)/rtl/%,$(RTL_FILES))
+# The netlist writes a scan flop's QN ahead of its D, which the planted fault relies on.
+HELD_FLOP = $(subst .,\.,$(CHECKS_PREFIX))u_sequencer\.send_count_q\[0\]
 SPARE_FAULT_NETLIST = $(FAULTS)/spare_si.v
 SPARE_CLOCK_FAULT_NETLIST = $(FAULTS)/spare_clock.v
 
@@ -185,7 +189,7 @@ check-faults:
 	$(call expect_failure,check-x-reset,CHECKS_RTL="$(FAULT_RTL)",unknown)
 
 	@echo "x_after_reset: the netlist's first send count flop takes its own output as D, so it never leaves X"
-	perl -0pe 's/(\\$(subst .,\.,$(CHECKS_PREFIX))u_sequencer\.send_count_q\[0\]\S* +\((?:(?!\);).)*?\.QN\(([^()]*)\)(?:(?!\);).)*?\.D\()[^()]*\)/$$1$$2)/s' \
+	perl -0pe 's/(\\$(HELD_FLOP)\S* +\((?:(?!\);).)*?\.QN\(([^()]*)\)(?:(?!\);).)*?\.D\()[^()]*\)/$$1$$2)/s' \
 	  $(CHECKS_NETLIST) > $(FAULTS)/held_count.v
 	! cmp -s $(CHECKS_NETLIST) $(FAULTS)/held_count.v
 	$(call expect_failure,check-x-reset-netlist,CHECKS_NETLIST=$(FAULTS)/held_count.v,unknown,x_reset_netlist)

@@ -27,7 +27,9 @@ SS_LEAKAGE_RUN = rm -f $(SS_LEAKAGE_REPORT) && $(CHECKS_OPENROAD) CHECK_DEF=$(ab
   RUN_SCRIPT=$(CURDIR)/checks/power_groups.tcl RUN_LOG_NAME_STEM=power_groups LEAKAGE_REPORT=$(SS_LEAKAGE_REPORT) run &&
 
 report-power:
-	$(call run_check,power_groups,$(if $(MEASURE_SS_LEAKAGE),,$(SS_LEAKAGE_RUN)) \
+	$(call run_check,power_groups,( test -f $(MEASURE_POWER_TSV) || \
+	  { echo "power_groups: FAIL no sign-off power at $(MEASURE_POWER_TSV)"; exit 1; } ) && \
+	  $(if $(MEASURE_SS_LEAKAGE),,$(SS_LEAKAGE_RUN)) \
 	  python3 checks/power_groups.py $(MEASURE_DEF) $(MEASURE_POWER_TSV) $(MEASURE_REPORT_JSON) \
 	    --lef $(MEASURE_LEFS) --config $(MEASURE_CONFIG) --ss-leakage $(SS_LEAKAGE_REPORT))
 
