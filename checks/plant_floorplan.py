@@ -49,8 +49,9 @@ def bank_r0(text, options):
 
 def halves_swapped(text, options):
     """The first split bank's low and high halves trade columns."""
-    placed = re.findall(r"^    - (\S+)\.u_(low|high) (fakeram\w+) \+ \w+ \( (-?\d+) ", section(text, "COMPONENTS"), re.MULTILINE)
-    halves = {(bank, half): x for bank, half, master, x in placed}
+    placed = re.findall(r"^    - (\S+)\.u_(low|high) fakeram\w+ \+ \w+ \( (-?\d+) ", section(text, "COMPONENTS"),
+                        re.MULTILINE)
+    halves = {(bank, half): x for bank, half, x in placed}
     if not placed or (placed[0][0], "low") not in halves or (placed[0][0], "high") not in halves:
         sys.exit("plant_floorplan: no bank split into low and high halves")
     bank = placed[0][0]
@@ -166,7 +167,7 @@ def main():
         text = handle.read()
     planted = FAULTS[options.fault](text, options)
     if planted == text:
-        sys.exit(f"plant_floorplan: {fault} changed nothing")
+        sys.exit(f"plant_floorplan: {options.fault} changed nothing")
     with open(options.target, "w") as handle:
         handle.write(planted)
     print(f"{options.fault}: {FAULTS[options.fault].__doc__}")

@@ -28,12 +28,12 @@ VIEWS_FROZEN_PINS := $(VIEWS_FROZEN_PINS_$(TOP))
 # Layout timing
 # The functional constraints without their driving cell, as the views were written, and one OpenROAD session a corner.
 # The typical corner is not one of the flow's, so its Liberty list is named here.
+VIEWS_TIMING_SDC = $(VIEWS_BUILD)/sdc/$(notdir $(FUNC_SDC))
 VIEWS_OPENROAD = $(MAKE) --no-print-directory -C $(VIEWS_BUILD) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(VIEWS_BUILD)/flow FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=1 OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/checks/views.tcl \
   TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' VIEWS_DEF=$(abspath $(VIEWS_DEF)) \
   VIEWS_TIMING_SDC=$(VIEWS_TIMING_SDC) VIEWS_PORTS='$(VIEWS_PORTS)'
-VIEWS_TIMING_SDC = $(VIEWS_BUILD)/sdc/$(notdir $(FUNC_SDC))
 
 $(VIEWS_TIMING_SDC): $(SDC_FILES)
 	mkdir -p $(@D)

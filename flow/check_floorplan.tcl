@@ -230,8 +230,9 @@ if {[llength $low_halves] + [llength $high_halves] == 0} {
   # Split banks
   # Each bank is a fakeram_256x64 low half and a fakeram7_256x32 high half side by side. On each side of the array
   # the low halves stack in the outer column and the high halves in the inner one, the lower bank on the south edge.
-  check {[llength $low_halves] == 4 && [llength $high_halves] == 4} \
-    "four codebook banks, each of a fakeram_256x64 and a fakeram7_256x32 ([llength $low_halves] and [llength $high_halves])"
+  check {[llength $low_halves] == 4 && [llength $high_halves] == 4} [format \
+    "four codebook banks, each of a fakeram_256x64 and a fakeram7_256x32 (%d and %d)" \
+    [llength $low_halves] [llength $high_halves]]
   set columns [dict create]
   set rows [dict create]
   foreach inst [concat $low_halves $high_halves] {
@@ -263,7 +264,8 @@ if {[llength $low_halves] + [llength $high_halves] == 0} {
         set stacked [expr {[[$upper getBBox] yMin] >= [[$lower getBBox] yMax] &&
           [microns [expr {[[$lower getBBox] yMin] - [$core yMin]}]] <= 2.2}]
       }
-      check {$stacked} "$side $half halves stacked in one column from the south edge ([llength $column], x [lmap x $xs {microns $x}])"
+      set places [lmap x $xs {microns $x}]
+      check {$stacked} "$side $half halves stacked in one column from the south edge ([llength $column], x $places)"
       dict set column_x $side $half [lindex $xs 0]
     }
     lassign [list [dict get $column_x $side low] [dict get $column_x $side high]] low_x high_x
@@ -277,8 +279,9 @@ if {[llength $low_halves] + [llength $high_halves] == 0} {
       dict incr paired $side
     }
   }
-  check {[dict get $paired west] == 2 && [dict get $paired east] == 2} \
-    "two banks on each side of the lane array, halves side by side ([dict get $paired west] west, [dict get $paired east] east)"
+  check {[dict get $paired west] == 2 && [dict get $paired east] == 2} [format \
+    "two banks on each side of the lane array, halves side by side (%d west, %d east)" \
+    [dict get $paired west] [dict get $paired east]]
 }
 
 # Supply straps over the macros

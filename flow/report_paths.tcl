@@ -86,8 +86,8 @@ foreach cell [get_cells *] {
 set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
 
 # An empty group would widen its paths to the whole design
-foreach {label cells} [list "codebook macro" $codebook_macros "lane register" $lane_cells "trunk register" $trunk_cells \
-    "broadcast register" $broadcast_cells] {
+foreach {label cells} [list "codebook macro" $codebook_macros "lane register" $lane_cells \
+    "trunk register" $trunk_cells "broadcast register" $broadcast_cells] {
   if {![llength $cells]} {
     error "no $label in $::env(PATHS_DEF)"
   }
