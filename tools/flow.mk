@@ -83,7 +83,7 @@ define final_outputs
 	for mode in func shift; do \
 	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) $(3) RUN_SCRIPT=$(CURDIR)/flow/report_final.tcl REPORT_MODE=$$mode \
 	    REPORT_DB=$(1)/6_final.odb REPORT_SPEF=$(1)/6_final.spef \
-	    REPORT_SDC=$(CURDIR)/constraints/larches_bfe_$$mode.sdc REPORT_FILE=$(FLOW_WORK)/$(2)_timing_$$mode.rpt \
+	    REPORT_SDC=$(CURDIR)/constraints/$(FLOW_TOP)_$$mode.sdc REPORT_FILE=$(FLOW_WORK)/$(2)_timing_$$mode.rpt \
 	    run > $(FLOW_WORK)/$(2)_timing_$$mode.log 2>&1 || { tail -20 $(FLOW_WORK)/$(2)_timing_$$mode.log; exit 1; }; \
 	  sed -n 3,5p $(FLOW_WORK)/$(2)_timing_$$mode.rpt; \
 	done
@@ -132,9 +132,11 @@ $(STAMPS)/final.sha256: $(ROUTED_DEF) FORCE
 $(STAMPS)/eco.sha256: $(FLOW_WORK)/final.done FORCE
 	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(ECO_FILES),$(LAYPNR_VERSION) $(ROUTE_THREADS))
 
-$(SRAM_VIEW_FILES) &: flow/sram_views.py constraints/larches_bfe_sram_derates.sdc
+SRAM_DERATES = constraints/$(FLOW_TOP)_sram_derates.sdc
+
+$(SRAM_VIEW_FILES) &: flow/sram_views.py $(SRAM_DERATES)
 	python3 flow/sram_views.py --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM \
-	  --derates constraints/larches_bfe_sram_derates.sdc --out $(FLOW_WORK)/sram_views $(SRAM_NAMES)
+	  --derates $(SRAM_DERATES) --out $(FLOW_WORK)/sram_views $(SRAM_NAMES)
 	touch $(SRAM_VIEW_FILES)
 
 $(addprefix $(STAMPS)/,floorplan.sha256 place.sha256 cts.sha256 route.sha256 final.sha256 eco.sha256): \
