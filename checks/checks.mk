@@ -81,7 +81,7 @@ check-slack-spread:
 # Memory derates
 # The committed derates must be at least as pessimistic as the ratios measured at this layout's operating points,
 # which are read at the typical corner from the hand-off parasitics.
-DERATES_SDC ?= constraints/larches_bfe_sram_derates.sdc
+DERATES_SDC ?= constraints/$(TOP)_sram_derates.sdc
 DERATES_SPEF ?= $(BUILD)/handoff/spef/$(TOP)_tt.spef
 KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 

@@ -21,7 +21,11 @@ set_timing_derate -late -net_delay 1.05
 # at SS and early at FF, setup and hold never below the view's own. Sign-off names the corner, and the project's
 # single-corner sessions set TIMING_CORNER. A session with both corners and the typical views can hold only one
 # derate, so it takes the bounding set, pessimistic at either corner.
-source [file join [file dirname [info script]] larches_bfe_sram_derates.sdc]
+# A level may name its own table before it sources this file.
+if {![info exists sram_derate_file]} {
+  set sram_derate_file larches_bfe_sram_derates.sdc
+}
+source [file join [file dirname [info script]] $sram_derate_file]
 if {[info exists ::SIGNOFF_CORNER]} {
   set sram_corner $::SIGNOFF_CORNER
 } elseif {[info exists ::env(TIMING_CORNER)]} {

@@ -9,11 +9,11 @@ gds = "build/larches_bfe6/flow/final.gds"
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/larches_bfe_func.sdc"]
+sdc = ["constraints/larches_bfe6_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/larches_bfe_shift.sdc"]
+sdc = ["constraints/larches_bfe6_shift.sdc"]
 
 # memories, with the project's overwrite models
 [[macro]]
