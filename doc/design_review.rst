@@ -474,9 +474,10 @@ the first review. A row whose test or run has not been made says so.
        against 33.44 by 84 um. The outline is derived from the first
        synthesis. What does not fit in the north band at about 70% takes the
        north end of the lane region.
-     - Floorplan record r17 with the fill of each region and the placed
-       density map, and the placed and routed timing of the SSB and control
-       paths (r18). Not yet run.
+     - r17: north band 40.1% full, the lane region 66.0%, the west strip
+       32.8%, with the placed picture; the SSB detector's mixer product is
+       the worst setup path (+29.0 ps at SS) and the control paths keep over
+       7 ns in ``shift``. The closing layouts in r18 and r19.
    * - R14
      - high
      - Release 1.3's base layout is rebuilt by the current floorplan, pin,
@@ -490,8 +491,11 @@ the first review. A row whose test or run has not been made says so.
        gets a setting of its own in ``flow/larches_bfe6.mk`` or finds its
        macros by query. CI rebuilds release 1.3's base layout and checks its
        digest on every landing.
-     - CI's base rebuild and digest check on every landing, and ``make
-       signoff`` at the release. Not yet run.
+     - CI's base rebuild and digest check on every landing (``make ci``),
+       and ``make signoff`` at the release (r19). The base matched its digest
+       after every change to a shared script or constraint (r18). The
+       derivative's memory derates became a table of its own for this reason
+       (R20).
    * - R15
      - medium
      - Release 1.4's ``equiv`` and ``rtl`` checks compare it with the current
@@ -519,7 +523,10 @@ the first review. A row whose test or run has not been made says so.
        Derivative larches_bfe6).
      - The six-lane bench's codebook run, which writes words with nonzero
        lane 6 and 7 bits and rows with ``j`` of 6 and 7, and checks the
-       outputs and responses against the model. Not yet run.
+       outputs and responses against the model (case ``upper_lanes``, which
+       also writes three- and five-word packets). It passes, and planted
+       faults (rows 6 and 7 written into others, lanes 6 and 7 written into
+       the lanes 4 and 5 memory, the ``ID`` reading 8) each fail it.
    * - R17
      - medium
      - At 2.5 mW per codebook macro, both halves of a bank counted, the eight
@@ -534,7 +541,10 @@ the first review. A row whose test or run has not been made says so.
        drop is read on the first routed layout, before closure.
      - IR drop of the first routed ``larches_bfe6`` layout in r18, with the
        worst macro and rail, and the floorplan check's count of supply
-       straps over each macro. Not yet run.
+       straps over each macro. r17: 1.35% on VDD and 1.08% on VSS, worst at
+       the command queue macro; the codebook halves at most 0.34%. The
+       floorplan check counts at least six M5 straps of each rail over every
+       ``fakeram7_256x32`` and four over the ``fakeram7_64x21``.
    * - R18
      - low
      - Found in the derivative's first sign-off. Both halves of a bank are
@@ -562,6 +572,22 @@ the first review. A row whose test or run has not been made says so.
        clean at sign-off. A later change that grows the SSB detector or the
        control port should first be judged at global route.
      - r17: overflow after repair, 0 router and DRC violations.
+
+   * - R20
+     - medium
+     - Found by the derate check on the derivative's first layout. At its
+       operating points the kit's corner ratio for the SRAMs' read delay at
+       SS is 1.7516 and for their hold 1.7846, above the 1.75 of
+       ``larches_bfe``'s table, so the derivative's SRAM paths were timed a
+       little too optimistically. Widening the shared table would move
+       release 1.3's base layout and fail its digest.
+     - The derivative's mode constraints name their own table,
+       ``constraints/larches_bfe6_sram_derates.sdc``, written by
+       ``flow/corner_ratios.py`` from its first layout and widened from
+       ``larches_bfe``'s (1.80 late and hold at SS). The shared constraints
+       take it when a level names it.
+     - ``make TOP=larches_bfe6 check-derates`` on the closing layout, and
+       ``make check-base`` with the shared constraints changed (r18).
 
 One point was not adopted. The requirements name four ``fakeram_256x128``
 codebook SRAMs and ten macros for Larches-BFE, and ``larches_bfe`` keeps
