@@ -1051,7 +1051,12 @@ clock, so they are always read and written together, and ``test_mode`` holds
 the chip enable low. Both macros are 42 um tall, half a ``fakeram_256x128``,
 and the kit's typical views give them the read timing of ``fakeram_256x128``
 (218 ps from clock to read data, 50 ps of setup and hold). The memory derates
-of Memory timing at the corners and the split bank select apply as they stand.
+of Memory timing at the corners apply by the same rule, from the derivative's
+own table (``constraints/larches_bfe6_sram_derates.sdc``). Measured on its
+first layout, its SRAMs' read delay at SS moves by 1.7516 and their hold by
+1.7846 against typical, above the eight-lane table's 1.75, so its table gives
+1.80 for both (review finding R20). The split bank select applies as it
+stands.
 The simulation models in ``sim/`` replace the addressed word on a write and
 hold ``rd_out`` while ``ce_in`` is low, like those of the other macros.
 
