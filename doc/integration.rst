@@ -364,6 +364,12 @@ gives them exactly.
      - x 73.980 to 103.740 um
      - x 83.100 to 112.860 um
 
+The clock tree differs. ``clk`` reaches the derivative's latest register
+257.8 ps after its pin at SS, with 66.5 ps of skew (r18), and the port budgets
+are taken against a late ``clk`` arrival of 232.6 ps at SS, which the
+standalone constraints in ``sdc/`` name beside each port. The Liberty views
+carry these latencies in their arcs, as for ``larches_bfe``.
+
 Function at the pins
 --------------------
 
@@ -395,14 +401,14 @@ types are typical-only, like the others, and are timed with the same derates.
      - larches_bfe6
      - Run
    * - power on the workload at TT
-     - 62.72 mW
-     - r17
-   * - of it in the SRAMs by their views, in the standard cells
-     - 31.65 mW, 8.67 mW
-     - r17
+     - 62.79 mW
+     - r18
+   * - of it in the standard cells
+     - 8.743 mW
+     - r18
    * - static IR drop inside the block, worst rail
-     - 1.35% (9.45 mV, at the command queue macro)
-     - r17
+     - 1.35% (9.43 mV, at the command queue macro)
+     - r18
 
 The codebook draws about twice the power of ``larches_bfe``'s, because both
 halves of a bank are read together and the typical views give each half the
@@ -422,6 +428,8 @@ Metal-only changes
 ------------------
 
 The derivative carries 576 spare cells in 36 clusters of the same sixteen
-cells, on the lattice of ``larches_bfe``. A change is made on its routed
+cells, on the lattice of ``larches_bfe``: 1.60% of its placed cells, every
+functional cell within 21.9 um of each logic kind and 21.2 um of a spare
+flip-flop (r18). A change is made on its routed
 database by the procedure above, with a ``[frozen]`` table in
 ``signoff/larches_bfe6.toml`` against the release's final DEF.
