@@ -192,3 +192,13 @@ runs of the six-lane derivative ``larches_bfe6`` are marked (6).
      - 0
      - 5,543
      - :doc:`r17_derivative_first_pass`
+   * - r18
+     - 4e91eeb, 0e5ab2d
+     - both levels from an empty build: ``larches_bfe`` PASS as release 1.4; ``larches_bfe6`` derate miss, own table, PASS
+     - +25.0 / +23.2 (6)
+     - 0
+     - +2.7 / +7.4 (6) (FF)
+     - 0
+     - 0
+     - 6,412 / 5,538 (6)
+     - :doc:`r18_closing`
