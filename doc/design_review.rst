@@ -552,15 +552,15 @@ the first review. A row whose test or run has not been made says so.
        ``fakeram7_256x32`` and a ``fakeram_256x64`` the same energy per
        access as a ``fakeram_256x128``. So the eight codebook macros draw
        24.87 mW on the workload against 12.45 mW for the four of
-       ``larches_bfe``, and the derivative's power on the workload (62.72
+       ``larches_bfe``, and the derivative's power on the workload (62.79
        mW) is higher than the eight-lane block's (44.42 mW), although its
-       standard cells draw a third less (8.67 against 12.80 mW).
+       standard cells draw a third less (8.74 against 12.79 mW).
      - Kept. The memories are the plan's, the views are estimates (the
        fakeram views do not scale energy with the word), and the IR drop
        stays within 1.35%. The specification and the integration notes give
        the power by part, so that a top budgets for it.
-     - Power by instance in r17's sign-off run, and the standard-cell power
-       by group in the closing run.
+     - Power by instance in the sign-off runs of r17 and r18, and the
+       standard-cell power by group in r18 (8.743 mW).
    * - R19
      - low
      - Found in the derivative's first full pass. The first global routes

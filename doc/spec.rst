@@ -1110,8 +1110,8 @@ rail, and the floorplan check counts them. The macros' own M5 straps stand
 Both halves of a bank are read together, and the kit's typical views give
 each of the two macros the energy per access of a ``fakeram_256x128``. On the
 workload the codebook therefore draws about twice the power of
-``larches_bfe``'s (24.87 against 12.45 mW in r17), while the standard cells
-draw 8.67 mW against 12.80 mW. The block's power on the workload, 62.72 mW
+``larches_bfe``'s (24.87 against 12.45 mW in r18), while the standard cells
+draw 8.74 mW against 12.79 mW. The block's power on the workload, 62.79 mW
 with the macros' IR loads, is above the eight-lane block's 44.42 mW
 (review finding R18).
 

@@ -97,7 +97,7 @@ byte for byte, as the current build of `larches_bfe`.
 - `larches_bfe`: the spares left in the middle of the lane array are far
   apart: 71.0 um from the farthest functional cell to an unused flop, and up
   to 53.9 um to an unused AO22, INVx1 or NAND2.
-- `larches_bfe6` draws more power on the workload than `larches_bfe` (62.72
+- `larches_bfe6` draws more power on the workload than `larches_bfe` (62.79
   against 44.42 mW), because the typical views give each half of a split
   codebook bank the energy per access of a whole fakeram_256x128 (finding
   R18). The views are estimates, and the memories are the plan's.
