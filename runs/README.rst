@@ -202,3 +202,13 @@ runs of the six-lane derivative ``larches_bfe6`` are marked (6).
      - 0
      - 6,412 / 5,538 (6)
      - :doc:`r18_closing`
+   * - r19
+     - b532557
+     - release 2.0: both levels from an empty build, then ``--release`` on each, PASS
+     - +25.0 / +23.2 (6)
+     - 0
+     - +2.7 / +7.4 (6) (FF)
+     - 0
+     - 0
+     - 6,412 / 5,538 (6)
+     - :doc:`r19_release`

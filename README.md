@@ -76,6 +76,17 @@ one builds from its commit in a fresh clone, as the table says.
 | 1.2 | 5b122dd | r11 | hold buffers 3,752 to 979, standard-cell power 15.01 to 12.86 mW; SRAM corner views in the flow, scan restitched after the tree, measured hold margins, clock gates on the lane decode and FIFO words |
 | 1.3 | ec4bf47 | r12, r13 | 688 spare cells in 43 clusters for metal-only changes; metal-only change trial and its sign-off configuration |
 | 1.4 | 181f60d | r14, r15 | status bit 13 `SATURATION`, made from 48 spares in metal and vias on release 1.3's base layers |
+| 2.0 | b532557 | r16 to r19 | the six-lane derivative `larches_bfe6` from RTL to GDS and hand-off, built and signed off beside `larches_bfe` release 1.4, which is unchanged |
+
+**Release 2.0** is commit b532557. It holds both macros: `larches_bfe` exactly
+as release 1.4, and the new `larches_bfe6`. In a clean clone with an empty
+build, `make signoff` rebuilt release 1.3's base layout and held it to its
+digest, made release 1.4's metal change, and gave SIGNOFF PASS for
+`larches_bfe` (29 checks); it then built `larches_bfe6` from its RTL and gave
+SIGNOFF PASS for it (28 checks), with every own check passing and every
+planted fault caught at both levels, in 45.0 minutes on 15 cores and exit 0.
+`signoff run --release` then gave SIGNOFF PASS on both configurations (run
+r19, [runs/r19_release.rst](runs/r19_release.rst)).
 
 The RTL of `larches_bfe` was frozen at commit 58c7f54 and changed after that
 only for findings of the reviews in
@@ -196,6 +207,7 @@ r17.
 | Mutants caught | at least 85%, and 70% in control | 28 of 30, and 17 of 20 in control | r18 |
 | Memory derates | at least the measured ratios | own table, 1.80 late and hold at SS (measured 1.7516 and 1.7846) | r18 |
 | Hand-off views | agree with each other and the layout, named larches_bfe6 | ports, size and timing within 1 ps | r18 |
+| Rebuild from an empty build | none | `make signoff` of both levels 2,698 s (45.0 minutes) on 15 cores, then `--release` on each | r19 |
 
 One drawn mutant, the lost reset of the scheduler's `ssb_open` pulse, can't be
 caught by any test: only the SSB detector reads the pulse, and the same reset
@@ -212,7 +224,8 @@ output, since such a gate opens on a change of its register's input
 (specification, Verification).
 
 Run records are in [runs/](runs/README.rst), and `runs/signoff.csv` holds the
-recorded figures of r14, which r15 reproduced unchanged.
+recorded figures of `larches_bfe` from r14, which r15, r18 and r19 reproduced
+unchanged, and of `larches_bfe6` from r18, which r19 reproduced.
 
 ## Using it
 
