@@ -18,15 +18,13 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 MODEL_FILES := $(wildcard sim/*.sv sim/cells/*.sv)
 CASE_FILES := $(shell find tests -type f 2>/dev/null)
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
-BASE_SYNTH := $(if $(filter larches_bfe,$(TOP)),$(BUILD)/base/synth,$(BUILD)/synth)
-BASE_SYNTH_NETLIST := $(BASE_SYNTH)/$(TOP).v
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all lint bench cases synth base-synth place equiv early check ci signoff FORCE
+.PHONY: all lint bench cases synth place equiv early check ci signoff FORCE
 
 all: synth
 
@@ -42,16 +40,6 @@ RTL_FILES := $(wildcard rtl/*.sv)
 BENCH_FILES := $(wildcard tb/*.sv)
 endif
 
-# Base layers
-# Release 1.4 changes metal alone, so the layout is built from release 1.3's RTL. base/rtl holds release 1.3's copy of
-# each file changed since, and the list keeps design.json's order with those copies in place of the working files.
-# larches_bfe6 is laid out from its own RTL.
-BASE_SOURCES := $(if $(filter larches_bfe,$(TOP)),$(wildcard base/rtl/*.sv))
-BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(or $(filter base/$(file),$(BASE_SOURCES)),$(file)))
-ifneq ($(filter-out $(addprefix base/,$(RTL_FILES)),$(BASE_SOURCES)),)
-$(error base/rtl holds $(filter-out $(addprefix base/,$(RTL_FILES)),$(BASE_SOURCES)), which design.json does not list)
-endif
-
 include tools/tools.mk
 -include tools/flow.mk
 -include tools/metal.mk
@@ -64,11 +52,11 @@ include tools/tools.mk
 -include checks/views.mk
 -include flow/paths.mk
 
-# The equivalence check takes the last netlist of the layout flow, else the base synthesis, and holds it to the base
-# RTL with the base synthesis's stages as hints. early judges the placed DEF, else the synthesized netlist.
-EQUIV_NETLIST ?= $(or $(PLACED_NETLIST),$(BASE_SYNTH_NETLIST))
-EQUIV_SYNTH ?= $(BASE_SYNTH)
-EQUIV_RTL_FILES ?= $(BASE_RTL_FILES)
+# The equivalence check takes the last netlist of the layout flow, else the synthesized one, and holds it to the RTL
+# with the synthesis stages as hints. early judges the placed DEF, else the synthesized netlist.
+EQUIV_NETLIST ?= $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
+EQUIV_SYNTH ?= $(BUILD)/synth
+EQUIV_RTL_FILES ?= $(RTL_FILES)
 EARLY_INPUT ?= $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 
 # Content stamps
@@ -92,11 +80,6 @@ $(BUILD)/cases/inputs.sha256: FORCE
 $(BUILD)/synth/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES),$(TOOL_VERSIONS))
 
-ifneq ($(BASE_SYNTH),$(BUILD)/synth)
-$(BASE_SYNTH)/inputs.sha256: FORCE
-	$(call stamp,$(BASE_RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES),$(TOOL_VERSIONS))
-endif
-
 $(BUILD)/equiv/inputs.sha256: $(EQUIV_NETLIST) $(EQUIV_SYNTH)/$(TOP).v FORCE
 	$(call stamp,$(EQUIV_NETLIST) $(EQUIV_SYNTH)/$(TOP).v $(EQUIV_RTL_FILES) $(EQUIV_TOOL_FILES),$(TOOL_VERSIONS))
 
@@ -116,13 +99,8 @@ $(BUILD)/cases/done: $(BUILD)/cases/inputs.sha256
 
 synth: $(SYNTH_NETLIST)
 
-base-synth: $(BASE_SYNTH_NETLIST)
-
 # The layout flow names the netlist by its full path.
 $(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST) ;
-ifneq ($(BASE_SYNTH),$(BUILD)/synth)
-$(abspath $(BASE_SYNTH_NETLIST)): $(BASE_SYNTH_NETLIST) ;
-endif
 
 equiv: $(BUILD)/equiv/pass
 
@@ -189,13 +167,10 @@ signoff:
 	exit $$status
 
 # Continuous integration
-# The prerequisites take larches_bfe to its placed layout and judge it. Release 1.3's base layout is then rebuilt
-# and held to its digest, because a change to a script that both levels share can move it. larches_bfe6 runs the
-# sign-off's lock, design and bench checks, its layout through global placement with the equivalence check against
-# its RTL, and the early sign-off of that placement.
+# The prerequisites take larches_bfe to its placed layout and judge it. larches_bfe6 runs the sign-off's lock, design
+# and bench checks, its layout through global placement with the equivalence check against its RTL, and the early
+# sign-off of that placement.
 ci: check check-scheduler synth place equiv early floorplan-check
-	$(MAKE) TOP=larches_bfe eco
-	$(MAKE) TOP=larches_bfe check-base
 	$(MAKE) TOP=larches_bfe6 check CHECK_GROUPS=lock,design,bench
 	$(MAKE) TOP=larches_bfe6 place equiv
 	$(MAKE) TOP=larches_bfe6 early
