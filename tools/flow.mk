@@ -4,7 +4,7 @@
 LAYPNR       ?= /usr/local/bin/laypnr
 OPENROAD     ?= openroad
 FLOW_HOME    ?= /opt/orfs/flow
-FLOW_NETLIST ?= $(or $(BASE_SYNTH_NETLIST),build/base/synth/larches_bfe.v)
+FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/larches_bfe.v)
 FLOW_SDC     ?= $(or $(FUNC_SDC),constraints/larches_bfe_func.sdc)
 FLOW_TOP     ?= $(or $(TOP),larches_bfe)
 FLOW_WORK    := $(abspath $(or $(FLOW_WORK),$(BUILD)/flow,build/flow))
@@ -27,9 +27,8 @@ PLACED_NETLIST = $(FLOW_WORK)/placed.v
 CTS_DEF        = $(FLOW_WORK)/cts.def
 ROUTED_DEF     = $(FLOW_WORK)/routed.def
 
-# larches_bfe's ECO stage gives the base of the metal-only change, which writes final.* from it. larches_bfe6's ECO
-# stage gives its final layout.
-LAYOUT_NAME    = $(if $(filter larches_bfe,$(FLOW_TOP)),base,final)
+# The ECO stage gives the final layout of each level.
+LAYOUT_NAME    = final
 BASE_DEF       = $(FLOW_WORK)/$(LAYOUT_NAME).def
 BASE_GDS       = $(FLOW_WORK)/$(LAYOUT_NAME).gds
 BASE_VERILOG   = $(FLOW_WORK)/$(LAYOUT_NAME).v

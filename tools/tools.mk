@@ -39,12 +39,6 @@ endef
 $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
 	$(call synthesize,$(BUILD)/synth,$(RTL_FILES))
 
-# The base layers' netlist, from release 1.3's RTL, which the layout flow takes
-ifneq ($(BASE_SYNTH),$(BUILD)/synth)
-$(BASE_SYNTH_NETLIST): $(BASE_SYNTH)/inputs.sha256
-	$(call synthesize,$(BASE_SYNTH),$(BASE_RTL_FILES))
-endif
-
 # Equivalence check
 EQUIV_TOOL_FILES := tools/equiv.sh
 
