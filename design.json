@@ -12,6 +12,7 @@
     "rtl/bfe_registers.sv",
     "rtl/bfe_reset_sync.sv",
     "rtl/bfe_resets.sv",
+    "rtl/bfe_revision.sv",
     "rtl/bfe_rx_port.sv",
     "rtl/bfe_scheduler.sv",
     "rtl/bfe_sequencer.sv",

@@ -3,7 +3,8 @@
 // The fabric side keeps packet framing across a compute reset, and the clk side
 // decodes one request at a time against the register file and the engine.
 module bfe_control #(
-  parameter int LANES = 8
+  parameter int         LANES    = 8,
+  parameter logic [7:0] REVISION = 8'd2
 ) (
   input  logic         clk,
   input  logic         fabric_clk,
@@ -211,7 +212,7 @@ module bfe_control #(
   );
 
   // registers and status
-  bfe_registers #(.LANES(LANES)) u_registers (
+  bfe_registers #(.LANES(LANES), .REVISION(REVISION)) u_registers (
     .clk                (clk),
     .reset              (clk_reset),
     .scan_enable        (scan_enable),

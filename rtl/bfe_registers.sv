@@ -1,6 +1,7 @@
 // Configuration registers; each writable row has its own clock gate
 module bfe_registers #(
-  parameter int LANES = 8
+  parameter int         LANES    = 8,
+  parameter logic [7:0] REVISION = 8'd2
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -125,10 +126,19 @@ module bfe_registers #(
     end
   end
 
+  // Revision
+  logic [7:0] revision;
+
+  bfe_revision #(
+    .REVISION (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // read mux
   always_comb begin
     case (address)
-      ADDRESS_ID: read_data = {16'h4C42, 8'd1, 4'd0, 4'(LANES)};
+      ADDRESS_ID: read_data = {16'h4C42, revision, 4'd0, 4'(LANES)};
       ADDRESS_SYM_PERIODS: read_data = {21'd0, sym_periods};
       ADDRESS_SYM_LONG_PERIODS: read_data = {21'd0, sym_long_periods};
       ADDRESS_HALF_SUBFRAME_SYMS: read_data = {25'd0, half_subframe_syms};

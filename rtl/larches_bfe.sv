@@ -1,6 +1,7 @@
 // Larches-BFE beam-relay engine
 module larches_bfe #(
-  parameter int LANES = 8
+  parameter int         LANES    = 8,
+  parameter logic [7:0] REVISION = 8'd2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,6 +29,12 @@ module larches_bfe #(
   input  logic [15:0] scan_in,
   output logic [15:0] scan_out
 );
+
+  // Lane count
+  // The codebook has banks for six and eight lanes only.
+  if (LANES != 6 && LANES != 8) begin : g_unsupported_lanes
+    $error("larches_bfe: LANES is %0d, but the supported lane counts are 6 and 8", LANES);
+  end
 
   // Scan chains are stitched in the layout
   assign scan_out = '0;
@@ -95,7 +102,8 @@ module larches_bfe #(
   logic         saturation;
 
   bfe_control #(
-    .LANES (LANES)
+    .LANES    (LANES),
+    .REVISION (REVISION)
   ) u_control (
     .clk                    (clk),
     .fabric_clk             (fabric_clk),

@@ -1,5 +1,7 @@
 // Larches-BFE6 beam-relay engine: the six-lane derivative, one instance of larches_bfe with LANES = 6
-module larches_bfe6 (
+module larches_bfe6 #(
+  parameter logic [7:0] REVISION = 8'd2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [23:0] donor_rx_data,
@@ -28,7 +30,8 @@ module larches_bfe6 (
 );
 
   larches_bfe #(
-    .LANES (6)
+    .LANES    (6),
+    .REVISION (REVISION)
   ) u_bfe (
     .clk             (clk),
     .rst_n           (rst_n),
