@@ -188,9 +188,11 @@ class Period:
 
 
 class Engine:
-    def __init__(self, lanes=8):
-        assert 6 <= lanes <= 8
+    def __init__(self, lanes=8, revision=2):
+        if lanes not in (6, 8):
+            raise ValueError(f"{lanes} lanes; the supported lane counts are 6 and 8")
         self.lanes = lanes
+        self.revision = revision
         self.stored_bits = (1 << (16 * lanes)) - 1
 
         # configuration storage, kept through both resets and unknown at power-up
@@ -477,7 +479,7 @@ class Engine:
 
     def _read_register(self, address):
         if address == ID:
-            return 0x4C42_0100 | self.lanes
+            return 0x4C42_0000 | self.revision << 8 | self.lanes
         if address == TIME:
             return self.symbol | self.parity << 11 | int(self.locked) << 12
         return self.registers[address]

@@ -168,14 +168,25 @@ def test_late_and_wait():
 
 
 def test_id_lane_count():
-    for lanes in (8, 7, 6):
+    for lanes in (8, 6):
         engine = Engine(lanes)
-        assert engine.request([header(REG_READ, 0, ID, tag=3)]) == [0x2103_0000, 0x4C42_0100 | lanes]
+        assert engine.request([header(REG_READ, 0, ID, tag=3)]) == [0x2103_0000, 0x4C42_0200 | lanes]
+    for lanes in (5, 7, 9):
+        try:
+            Engine(lanes)
+        except ValueError:
+            continue
+        raise AssertionError(f"Engine({lanes}) was accepted")
+
+
+def test_id_revision():
+    engine = Engine(8, revision=1)
+    assert engine.request([header(REG_READ, 0, ID, tag=3)]) == [0x2103_0000, 0x4C42_0108]
 
 
 def test_request_errors():
     engine = Engine()
-    assert engine.request([header(REG_READ, 0, 0, tag=9)]) == [0x2109_0000, 0x4C42_0108]
+    assert engine.request([header(REG_READ, 0, 0, tag=9)]) == [0x2109_0000, 0x4C42_0208]
     assert engine.request([header(0x9, 3, 0x7, tag=1)]) == [0x9001_0001]
     assert engine.request([header(REG_READ, 1, 0x99), 0]) == [0x2000_0002]
     assert engine.request([header(SHIFT_WRITE, 1, 200), 13]) == [0x4000_0003]

@@ -42,7 +42,7 @@ package bfe_tb_pkg;
   localparam logic [15:0] REG_SSB_CLEAR = 16'h007;
   localparam logic [15:0] REG_TIME = 16'h008;
 
-  localparam logic [31:0] ID_VALUE = {28'h4C4_2010, 4'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h4C42, 8'd2, 4'd0, 4'(LANES)};
 
   // status bits
   localparam int ST_LOCKED = 0;
