@@ -83,3 +83,8 @@ max = 16
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline, frozen at the derivative's first full pass: 177.984 by 110.160 um
+[[goal]]
+figure = "die_area_um2"
+max = 19606.72

@@ -69,8 +69,3 @@ scheme = "qualified"
 from = ["u_bfe.u_control.u_request_fifo.words_q", "u_bfe.u_control.u_response_fifo.words_q"]
 to = ["u_bfe.u_control.u_request_fifo.read_data_q", "u_bfe.u_control.u_response_fifo.read_data_q"]
 reason = "FIFO words are read only after the synchronized write pointer shows them written"
-
-# outline, frozen at the first full pass (flow/larches_bfe6_outline.mk: 177.984 by 110.160 um)
-[[goal]]
-figure = "die_area_um2"
-max = 19606.72
