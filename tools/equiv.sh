@@ -71,9 +71,13 @@ fi
   echo "clock: ['clk', 'fabric_clk']"
   echo "control_rule: off"
   echo "$constants"
+  if [ -n "${EQUIV_RESET:-}" ]; then
+    echo "reset: {${EQUIV_RESET}}"
+    echo "reset_cycles: 4"
+  fi
   echo "hints: ['in/stages']"
   echo "threads: 4"
-  echo "budget_wall_s: 1800"
+  echo "budget_wall_s: ${EQUIV_BUDGET:-1800}"
   echo "report_json: report.json"
   echo "log_file: eqcheck.log"
 } > "$work/job.yaml"

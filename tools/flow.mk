@@ -57,8 +57,8 @@ FLOW_COMMON = flow/config.mk flow/$(FLOW_TOP).mk $(if $(filter larches_bfe6,$(FL
 	$(wildcard constraints/*.sdc) flow/sram_views.py $(SRAM_VIEW_FILES)
 FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.mk $(addprefix flow/,floorplan.tcl geometry.tcl pins.tcl \
 	macro_place.tcl tapcell.tcl pdn.tcl scan_swap.tcl write_def.tcl)
-PLACE_FILES = $(FLOW_COMMON) flow/place.mk $(addprefix flow/,spare_cells.tcl scan_stitch.tcl scan_enable.tcl report_placed.tcl \
-	placed_image.tcl)
+PLACE_FILES = $(FLOW_COMMON) flow/place.mk $(addprefix flow/,spare_cells.tcl scan_stitch.tcl scan_enable.tcl revision_ties.tcl \
+	report_placed.tcl placed_image.tcl)
 CTS_FILES = $(FLOW_COMMON) flow/cts.mk $(addprefix flow/,clock_tree.tcl clock_nets.tcl post_cts.tcl scan_restitch.tcl \
 	scan_stitch.tcl) \
 	tools/hooks/clock_trunk_layers.tcl

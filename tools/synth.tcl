@@ -41,12 +41,25 @@ set_keep_hierarchy -all -across
 # Register paths are timed 5% longer than the constraints say, which leaves the layout room for wires and clock skew.
 set_layout_estimate -figures {derate 0.05}
 
-read_rtl -top $top {*}$rtl_files
+# Parameters of the top, such as REVISION=1, from the build
+set parameters {}
+if {[info exists env(SYNTH_PARAMETERS)]} {
+  foreach parameter $env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+  }
+}
+
+read_rtl -top $top {*}$parameters {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Clock gates
 # An instantiated gate whose enable is tied high would otherwise go.
 set_dont_touch [get_cells -hierarchical *u_icg]
+
+# Revision tie cells
+# Both cells of each bit stay, and the read mux keeps its input from the one in use, so that a metal-only change can
+# move the net to the other.
+set_dont_touch [get_cells -hierarchical {*u_tie_high *u_tie_low}]
 
 # Reset bypass cells
 # Kept as instantiated, so the reset pins stay behind the test_mode gate.

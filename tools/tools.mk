@@ -31,7 +31,8 @@ SYNTH_TOOL_FILES := tools/synth.tcl /opt/signoff/sdc.tcl
 
 define synthesize
 	rm -rf $(1)/stages
-	$(GATESYN) tools/synth.tcl $(1) $(FUNC_SDC) $(TOP) '$(MACROS)' $(2) > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
+	SYNTH_PARAMETERS='$(3)' $(GATESYN) tools/synth.tcl $(1) $(FUNC_SDC) $(TOP) '$(MACROS)' $(2) > $(1)/synth.log 2>&1 \
+	  || { tail -40 $(1)/synth.log; exit 1; }
 	grep -E 'FLOW-040|ERROR' $(1)/synth.log || true
 	cat $(1)/cells_by_unit.txt
 endef
@@ -54,3 +55,42 @@ tool-check:
 	@for command in $(GATESYN) laypnr $(POPPY) $(EQCHECK); do \
 	  command -v $$command > /dev/null || { echo "$$command is not installed" >&2; exit 1; }; \
 	done
+
+# Equivalence with release 1.4
+# The eight-lane RTL is synthesized with its revision at 1 and proved equal to release 1.4's RTL.
+RELEASE_EQUIV := $(BUILD)/equiv_release_1_4
+RELEASE_EQUIV_NETLIST := $(RELEASE_EQUIV)/synth/$(TOP).v
+
+.PHONY: equiv-release-1-4
+
+equiv-release-1-4: $(RELEASE_EQUIV)/pass
+
+$(RELEASE_EQUIV)/synth/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES),$(TOOL_VERSIONS) REVISION=1)
+
+$(RELEASE_EQUIV_NETLIST): $(RELEASE_EQUIV)/synth/inputs.sha256
+	@test "$(TOP)" = larches_bfe || { echo "equiv-release-1-4: release 1.4 is larches_bfe's" >&2; exit 1; }
+	$(call synthesize,$(RELEASE_EQUIV)/synth,$(RTL_FILES),REVISION=1)
+
+$(RELEASE_EQUIV)/inputs.sha256: $(RELEASE_EQUIV_NETLIST) FORCE
+	$(call stamp,$(RELEASE_EQUIV_NETLIST) $(RELEASE_1_4_RTL_FILES) $(EQUIV_TOOL_FILES),$(TOOL_VERSIONS))
+
+$(RELEASE_EQUIV)/pass: $(RELEASE_EQUIV)/inputs.sha256
+	rm -f $@
+	EQUIV_TOP=$(TOP) EQUIV_MACROS='$(MACROS)' tools/equiv.sh $(RELEASE_EQUIV_NETLIST) $(RELEASE_EQUIV)/synth/stages \
+	  $(RELEASE_EQUIV)/proof $(RELEASE_1_4_RTL_FILES) > $(RELEASE_EQUIV)/equiv.log 2>&1 \
+	  || { tail -20 $(RELEASE_EQUIV)/equiv.log; exit 1; }
+	grep 'Verdict' $(RELEASE_EQUIV)/equiv.log | tee $@
+
+# Planted fault: the same netlist against the current RTL, whose revision is 2, must be found different.
+.PHONY: check-equiv-release-1-4-fault
+
+check-equiv-release-1-4-fault: $(RELEASE_EQUIV_NETLIST)
+	rm -rf $(RELEASE_EQUIV)/fault
+	@if EQUIV_TOP=$(TOP) EQUIV_MACROS='$(MACROS)' tools/equiv.sh $(RELEASE_EQUIV_NETLIST) $(RELEASE_EQUIV)/synth/stages \
+	    $(RELEASE_EQUIV)/fault $(RTL_FILES) > $(RELEASE_EQUIV)/fault.log 2>&1; then \
+	  echo "equiv-release-1-4: revision 1 passed against revision 2, see $(RELEASE_EQUIV)/fault.log"; exit 1; \
+	fi
+	@grep -q '^equivalence: exit 1$$' $(RELEASE_EQUIV)/fault.log \
+	  || { echo "equiv-release-1-4: the planted run ended without a difference, see $(RELEASE_EQUIV)/fault.log"; exit 1; }
+	@echo "equiv-release-1-4 caught the fault: $$(grep -m1 'Verdict' $(RELEASE_EQUIV)/fault.log | cut -c1-160)"
