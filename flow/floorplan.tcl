@@ -45,3 +45,18 @@ puts [format "  scan swap, %5d flops %8.1f um2" $scan_flops $scan_extra]
 puts [format "  macros               %9.1f um2" $macro_area]
 puts [format "  placed total         %9.1f um2" $placed_area]
 puts [format "  utilization at the start %.1f%%" $start_utilization]
+
+# Revision tie cells
+# Each bit of the ID register's revision has a tie cell of each value, and the tie fanout repair would replace the one
+# in use with a copy at its load and remove its twin. Both stay as synthesized.
+set revision_ties {}
+foreach inst [$block getInsts] {
+  if {[string match *u_revision.g_bit*.u_tie_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend revision_ties $inst
+  }
+}
+if {[llength $revision_ties] != 16} {
+  utl::error FLW 950 "Revision: [llength $revision_ties] tie cells found, where eight bits need 16"
+}
+puts "Revision: 16 tie cells kept for metal-only changes"

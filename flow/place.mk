@@ -6,6 +6,7 @@ export PLACE_DENSITY                 = 0.75
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPT_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_SCRIPT_DIR)/revision_ties.tcl
 
 # Spare cells, fixed on a checkerboard lattice before the first placement (flow/spare_cells.tcl)
 # A lattice point P apart from its neighbours in x and y, on every other one, leaves no point of the core farther than
