@@ -40,6 +40,13 @@ RTL_FILES := $(wildcard rtl/*.sv)
 BENCH_FILES := $(wildcard tb/*.sv)
 endif
 
+# Release 1.4
+# release_1_4/rtl holds release 1.4's copy of each RTL file changed since, and the list leaves out the files added
+# since. The eight-lane RTL with its revision at 1 is held equivalent to it.
+RELEASE_1_4_ADDED := rtl/bfe_revision.sv
+RELEASE_1_4_SOURCES := $(wildcard release_1_4/rtl/*.sv)
+RELEASE_1_4_RTL_FILES := $(foreach file,$(filter-out $(RELEASE_1_4_ADDED),$(RTL_FILES)),$(or $(filter release_1_4/$(file),$(RELEASE_1_4_SOURCES)),$(file)))
+
 include tools/tools.mk
 -include tools/flow.mk
 -include tools/metal.mk

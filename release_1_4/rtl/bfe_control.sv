@@ -1,4 +1,3 @@
-// Release 1.3 source at ec4bf47, kept to rebuild the base layers
 // Control port: framing, clock-crossing FIFOs, decoder, registers and status.
 // Requests cross from fabric_clk to clk and responses back in two 16-word FIFOs.
 // The fabric side keeps packet framing across a compute reset, and the clk side
@@ -67,7 +66,8 @@ module bfe_control #(
   input  logic         donor_pattern_error,
   input  logic         access_pattern_error,
   input  logic         command_late,
-  input  logic         ssb_window_overlap
+  input  logic         ssb_window_overlap,
+  input  logic         saturation
 );
 
   logic        fabric_request_valid;
@@ -249,6 +249,7 @@ module bfe_control #(
     .access_pattern_error (access_pattern_error),
     .command_late         (command_late),
     .ssb_window_overlap   (ssb_window_overlap),
+    .saturation           (saturation),
     .capture              (status_capture),
     .status_word          (status_word)
   );

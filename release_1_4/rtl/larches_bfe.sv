@@ -1,4 +1,3 @@
-// Release 1.3 source at ec4bf47, kept to rebuild the base layers
 // Larches-BFE beam-relay engine
 module larches_bfe #(
   parameter int LANES = 8
@@ -93,6 +92,7 @@ module larches_bfe #(
   logic         access_pattern_error;
   logic         command_late;
   logic         ssb_window_overlap;
+  logic         saturation;
 
   bfe_control #(
     .LANES (LANES)
@@ -150,7 +150,8 @@ module larches_bfe #(
     .donor_pattern_error    (donor_pattern_error),
     .access_pattern_error   (access_pattern_error),
     .command_late           (command_late),
-    .ssb_window_overlap     (ssb_window_overlap)
+    .ssb_window_overlap     (ssb_window_overlap),
+    .saturation             (saturation)
   );
 
   // rx port
@@ -349,6 +350,7 @@ module larches_bfe #(
 
   // Lanes
   logic [23:0] chain_out;
+  logic        chain_clamp;
 
   bfe_lane_array #(
     .LANES (LANES)
@@ -373,8 +375,12 @@ module larches_bfe #(
     .result_enable   (result_enable),
     .result_shift    (result_shift),
     .chain_enable    (chain_enable),
-    .chain_out       (chain_out)
+    .chain_out       (chain_out),
+    .clamp_out       (chain_clamp)
   );
+
+  // A clamped sample sets the status bit in the edge that puts it on a tx bus
+  assign saturation = chain_clamp & (send_donor[0] | send_access[0]);
 
   // tx port
   bfe_tx_port u_tx_port (
