@@ -6,11 +6,6 @@ synth = "build/synth/larches_bfe.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# metal-only change on the base layers of release 1.3
-[frozen]
-start = "build/flow/base.def"
-keep = ["base_layers", "pins", "outline"]
-
 # modes
 [[mode]]
 name = "func"
