@@ -157,6 +157,15 @@ check-scheduler:
 	$(call run_check,scheduler_unit,$(SCHEDULER_SIMULATION) checks/scheduler_tb.sv $(CHECKS_SCHEDULER_RTL) \
 	  rtl/bfe_sram_64x28.sv sim/fakeram7_64x28.sv)
 
+# Lane count
+# Elaboration must stop at any lane count but 6 and 8, with a message that names the supported counts. Seven is the
+# planted case, and 6 and 8 must elaborate.
+LANE_COUNT_SOURCES = $(MODEL_FILES) $(filter-out rtl/larches_bfe6.sv,$(wildcard rtl/*.sv))
+
+.PHONY: check-lane-count
+check-lane-count:
+	$(call run_check,lane_count,checks/lane_count.sh $(LANE_COUNT_SOURCES))
+
 # Planted faults
 # Each check runs once more on a scratch copy of its input with a fault planted, and must fail with its own
 # verdict. The clock tree check is given the placed layout, which has no tree.
