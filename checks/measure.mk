@@ -10,6 +10,9 @@ MEASURE_REPORT_JSON ?= $(MEASURE_SIGNOFF)/report.json
 MEASURE_CONFIG ?= $(CONFIG)
 MEASURE_SS_LEAKAGE ?=
 HOLD_BUFFER_LIMIT ?= 1876
+# Standard-cell power on the workload: larches_bfe's bar is release 1.4's figure, and larches_bfe6 is reported only.
+POWER_LIMIT_larches_bfe := 12.791
+POWER_LIMIT ?= $(POWER_LIMIT_$(TOP))
 
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 MEASURE_LEFS = $(foreach flavour,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -31,7 +34,8 @@ report-power:
 	  { echo "power_groups: FAIL no sign-off power at $(MEASURE_POWER_TSV)"; exit 1; } ) && \
 	  $(if $(MEASURE_SS_LEAKAGE),,$(SS_LEAKAGE_RUN)) \
 	  python3 checks/power_groups.py $(MEASURE_DEF) $(MEASURE_POWER_TSV) $(MEASURE_REPORT_JSON) \
-	    --lef $(MEASURE_LEFS) --config $(MEASURE_CONFIG) --ss-leakage $(SS_LEAKAGE_REPORT))
+	    --lef $(MEASURE_LEFS) --config $(MEASURE_CONFIG) --ss-leakage $(SS_LEAKAGE_REPORT) \
+	    $(if $(POWER_LIMIT),--standard-limit-mw $(POWER_LIMIT)))
 
 # Planted faults
 # Each report first runs on its unchanged inputs, where it must pass (the hold buffers with no real limit), and
@@ -124,6 +128,10 @@ check-power-faults:
 
 	@echo "power_groups: the unchanged inputs"
 	@$(MAKE) --no-print-directory report-power CHECKS_BUILD=$(MEASURE_FAULTS)/power
+
+	@echo "power_groups: the standard cells held to a bar of 1 uW"
+	$(call expect_measure_failure,power_bar,report-power,POWER_LIMIT=0.001 \
+	  MEASURE_SS_LEAKAGE=$(MEASURE_FAULTS)/power/ss_leakage.txt,over the bar of 0.001 mW)
 
 	@echo "power_groups: $(DROPPED_INSTANCE) dropped from the sign-off power"
 	test -n "$(DROPPED_INSTANCE)"

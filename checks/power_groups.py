@@ -13,7 +13,10 @@ from collections import defaultdict
 
 from hold_buffers import Layout, Netlist, is_hold_buffer, is_spare, plain, read_lef, used_spares
 
-GROUPS = ["clock tree", "registers", "clock gates", "hold buffers", "spares", "combinational"]
+GROUPS = ["clock tree", "registers", "clock gates", "hold buffers", "saturation", "spares", "combinational"]
+
+# SATURATION's flops: each lane's two clamp flags and the status word's sticky bit 13
+SATURATION_FLOPS = re.compile(r"\.u_lane\.(result|chain)_clamp_q\b|\.u_status\.sticky_q\[5\]")
 COLUMNS = ["internal_w", "switching_w", "leakage_w", "total_w"]
 TOLERANCE_MW = 0.01
 
@@ -52,7 +55,41 @@ def clock_tree(netlist):
     return ports, tree, reached
 
 
-def group_of(netlist, inst, tree, used):
+def saturation_logic(netlist, instances):
+    """SATURATION's flops, and the combinational cells of their fan-in whose every load lies in that logic"""
+    flops = {inst for name, inst in instances.items() if SATURATION_FLOPS.search(name)
+             and "CLK" in netlist.lef.get(netlist.master(inst), {}).get("pins", {})}
+    cone = set()
+    stack = list(flops)
+    while stack:
+        inst = stack.pop()
+        for pin in netlist.signal_pins(inst, "INPUT"):
+            if pin in ("CLK", "SE", "SI"):
+                continue
+            net = netlist.pin_net.get((inst, pin))
+            for driver, _ in netlist.drivers.get(net, []):
+                master = netlist.master(driver)
+                if (driver == "PIN" or driver in cone or driver in flops or is_spare(driver)
+                        or "CLK" in netlist.lef.get(master, {}).get("pins", {})
+                        or netlist.lef.get(master, {}).get("class", "").startswith("BLOCK")):
+                    continue
+                cone.add(driver)
+                stack.append(driver)
+
+    # Cells that also feed other logic are shared, and stay in their own group
+    logic = cone | flops
+    changed = True
+    while changed:
+        changed = False
+        for inst in sorted(logic - flops):
+            outputs = [netlist.pin_net.get((inst, pin)) for pin in netlist.signal_pins(inst, "OUTPUT")]
+            if any(load not in logic for net in outputs for load, _ in netlist.loads.get(net, [])):
+                logic.discard(inst)
+                changed = True
+    return flops, logic
+
+
+def group_of(netlist, inst, tree, used, saturation=frozenset()):
     master = netlist.master(inst)
     kind = netlist.lef.get(master, {}).get("class", "")
     if master.startswith(("FILLER", "DECAP", "TAPCELL")) or kind in ("CORE SPACER", "CORE WELLTAP"):
@@ -64,6 +101,8 @@ def group_of(netlist, inst, tree, used):
         return "spares"
     if master.startswith("ICG"):
         return "clock gates"
+    if inst in saturation and not is_hold_buffer(inst):
+        return "saturation"
     if "CLK" in netlist.lef.get(master, {}).get("pins", {}):
         return "registers"
     if is_hold_buffer(inst) and netlist.is_buffer(inst):
@@ -159,6 +198,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--ss-leakage")
+    parser.add_argument("--standard-limit-mw", type=float, help="bar on the standard cells' power on the workload")
     parser.add_argument("--plant-toggling", metavar="OUTPUT", help="copy of the SS report with one spare flop toggling")
     arguments = parser.parse_args()
 
@@ -215,11 +255,14 @@ def main():
 
     ports, tree, clock_nets = clock_tree(netlist)
     used = used_spares(netlist)
+    saturation_flops, saturation = saturation_logic(netlist, instances)
+    if not saturation_flops:
+        problems.append("no SATURATION flop (clamp flags and status bit 13) found")
     sums = defaultdict(lambda: [0.0] * 5)
     cells = defaultdict(int)
     groups = {}
     for name, inst in instances.items():
-        group = group_of(netlist, inst, tree, used)
+        group = group_of(netlist, inst, tree, used, saturation)
         groups[name] = group
         cells[group] += 1
         if name in rows:
@@ -283,15 +326,23 @@ def main():
         taken[groups[plain(inst)]] += 1
     print("used spares: %d, in the groups of their function%s" % (len(used), ": " + ", ".join(
         "%s %d" % (group, taken[group]) for group in GROUPS if taken[group]) if used else ""))
+    print("saturation: %d flops (clamp flags and status bit 13) and %d combinational cells that feed only them, "
+          "%.2f uW at TT" % (len(saturation_flops), cells["saturation"] - len(saturation_flops), sums["saturation"][3] * 1e3))
     print("groups %.4f mW with the macro budget, %+.4f mW from power_mw (limit %.2f)" % (total_mw, difference,
                                                                                         TOLERANCE_MW))
 
+    if arguments.standard_limit_mw is not None:
+        print("standard cells %.4f mW against the bar of %.3f mW, %+.4f mW" % (
+            standard[3], arguments.standard_limit_mw, standard[3] - arguments.standard_limit_mw))
+        if standard[3] > arguments.standard_limit_mw:
+            problems.append("standard cells draw %.4f mW, over the bar of %.3f mW" % (standard[3],
+                                                                                   arguments.standard_limit_mw))
     if abs(difference) > TOLERANCE_MW:
         problems.append("groups sum to %.4f mW, %+.4f mW from power_mw %.4f" % (total_mw, difference, power_mw))
-    summary = ("standard cells %.3f mW, hold buffers %.3f mW, %d unused spares %.3f mW, %d used spares in their "
-               "groups, of %.3f mW at TT, groups %+.4f mW from power_mw, on %s" % (
-                   standard[3], sums["hold buffers"][3], cells["spares"], sums["spares"][3], len(used), power_mw,
-                   difference, layout_name))
+    summary = ("standard cells %.3f mW, hold buffers %.3f mW, SATURATION %.4f mW, %d unused spares %.3f mW, %d used "
+               "spares in their groups, of %.3f mW at TT, groups %+.4f mW from power_mw, on %s" % (
+                   standard[3], sums["hold buffers"][3], sums["saturation"][3], cells["spares"], sums["spares"][3],
+                   len(used), power_mw, difference, layout_name))
     if problems:
         fail("; ".join(problems) + ": " + summary)
     print("power_groups: PASS " + summary)
