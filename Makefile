@@ -54,7 +54,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include checks/measure.mk
 -include checks/spares.mk
--include checks/base.mk
+-include checks/digest.mk
 -include tools/handoff.mk
 -include checks/views.mk
 -include flow/paths.mk
