@@ -130,47 +130,47 @@ check:
 	signoff run $(CONFIG) --only $(CHECK_GROUPS) | tee $(BUILD)/check/signoff.log
 
 # Whole sign-off
-# Both levels, each built and judged in full. larches_bfe is release 1.4: the base layers are rebuilt through the ECO
-# stage and held to release 1.3's digest, the metal-only change is made on them, every sign-off check runs on the
-# result with the figures recorded, then the project's own checks on the final database, the hold-buffer, power and
-# spare-cell reports, their planted faults, and the hand-off views and memory derates, each with their faults.
-# larches_bfe6 is built from its RTL to its final layout and then judged in the same way, with the floorplan check
-# and the worst paths added, and without the base layers and the metal change, which it does not have. Every step
-# runs; the exit status is nonzero when any of them fails. Sign-off also reads the working RTL's netlist.
+# Both levels, each built from its RTL to its final layout and judged in full: every sign-off check with the figures
+# recorded, the project's own checks and the floorplan check on the final database, the hold-buffer, power, spare-cell
+# and path reports, every planted fault, the hand-off views and memory derates with their faults, and the metal-only
+# revision trial with its layer report, its faults and its own sign-off. Once a release has committed its digests, each
+# final layout is held to its own. larches_bfe adds the equivalence with release 1.4 and the lane-count check. Every
+# step runs; the exit status is nonzero when any of them fails.
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_LEVEL_BUILD_larches_bfe := build
+SIGNOFF_LEVEL_BUILD_larches_bfe6 := build/larches_bfe6
+
+define signoff_level
+	if $(MAKE) TOP=$(1) eco synth; then \
+	  mkdir -p $(SIGNOFF_LEVEL_BUILD_$(1))/signoff; \
+	  signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_LEVEL_BUILD_$(1))/signoff/signoff.log || status=1; \
+	  $(MAKE) TOP=$(1) -k checks check-floorplan CHECKS_SPEF=$(abspath $(SIGNOFF_LEVEL_BUILD_$(1)))/flow/final.spef || status=1; \
+	  $(MAKE) TOP=$(1) -k report-hold-buffers report-power report-spares paths || status=1; \
+	  $(MAKE) TOP=$(1) -k check-faults check-measure-faults check-spare-faults || status=1; \
+	  $(MAKE) TOP=$(1) handoff || status=1; \
+	  $(MAKE) TOP=$(1) -k check-derates check-derates-faults || status=1; \
+	  $(MAKE) TOP=$(1) -k check-views check-views-faults || status=1; \
+	  if test -f digests/$(1).digest; then \
+	    $(MAKE) TOP=$(1) -k check-digest check-digest-faults || status=1; \
+	  else \
+	    echo "layout_digest: no digest of $(1) is committed yet, so its layout is held to none"; \
+	  fi; \
+	  if $(MAKE) TOP=$(1) trial; then \
+	    $(MAKE) TOP=$(1) -k report-layers check-layer-faults check-metal-fault || status=1; \
+	    signoff run signoff/$(1)_trial.toml | tee $(SIGNOFF_LEVEL_BUILD_$(1))/signoff/trial.log || status=1; \
+	  else \
+	    status=1; \
+	  fi; \
+	else \
+	  status=1; \
+	fi;
+endef
 
 signoff:
 	status=0; \
-	if $(MAKE) TOP=larches_bfe metal synth; then \
-	  mkdir -p build/signoff; \
-	  $(MAKE) TOP=larches_bfe check-base check-base-fault || status=1; \
-	  signoff run signoff/larches_bfe.toml $(SIGNOFF_FLAGS) | tee build/signoff/signoff.log || status=1; \
-	  $(MAKE) TOP=larches_bfe -k checks CHECKS_SPEF=build/flow/final.spef || status=1; \
-	  $(MAKE) TOP=larches_bfe -k report-hold-buffers report-power || status=1; \
-	  $(MAKE) TOP=larches_bfe -k report-spares report-layers || status=1; \
-	  $(MAKE) TOP=larches_bfe check-faults check-measure-faults || status=1; \
-	  $(MAKE) TOP=larches_bfe check-spare-faults check-layer-faults || status=1; \
-	  $(MAKE) TOP=larches_bfe handoff || status=1; \
-	  $(MAKE) TOP=larches_bfe check-derates check-derates-faults || status=1; \
-	  $(MAKE) TOP=larches_bfe check-views check-views-faults || status=1; \
-	  $(MAKE) TOP=larches_bfe check-metal-fault || status=1; \
-	else \
-	  status=1; \
-	fi; \
-	if $(MAKE) TOP=larches_bfe6 eco synth; then \
-	  mkdir -p build/larches_bfe6/signoff; \
-	  signoff run signoff/larches_bfe6.toml $(SIGNOFF_FLAGS) | tee build/larches_bfe6/signoff/signoff.log || status=1; \
-	  $(MAKE) TOP=larches_bfe6 -k checks check-floorplan CHECKS_SPEF=build/larches_bfe6/flow/final.spef || status=1; \
-	  $(MAKE) TOP=larches_bfe6 -k report-hold-buffers report-power || status=1; \
-	  $(MAKE) TOP=larches_bfe6 -k report-spares paths || status=1; \
-	  $(MAKE) TOP=larches_bfe6 -k check-faults check-hold-faults check-power-faults || status=1; \
-	  $(MAKE) TOP=larches_bfe6 check-spare-faults || status=1; \
-	  $(MAKE) TOP=larches_bfe6 handoff || status=1; \
-	  $(MAKE) TOP=larches_bfe6 -k check-derates check-derates-faults || status=1; \
-	  $(MAKE) TOP=larches_bfe6 -k check-views check-views-faults || status=1; \
-	else \
-	  status=1; \
-	fi; \
+	$(MAKE) TOP=larches_bfe -k equiv-release-1-4 check-equiv-release-1-4-fault check-lane-count || status=1; \
+	$(call signoff_level,larches_bfe) \
+	$(call signoff_level,larches_bfe6) \
 	exit $$status
 
 # Continuous integration
