@@ -176,8 +176,16 @@ signoff:
 # Continuous integration
 # The prerequisites take larches_bfe to its placed layout and judge it. larches_bfe6 runs the sign-off's lock, design
 # and bench checks, its layout through global placement with the equivalence check against its RTL, and the early
-# sign-off of that placement.
+# sign-off of that placement. Once a release has committed the digests of its layouts, both levels are then built to
+# their final layouts and held to them, so that no change to a shared script moves the masks of a release.
 ci: check check-scheduler synth place equiv early floorplan-check
 	$(MAKE) TOP=larches_bfe6 check CHECK_GROUPS=lock,design,bench
 	$(MAKE) TOP=larches_bfe6 place equiv
 	$(MAKE) TOP=larches_bfe6 early
+	for level in $(LEVELS); do \
+	  if test -f digests/$$level.digest; then \
+	    $(MAKE) TOP=$$level eco check-digest || exit 1; \
+	  else \
+	    echo "layout_digest: no digest of $$level is committed yet, so its layout is held to none"; \
+	  fi; \
+	done
