@@ -62,8 +62,10 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 set_dont_touch [get_cells -hierarchical {*u_tie_high *u_tie_low}]
 
 # Reset bypass cells
-# Kept as instantiated, so the reset pins stay behind the test_mode gate.
+# Kept as instantiated, so the reset pins stay behind the test_mode gate. Each synchronizer's select net is kept too:
+# merged, one dont_touch INVx1 drove every bypass and some SSB logic across the die, and its slew broke the limit.
 set_dont_touch [get_cells -hierarchical *u_bypass*]
+set_dont_touch [get_nets -hierarchical *test_mode_n]
 
 # Units by top-level instance
 # A top of one larches_bfe instance (the six-lane derivative) counts the units one level down.
