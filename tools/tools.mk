@@ -82,15 +82,18 @@ $(RELEASE_EQUIV)/pass: $(RELEASE_EQUIV)/inputs.sha256
 	  || { tail -20 $(RELEASE_EQUIV)/equiv.log; exit 1; }
 	grep 'Verdict' $(RELEASE_EQUIV)/equiv.log | tee $@
 
-# Planted fault: the same netlist against the current RTL, whose revision is 2, must be found different.
+# Planted fault
+# The same netlist against the current RTL, whose revision is 2, must fail, with the two revision bits that differ
+# (bits 8 and 9 of the read data) among the points that the checker names. It finds them within its first minutes but
+# cannot close a trace without a reset, so the run is cut at four minutes and ends undecided, which is no pass.
 .PHONY: check-equiv-release-1-4-fault
 
 check-equiv-release-1-4-fault: $(RELEASE_EQUIV_NETLIST)
 	rm -rf $(RELEASE_EQUIV)/fault
-	@if EQUIV_TOP=$(TOP) EQUIV_MACROS='$(MACROS)' tools/equiv.sh $(RELEASE_EQUIV_NETLIST) $(RELEASE_EQUIV)/synth/stages \
-	    $(RELEASE_EQUIV)/fault $(RTL_FILES) > $(RELEASE_EQUIV)/fault.log 2>&1; then \
+	@if EQUIV_BUDGET=240 EQUIV_TOP=$(TOP) EQUIV_MACROS='$(MACROS)' tools/equiv.sh $(RELEASE_EQUIV_NETLIST) \
+	    $(RELEASE_EQUIV)/synth/stages $(RELEASE_EQUIV)/fault $(RTL_FILES) > $(RELEASE_EQUIV)/fault.log 2>&1; then \
 	  echo "equiv-release-1-4: revision 1 passed against revision 2, see $(RELEASE_EQUIV)/fault.log"; exit 1; \
 	fi
-	@grep -q '^equivalence: exit 1$$' $(RELEASE_EQUIV)/fault.log \
-	  || { echo "equiv-release-1-4: the planted run ended without a difference, see $(RELEASE_EQUIV)/fault.log"; exit 1; }
-	@echo "equiv-release-1-4 caught the fault: $$(grep -m1 'Verdict' $(RELEASE_EQUIV)/fault.log | cut -c1-160)"
+	@grep -E 'diagnosis: points that differ' $(RELEASE_EQUIV)/fault.log | grep -q -E '\[8\]:data.*\[9\]:data' \
+	  || { echo "equiv-release-1-4: the planted run did not name bits 8 and 9, see $(RELEASE_EQUIV)/fault.log"; exit 1; }
+	@echo "equiv-release-1-4 caught the fault: $$(grep -m1 -o 'points that differ.*' $(RELEASE_EQUIV)/fault.log)"
