@@ -17,10 +17,9 @@ export CLOCK_TRUNK_LAYERS       = M6-M7
 
 # SRAMs
 # From the net above a leaf, the SRAM buffer and its long wire put the macros' clock 33 ps after the registers that
-# write them at FF, and that skew cost 887 hold buffers at their inputs. One level higher, the macros are clocked
-# with the registers: 427 buffers, and the insertion delay falls from 289.5 to 264.7 ps at SS.
-export SRAM_CLOCK_PIN               = clk
-export SRAM_CLOCK_LEVELS_ABOVE_LEAF = 2
+# write them at FF, and that skew cost 887 hold buffers at their inputs. post_cts.tcl therefore picks, by the timer's
+# arrivals, the net above the nearest leaf that clocks each macro with that leaf's registers.
+export SRAM_CLOCK_PIN = clk
 
 # Tree below the trunk
 # LVT buffers alone keep the insertion delay low, so that the 5% derates widen the skew by little. The skew limit is

@@ -5,10 +5,26 @@ source [file join [file dirname [info script]] clock_nets.tcl]
 set block [ord::get_db_block]
 
 # SRAM clock pins
-# Each SRAM gets a buffer of its own, driven from a net SRAM_CLOCK_LEVELS_ABOVE_LEAF buffers above the register leaf
-# nearest its clock pin. Hung on a leaf itself, two history SRAMs slowed that leaf's edges to 76 ps at the typical
-# corner, over sign-off's 60. Leaves behind an odd number of inverters are passed over, and the climb passes only
-# buffers, so the edge keeps its sense.
+# Each SRAM gets a buffer of its own beside its clock pin, driven from a net above the register leaf nearest that pin.
+# Hung on a leaf itself, two history SRAMs slowed that leaf's edges to 76 ps at the typical corner, over sign-off's
+# 60. Leaves behind an odd number of inverters are passed over, and the climb passes only buffers, so the edge keeps
+# its sense.
+#
+# The net is chosen by timing, not by a count of levels. The tree's depth differs from branch to branch, and on one
+# larches_bfe6 layout the net two levels above a leaf was the first one below the trunk, which clocked codebook bank
+# 0 about 30 ps before the registers around it. We hang the buffer on each net from the leaf's own input up to the
+# last tree buffer below the trunk or clock gate, and keep the one that brings the SRAM's clock nearest the mean
+# arrival on that leaf.
+proc sink_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach entry $::sram_clocks {
@@ -36,25 +52,55 @@ foreach entry $::sram_clocks {
   if {$best eq "NULL"} {
     utl::error FLW 913 "No buffered leaf of $net_name for the clock of $inst_name"
   }
+  set leaf_name [[output_net $best] getName]
+  set target [sink_arrival [get_pins -of_objects [get_nets $leaf_name] -filter "direction == input"]]
+
+  # Nets above the leaf, up to the trunk's end or the clock gate, which are left alone
+  set candidates {}
   set parent [[$best findITerm A] getNet]
-  for {set level 1} {$level < $::env(SRAM_CLOCK_LEVELS_ABOVE_LEAF)} {incr level} {
+  while {$parent ne "NULL"} {
     set driver [net_driver $parent]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
     }
+    lappend candidates $parent
     set parent [[[$driver getInst] findITerm A] getNet]
   }
+  if {[llength $candidates] == 0} {
+    utl::error FLW 915 "No buffered net above leaf $leaf_name for the clock of $inst_name"
+  }
+
   set master [$best getMaster]
   set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_net_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "SRAM clock: %s by %s from %s, beside leaf %s %.1f um away" $inst_name [$master getName] \
-    [$parent getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  set sram_pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+
+  set chosen NULL
+  set chosen_error 0
+  set tried {}
+  foreach candidate $candidates {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $candidate
+    estimate_parasitics -placement
+    set arrival [get_property $sram_pin arrival_max_rise]
+    lappend tried [format "%s %.1f" [$candidate getName] $arrival]
+    if {$chosen eq "NULL" || abs($arrival - $target) < $chosen_error} {
+      set chosen $candidate
+      set chosen_error [expr {abs($arrival - $target)}]
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $chosen
+  estimate_parasitics -placement
+  puts [format "SRAM clock: %s by %s from %s at %.1f ps, leaf %s %.1f um away at %.1f ps (tried %s)" $inst_name \
+    [$master getName] [$chosen getName] [get_property $sram_pin arrival_max_rise] [$best getName] \
+    [expr {double($best_distance) / $dbu}] $target [join $tried ", "]]
   incr index
 }
 global_connect
