@@ -7,8 +7,8 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # Each SRAM gets a buffer of its own beside its clock pin, driven from a net above the register leaf nearest that pin.
 # Hung on a leaf itself, two history SRAMs slowed that leaf's edges to 76 ps at the typical corner, over sign-off's
-# 60. Leaves behind an odd number of inverters are passed over, and the climb passes only buffers, so the edge keeps
-# its sense.
+# 60. Only leaves driven by a buffer behind an even number of inverters are taken, and the climb passes only buffers,
+# so the edge keeps its sense.
 #
 # The net is chosen by timing, not by a count of levels. The tree's depth differs from branch to branch, and on one
 # larches_bfe6 layout the net two levels above a leaf was the first one below the trunk, which clocked codebook bank
@@ -21,6 +21,12 @@ proc sink_arrival {pins} {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
+}
+
+proc driven_by_tree_buffer {net} {
+  set driver [net_driver $net]
+  return [expr {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch]
+    && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
 }
 
 set_propagated_clock [all_clocks]
@@ -39,7 +45,7 @@ foreach entry $::sram_clocks {
   foreach leaf [clock_leaf_nets [$block findNet $net_name]] {
     lassign $leaf net inversions
     set driver [net_driver $net]
-    if {$inversions % 2 || $driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+    if {$inversions % 2 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     lassign [[$driver getInst] getLocation] x y
@@ -55,20 +61,15 @@ foreach entry $::sram_clocks {
   set leaf_name [[output_net $best] getName]
   set target [sink_arrival [get_pins -of_objects [get_nets $leaf_name] -filter "direction == input"]]
 
-  # Nets above the leaf, up to the trunk's end or the clock gate, which are left alone
-  set candidates {}
+  # The leaf's own input, then the nets above it up to the trunk's end or the clock gate, which are left alone
   set parent [[$best findITerm A] getNet]
-  while {$parent ne "NULL"} {
-    set driver [net_driver $parent]
-    if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]
-        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  set candidates [list $parent]
+  while {[driven_by_tree_buffer $parent]} {
+    set parent [[[[net_driver $parent] getInst] findITerm A] getNet]
+    if {![driven_by_tree_buffer $parent]} {
       break
     }
     lappend candidates $parent
-    set parent [[[$driver getInst] findITerm A] getNet]
-  }
-  if {[llength $candidates] == 0} {
-    utl::error FLW 915 "No buffered net above leaf $leaf_name for the clock of $inst_name"
   }
 
   set master [$best getMaster]
