@@ -16,4 +16,9 @@ export SPARE_PITCH                   = 18
 export SPARE_SEARCH                  = 12
 export SPARE_REACH                   = 20
 export SPARE_FLAVOUR                 = L
+# A change to every lane takes two flops, an AO22, a NAND2 and an inverter beside each lane's registers, all from the
+# middle of the lane array, so one-row lane clusters of those kinds stand on a lattice of their own between the inner
+# codebook columns.
+export SPARE_LANE_PITCH              = 8
+export SPARE_LANE_MACROS             = *u_codebook.*
 export SCAN_CHAINS_CLK               = 15
