@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of a layout: share, use, reach, wiring, and whether they stand as inserted"""
+"""Spare cells of a layout: share, use, reach, the trial of finding R22, wiring, and whether they stand as inserted"""
 
 import argparse
 import os
@@ -13,6 +13,10 @@ SPARE_NAME = re.compile(r"^spare_c(\d+)_(\w+)$")
 LOGIC_REACH = 25.0
 FLOP_REACH = 40.0
 SHARE_RANGE = (1.0, 3.0)
+TRIAL_FLOP = "SDFHx1"
+# Each gate of the trial with the flop it is taken beside
+TRIAL_GATES = (("NAND2x1", "result"), ("AO22x1", "chain"), ("INVx1", "chain"))
+LANE_KINDS = {"tielo_a", "inv_x1", "nand2", "ao22", "dff"}
 PLACED = ("PLACED", "FIXED", "FIRM", "COVER")
 
 
@@ -308,6 +312,48 @@ def held_problems(layout, inserted, dbu):
     return problems
 
 
+# Trial of finding R22
+# A change to every lane takes, in each lane, the spare flops nearest to the lane's result register and to its chain
+# register, the NAND2 nearest the first flop and the AO22 and INVx1 nearest the second, as release 1.4's clamp flags
+# did. Lanes take their spares in order, each from what the lanes before it left. The trial starts from the spares as
+# placed, used or not, because it judges the plan as the reach targets do.
+def lane_registers(layout, masters, prefix):
+    """Centre in um and flop count of each lane's result and chain register, keyed by (lane, register)"""
+    pattern = re.compile(r"^%su_lane_array\.g_lane\[(\d+)\]\.u_lane\.(result|chain)_q\[\d+\]" % re.escape(prefix))
+    found = defaultdict(list)
+    for name, cell in layout.cells.items():
+        match = pattern.match(plain(name))
+        if match and cell[1] in PLACED and "CLK" in masters[cell[0]]["pins"]:
+            found[(int(match.group(1)), match.group(2))].append(centre(cell, masters))
+    return {key: (numpy.mean(points, axis=0) / layout.dbu, len(points)) for key, points in found.items()}
+
+
+def trial_selection(lanes, registers, sites, kinds):
+    """The spares that each lane takes: (lane, use, spare, distance from what it joins, in um)"""
+    taken = set()
+    picks = []
+
+    def take(kind, point):
+        choices = sorted((abs(sites[name][0] - point[0]) + abs(sites[name][1] - point[1]), name)
+                         for name in sites if kinds[name] == kind and name not in taken)
+        if not choices:
+            raise DefError("no %s spare left for the trial" % kind)
+        distance, name = choices[0]
+        taken.add(name)
+        return name, distance
+
+    for lane in range(lanes):
+        flops = {}
+        for register in ("result", "chain"):
+            name, distance = take(TRIAL_FLOP, registers[(lane, register)][0])
+            flops[register] = name
+            picks.append((lane, "%s flop" % register, name, distance))
+        for kind, register in TRIAL_GATES:
+            name, distance = take(kind, sites[flops[register]])
+            picks.append((lane, "%s by the %s flop" % (kind, register), name, distance))
+    return picks
+
+
 # Planted faults
 def nearest_input(layout, masters, spare):
     """The functional input nearest to a spare, not a clock pin, on a net of functional cells alone"""
@@ -404,6 +450,57 @@ def plant(path, masters, fault, spare, output_path):
         output.write(text)
 
 
+def drop_statements(text, section, names):
+    """The DEF text without the statements of the given names in one section, its count lowered to match"""
+    lines = text.split("\n")
+    start = next(index for index, line in enumerate(lines) if line.startswith(section + " "))
+    end = next(index for index in range(start, len(lines)) if lines[index].startswith("END " + section))
+    kept = []
+    dropping = False
+    dropped = 0
+    for line in lines[start + 1:end]:
+        words = line.split()
+        if words[:1] == ["-"]:
+            dropping = plain(words[1]) in names
+            dropped += dropping
+        if not dropping:
+            kept.append(line)
+        if dropping and line.rstrip().endswith(";"):
+            dropping = False
+    count = int(lines[start].split()[1])
+    head = "%s %d ;" % (section, count - dropped)
+    return "\n".join(lines[:start] + [head] + kept + lines[end:]), dropped
+
+
+def plant_thinned(path, inserted_path, masters, output_path, inserted_output):
+    """Copies of the layout and of its insertion DEF without the unused lane clusters"""
+    layout = Layout(path)
+    used = spare_use({name: cell[0] for name, cell in layout.cells.items()},
+                     {master: masters[master]["pins"] for master in masters}, layout.pin_net, layout.nets)
+    clusters = defaultdict(set)
+    for name in layout.cells:
+        if spare_cluster(name):
+            clusters[spare_cluster(name)].add(plain(name))
+    lane = sorted(cluster for cluster, names in clusters.items()
+                  if {SPARE_NAME.match(name).group(2) for name in names} == LANE_KINDS
+                  and not any(name in used for name in names))
+    if not lane:
+        sys.exit("spare_cells: no unused lane cluster in %s to remove" % layout.name)
+    cells = set().union(*(clusters[cluster] for cluster in lane))
+    nets = {"spare_c%s_%s" % (cluster, tie) for cluster in lane for tie in ("lo_a", "lo_b")}
+    for source, target in ((path, output_path), (inserted_path, inserted_output)):
+        with open(source) as def_file:
+            text = def_file.read()
+        text, removed = drop_statements(text, "COMPONENTS", cells)
+        if removed != len(cells):
+            sys.exit("spare_cells: %d of the %d lane spares found in %s" % (removed, len(cells), source))
+        text, _ = drop_statements(text, "NETS", nets)
+        with open(target, "w") as output:
+            output.write(text)
+    print("planted: %d lane clusters, %d spares, removed from the layout and its insertion DEF" % (
+        len(lane), len(cells)))
+
+
 # Report
 def fail(message):
     print("spare_cells: FAIL " + message)
@@ -415,18 +512,27 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--inserted", help="DEF of the stage where the spares were inserted")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--plant", choices=["untied", "floating", "held-low", "removed", "moved", "resized"])
+    parser.add_argument("--prefix", default="", help="instance path of larches_bfe in the level's top")
+    parser.add_argument("--lanes", type=int, help="lanes of the level, for the trial")
+    parser.add_argument("--plant", choices=["untied", "floating", "held-low", "removed", "moved", "resized", "thinned"])
     parser.add_argument("--spare", help="spare to plant the fault on")
     parser.add_argument("--plant-out")
+    parser.add_argument("--plant-inserted-out", help="copy of the insertion DEF for the thinned fault")
     arguments = parser.parse_args()
 
     try:
         masters = read_lef(arguments.lef)
+        if arguments.plant == "thinned":
+            plant_thinned(arguments.def_file, arguments.inserted, masters, arguments.plant_out,
+                          arguments.plant_inserted_out)
+            return
         if arguments.plant:
             plant(arguments.def_file, masters, arguments.plant, arguments.spare, arguments.plant_out)
             return
         if not arguments.inserted:
             fail("no insertion DEF given")
+        if not arguments.lanes:
+            fail("no lane count given for the trial")
         layout = Layout(arguments.def_file)
         inserted = Layout(arguments.inserted)
     except OSError as error:
@@ -501,14 +607,16 @@ def main():
     names = sorted(functional)
     points = numpy.array([centre(functional[name], masters) for name in names]) / layout.dbu
 
-    def reach(sites):
+    def reach(sites, among=None):
+        """Farthest distance to the nearest of the sites, and the index of that cell, over all or some cells"""
+        cells = numpy.arange(len(points)) if among is None else among
         if not sites:
             return float("inf"), None
-        nearest = numpy.full(len(points), numpy.inf)
+        nearest = numpy.full(len(cells), numpy.inf)
         for site in numpy.array([centre(spares[name], masters) for name in sites]) / layout.dbu:
-            nearest = numpy.minimum(nearest, numpy.abs(points - site).sum(axis=1))
+            nearest = numpy.minimum(nearest, numpy.abs(points[cells] - site).sum(axis=1))
         far = int(nearest.argmax())
-        return float(nearest[far]), far
+        return float(nearest[far]), int(cells[far])
 
     def where(index):
         return "%s (%.2f, %.2f)" % (plain(names[index]), *points[index]) if index is not None else "none left"
@@ -537,6 +645,58 @@ def main():
         print("* the spares left lie beyond the target from some functional cell")
     print()
 
+    # Trial of finding R22
+    registers = lane_registers(layout, masters, arguments.prefix)
+    missing = ["lane %d %s_q" % (lane, register) for lane in range(arguments.lanes) for register in ("result", "chain")
+               if (lane, register) not in registers]
+    extra = sorted({lane for lane, _ in registers if lane >= arguments.lanes})
+    if missing or extra:
+        fail("trial of R22: %s in %s" % (", ".join(["no flops of %s" % item for item in missing] +
+                                                   ["lane %d beyond the %d lanes" % (lane, arguments.lanes)
+                                                    for lane in extra]), layout.name))
+    array = numpy.array([index for index, name in enumerate(names)
+                         if plain(name).startswith(arguments.prefix + "u_lane_array.")], dtype=int)
+    if not len(array):
+        fail("trial of R22: no functional cell of %su_lane_array in %s" % (arguments.prefix, layout.name))
+    sites = {name: numpy.array(centre(cell, masters)) / layout.dbu for name, cell in spares.items()}
+    try:
+        picks = trial_selection(arguments.lanes, registers, sites,
+                                {name: cell_kind(cell[0]) for name, cell in spares.items()})
+    except DefError as error:
+        fail("trial of R22: %s" % error)
+    taken = {pick[2] for pick in picks}
+    print("trial of finding R22: %d lanes take %d spares; reach from the %d functional cells of the lane array" % (
+        arguments.lanes, len(taken), len(array)))
+    for lane in range(arguments.lanes):
+        print("lane %d: %s" % (lane, ", ".join("%s_q %d flops at (%.2f, %.2f)" % (
+            register, registers[(lane, register)][1], *registers[(lane, register)][0])
+            for register in ("result", "chain"))))
+    print("%-4s %-26s %-18s %8s %8s %8s" % ("lane", "takes", "spare", "x um", "y um", "from um"))
+    for lane, use, name, distance in picks:
+        print("%-4d %-26s %-18s %8.2f %8.2f %8.1f" % (lane, use, name, *sites[name], distance))
+    print()
+    worst_trial = {}
+    trial_problems = []
+    print("%-10s %6s %5s %9s %9s %6s  %s" % ("cell", "spares", "taken", "array um", "after um", "limit",
+                                           "farthest cell of the lane array after the trial, at um"))
+    for kind in sorted(kinds, key=lambda kind: (spare_role(spares[kinds[kind][0]][0], masters), kind)):
+        role = spare_role(spares[kinds[kind][0]][0], masters)
+        limit = {"logic": LOGIC_REACH, "flop": FLOP_REACH}.get(role)
+        if limit is None:
+            continue
+        left = [name for name in kinds[kind] if name not in taken]
+        distance, _ = reach(kinds[kind], array)
+        after, far = reach(left, array)
+        print("%-10s %6d %5d %9.1f %8.1f%1s %6.0f  %s" % (kind, len(kinds[kind]), len(kinds[kind]) - len(left),
+                                                      distance, after, "*" if after > limit else "", limit, where(far)))
+        worst_trial[role] = max(worst_trial.get(role, (0, "")), (after, kind))
+        if after > limit:
+            trial_problems.append("after the trial of R22 %s reach %.1f um over %.0f at %s" % (
+                kind, after, limit, where(far)))
+    if trial_problems:
+        print("* the spares left after the trial lie beyond the target from some cell of the lane array")
+    print()
+
     # Wiring and insertion
     unused_wiring = unused_problems(layout, unused, masters)
     used_wiring, held = used_problems(layout, used, masters)
@@ -544,17 +704,20 @@ def main():
     print("wiring of the unused spares: %d problems; of the used spares: %d problems, %d inputs held low on a tie net%s"
           % (len(unused_wiring), len(used_wiring), len(held), " (%s)" % ", ".join(held[:8]) if held else ""))
     print("held as inserted in %s: %d problems" % (inserted.name, len(inserted_problems)))
-    problems = inserted_problems + used_wiring + unused_wiring + problems
+    problems = inserted_problems + used_wiring + unused_wiring + problems + trial_problems
     if not SHARE_RANGE[0] <= count_share <= SHARE_RANGE[1]:
         problems.append("count share %.2f%% outside %.0f%% to %.0f%%" % (count_share, *SHARE_RANGE))
     for problem in problems:
         print("problem: " + problem)
 
     summary = ("%d spares in %d clusters, %d used, %.2f%% of %d placed standard cells (%.2f%% of area), "
-               "reach %.1f um (%s) and %.1f um (%s), of those left %.1f um (%s) and %.1f um (%s), on %s" % (
+               "reach %.1f um (%s) and %.1f um (%s), of those left %.1f um (%s) and %.1f um (%s), "
+               "after the trial of R22 on %d lanes %.1f um (%s) and %.1f um (%s) from the lane array, on %s" % (
                    len(spares), clusters, len(used), count_share, len(standard), area_share,
                    *worst.get("logic", (0, "none")), *worst.get("flop", (0, "none")),
-                   *worst_left.get("logic", (0, "none")), *worst_left.get("flop", (0, "none")), layout.name))
+                   *worst_left.get("logic", (0, "none")), *worst_left.get("flop", (0, "none")),
+                   arguments.lanes, *worst_trial.get("logic", (0, "none")), *worst_trial.get("flop", (0, "none")),
+                   layout.name))
     if problems:
         more = " and %d more" % (len(problems) - 3) if len(problems) > 3 else ""
         fail("; ".join(problems[:3]) + more + ": " + summary)

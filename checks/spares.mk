@@ -12,14 +12,20 @@ LAYERS_TECH_LEF ?= $(KIT_LEF)/asap7_tech_1x_201209.lef
 
 .PHONY: report-spares check-spare-faults report-layers check-layer-faults
 
+# The trial of finding R22 finds each lane's registers under the level's instance prefix.
+SPARE_LANES_larches_bfe := 8
+SPARE_LANES_larches_bfe6 := 6
+SPARE_LANES := $(SPARE_LANES_$(TOP))
+
 report-spares:
 	$(call run_check,spare_cells,python3 checks/spare_cells.py $(SPARES_DEF) --inserted $(SPARES_INSERTED_DEF) \
-	  --lef $(MEASURE_LEFS))
+	  --lef $(MEASURE_LEFS) --prefix=$(CHECKS_PREFIX) --lanes $(SPARE_LANES))
 
 # Planted faults
 # The report first runs on the unchanged final layout, where it must pass, then on scratch copies with one fault
-# each, all planted on one cluster in the middle of the lattice. Where a change has taken the spare named, the
-# nearest unused spare of its kind takes the fault, and the verdict must name that one.
+# each, planted on one cluster in the middle of the lattice. Where a change has taken the spare named, the nearest
+# unused spare of its kind takes the fault, and the verdict must name that one. The last fault removes the lane
+# clusters, which must fail the trial of R22 and nothing else.
 SPARE_FAULTS = $(abspath $(CHECKS_BUILD))/spare_faults
 SPARE_FAULT_CLUSTER ?= spare_c21
 
@@ -71,6 +77,20 @@ check-spare-faults:
 
 	@echo "spare_cells: a spare inverter resized to the next drive strength"
 	$(call expect_spare_failure,resized,inv_x1,resized from INVx1_ASAP7_75t_[A-Z]+ to INVx2)
+
+	@echo "spare_cells: the lane clusters removed from the layout and its insertion DEF, which fails the trial of R22"
+	@python3 checks/spare_cells.py $(SPARES_DEF) --inserted $(SPARES_INSERTED_DEF) --lef $(MEASURE_LEFS) --plant thinned \
+	  --plant-out $(SPARE_FAULTS)/thinned.def --plant-inserted-out $(SPARE_FAULTS)/thinned_inserted.def
+	@if $(MAKE) --no-print-directory report-spares CHECKS_BUILD=$(SPARE_FAULTS)/thinned \
+	    SPARES_DEF=$(SPARE_FAULTS)/thinned.def SPARES_INSERTED_DEF=$(SPARE_FAULTS)/thinned_inserted.def \
+	    > $(SPARE_FAULTS)/thinned.log 2>&1; then \
+	  echo "thinned: fault not caught, see $(SPARE_FAULTS)/thinned.log"; exit 1; \
+	fi
+	@grep -q -E '^spare_cells: FAIL after the trial of R22 SDFHx1 reach [0-9.]+ um over 40 ' $(SPARE_FAULTS)/thinned.log \
+	  && test -z "$$(grep -E '^problem: ' $(SPARE_FAULTS)/thinned/spare_cells.log \
+	    | grep -v -E '^problem: after the trial of R22 ')" \
+	  || { echo "thinned: no verdict naming the trial of R22 alone"; exit 1; }
+	@echo "thinned caught the fault: $$(grep -E '^spare_cells: FAIL' $(SPARE_FAULTS)/thinned.log | tail -1)"
 	@echo "every planted fault of the spare cell report was caught"
 
 # Layers of a metal-only change
