@@ -792,10 +792,15 @@ They are placed by ``flow/spare_cells.tcl`` before the first placement, are
 never in a functional path, and are named ``spare_cNN_KIND``, so that a change
 and the sign-off's frozen check can name each one.
 
-Each cluster holds 16 cells in two adjacent rows, all in the LVT flavour,
+A full cluster holds 16 cells in two adjacent rows, all in the LVT flavour,
 which is the flavour of most of the logic a spare would join. A spare taken
 into a path then times like the cells around it, and a change can't swap the
-threshold, because the implant is a base layer.
+threshold, because the implant is a base layer. Over the lane array the
+block also carries lane clusters of five cells in one row (a TIELO, an INVx1,
+a NAND2x1, an AO22x1 and an SDFHx1), which are the kinds that a change to
+every lane takes. Release 1.4's clamp flags are the example: two flops, a
+NAND2, an AO22 and an inverter beside each lane's result and chain
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -832,11 +837,15 @@ threshold, because the implant is a base layer.
      - TIELOx1, TIEHIx1
      - the cluster's constants
 
-Every input of a cluster is tied low through its two TIELO cells: ``tielo_a``
-drives the lower row's inputs and ``tielo_b`` the upper row's, at most 15
-pins each. A change reuses these nets for a constant 0 and the ``tiehi`` cell
-for a constant 1, so it needs no tie cell of its own. Outputs are left
-unconnected.
+Every input of a full cluster is tied low through its two TIELO cells:
+``tielo_a`` drives the lower row's inputs and ``tielo_b`` the upper row's, at
+most 15 pins each. A change reuses these nets for a constant 0 and the
+``tiehi`` cell for a constant 1, so it needs no tie cell of its own. A lane
+cluster has ``tielo_a`` alone, on 11 pins, and no ``tiehi``. Outputs are
+left unconnected. The full clusters are numbered first and the lane clusters
+after them. A lane cluster holds one flop, like a full one, because the scan,
+hold-buffer and power checks know a spare flop by its name
+``spare_cNN_dff``, so the array gets its extra flops from more clusters.
 
 The spare flop has its clock, scan enable and scan input tied as well, so it
 is neither a sink of the clock tree nor on a scan chain. It then costs no
@@ -846,17 +855,81 @@ stitches it into the nearest chain, which is also metal only, so every
 functional flop and every flop that a change adds is scanned. The spare clock
 gate has its clock and enable tied for the same reason.
 
-The clusters stand on a checkerboard lattice with an 18 um pitch (a point on
-every other crossing of an 18 um grid), whose farthest point lies 18 um
-(Manhattan) from the nearest lattice point. A point that falls on a macro, a
-halo or a tap moves to the nearest free spot within 12 um. Where that leaves
-rows farther than 20 um from every cluster (along the core's north and south
-edges, between the lattice's outer points, and beside the SSB SRAMs), the
-script adds a cluster at the free spot nearest to the farthest row point,
-until none is left. The targets are that no functional cell lies more than
-25 um from the nearest spare of each logic kind and more than 40 um from the
-nearest spare flop, and that the spares are 1 to 3% of the placed standard
-cells. ``make report-spares`` measures both on the final layout.
+The full clusters stand on a checkerboard lattice with an 18 um pitch (a
+point on every other crossing of an 18 um grid), whose farthest point lies 18
+um (Manhattan) from the nearest lattice point. A point that falls on a macro,
+a halo or a tap moves to the nearest free spot within 12 um. Where that
+leaves rows farther than 20 um from every cluster (along the core's north and
+south edges, between the lattice's outer points, and beside the SSB SRAMs),
+the script adds a cluster at the free spot nearest to the farthest row point,
+until none is left. The lane clusters stand on a checkerboard of their own
+with an 8 um pitch over the lane array, which the script finds between the
+halos of the inner codebook macros, from the core's south edge to the top of
+the banks. A lane point whose spot lies within 4 um of a cluster already
+placed is skipped.
+
+The targets are that no functional cell lies more than 25 um from the
+nearest spare of each logic kind and more than 40 um from the nearest spare
+flop, and that the spares are 1 to 3% of the placed standard cells. A second
+bar comes from design-review finding R22 and holds for the lane array. In a
+trial, each lane in turn takes the spare flops nearest to its result register
+(``result_q``) and to its chain register (``chain_q``), the NAND2 nearest the
+first flop, and the AO22 and INVx1 nearest the second. After the trial has
+taken its spares (40 at ``larches_bfe``, 30 at ``larches_bfe6``), every
+functional cell of the lane array must still lie within 25 um of a spare of
+each logic kind and within 40 um of a spare flop among those left. The trial
+is a report and changes nothing in the layout. ``make report-spares``
+measures all three on the final layout, and ``checks/README.rst`` gives the
+rule in full.
+
+The lane lattice is sized from the trial. Placement puts every lane's result
+and chain registers in the middle of the array, at ``larches_bfe`` inside
+about 33 by 45 um around (97, 62) um. A change to every lane then takes 16
+flops and eight each of the three gates from some 1,500 um2, where the full
+lattice has two or three clusters. On the final layout of run r20 with the
+lane clusters removed, the trial leaves a cell of the lane array 77.2 um from
+the nearest flop and 49.2 um from the nearest NAND2, much as release 1.4 left
+71.0 and 53.9 um. We judged the pitch at placement, with ideal lane lattice
+points over a placement of the current RTL that had only the full clusters.
+The flops left after the trial then lay within 41.0 um at a 12 um pitch, 35.0
+um at 10 um, 34.7 um at 9 um and 31.3 um at 8 um. We took 8 um, which keeps
+about 9 um of the 40 um in hand for the registers' moves from one placement
+to the next, and costs about 260 cells.
+
+.. list-table:: Spare cells in run r20, final layouts
+   :header-rows: 1
+
+   * - Figure
+     - ``larches_bfe``
+     - ``larches_bfe6``
+   * - spares, in full and lane clusters
+     - 948, in 43 and 52
+     - 806, in 36 and 46
+   * - share of the placed standard cells
+     - 2.25% of 42,161
+     - 2.21% of 36,461
+   * - reach over all spares, logic kind and flop
+     - 20.6 um (INVx4), 19.8 um
+     - 21.7 um (OAI21x1), 21.4 um
+   * - reach from the lane array after the trial, logic kind and flop
+     - 20.5 um (ICGx1), 30.9 um
+     - 19.1 um (XOR2x1), 25.6 um
+   * - the same for the kinds the trial takes, AO22, NAND2 and INVx1
+     - 16.1, 16.0 and 15.9 um
+     - 17.9, 17.8 and 19.1 um
+   * - farthest spare the trial takes from its register or flop
+     - 23.6 um
+     - 22.6 um
+   * - unused spares' power on the workload at TT, and leakage at SS
+     - 1.08 uW, 9.25 uW (2.87% of the standard cells' leakage)
+     - not measured
+
+Against the same flow with the full clusters alone, the lane clusters at
+``larches_bfe`` raise the unused spares' power on the workload from 0.86 to
+1.08 uW and their leakage at SS from 7.38 to 9.25 uW. The standard cells drew
+12.697 mW on the workload in run r20 against 12.787 mW without the lane
+clusters, a difference that lies within what one placement gives against
+another.
 
 Spares are fixed when they are created and marked dont_touch, so placement
 works around them and no repair resizes, moves or removes one. The scan
