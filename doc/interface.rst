@@ -295,8 +295,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 31:16 0x4C42, 15:8 version 1, 3:0 ``LANES``
-     - 0x4C42_0108
+     - 31:16 0x4C42, 15:8 revision, 3:0 ``LANES``
+     - 0x4C42_0208
    * - 0x001
      - ``SYM_PERIODS``
      - RW
@@ -341,6 +341,53 @@ Registers
 
 Bits not listed read as zero and are ignored on write. Register reads of a
 write-only register return ``BAD_ADDRESS``.
+
+Identification
+--------------
+
+``ID`` reads a constant. Bits 31:16 hold 0x4C42, bits 15:8 the hardware
+revision and bits 3:0 the lane count. Each revision bit is driven by its own
+tie cell, with a tie cell of the other value placed beside it, so that a
+metal-only change can raise the revision without touching a base layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Macro
+     - ``ID``
+     - ``SATURATION`` (status bit 13)
+   * - 1.0, 1.1, 1.2, 1.3
+     - ``larches_bfe``
+     - 0x4C42_0108
+     - absent, reads 0
+   * - 1.4
+     - ``larches_bfe``
+     - 0x4C42_0108
+     - present
+   * - 2.0
+     - ``larches_bfe``
+     - 0x4C42_0108
+     - present
+   * - 2.0
+     - ``larches_bfe6``
+     - 0x4C42_0106
+     - present
+   * - 3.0
+     - ``larches_bfe``
+     - 0x4C42_0208
+     - present
+   * - 3.0
+     - ``larches_bfe6``
+     - 0x4C42_0206
+     - present
+
+Revision 1 at eight lanes does not tell release 1.3 from release 1.4. On
+release 1.3 bit 13 is not implemented and always reads 0, which looks the same
+as a part on which no sample has clamped. A driver must therefore not take
+``SATURATION`` as present on an eight-lane part of revision 1 unless it knows
+the release by other means (:doc:`design_review`, finding R25). From revision 2 on,
+and on every ``larches_bfe6``, the bit is present.
 
 Status word
 -----------
@@ -570,8 +617,9 @@ same way, and also stores the zero weights of lanes 6 and 7.
 Registers
 ---------
 
-``ID`` reads 0x4C42_0106. Its low nibble is the lane count, 6, which tells a
-driver that the weights of lanes 6 and 7 are dropped.
+``ID`` reads 0x4C42_0206 from release 3.0 on, and read 0x4C42_0106 in
+release 2.0. Its low nibble is the lane count, 6, which tells a driver that
+the weights of lanes 6 and 7 are dropped.
 
 The polarization stream fields of ``SSB_CONTROL`` still take 0 to 7. Streams
 6 and 7 carry no samples on ``larches_bfe6``, so a polarization set to either
