@@ -386,8 +386,8 @@ Revision 1 at eight lanes does not tell release 1.3 from release 1.4. On
 release 1.3 bit 13 is not implemented and always reads 0, which looks the same
 as a part on which no sample has clamped. A driver must therefore not take
 ``SATURATION`` as present on an eight-lane part of revision 1 unless it knows
-the release by other means (:doc:`design_review`, finding R25). From revision 2 on,
-and on every ``larches_bfe6``, the bit is present.
+the release by other means (:doc:`design_review`, finding R25). From
+revision 2 on, and on every ``larches_bfe6``, the bit is present.
 
 Status word
 -----------
