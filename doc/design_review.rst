@@ -594,3 +594,88 @@ codebook SRAMs and ten macros for Larches-BFE, and ``larches_bfe`` keeps
 them. The derivative is a separate product whose codebook is sized to its own
 word, so its memories differ by design, and the specification says so
 (:doc:`spec`, Derivative larches_bfe6).
+
+Release 3.0 review
+==================
+
+The plan for release 3.0, in which ``larches_bfe`` is laid out again on every
+layer from the current RTL, was read for what holds the layouts once release
+1.3's base is no longer rebuilt, and for what tells the new release from the
+old one at the pins. The rows carry on the numbering of the derivative review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, state
+   * - R21
+     - high
+     - With release 1.3's digest gone, nothing holds the new layouts. A later
+       edit of a shared script moves a cell of a released layout, and a
+       ``[frozen]`` check still passes, because its base was rebuilt by the
+       same scripts and moved with it. The metal stage serves only release
+       1.4's change, so the flow has no metal-only path for release 3.0.
+     - The digests of both final layouts are committed in ``digests/`` at the
+       release, and CI then rebuilds both layouts and checks them against
+       their digests on every landing. A trial metal-only change raises the
+       revision from 2 to 3 on each macro, with its layer report, its planted
+       faults and a ``[frozen]`` sign-off configuration of its own.
+     - CI's digest checks after the release (``make ci``, ``check-digest``
+       on both levels, with ``check-digest-faults`` in ``make signoff``). The
+       trial in ``make signoff``: ``make trial``, ``report-layers``,
+       ``check-layer-faults``, ``check-metal-fault`` and
+       ``signoff/LEVEL_trial.toml``.
+   * - R22
+     - medium
+     - The spare plan's trial took one flip-flop per lane, but release 1.4's
+       change took two flip-flops per lane and one AO22, one NAND2 and one
+       INVx1 beside them. A trial that takes less than a real change shows
+       more spares within reach than a second change of that kind would find.
+     - The trial takes what release 1.4 took in each lane: two SDFHx1, one
+       AO22x1, one NAND2x1 and one INVx1.
+     - ``make report-spares`` with the trial selection on both macros (run
+       r22).
+   * - R23
+     - medium
+     - Nothing showed that release 3.0 behaves at the pins as release 1.4
+       does, apart from ``ID``. Unlocking the control case responses for the
+       new ``ID`` would also let an RTL edit change any other response
+       without a failing check.
+     - The revision is a parameter of the top (``REVISION``, 2), and ``make
+       signoff`` proves the eight-lane RTL with ``REVISION = 1`` equivalent
+       to release 1.4's RTL, whose changed files are kept in
+       ``release_1_4/rtl``. Only the two responses that read ``ID`` are
+       unlocked, and they are locked again only if they differ from release
+       1.4's in ``ID`` words alone.
+     - The equivalence run in ``make signoff`` (``make equiv-release-1-4``,
+       and ``check-equiv-release-1-4-fault``, which must find the revision-2
+       RTL different). The two responses compared at the release: each
+       differs from release 1.4's in one word, 0x4C42_0108 to 0x4C42_0208
+       (``git diff 4684a48 -- tests/cases/control``).
+   * - R24
+     - medium
+     - Once the control responses are locked again at revision 2, the
+       sign-off's lock check fails on a rebuild of release 1.4 or 2.0 from
+       its commit, whose responses still read revision 1.
+     - Not adopted as proposed. A release is built from its commit in a clean
+       clone, with no lock list beside it, and the README's release table
+       gives for each release the commit, the command and the result that
+       the rebuild reproduces.
+     - Rebuild of release 2.0 from b532557 in a clean clone without a lock
+       list, compared with r19 (run r24).
+   * - R25
+     - low
+     - Revision 1 does not tell release 1.3 from release 1.4. A driver that
+       reads ``ID`` 0x4C42_0108 can't know whether ``SATURATION`` is there,
+       and on release 1.3 the bit reads 0 as if no sample had clamped.
+     - The interface gives the ``ID`` value and the presence of
+       ``SATURATION`` for every release and macro (:doc:`interface`,
+       Identification), and a driver does not take the bit as present on an
+       eight-lane part of revision 1 without knowing the release.
+     - The table checked against each release's run records and its commit's
+       ``rtl/bfe_registers.sv`` and control case responses: 0x4C42_0108 from
+       960b876 to b532557, 0x4C42_0106 for ``larches_bfe6`` at b532557.
