@@ -618,7 +618,8 @@ old one at the pins. The rows carry on the numbering of the derivative review.
        edit of a shared script moves a cell of a released layout, and a
        ``[frozen]`` check still passes, because its base was rebuilt by the
        same scripts and moved with it. The metal stage serves only release
-       1.4's change, so the flow has no metal-only path for release 3.0.
+       1.4's change, so no metal-only change is ever tried on the new
+       layouts.
      - The digests of both final layouts are committed in ``digests/`` at the
        release, and CI then rebuilds both layouts and checks them against
        their digests on every landing. A trial metal-only change raises the
