@@ -17,9 +17,9 @@ clock tree, routing and the ECO stage, whose database is the final layout of
 the level. Each stage saves its database, and a stage runs again only when the
 content of its inputs changes, so a second call of a target after an edit
 starts from the first stage that the edit reaches. Thread counts are pinned
-(four up to placement, eight from the clock tree on), so that runs repeat:
-every rebuild of a release from its commit so far has given the final DEF of
-its release run byte for byte.
+(four up to placement, eight from the clock tree on), so that runs repeat.
+The release runs r13, r15 and r19 gave the final DEF of the build before them
+byte for byte.
 
 Required tools
 ==============
