@@ -18,7 +18,8 @@ The control link runs on ``fabric_clk`` at 245.76 MHz, asynchronous to ``clk``.
 This document is the reference for the RTL, the fixed-point model in
 ``model/`` and the testbench. What is visible at the ports and registers,
 with every ordering rule, is in :doc:`interface`. The six-lane derivative,
-``larches_bfe6``, has a chapter of its own at the end.
+``larches_bfe6``, has a chapter of its own near the end, and the last chapter
+gives what release 3.0 changes.
 
 Parameters and sizes
 ====================
@@ -30,7 +31,7 @@ Parameters and sizes
      - Value
      - Meaning
    * - ``LANES``
-     - 8 (6 to 8 allowed)
+     - 8 (6 or 8 allowed)
      - beamforming lanes, and streams per side
    * - sample period
      - 9 cycles of ``clk`` (8.137 ns)
@@ -1001,8 +1002,9 @@ whose front ends carry six streams per side. It is the same RTL at
 ``LANES = 6``. The top, ``rtl/larches_bfe6.sv``, holds one instance
 (``u_bfe``) of ``larches_bfe`` with ``LANES = 6`` and has the same ports. Its
 codebook memories are cut to the 96-bit word that six lanes read, and it has
-its own, smaller outline. ``larches_bfe`` stays as release 1.4 and is built
-beside it. ``make TOP=larches_bfe6`` builds the derivative in
+its own, smaller outline. In release 2.0 ``larches_bfe`` stayed as release
+1.4 and was built beside it, and from release 3.0 both are built from the
+current RTL (Release 3.0). ``make TOP=larches_bfe6`` builds the derivative in
 ``build/larches_bfe6/``, and it is signed off with
 ``signoff/larches_bfe6.toml``.
 
@@ -1195,8 +1197,8 @@ The plan was about 31,500 logic cells: the eight-lane count of the first
 synthesis of ``larches_bfe`` (36,310, r01) less two lanes of about 2,400 cells
 and their share of trunk and output chain. The derivative comes out 3.5% over
 the plan, because the plan started from an old eight-lane count. At eight
-lanes, the current RTL synthesizes to release 1.4's netlist byte for byte
-(38,448 cells with buffers and ties in r14), which holds 38,413 logic cells,
+lanes, the RTL of release 2.0 synthesized to release 1.4's netlist byte for
+byte (38,448 cells with buffers and ties in r14), which holds 38,413 logic cells,
 23,203 of them in the lanes. Against that, the six lanes are 5,640 cells
 smaller (2,820 a lane), and the rest of the block is 181 cells smaller.
 
@@ -1216,7 +1218,8 @@ with the 2.16 um margin, a die of 177.984 by 110.160 um (19,606.7 um2,
 1.616:1), 53.8% utilized at the start.
 
 The outline is frozen at the derivative's first full pass. From then on the
-floorplan check and a die-area goal in ``signoff/larches_bfe6.toml`` hold it.
+floorplan check and a die-area goal in the derivative's locked limits
+(``signoff/larches_bfe6.limits.toml``) hold it.
 
 Floorplan
 ---------
@@ -1305,3 +1308,96 @@ does not fit in the north band at about 70% takes the north end of the lane
 region. The first floorplan's record (r17) reports the fill of each region
 (north band, lane region and the strips beside the codebook columns) and the
 placed density map.
+
+Release 3.0
+===========
+
+Release 3.0 builds ``larches_bfe`` again on every layer from the current RTL,
+``SATURATION`` included, through the whole flow from synthesis. Release 1.4
+was a metal-only change on release 1.3's base layers, so its flip-flops for
+``SATURATION`` came from spare cells wherever a spare stood. In release 3.0 the
+same logic is synthesized and placed like any other, and every mask is made
+anew. ``larches_bfe6`` is built by the same scripts in the same release.
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Release 3.0
+   * - layers
+     - every layer is new, base layers included; the cells are placed from
+       the current netlist and no longer kept at release 1.3's places
+   * - ``ID``
+     - bits 15:8 carry the hardware revision, 2 (:doc:`interface`,
+       Identification)
+   * - spare plan
+     - a per-lane trial selection, which takes in each lane what release
+       1.4's change took there (review finding R22)
+   * - layout digests
+     - the digests of both final layouts are committed in ``digests/`` at the
+       release, and every later build is held to them
+   * - lane count
+     - ``LANES`` must be 6 or 8, and elaboration stops at any other count,
+       because the codebook has banks for those two widths alone
+
+The revision is the parameter ``REVISION`` of the top (``rtl/larches_bfe.sv``
+and ``rtl/larches_bfe6.sv``), 2 in this release. ``rtl/bfe_revision.sv`` gives
+each of its eight bits one ``TIEHIx1`` and one ``TIELOx1``, and the bit's net
+leaves the one that the parameter names. The other cell, its twin, is placed
+beside the cell in use before legalization (``flow/revision_ties.tcl``),
+because it has no net and global placement would leave it wherever it
+started. Synthesis keeps both cells, and the flow's tie repair leaves them
+as they are. A later release raises the revision in metal alone by moving a bit's net from
+the tie cell in use to its twin. From 2 to 3 that is one net, on bit 0.
+
+Each release of each macro then carries a metal-only trial of that bump,
+starting from its final layout. The trial is judged by the layer report, which
+must find no change on V0 or below, by its planted faults, and by a sign-off
+configuration of its own with ``[frozen]`` against the final DEF
+(``signoff/larches_bfe_trial.toml``, ``signoff/larches_bfe6_trial.toml``). So
+every release shows that its spares and its revision can still be changed in
+metal (review finding R21).
+
+The digest of a final layout holds each component (cell, spare, filler, tap
+and macro) by its master, status, place and orientation, and the other
+sections of the DEF, the wiring among them, by sum. Once the digests are
+committed, CI builds both layouts on every landing and checks them, so a
+change to a shared script or constraint that moves a cell or a wire of a
+released layout fails at once.
+
+What stays
+----------
+
+The function at the pins is release 1.4's, apart from ``ID``. Every
+register, status bit, packet and timing rule of :doc:`interface` holds as in
+release 1.4, with ``SATURATION`` as in Clamped samples. The eight-lane RTL
+with ``REVISION`` at 1 is proved equivalent to release 1.4's RTL, of which
+``release_1_4/rtl`` keeps the files that changed since. Of the locked
+expected responses, only the two that read ``ID`` (the ``pre`` and ``post``
+responses of the ``control`` case) change, each in that one word, from
+0x4C42_0108 to 0x4C42_0208 (review finding R23).
+
+The outline is release 1.4's, 196.128 by 123.120 um, with its pins and its
+macro places. The abstract's pins and size are held to release 1.3's, which
+release 1.4 kept, so a top built around release 1.4 takes release 3.0 in the
+same place. Every target of release 1.4 holds, the die-area goal of at most
+24,150 um2 among them. The standard cells of ``larches_bfe`` must draw no
+more on the workload than release 1.4's 12.791 mW, and the power report
+counts the ``SATURATION`` logic (the clamp flags, bit 13 and the cells that
+feed only them) as a group of its own.
+
+Both macros
+-----------
+
+Both macros are built from the one RTL by the same floorplan, pin,
+power-grid, clock, scan, spare-cell and ECO scripts, which find each level's
+macros by query. ``make signoff`` takes each level from its RTL to its final
+layout and judges it by the same steps. ``larches_bfe6`` has settings of its
+own only for its outline, its macros and its clock trunk
+(``flow/larches_bfe6.mk``), and a memory derate table of its own (Derivative
+larches_bfe6). ``larches_bfe6`` reads revision 2 as well, from the
+same tie cells. :doc:`build` gives the targets and what each step runs.
