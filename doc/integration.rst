@@ -8,7 +8,7 @@ eight streams at a time with a codebook that the base station loads over the
 control link, and it switches beams at symbol boundaries on the commands in its
 queue. This note is what the chip team needs to place it, feed it and close
 the top around it. Figures name the run that measured them (``runs/``).
-The views themselves are built with ``make handoff`` (see the README), from
+The views themselves are built with ``make handoff`` (:doc:`build`), from
 the commit that the README's release table gives for the release, for example
 ``git checkout 1b1ab06`` for release 1.1.
 
@@ -382,8 +382,9 @@ stand at phases 7, 8, 0, 1, 2 and 3, and the forwarding delay is the same
 ``CODEBOOK_WRITE`` keeps its four data words, so one host driver serves both
 macros. The derivative stores lanes 0 to 5 and drops the fourth data word
 (lanes 6 and 7). A write to a row with ``j`` of 6 or 7 is answered as on
-``larches_bfe`` and changes no output. ``ID`` reads 0x4C42_0106, whose low
-nibble, the lane count, is how a driver tells the two apart.
+``larches_bfe`` and changes no output. ``ID`` reads 0x4C42_0206 from release
+3.0 on (0x4C42_0106 in release 2.0), whose low nibble, the lane count, is how
+a driver tells the two apart.
 
 Memories and power
 ------------------
