@@ -111,8 +111,9 @@ compare with release 1.4 stop at any level other than ``larches_bfe``.
    * - ``synth``
      - the synthesized netlist in ``build/synth``
    * - ``floorplan``, ``place``, ``cts``, ``route``, ``final``, ``eco``
-     - the layout flow up to that stage in ``build/flow``; ``eco`` gives the
-       final layout (``final.def``, ``final.gds``, ``final.v``, ``final.spef``)
+     - the layout flow up to that stage in ``build/flow``, where ``eco``
+       writes the final layout (``final.def``, ``final.gds``, ``final.v`` and
+       ``final.spef``)
    * - ``equiv``
      - the last netlist of the flow, or else the synthesized one, proved
        equivalent to the RTL
@@ -226,8 +227,8 @@ Layout of the repository
    * - Folder
      - Contents
    * - ``rtl/``
-     - SystemVerilog RTL, one module per file; ``larches_bfe6.sv`` is the
-       derivative's top and ``bfe_revision.sv`` the revision's tie cells
+     - SystemVerilog RTL, one module per file, with the derivative's top in
+       ``larches_bfe6.sv`` and the revision's tie cells in ``bfe_revision.sv``
    * - ``design.json``, ``larches_bfe6.json``
      - the two levels' sources, bench, macros and constraints
    * - ``release_1_4/``

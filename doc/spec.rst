@@ -1329,8 +1329,8 @@ What changes
    * - Item
      - Release 3.0
    * - layers
-     - every layer is new, base layers included; the cells are placed from
-       the current netlist and no longer kept at release 1.3's places
+     - every layer is new, base layers included, and the cells are placed
+       from the current netlist rather than kept at release 1.3's places
    * - ``ID``
      - bits 15:8 carry the hardware revision, 2 (:doc:`interface`,
        Identification)

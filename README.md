@@ -141,7 +141,7 @@ same build against the release bars.
 | Release | Commit | Rebuild | Result the rebuild reproduces | Run | What changed |
 |---|---|---|---|---|---|
 | 1.0 | 960b876 | `make signoff` | SIGNOFF PASS (28 checks), setup +38.6 ps at SS, the layout of r06 | r07 | first signed-off block |
-| 1.1 | 1b1ab06 | `make signoff` | SIGNOFF PASS (28 checks), setup +32.6 ps at SS with the SRAM corner derates, the layout of r08 | r09 | SRAM macros timed with measured corner derates; scheduler compare and SSB average read fixed to meet them |
+| 1.1 | 1b1ab06 | `make signoff` | SIGNOFF PASS (28 checks), setup +32.6 ps at SS with the SRAM corner derates, the layout of r08 | r09 | SRAM macros timed with measured corner derates, and the scheduler compare and SSB average read fixed to meet them |
 | 1.2 | 5b122dd | `make signoff` | SIGNOFF PASS (28 checks), 979 hold buffers, standard cells 12.862 mW, the layout of r10 | r11 | hold buffers 3,752 to 979, standard-cell power 15.01 to 12.86 mW |
 | 1.3 | ec4bf47 | `make signoff` | SIGNOFF PASS (28 checks), 688 spare cells, the final DEF of r12 byte for byte | r13 | 688 spare cells in 43 clusters for metal-only changes |
 | 1.4 | 181f60d | `make signoff` (or `make metal` for the layout alone) | base layout on release 1.3's digest, SIGNOFF PASS (29 checks), the final DEF of r14 byte for byte | r15, r19 | status bit 13 `SATURATION`, made from 48 spares in metal and vias on release 1.3's base layers |
