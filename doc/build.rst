@@ -21,6 +21,12 @@ starts from the first stage that the edit reaches. Thread counts are pinned
 The release runs r13, r15 and r19 gave the final DEF of the build before them
 byte for byte.
 
+Within a level's build folder, the stages write ``synth/``, ``flow/`` (the
+layout flow with its saved databases, reports and pictures), ``equiv/``,
+``checks/``, ``signoff/`` and ``handoff/``. The equivalence with release 1.4
+stands in ``build/equiv_release_1_4/``. Every folder can be deleted, and the
+next call of a target builds it again.
+
 Required tools
 ==============
 
@@ -37,8 +43,8 @@ Whole sign-off
 
     make signoff
 
-This builds both levels from an empty build folder and judges each of them
-in full. It starts with the checks that belong to ``larches_bfe`` alone:
+This builds both levels from their RTL and judges each of them in full. A
+release run starts it in a clean clone with an empty build folder. It starts with the checks that belong to ``larches_bfe`` alone:
 
 * ``equiv-release-1-4``: the eight-lane RTL is synthesized with ``REVISION``
   at 1 and proved equivalent to release 1.4's RTL, whose changed files are
