@@ -1351,20 +1351,22 @@ leaves the one that the parameter names. The other cell, its twin, is placed
 beside the cell in use before legalization (``flow/revision_ties.tcl``),
 because it has no net and global placement would leave it wherever it
 started. Synthesis keeps both cells, and the flow's tie repair leaves them
-as they are. A later release raises the revision in metal alone by moving a bit's net from
-the tie cell in use to its twin. From 2 to 3 that is one net, on bit 0.
+as they are. A later release raises the revision in metal alone by moving a
+bit's net from the tie cell in use to its twin. From 2 to 3 that is one net,
+on bit 0.
 
-Each release of each macro then carries a metal-only trial of that bump,
+``make signoff`` makes a metal-only trial of that bump on each macro,
 starting from its final layout. The trial is judged by the layer report, which
 must find no change on V0 or below, by its planted faults, and by a sign-off
 configuration of its own with ``[frozen]`` against the final DEF
 (``signoff/larches_bfe_trial.toml``, ``signoff/larches_bfe6_trial.toml``). So
-every release shows that its spares and its revision can still be changed in
-metal (review finding R21).
+every release shows that its revision can still be raised in metal alone
+(review finding R21).
 
 The digest of a final layout holds each component (cell, spare, filler, tap
-and macro) by its master, status, place and orientation, and the other
-sections of the DEF, the wiring among them, by sum. Once the digests are
+and macro) by its master, status, place and orientation, the die area and
+rows by record, and the other sections of the DEF, the wiring among them, by
+sum. Once the digests are
 committed, CI builds both layouts on every landing and checks them, so a
 change to a shared script or constraint that moves a cell or a wire of a
 released layout fails at once.
