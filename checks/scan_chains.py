@@ -18,7 +18,11 @@ class ChainError(Exception):
 
 
 def is_repeater(master):
-    return re.match(r"(BUF|INV|HB)", master) is not None
+    return re.match(r"(BUF|INV|HB|CKINVDC)", master) is not None
+
+
+def is_inverter(master):
+    return master.startswith(("INV", "CKINVDC"))
 
 
 def is_scan_flop(master):
@@ -229,7 +233,7 @@ class Chains:
                 elif is_repeater(master) and pin == "A":
                     output = self.netlist.pin_net(name, "Y")
                     if output:
-                        stack.append((output, inversion ^ master.startswith("INV")))
+                        stack.append((output, inversion ^ is_inverter(master)))
         return found
 
     def _trace(self, index, position):
@@ -283,7 +287,7 @@ class Chains:
             driver = self._driver(net)
             master = self.netlist.instances[driver[0]][0] if driver else ""
             if driver and is_repeater(master) and driver[1] == "Y":
-                path.append((net, int(master.startswith("INV"))))
+                path.append((net, int(is_inverter(master))))
                 net = self.netlist.pin_net(driver[0], "A")
             elif driver and master.startswith("ICG") and driver[1] == "GCLK":
                 path.append((net, 0))

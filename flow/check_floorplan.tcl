@@ -384,7 +384,7 @@ proc through_buffers {iterm} {
   if {[string match ICG* $master]} {
     return [[$iterm getInst] findITerm CLK]
   }
-  if {[regexp {^(BUF|INV|HB)} $master]} {
+  if {[regexp {^(BUF|INV|HB|CKINVDC)} $master]} {
     foreach input [[$iterm getInst] getITerms] {
       if {[$input isInputSignal]} {
         return $input
@@ -423,7 +423,7 @@ proc scan_loads {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINVDC)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set found [concat $found [scan_loads [$output getNet]]]
