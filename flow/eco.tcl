@@ -55,6 +55,31 @@ lassign $before setup hold slew capacitance fanout
 set hold_target $::env(ECO_HOLD_MARGIN)
 set needed [expr {$setup < 0 || $hold < 0 || $slew + $capacitance + $fanout > 0}]
 
+# Input ports without their own buffer
+# Timing repair may take out the buffer that placement put behind an input pin, and sign-off wants one at every port.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  lappend unbuffered $bterm
+}
+puts "ECO: [llength $unbuffered] input ports without a buffer[join [lmap bterm $unbuffered { string cat { } [$bterm getName] }] ,]"
+if {[llength $unbuffered] > 0} {
+  set needed 1
+}
+
 # Wiring state of every net, to find the nets that the repairs change
 proc net_states {} {
   set states [dict create]
@@ -82,6 +107,14 @@ if {$needed} {
   set states [net_states]
   remove_fillers
   global_route -start_incremental
+
+  set count 0
+  foreach bterm $unbuffered {
+    set loads [lmap iterm [[$bterm getNet] getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $loads] -buffer_name eco_port_buffer_$count \
+      -net_name eco_port_net_$count
+    incr count
+  }
 
   # Slew, capacitance and fanout first, then setup and hold
   repair_design
