@@ -1068,7 +1068,8 @@ module larches_bfe_tb;
       valid_a = word[24];
       data_a = word[23:0];
     end
-    if (strobe_now && (!rst_n || cycle - release_cycle < 16)) begin
+    // In test mode rst_n reaches the logic without its synchronizer, so a strobe may follow its release at once.
+    if (strobe_now && !test_mode && (!rst_n || cycle - release_cycle < 16)) begin
       fail("testbench drove a strobe within 16 cycles of a compute reset");
     end
     frame_strobe = strobe_now;
@@ -3148,16 +3149,17 @@ module larches_bfe_tb;
 
   // Status reads timed against both clocks. The last word of a read is taken by a rising fabric_clk edge,
   // and these trials use only edges in the low half of a clk cycle, at least a sixteenth of a period from
-  // either clk edge. Such a read is captured a fixed number of cycles after the cycle of its taking edge,
-  // and the anchor measures that number against the frame parity, from the pins alone.
+  // either clk edge. The specification gives the cycle in which such a request acts, counted from the cycle
+  // of its taking edge (Control port, request timing).
+  localparam int CAPTURE_CYCLES = 6;
+  localparam int QUEUED_CAPTURE_CYCLES = 5;
+  localparam int CLEAR_CYCLES = 8;
   localparam int ANCHOR_PERIODS = 8;
   localparam int ANCHOR_FRAME_CYCLES = ANCHOR_PERIODS * PERIOD_CYCLES;
   localparam real EDGE_MARGIN = 0.0625;
   localparam int EVENT_NONE = 0;
   localparam int EVENT_STROBE = 1;
   localparam int EVENT_PERIOD = 2;
-
-  int capture_delay = -1;
 
   function automatic bit usable_edge(real position);
     return position >= EDGE_MARGIN && position <= 0.5 - EDGE_MARGIN;
@@ -3215,26 +3217,40 @@ module larches_bfe_tb;
     end
   endtask
 
-  // A status read taken by the usable fabric_clk edge in clk cycle take. On the way, a strobe or the samples
-  // set for the period starting then are armed for event_cycle. taken is 0, and no read is sent, when the
-  // drift has moved that edge out of the low half.
-  task automatic timed_status_read(int take, int event_kind, int event_cycle, output int id, output bit taken);
+  // A request whose last word is taken by the usable fabric_clk edge in clk cycle take: one status read, two
+  // status reads back to back (the second taken by the next edge), or a write to SSB_CLEAR, whose header goes
+  // one edge ahead. On the way, a strobe or the samples set for the period starting then are armed for
+  // event_cycle. taken is 0, and nothing is sent, when the drift has moved that edge out of the low half. id is
+  // the first request's.
+  localparam int TIMED_READ = 0;
+  localparam int TIMED_READ_PAIR = 1;
+  localparam int TIMED_SSB_CLEAR = 2;
+
+  task automatic timed_request(int take, int request_kind, int event_kind, int event_cycle, output int id,
+                               output bit taken);
     real last_rise;
-    bit known;
+    real now;
+    real ahead;
+    int lead;
     int next_cycle;
     real position;
     bit armed;
     bit decided;
     last_rise = 0.0;
+    lead = (request_kind == TIMED_SSB_CLEAR) ? 1 : 0;
     armed = event_kind == EVENT_NONE;
     decided = 1'b0;
     taken = 1'b0;
     id = -1;
     while (!armed || !decided) begin
-      next_fabric_edge(last_rise, known, next_cycle, position);
+      @(posedge fabric_clk);
+      now = $realtime;
+      ahead = (now + real'(lead + 1) * (now - last_rise) - clk_fall_time) / clk_fall_period;
+      next_cycle = cycle + int'($floor(ahead));
+      position = ahead - $floor(ahead);
       if (!armed && cycle >= event_cycle - PERIOD_CYCLES) begin
         if (cycle >= event_cycle) begin
-          fatal($sformatf("timed status read: the event of cycle %0d was armed too late", event_cycle));
+          fatal($sformatf("timed request: the event of cycle %0d was armed too late", event_cycle));
           return;
         end
         if (event_kind == EVENT_STROBE) begin
@@ -3246,14 +3262,26 @@ module larches_bfe_tb;
         end
         armed = 1'b1;
       end
-      if (!decided && known && next_cycle >= take - 4) begin
+      if (!decided && last_rise > 0.0 && next_cycle >= take - 4) begin
         decided = 1'b1;
         if (next_cycle == take && usable_edge(position)) begin
-          id = send_status_read();
+          case (request_kind)
+            TIMED_READ_PAIR: begin
+              id = send_status_read();
+              void'(send_status_read());
+            end
+            TIMED_SSB_CLEAR: id = send_reg_write(REG_SSB_CLEAR, 32'h0);
+            default: id = send_status_read();
+          endcase
           taken = 1'b1;
         end
       end
+      last_rise = now;
     end
+  endtask
+
+  task automatic timed_status_read(int take, int event_kind, int event_cycle, output int id, output bit taken);
+    timed_request(take, TIMED_READ, event_kind, event_cycle, id, taken);
   endtask
 
   function automatic void check_take(int id, int take, string what);
@@ -3283,58 +3311,33 @@ module larches_bfe_tb;
       @(posedge clk);
     end
     if (strobe_cycle != frame || !strobe_expected) begin
-      fail($sformatf("parity anchor: no expected frame strobe in cycle %0d", frame));
+      fail($sformatf("expected strobe capture: no expected frame strobe in cycle %0d", frame));
       return;
     end
     if (!taken) begin
       return;
     end
     wait_response(id);
-    check_take(id, frame + offset, "parity anchor");
+    check_take(id, frame + offset, "expected strobe capture");
     result = response_word[id][1][ST_FRAME_PARITY] != strobe_parity;
   endtask
 
-  // The read is moved across an expected frame strobe one cycle at a time until it returns the old parity
-  // at one step and the new parity at the next. A capture returns the new parity from the cycle after the
-  // strobe's on, so the read of the later step is captured there.
-  task automatic anchor_capture();
-    int seen [33];
-    int offset;
-    int turn;
+  // A read captured in the cycle of an expected strobe returns the old parity, and one captured in the next
+  // cycle the new parity.
+  task automatic expected_strobe_capture();
     int result;
-    int errors;
-    foreach (seen[i]) begin
-      seen[i] = -1;
-    end
-    errors = error_count;
-    offset = -5;
-    turn = -100;
-    for (int trial = 0; trial < 24 && turn == -100 && error_count == errors; trial++) begin
-      parity_trial(offset, result);
-      if (result < 0) begin
-        continue;
+    for (int step = 0; step < 2; step++) begin
+      result = -1;
+      for (int attempt = 0; attempt < 3 && result < 0; attempt++) begin
+        parity_trial(step - CAPTURE_CYCLES, result);
       end
-      seen[offset + 16] = result;
-      if (result == 1 && offset > -16 && seen[offset + 15] == 0) begin
-        turn = offset;
-      end else if (result == 0 && offset < 16 && seen[offset + 17] == 1) begin
-        turn = offset + 1;
+      if (result != step) begin
+        fail($sformatf("capture %0d cycles after an expected strobe: %s parity, expected the %s one", step,
+                       (result == 1) ? "new" : ((result == 0) ? "old" : "no read of the"), step ? "new" : "old"));
       end else begin
-        offset += result ? -1 : 1;
-        if (offset < -16 || offset > 16) begin
-          break;
-        end
+        $display("capture %0d cycles after an expected strobe: %s parity", step, step ? "new" : "old");
       end
     end
-    if (turn == -100) begin
-      if (error_count == errors) begin
-        fail("parity anchor: no read turned from the old frame parity to the new one");
-      end
-      return;
-    end
-    capture_delay = 1 - turn;
-    $display("parity anchor: old parity with the read taken %0d cycles after the strobe's cycle, new parity at %0d, so a read is captured %0d cycles after the cycle of its taking edge",
-             turn - 1, turn, capture_delay);
   endtask
 
   // A strobe that restarts the frame, captured delay cycles after the strobe's cycle. result as for
@@ -3349,7 +3352,7 @@ module larches_bfe_tb;
     wait_all_responses();
     find_usable_edge(edge_cycle);
     take = edge_cycle;
-    strobe_at = take + capture_delay - delay;
+    strobe_at = take + CAPTURE_CYCLES - delay;
     while (strobe_at < cycle + 12 || take < cycle + 12 || (strobe_at - strobe_cycle) % ANCHOR_FRAME_CYCLES == 0) begin
       take += PERIOD_CYCLES;
       strobe_at += PERIOD_CYCLES;
@@ -3368,25 +3371,31 @@ module larches_bfe_tb;
     wait_response(id);
     check_take(id, take, "restart parity");
     result = response_word[id][1][ST_FRAME_PARITY] != strobe_parity;
-    $display("capture in clk cycle %0d, %0d after a strobe that restarts the frame: %s parity", take + capture_delay,
+    $display("capture in clk cycle %0d, %0d after a strobe that restarts the frame: %s parity", take + CAPTURE_CYCLES,
              delay, result ? "new" : "old");
   endtask
 
   // A clamped sample in lane that leaves slot_offset cycles after the capture cycle of a timed read. first
   // is that read's SATURATION bit, and second that of a read once every output slot of the period is past.
-  task automatic anchored_clamp_trial(int lane, int slot_offset, output bit first, output bit second,
-                                      output bit taken);
+  // With queued, the timed read is the second of two sent back to back, which waits in the request FIFO while
+  // the first is served; the first is captured five cycles ahead of it and must return 0.
+  task automatic timed_clamp_trial(int lane, int slot_offset, bit queued, output bit first, output bit second,
+                                   output bit taken);
     int edge_cycle;
     int take;
+    int capture;
     int start;
     int id;
     int clamps;
+    string what;
     first = 1'b0;
+    what = queued ? "queued capture" : "timed capture";
+    capture = CAPTURE_CYCLES + (queued ? QUEUED_CAPTURE_CYCLES : 0);
     wait_all_responses();
     find_usable_edge(edge_cycle);
-    align_periods(edge_cycle + capture_delay + slot_offset - LATENCY - lane);
+    align_periods(edge_cycle + capture + slot_offset - LATENCY - lane);
     take = edge_cycle;
-    start = take + capture_delay + slot_offset - LATENCY - lane;
+    start = take + capture + slot_offset - LATENCY - lane;
     while (start < strobe_cycle + PERIOD_CYCLES || start < cycle + 12 || take < cycle + 12) begin
       take += PERIOD_CYCLES;
       start += PERIOD_CYCLES;
@@ -3394,40 +3403,54 @@ module larches_bfe_tb;
     clamps = sat_clamp_count;
     clear_override();
     rail_part(lane, 1'b0, 1'b1, 1'b1);
-    timed_status_read(take, EVENT_PERIOD, start, id, taken);
+    timed_request(take, queued ? TIMED_READ_PAIR : TIMED_READ, EVENT_PERIOD, start, id, taken);
     if (taken) begin
-      wait_response(id);
-      first = response_word[id][1][ST_SATURATION];
-      check_take(id, take, "anchored capture");
+      if (queued) begin
+        wait_response(id + 1);
+        check_take(id, take, what);
+        first = response_word[id + 1][1][ST_SATURATION];
+        if (response_word[id][1][ST_SATURATION] !== 1'b0) begin
+          fail($sformatf("%s: the read ahead, captured in clk cycle %0d, returned SATURATION", what,
+                         take + CAPTURE_CYCLES));
+        end
+        if (request_take_cycle[id + 1] != take + 4 || request_take_position[id + 1] < 0.5) begin
+          fail($sformatf("%s: second read taken in clk cycle %0d at %0.3f of the period, not by the edge after the first",
+                         what, request_take_cycle[id + 1], request_take_position[id + 1]));
+        end
+      end else begin
+        wait_response(id);
+        check_take(id, take, what);
+        first = response_word[id][1][ST_SATURATION];
+      end
     end
     while (cycle < start + LATENCY + LANES + 1) begin
       @(posedge clk);
     end
     read_saturation(second, "status read after a clamped sample");
     if (taken) begin
-      $display("capture in clk cycle %0d, clamped sample of lane %0d on the tx pins in cycle %0d: SATURATION read as %0d, then %0d",
-               take + capture_delay, lane, start + LATENCY + lane, first, second);
+      $display("%s in clk cycle %0d, clamped sample of lane %0d on the tx pins in cycle %0d: SATURATION read as %0d, then %0d",
+               what, take + capture, lane, start + LATENCY + lane, first, second);
     end
     if (override_start != start) begin
-      fail($sformatf("anchored capture: clamped samples went into the period of cycle %0d, planned for %0d",
+      fail($sformatf("%s: clamped samples went into the period of cycle %0d, planned for %0d", what,
                      override_start, start));
     end
-    check_clamps(clamps, 1, start + LATENCY + lane, "anchored capture");
+    check_clamps(clamps, 1, start + LATENCY + lane, what);
   endtask
 
-  // The capture cycle is anchored to the parity first. A read captured in a clamped sample's tx slot must
-  // return SATURATION and clear it, and one captured in the cycle before must miss it and leave it set, in
-  // the first and the last lanes.
+  // Reads captured in the cycle that the specification gives. Around an expected strobe the parity turns
+  // there, and after a strobe that restarts the frame one cycle later. A read captured in a clamped sample's
+  // tx slot must return SATURATION and clear it, and one captured in the cycle before must miss it and leave
+  // it set, in the first and the last lanes, and for a read that waits behind another in lane 2.
   task automatic saturation_capture_cycle();
     int result;
     bit first;
     bit second;
     bit taken;
+    bit queued;
     int lane;
-    anchor_capture();
-    if (capture_delay < 0) begin
-      return;
-    end
+    string what;
+    expected_strobe_capture();
 
     for (int delay = 1; delay <= 2; delay++) begin
       result = -1;
@@ -3441,20 +3464,22 @@ module larches_bfe_tb;
       end
     end
 
-    for (int test = 0; test < 4; test++) begin
-      lane = (test < 2) ? test : LANES - 4 + test;
+    for (int test = 0; test < 6; test++) begin
+      lane = (test < 2) ? test : ((test < 4) ? LANES - 4 + test : 2);
+      queued = test >= 4;
+      what = queued ? "queued capture" : "capture";
       taken = 1'b0;
       for (int attempt = 0; attempt < 3 && !taken; attempt++) begin
-        anchored_clamp_trial(lane, test % 2, first, second, taken);
+        timed_clamp_trial(lane, test % 2, queued, first, second, taken);
       end
       if (!taken) begin
-        fail($sformatf("anchored capture: no usable fabric_clk edge for lane %0d in three trials", lane));
+        fail($sformatf("timed capture: no usable fabric_clk edge for lane %0d in three trials", lane));
       end else if (test % 2 == 0 && (!first || second)) begin
-        fail($sformatf("capture in the tx slot of a clamped sample in lane %0d: SATURATION read as %0d, then %0d; expected 1, then 0",
-                       lane, first, second));
+        fail($sformatf("%s in the tx slot of a clamped sample in lane %0d: SATURATION read as %0d, then %0d; expected 1, then 0",
+                       what, lane, first, second));
       end else if (test % 2 == 1 && (first || !second)) begin
-        fail($sformatf("capture one cycle before the tx slot of a clamped sample in lane %0d: SATURATION read as %0d, then %0d; expected 0, then 1",
-                       lane, first, second));
+        fail($sformatf("%s one cycle before the tx slot of a clamped sample in lane %0d: SATURATION read as %0d, then %0d; expected 0, then 1",
+                       what, lane, first, second));
       end
     end
   endtask
