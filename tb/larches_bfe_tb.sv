@@ -3291,6 +3291,83 @@ module larches_bfe_tb;
     end
   endfunction
 
+  // SSB_CLEAR against the update of a closing window. The window of a command for symbol s closes at the
+  // period start of symbol s + 2, one cycle after its slot 0 is on the rx pins, and the update reads the
+  // average there. A write to SSB_CLEAR whose last word is taken in cycle N clears in cycle N + 8. A clear in
+  // the closing cycle must leave the index unloaded, and one in the cycle before must leave it loaded by the
+  // update.
+  localparam int CLEAR_SYMBOL_PERIODS = 8;
+
+  task automatic ssb_clear_trial(int index, int early, output bit taken);
+    int edge_cycle;
+    int take;
+    int symbol_start_cycle;
+    int closing;
+    int id;
+    logic [27:0] command;
+    int frame_time;
+    wait_all_responses();
+    find_usable_edge(edge_cycle);
+
+    // Periods start where the clear lands the given number of cycles ahead of the closing cycle.
+    align_periods(edge_cycle + CLEAR_CYCLES + early - 1);
+    while (!(model_locked && model_phase == PERIOD_CYCLES - 1 && model_period + 1 == model_symbol_length)) begin
+      @(posedge clk);
+    end
+    @(posedge clk);
+    symbol_start_cycle = cycle;
+    frame_time = (int'(model_parity) * reg_frame_syms + model_symbol + 2) % (2 * reg_frame_syms);
+    command = command_word(frame_time % reg_frame_syms, 70, 1'b0, 1'b1, 1'b1, index, 1'(frame_time / reg_frame_syms));
+    expect_code(send_command(command), CODE_OK, $sformatf("window command for index %0d", index));
+    closing = symbol_start_cycle + 4 * CLEAR_SYMBOL_PERIODS * PERIOD_CYCLES + 1;
+    take = closing - early - CLEAR_CYCLES;
+    if (residue(take - edge_cycle) != 0) begin
+      fatal($sformatf("SSB_CLEAR against an update: periods not aligned to the fabric_clk edge of cycle %0d", edge_cycle));
+      return;
+    end
+    wait_all_responses();
+    timed_request(take, TIMED_SSB_CLEAR, EVENT_NONE, 0, id, taken);
+    if (!taken) begin
+      return;
+    end
+    expect_code(id, CODE_OK, "SSB_CLEAR against an update");
+    wait_response(id);
+    check_take(id, take, "SSB_CLEAR against an update");
+    while (cycle < closing + 12) begin
+      @(posedge clk);
+    end
+    id = send_simple(OP_SSB_READ, 16'(index));
+    expect_read(id, early ? 32'h8000_0000 : 32'h0, 32'h8000_0000,
+                $sformatf("SSB_CLEAR %0d cycles before the closing cycle of index %0d", early, index));
+    wait_response(id);
+    $display("SSB_CLEAR taken in clk cycle %0d, clearing in cycle %0d, window of index %0d closing in cycle %0d: index %s",
+             take, take + CLEAR_CYCLES, index, closing, response_word[id][1][31] ? "loaded" : "unloaded");
+  endtask
+
+  task automatic run_ssb_clear_update();
+    bit taken;
+    rx_mode = RX_PATTERN;
+    sender_gap_percent = 0;
+    ready_mode = READY_HIGH;
+    load_config(70, 0, 9);
+    expect_code(send_reg_write(REG_SYM_PERIODS, CLEAR_SYMBOL_PERIODS), CODE_OK, "SYM_PERIODS");
+    expect_code(send_reg_write(REG_SYM_LONG_PERIODS, CLEAR_SYMBOL_PERIODS), CODE_OK, "SYM_LONG_PERIODS");
+    expect_code(send_reg_write(REG_FRAME_SYMS, 8), CODE_OK, "FRAME_SYMS");
+    expect_code(send_reg_write(REG_SSB_OFFSET, 32'h0000_0400), CODE_OK, "SSB_OFFSET");
+    expect_code(send_reg_write(REG_SSB_CONTROL, 32'h0002_1521), CODE_OK, "SSB enabled");
+    wait_all_responses();
+    start_forwarding(70, 1'b0);
+    for (int early = 0; early <= 1; early++) begin
+      taken = 1'b0;
+      for (int attempt = 0; attempt < 3 && !taken; attempt++) begin
+        ssb_clear_trial(50 + 4 * early + attempt, early, taken);
+      end
+      if (!taken) begin
+        fail($sformatf("SSB_CLEAR against an update: no usable fabric_clk edge in three trials, %0d cycles before closing", early));
+      end
+    end
+  endtask
+
   // A read taken offset cycles after the cycle of an expected strobe. result is 1 for the new parity, 0 for
   // the old one, and -1 when the taking edge was lost to the drift.
   task automatic parity_trial(int offset, output int result);
@@ -3647,6 +3724,8 @@ module larches_bfe_tb;
         run_cases('{"ssb", "ssb_indices"});
         reset_both();
         run_ssb_filling();
+        reset_both();
+        run_ssb_clear_update();
       end
       "pattern": run_cases('{"pattern_donor", "pattern_access", "pattern_ignored", "pattern_strobe", "pattern"});
       "lock": begin
