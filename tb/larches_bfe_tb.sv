@@ -2223,6 +2223,35 @@ module larches_bfe_tb;
     expect_status("after a compute reset in test mode");
   endtask
 
+  // In test mode rst_n reaches the clk domain straight from the pin, so a strobe in the cycle after its
+  // release is taken and locks the timebase. Through the synchronizer the logic would still be in reset.
+  task automatic run_test_mode_release();
+    rx_mode = RX_PATTERN;
+    test_mode = 1'b1;
+    fabric_wait(4);
+    @(posedge clk);
+    hold_compute_reset = 1'b1;
+    clk_wait(20);
+    hold_compute_reset = 1'b0;
+    while (!rst_n) begin
+      @(posedge clk);
+    end
+    strobe_phase = (grid_phase + 1) % PERIOD_CYCLES;
+    strobe_request = 1'b1;
+    while (strobe_request) begin
+      @(posedge clk);
+    end
+    if (strobe_cycle != release_cycle + 1) begin
+      fatal($sformatf("test mode: strobe in clk cycle %0d, not in the cycle after rst_n's release (%0d)", strobe_cycle,
+                      release_cycle));
+    end
+    wait_periods(4);
+    test_mode = 1'b0;
+    fabric_wait(4);
+    expect_status("strobe in the cycle after rst_n's release in test mode");
+    expect_time("strobe in the cycle after rst_n's release in test mode");
+  endtask
+
   // A one-word request offered on an idle link as rst_n falls. The fabric domain sees the reset
   // two or three of its edges later, so the word is taken on the first edge as an ordinary transfer,
   // and the request is answered with ABORTED once the reset ends.
@@ -2735,6 +2764,54 @@ module larches_bfe_tb;
     wait_all_responses();
     run_lookahead();
     run_last_symbol_slip();
+    reset_both();
+    run_frame_length_head();
+  endtask
+
+  function automatic void check_queue(logic [31:0] status, int count, bit late, string what);
+    if (int'(status[22:16]) != count || status[ST_COMMAND_LATE] != late) begin
+      fail($sformatf("%s: status %h, %0d queued and COMMAND_LATE %0d; expected %0d queued and COMMAND_LATE %0d",
+                     what, status, status[22:16], status[ST_COMMAND_LATE], count, late));
+    end
+  endfunction
+
+  // FRAME_SYMS lowered in mid-symbol below the symbol of a waiting head. The write acts from the next
+  // boundary, so the head stays queued for the rest of the symbol, and the boundary's evaluation drops it as
+  // late. The reference drops it at once, so the reads between are compared with the expected words here.
+  task automatic run_frame_length_head();
+    int id;
+    logic [31:0] status;
+    rx_mode = RX_PATTERN;
+    id = send_reg_write(REG_SYM_PERIODS, 64);
+    id = send_reg_write(REG_SYM_LONG_PERIODS, 64);
+    id = send_reg_write(REG_HALF_SUBFRAME_SYMS, 4);
+    id = send_reg_write(REG_FRAME_SYMS, 8);
+    wait_all_responses();
+    issue_strobe(0);
+    wait_position(1, 2);
+    expect_code(send_command(command_word(6, 45, 1'b1, 1'b1, 1'b0, 0, model_parity)), CODE_OK, "command for symbol 6");
+    wait_all_responses();
+    wait_periods(2);
+    expect_status("command for symbol 6 waiting");
+    expect_code(send_reg_write(REG_FRAME_SYMS, 5), CODE_OK, "FRAME_SYMS below the waiting head");
+    wait_all_responses();
+
+    id = send_status_read();
+    expect_code(id, CODE_OK, "status after FRAME_SYMS was lowered");
+    wait_response(id);
+    status = response_word[id][1];
+    if (model_symbol != 1 || model_period + 2 > model_symbol_length) begin
+      fatal($sformatf("FRAME_SYMS lowered: status read at symbol %0d period %0d, not in the symbol of the write",
+                      model_symbol, model_period));
+    end
+    check_queue(status, 1, 1'b0, "FRAME_SYMS lowered below the waiting head, same symbol");
+
+    wait_position(2, 2);
+    id = send_status_read();
+    expect_code(id, CODE_OK, "status after the boundary");
+    wait_response(id);
+    check_queue(response_word[id][1], 0, 1'b1, "FRAME_SYMS lowered below the waiting head, after the boundary");
+    expect_status("after the head was dropped");
   endtask
 
   // Late commands ahead of a due one are swept during the symbol, so the due one is applied at its
@@ -3743,6 +3820,8 @@ module larches_bfe_tb;
         run_reset_edge_request();
         reset_both();
         run_window_reset();
+        reset_both();
+        run_test_mode_release();
       end
       "abort": run_abort();
       "codebook": begin
