@@ -12,3 +12,8 @@ X_RESET_NETLIST_SIMULATION = $(POPPY) sim --threads 1 -nospecify --top x_reset_t
 
 # Scheduler alone, RTL with the queue macro's model
 SCHEDULER_SIMULATION = $(POPPY) sim --threads 1 --top scheduler_tb
+
+# One run of the level's testbench on a copy of the RTL, with the bench's own macros and time scale, for its
+# planted faults
+BENCH_SIMULATION = $(POPPY) sim --threads 1 --top $(BENCH_TOP) $(addprefix +define+,$(BENCH_DEFINES)) \
+  --timescale $(BENCH_TIMESCALE)
