@@ -302,3 +302,74 @@ check-floorplan-faults:
 	$(call expect_floorplan_failure,wider-die,die [0-9. x]+ um at [0-9. ]+. frozen)
 	$(call expect_floorplan_failure,strap-gap,u_(macro|high) .fakeram7_[0-9x]+. [0-9.]+ um wide. crossed by [01] VDD)
 	@echo "the floorplan check caught every planted fault"
+
+# Testbench faults
+# The runs of the bench's timed and added checks pass on the RTL, and each fails on a copy of the RTL with one
+# fault planted, naming what it caught. The status fault gives FRAME_PARITY and SATURATION one cycle late
+# together, which a capture cycle anchored on the parity's own change would not see.
+BENCH_FAULTS := $(abspath $(CHECKS_BUILD))/bench_faults
+BENCH_TOP = $(call json_list,[d["bench"]["top"]])
+BENCH_DEFINES = $(call json_list,d["bench"].get("defines"))
+BENCH_TIMESCALE = $(call json_list,[d["bench"]["timescale"]])
+BENCH_PERIOD = $(call json_list,[str(d["clocks"][0]["period_ns"])])
+BENCH_FAULT_RUNS := saturation ssb boundary resets
+
+# $(1) folder of the RTL, $(2) run
+bench_on = $(BENCH_SIMULATION) $(patsubst rtl/%,$(1)/%,$(RTL_FILES)) $(MODEL_FILES) $(BENCH_FILES) +test=$(2) \
+  +period_ns=$(BENCH_PERIOD)
+
+define bench_pass
+	@$(call bench_on,rtl,$(1)) > $(BENCH_FAULTS)/$(1).log 2>&1 && grep -qx 'BENCH PASS' $(BENCH_FAULTS)/$(1).log \
+	  && ! grep -q 'BENCH FAIL' $(BENCH_FAULTS)/$(1).log || { echo "bench: run $(1) fails on the RTL, see $(BENCH_FAULTS)/$(1).log"; exit 1; }
+	@echo "bench: run $(1) passes on the RTL"
+
+endef
+
+# $(1) fault, $(2) file, $(3) sed script, $(4) run, $(5) part of the first failure
+define bench_failure
+	rm -rf $(BENCH_FAULTS)/$(1)
+	mkdir -p $(BENCH_FAULTS)/$(1)
+	cp $(RTL_FILES) $(BENCH_FAULTS)/$(1)/
+	sed -i $(3) $(BENCH_FAULTS)/$(1)/$(2)
+	! cmp -s rtl/$(2) $(BENCH_FAULTS)/$(1)/$(2)
+	@if $(call bench_on,$(BENCH_FAULTS)/$(1),$(4)) > $(BENCH_FAULTS)/$(1).log 2>&1 \
+	  && ! grep -q 'BENCH FAIL' $(BENCH_FAULTS)/$(1).log; then \
+	  echo "bench: fault $(1) not caught by run $(4), see $(BENCH_FAULTS)/$(1).log"; exit 1; \
+	fi
+	@grep -q -E '^BENCH FAIL $(4): .*($(5))' $(BENCH_FAULTS)/$(1).log \
+	  || { echo "bench: fault $(1) failed run $(4) without naming '$(5)', see $(BENCH_FAULTS)/$(1).log"; exit 1; }
+	@echo "bench caught $(1): $$(grep -m1 -E '^BENCH FAIL' $(BENCH_FAULTS)/$(1).log)"
+endef
+
+# Planted faults, one sed script each
+STATUS_LATE_SED = -e 's/^  logic \[5:0\] sticky_q;/&\n  logic frame_parity_q;\n  logic saturation_q;\n\n  always_ff @(posedge clk) begin\n    frame_parity_q <= frame_parity;\n    saturation_q <= saturation;\n  end/' \
+  -e 's/assign events = {saturation,/assign events = {saturation_q,/' -e 's/frame_parity, locked};/frame_parity_q, locked};/'
+REQUEST_PRELOAD_SED = 's/assign load = ~empty & (~read_valid_q | read_ready);/assign load = ~empty \& read_ready;/'
+CLEAR_IN_UPDATE_SED = 's/end else if (update_stage\[4\] & ~cleared) begin/end else if (update_stage[4]) begin/'
+HEAD_RECHECK_SED = 's/if (symbol_start | symbol_start_q | pop | read_returning_q) begin/if (symbol_start | ~symbol_start_q | pop | read_returning_q) begin/'
+CLK_BYPASS_SED = '/u_clk_compute/,/);/s/\.test_mode     (test_mode)/.test_mode     (1'"'"'b0)/'
+
+.PHONY: check-bench-faults
+check-bench-faults:
+	$(call require_simulation,$(BENCH_SIMULATION))
+	rm -rf $(BENCH_FAULTS)
+	mkdir -p $(BENCH_FAULTS)
+	$(foreach run,$(BENCH_FAULT_RUNS),$(call bench_pass,$(run)))
+
+	@echo "saturation: FRAME_PARITY and SATURATION one cycle late in the status word"
+	$(call bench_failure,status_late,bfe_status.sv,$(STATUS_LATE_SED),saturation,capture 1 cycles after an expected strobe: old parity)
+	grep -q 'frame_parity_q, locked}' $(BENCH_FAULTS)/status_late/bfe_status.sv
+	grep -q 'events = {saturation_q,' $(BENCH_FAULTS)/status_late/bfe_status.sv
+
+	@echo "saturation: the request FIFO loads its output register only when the decoder is ready"
+	$(call bench_failure,request_preload,bfe_async_fifo.sv,$(REQUEST_PRELOAD_SED),saturation,queued capture)
+
+	@echo "ssb: a clear inside the update of a closing window is lost"
+	$(call bench_failure,clear_in_update,bfe_ssb_average.sv,$(CLEAR_IN_UPDATE_SED),ssb,SSB_CLEAR 0 cycles before the closing cycle)
+
+	@echo "boundary: the scheduler checks the queue head again in every cycle"
+	$(call bench_failure,head_recheck,bfe_scheduler.sv,$(HEAD_RECHECK_SED),boundary,FRAME_SYMS lowered below the waiting head)
+
+	@echo "resets: the clk side of the compute reset keeps its synchronizer in test mode"
+	$(call bench_failure,clk_bypass,bfe_resets.sv,$(CLK_BYPASS_SED),resets,release in test mode|no response to request)
+	@echo "every planted bench fault was caught"
