@@ -404,6 +404,18 @@ parity one cycle later than that, so a read captured in the cycle after such a
 strobe still returns the old parity. A status word read in the cycles before
 the parity changes can show the new state with the old parity.
 
+The capture cycle follows from the pins. Counting ``clk`` cycles by their
+rising edges, let cycle ``N`` be the one whose rising edge is the first after
+the rising ``fabric_clk`` edge that takes the read's last word. A
+``STATUS_READ`` that finds the decoder idle is captured in cycle ``N + 6``,
+or in ``N + 7`` where that ``fabric_clk`` edge falls so close to the ``clk``
+edge that the synchronizer takes it one edge later. A read that waits behind
+another read is captured five cycles after it (:doc:`spec`, Request timing).
+At the nominal rates ``fabric_clk`` is exactly ``clk`` divided by 4.5, so
+every second ``fabric_clk`` edge falls at the same point of a ``clk`` cycle,
+and reads taken by those edges are captured at the same rx phase, one sample
+period of nine cycles apart.
+
 Where requests meet
 ===================
 

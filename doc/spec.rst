@@ -390,7 +390,11 @@ during the symbol, and drops it as late when
 ``(t_cur - t) mod (2 * FRAME_SYMS)`` is below ``FRAME_SYMS``, which is the
 same rule as above for the coming boundary. Such a sweep drops one command
 every two cycles and starts at most three cycles after a command reaches the
-head, or after a symbol begins. A symbol of the default length has over 9,800
+head, or after a symbol begins. A head is swept once in each symbol, so a
+write to ``FRAME_SYMS`` that leaves the symbol of a waiting head outside the
+frame does not drop it at once. Like any write to a length register it acts
+from the next boundary, whose evaluation drops the head as late. A symbol of
+the default length has over 9,800
 cycles, so any number of late commands ahead of a due one is gone long before
 the boundary. For example, with four commands acknowledged well before a
 boundary, three of them for symbols already past and the fourth for the coming
@@ -440,6 +444,39 @@ also tracked in the ``fabric_clk`` domain, together with a count of
 outstanding requests (up at an accepted request's last word, down at an
 accepted response's last word), because a compute reset does not reach that
 domain.
+
+Request timing
+--------------
+
+The decoder serves one request at a time. We count ``clk`` cycles by their
+rising edges, and call cycle ``N`` the one whose rising edge is the first after
+the rising ``fabric_clk`` edge that takes a request's last word at the pins.
+With the decoder idle, the last word passes the request FIFO's three
+synchronizer stages in cycles ``N`` to ``N + 2``, is loaded into the FIFO's
+output register in cycle ``N + 3`` and taken by the decoder in ``N + 4``,
+which checks the request in ``N + 5`` and carries it out in ``N + 6``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Acts in cycle
+   * - ``STATUS_READ``
+     - ``N + 6``, the capture of the status word
+   * - ``REG_WRITE`` to ``SSB_CLEAR``
+     - ``N + 8``, the clear as the SSB detector sees it
+   * - any request behind a one-word read whose words wait in the request FIFO
+     - its first word is taken in the cycle after that read's response data word is written, so a
+       waiting ``STATUS_READ`` is captured five cycles after the read ahead of it
+
+The FIFO's output register loads as soon as a word is there and the register is
+empty, so a waiting request loses no cycle when the decoder becomes free. The
+response FIFO must have room for this timing, which it has while the host
+takes responses. In silicon a ``fabric_clk`` edge close to a rising ``clk``
+edge can be taken one cycle later by the first synchronizer stage, so every
+figure above can grow by one cycle. The zero-delay simulation gives exactly
+these figures for edges at least a sixteenth of a ``clk`` period away from
+both ``clk`` edges, and the bench checks them there.
 
 Clocks, resets and test
 =======================
@@ -955,43 +992,97 @@ register's input, by the way such a gate is built. The locked bench also
 never reaches the reset term of the decode gate: a period at shift 0 would
 have to be forwarded before the first shift change after power-up.
 
-Release 1.4 added ``SATURATION`` and a bench run for it. The bench cannot see
-the cycle in which a ``STATUS_READ`` is captured, so it measures that cycle
-against the change of ``FRAME_PARITY``, which the interface gives to the
-cycle. The last word of a read crosses into the ``clk`` domain from the rising
-``fabric_clk`` edge that takes it, and the run times its reads only on edges
-in the low half of a ``clk`` cycle, clear of both ``clk`` edges. Such a read is
-captured a fixed number of cycles after the cycle of its taking edge, and the
-slow drift between the two clocks only changes which edges can be used. In
-frames of one symbol of eight periods, the run restarts the frame with a strobe
-to move the next expected strobe against the taking edge one cycle at a time,
-until a read returns the old parity at one step and the new parity at the
-next. The later read was captured in the cycle after the expected strobe's,
-which gives the delay (six cycles in the RTL).
+Release 1.4 added ``SATURATION`` and a bench run for it. Release 2.0 times
+that run's status reads from the pins alone, by Request timing above. The last
+word of each timed read is taken by a rising ``fabric_clk`` edge in the low
+half of a ``clk`` cycle, clear of both ``clk`` edges, so the read is
+captured in cycle ``N + 6``, where cycle ``N`` holds the first rising ``clk``
+edge after it. The bench's two clocks drift slowly against each other, so it predicts
+the ``clk`` cycle and position of each coming ``fabric_clk`` edge from the
+last two, and sends a read only where the edge it needs is usable. With the
+capture cycle given, the run checks:
 
-Reads with that timing then check the rest from port events alone. After a
-strobe that restarts the frame, a capture one cycle later must return the old
-parity and one two cycles later the new parity. A capture in the tx slot of a
-clamped sample in lane 0 or lane 6 must return ``SATURATION`` as 1 and clear
-it. A capture one cycle before the tx slot of a clamped sample in lane 1 or
-lane 7 must return 0 and leave the bit set, because that sample's event falls
-in the capture cycle. These trials replaced a landing that placed the read by
-the bit's own rule, with two clamped samples in adjacent slots, which a design
-that set the bit one cycle late everywhere still passed. With the bit
-registered one cycle late in a copy of the RTL, the earlier run passes and this
-one fails at lanes 0 and 6. What the run still cannot tell from a correct
-design is one whose parity and ``SATURATION`` are both late by the same number
-of cycles, because the anchor then moves with them.
+* a read captured in the cycle of an expected strobe returns the old frame
+  parity, and one captured in the next cycle the new one
+* after a strobe that restarts the frame, a read captured one cycle later
+  returns the old parity and one two cycles later the new parity
+* a read captured in the tx slot of a clamped sample in lane 0 or the last
+  lane returns ``SATURATION`` as 1 and clears it, and one captured a cycle
+  before the tx slot of a clamped sample in lane 1 or the lane before last
+  returns 0 and leaves it set
+* two reads sent back to back, the second taken by the next ``fabric_clk``
+  edge: the second, which waits in the request FIFO, is captured five cycles
+  after the first, in the tx slot of a clamped sample in lane 2 (1, and the
+  first read 0) or one cycle before it (0, and the bit left set)
+
+Until release 2.0 the run measured the capture cycle against the parity's own
+change and then used that measurement for the other reads. A design whose
+parity and ``SATURATION`` were both late by the same number of cycles passed
+it, because the measurement moved with them. ``make check-bench-faults``
+plants exactly that fault in a copy of the RTL, both bits registered once
+more in the status word, and the run now fails at the first parity read
+(checks/README.rst gives the target). The release 1.4 bench passes the same
+copy.
 
 The run also forwards its first periods at shift 0, before any other shift
 has reached the lanes, so a decode gate without its reset term gives wrong
 outputs there in a simulation that starts from zeros, as the mutation check's
 does. A four-state simulation loads the decode registers from the unknown
 shift copies in any case. Two further draws of the mutation check on the
-release 1.4 bench (``--seed 1`` and ``--seed 2``) left the same survivors
-before and after the anchored trials replaced the landing, all of the kinds
-described above, and none in the clamp flags, the clamp chain or the status
-bit.
+release 1.4 bench (``--seed 1`` and ``--seed 2``) left survivors only of the
+kinds described above, and none in the clamp flags, the clamp chain or the
+status bit.
+
+Release 2.0's draw of the mutation check on ``larches_bfe6`` (run r18) left
+five survivors, all in logic that ``larches_bfe`` shares. The eight-lane draw
+takes other expressions and drew none of them. Tests added since catch three:
+
+* the flag clear lost inside the four-cycle update of an SSB average
+  (``cleared`` stuck at 0). The ``ssb`` run times an ``SSB_CLEAR`` by Request
+  timing so that it clears in a closing window's update cycle, where the index
+  must end unloaded, and in the cycle before, where the update loads it.
+* the request FIFO's output register loading only while the decoder is ready
+  (its preload stuck off). The ``saturation`` run's queued read is then
+  captured one cycle late.
+* the scheduler's flag that marks the head as checked cleared in every cycle
+  (``symbol_start_q`` inverted), so the head is swept again and again. The
+  ``boundary`` run lowers ``FRAME_SYMS`` below the symbol of a waiting head in
+  mid-symbol, where the head must stay queued without ``COMMAND_LATE`` until
+  the boundary drops it.
+
+Two are left, and we found no test that can catch them. The mutation check
+proves neither, because its proofs work on the mutated module alone:
+
+* The lost reset of the scheduler's configuration register. After a compute
+  reset the state keeps the old configuration with forward enable 0, so no
+  period is forwarded and no bank is read. A command is the only way to set
+  forward enable, and it writes the configuration in the same edge, so the
+  old value never reaches a forwarded period. Its other readers, the shift
+  table read and the codebook's bank selects, are taken again at the start of
+  every period, and the lanes' shift copies and selects hold what a free clock
+  would load, so the first forwarded period finds its own shift and bank in
+  time. In the scheduler alone the register is an output, and the proof stops
+  undecided at its frame limit.
+* The clock gate of the lanes' ``mul_b`` stage held open
+  (``next_slot_valid[3]`` stuck at 1). ``mul_b`` then loads in every cycle,
+  but the accumulator loads only for valid slots, at the edge after ``mul_b``
+  took the same slot, so it adds the same words as with the gate. This is the
+  case of trunk half 0 above. The proof on the sequencer fails at once,
+  because its ``mul_b_enable`` output differs.
+
+With these tests the six-lane draw catches 29 of 30 mutants over all modules
+and 19 of 20 in control, and the eight-lane draw is not changed by them.
+
+The bench never checked the ``clk`` side of the test-mode reset bypass, at
+either lane count. Its test-mode trials looked at ``ctl_in_ready``, which
+follows the ``fabric_clk`` synchronizers, and a ``clk`` side that kept its
+synchronizer only delayed the decoder. With ``test_mode`` tied low at the
+``clk`` synchronizer of ``rst_n`` in a copy of the RTL, all twelve runs passed
+at both lane counts. The ``resets`` run now releases ``rst_n`` in test mode
+and drives a strobe in the next cycle, which the timebase must take, and it
+fails on that copy at both lane counts (at six lanes the link first stops
+answering). ``make check-bench-faults`` plants this fault and the three above,
+beside the status fault.
 
 Derivative larches_bfe6
 =======================
