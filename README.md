@@ -112,21 +112,17 @@ byte for byte, as the current build of `larches_bfe`.
   against 44.42 mW), because the typical views give each half of a split
   codebook bank the energy per access of a whole fakeram_256x128 (finding
   R18). The views are estimates, and the memories are the plan's.
-- `larches_bfe6`'s mutation draw left five survivors, all in logic that
-  `larches_bfe` shares: two of 30 over all modules (a lost reset of the
-  scheduler's configuration register, which a command overwrites before it is
-  read, and an SSB clear inside the four-cycle average update) and three of
-  20 in control (a lane stage's clock gate held open, the request FIFO's
-  preload stuck, and a scheduler flag that re-checks the queue head). By
-  reading they are equivalent or reachable only with a timing reference the
-  specification does not give; none is proved. The compute-clock side of the
-  test-mode reset bypass is not tested at six lanes.
+- `larches_bfe6`'s mutation draw (r18) left five survivors, all in logic
+  that `larches_bfe` shares. Tests added since catch three of them (an SSB
+  clear inside the four-cycle average update, the request FIFO's preload
+  stuck, and a scheduler flag that re-checks the queue head), so the draw
+  catches 29 of 30 and 19 of 20 in control. The other two, a lost reset of
+  the scheduler's configuration register, which a command overwrites before
+  it is read, and a lane stage's clock gate held open, change no output by
+  reading and are not proved (specification, Verification).
 - The codebook builds banks for six and eight lanes only. The model and the
   other RTL take seven, but a seven-lane build would have no codebook, and
   nothing stops it at elaboration.
-- The bench times a status read's capture from the frame parity's change at
-  the ports, so a design whose parity and saturation bit were both one cycle
-  late would pass it (specification, Verification).
 - The SRAM views are typical-only, so the memories' corner timing rests on
   the measured derates, and their power and the IR drop are estimates. The
   DRC deck judges only some of the die's windows, and ASAP7 has no LVS deck
@@ -248,7 +244,8 @@ metal-only change belong to `larches_bfe` alone. Other targets: `make lint`, `ma
 `make synth`, `make base-synth` (the netlist of the base layers), `make place`,
 `make cts`, `make route`, `make final`,
 `make eco`, `make equiv`, `make early`, `make checks` (the project's own
-checks), `make check-faults` (their planted faults), `make paths` (worst
+checks), `make check-faults` (their planted faults), `make check-bench-faults` (the
+testbench's planted faults), `make paths` (worst
 paths by timing group), `make check-scheduler` (the scheduler unit check),
 `make check-derates` (the memory derates against the final layout),
 `make derates` (widens the derate table from the final layout),
