@@ -1071,7 +1071,10 @@ proves neither, because its proofs work on the mutated module alone:
   because its ``mul_b_enable`` output differs.
 
 With these tests the six-lane draw catches 29 of 30 mutants over all modules
-and 19 of 20 in control, and the eight-lane draw is not changed by them.
+and 19 of 20 in control. The eight-lane draw catches 29 of 30 and 18 of 20,
+before and after them. Its survivors are the two scheduler mutants above and
+the lost reset of ``ssb_open``, whose proof gave no answer in these runs, so
+it counted as a survivor where release 1.4's run had proved it.
 
 The bench never checked the ``clk`` side of the test-mode reset bypass, at
 either lane count. Its test-mode trials looked at ``ctl_in_ready``, which
