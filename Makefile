@@ -146,7 +146,7 @@ define signoff_level
 	  signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_LEVEL_BUILD_$(1))/signoff/signoff.log || status=1; \
 	  $(MAKE) TOP=$(1) -k checks check-floorplan CHECKS_SPEF=$(abspath $(SIGNOFF_LEVEL_BUILD_$(1)))/flow/final.spef || status=1; \
 	  $(MAKE) TOP=$(1) -k report-hold-buffers report-power report-spares paths || status=1; \
-	  $(MAKE) TOP=$(1) -k check-faults check-measure-faults check-spare-faults || status=1; \
+	  $(MAKE) TOP=$(1) -k check-faults check-measure-faults check-spare-faults check-bench-faults || status=1; \
 	  $(MAKE) TOP=$(1) handoff || status=1; \
 	  $(MAKE) TOP=$(1) -k check-derates check-derates-faults || status=1; \
 	  $(MAKE) TOP=$(1) -k check-views check-views-faults || status=1; \
