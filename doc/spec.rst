@@ -816,7 +816,12 @@ allow no width between 0.032 um and 0.16 um, and the router draws a wider
 non-default width as a tapered wire without its spacing. The SRAM clock pins
 are left off the tree while it is built and are then each given a buffer off
 the register tree, so that the macros are clocked with the registers rather
-than ahead of them. The targets are at most 350 ps of insertion delay and 80
+than ahead of them. Each SRAM's buffer is tried on every net from the input of
+the register leaf nearest the macro up to the last tree buffer below the trunk
+or clock gate, and it stays on the net that gives the macro the arrival nearest
+that leaf's mean. A fixed climb of two levels served until release 2.0, but the
+tree's depth differs from branch to branch, and on ``larches_bfe6`` it clocked
+codebook bank 0 about 30 ps ahead of its registers (run r21). The targets are at most 350 ps of insertion delay and 80
 ps of skew over every register and SRAM clock pin at SS, and port registers
 within 5% or 30 ps of the mean arrival.
 

@@ -1,6 +1,6 @@
-==============================================
-Clock skew of larches_bfe6 after its own table
-==============================================
+===================================================
+r21: clock skew of larches_bfe6 after its own table
+===================================================
 
 The derivative's skew rose from 42.0 ps at its first full pass (r17) to 66.5
 ps of the 80 ps allowed at its closing (r18), after its own memory derate
