@@ -40,8 +40,7 @@ Synthesis had found the four synchronizers' select nets equal and joined
 them, so this one inverter drove all four bypass gates, the other selects and
 two gates of the SSB correlator, about 120 um from the ``test_mode`` pin where
 placement put it. The flow's repairs never see the net, because the
-constraints hold ``test_mode`` at a constant. Release 1.4's base layout had the
-same joined net and passed by its placement. Synthesis now keeps each
+constraints hold ``test_mode`` at a constant. Synthesis now keeps each
 synchronizer's select net (``set_dont_touch`` on the nets), so that each
 inverter drives its own bypass gate alone.
 
