@@ -55,7 +55,7 @@ lassign $before setup hold slew capacitance fanout
 set hold_target $::env(ECO_HOLD_MARGIN)
 set needed [expr {$setup < 0 || $hold < 0 || $slew + $capacitance + $fanout > 0}]
 
-# Input ports without their own buffer
+# Input ports without a buffer or inverter of their own
 # Timing repair may take out the buffer that placement put behind an input pin, and sign-off wants one at every port.
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -70,7 +70,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [regexp {^(BUF|INV|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
   lappend unbuffered $bterm
