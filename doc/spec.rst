@@ -929,7 +929,7 @@ The lane lattice is sized from the trial. Placement puts every lane's result
 and chain registers in the middle of the array, at ``larches_bfe`` inside
 about 33 by 45 um around (97, 62) um. A change to every lane then takes 16
 flops and eight each of the three gates from some 1,500 um2, where the full
-lattice has two or three clusters. On the final layout of run r20 with the
+lattice has two or three clusters. On the final layout of run r22 with the
 lane clusters removed, the trial leaves a cell of the lane array 77.2 um from
 the nearest flop and 49.2 um from the nearest NAND2, much as release 1.4 left
 71.0 and 53.9 um. We judged the pitch at placement, with ideal lane lattice
@@ -939,7 +939,7 @@ um at 10 um, 34.7 um at 9 um and 31.3 um at 8 um. We took 8 um, which keeps
 about 9 um of the 40 um in hand for the registers' moves from one placement
 to the next, and costs about 260 cells.
 
-.. list-table:: Spare cells in run r20, final layouts
+.. list-table:: Spare cells in run r22, final layouts
    :header-rows: 1
 
    * - Figure
@@ -970,7 +970,7 @@ to the next, and costs about 260 cells.
 Against the same flow with the full clusters alone, the lane clusters at
 ``larches_bfe`` raise the unused spares' power on the workload from 0.86 to
 1.08 uW and their leakage at SS from 7.38 to 9.25 uW. The standard cells drew
-12.697 mW on the workload in run r20 against 12.787 mW without the lane
+12.697 mW on the workload in run r22 against 12.787 mW without the lane
 clusters, a difference that lies within what one placement gives against
 another.
 
