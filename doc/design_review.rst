@@ -680,3 +680,34 @@ old one at the pins. The rows carry on the numbering of the derivative review.
      - The table checked against each release's run records and its commit's
        ``rtl/bfe_registers.sv`` and control case responses: 0x4C42_0108 from
        960b876 to b532557, 0x4C42_0106 for ``larches_bfe6`` at b532557.
+   * - R26
+     - medium
+     - Found in r20. The tie fanout repair of the floorplan replaced each
+       revision tie cell in use by a copy at its load and removed the unused
+       twins, although synthesis had kept both. The layout then had no twin
+       for a metal-only change to move a bit to.
+     - The floorplan script marks the 16 revision tie cells dont_touch before
+       that repair, and a hook before detailed placement puts each unused twin
+       beside its cell in use.
+     - The floorplan log's count of the 16 cells (it stops the flow on any
+       other count), and ``flow/revision_change.py``, which refuses a twin
+       that is missing, in use or more than 2 um away, in ``make trial``.
+   * - R27
+     - medium
+     - Found in r20. Synthesis joined the four reset synchronizers' bypass
+       select nets, which all invert ``test_mode``, so one dont_touch INVx1
+       drove every bypass gate and two SSB gates across the die, with a slew
+       of 0.48 ns against 0.32. The flow's repairs never time that net,
+       because the constraints hold ``test_mode`` constant.
+     - Synthesis keeps each synchronizer's select net, so each inverter drives
+       its own bypass gate.
+     - Sign-off's ``electrical`` check on every layout from r23 on.
+   * - R28
+     - low
+     - Found in r22. Timing repair after placement can take out the buffer
+       behind an input pin (``fabric_rst_n`` on ``larches_bfe6``), and
+       sign-off's port buffer check then fails.
+     - The ECO stage gives every input port whose net does not end in one
+       buffer or inverter a buffer of its own, and routes the changed nets.
+     - The ECO log's count of unbuffered ports, and sign-off's
+       ``electrical`` check.
