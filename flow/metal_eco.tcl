@@ -119,10 +119,14 @@ set chains_before [scan_chains]
 
 # The change
 # take_spare SPARE {PIN NET ...} moves the pins of a spare off their tie nets onto the nets named, creating nets that
-# don't exist yet. move_pin INSTANCE PIN NET moves one input of a base cell. Every net touched is routed again.
+# don't exist yet. move_pin INSTANCE PIN NET moves one input of a base cell. take_tie TIE NET gives an idle tie cell
+# a new net, and release_tie TIE leaves a tie cell whose loads have moved away on its net without loads, as its twin
+# stood before. Every net touched is routed again.
 set ::touched [dict create]
 set ::bared [dict create]
 set ::used_spares {}
+set ::used_ties {}
+set ::idle_nets [dict create]
 set ::moved_pins {}
 
 proc touch {net} {
@@ -209,6 +213,75 @@ proc move_pin {name pin net_name} {
   lappend ::moved_pins $name/$pin
 }
 
+# Ties stay dont_touch, so the flag is lifted only while the output moves.
+proc tie_output {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || ![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
+    utl::error FLW 979 "Metal ECO: $name is not a tie cell of the layout"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 979 "Metal ECO: $name has no output"
+}
+
+proc net_loads {net exclude} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $exclude} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend loads [$bterm getName]
+  }
+  return $loads
+}
+
+proc take_tie {name net_name} {
+  set block [ord::get_db_block]
+  set output [tie_output $name]
+  set inst [$output getInst]
+  set old [$output getNet]
+  if {$old ne "NULL"} {
+    set loads [net_loads $old $output]
+    if {[llength $loads] > 0} {
+      utl::error FLW 980 "Metal ECO: tie $name is in use, it drives $loads"
+    }
+  }
+  if {[$block findNet $net_name] ne "NULL"} {
+    utl::error FLW 981 "Metal ECO: net $net_name exists before $name takes it"
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+    $output disconnect
+    if {[$old getWire] ne "NULL"} {
+      odb::dbWire_destroy [$old getWire]
+    }
+    odb::dbNet_destroy $old
+  }
+  connect_pin $output [change_net $net_name]
+  $inst setDoNotTouch $kept
+  lappend ::used_ties $name
+}
+
+proc release_tie {name} {
+  set output [tie_output $name]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 982 "Metal ECO: tie $name has no net to keep"
+  }
+  set loads [net_loads $net $output]
+  if {[llength $loads] > 0} {
+    utl::error FLW 982 "Metal ECO: tie $name still drives $loads"
+  }
+  dict set ::idle_nets [$net getName] 1
+}
+
 global_route -start_incremental
 source $::env(METAL_CHANGE_TCL)
 
@@ -230,11 +303,12 @@ dict for {name net} $::touched {
       incr sinks
     }
   }
-  if {$drivers != 1 || ($sinks == 0 && ![regexp {^spare_c[0-9]+_lo_[ab]$} $name])} {
+  if {$drivers != 1 || ($sinks == 0 && ![regexp {^spare_c[0-9]+_lo_[ab]$} $name] && ![dict exists $::idle_nets $name])} {
     utl::error FLW 976 "Metal ECO: net $name has $drivers drivers and $sinks loads"
   }
 }
-puts [format "Metal ECO: %d spares taken, %d nets touched" [llength $::used_spares] [dict size $::touched]]
+puts [format "Metal ECO: %d spares and %d tie cells taken, %d nets touched" [llength $::used_spares] \
+  [llength $::used_ties] [dict size $::touched]]
 
 # Planted fault of the metal-only check below (checks/plant_metal_change.tcl), set by its own target alone
 source_env_var_if_exists METAL_PLANT_TCL
@@ -347,6 +421,10 @@ foreach name $::used_spares {
   }
   puts $change "spare\t$name\t[[$inst getMaster] getName]\t[join $pins { }]"
 }
+foreach name $::used_ties {
+  set output [tie_output $name]
+  puts $change "tie\t$name\t[[[$output getInst] getMaster] getName]\t[[$output getMTerm] getName]=[[$output getNet] getName]"
+}
 foreach name [lsort [dict keys $::touched]] {
   puts $change "net\t$name"
 }
@@ -373,22 +451,31 @@ set spef $::env(RESULTS_DIR)/metal_eco.spef
 write_spef $spef
 read_parasitics $spef
 
-set endpoints $::moved_pins
-foreach name $::used_spares {
-  if {[string match SDF* [[[$block findInst $name] getMaster] getName]]} {
-    lappend endpoints $name/D
-  }
-}
-foreach endpoint $endpoints {
+# A pin moved onto a tie net carries a constant, so no path runs through it.
+proc slack_figures {option pin} {
   set figures {}
   foreach corner {slow fast} {
     foreach delay {max min} {
-      lappend figures [get_property [find_timing_paths -to [get_pins $endpoint] -corner $corner -path_delay $delay] slack]
+      set paths [find_timing_paths $option [get_pins $pin] -corner $corner -path_delay $delay]
+      if {[llength $paths] > 0} {
+        lappend figures [format %6.1f [get_property [lindex $paths 0] slack]]
+      } else {
+        lappend figures "  none"
+      }
     }
   }
   lassign $figures slow_setup slow_hold fast_setup fast_hold
-  puts [format "Metal ECO: %-48s setup %6.1f ps slow, %6.1f ps fast; hold %6.1f ps slow, %6.1f ps fast" \
-    $endpoint $slow_setup $fast_setup $slow_hold $fast_hold]
+  puts [format "Metal ECO: %-48s setup %s ps slow, %s ps fast; hold %s ps slow, %s ps fast" \
+    $pin $slow_setup $fast_setup $slow_hold $fast_hold]
+}
+
+foreach pin $::moved_pins {
+  slack_figures -through $pin
+}
+foreach name $::used_spares {
+  if {[string match SDF* [[[$block findInst $name] getMaster] getName]]} {
+    slack_figures -to $name/D
+  }
 }
 report_worst_slack -max
 report_worst_slack -min
