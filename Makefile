@@ -49,6 +49,7 @@ RELEASE_1_4_RTL_FILES := $(foreach file,$(filter-out $(RELEASE_1_4_ADDED),$(RTL_
 
 include tools/tools.mk
 -include tools/flow.mk
+-include eco/eco.mk
 -include tools/metal.mk
 -include tools/checks.mk
 -include checks/checks.mk
