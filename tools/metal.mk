@@ -1,73 +1,82 @@
-# Metal-only change on the routed base layout, run on laypnr
-# Included by the top Makefile after tools/flow.mk, whose flow call, stage folders and thread count it takes. The
-# base is the ECO stage's database; the change's outputs stand in build/flow under the sign-off names.
+# Metal-only change on the release layout, run on laypnr
+# Included by the top Makefile after tools/flow.mk and eco/eco.mk, whose flow call, stage folders, thread count,
+# revision and patched copy it takes. The change starts from the ECO stage's database, runs as the flow variant
+# trial and writes build/.../flow/trial.*, so the release's final.* stay as the ECO stage wrote them.
 
-METAL_WORK    = $(abspath $(BUILD)/metal)
-METAL_RESULTS = $(FLOW_WORK)/results/asap7/larches_bfe/metal
-METAL_CHANGE  = flow/saturation_change.tcl
-METAL_FILES   = flow/metal_eco.tcl flow/saturation_change.py $(METAL_CHANGE) $(FINAL_FILES)
-FINAL_DEF     = $(FLOW_WORK)/final.def
-FINAL_GDS     = $(FLOW_WORK)/final.gds
-FINAL_IMAGE   = $(FLOW_WORK)/final.png
+TRIAL_WORK    = $(abspath $(BUILD)/trial)
+TRIAL_RESULTS = $(FLOW_WORK)/results/asap7/$(FLOW_TOP)/trial
+TRIAL_CHANGE  = $(TRIAL_WORK)/change.tcl
+TRIAL_FILES   = flow/metal_eco.tcl flow/revision_change.py $(FINAL_FILES)
+TRIAL_LAYOUT  = $(FLOW_WORK)/trial
+TRIAL_SYNTH   = $(BUILD)/trial/synth
 
-.PHONY: metal check-metal-fault
+.PHONY: trial trial-synth check-metal-fault
 
-metal: $(FLOW_WORK)/metal.done
+trial: $(FLOW_WORK)/trial.done
 
-$(STAMPS)/metal.sha256: $(FLOW_WORK)/eco.done FORCE
-	$(call stamp,$(ECO_RESULTS)/6_final.odb $(METAL_FILES),$(LAYPNR_VERSION) $(ROUTE_THREADS))
+# Synthesis of the patched copy, which the trial's sign-off holds the changed layout to
+trial-synth: $(TRIAL_SYNTH)/$(TOP).v
 
-# The committed change must be what its generator writes from the base, so that it names the base's own nets.
-$(FLOW_WORK)/metal.done: $(STAMPS)/metal.sha256
+$(TRIAL_SYNTH)/inputs.sha256: $(ECO_COPY)/done FORCE
+	$(call stamp,$(TRIAL_RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES),$(TOOL_VERSIONS))
+
+$(TRIAL_SYNTH)/$(TOP).v: $(TRIAL_SYNTH)/inputs.sha256
+	$(call synthesize,$(TRIAL_SYNTH),$(TRIAL_RTL_FILES))
+
+# Change
+# The change script names the layout's own nets, so it is written from the release's final netlist and DEF at
+# every run and stays in the build.
+$(STAMPS)/trial.sha256: $(FLOW_WORK)/eco.done FORCE
+	$(call stamp,$(ECO_RESULTS)/6_final.odb $(TRIAL_FILES),$(LAYPNR_VERSION) $(ROUTE_THREADS) $(TRIAL_REVISION))
+
+metal_eco = $(ORFS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl \
+  METAL_START_DB=$(ECO_RESULTS)/6_final.odb METAL_START_SPEF=$(ECO_RESULTS)/6_final.spef \
+  METAL_CHANGE_TCL=$(2)/change.tcl METAL_CHANGE_FILE=$(2)/change.tsv RUN_LOG_NAME_STEM=metal_eco
+
+$(FLOW_WORK)/trial.done: $(STAMPS)/trial.sha256
 	rm -f $@
-	rm -rf $(METAL_WORK) $(METAL_RESULTS)
-	mkdir -p $(METAL_WORK)
-	python3 flow/saturation_change.py $(BASE_VERILOG) $(BASE_DEF) $(METAL_WORK)/change.tcl
-	@cmp -s $(METAL_WORK)/change.tcl $(METAL_CHANGE) || { diff $(METAL_CHANGE) $(METAL_WORK)/change.tcl | head -20; \
-	  echo "metal: $(METAL_CHANGE) is not what flow/saturation_change.py writes from the base" >&2; exit 1; }
-	$(ORFS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=metal RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl \
-	  METAL_START_DB=$(ECO_RESULTS)/6_final.odb METAL_START_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  METAL_CHANGE_TCL=$(CURDIR)/$(METAL_CHANGE) METAL_CHANGE_FILE=$(METAL_WORK)/change.tsv \
-	  RUN_LOG_NAME_STEM=metal_eco run > $(METAL_WORK)/metal_eco.log 2>&1 \
-	  || { grep -E '^Metal ECO|ERROR' $(METAL_WORK)/metal_eco.log; exit 1; }
-	grep -E '^(Metal ECO|Scan chain)' $(METAL_WORK)/metal_eco.log
-	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
-	$(ORFS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=metal do-6_report > $(METAL_WORK)/6_report.log 2>&1 \
-	  || { tail -20 $(METAL_WORK)/6_report.log; exit 1; }
-	$(ORFS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=metal do-gds > $(METAL_WORK)/gds.log 2>&1 \
-	  || { tail -20 $(METAL_WORK)/gds.log; exit 1; }
+	rm -rf $(TRIAL_WORK)/change.* $(TRIAL_WORK)/*.log $(TRIAL_RESULTS)
+	mkdir -p $(TRIAL_WORK)
+	python3 flow/revision_change.py $(BASE_VERILOG) $(BASE_DEF) --revision $(TRIAL_REVISION) --out $(TRIAL_CHANGE)
+	$(call metal_eco,trial,$(TRIAL_WORK)) run > $(TRIAL_WORK)/metal_eco.log 2>&1 \
+	  || { grep -E '^Metal ECO|ERROR' $(TRIAL_WORK)/metal_eco.log; exit 1; }
+	grep -E '^(Metal ECO|Scan chain)' $(TRIAL_WORK)/metal_eco.log
+	cp $(TRIAL_RESULTS)/6_1_fill.sdc $(TRIAL_RESULTS)/6_final.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=trial do-6_report > $(TRIAL_WORK)/6_report.log 2>&1 \
+	  || { tail -20 $(TRIAL_WORK)/6_report.log; exit 1; }
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=trial do-gds > $(TRIAL_WORK)/gds.log 2>&1 \
+	  || { tail -20 $(TRIAL_WORK)/gds.log; exit 1; }
 	for mode in func shift; do \
-	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=metal RUN_SCRIPT=$(CURDIR)/flow/report_final.tcl REPORT_MODE=$$mode \
-	    REPORT_DB=$(METAL_RESULTS)/6_final.odb REPORT_SPEF=$(METAL_RESULTS)/6_final.spef \
-	    REPORT_SDC=$(CURDIR)/constraints/larches_bfe_$$mode.sdc REPORT_FILE=$(FLOW_WORK)/metal_timing_$$mode.rpt \
-	    run > $(FLOW_WORK)/metal_timing_$$mode.log 2>&1 || { tail -20 $(FLOW_WORK)/metal_timing_$$mode.log; exit 1; }; \
-	  echo "Mode $$mode, base:"; sed -n 3,5p $(FLOW_WORK)/eco_timing_$$mode.rpt; \
-	  echo "Mode $$mode, changed:"; sed -n 3,5p $(FLOW_WORK)/metal_timing_$$mode.rpt; \
+	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=trial RUN_SCRIPT=$(CURDIR)/flow/report_final.tcl \
+	    REPORT_MODE=$$mode REPORT_DB=$(TRIAL_RESULTS)/6_final.odb REPORT_SPEF=$(TRIAL_RESULTS)/6_final.spef \
+	    REPORT_SDC=$(CURDIR)/constraints/$(FLOW_TOP)_$$mode.sdc REPORT_FILE=$(FLOW_WORK)/trial_timing_$$mode.rpt \
+	    run > $(FLOW_WORK)/trial_timing_$$mode.log 2>&1 || { tail -20 $(FLOW_WORK)/trial_timing_$$mode.log; exit 1; }; \
+	  echo "Mode $$mode, release:"; sed -n 3,5p $(FLOW_WORK)/eco_timing_$$mode.rpt; \
+	  echo "Mode $$mode, trial:"; sed -n 3,5p $(FLOW_WORK)/trial_timing_$$mode.rpt; \
 	done
-	cp $(METAL_RESULTS)/6_final.def $(FINAL_DEF)
-	cp $(METAL_RESULTS)/6_final.gds $(FINAL_GDS)
-	cp $(METAL_RESULTS)/6_final.v $(FLOW_WORK)/final.v
-	cp $(METAL_RESULTS)/6_final.spef $(FLOW_WORK)/final.spef
-	cp $(METAL_WORK)/change.tsv $(FLOW_WORK)/metal_change.tsv
-	grep -E '^Scan chain' $(METAL_WORK)/metal_eco.log > $(FLOW_WORK)/metal_scan_chains.rpt
+	cp $(TRIAL_RESULTS)/6_final.def $(TRIAL_LAYOUT).def
+	cp $(TRIAL_RESULTS)/6_final.gds $(TRIAL_LAYOUT).gds
+	cp $(TRIAL_RESULTS)/6_final.v $(TRIAL_LAYOUT).v
+	cp $(TRIAL_RESULTS)/6_final.spef $(TRIAL_LAYOUT).spef
+	cp $(TRIAL_WORK)/change.tsv $(TRIAL_LAYOUT)_change.tsv
+	grep -E '^Scan chain' $(TRIAL_WORK)/metal_eco.log > $(TRIAL_LAYOUT)_scan_chains.rpt
 	$(ORFS) OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/final_image.tcl \
-	  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(FINAL_IMAGE) QT_QPA_PLATFORM=offscreen \
-	  run > $(FLOW_WORK)/final_image.log 2>&1
+	  LAYOUT_DEF=$(TRIAL_LAYOUT).def LAYOUT_IMAGE=$(TRIAL_LAYOUT).png QT_QPA_PLATFORM=offscreen \
+	  run > $(TRIAL_WORK)/image.log 2>&1
 	date > $@
 
 # Planted fault
 # The change runs once more with a filler moved, one removed, one added and one given another master, and the
 # script must stop on its metal-only check with each of the four counted.
-METAL_FAULT = $(METAL_WORK)_fault
+METAL_FAULT = $(TRIAL_WORK)_fault
 
 check-metal-fault: $(FLOW_WORK)/eco.done
-	rm -rf $(METAL_FAULT) $(FLOW_WORK)/results/asap7/larches_bfe/metal_fault
+	rm -rf $(METAL_FAULT) $(FLOW_WORK)/results/asap7/$(FLOW_TOP)/metal_fault
 	mkdir -p $(METAL_FAULT)
-	if $(ORFS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=metal_fault RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl \
-	  METAL_START_DB=$(ECO_RESULTS)/6_final.odb METAL_START_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  METAL_CHANGE_TCL=$(CURDIR)/$(METAL_CHANGE) METAL_CHANGE_FILE=$(METAL_FAULT)/change.tsv \
-	  METAL_PLANT_TCL=$(CURDIR)/checks/plant_metal_change.tcl \
-	  RUN_LOG_NAME_STEM=metal_eco run > $(METAL_FAULT)/metal_eco.log 2>&1; then \
+	python3 flow/revision_change.py $(BASE_VERILOG) $(BASE_DEF) --revision $(TRIAL_REVISION) \
+	  --out $(METAL_FAULT)/change.tcl
+	if $(call metal_eco,metal_fault,$(METAL_FAULT)) METAL_PLANT_TCL=$(CURDIR)/checks/plant_metal_change.tcl \
+	    run > $(METAL_FAULT)/metal_eco.log 2>&1; then \
 	  echo "metal: fault not caught, see $(METAL_FAULT)/metal_eco.log"; exit 1; \
 	fi
 	@grep -q 'instances added 1, removed 1, moved 1, new master 1' $(METAL_FAULT)/metal_eco.log \
