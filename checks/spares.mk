@@ -5,12 +5,12 @@
 SPARES_DEF ?= $(CHECKS_FLOW)/final.def
 SPARES_INSERTED_DEF ?= $(CHECKS_FLOW)/results/asap7/$(TOP)/base/3_1_place_gp_skip_io.def
 
-# The metal-only change, against the layout it started from
-LAYERS_BASE_DEF ?= $(CHECKS_FLOW)/base.def
-LAYERS_DEF ?= $(CHECKS_FLOW)/final.def
+# The metal-only trial, against the release layout it started from
+LAYERS_BASE_DEF ?= $(CHECKS_FLOW)/final.def
+LAYERS_DEF ?= $(CHECKS_FLOW)/trial.def
 LAYERS_TECH_LEF ?= $(KIT_LEF)/asap7_tech_1x_201209.lef
 
-.PHONY: report-spares check-spare-faults report-layers check-layer-faults
+.PHONY: report-spares check-spare-faults report-layers check-layer-faults check-revision-faults
 
 report-spares:
 	$(call run_check,spare_cells,python3 checks/spare_cells.py $(SPARES_DEF) --inserted $(SPARES_INSERTED_DEF) \
@@ -74,9 +74,8 @@ check-spare-faults:
 	@echo "every planted fault of the spare cell report was caught"
 
 # Layers of a metal-only change
-# Both layouts are needed, so the report fails until the ECO stage has written base.def.
+# Both layouts are needed, so the report fails until the trial has written trial.def.
 report-layers:
-	$(call larches_bfe_only,metal_layers)
 	$(call run_check,metal_layers,python3 checks/metal_layers.py $(LAYERS_BASE_DEF) $(LAYERS_DEF) \
 	  --tech-lef $(LAYERS_TECH_LEF) --lef $(MEASURE_LEFS) --out $(abspath $(CHECKS_BUILD)))
 
@@ -94,7 +93,6 @@ define expect_layer_failure
 endef
 
 check-layer-faults:
-	$(call larches_bfe_only,metal_layers)
 	rm -rf $(LAYER_FAULTS)
 	mkdir -p $(LAYER_FAULTS)
 
@@ -110,3 +108,38 @@ check-layer-faults:
 	@echo "metal_layers: the changed layout cut off in the middle of its nets"
 	$(call expect_layer_failure,truncated,cannot parse: NETS in truncated.def has no END NETS)
 	@echo "every planted fault of the layer report was caught"
+
+# Revision change
+# The generator runs on copies of the release layout in which the twin that the change takes is missing, drives a
+# load or stands 3 um from its tie, and must refuse each.
+REVISION_FAULTS = $(abspath $(CHECKS_BUILD))/revision_faults
+REVISION_INPUTS = $(CHECKS_FLOW)/final.v $(CHECKS_FLOW)/final.def --revision $(TRIAL_REVISION)
+
+define expect_revision_failure
+	@python3 flow/revision_change.py $(REVISION_INPUTS) --out $(REVISION_FAULTS)/$(1).tcl --plant $(1) \
+	  --plant-out $(REVISION_FAULTS)/$(1)
+	@if python3 flow/revision_change.py $(REVISION_FAULTS)/$(1).v $(REVISION_FAULTS)/$(1).def \
+	    --revision $(TRIAL_REVISION) --out $(REVISION_FAULTS)/$(1).tcl > $(REVISION_FAULTS)/$(1).log 2>&1; then \
+	  echo "$(1): fault not caught, see $(REVISION_FAULTS)/$(1).log"; exit 1; \
+	fi
+	@grep -q -E '^revision_change: FAIL .*$(2)' $(REVISION_FAULTS)/$(1).log \
+	  || { echo "$(1): no verdict naming '$(2)'"; exit 1; }
+	@echo "$(1) caught the fault: $$(grep -E '^revision_change: FAIL' $(REVISION_FAULTS)/$(1).log)"
+endef
+
+check-revision-faults:
+	rm -rf $(REVISION_FAULTS)
+	mkdir -p $(REVISION_FAULTS)
+
+	@echo "revision_change: the release layout"
+	python3 flow/revision_change.py $(REVISION_INPUTS) --out $(REVISION_FAULTS)/unchanged.tcl
+
+	@echo "revision_change: the twin taken out of both files"
+	$(call expect_revision_failure,twin-missing,has no TIE(HI|LO) tie cell)
+
+	@echo "revision_change: the twin's output on the net of the tie in use"
+	$(call expect_revision_failure,twin-used,both tie cells in use)
+
+	@echo "revision_change: the twin moved 3 um away"
+	$(call expect_revision_failure,twin-far,the twin .* stands [0-9.]+ um from)
+	@echo "every planted fault of the revision change was caught"
