@@ -234,76 +234,64 @@ length and order.
 Metal-only changes
 ==================
 
-From release 1.3 the block carries 688 spare cells in 43 clusters, 1.65% of
-its placed cells (specification, Spare cells). A later release can take them
-into the logic by changing metal and vias only, so that the base masks of a
-release already made are kept.
+Release 3.0 lays out both macros from the current RTL, and its final layouts
+are the base of any later metal-only change. Such a change keeps every base
+layer of the release: the same cells in the same places and orientations, the
+same fill, pins and outline. Only the metals M1 to M9 and the vias V1 to V9
+may differ (specification, Spare cells).
 
-Release 1.4 is such a change. It adds the sticky status bit 13,
-``SATURATION`` (interface, Status word), and shares every base layer with
-release 1.3: the same cells in the same places and orientations, the same
-fill, the same pins and outline. The masks that differ from release 1.3 are
-M2 to M7 and the vias V1 to V6. M1 gains wiring only inside the cells' own
-pin shapes, so its mask is unchanged, and V0 and every layer below it are
-untouched (``make report-layers``, r14). The LEF and the pins are release
-1.3's, and the hand-off check compares them with a committed copy at every
-build.
+``larches_bfe`` carries 688 spare cells in 43 clusters (1.65% of its placed
+cells) and ``larches_bfe6`` 576 in 36 (1.60%), all unused in release 3.0.
+Every functional cell lies within 20.9 um of each logic kind and 19.1 um of a
+spare flip-flop in ``larches_bfe``, and within 21.5 um and 21.2 um in
+``larches_bfe6``.
 
-The change took 48 spares: 17 flip-flops, nine AO22, nine inverters, eight
-NAND2, two AOI21, one NOR2 and two TIEHI cells. A further change has these
-left:
+Each macro also carries a tie cell of each value for every bit of the
+hardware revision in ``ID[15:8]`` (interface, Registers). The bit's net
+leaves the one in use, and its twin stands beside it on a net without loads,
+so the revision can be raised in metal alone. Release 3.0 reads revision 2.
 
-.. list-table::
-   :header-rows: 1
+A change is made on the release's final database, never by running the flow
+again:
 
-   * - Kind
-     - Left
-     - Farthest functional cell from one, um
-   * - SDFHx1 flip-flop
-     - 26 of 43
-     - 71.0
-   * - AO22x1, INVx1, NAND2x1
-     - 34, 34, 35
-     - 52.9, 52.8, 53.9
-   * - AOI21x1, NOR2x1, TIEHIx1
-     - 41, 42, 41
-     - 34.8, 30.2, 34.9
-   * - BUFx2, BUFx4f, INVx4, OAI21x1, XOR2x1, XNOR2x1, ICGx1, TIELOx1
-     - all
-     - 20.0 to 20.6
+#. Patch a copy of the RTL and the bench. The change's RTL, the bench's
+   expected values and the case responses that it alters are a patch in
+   ``eco/``, which ``make trial-rtl`` applies to a copy in ``build/eco``,
+   with a design JSON for each level. ``make trial-synth`` synthesizes the
+   copy.
+#. Write the change from the release's final netlist and DEF. For a new
+   revision, ``flow/revision_change.py`` moves the load of each bit that
+   differs from its tie cell onto a new net of the twin, and refuses a twin
+   that is missing, in use or more than 2 um away.
+#. Apply it on the ECO stage's database, as ``make trial`` does with
+   ``flow/metal_eco.tcl``. It takes spares or tie cells, connects their
+   pins, routes every net that lost a pin again and adds a branch to every
+   net that only gained one (global route between ``-start_incremental`` and
+   ``-end_incremental``, then detailed route on M2 to M7). It runs no
+   placement, and it stops if any cell moved, was added or removed, or
+   changed master. The result is written as ``trial.*`` beside the release's
+   ``final.*``.
+#. Run the sign-off with ``signoff/larches_bfe_trial.toml`` or
+   ``signoff/larches_bfe6_trial.toml``. Each names the copy's design JSON,
+   its synthesis as ``files.synth`` and the trial's layout, and holds it to
+   the release's ``final.def`` with ``[frozen]`` ``keep = ["base_layers",
+   "pins", "outline"]``, so that the equivalence and RTL checks compare the
+   new function and the frozen check the base layers.
+#. ``make report-layers`` then lists the nets and masks that the change
+   touched.
 
-The clusters in the middle of the lane array gave most of what was taken, so
-a further change there will reach 50 to 70 um for a flip-flop or an AO22.
+Revision 3 was made in this way on both macros. Bit 0 moved from its TIELO
+to the TIEHI 0.86 um away in ``larches_bfe`` and 1.78 um away in
+``larches_bfe6``. The router added one net and took the wire off the one
+left without loads, with no violation, and the masks that differ from the
+release's are V1, M2, V2 and M3.
 
-A change is made on the routed database of the release, never by running
-the flow again:
-
-#. Synthesize the changed RTL and find the gates it adds against the
-   release's netlist. ``flow/saturation_change.py`` does this for release
-   1.4: it names the release's nets that the new logic reads and maps each
-   new gate onto a spare, placing each flip-flop by the distance to the cells
-   it joins, weighted by how often each net switches.
-#. Apply it on a copy of the release's final database, as
-   ``flow/metal_eco.tcl`` does. It takes the spares off their tie nets,
-   connects their pins, routes every net that lost a pin again and adds a
-   branch to every net that only gained one (global route between
-   ``-start_incremental`` and ``-end_incremental``, then detailed route on M2
-   to M7). It runs no placement, so no cell moves, and it stops if any cell
-   moved, was added or removed, or changed master.
-#. Run the sign-off with a ``[frozen]`` table against the release's final
-   DEF, ``keep = ["base_layers", "pins", "outline"]``, and with
-   ``files.synth`` the resynthesized netlist, so that the equivalence and RTL
-   checks compare the new function. Release 1.4's configuration carries both.
-
-A spare flip-flop joins the tree and a chain only when it is used. In
-release 1.4 each new flip-flop hangs on the gated clock of the registers it
-works beside (a lane's result or chain clock, or a leaf of ``clk`` for the
-sticky bit), takes the nearest leaf of the scan-enable tree, and goes into
-the chain behind one of its lane's result registers. The timing of the new
-paths is in run record r14.
-
-Release 1.3 was qualified with one such change on a copy of its database
-(r12), which put a spare buffer before a register's D input.
+A spare flip-flop joins the tree and a chain only when it is used. Release
+1.4 was such a change on release 1.3's layout: it made the status bit 13
+``SATURATION`` from 48 spares, each new flip-flop on the gated clock of the
+registers it works beside, on the nearest leaf of the scan-enable tree and in
+the chain behind one of its lane's result registers (r14). Release 3.0 has
+that bit in its RTL.
 
 Forwarding delay
 ================
@@ -431,5 +419,6 @@ The derivative carries 576 spare cells in 36 clusters of the same sixteen
 cells, on the lattice of ``larches_bfe``: 1.60% of its placed cells, every
 functional cell within 21.9 um of each logic kind and 21.2 um of a spare
 flip-flop (r18). A change is made on its routed
-database by the procedure above, with a ``[frozen]`` table in
-``signoff/larches_bfe6.toml`` against the release's final DEF.
+database by the procedure above, with ``make TOP=larches_bfe6 trial`` and the
+``[frozen]`` table of ``signoff/larches_bfe6_trial.toml`` against the
+release's final DEF.

@@ -257,9 +257,12 @@ paths by timing group), `make check-scheduler` (the scheduler unit check),
 (their planted faults), `make report-spares` (spare cells, the ones used,
 their reach and wiring), `make check-spare-faults` (its planted faults),
 `make check-base` (the base layers against release 1.3's), `make check-base-fault`
-(its planted fault), `make metal` (the metal-only change on the base layout),
-`make check-metal-fault` (the planted fault of its metal-only check),
-`make report-layers` (the nets and masks the change touched),
+(its planted fault), `make trial-rtl` and `make trial-synth` (the
+revision 3 copy of the RTL and bench, patched from `eco/`, and its netlist),
+`make trial` (revision 3 made in metal on the final layout, written as
+`trial.*`), `make check-metal-fault` (the planted fault of its metal-only
+check), `make check-revision-faults` (the revision change's planted faults),
+`make report-layers` (the nets and masks the trial touched),
 `make check-layer-faults` and `make signoff`, which rebuilds the base layout
 through the ECO stage, holds it to release 1.3's, makes the metal-only change,
 runs the whole sign-off with its figures recorded, the own checks, the four
