@@ -86,7 +86,7 @@ def read_def(path):
 
 
 # Planted faults
-def plant(arguments, bit, tie, twin, tie_net, twin_net, value, other):
+def plant(arguments, bit, tie, twin, tie_net, value, other):
     """Copies of the DEF and the netlist in which the twin of one bit is missing, in use or moved 3 um away"""
     layout = open(arguments.def_path).read()
     netlist = open(arguments.netlist).read()
@@ -112,8 +112,8 @@ def plant(arguments, bit, tie, twin, tie_net, twin_net, value, other):
             return re.sub(r'\(\s*(-?\d+)\s+(-?\d+)\s*\)',
                           lambda place: '( %d %s )' % (int(place.group(1)) + 3000, place.group(2)), match.group(0))
         layout, count = component.subn(shift, layout)
-    if arguments.plant != 'twin-used' and count != 1:
-        fail('plant: %s appears %d times in the COMPONENTS of %s' % (twin, count, arguments.def_path))
+    if count != 1:
+        fail('plant: %d places to plant %s in %s, where one was expected' % (count, arguments.plant, arguments.def_path))
     with open(arguments.plant_out + '.def', 'w') as output:
         output.write(layout)
     with open(arguments.plant_out + '.v', 'w') as output:
@@ -196,7 +196,7 @@ def main():
         tie, twin = ties[bit][other], ties[bit][value]
         tie_net = output_net(tie, other)
         if arguments.plant:
-            plant(arguments, bit, tie, twin, tie_net, output_net(twin, value), value, other)
+            plant(arguments, bit, tie, twin, tie_net, value, other)
             return
         _, tie_x, tie_y = components[tie]
         _, twin_x, twin_y = components[twin]
