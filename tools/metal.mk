@@ -65,10 +65,12 @@ $(FLOW_WORK)/trial.done: $(STAMPS)/trial.sha256
 	  run > $(TRIAL_WORK)/image.log 2>&1
 	date > $@
 
-# Planted fault
+# Planted faults
 # The change runs once more with a filler moved, one removed, one added and one given another master, and the
-# script must stop on its metal-only check with each of the four counted.
+# script must stop on its metal-only check with each of the four counted. A third run has the change take the tie
+# cell in use in place of its twin, which the script must refuse.
 METAL_FAULT = $(TRIAL_WORK)_fault
+TIE_FAULT = $(TRIAL_WORK)_tie_fault
 
 check-metal-fault: $(FLOW_WORK)/eco.done
 	rm -rf $(METAL_FAULT) $(FLOW_WORK)/results/asap7/$(FLOW_TOP)/metal_fault
@@ -83,3 +85,13 @@ check-metal-fault: $(FLOW_WORK)/eco.done
 	  && grep -q 'FLW-0962' $(METAL_FAULT)/metal_eco.log \
 	  || { echo "metal: the planted run stopped for another reason, see $(METAL_FAULT)/metal_eco.log"; exit 1; }
 	@echo "metal caught the fault: $$(grep -E '^Metal ECO: instances' $(METAL_FAULT)/metal_eco.log)"
+	rm -rf $(TIE_FAULT) $(FLOW_WORK)/results/asap7/$(FLOW_TOP)/tie_fault
+	mkdir -p $(TIE_FAULT)
+	tie=$$(sed -n 's/^release_tie {\(.*\)}$$/\1/p' $(METAL_FAULT)/change.tcl | head -1); test -n "$$tie" \
+	  && sed 's/^take_tie {[^}]*}/take_tie {'"$${tie//\\/\\\\}"'}/' $(METAL_FAULT)/change.tcl > $(TIE_FAULT)/change.tcl
+	if $(call metal_eco,tie_fault,$(TIE_FAULT)) run > $(TIE_FAULT)/metal_eco.log 2>&1; then \
+	  echo "metal: the tie in use was taken, see $(TIE_FAULT)/metal_eco.log"; exit 1; \
+	fi
+	@grep -q 'FLW-0980' $(TIE_FAULT)/metal_eco.log \
+	  || { echo "metal: the planted run stopped for another reason, see $(TIE_FAULT)/metal_eco.log"; exit 1; }
+	@echo "metal refused the tie in use: $$(grep -o 'Metal ECO: tie .*' $(TIE_FAULT)/metal_eco.log | head -1)"
