@@ -156,9 +156,9 @@ define signoff_level
 	  else \
 	    echo "layout_digest: no digest of $(1) is committed yet, so its layout is held to none"; \
 	  fi; \
-	  if $(MAKE) TOP=$(1) trial; then \
-	    $(MAKE) TOP=$(1) -k report-layers check-layer-faults check-metal-fault || status=1; \
-	    signoff run signoff/$(1)_trial.toml | tee $(SIGNOFF_LEVEL_BUILD_$(1))/signoff/trial.log || status=1; \
+	  if $(MAKE) TOP=$(1) trial trial-synth; then \
+	    signoff run signoff/$(1)_trial.toml $(SIGNOFF_FLAGS) | tee $(SIGNOFF_LEVEL_BUILD_$(1))/signoff/trial.log || status=1; \
+	    $(MAKE) TOP=$(1) -k report-layers check-layer-faults check-revision-faults check-metal-fault || status=1; \
 	  else \
 	    status=1; \
 	  fi; \

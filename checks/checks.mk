@@ -23,11 +23,8 @@ CHECKS_DEF ?= $(firstword $(wildcard $(CHECKS_FLOW)/final.def) $(CHECKS_FLOW)/pl
 CHECKS_NETLIST ?= $(firstword $(wildcard $(CHECKS_FLOW)/final.v) $(CHECKS_FLOW)/placed.v)
 CHECKS_SPEF ?=
 CHECKS_SDC ?= $(FUNC_SDC)
-# The chain lengths come from the clock tree stage's restitching, or from the metal change's log once that reports
-# them.
-SCAN_METAL_LOG = $(CHECKS_FLOW)/logs/asap7/$(TOP)/metal/metal_eco.log
-CHECKS_SCAN_REPORT ?= $(if $(shell grep -ls '^Scan chain' $(SCAN_METAL_LOG)),$(SCAN_METAL_LOG),\
-  $(CHECKS_FLOW)/logs/asap7/$(TOP)/base/4_1_cts.log)
+# The chain lengths come from the clock tree stage's restitching.
+CHECKS_SCAN_REPORT ?= $(CHECKS_FLOW)/logs/asap7/$(TOP)/base/4_1_cts.log
 CHECKS_RTL ?= $(RTL_FILES)
 CHECKS_SCHEDULER_RTL ?= rtl/bfe_scheduler.sv
 SCAN_CHAINS := 16
@@ -38,10 +35,9 @@ SCAN_CHAINS := 16
 checks: check-scan-shift check-x-reset check-x-reset-netlist check-scheduler check-slvt check-clock-tree check-fanout \
   check-slack-spread
 
-# Release 1.4's metal-only change and release 1.3's base layers are larches_bfe's alone, so their checks refuse the
-# other levels.
+# The pins frozen since release 1.3 are larches_bfe's alone, so their check refuses the other levels.
 larches_bfe_only = $(if $(filter larches_bfe,$(TOP)),,\
-  @echo "$(1): FAIL $(TOP) has no metal-only change on release 1.3's base layers"; exit 1)
+  @echo "$(1): FAIL $(TOP) has no pins frozen by an earlier release"; exit 1)
 
 # A run passes only with exit status 0 and a PASS line under its own key. A third argument names the log where
 # two runs share a key.
