@@ -7,11 +7,10 @@ HANDOFF_OUT = $(abspath $(HANDOFF))
 HANDOFF_WORK = $(abspath $(BUILD)/handoff_work)
 HANDOFF_THREADS := 4
 
-# The database that sign-off judges, and the files that the level's sign-off configuration names for it. A metal-only
-# change writes its own variant beside the ECO stage, and its results take over once they exist.
+# The database that sign-off judges, and the files that the level's sign-off configuration names for it: the ECO
+# stage's, which is the release layout. The metal-only revision trial is no release and hands off nothing.
 HANDOFF_ECO_RESULTS = $(or $(ECO_RESULTS),$(abspath $(BUILD)/flow/results/asap7/$(TOP)/eco))
-HANDOFF_METAL_RESULTS ?= $(dir $(HANDOFF_ECO_RESULTS))metal
-HANDOFF_RESULTS ?= $(if $(wildcard $(HANDOFF_METAL_RESULTS)/6_final.odb),$(HANDOFF_METAL_RESULTS),$(HANDOFF_ECO_RESULTS))
+HANDOFF_RESULTS ?= $(HANDOFF_ECO_RESULTS)
 HANDOFF_DB = $(HANDOFF_RESULTS)/6_final.odb
 signoff_file = $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(CONFIG)", "rb"))["files"]["$(1)"])')
 HANDOFF_GDS = $(call signoff_file,gds)
