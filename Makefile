@@ -135,7 +135,8 @@ check:
 # recorded, the project's own checks and the floorplan check on the final database, the hold-buffer, power, spare-cell
 # and path reports, every planted fault, the hand-off views and memory derates with their faults, and the metal-only
 # revision trial with its layer report, its faults and its own sign-off. Once a release has committed its digests, each
-# final layout is held to its own. larches_bfe adds the equivalence with release 1.4 and the lane-count check. Every
+# final layout is held to its own. larches_bfe adds the equivalence with release 1.4, its outline and macro places
+# against release 1.4's, and the lane-count check. Every
 # step runs; the exit status is nonzero when any of them fails.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LEVEL_BUILD_larches_bfe := build
@@ -171,6 +172,7 @@ signoff:
 	status=0; \
 	$(MAKE) TOP=larches_bfe -k equiv-release-1-4 check-equiv-release-1-4-fault check-lane-count || status=1; \
 	$(call signoff_level,larches_bfe) \
+	$(MAKE) TOP=larches_bfe -k check-macro-places check-macro-places-fault || status=1; \
 	$(call signoff_level,larches_bfe6) \
 	exit $$status
 

@@ -35,9 +35,10 @@ SCAN_CHAINS := 16
 checks: check-scan-shift check-x-reset check-x-reset-netlist check-scheduler check-slvt check-clock-tree check-fanout \
   check-slack-spread
 
-# The pins frozen since release 1.3 are larches_bfe's alone, so their check refuses the other levels.
+# The pins, outline and macro places frozen since release 1.3 are larches_bfe's alone, so their checks refuse the other
+# levels.
 larches_bfe_only = $(if $(filter larches_bfe,$(TOP)),,\
-  @echo "$(1): FAIL $(TOP) has no pins frozen by an earlier release"; exit 1)
+  @echo "$(1): FAIL $(TOP) has no pins, outline or macro places frozen by an earlier release"; exit 1)
 
 # A run passes only with exit status 0 and a PASS line under its own key. A third argument names the log where
 # two runs share a key.

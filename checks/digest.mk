@@ -59,3 +59,35 @@ check-digest-faults:
 	@grep -q -E "^layout_digest: FAIL section NETS differs$$" $(DIGEST_FAULTS)/wire/layout_digest.log \
 	  || { echo "layout_digest: no verdict naming the NETS section, see $(DIGEST_FAULTS)/wire/layout_digest.log"; exit 1; }
 	@echo "layout_digest caught the shifted wire: $$(grep -E '^layout_digest: FAIL' $(DIGEST_FAULTS)/wire/layout_digest.log)"
+
+# Outline and macro places of release 1.4
+# Release 1.4 kept release 1.3's base layers, whose digest release_1_4/layout.digest is. Release 3.0 of larches_bfe is
+# laid out anew but must keep that die and every macro's master, place and orientation. The planted fault moves the
+# first macro of a copy by one placement grid step (0.27 um up).
+MACRO_PLACES_DIGEST := release_1_4/layout.digest
+, := ,
+
+.PHONY: check-macro-places check-macro-places-fault
+
+check-macro-places:
+	$(call larches_bfe_only,macro_places)
+	$(call run_check,layout_digest,python3 checks/layout_digest.py check $(MACRO_PLACES_DIGEST) $(DIGEST_DEF) \
+	  --parts die$(,)macros,macro_places)
+
+check-macro-places-fault:
+	$(call larches_bfe_only,macro_places)
+	mkdir -p $(DIGEST_FAULTS)
+	awk '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && !done && $$3 ~ /^fakeram/ && match($$0, /\+ FIXED \( -?[0-9]+ -?[0-9]+ /) { \
+	    split(substr($$0, RSTART, RLENGTH), words, " "); \
+	    $$0 = substr($$0, 1, RSTART - 1) "+ FIXED ( " words[4] " " (words[5] + 270) " " substr($$0, RSTART + RLENGTH); \
+	    done = 1 } \
+	  { print }' $(DIGEST_DEF) > $(DIGEST_FAULTS)/macro.def
+	@! cmp -s $(DIGEST_DEF) $(DIGEST_FAULTS)/macro.def || { echo "macro_places: no macro to move"; exit 1; }
+	@if $(MAKE) --no-print-directory check-macro-places CHECKS_BUILD=$(DIGEST_FAULTS)/macro \
+	    DIGEST_DEF=$(DIGEST_FAULTS)/macro.def > $(DIGEST_FAULTS)/macro.out 2>&1; then \
+	  echo "macro_places: moved macro not caught, see $(DIGEST_FAULTS)/macro/macro_places.log"; exit 1; \
+	fi
+	@grep -q -E "^layout_digest: FAIL macros differ$$" $(DIGEST_FAULTS)/macro/macro_places.log \
+	  || { echo "macro_places: no verdict naming the macros, see $(DIGEST_FAULTS)/macro/macro_places.log"; exit 1; }
+	@echo "macro_places caught the moved macro: $$(grep -E '^layout_digest: FAIL' $(DIGEST_FAULTS)/macro/macro_places.log)"

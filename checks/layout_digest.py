@@ -399,10 +399,38 @@ def describe_changes(reference_only, candidate_only, layout, limit, complete):
     return len(set(before) | set(after)), summary, first[:3], lines
 
 
+def check_parts(args, digest, layout, counts, sums):
+    """Only the named parts, such as the die, the rows and the macros, of an earlier release's layout"""
+    print("%s: %s against the %s of %s" % (KEY, args.def_file, ", ".join(args.parts), digest["source"]))
+    failures = []
+    for part in args.parts:
+        if part == "die":
+            same = layout.die == digest["die"] and sums["die"] == digest["sha256"]["die"]
+            print("%-12s %s  %s" % (part, layout.die, "same" if same else "differs from " + digest["die"]))
+        elif part in ("rows",) + KINDS:
+            same = sums[part] == digest["sha256"][part]
+            print("%-12s %10d %10d  %s" % (part, digest["count"][part], counts[part], "same" if same else "differs"))
+        else:
+            raise DefError("no part %s in a digest" % part)
+        if not same:
+            failures.append("%s differ%s" % (part, "s" if part == "die" else ""))
+    if any(failure.startswith("macros") for failure in failures):
+        for name, record in sorted(layout.components.items()):
+            if kind_of(name, record[1]) == "macros":
+                print("  macro %s %s %s %d %d %s" % record)
+    if failures:
+        print("%s: FAIL %s" % (KEY, "; ".join(failures)))
+        return 1
+    print("%s: PASS the %s as in %s" % (KEY, ", ".join(args.parts), digest["source"]))
+    return 0
+
+
 def check(args):
     digest = read_digest(args.digest)
     layout = Layout(args.def_file)
     counts, sums = layout.summary()
+    if args.parts:
+        return check_parts(args, digest, layout, counts, sums)
     print("%s: %s against the digest of %s" % (KEY, args.def_file, digest["source"]))
     print("%-12s %10s %10s  %s" % ("", "digest", "layout", "content"))
     failures = []
@@ -463,6 +491,7 @@ def main():
     checker.add_argument("digest")
     checker.add_argument("def_file")
     checker.add_argument("--limit", type=int, default=10, help="changes listed of each kind")
+    checker.add_argument("--parts", type=lambda text: text.split(","), help="compare only these parts, such as die,macros")
     args = parser.parse_args()
     try:
         return write_digest(args) if args.command == "write" else check(args)
