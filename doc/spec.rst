@@ -686,7 +686,10 @@ derates read a largest SS setup ratio of 2.013, which asked for 2.21, so that
 entry went from 2.20 to 2.25. The first layout with the clock-gated lane
 decode registers read a least FF delay ratio of 0.534 (0.709 at the 1st
 percentile), which asked for 0.481, so the FF early entry went from 0.50 to
-0.45.
+0.45. Release 3.0's first full-layer layout of ``larches_bfe`` (r23) read a
+largest SS setup ratio of 2.204, which asked for 2.42, so the SS setup entry
+went from 2.25 to 2.45, in the derivative's table as well, whose own layout
+had read 2.054.
 
 .. list-table::
    :header-rows: 1
@@ -699,7 +702,7 @@ percentile), which asked for 0.481, so the FF early entry went from 0.50 to
    * - SS
      - 1.75 (382 ps)
      - 0.90 (196 ps)
-     - 2.25 (113 ps)
+     - 2.45 (123 ps)
      - 1.75 (88 ps)
    * - FF
      - 1.10 (240 ps)
