@@ -311,6 +311,8 @@ def main():
     parser.add_argument("--source", default="the layout's operating points", help="named in the written file")
     parser.add_argument("--compare", help="committed derate table that must be at least as pessimistic")
     parser.add_argument("--report", help="write the ratio summary here")
+    parser.add_argument("--check-spread", type=float, default=0.0,
+                        help="share added to the setup and hold figures that are written, for their spread between layouts")
     args = parser.parse_args()
 
     ratios, used, slews, loads, skipped = measure(args)
@@ -323,14 +325,21 @@ def main():
         with open(args.report, "w") as handle:
             handle.write(text + "\n")
     if args.write:
+        # The largest check ratio comes from a few arcs at extreme slews, and moved by up to 12% between the layouts of
+        # one netlist, where the delay ratio moved by 2%. A written table can therefore carry a spread on its setup and
+        # hold figures, which the comparison with a layout leaves out.
+        written = {corner: dict(values) for corner, values in table.items()}
+        for values in written.values():
+            for key in ("setup", "hold"):
+                values[key] *= 1 + args.check_spread
         # A table is only ever widened: a new measurement that asks for less keeps the earlier figure.
         if args.widen and os.path.exists(args.write):
             earlier = read_sdc_table(args.write)
-            for corner, values in table.items():
+            for corner, values in written.items():
                 for key in ("late", "setup", "hold"):
                     values[key] = max(values[key], earlier.get(corner, {}).get(key, 0.0))
                 values["early"] = min(values["early"], earlier.get(corner, {}).get("early", 1.0))
-        write_sdc(args.write, table, args.source)
+        write_sdc(args.write, written, args.source)
     if args.compare:
         committed = read_sdc_table(args.compare)
         failures = []
