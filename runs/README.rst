@@ -7,7 +7,8 @@ reports, the cause and the fix. Slacks are at the slow corner (SS, 0.63 V,
 100 C) in the functional mode, with 27 ps of setup uncertainty and 5% derates,
 and from r08 on with the SRAM macros' corner derates (1.75 late at SS). Runs
 up to r15 are of ``larches_bfe``. From r16 on, each row names its level, and
-runs of the six-lane derivative ``larches_bfe6`` are marked (6).
+runs of the six-lane derivative ``larches_bfe6`` are marked (6). From r20 on,
+``larches_bfe`` is laid out from the current RTL on every layer (release 3.0).
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +213,43 @@ runs of the six-lane derivative ``larches_bfe6`` are marked (6).
      - 0
      - 6,412 / 5,538 (6)
      - :doc:`r19_release`
+   * - r20
+     - 93d5eab
+     - both levels from the current RTL with the revision field, sign-off FAIL (slew on a joined bypass select net; record)
+     - +47.6 / +26.0 (6)
+     - 0
+     - +8.9 / +8.0 (6) (FF)
+     - 0
+     - 0
+     - 6,410 / 5,534 (6)
+     - :doc:`r20_full_layer`
+   * - r21
+     - 65ffa79
+     - ECO stage of both levels, old and new derate table; SRAM clock net chosen by arrival, skew 66.5 to 29.4 ps (6)
+     - +26.0 / +27.1 (6)
+     - 0
+     - +1.4 / +6.2 (6) (FF)
+     - 0
+     - 0
+     - not kept
+     - :doc:`r21_skew`
+   * - r22
+     - 7f59ac6
+     - ECO stage of both levels with the lane spare lattice; trial of R22 met, sign-off slack PASS, electrical FAIL
+     - +35.5 / +31.9 (6)
+     - 0
+     - +5.0 / +8.8 (6) (FF)
+     - 0
+     - 0
+     - not kept
+     - :doc:`r22_spare_plan`
+   * - r24
+     - b532557
+     - release 2.0's ``larches_bfe6`` rebuilt in a clean clone without a lock folder, SIGNOFF PASS, r19's figures
+     - +23.2 (6)
+     - 0
+     - +7.4 (6) (FF)
+     - 0
+     - 0
+     - 5,538 (6)
+     - :doc:`r24_release_2_0_rebuild`
