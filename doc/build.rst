@@ -62,13 +62,18 @@ Then each level in turn, ``larches_bfe`` first, goes through these steps:
 #. the project's own checks and the floorplan check on the final database
    with its extracted parasitics
 #. the hold-buffer, power, spare-cell and path reports
-#. the planted faults of the checks and the reports
+#. the planted faults of the checks and the reports, and the bench's planted
+   faults (``check-bench-faults``)
 #. the hand-off views, then the memory derates and the views checked, each
    with its planted faults
 #. the final layout against the release's committed digest with its planted
    faults, once ``digests/LEVEL.digest`` exists
-#. the metal-only revision trial (``make trial``) with its layer report, its
-   planted faults and its own sign-off (``signoff/LEVEL_trial.toml``)
+#. the metal-only revision trial (``make trial trial-synth``) with its own
+   sign-off (``signoff/LEVEL_trial.toml``), its layer report and the planted
+   faults of the report, of the revision change and of the metal-only check
+
+After ``larches_bfe``'s steps, its die and macro places are held to release
+1.4's (``check-macro-places``, with its planted fault).
 
 Every step runs even when an earlier one fails, and the command exits
 nonzero if any step of either level failed. The sign-off logs stand in
@@ -151,15 +156,24 @@ compare with release 1.4 stop at any level other than ``larches_bfe``.
        planted fault (``larches_bfe`` only)
    * - ``check-lane-count``
      - elaboration at 6, 7 and 8 lanes
+   * - ``check-macro-places``, ``check-macro-places-fault``
+     - ``larches_bfe``'s die and macros against ``release_1_4/layout.digest``,
+       and a moved macro that must be named
+   * - ``check-bench-faults``
+     - the saturation, ssb, boundary and resets runs on the RTL and on five
+       copies with one fault each
    * - ``check-digest``, ``check-digest-faults``
      - the final layout against ``digests/LEVEL.digest``, and two planted
        faults: a standard cell moved by one site, which must be named, and a
        routed segment shifted by one unit, which must fail on the nets
    * - ``write-digest``
      - the digest of the final layout, written once at a release
-   * - ``trial``
+   * - ``trial``, ``trial-rtl``, ``trial-synth``
      - the metal-only revision trial (revision 2 to 3) on a copy of the
-       final layout, with the patch in ``eco/``
+       final layout, the patched copy of the RTL and bench (``eco/``), and its
+       synthesis for the trial's sign-off
+   * - ``check-revision-faults``
+     - the revision change's planted faults: a twin missing, in use or too far
    * - ``report-layers``, ``check-layer-faults``
      - the nets, layers and masks that the trial changed against the final
        layout, and the report's planted faults
