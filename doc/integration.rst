@@ -231,6 +231,21 @@ L - k + 1, inverted when its parity is 1. A metal-only change that takes a
 spare flip-flop puts it into one chain, and the file then gives the new
 length and order.
 
+Release 3.0
+===========
+
+Release 3.0 of ``larches_bfe`` is made on every mask: the current RTL,
+``SATURATION`` included, was synthesized, placed and routed again. For the
+chip, the abstract stays as release 1.4's: the same outline of 196.128 by
+123.120 um, the same 211 pins by name, layer and position (held by the view
+check), and the same macro places inside (held by ``make
+check-macro-places``). Only the obstructions of the LEF and the timing views
+change. The function at the pins is release 1.4's, proved by equivalence
+with the revision at 1, apart from ``ID``, which reads 0x4C42_0208 (revision
+2; interface, Identification). A driver that needs to know whether
+``SATURATION`` is present must read the revision together with the release,
+because revision 1 stands for releases 1.0 to 2.0 alike.
+
 Metal-only changes
 ==================
 
@@ -240,11 +255,13 @@ layer of the release: the same cells in the same places and orientations, the
 same fill, pins and outline. Only the metals M1 to M9 and the vias V1 to V9
 may differ (specification, Spare cells).
 
-``larches_bfe`` carries 688 spare cells in 43 clusters (1.65% of its placed
-cells) and ``larches_bfe6`` 576 in 36 (1.60%), all unused in release 3.0.
-Every functional cell lies within 20.9 um of each logic kind and 19.1 um of a
-spare flip-flop in ``larches_bfe``, and within 21.5 um and 21.2 um in
-``larches_bfe6``.
+``larches_bfe`` carries 948 spare cells in 95 clusters (2.25% of its placed
+cells, run r25), 52 of the clusters a lattice of their own over the lane
+array, and all are unused in release 3.0. Every functional cell lies within
+20.6 um of each logic kind and 19.1 um of a spare flip-flop, and after a trial
+that takes from each lane what release 1.4's change took there, every cell of
+the lane array still lies within 20.5 um and 31.3 um of those left
+(specification, Spare cells).
 
 Each macro also carries a tie cell of each value for every bit of the
 hardware revision in ``ID[15:8]`` (interface, Registers). The bit's net
