@@ -31,16 +31,14 @@ the block in [doc/integration.rst](doc/integration.rst).
 
 ![routed layout of larches_bfe](runs/final.png)
 
-The picture is release 1.4's routed layout. The hatched boxes are the spare
-clusters, the magenta ones the spares that the status bit `SATURATION` took
-in release 1.4's metal-only change, and the yellow lines their nets.
-
 Release 3.0 lays `larches_bfe` out again on every layer from the current RTL,
 `SATURATION` included, in release 1.4's outline and with its pins and macro
 places. Its `ID` register reads revision 2 from eight tie cells, each with a
 twin of the other value beside it, so that a later release can raise the
-revision in metal alone. The function at the pins is release 1.4's apart from
-`ID` (specification, Release 3.0).
+revision in metal alone; a trial of that bump to revision 3 is made and
+signed off on every build. The function at the pins is release 1.4's apart
+from `ID` (specification, Release 3.0). The hatched boxes in the picture are
+the spare clusters, with their own denser lattice over the lane array.
 
 ### larches_bfe6
 
@@ -60,37 +58,35 @@ its first full pass (r17). Its own settings are in `flow/larches_bfe6.mk`.
 
 ### larches_bfe
 
-Release 1.4's figures (r14, r15), which release 2.0 gave again unchanged
-(r18, r19).
+Release 3.0, measured in its release run (r25): `make signoff` in a clean
+clone with an empty build, then `signoff run --release`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +25.0 ps, TNS 0 | r14 |
-| Hold at SS / FF | 8 ps uncertainty | +21.5 / +2.7 ps | r14 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +7.34 ns | r14 |
-| Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r01 |
-| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r14 |
-| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r14 |
-| Cells | about 48,000 (ceiling 96,000) | 38,448 synthesized from the release 1.4 RTL, 41,779 placed with 688 spares | r14 |
-| Base layers | release 1.3's | 91,927 components, rows and die as in release 1.3's digest; `[frozen]` base layers, pins and outline unchanged | r14 |
-| Metal-only change | metal and vias only, no cell added, removed, moved or resized | 48 spares taken, 48 nets added and 109 rerouted on M2 to M7, 0 router violations; masks M2 to M7 and V1 to V6 | r14 |
-| Spare cells | 1 to 3% of the placed cells | 688, 1.65%; 48 used, 640 left | r14 |
-| Spare reach | 25 um to each logic kind, 40 um to a flop | 20.8 um (INVx1), 19.3 um over all spares; of those left up to 53.9 um and 71.0 um | r14 |
-| Full scan | every functional flop on a chain | 7,931 flops on 16 chains, the 17 used spare flops among them | r14 |
-| Hold buffers | at most 1,876 (half of release 1.1) | 837 | r14 |
-| SLVT share | at most 25% of cells | 1.6% | r14 |
-| Clock insertion and skew | 350 ps, 80 ps | 258.0 ps, 36.0 ps | r14 |
-| Broadcast fanout | at most 16 loads | 15 | r14 |
-| Lane stage slack spread | at most 150 ps | 35.7 ps | r14 |
-| Static IR drop | 3% per rail | 1.24% | r14 |
-| Die area | at most 24,150 um2 | 24,147 um2, 196.128 x 123.120 um, 55.4% after routing | r14 |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r14 |
-| Power on the workload | standard cells at most release 1.3 (12.760 mW) and the used spares' own share | 44.4 mW, 12.791 mW of it in standard cells: the used spares' cells 0.014 mW, and 0.017 mW over the target in the base cells that drive their pins (pending) | r14 |
-| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r14 |
-| Mutants caught | at least 85%, and 70% in control | 30 of 30, and 18 of 20 in control | r14 |
-| Memory derates | at least the measured ratios, with 10% | table covers the layout | r14 |
-| Hand-off views | agree with each other and the layout; LEF and pins release 1.3's | ports, size and timing within 3 ps; 211 pins and the size as in release 1.3 | r14 |
-| Rebuild from an empty build | none | `make signoff` 1,436 s (23.9 minutes) on 15 cores, `--release` 477 s | r15 |
+| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +28.0 ps, TNS 0 | r25 |
+| Hold at SS / FF | 8 ps uncertainty | +23.9 / +9.0 ps (release 1.4: +21.5 / +2.7 ps) | r25 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +7.27 ns | r25 |
+| Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r25 |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r25 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r25 |
+| Function at the pins | release 1.4's, apart from `ID` | eight-lane RTL at revision 1 proved equivalent to release 1.4's RTL; the planted revision-2 run names bits 8 and 9 | r25 |
+| Revision | `ID` bits 15:8 read 2, each bit from its own tie cell with a twin beside it | 0x4C420208; 16 tie cells kept, twins 0.86 um or less from their cells | r25 |
+| Cells | about 48,000 (ceiling 96,000) | 38,526 synthesized, 42,159 placed with 948 spares | r25 |
+| Outline, pins, macros | release 1.4's | die 196.128 x 123.120 um and the 10 macros as in release 1.4, 211 pins as in release 1.3 and 1.4 | r25 |
+| Spare cells | 1 to 3% of the placed cells | 948 in 95 clusters, 2.25% | r25 |
+| Spare reach | 25 um to each logic kind, 40 um to a flop | 20.6 um (INVx4), 19.1 um; after the per-lane trial of R22, 20.5 um and 31.3 um from the lane array | r25 |
+| Full scan | every functional flop on a chain | 7,931 flops on 16 chains, each shifted in the simulation | r25 |
+| Hold buffers | at most 1,876 (half of release 1.1) | 775 | r25 |
+| SLVT share | at most 25% of cells | 1.9% | r25 |
+| Clock insertion and skew | 350 ps, 80 ps | 263.8 ps, 31.1 ps | r25 |
+| Broadcast fanout | at most 16 loads | 15 | r25 |
+| Lane stage slack spread | at most 150 ps | 50.3 ps | r25 |
+| Static IR drop | 3% per rail | 1.24% | r25 |
+| Die area | at most 24,150 um2 | 24,147 um2, 55.6% after routing | r25 |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r25 |
+| Power on the workload | standard cells at most release 1.4's 12.791 mW | 44.12 mW, 12.488 mW of it in standard cells: `SATURATION` 0.011 mW, the 948 unused spares 0.001 mW | r25 |
+| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r25 |
+| Mutants caught | at least 85%, and 70% in control | 29 of 30, and 18 of 20 in control | r25 |
 
 ### larches_bfe6
 
