@@ -90,41 +90,37 @@ clone with an empty build, then `signoff run --release`.
 
 ### larches_bfe6
 
-Release 2.0's figures, measured on the closing layout in r18 and reproduced
-in r19, unless the row names r16 or r17.
+Release 3.0, measured in its release run (r25).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, setup | 904.224 ps, SRAMs with the derivative's corner derates | +23.2 ps, TNS 0 | r18 |
-| Hold at SS / FF | 8 ps uncertainty | +22.9 / +7.4 ps | r18 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +7.26 ns | r18 |
-| Lanes and slots | 6 streams in, 6 beams out | 6 slots in every 9 cycles; tx at phases 7, 8, 0 to 3 | r18 |
-| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r18 |
-| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r18 |
-| Cells | about 31,500 logic cells (ceiling 64,000) | 32,592 at the first synthesis (r16), 32,598 cells synthesized with the derivative's derates, 35,993 placed with 576 spares | r16, r18 |
-| Outline | derived at 54% and 1.6:1, frozen at the first full pass | 177.984 x 110.160 um, 19,606.7 um2, the die-area goal | r16, r18 |
-| Codebook write | four data words, lanes 6 and 7 dropped, rows j = 6, 7 answered | case `upper_lanes` in the codebook run passes; planted faults fail it | r18 |
-| Spare cells | 1 to 3% of the placed cells | 576 in 36 clusters, 1.60% | r18 |
-| Spare reach | 25 um to each logic kind, 40 um to a flop | 21.9 um (ICGx1), 21.2 um (SDFHx1) | r18 |
-| Full scan | every functional flop on a chain | 6,941 flops on 16 chains, each shifted in the simulation | r18 |
-| Hold buffers | at most 1,876 | 851 | r18 |
-| SLVT share | at most 25% of cells | 1.4% | r18 |
-| Clock insertion and skew | 350 ps, 80 ps | 257.8 ps, 66.5 ps | r18 |
-| Broadcast fanout | at most 16 loads | 15 | r18 |
-| Lane stage slack spread | at most 150 ps | 65.7 ps | r18 |
-| Static IR drop | 3% per rail | 1.35% on VDD at the queue macro (first routed layout, r17: 1.35%) | r17, r18 |
-| Supply straps over macros | at least two of each rail over each | six of each over every fakeram7_256x32, four over the fakeram7_64x21 | r18 |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r18 |
-| Power on the workload | reported | 62.79 mW at TT, 8.743 mW of it in standard cells; the split codebook doubles the SRAMs' share (finding R18) | r18 |
-| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r18 |
-| Mutants caught | at least 85%, and 70% in control | 28 of 30, and 17 of 20 in control | r18 |
-| Memory derates | at least the measured ratios | own table, 1.80 late and hold at SS (measured 1.7516 and 1.7846) | r18 |
-| Hand-off views | agree with each other and the layout, named larches_bfe6 | ports, size and timing within 1 ps | r18 |
-| Rebuild from an empty build | none | `make signoff` of both levels 2,698 s (45.0 minutes) on 15 cores, then `--release` on each | r19 |
+| Compute clock at SS, setup | 904.224 ps, SRAMs with the derivative's corner derates | +30.8 ps, TNS 0 | r25 |
+| Hold at SS / FF | 8 ps uncertainty | +24.5 / +7.2 ps | r25 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +7.12 ns | r25 |
+| Lanes and slots | 6 streams in, 6 beams out | 6 slots in every 9 cycles; tx at phases 7, 8, 0 to 3 | r25 |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r25 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r25 |
+| Revision | `ID` bits 15:8 read 2 | 0x4C420206; the revision 3 trial signed off | r25 |
+| Cells | about 31,500 logic cells (ceiling 64,000) | 32,714 synthesized, 36,821 placed with 806 spares | r25 |
+| Outline | frozen at the first full pass | 177.984 x 110.160 um, 19,606.7 um2, the die-area goal | r25 |
+| Spare cells | 1 to 3% of the placed cells | 806 in 82 clusters, 2.19% | r25 |
+| Spare reach | 25 um to each logic kind, 40 um to a flop | 21.7 um (OAI21x1), 21.4 um; after the per-lane trial of R22, 18.9 um and 31.3 um from the lane array | r25 |
+| Full scan | every functional flop on a chain | 16 chains, each shifted in the simulation | r25 |
+| Hold buffers | at most 1,876 | 1,462 | r25 |
+| SLVT share | at most 25% of cells | 1.7% | r25 |
+| Clock insertion and skew | 350 ps, 80 ps | 272.3 ps, 45.6 ps (release 2.0: 257.8 ps, 66.5 ps; cause and fix in r21) | r25 |
+| Broadcast fanout | at most 16 loads | 15 | r25 |
+| Lane stage slack spread | at most 150 ps | 90.0 ps | r25 |
+| Static IR drop | 3% per rail | 1.35% | r25 |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r25 |
+| Power on the workload | reported | 62.87 mW at TT, 8.820 mW of it in standard cells (`SATURATION` 0.008 mW); the split codebook doubles the SRAMs' share (finding R18) | r25 |
+| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r25 |
+| Mutants caught | at least 85%, and 70% in control | 29 of 30, and 19 of 20 in control | r25 |
 
-The mutants that survive, and why no test can catch them, are in the
+The mutants that survive, and why no test catches them, are in the
 specification (Verification). Run records are in [runs/](runs/README.rst),
-and `runs/signoff.csv` holds the recorded figures of both levels.
+and `runs/signoff.csv` holds the recorded figures of both levels and both
+revision trials.
 
 ## Releases
 
@@ -141,20 +137,30 @@ same build against the release bars.
 | 1.2 | 5b122dd | `make signoff` | SIGNOFF PASS (28 checks), 979 hold buffers, standard cells 12.862 mW, the layout of r10 | r11 | hold buffers 3,752 to 979, standard-cell power 15.01 to 12.86 mW |
 | 1.3 | ec4bf47 | `make signoff` | SIGNOFF PASS (28 checks), 688 spare cells, the final DEF of r12 byte for byte | r13 | 688 spare cells in 43 clusters for metal-only changes |
 | 1.4 | 181f60d | `make signoff` (or `make metal` for the layout alone) | base layout on release 1.3's digest, SIGNOFF PASS (29 checks), the final DEF of r14 byte for byte | r15, r19 | status bit 13 `SATURATION`, made from 48 spares in metal and vias on release 1.3's base layers |
-| 2.0 | b532557 | `make signoff` | SIGNOFF PASS for `larches_bfe` (29 checks) and `larches_bfe6` (28 checks), both final DEFs of r18 byte for byte, 45.0 minutes on 15 cores | r19 | the six-lane derivative `larches_bfe6` beside `larches_bfe` release 1.4, which is unchanged |
+| 2.0 | b532557 | `make signoff`; for the derivative alone, `make TOP=larches_bfe6 eco` and `signoff run signoff/larches_bfe6.toml` | SIGNOFF PASS for `larches_bfe` (29 checks) and `larches_bfe6` (28 checks), both final DEFs of r18 byte for byte, 45.0 minutes on 15 cores; the derivative alone, without a lock folder beside the clone, SIGNOFF PASS with r19's figures (r24) | r19, r24 | the six-lane derivative `larches_bfe6` beside `larches_bfe` release 1.4, which is unchanged |
+| 3.0 | a3a60d0 | `make signoff` | SIGNOFF PASS for `larches_bfe` and `larches_bfe6` and for both revision trials, both final layouts on the digests in `digests/` | r25 | `larches_bfe` laid out on every layer from the current RTL in release 1.4's outline, pins and macro places; revision field in `ID`; lane spare lattice; both macros by the same scripts |
 
 ## What stays open
 
-- `larches_bfe6` draws more power on the workload than `larches_bfe` (62.79
-  against 44.42 mW), because the typical views give each half of a split
-  codebook bank the energy per access of a whole fakeram_256x128 (finding
-  R18 of [doc/design_review.rst](doc/design_review.rst)). The views are
-  estimates, and the memories are the plan's.
+- The hand-off models' early clock-to-output arc of `ctl_out_valid` lies
+  13.6 ps below the layout's at SS on `larches_bfe` (15.0 ps on
+  `larches_bfe6`), against the view check's 3 ps, so `make check-views`
+  fails at both levels. Every other arc and port agrees within 1 ps. The
+  model is the earlier, so a top's hold check at that port is pessimistic.
+  The cause is not found (r23), and the row stands in `signoff/pending`.
+- `larches_bfe6` draws more power on the workload than `larches_bfe`,
+  because the typical views give each half of a split codebook bank the
+  energy per access of a whole fakeram_256x128 (finding R18 of
+  [doc/design_review.rst](doc/design_review.rst)). The views are estimates,
+  and the memories are the plan's.
+- Two mutants of `larches_bfe6`'s draw survive with their reasons and no
+  proof: the scheduler configuration register's lost reset, which a command
+  rewrites before a forwarded period reads it, and the mul_b stage's clock
+  gate held open (specification, Verification). The other three of release
+  2.0's five are caught by new tests. On `larches_bfe` the lost reset of
+  `ssb_open` is a survivor that the mutation check no longer proves
+  equivalent, beside the two scheduler mutants.
 - The SRAM views are typical-only, so the memories' corner timing rests on
   the measured derates, and their power and the IR drop are estimates. The
   DRC deck judges only some of the die's windows, and ASAP7 has no LVS deck
-  with device extraction. The sign-off's mutation draw on `larches_bfe` left
-  two survivors in the scheduler: one is equivalent, and the other is in the
-  compare that the bench reaches only at short frame lengths, which
-  `make check-scheduler` covers outside the bench (specification,
-  Verification).
+  with device extraction.
