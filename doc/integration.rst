@@ -297,11 +297,10 @@ again:
 #. ``make report-layers`` then lists the nets and masks that the change
    touched.
 
-Revision 3 was made in this way on both macros. Bit 0 moved from its TIELO
-to the TIEHI 0.86 um away in ``larches_bfe`` and 1.78 um away in
-``larches_bfe6``. The router added one net and took the wire off the one
-left without loads, with no violation, and the masks that differ from the
-release's are V1, M2, V2 and M3.
+Revision 3 was made in this way on both macros of release 3.0 (run r25). In
+``larches_bfe`` bit 0 moved from its TIELO to the TIEHI 0.97 um away. The
+router added one net and took the wire off the one left without loads, with
+no violation, and the masks that differ from the release's are V1 to M4.
 
 A spare flip-flop joins the tree and a chain only when it is used. Release
 1.4 was such a change on release 1.3's layout: it made the status bit 13

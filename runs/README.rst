@@ -253,3 +253,24 @@ runs of the six-lane derivative ``larches_bfe6`` are marked (6). From r20 on,
      - 0
      - 5,538 (6)
      - :doc:`r24_release_2_0_rebuild`
+   * - r23
+     - e94a353, c124840, ec80043
+     - closing builds of both levels; memory derate check and the hand-off view check failed; both derate tables widened, clean rebuilds r23b and r23c
+     - +26.8 / +93.9 (6), then +20.8 / +23.9 (6) in the flow
+     - 0
+     - +2.7 / +8.7 (6) (FF)
+     - 0
+     - 0
+     - not kept
+     - :doc:`r23_closing`
+   * - r25
+     - a3a60d0
+     - release 3.0: both levels from an empty build, SIGNOFF PASS and the revision trials; ``--release`` PASS on both; the view check fails (pending)
+     - +28.0 / +30.8 (6)
+     - 0
+     - +9.0 / +7.2 (6) (FF)
+     - 0
+     - 0
+     - 6,468 / 5,614 (6)
+     - :doc:`r25_release`
+
