@@ -297,8 +297,9 @@ again:
 #. ``make report-layers`` then lists the nets and masks that the change
    touched.
 
-Revision 3 was made in this way on both macros of release 3.0 (run r25). In
-``larches_bfe`` bit 0 moved from its TIELO to the TIEHI 0.97 um away. The
+Revision 3 was made in this way on both macros of release 3.0 (run r25). Bit 0
+moved from its TIELO to the TIEHI 0.97 um away in ``larches_bfe`` and 0.16 um
+away in ``larches_bfe6``. The
 router added one net and took the wire off the one left without loads, with
 no violation, and the masks that differ from the release's are V1 to M4.
 
