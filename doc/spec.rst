@@ -688,8 +688,13 @@ decode registers read a least FF delay ratio of 0.534 (0.709 at the 1st
 percentile), which asked for 0.481, so the FF early entry went from 0.50 to
 0.45. Release 3.0's first full-layer layout of ``larches_bfe`` (r23) read a
 largest SS setup ratio of 2.204, which asked for 2.42, so the SS setup entry
-went from 2.25 to 2.45, in the derivative's table as well, whose own layout
-had read 2.054.
+went to 2.45. The rebuild then read an SS hold ratio of 1.641 and a setup
+ratio of 2.256: the largest check ratio comes from a few flop arcs at extreme
+slews and moved by up to 12% between two layouts of one netlist, where the
+largest delay ratio moved by 2%. Both levels' tables were therefore written
+from four layouts of release 3.0 (two of each level) with a 5% spread on the
+setup and hold figures (``flow/corner_ratios.py --check-spread 0.05``), run
+r23.
 
 .. list-table::
    :header-rows: 1
@@ -700,20 +705,20 @@ had read 2.054.
      - Setup
      - Hold
    * - SS
-     - 1.75 (382 ps)
+     - 1.80 (393 ps)
      - 0.90 (196 ps)
-     - 2.45 (123 ps)
-     - 1.75 (88 ps)
+     - 2.65 (133 ps)
+     - 1.90 (95 ps)
    * - FF
      - 1.10 (240 ps)
      - 0.45 (98 ps)
-     - 1.30 (65 ps)
-     - 1.15 (58 ps)
+     - 1.35 (68 ps)
+     - 1.20 (60 ps)
    * - TT
      - 1.10 (240 ps)
      - 0.90 (196 ps)
-     - 1.10 (55 ps)
-     - 1.10 (55 ps)
+     - 1.20 (60 ps)
+     - 1.20 (60 ps)
 
 The table is ``constraints/larches_bfe_sram_derates.sdc``, written by
 ``make derates``, which widens it where a new layout asks for more. The

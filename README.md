@@ -87,6 +87,9 @@ clone with an empty build, then `signoff run --release`.
 | Power on the workload | standard cells at most release 1.4's 12.791 mW | 44.12 mW, 12.488 mW of it in standard cells: `SATURATION` 0.011 mW, the 948 unused spares 0.001 mW | r25 |
 | Line and branch coverage | at least 90% each | 99.4%, 99.1% | r25 |
 | Mutants caught | at least 85%, and 70% in control | 29 of 30, and 18 of 20 in control | r25 |
+| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.80, setup 2.65, hold 1.90) | r25 |
+| Hand-off views | agree with each other and the layout within 3 ps; pins and size release 1.3's | missed: `ctl_out_valid`'s early arc 13.6 ps below the layout at SS (pending); every other arc within 1 ps, pins and size as in release 1.3 | r25 |
+| Rebuild from an empty build | none | `make signoff` of both levels 158.5 minutes, sharing 15 cores with the `--release` runs and CI | r25 |
 
 ### larches_bfe6
 
@@ -116,6 +119,8 @@ Release 3.0, measured in its release run (r25).
 | Power on the workload | reported | 62.87 mW at TT, 8.820 mW of it in standard cells (`SATURATION` 0.008 mW); the split codebook doubles the SRAMs' share (finding R18) | r25 |
 | Line and branch coverage | at least 90% each | 99.4%, 99.1% | r25 |
 | Mutants caught | at least 85%, and 70% in control | 29 of 30, and 19 of 20 in control | r25 |
+| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.80, setup 2.65, hold 1.90) | r25 |
+| Hand-off views | agree with each other and the layout within 3 ps, named larches_bfe6 | missed: `ctl_out_valid`'s early arc 15.0 ps below the layout at SS (pending); every other arc within 1 ps | r25 |
 
 The mutants that survive, and why no test catches them, are in the
 specification (Verification). Run records are in [runs/](runs/README.rst),
