@@ -26,6 +26,7 @@ HANDOFF_MODEL := model/larches_model.py model/ssb_fixed.py model/pss.py model/te
 HANDOFF_ORFS = $(MAKE) --no-print-directory -C $(HANDOFF_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(HANDOFF_WORK)/flow FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(HANDOFF_THREADS) OPENROAD_EXE=$(LAYPNR) HANDOFF_DB=$(HANDOFF_DB) \
+	TIMER_SETTINGS=$(CURDIR)/tools/hooks/timer_settings.tcl \
 	TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 # Both levels read the same constraints, one file a mode beside the functional one
