@@ -25,6 +25,8 @@ set ::env(TIMING_CORNER) [dict get {slow SS fast FF typ TT} $::env(CORNERS)]
 source $::env(HANDOFF_SDC)
 read_spef $::env(HANDOFF_SPEF)
 set_propagated_clock [all_clocks]
+# The tool's own timer settings, which make its early arcs agree with sign-off's
+source $::env(TIMER_SETTINGS)
 puts "SRAM derates at $::sram_corner: $::sram_derates($::sram_corner)"
 
 # Timing model
