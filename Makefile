@@ -177,18 +177,35 @@ signoff:
 	exit $$status
 
 # Continuous integration
-# The prerequisites take larches_bfe to its placed layout and judge it. larches_bfe6 runs the sign-off's lock, design
-# and bench checks, its layout through global placement with the equivalence check against its RTL, and the early
-# sign-off of that placement. Once a release has committed the digests of its layouts, both levels are then built to
-# their final layouts and held to them, so that no change to a shared script moves the masks of a release.
-ci: check check-scheduler synth place equiv early floorplan-check
-	$(MAKE) TOP=larches_bfe6 check CHECK_GROUPS=lock,design,bench
-	$(MAKE) TOP=larches_bfe6 place equiv
-	$(MAKE) TOP=larches_bfe6 early
-	for level in $(LEVELS); do \
-	  if test -f digests/$$level.digest; then \
-	    $(MAKE) TOP=$$level eco check-digest || exit 1; \
+# larches_bfe runs the sign-off's lock, design, bench, mutation and coverage checks with the scheduler's unit test,
+# and its layout through placement with the equivalence check, the early sign-off and the floorplan check.
+# larches_bfe6 runs the lock, design and bench checks and its layout through the early sign-off. Once a release has
+# committed the digests of its layouts, both levels are then built to their final layouts and held to them, so that no
+# change to a shared script moves the masks of a release. The three parts run side by side, each with its own log in
+# build/ci, and the two final layouts one after the other, since each takes eight threads.
+CI_LOGS := build/ci
+ci_final = if test -f digests/$(1).digest; then \
+	  flock $(CI_LOGS)/final.lock $(MAKE) TOP=$(1) eco check-digest; \
+	else \
+	  echo "layout_digest: no digest of $(1) is committed yet, so its layout is held to none"; \
+	fi
+
+ci:
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	part() { \
+	  local name=$$1 start=$$(date +%s); shift; \
+	  if ( eval "$$@" ) > $(CI_LOGS)/$$name.log 2>&1; then \
+	    echo "ci: $$name passed in $$(( $$(date +%s) - start )) s"; \
 	  else \
-	    echo "layout_digest: no digest of $$level is committed yet, so its layout is held to none"; \
+	    echo "ci: $$name FAILED after $$(( $$(date +%s) - start )) s, the end of $(CI_LOGS)/$$name.log:"; \
+	    tail -40 $(CI_LOGS)/$$name.log; return 1; \
 	  fi; \
-	done
+	}; \
+	part larches_bfe_checks '$(MAKE) check check-scheduler' & checks=$$!; \
+	part larches_bfe_layout '$(MAKE) synth place equiv early floorplan-check && $(call ci_final,larches_bfe)' & layout=$$!; \
+	part larches_bfe6 '$(MAKE) TOP=larches_bfe6 check CHECK_GROUPS=lock,design,bench && \
+	  $(MAKE) TOP=larches_bfe6 place equiv early && $(call ci_final,larches_bfe6)' & derivative=$$!; \
+	status=0; \
+	for job in $$checks $$layout $$derivative; do wait $$job || status=1; done; \
+	exit $$status
