@@ -41,7 +41,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_NAME=$(FLOW_TOP) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(FLOW_RESULTS)/1_2_yosys.sdc \
 	FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) CLOCK_TRUNK_LAYER_HOOK=$(CURDIR)/tools/hooks/clock_trunk_layers.tcl \
-	OPENROAD_EXE=$(LAYPNR) \
+	TIMER_SETTINGS=$(CURDIR)/tools/hooks/timer_settings.tcl OPENROAD_EXE=$(LAYPNR) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
@@ -53,7 +53,7 @@ SRAM_NAMES = $(or $(MACROS),fakeram_256x128 fakeram7_64x28 fakeram7_64x21)
 SRAM_VIEW_FILES = $(foreach name,$(SRAM_NAMES),$(FLOW_WORK)/sram_views/$(name)_ss.lib $(FLOW_WORK)/sram_views/$(name)_ff.lib)
 
 # Files that each stage reads, besides the database of the stage before
-FLOW_COMMON = flow/config.mk flow/$(FLOW_TOP).mk $(if $(filter larches_bfe6,$(FLOW_TOP)),flow/larches_bfe6_outline.mk) \
+FLOW_COMMON = flow/config.mk flow/platform.tcl tools/hooks/timer_settings.tcl flow/$(FLOW_TOP).mk $(if $(filter larches_bfe6,$(FLOW_TOP)),flow/larches_bfe6_outline.mk) \
 	$(wildcard constraints/*.sdc) flow/sram_views.py $(SRAM_VIEW_FILES)
 FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.mk $(addprefix flow/,floorplan.tcl geometry.tcl pins.tcl \
 	macro_place.tcl tapcell.tcl pdn.tcl scan_swap.tcl write_def.tcl)
@@ -90,7 +90,7 @@ define final_outputs
 	cp $(1)/6_final.gds $(BASE_GDS)
 	cp $(1)/6_final.v $(BASE_VERILOG)
 	cp $(1)/6_final.spef $(BASE_SPEF)
-	$(ORFS) OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/final_image.tcl \
+	$(ORFS) OPENROAD_EXE=$(OPENROAD) TIMER_SETTINGS= RUN_SCRIPT=$(CURDIR)/flow/final_image.tcl \
 	  LAYOUT_DEF=$(BASE_DEF) LAYOUT_IMAGE=$(BASE_IMAGE) QT_QPA_PLATFORM=offscreen \
 	  run > $(FLOW_WORK)/final_image.log 2>&1
 endef
@@ -165,7 +165,7 @@ $(PLACED_DEF): $(STAMPS)/place.sha256
 	  TIMING_REPORT=$(FLOW_WORK)/placed_timing.rpt run > $(FLOW_WORK)/report_placed.log 2>&1 \
 	  || { grep -E 'Placement gate|ERROR' $(FLOW_WORK)/report_placed.log; exit 1; }
 	head -1 $(FLOW_WORK)/placed_timing.rpt
-	$(ORFS) OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/placed_image.tcl \
+	$(ORFS) OPENROAD_EXE=$(OPENROAD) TIMER_SETTINGS= RUN_SCRIPT=$(CURDIR)/flow/placed_image.tcl \
 	  LAYOUT_DEF=$@ LAYOUT_IMAGE=$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
 	  run > $(FLOW_WORK)/placed_image.log 2>&1
 
@@ -209,7 +209,7 @@ $(FLOW_WORK)/eco.done: $(STAMPS)/eco.sha256
 	date > $@
 
 check-floorplan: $(if $(CHECK_DEF),,$(PLACED_DEF))
-	$(ORFS) OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl \
+	$(ORFS) OPENROAD_EXE=$(OPENROAD) TIMER_SETTINGS= RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl \
 	  CHECK_NETLIST=$(abspath $(FLOW_NETLIST)) CHECK_DEF=$(abspath $(or $(CHECK_DEF),$(PLACED_DEF))) run
 
 floorplan-check: check-floorplan

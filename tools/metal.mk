@@ -60,7 +60,7 @@ $(FLOW_WORK)/trial.done: $(STAMPS)/trial.sha256
 	cp $(TRIAL_RESULTS)/6_final.spef $(TRIAL_LAYOUT).spef
 	cp $(TRIAL_WORK)/change.tsv $(TRIAL_LAYOUT)_change.tsv
 	grep -E '^Scan chain' $(TRIAL_WORK)/metal_eco.log > $(TRIAL_LAYOUT)_scan_chains.rpt
-	$(ORFS) OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/final_image.tcl \
+	$(ORFS) OPENROAD_EXE=$(OPENROAD) TIMER_SETTINGS= RUN_SCRIPT=$(CURDIR)/flow/final_image.tcl \
 	  LAYOUT_DEF=$(TRIAL_LAYOUT).def LAYOUT_IMAGE=$(TRIAL_LAYOUT).png QT_QPA_PLATFORM=offscreen \
 	  run > $(TRIAL_WORK)/image.log 2>&1
 	date > $@
