@@ -35,6 +35,11 @@ export TT_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # no scan twin, and scan flops are placed by our own swap, never by repair.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Platform settings
+# Every session reads the platform's own settings and the timer settings that the build names for the tool, which time
+# the inputs of a gate that carry one signal one by one, as sign-off does. The platform sets the variable with '='.
+override export PLATFORM_TCL = $(FLOW_SCRIPT_DIR)/platform.tcl
+
 # Routing layers
 # Signals stay on M2 to M7, so that M8 and M9 carry the supply mesh alone.
 export MIN_ROUTING_LAYER     = M2
