@@ -646,6 +646,19 @@ def main():
                 counts[view, "buffers", classify(driver, load_kinds(netlist, chains.downstream[inst],
                                                                     view == "wide"))] += 1
 
+    # SRAM input buffers by the memory that they feed, in the strict view
+    by_memory = Counter()
+    for root, members in chains.chain_members().items():
+        if root in chains.untraced:
+            continue
+        for inst in members:
+            memories = sorted({netlist.master(load[0]) for load in chains.downstream[inst]
+                               if load_kind(netlist, load) == "SRAM input"})
+            if memories and classify(driver_kind(netlist, chains.driver[root], False), load_kinds(
+                    netlist, chains.downstream[inst], False)) == "SRAM input":
+                by_memory[memories[0]] += 1
+    memory_count = Counter(master for master in layout.masters.values() if master.startswith("fakeram"))
+
     total = len(chains.buffers)
     cells = Counter(layout.masters[inst] for inst in chains.buffers)
     print("%d hold buffers in %s, %d components" % (total, layout_name, len(layout.masters)))
@@ -661,6 +674,8 @@ def main():
                            else counts[view, unit, name])
         print("%-26s %8d %7d %8d %7d" % (name, *row))
     print("%-26s %8d" % ("untraced", len(chains.untraced)))
+    print("%-26s %s" % ("SRAM input, by memory", ", ".join(
+        "%s %d on %d" % (master, by_memory[master], memory_count[master]) for master in sorted(memory_count))))
 
     # Unused spares stand apart from every class above. Used ones are functional cells like any other.
     kinds, clusters, unknown_kinds, hold_spares = spare_cells(netlist, used)
