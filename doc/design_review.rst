@@ -711,3 +711,15 @@ old one at the pins. The rows carry on the numbering of the derivative review.
        buffer or inverter a buffer of its own, and routes the changed nets.
      - The ECO log's count of unbuffered ports, and sign-off's
        ``electrical`` check.
+   * - R29
+     - medium
+     - Found in r26. The router's timer takes the inputs of a gate that carry
+       one signal as switching together, where sign-off's timer takes each
+       alone. About one cell in eight has two pins on one net, and on the path
+       to ``ctl_out_valid`` one such OA331 put the hand-off models' early arc
+       15 ps below the layout. The flow's hold repair saw the same early
+       paths too soon and padded paths that sign-off finds met.
+     - Every layout session and the hand-off sessions time joined inputs one
+       by one, as sign-off does.
+     - ``make check-views`` on every signal port at every corner, and the
+       hold-buffer counts of r27.

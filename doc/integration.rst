@@ -185,7 +185,12 @@ clock-to-output arcs do not. A top that times with the same 5% derates on
 cells and nets reproduces the block's own figures. Without them, the early
 clock-to-output at SS reads about 19 ps later than the layout gives, which
 hides hold misses at the receiving registers. The models leave out the
-clock-crossing bounds inside the block, which are closed there. The
+clock-crossing bounds inside the block, which are closed there. Each model is
+written with the inputs of a gate that carry one signal timed one by one, as
+sign-off times them, so its early arcs match the layout's. Release 3.0's
+models did not, and their early clock-to-output arc of ``ctl_out_valid`` was
+13.6 ps (``larches_bfe``) and 15.0 ps (``larches_bfe6``) below the layout at
+SS, so a top read hold at that port pessimistically (run r26). The
 standalone constraints in ``sdc/`` give each port delay as a plain number for
 one corner, with the clock arrival it was taken against in a comment, and
 with that corner's derates on the SRAM macros. No port path passes a macro,
