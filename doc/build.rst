@@ -104,6 +104,10 @@ shared script or constraint that moves a cell or a wire of a released layout
 then fails on the landing that makes it, not at the next release
 (:doc:`design_review`, finding R21).
 
+The two levels' checks and layouts run as three parts side by side, with
+each part's output in ``build/ci/PART.log`` and a line giving its time. The
+two final layouts take eight threads each and are built one after the other.
+
 Targets
 =======
 
