@@ -1583,3 +1583,34 @@ own only for its outline, its macros and its clock trunk
 (``flow/larches_bfe6.mk``), and a memory derate table of its own (Derivative
 larches_bfe6). ``larches_bfe6`` reads revision 2 as well, from the
 same tie cells. :doc:`build` gives the targets and what each step runs.
+
+Release 3.1
+===========
+
+Release 3.1 keeps release 3.0's RTL, function, ``ID`` and bench, and lays
+both macros out again with one change to the flow's timing. The router's
+timer takes the inputs of a gate that carry one signal as switching together,
+where sign-off's timer takes each alone (review finding R29). About one cell
+in eight has two pins on one net, because synthesis fills a larger cell's
+spare inputs that way. Every layout session and the hand-off sessions now
+time such inputs one by one.
+
+Two results follow. The hand-off models' early clock-to-output arc of
+``ctl_out_valid`` agrees with the layout, where release 3.0's was 13.6 ps
+(``larches_bfe``) and 15.0 ps (``larches_bfe6``) below it at SS, because the
+port's path passes an OA331 with two pins on one net (run r26). And the
+flow's hold repair no longer buffers early paths that sign-off finds met,
+which took ``larches_bfe6`` from 1,462 hold buffers to 1,351 and
+``larches_bfe`` from 775 to 716 (run r27).
+
+Most of ``larches_bfe6``'s hold buffers stand at the inputs of its fourteen
+memories, above all the codebook banks' fakeram_256x64 and the SSB memories.
+Release 2.0 clocked the memories up to 30 ps ahead of the registers that
+write them, and release 3.0 clocks them with their leaves (Clock tree), which
+gives those inputs less hold slack. That share stays, as does the memory
+derate table, which sign-off applies.
+
+Every cell and wire may move against release 3.0, so release 3.1 commits new
+layout digests, and CI holds both layouts to them. The outline, pins and
+macro places of ``larches_bfe`` stay release 1.4's, and the die of
+``larches_bfe6`` stays as frozen.
