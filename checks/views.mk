@@ -11,7 +11,6 @@ VIEWS_LIB_SS ?= $(VIEWS_DIR)/lib/$(TOP)_ss.lib
 VIEWS_LIB_FF ?= $(VIEWS_DIR)/lib/$(TOP)_ff.lib
 VIEWS_LIB_TT ?= $(VIEWS_DIR)/lib/$(TOP)_tt.lib
 VIEWS_DEF ?= $(or $(FINAL_DEF),$(BUILD)/flow/final.def)
-VIEWS_PORTS := donor_rx_data[0] access_tx_data[5] ctl_in_data[0] ctl_out_valid
 VIEWS_TOLERANCE := 3
 VIEWS_SCAN_CHAINS ?= $(VIEWS_DIR)/scan/$(TOP)_chains.txt
 VIEWS_MANIFEST ?= $(VIEWS_DIR)/manifest.sha256
@@ -25,15 +24,22 @@ VIEWS_FROZEN_PINS := $(VIEWS_FROZEN_PINS_$(TOP))
 
 .PHONY: check-views check-views-faults frozen-pins
 
+# Ports without figures
+# Every other signal port is a data port, whose setup and hold or clock-to-output figures are compared at each clock.
+# These are held only to having an arc in the model exactly where the layout has a path.
+VIEWS_CLOCK_PORTS := clk fabric_clk
+VIEWS_HELD_PORTS := test_mode scan_en
+VIEWS_RESET_PORTS := rst_n fabric_rst_n
+
 # Layout timing
-# The functional constraints without their driving cell, as the views were written, and one OpenROAD session a corner.
-# The typical corner is not one of the flow's, so its Liberty list is named here.
+# The functional constraints without their driving cell, as the views were written, and one OpenROAD session a corner,
+# about three and a half minutes each. The typical corner is not one of the flow's, so its Liberty list is named here.
 VIEWS_TIMING_SDC = $(VIEWS_BUILD)/sdc/$(notdir $(FUNC_SDC))
 VIEWS_OPENROAD = $(MAKE) --no-print-directory -C $(VIEWS_BUILD) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(VIEWS_BUILD)/flow FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=1 OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/checks/views.tcl \
   TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' VIEWS_DEF=$(abspath $(VIEWS_DEF)) \
-  VIEWS_TIMING_SDC=$(VIEWS_TIMING_SDC) VIEWS_PORTS='$(VIEWS_PORTS)'
+  VIEWS_TIMING_SDC=$(VIEWS_TIMING_SDC)
 
 $(VIEWS_TIMING_SDC): $(SDC_FILES)
 	mkdir -p $(@D)
@@ -57,7 +63,8 @@ $(eval $(call views_timing,tt,typ))
 
 VIEWS_REPORTS = $(addprefix $(VIEWS_BUILD)/timing_,ss.rpt ff.rpt tt.rpt)
 
-# A run passes only with exit status 0 and a PASS line
+# A run passes only with exit status 0 and a PASS line. The full table of figures stays in the log, and the
+# worst difference per port kind, the problems and the verdict are printed.
 check-views: $(VIEWS_REPORTS)
 	@mkdir -p $(dir $(VIEWS_LOG))
 	@status=0; python3 checks/views.py --lef $(VIEWS_LEF) --netlist $(VIEWS_NETLIST) \
@@ -65,12 +72,14 @@ check-views: $(VIEWS_REPORTS)
 	  --liberty SS=$(VIEWS_LIB_SS) --liberty FF=$(VIEWS_LIB_FF) --liberty TT=$(VIEWS_LIB_TT) \
 	  --timing SS=$(VIEWS_BUILD)/timing_ss.rpt --timing FF=$(VIEWS_BUILD)/timing_ff.rpt \
 	  --timing TT=$(VIEWS_BUILD)/timing_tt.rpt \
-	  --ports $(foreach port,$(VIEWS_PORTS),'$(port)') --tolerance $(VIEWS_TOLERANCE) \
+	  --clock-ports $(VIEWS_CLOCK_PORTS) --held-ports $(VIEWS_HELD_PORTS) --reset-ports $(VIEWS_RESET_PORTS) \
+	  --tolerance $(VIEWS_TOLERANCE) \
 	  --top $(TOP) $(if $(VIEWS_FROZEN_PINS),--frozen-pins $(VIEWS_FROZEN_PINS),--own-pins) --scan-chains $(VIEWS_SCAN_CHAINS) --chains $(SCAN_CHAINS) \
 	  --manifest $(VIEWS_MANIFEST) --listed scan/$(TOP)_chains.txt \
 	  --same $(VIEWS_DIR)/netlist/$(TOP).v=$(VIEWS_FINAL_NETLIST) --same $(VIEWS_DIR)/gds/$(TOP).gds=$(VIEWS_FINAL_GDS) \
 	  > $(VIEWS_LOG) 2>&1 || status=$$?; \
 	line=$$(grep -E '^handoff_views: (PASS|FAIL) ' $(VIEWS_LOG) | tail -1); \
+	sed -n '/^Ports without figures/,/^handoff_views: /{/^handoff_views: /!p}' $(VIEWS_LOG); \
 	if [ $$status -eq 0 ] && [ "$${line#handoff_views: PASS }" != "$$line" ]; then \
 	  echo "$$line"; \
 	else \
@@ -87,8 +96,10 @@ define views_expect_failure
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views VIEWS_LOG=$(VIEWS_FAULTS)/$(1).log $(2) > $(VIEWS_FAULTS)/$(1).out 2>&1; then \
 	  echo "$(1): fault not caught, see $(VIEWS_FAULTS)/$(1).log"; exit 1; \
 	fi
-	@grep -q -E '^handoff_views: FAIL .*$(3)' $(VIEWS_FAULTS)/$(1).log || { echo "$(1): no verdict naming '$(3)'"; exit 1; }
-	@echo "$(1) caught: $$(grep -E '^handoff_views: FAIL' $(VIEWS_FAULTS)/$(1).log | tail -1)"
+	@grep -q -E '^handoff_views: FAIL ' $(VIEWS_FAULTS)/$(1).log || { echo "$(1): no FAIL verdict"; exit 1; }
+	@grep -q -E '^(handoff_views: FAIL|problem:) .*$(3)' $(VIEWS_FAULTS)/$(1).log \
+	  || { echo "$(1): no problem naming '$(3)'"; exit 1; }
+	@echo "$(1) caught: $$(grep -E '^(handoff_views: FAIL|problem:) .*$(3)' $(VIEWS_FAULTS)/$(1).log | head -1)"
 endef
 
 check-views-faults: $(VIEWS_REPORTS)
@@ -110,6 +121,36 @@ check-views-faults: $(VIEWS_REPORTS)
 	  {print}' $(VIEWS_LIB_SS) > $(VIEWS_FAULTS)/setup.lib
 	! cmp -s $(VIEWS_LIB_SS) $(VIEWS_FAULTS)/setup.lib
 	$(call views_expect_failure,liberty_setup,VIEWS_LIB_SS=$(VIEWS_FAULTS)/setup.lib,SS donor_rx_data\[0\] setup)
+
+	@echo "SS Liberty with the early clock-to-output arcs of ctl_out_data[3] 15 ps lower"
+	awk 'function lower(line, out) { \
+	    while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { \
+	      out = out substr(line, 1, RSTART - 1) (substr(line, RSTART, RLENGTH) - 15); line = substr(line, RSTART + RLENGTH) } \
+	    return out line } \
+	  /^ *pin\(/ {inside = index($$0, "pin(\"ctl_out_data[3]\")") > 0} \
+	  inside && /^ *timing\(\)/ {early = 0} inside && /sdf_cond/ {early = 1} \
+	  table && /}/ {table = 0} \
+	  table && /"/ {$$0 = lower($$0)} \
+	  inside && early && /^ *cell_(rise|fall)\(/ {table = 1} \
+	  {print}' $(VIEWS_LIB_SS) > $(VIEWS_FAULTS)/early.lib
+	! cmp -s $(VIEWS_LIB_SS) $(VIEWS_FAULTS)/early.lib
+	$(call views_expect_failure,liberty_early,VIEWS_LIB_SS=$(VIEWS_FAULTS)/early.lib,SS ctl_out_data\[3\] clock to output, early)
+
+	@echo "FF Liberty with the hold of access_rx_data[17] 10 ps shorter at the first index"
+	awk 'index($$0, "pin(\"access_rx_data[17]\")") {inside = 1} \
+	  inside && /timing_type : hold_rising/ {left = 2} \
+	  left && match($$0, /values\("-?[0-9.]+/) { \
+	    $$0 = substr($$0, 1, RSTART + 7) (substr($$0, RSTART + 8, RLENGTH - 8) - 10) substr($$0, RSTART + RLENGTH); \
+	    if (--left == 0) inside = 0 } \
+	  {print}' $(VIEWS_LIB_FF) > $(VIEWS_FAULTS)/hold.lib
+	! cmp -s $(VIEWS_LIB_FF) $(VIEWS_FAULTS)/hold.lib
+	$(call views_expect_failure,liberty_hold,VIEWS_LIB_FF=$(VIEWS_FAULTS)/hold.lib,FF access_rx_data\[17\] hold)
+
+	@echo "TT Liberty with the arcs of scan_in[7] related to fabric_clk instead of clk"
+	awk '/^ *pin\(/ {inside = index($$0, "pin(\"scan_in[7]\")") > 0} \
+	  inside {sub(/related_pin : "clk"/, "related_pin : \"fabric_clk\"")} {print}' $(VIEWS_LIB_TT) > $(VIEWS_FAULTS)/clock.lib
+	! cmp -s $(VIEWS_LIB_TT) $(VIEWS_FAULTS)/clock.lib
+	$(call views_expect_failure,liberty_clock,VIEWS_LIB_TT=$(VIEWS_FAULTS)/clock.lib,TT scan_in\[7\] setup at clk: a path in the layout, no arc)
 
 ifneq ($(VIEWS_FROZEN_PINS),)
 	@echo "LEF with scan_in[3] moved by one pin pitch along its edge"

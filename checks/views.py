@@ -183,7 +183,11 @@ class LibertyView:
         for pin in cell.find("pin"):
             self.pins[pin.args[0]] = pin
             bits[pin.args[0]] = pin.attributes.get("direction", "")
+        # Timing groups outside a pin would hold every bit of a bus at once, which the comparison reads bit by bit.
+        self.outside = [f"cell {self.name}"] if cell.find("timing") else []
         for bus in cell.find("bus"):
+            if bus.find("timing"):
+                self.outside.append(f"bus {bus.args[0]}")
             for pin in bus.find("pin"):
                 self.pins[pin.args[0]] = pin
                 bits[pin.args[0]] = pin.attributes.get("direction", bus.attributes.get("direction", ""))
@@ -219,6 +223,17 @@ class LibertyView:
             raise CheckError(f"{self.path}: {port} has no {kind} arc from {clock}")
         return found
 
+    def arc_kinds(self, port):
+        """{(timing type, related pin)} of a pin"""
+        pin = self.pins.get(port)
+        if pin is None:
+            raise CheckError(f"{self.path} has no pin {port}")
+        return {(timing.attributes.get("timing_type", "combinational"), timing.attributes.get("related_pin", ""))
+                for timing in pin.find("timing")}
+
+    def is_clock(self, port):
+        return self.pins[port].attributes.get("clock", "false") == "true"
+
     def capacitance(self, port):
         return float(self.pins[port].attributes.get("capacitance", 0))
 
@@ -232,18 +247,54 @@ def interpolate(index, values, x):
 
 
 # Timing of the final layout
+# Each signal port belongs to one kind. Data ports are compared figure by figure, the others by the presence of
+# arcs and paths only, for the reason given here, which the log prints with the ports.
+UNCOMPARED = {
+    "clock": "clock sources, whose model holds tree, pulse width and period arcs and no data arc",
+    "held": "held by case analysis in the functional mode, so the layout has no path and the model no arc",
+    "reset": "bounded by a max delay that ignores clock latency, which the model writes as a setup arc at the clock "
+             "pin including the latency, so only which clocks have an arc is compared",
+}
+CLOCK_ARCS = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
+FIGURES = {
+    ("input", "max"): ("setup", "setup_rising"),
+    ("input", "min"): ("hold", "hold_rising"),
+    ("output", "max"): ("clock to output, late", "rising_edge"),
+    ("output", "min"): ("clock to output, early", "rising_edge"),
+}
+
+
 def read_paths(path):
-    """{(port, delay): lines of its path} from the report of checks/views.tcl."""
-    paths = {}
-    current = None
+    """{port: (direction, {(delay, clock): lines of each path})} from the report of checks/views.tcl"""
+    ports = {}
+    body = None
     for line in open(path):
-        match = re.match(r"Port (\S+) (input|output) (max|min)$", line.strip())
+        match = re.fullmatch(r"Port (\S+) (input|output) (max|min) (\S+)", line.strip())
         if match:
-            current = (match.group(1), match.group(3))
-            paths[current] = []
-        elif current:
-            paths[current].append(line.rstrip("\n"))
-    return paths
+            name, direction, delay, clock = match.groups()
+            ports.setdefault(name, (direction, {}))
+            body = ports[name][1].setdefault((delay, clock), [])
+        elif body is not None:
+            body.append(line.rstrip("\n"))
+        elif line.strip():
+            raise CheckError(f"{path}: {line.strip()!r} before the first port")
+    for name, (_, sections) in ports.items():
+        for key, lines in sections.items():
+            paths, empty = [], False
+            for line in lines:
+                if line.startswith("Startpoint:"):
+                    paths.append([])
+                if paths:
+                    paths[-1].append(line)
+                elif line.strip() == "No paths found.":
+                    empty = True
+                elif line.strip():
+                    raise CheckError(f"{path}: {line.strip()!r} at {name} {key[0]} {key[1]}")
+            if empty == bool(paths):
+                raise CheckError(f"{path}: {name} {key[0]} {key[1]} has {len(paths)} paths and "
+                                 f"{'a' if empty else 'no'} 'No paths found.'")
+            sections[key] = paths
+    return ports
 
 
 def path_figures(lines, port):
@@ -259,7 +310,7 @@ def path_figures(lines, port):
             arrival = float(match.group(1))
             rows.append((None, arrival, "data arrival time"))
     if arrival is None:
-        raise CheckError(f"no timed path through {port}")
+        raise CheckError(f"path through {port} has no data arrival")
     split = next(number for number, row in enumerate(rows) if row[2] == "data arrival time")
     launch, capture = rows[:split], rows[split + 1:]
 
@@ -303,50 +354,135 @@ def read_constraints(path):
     return factors, float(load.group(1))
 
 
-def compare_timing(view, corner, report, ports, derates, load, tolerance):
-    """Rows of (corner, port, figure, Liberty, layout), and the problems found."""
+def compare_figure(view, corner, port, direction, delay, figures, derates, load):
+    """(figure, Liberty, derate, layout) of one clocked path"""
+    if direction == "input":
+        if "check" not in figures:
+            raise CheckError(f"the {delay} path from {port} ends at no register check")
+        clock = figures["capture_clock"]
+        data = figures["arrival"] - figures["port"]
+        values = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
+        if delay == "max":
+            layout = data - figures["capture_clock_arrival"] - figures["check"]
+            model = max(view.arcs(port, clock, "setup_rising", ("rise_constraint", "fall_constraint"), values))
+        else:
+            layout = figures["capture_clock_arrival"] + figures["check"] - data
+            model = max(view.arcs(port, clock, "hold_rising", ("rise_constraint", "fall_constraint"), values))
+        return FIGURES[(direction, delay)][0], model, 1.0, layout
+    clock = figures["launch_clock"]
+    layout = figures["arrival"] - figures["launch_edge"]
+    values = {"input_net_transition": 0.0, "related_pin_transition": 0.0,
+              "total_output_net_capacitance": view.capacitance(port) + load}
+    arcs = view.arcs(port, clock, "rising_edge", ("cell_rise", "cell_fall"), values)
+    # The model's delay arcs carry no derate: the timer that reads them applies its own, while the checks come
+    # derated. The layout's derates are applied here, as a top with the same ones would.
+    if delay == "max":
+        return FIGURES[(direction, delay)][0], max(arcs), derates["late"], layout
+    return FIGURES[(direction, delay)][0], min(arcs), derates["early"], layout
+
+
+def compare_timing(view, corner, report, kinds, derates, load, tolerance):
+    """Rows of (corner, port, clock, figure, Liberty, derate, layout), and the problems found.
+
+    kinds maps each port that is not a data port to its kind in UNCOMPARED.
+    """
     rows, problems = [], []
     paths = read_paths(report)
-    for port in ports:
-        for delay in ("max", "min"):
-            if (port, delay) not in paths:
-                raise CheckError(f"{report} has no {delay} path through {port}")
-            figures = path_figures(paths[(port, delay)], port)
-            direction = view.ports.get(re.sub(r"\[\d+\]$", "", port), ("", 0))[0]
-            factor = 1.0
-            if direction == "input":
-                if "check" not in figures:
-                    raise CheckError(f"{corner} {delay} path from {port} ends at no register check")
-                clock = figures["capture_clock"]
-                data = figures["arrival"] - figures["port"]
-                if delay == "max":
-                    figure = "setup"
-                    layout = data - figures["capture_clock_arrival"] - figures["check"]
-                    model = max(view.arcs(port, clock, "setup_rising", ("rise_constraint", "fall_constraint"), {
-                        "related_pin_transition": 0.0, "constrained_pin_transition": 0.0}))
-                else:
-                    figure = "hold"
-                    layout = figures["capture_clock_arrival"] + figures["check"] - data
-                    model = max(view.arcs(port, clock, "hold_rising", ("rise_constraint", "fall_constraint"), {
-                        "related_pin_transition": 0.0, "constrained_pin_transition": 0.0}))
-            elif direction == "output":
-                clock = figures["launch_clock"]
-                layout = figures["arrival"] - figures["launch_edge"]
-                values = {"input_net_transition": 0.0, "related_pin_transition": 0.0,
-                          "total_output_net_capacitance": view.capacitance(port) + load}
-                arcs = view.arcs(port, clock, "rising_edge", ("cell_rise", "cell_fall"), values)
-                # The model's delay arcs carry no derate: the timer that reads them applies its own, while the
-                # checks come derated. The layout's derates are applied here, as a top with the same ones would.
-                if delay == "max":
-                    figure, model, factor = "clock to output, late", max(arcs), derates["late"]
-                else:
-                    figure, model, factor = "clock to output, early", min(arcs), derates["early"]
-            else:
-                raise CheckError(f"{port} is no signal port of {view.path}")
-            rows.append((corner, port, figure, model, factor, layout))
+    problems += [f"{corner} Liberty has timing on the {place}" for place in view.outside]
+    model_bits = {name for name, pin in view.pins.items()}
+    for name in sorted(model_bits - set(paths)):
+        problems.append(f"{corner} {name} is a pin of the Liberty but has no section in the layout's report")
+    for name in sorted(set(paths) - model_bits):
+        problems.append(f"{corner} {name} is a port of the layout but no pin of the Liberty")
+    for port in sorted(set(paths) & model_bits):
+        direction, sections = paths[port]
+        kind = kinds.get(port, "data")
+        model_kinds = view.arc_kinds(port)
+        clocks = sorted({clock for _, clock in sections})
+        timed = sorted(key for key, found in sections.items() if found)
+
+        if kind == "clock":
+            if not view.is_clock(port):
+                problems.append(f"{corner} {port} is listed as a clock port but is no clock in the Liberty")
+            data_arcs = sorted(f"{kind_} from {related}" for kind_, related in model_kinds if kind_ not in CLOCK_ARCS)
+            if data_arcs:
+                problems.append(f"{corner} clock port {port} has data arcs in the Liberty: {', '.join(data_arcs)}")
+            for delay, clock in timed:
+                problems.append(f"{corner} clock port {port} has a {delay} path at {clock} in the layout")
+            continue
+        if view.is_clock(port):
+            problems.append(f"{corner} {port} is a clock in the Liberty but not listed as a clock port")
+
+        if kind == "held":
+            for kind_, related in sorted(model_kinds):
+                problems.append(f"{corner} held port {port} has a {kind_} arc from {related} in the Liberty")
+            for delay, clock in timed:
+                problems.append(f"{corner} held port {port} has a {delay} path at {clock} in the layout")
+            continue
+
+        allowed = {FIGURES[(direction, delay)][1] for delay in ("max", "min")}
+        for kind_, related in sorted(model_kinds):
+            if kind_ not in allowed or related not in clocks:
+                problems.append(f"{corner} {port} has a {kind_} arc from {related or 'no pin'} in the Liberty, "
+                                f"which the comparison does not read")
+        if not timed:
+            problems.append(f"{corner} {port} has no timed path in the layout and is not listed as untimed")
+            continue
+        for (delay, clock), found in sorted(sections.items()):
+            figure, timing_type = FIGURES[(direction, delay)]
+            in_model = (timing_type, clock) in model_kinds
+            if kind == "reset":
+                if found and delay == "min":
+                    problems.append(f"{corner} reset port {port} has a min path at {clock} in the layout")
+                if found and any("clocked by" in line for line in found[0][:1]):
+                    problems.append(f"{corner} reset port {port} starts a clocked path at {clock} in the layout")
+            if found and not in_model:
+                problems.append(f"{corner} {port} {figure} at {clock}: a path in the layout, no arc in the Liberty")
+            elif in_model and not found:
+                problems.append(f"{corner} {port} {figure} at {clock}: an arc in the Liberty, no path in the layout")
+            if not found or not in_model or kind == "reset":
+                continue
+            try:
+                figures = path_figures(found[0], port)
+                ends = figures.get("capture_clock") if direction == "input" else figures["launch_clock"]
+                if ends != clock:
+                    raise CheckError(f"the path reported at {clock} is clocked by {ends}")
+                figure, model, factor, layout = compare_figure(view, corner, port, direction, delay, figures,
+                                                               derates, load)
+            except CheckError as error:
+                problems.append(f"{corner} {port} {figure} at {clock}: {error}")
+                continue
+            rows.append((corner, port, clock, figure, model, factor, layout))
             if abs(model * factor - layout) > tolerance:
                 problems.append(f"{corner} {port} {figure}: Liberty {model * factor:.1f} ps, layout {layout:.1f} ps")
     return rows, problems
+
+
+def port_kind(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def summary(rows):
+    """Lines of the worst difference per port kind and corner"""
+    corners = list(dict.fromkeys(row[0] for row in rows))
+    worst, counts, bits = {}, {}, {}
+    for corner, port, clock, figure, model, factor, layout in rows:
+        kind = port_kind(port)
+        difference = model * factor - layout
+        counts[kind] = counts.get(kind, 0) + 1
+        bits.setdefault(kind, set()).add(port)
+        if abs(difference) > abs(worst.get((kind, corner), (0.0,))[0]):
+            worst[(kind, corner)] = (difference, port, figure)
+        worst.setdefault((kind, corner), (difference, port, figure))
+    lines = [f"{'kind':16} {'bits':>4} {'figures':>7} " + " ".join(f"{corner:>8}" for corner in corners)
+             + "  worst at"]
+    for kind in sorted(counts):
+        cells = [worst.get((kind, corner)) for corner in corners]
+        at = max((cell for cell in cells if cell), key=lambda cell: abs(cell[0]))
+        lines.append(f"{kind:16} {len(bits[kind]):4} {counts[kind]:7} "
+                     + " ".join(f"{cell[0]:8.2f}" if cell else f"{'-':>8}" for cell in cells)
+                     + f"  {at[1]} {at[2]}")
+    return lines
 
 
 # Hand-off folder
@@ -399,7 +535,8 @@ def main():
     parser.add_argument("--timing", action="append", default=[], metavar="CORNER=REPORT",
                         help="report of checks/views.tcl at that corner")
     parser.add_argument("--sdc", required=True, help="the standalone functional constraints")
-    parser.add_argument("--ports", nargs="+", required=True)
+    for kind, reason in UNCOMPARED.items():
+        parser.add_argument(f"--{kind}-ports", nargs="*", default=[], help=f"ports {reason}")
     parser.add_argument("--tolerance", type=float, default=3.0)
     parser.add_argument("--top", required=True, help="the level, which every view must name")
     pins_given = parser.add_mutually_exclusive_group(required=True)
@@ -497,35 +634,58 @@ def main():
                 problems.append(f"{view} is not the final layout's {os.path.basename(layout)}")
 
         # Timing
+        kinds = {}
+        for kind in UNCOMPARED:
+            for port in getattr(args, f"{kind}_ports"):
+                if port in kinds:
+                    problems.append(f"{port} is listed as {kinds[port]} and as {kind}")
+                kinds[port] = kind
+        lef_bits = {name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+        problems += [f"{port} is listed as {kind} but is no signal port of the LEF"
+                     for port, kind in sorted(kinds.items()) if port not in lef_bits]
         rows = []
         for corner, view in views.items():
-            corner_rows, corner_problems = compare_timing(view, corner, reports[corner], args.ports, derates, load,
+            corner_rows, corner_problems = compare_timing(view, corner, reports[corner], kinds, derates, load,
                                                           args.tolerance)
             rows += corner_rows
             problems += corner_problems
+        compared = {row[1] for row in rows}
+        problems += [f"{port} has no figure at any corner" for port in sorted(lef_bits - compared - set(kinds))]
     except (CheckError, lef_pins.PinError, scan_chains.ChainError, OSError, KeyError, ValueError,
             IndexError) as error:
         print(f"{KEY}: FAIL could not check the views: {error}")
         return 1
 
-    print(f"{'corner':6} {'port':18} {'figure':24} {'Liberty':>9} {'derate':>6} {'layout':>9} {'diff':>6}")
-    for corner, port, figure, model, factor, layout in rows:
-        print(f"{corner:6} {port:18} {figure:24} {model:9.2f} {factor:6.2f} {layout:9.2f} {model * factor - layout:6.2f}")
+    print(f"{'corner':6} {'port':18} {'clock':10} {'figure':24} {'Liberty':>9} {'derate':>6} {'layout':>9} "
+          f"{'diff':>6}")
+    for corner, port, clock, figure, model, factor, layout in rows:
+        print(f"{corner:6} {port:18} {clock:10} {figure:24} {model:9.2f} {factor:6.2f} {layout:9.2f} "
+              f"{model * factor - layout:6.2f}")
+    print()
+    print("Ports without figures, held to the presence of arcs and paths only")
+    for kind, reason in UNCOMPARED.items():
+        members = [port for port, given in kinds.items() if given == kind]
+        print(f"  {kind}: {' '.join(members) if members else 'none'}, {reason}")
+    print()
+    print(f"Worst difference per port kind and corner, Liberty less layout in ps, tolerance {args.tolerance:g} ps")
+    for line in summary(rows):
+        print(f"  {line}")
     for problem in problems:
         print(f"problem: {problem}")
 
-    worst = max(rows, key=lambda row: abs(row[3] * row[4] - row[5]))
     if problems:
         more = f" and {len(problems) - 3} more" if len(problems) > 3 else ""
         print(f"{KEY}: FAIL {'; '.join(problems[:3])}{more}")
         return 1
+    worst = max(rows, key=lambda row: abs(row[4] * row[5] - row[6]))
     bits = sum(max(width, 1) for _, width in lef_signals.values())
     print(f"{KEY}: PASS {len(lef_signals)} signal ports ({bits} bits) and {len(lef_supplies)} supply pins agree in "
           f"LEF, netlists and {len(views)} Liberty views; LEF size {size[0]:g} x {size[1]:g} um is the die; "
           f"{pins_text}; scan order of {chains.count} chains "
           f"({chains.flop_count()} flops) as traced in the netlist; {listed} files in the manifest; "
-          f"{len(rows)} figures at {len(args.ports)} ports within {args.tolerance:g} ps of the layout (worst "
-          f"{abs(worst[3] * worst[4] - worst[5]):.1f} ps, {worst[0]} {worst[1]} {worst[2]})")
+          f"{len(rows)} figures at {len(compared)} ports within {args.tolerance:g} ps of the layout (worst "
+          f"{abs(worst[4] * worst[5] - worst[6]):.1f} ps, {worst[0]} {worst[1]} {worst[3]}); "
+          f"{len(kinds)} ports held to their arcs only")
     return 0
 
 

@@ -1,4 +1,4 @@
-# Paths through the sample ports of the final layout at one corner, for the comparison with the Liberty views
+# Paths through every signal port of the final layout at one corner, for the comparison with the Liberty views
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -18,19 +18,35 @@ source $::env(VIEWS_TIMING_SDC)
 read_spef $::env(VIEWS_SPEF)
 set_propagated_clock [all_clocks]
 
+# Worst path of each port, clock and delay
+# An input is reported by the clock that captures it and an output by the clock that launches it. A port without a
+# path still gets its header, followed by the timer's own "No paths found."
 set report $::env(VIEWS_REPORT)
 close [open $report w]
-foreach name $::env(VIEWS_PORTS) {
-  set port [get_ports -quiet $name]
-  if {[llength $port] != 1} {
-    error "no port $name in $::env(VIEWS_DEF)"
-  }
+set clocks {}
+foreach clock [all_clocks] {
+  lappend clocks [get_name $clock]
+}
+set clocks [lsort $clocks]
+set start [clock milliseconds]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
   set direction [get_property $port direction]
-  set ends [expr {$direction eq "input" ? [list -from $port] : [list -to $port]}]
-  foreach delay {max min} {
-    set output [open $report a]
-    puts $output "Port $name $direction $delay"
-    close $output
-    report_checks {*}$ends -path_delay $delay -format full -digits 3 >> $report
+  if {$direction ni {input output}} {
+    continue
+  }
+  foreach clock $clocks {
+    if {$direction eq "input"} {
+      set ends [list -from $port -to [get_clocks $clock]]
+    } else {
+      set ends [list -from [get_clocks $clock] -to $port]
+    }
+    foreach delay {max min} {
+      set output [open $report a]
+      puts $output "Port $name $direction $delay $clock"
+      close $output
+      report_checks {*}$ends -path_delay $delay -format full -digits 3 >> $report
+    }
   }
 }
+puts "views: [llength $clocks] clocks, reported in [expr {([clock milliseconds] - $start) / 1000.0}] s"
