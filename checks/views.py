@@ -253,8 +253,10 @@ UNCOMPARED = {
     "clock": "clock sources, whose model holds tree, pulse width and period arcs and no data arc",
     "held": "held by case analysis in the functional mode, so the layout has no path and the model no arc",
     "reset": "bounded by a max delay that ignores clock latency, which the model writes as a setup arc at the clock "
-             "pin including the latency, so only which clocks have an arc is compared",
+             "pin including the latency, so only which clocks have an arc is compared, and a max delay path that ends "
+             "at no register has no arc to compare with",
 }
+NO_CLOCK = "(none)"
 CLOCK_ARCS = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
 FIGURES = {
     ("input", "max"): ("setup", "setup_rising"),
@@ -264,36 +266,59 @@ FIGURES = {
 }
 
 
+def path_clock(lines, direction):
+    """The clock that captures a path from an input or launches one to an output, else NO_CLOCK"""
+    head = " ".join(line.strip() for line in lines[:4])
+    side = "Endpoint" if direction == "input" else "Startpoint"
+    match = re.search(side + r": \S+ \([^)]*clocked by (\S+?)\)", head)
+    return match.group(1) if match else NO_CLOCK
+
+
 def read_paths(path):
-    """{port: (direction, {(delay, clock): lines of each path})} from the report of checks/views.tcl"""
-    ports = {}
-    body = None
-    for line in open(path):
+    """{port: (direction, {(delay, clock): paths, each a list of lines})} from the report of checks/views.tcl
+
+    A section of the report holds the paths at one clock, or at every clock where its clock is *.
+    """
+    lines = open(path).read().splitlines()
+    if not lines or not lines[0].startswith("Clocks "):
+        raise CheckError(f"{path} does not begin with its clocks")
+    clocks = lines[0].split()[1:]
+    sections = []
+    for line in lines[1:]:
         match = re.fullmatch(r"Port (\S+) (input|output) (max|min) (\S+)", line.strip())
         if match:
-            name, direction, delay, clock = match.groups()
-            ports.setdefault(name, (direction, {}))
-            body = ports[name][1].setdefault((delay, clock), [])
-        elif body is not None:
-            body.append(line.rstrip("\n"))
+            sections.append((match.groups(), []))
+        elif sections:
+            sections[-1][1].append(line)
         elif line.strip():
             raise CheckError(f"{path}: {line.strip()!r} before the first port")
-    for name, (_, sections) in ports.items():
-        for key, lines in sections.items():
-            paths, empty = [], False
-            for line in lines:
-                if line.startswith("Startpoint:"):
-                    paths.append([])
-                if paths:
-                    paths[-1].append(line)
-                elif line.strip() == "No paths found.":
-                    empty = True
-                elif line.strip():
-                    raise CheckError(f"{path}: {line.strip()!r} at {name} {key[0]} {key[1]}")
-            if empty == bool(paths):
-                raise CheckError(f"{path}: {name} {key[0]} {key[1]} has {len(paths)} paths and "
-                                 f"{'a' if empty else 'no'} 'No paths found.'")
-            sections[key] = paths
+    ports = {}
+    for (name, direction, delay, given), body in sections:
+        paths, empty = [], False
+        for line in body:
+            if line.startswith("Startpoint:"):
+                paths.append([])
+            if paths:
+                paths[-1].append(line)
+            elif line.strip() == "No paths found.":
+                empty = True
+            elif line.strip():
+                raise CheckError(f"{path}: {line.strip()!r} at {name} {delay}")
+        if empty == bool(paths):
+            raise CheckError(f"{path}: {name} {delay} at {given} has {len(paths)} paths and "
+                             f"{'a' if empty else 'no'} 'No paths found.'")
+        found = ports.setdefault(name, (direction, {}))[1]
+        for clock in clocks if given == "*" else [given]:
+            found.setdefault((delay, clock), [])
+        for lines_of_path in paths:
+            clock = path_clock(lines_of_path, direction)
+            if clock == NO_CLOCK and given == "*":
+                found.setdefault((delay, clock), [])
+            elif clock not in clocks or (given != "*" and clock != given):
+                raise CheckError(f"{path}: a {delay} path of {name} at {given} is clocked by {clock}")
+            if found[(delay, clock)]:
+                raise CheckError(f"{path}: {name} has two {delay} paths at {clock}")
+            found[(delay, clock)].append(lines_of_path)
     return ports
 
 
@@ -389,7 +414,7 @@ def compare_timing(view, corner, report, kinds, derates, load, tolerance):
     rows, problems = [], []
     paths = read_paths(report)
     problems += [f"{corner} Liberty has timing on the {place}" for place in view.outside]
-    model_bits = {name for name, pin in view.pins.items()}
+    model_bits = set(view.pins)
     for name in sorted(model_bits - set(paths)):
         problems.append(f"{corner} {name} is a pin of the Liberty but has no section in the layout's report")
     for name in sorted(set(paths) - model_bits):
@@ -397,14 +422,14 @@ def compare_timing(view, corner, report, kinds, derates, load, tolerance):
     for port in sorted(set(paths) & model_bits):
         direction, sections = paths[port]
         kind = kinds.get(port, "data")
-        model_kinds = view.arc_kinds(port)
+        model_arcs = view.arc_kinds(port)
         clocks = sorted({clock for _, clock in sections})
         timed = sorted(key for key, found in sections.items() if found)
 
         if kind == "clock":
             if not view.is_clock(port):
                 problems.append(f"{corner} {port} is listed as a clock port but is no clock in the Liberty")
-            data_arcs = sorted(f"{kind_} from {related}" for kind_, related in model_kinds if kind_ not in CLOCK_ARCS)
+            data_arcs = sorted(f"{arc} from {related}" for arc, related in model_arcs if arc not in CLOCK_ARCS)
             if data_arcs:
                 problems.append(f"{corner} clock port {port} has data arcs in the Liberty: {', '.join(data_arcs)}")
             for delay, clock in timed:
@@ -414,27 +439,34 @@ def compare_timing(view, corner, report, kinds, derates, load, tolerance):
             problems.append(f"{corner} {port} is a clock in the Liberty but not listed as a clock port")
 
         if kind == "held":
-            for kind_, related in sorted(model_kinds):
-                problems.append(f"{corner} held port {port} has a {kind_} arc from {related} in the Liberty")
+            for arc, related in sorted(model_arcs):
+                problems.append(f"{corner} held port {port} has a {arc} arc from {related} in the Liberty")
             for delay, clock in timed:
                 problems.append(f"{corner} held port {port} has a {delay} path at {clock} in the layout")
             continue
 
         allowed = {FIGURES[(direction, delay)][1] for delay in ("max", "min")}
-        for kind_, related in sorted(model_kinds):
-            if kind_ not in allowed or related not in clocks:
-                problems.append(f"{corner} {port} has a {kind_} arc from {related or 'no pin'} in the Liberty, "
+        for arc, related in sorted(model_arcs):
+            if arc not in allowed or related not in clocks:
+                problems.append(f"{corner} {port} has a {arc} arc from {related or 'no pin'} in the Liberty, "
                                 f"which the comparison does not read")
         if not timed:
-            problems.append(f"{corner} {port} has no timed path in the layout and is not listed as untimed")
+            problems.append(f"{corner} {port} has no path in the layout and is not listed as a clock, held or reset "
+                            f"port")
             continue
         for (delay, clock), found in sorted(sections.items()):
             figure, timing_type = FIGURES[(direction, delay)]
-            in_model = (timing_type, clock) in model_kinds
+            if clock == NO_CLOCK:
+                if kind != "reset" or delay != "max":
+                    endpoint = re.sub(r"^Endpoint:\s*", "", next(line for line in found[0] if line.startswith("Endpoint")))
+                    problems.append(f"{corner} {port} has a {delay} path to {endpoint} at no clock in the layout, "
+                                    f"which no arc of the model can hold")
+                continue
+            in_model = (timing_type, clock) in model_arcs
             if kind == "reset":
                 if found and delay == "min":
                     problems.append(f"{corner} reset port {port} has a min path at {clock} in the layout")
-                if found and any("clocked by" in line for line in found[0][:1]):
+                if found and "clocked by" in found[0][0]:
                     problems.append(f"{corner} reset port {port} starts a clocked path at {clock} in the layout")
             if found and not in_model:
                 problems.append(f"{corner} {port} {figure} at {clock}: a path in the layout, no arc in the Liberty")
@@ -471,9 +503,8 @@ def summary(rows):
         difference = model * factor - layout
         counts[kind] = counts.get(kind, 0) + 1
         bits.setdefault(kind, set()).add(port)
-        if abs(difference) > abs(worst.get((kind, corner), (0.0,))[0]):
+        if (kind, corner) not in worst or abs(difference) > abs(worst[(kind, corner)][0]):
             worst[(kind, corner)] = (difference, port, figure)
-        worst.setdefault((kind, corner), (difference, port, figure))
     lines = [f"{'kind':16} {'bits':>4} {'figures':>7} " + " ".join(f"{corner:>8}" for corner in corners)
              + "  worst at"]
     for kind in sorted(counts):

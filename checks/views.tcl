@@ -19,28 +19,35 @@ read_spef $::env(VIEWS_SPEF)
 set_propagated_clock [all_clocks]
 
 # Worst path of each port, clock and delay
-# An input is reported by the clock that captures it and an output by the clock that launches it. A port without a
-# path still gets its header, followed by the timer's own "No paths found."
-set report $::env(VIEWS_REPORT)
-close [open $report w]
+# An input is reported once for every clock, with a path group for each clock that captures, because a search from
+# one port costs a fifth of a second. An output is reported at each clock that launches, which costs next to nothing.
+# A query without a path gives the timer's own "No paths found."
 set clocks {}
 foreach clock [all_clocks] {
   lappend clocks [get_name $clock]
+  group_path -name at_[get_name $clock] -to $clock
 }
 set clocks [lsort $clocks]
+set report $::env(VIEWS_REPORT)
+set output [open $report w]
+puts $output "Clocks $clocks"
+close $output
+
 set start [clock milliseconds]
 foreach port [get_ports *] {
   set name [get_full_name $port]
   set direction [get_property $port direction]
-  if {$direction ni {input output}} {
+  if {$direction eq "input"} {
+    set queries [list * [list -from $port]]
+  } elseif {$direction eq "output"} {
+    set queries {}
+    foreach clock $clocks {
+      lappend queries $clock [list -from [get_clocks $clock] -to $port]
+    }
+  } else {
     continue
   }
-  foreach clock $clocks {
-    if {$direction eq "input"} {
-      set ends [list -from $port -to [get_clocks $clock]]
-    } else {
-      set ends [list -from [get_clocks $clock] -to $port]
-    }
+  foreach {clock ends} $queries {
     foreach delay {max min} {
       set output [open $report a]
       puts $output "Port $name $direction $delay $clock"
@@ -49,4 +56,4 @@ foreach port [get_ports *] {
     }
   }
 }
-puts "views: [llength $clocks] clocks, reported in [expr {([clock milliseconds] - $start) / 1000.0}] s"
+puts "views: [llength $clocks] clocks, ports reported in [expr {([clock milliseconds] - $start) / 1000.0}] s"
