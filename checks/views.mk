@@ -33,7 +33,7 @@ VIEWS_RESET_PORTS := rst_n fabric_rst_n
 
 # Layout timing
 # The functional constraints without their driving cell, as the views were written, and one OpenROAD session a corner,
-# about three and a half minutes each. The typical corner is not one of the flow's, so its Liberty list is named here.
+# two and a half to three minutes each. The typical corner is not one of the flow's, so its Liberty list is named here.
 VIEWS_TIMING_SDC = $(VIEWS_BUILD)/sdc/$(notdir $(FUNC_SDC))
 VIEWS_OPENROAD = $(MAKE) --no-print-directory -C $(VIEWS_BUILD) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(VIEWS_BUILD)/flow FLOW_HOME=$(FLOW_HOME) \

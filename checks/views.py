@@ -253,8 +253,8 @@ UNCOMPARED = {
     "clock": "clock sources, whose model holds tree, pulse width and period arcs and no data arc",
     "held": "held by case analysis in the functional mode, so the layout has no path and the model no arc",
     "reset": "bounded by a max delay that ignores clock latency, which the model writes as a setup arc at the clock "
-             "pin including the latency, so only which clocks have an arc is compared, and a max delay path that ends "
-             "at no register has no arc to compare with",
+             "pin including the latency, so only which clocks have an arc is compared, and the max delay path into the "
+             "test-mode bypass, which case analysis blocks, ends at no register and has no arc",
 }
 NO_CLOCK = "(none)"
 CLOCK_ARCS = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
