@@ -266,10 +266,9 @@ FIGURES = {
 }
 
 
-def path_clock(lines, direction):
-    """The clock that captures a path from an input or launches one to an output, else NO_CLOCK"""
+def path_clock(lines, side):
+    """The clock of a path's Startpoint or Endpoint, else NO_CLOCK"""
     head = " ".join(line.strip() for line in lines[:4])
-    side = "Endpoint" if direction == "input" else "Startpoint"
     match = re.search(side + r": \S+ \([^)]*clocked by (\S+?)\)", head)
     return match.group(1) if match else NO_CLOCK
 
@@ -311,7 +310,7 @@ def read_paths(path):
         for clock in clocks if given == "*" else [given]:
             found.setdefault((delay, clock), [])
         for lines_of_path in paths:
-            clock = path_clock(lines_of_path, direction)
+            clock = path_clock(lines_of_path, "Endpoint" if direction == "input" else "Startpoint")
             if clock == NO_CLOCK and given == "*":
                 found.setdefault((delay, clock), [])
             elif clock not in clocks or (given != "*" and clock != given):
@@ -466,7 +465,7 @@ def compare_timing(view, corner, report, kinds, derates, load, tolerance):
             if kind == "reset":
                 if found and delay == "min":
                     problems.append(f"{corner} reset port {port} has a min path at {clock} in the layout")
-                if found and "clocked by" in found[0][0]:
+                if found and path_clock(found[0], "Startpoint") != NO_CLOCK:
                     problems.append(f"{corner} reset port {port} starts a clocked path at {clock} in the layout")
             if found and not in_model:
                 problems.append(f"{corner} {port} {figure} at {clock}: a path in the layout, no arc in the Liberty")
