@@ -1007,20 +1007,21 @@ bench on the RTL, on the synthesized netlist and on the routed netlist, from
 several start states, measures line and branch coverage, and draws mutants
 of the RTL that the bench must catch.
 
-One drawn mutant cannot be caught by any test, and the mutation check proves
-it equivalent. It is the lost reset of the scheduler's ``ssb_open`` register.
-``ssb_open`` is a one-cycle pulse that only the SSB detector reads. Without
-its reset, a compute reset that reaches the logic while the pulse is high
-holds it high through the reset and in the first cycle after it, and the next
-edge clears it as before. The detector ignores it in that cycle, because the
-same reset has cleared the detector's ``running`` flag and the enable bit of
-``SSB_CONTROL``, and a window is requested only by ``ssb_open`` together with
-``running`` while the detector is enabled. The pulse also loads the
-detector's pending index with ``ssb_index``, which is 0 after the reset, and
-every later pulse loads that index again before a window can open from it. So
-no pin differs in any cycle. The ``resets`` run drives compute resets at four
-phases around the pulse, and with the mutant in place the pins matched the
-design's in every cycle.
+One drawn mutant cannot be caught by any test. It is the lost reset of the
+scheduler's ``ssb_open`` register, which then takes its next value from the
+apply logic at every edge, reset edges included. ``ssb_open`` is a one-cycle
+pulse that only the SSB detector reads. In the design a reset edge clears it.
+In the mutant, the first edge of a compute reset that meets the apply of a
+command with its SSB bit set raises it for one cycle, and the next edge clears
+it, because that first edge has already put the scheduler back to idle. The
+detector ignores this pulse, because the same edge has cleared its
+``running`` flag, and a window is requested only by ``ssb_open`` together
+with ``running``. The pulse also loads the detector's pending index with
+``ssb_index``, which the same edge has cleared to 0, but every pulse that
+requests a window loads the index again in its own edge, so no window opens
+from that value. So no pin differs in any cycle. The ``resets`` run drives
+compute resets at four phases around the pulse, and every bench run passes
+with the mutant in place.
 
 Two further draws of the mutation check (``--seed 1`` and ``--seed 2``) were
 run after release 1.0. They left eight mutants alive on the bench of that
@@ -1159,9 +1160,24 @@ proves neither, because its proofs work on the mutated module alone:
 
 With these tests the six-lane draw catches 29 of 30 mutants over all modules
 and 19 of 20 in control. The eight-lane draw catches 29 of 30 and 18 of 20,
-before and after them. Its survivors are the two scheduler mutants above and
-the lost reset of ``ssb_open``, whose proof gave no answer in these runs, so
-it counted as a survivor where release 1.4's run had proved it.
+before and after them. Its survivors are the two scheduler mutants of release
+1.1 (a below term of the returning compare forced to 0, and ``~sweep_q``
+forced to 1) and the lost reset of ``ssb_open``.
+
+No pin can show the lost reset of ``ssb_open``, for the reason given at the
+start of this section, but the mutation check no longer proves it. The check
+reports it as ``survivor 5 (all)`` and lists it as survived. Both of its
+proofs stop at their limits of CPU time without an answer. The first, an
+induction to a depth of two frames after bounded checks of eight, is stopped
+at 20 s before it prints a result. The second, a reachability proof, has
+reached frame 8 to 10 within its first 3 to 5 s and is stopped at 17 s. The
+records of releases 1.0 to 1.4 count this mutant as proved, but neither the
+RTL nor the draw explains the change. The scheduler and the SSB detector are
+as in release 1.4, and release 1.4's own commit, run again with the same
+version of the sign-off command, draws the same mutants and leaves the same
+three survivors with the same outcome. The proofs also end the same way on a
+single core and on an otherwise idle machine. So the mutant stays listed as a
+survivor with this outcome and no test, because a test cannot catch it.
 
 The bench never checked the ``clk`` side of the test-mode reset bypass, at
 either lane count. Its test-mode trials looked at ``ctl_in_ready``, which

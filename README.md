@@ -163,8 +163,10 @@ same build against the release bars.
   rewrites before a forwarded period reads it, and the mul_b stage's clock
   gate held open (specification, Verification). The other three of release
   2.0's five are caught by new tests. On `larches_bfe` the lost reset of
-  `ssb_open` is a survivor that the mutation check no longer proves
-  equivalent, beside the two scheduler mutants.
+  `ssb_open` survives beside the two scheduler mutants. No pin can show it,
+  and the mutation check's proofs of it stop at their CPU-time limits
+  without an answer, on release 1.4's commit as well (specification,
+  Verification).
 - The SRAM views are typical-only, so the memories' corner timing rests on
   the measured derates, and their power and the IR drop are estimates. The
   DRC deck judges only some of the die's windows, and ASAP7 has no LVS deck
