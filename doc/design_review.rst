@@ -271,7 +271,9 @@ it stood, and then fixed at its cause.
        mutation check now proves it equivalent. The specification
        (Verification) gives the reason. The design was not changed.
      - Bench run ``test=resets`` passes; mutants 30 of 30 caught, 20 of 20 in
-       control, 3 proved equivalent (r06).
+       control, 3 proved equivalent (r06). On release 3.0 and 3.1, and on a
+       rerun of release 1.4's draw, the proofs of this mutant stop at their
+       time limits, so it counts as a survivor (specification, Verification).
 
 Release 1.1 review
 ==================
