@@ -273,4 +273,34 @@ runs of the six-lane derivative ``larches_bfe6`` are marked (6). From r20 on,
      - 0
      - 6,468 / 5,614 (6)
      - :doc:`r25_release`
+   * - r26
+     - 5f78aed
+     - hand-off views of larches_bfe6's release layout: cause of the early ``ctl_out_valid`` arc, joined gate inputs timed together by the router's timer
+     - +30.8 (6)
+     - 0
+     - not timed
+     - 0
+     - 0
+     - 5,614 (6)
+     - :doc:`r26_handoff_early_arc`
+   * - r27
+     - 2ecb972
+     - hold buffers of larches_bfe6 by class and cause; joined inputs timed one by one in the flow, both levels rebuilt
+     - +31.2 / +30.8 (6)
+     - 0
+     - +5.6 / +4.9 (6) (FF)
+     - 0
+     - 0
+     - 6,453 / 5,602 (6)
+     - :doc:`r27_hold_buffers`
+   * - r28
+     - c9c12a9
+     - release 3.1: both levels from an empty build, SIGNOFF PASS and the revision trials, ``make signoff`` exit 0
+     - +31.2 / +30.8 (6)
+     - 0
+     - +5.6 / +4.9 (6) (FF)
+     - 0
+     - 0
+     - 6,453 / 5,602 (6)
+     - :doc:`r28_release`
 

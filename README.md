@@ -31,7 +31,11 @@ the block in [doc/integration.rst](doc/integration.rst).
 
 ![routed layout of larches_bfe](runs/final.png)
 
-Release 3.0 lays `larches_bfe` out again on every layer from the current RTL,
+Release 3.1 lays both macros out again with release 3.0's RTL and `ID`, with
+joined gate inputs timed in every layout step as sign-off times them, which
+makes the hand-off models agree with the layout at every port
+(specification, Release 3.1). Release 3.0 laid `larches_bfe` out again on
+every layer from the current RTL,
 `SATURATION` included, in release 1.4's outline and with its pins and macro
 places. Its `ID` register reads revision 2 from eight tie cells, each with a
 twin of the other value beside it, so that a later release can raise the
@@ -58,69 +62,69 @@ its first full pass (r17). Its own settings are in `flow/larches_bfe6.mk`.
 
 ### larches_bfe
 
-Release 3.0, measured in its release run (r25): `make signoff` in a clean
+Release 3.1, measured in its release run (r28): `make signoff` in a clean
 clone with an empty build, then `signoff run --release`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +28.0 ps, TNS 0 | r25 |
-| Hold at SS / FF | 8 ps uncertainty | +23.9 / +9.0 ps (release 1.4: +21.5 / +2.7 ps) | r25 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +7.27 ns | r25 |
-| Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r25 |
-| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r25 |
-| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r25 |
-| Function at the pins | release 1.4's, apart from `ID` | eight-lane RTL at revision 1 proved equivalent to release 1.4's RTL; the planted revision-2 run names bits 8 and 9 | r25 |
-| Revision | `ID` bits 15:8 read 2, each bit from its own tie cell with a twin beside it | 0x4C420208; 16 tie cells kept, twins 0.86 um or less from their cells | r25 |
-| Cells | about 48,000 (ceiling 96,000) | 38,526 synthesized, 42,159 placed with 948 spares | r25 |
-| Outline, pins, macros | release 1.4's | die 196.128 x 123.120 um and the 10 macros as in release 1.4, 211 pins as in release 1.3 and 1.4 | r25 |
-| Spare cells | 1 to 3% of the placed cells | 948 in 95 clusters, 2.25% | r25 |
-| Spare reach | 25 um to each logic kind, 40 um to a flop | 20.6 um (INVx4), 19.1 um; after the per-lane trial of R22, 20.5 um and 31.3 um from the lane array | r25 |
-| Full scan | every functional flop on a chain | 7,931 flops on 16 chains, each shifted in the simulation | r25 |
-| Hold buffers | at most 1,876 (half of release 1.1) | 775 | r25 |
-| SLVT share | at most 25% of cells | 1.9% | r25 |
-| Clock insertion and skew | 350 ps, 80 ps | 263.8 ps, 31.1 ps | r25 |
-| Broadcast fanout | at most 16 loads | 15 | r25 |
-| Lane stage slack spread | at most 150 ps | 50.3 ps | r25 |
-| Static IR drop | 3% per rail | 1.24% | r25 |
-| Die area | at most 24,150 um2 | 24,147 um2, 55.6% after routing | r25 |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r25 |
-| Power on the workload | standard cells at most release 1.4's 12.791 mW | 44.12 mW, 12.488 mW of it in standard cells: `SATURATION` 0.011 mW, the 948 unused spares 0.001 mW | r25 |
-| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r25 |
-| Mutants caught | at least 85%, and 70% in control | 29 of 30, and 18 of 20 in control | r25 |
-| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.80, setup 2.65, hold 1.90) | r25 |
-| Hand-off views | agree with each other and the layout within 3 ps; pins and size release 1.3's | missed: `ctl_out_valid`'s early arc 13.6 ps below the layout at SS (pending); every other arc within 1 ps, pins and size as in release 1.3 | r25 |
-| Rebuild from an empty build | none | `make signoff` of both levels 158.5 minutes, sharing 15 cores with the `--release` runs and CI | r25 |
+| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +31.2 ps, TNS 0 | r28 |
+| Hold at SS / FF | 8 ps uncertainty | +21.9 / +5.6 ps (release 1.4: +21.5 / +2.7 ps) | r28 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +7.27 ns | r28 |
+| Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r28 |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r28 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r28 |
+| Function at the pins | release 1.4's, apart from `ID` | eight-lane RTL at revision 1 proved equivalent to release 1.4's RTL; the planted revision-2 run names bits 8 and 9 | r28 |
+| Revision | `ID` bits 15:8 read 2, each bit from its own tie cell with a twin beside it | 0x4C420208; 16 tie cells kept; the trial's bit 0 twin 0.38 um from its cell | r28 |
+| Cells | about 48,000 (ceiling 96,000) | 38,526 synthesized, 42,121 placed with 948 spares | r28 |
+| Outline, pins, macros | release 1.4's | die 196.128 x 123.120 um and the 10 macros as in release 1.4, 211 pins as in release 1.3 and 1.4 | r28 |
+| Spare cells | 1 to 3% of the placed cells | 948 in 95 clusters, 2.25% | r28 |
+| Spare reach | 25 um to each logic kind, 40 um to a flop | 20.6 um (INVx4), 19.3 um; after the per-lane trial of R22, 20.5 um and 27.9 um from the lane array | r28 |
+| Full scan | every functional flop on a chain | 7,931 flops on 16 chains, each shifted in the simulation | r28 |
+| Hold buffers | at most 1,876 (half of release 1.1) | 716 (release 3.0: 775) | r28 |
+| SLVT share | at most 25% of cells | 1.9% | r28 |
+| Clock insertion and skew | 350 ps, 80 ps | 283.1 ps, 39.7 ps | r28 |
+| Broadcast fanout | at most 16 loads | 15 | r28 |
+| Lane stage slack spread | at most 150 ps | 57.8 ps | r28 |
+| Static IR drop | 3% per rail | 1.24% | r28 |
+| Die area | at most 24,150 um2 | 24,147 um2, 55.5% after routing | r28 |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r28 |
+| Power on the workload | standard cells at most release 1.4's 12.791 mW | 43.98 mW, 12.343 mW of it in standard cells: `SATURATION` 0.011 mW, the 948 unused spares 0.001 mW | r28 |
+| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r28 |
+| Mutants caught | at least 85%, and 70% in control | 29 of 30, and 18 of 20 in control | r28 |
+| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.80, setup 2.65, hold 1.90) | r28 |
+| Hand-off views | agree with each other and the layout within 3 ps; pins and size release 1.3's | 1,218 figures at all 203 timed ports within 3 ps at SS, FF and TT; pins and size as in release 1.3 (release 3.0 missed `ctl_out_valid`'s early arc by 13.6 ps, r26) | r28 |
+| Rebuild from an empty build | none | `make signoff` of both levels 149.5 minutes on 15 cores, exit 0 | r28 |
 
 ### larches_bfe6
 
-Release 3.0, measured in its release run (r25).
+Release 3.1, measured in its release run (r28).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, setup | 904.224 ps, SRAMs with the derivative's corner derates | +30.8 ps, TNS 0 | r25 |
-| Hold at SS / FF | 8 ps uncertainty | +24.5 / +7.2 ps | r25 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +7.12 ns | r25 |
-| Lanes and slots | 6 streams in, 6 beams out | 6 slots in every 9 cycles; tx at phases 7, 8, 0 to 3 | r25 |
-| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r25 |
-| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r25 |
-| Revision | `ID` bits 15:8 read 2 | 0x4C420206; the revision 3 trial signed off | r25 |
-| Cells | about 31,500 logic cells (ceiling 64,000) | 32,714 synthesized, 36,821 placed with 806 spares | r25 |
-| Outline | frozen at the first full pass | 177.984 x 110.160 um, 19,606.7 um2, the die-area goal | r25 |
-| Spare cells | 1 to 3% of the placed cells | 806 in 82 clusters, 2.19% | r25 |
-| Spare reach | 25 um to each logic kind, 40 um to a flop | 21.7 um (OAI21x1), 21.4 um; after the per-lane trial of R22, 18.9 um and 31.3 um from the lane array | r25 |
-| Full scan | every functional flop on a chain | 16 chains, each shifted in the simulation | r25 |
-| Hold buffers | at most 1,876 | 1,462 | r25 |
-| SLVT share | at most 25% of cells | 1.7% | r25 |
-| Clock insertion and skew | 350 ps, 80 ps | 272.3 ps, 45.6 ps (release 2.0: 257.8 ps, 66.5 ps; cause and fix in r21) | r25 |
-| Broadcast fanout | at most 16 loads | 15 | r25 |
-| Lane stage slack spread | at most 150 ps | 90.0 ps | r25 |
-| Static IR drop | 3% per rail | 1.35% | r25 |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r25 |
-| Power on the workload | reported | 62.87 mW at TT, 8.820 mW of it in standard cells (`SATURATION` 0.008 mW); the split codebook doubles the SRAMs' share (finding R18) | r25 |
-| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r25 |
-| Mutants caught | at least 85%, and 70% in control | 29 of 30, and 19 of 20 in control | r25 |
-| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.80, setup 2.65, hold 1.90) | r25 |
-| Hand-off views | agree with each other and the layout within 3 ps, named larches_bfe6 | missed: `ctl_out_valid`'s early arc 15.0 ps below the layout at SS (pending); every other arc within 1 ps | r25 |
+| Compute clock at SS, setup | 904.224 ps, SRAMs with the derivative's corner derates | +30.8 ps, TNS 0 | r28 |
+| Hold at SS / FF | 8 ps uncertainty | +22.9 / +4.9 ps | r28 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +7.19 ns | r28 |
+| Lanes and slots | 6 streams in, 6 beams out | 6 slots in every 9 cycles; tx at phases 7, 8, 0 to 3 | r28 |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r28 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r28 |
+| Revision | `ID` bits 15:8 read 2 | 0x4C420206; the revision 3 trial signed off | r28 |
+| Cells | about 31,500 logic cells (ceiling 64,000) | 32,714 synthesized, 36,696 placed with 806 spares | r28 |
+| Outline | frozen at the first full pass | 177.984 x 110.160 um, 19,606.7 um2, the die-area goal | r28 |
+| Spare cells | 1 to 3% of the placed cells | 806 in 82 clusters, 2.20% | r28 |
+| Spare reach | 25 um to each logic kind, 40 um to a flop | 21.5 um (OAI21x1), 21.2 um; after the per-lane trial of R22, 19.0 um and 31.5 um from the lane array | r28 |
+| Full scan | every functional flop on a chain | 16 chains, each shifted in the simulation | r28 |
+| Hold buffers | at most 1,876 | 1,351 (release 3.0: 1,462; by class and cause in r27) | r28 |
+| SLVT share | at most 25% of cells | 1.7% | r28 |
+| Clock insertion and skew | 350 ps, 80 ps | 277.7 ps, 49.5 ps (release 2.0: 257.8 ps, 66.5 ps; cause and fix in r21) | r28 |
+| Broadcast fanout | at most 16 loads | 15 | r28 |
+| Lane stage slack spread | at most 150 ps | 101.4 ps | r28 |
+| Static IR drop | 3% per rail | 1.35% | r28 |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r28 |
+| Power on the workload | reported | 62.85 mW at TT, 8.793 mW of it in standard cells (`SATURATION` 0.008 mW); the split codebook doubles the SRAMs' share (finding R18) | r28 |
+| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r28 |
+| Mutants caught | at least 85%, and 70% in control | 29 of 30, and 19 of 20 in control | r28 |
+| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.80, setup 2.65, hold 1.90) | r28 |
+| Hand-off views | agree with each other and the layout within 3 ps, named larches_bfe6 | 1,218 figures at all 203 timed ports within 3 ps at SS, FF and TT (release 3.0 missed `ctl_out_valid`'s early arc by 15.0 ps, r26) | r28 |
 
 The mutants that survive, and why no test catches them, are in the
 specification (Verification). Run records are in [runs/](runs/README.rst),
@@ -144,15 +148,10 @@ same build against the release bars.
 | 1.4 | 181f60d | `make signoff` (or `make metal` for the layout alone) | base layout on release 1.3's digest, SIGNOFF PASS (29 checks), the final DEF of r14 byte for byte | r15, r19 | status bit 13 `SATURATION`, made from 48 spares in metal and vias on release 1.3's base layers |
 | 2.0 | b532557 | `make signoff`; for the derivative alone, `make TOP=larches_bfe6 eco` and `signoff run signoff/larches_bfe6.toml` | SIGNOFF PASS for `larches_bfe` (29 checks) and `larches_bfe6` (28 checks), both final DEFs of r18 byte for byte, 45.0 minutes on 15 cores; the derivative alone, without a lock folder beside the clone, SIGNOFF PASS with r19's figures (r24) | r19, r24 | the six-lane derivative `larches_bfe6` beside `larches_bfe` release 1.4, which is unchanged |
 | 3.0 | a3a60d0 | `make signoff` | SIGNOFF PASS for `larches_bfe` and `larches_bfe6` and for both revision trials, both final layouts on the digests in `digests/` | r25 | `larches_bfe` laid out on every layer from the current RTL in release 1.4's outline, pins and macro places; revision field in `ID`; lane spare lattice; both macros by the same scripts |
+| 3.1 | c9c12a9 | `make signoff` | SIGNOFF PASS for `larches_bfe` and `larches_bfe6` (28 checks each) and both revision trials (29), every own check and planted fault passing, exit 0 after 149.5 minutes; both final layouts on the digests in `digests/` | r28 | hand-off models whose early arcs agree with the layout at every port; joined gate inputs timed as sign-off does in every layout step, 716 and 1,351 hold buffers |
 
 ## What stays open
 
-- The hand-off models' early clock-to-output arc of `ctl_out_valid` lies
-  13.6 ps below the layout's at SS on `larches_bfe` (15.0 ps on
-  `larches_bfe6`), against the view check's 3 ps, so `make check-views`
-  fails at both levels. Every other arc and port agrees within 1 ps. The
-  model is the earlier, so a top's hold check at that port is pessimistic.
-  The cause is not found (r23), and the row stands in `signoff/pending`.
 - `larches_bfe6` draws more power on the workload than `larches_bfe`,
   because the typical views give each half of a split codebook bank the
   energy per access of a whole fakeram_256x128 (finding R18 of
@@ -167,6 +166,11 @@ same build against the release bars.
   and the mutation check's proofs of it stop at their CPU-time limits
   without an answer, on release 1.4's commit as well (specification,
   Verification).
+- `ID` reads revision 2 on release 3.0 and 3.1 alike, because the
+  function and the locked responses stay; the releases differ in masks and
+  timing alone (interface, Identification).
+- CI's time after its parts were put side by side was measured only with the
+  machine busy (984 s, r28); alone it took 1,065 s in one chain before.
 - The SRAM views are typical-only, so the memories' corner timing rests on
   the measured derates, and their power and the IR drop are estimates. The
   DRC deck judges only some of the die's windows, and ASAP7 has no LVS deck
