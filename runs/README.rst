@@ -295,7 +295,7 @@ runs of the six-lane derivative ``larches_bfe6`` are marked (6). From r20 on,
      - :doc:`r27_hold_buffers`
    * - r28
      - c9c12a9
-     - release 3.1: both levels from an empty build, SIGNOFF PASS and the revision trials, ``make signoff`` exit 0
+     - release 3.1: both levels from an empty build, SIGNOFF PASS and the revision trials, ``make signoff`` exit 0; ``--release`` PASS on both
      - +31.2 / +30.8 (6)
      - 0
      - +5.6 / +4.9 (6) (FF)

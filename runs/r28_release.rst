@@ -24,6 +24,9 @@ configuration in the same build.
    layout_digest: PASS 76569 components ... as in release 3.1, run r28
    SIGNOFF PASS larches_bfe6_trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    exit 0 after 8972 s
+   --release:
+   SIGNOFF PASS larches_bfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS larches_bfe6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Both macros and both revision trials gave SIGNOFF PASS, every own check and
 report passed, and every planted fault was caught at both levels, the new
@@ -89,9 +92,10 @@ while this machine also ran a whole sign-off (parts 652, 799 and 981 s). It
 was not measured alone after the change, for want of an idle window before
 the release; the landing's CI gives that time.
 
-Not run
-=======
+Release runs
+============
 
-The ``--release`` runs were started after ``make signoff``. The run of
-``larches_bfe`` had passed its slack, electrical and corner checks when this
-record was written, and neither run had ended.
+.. code-block:: text
+
+   signoff run signoff/larches_bfe.toml --release: SIGNOFF PASS larches_bfe: 29 passed; record 18 of 18; 992 s
+   signoff run signoff/larches_bfe6.toml --release: SIGNOFF PASS larches_bfe6: 29 passed; record 18 of 18; 740 s

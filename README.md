@@ -148,7 +148,7 @@ same build against the release bars.
 | 1.4 | 181f60d | `make signoff` (or `make metal` for the layout alone) | base layout on release 1.3's digest, SIGNOFF PASS (29 checks), the final DEF of r14 byte for byte | r15, r19 | status bit 13 `SATURATION`, made from 48 spares in metal and vias on release 1.3's base layers |
 | 2.0 | b532557 | `make signoff`; for the derivative alone, `make TOP=larches_bfe6 eco` and `signoff run signoff/larches_bfe6.toml` | SIGNOFF PASS for `larches_bfe` (29 checks) and `larches_bfe6` (28 checks), both final DEFs of r18 byte for byte, 45.0 minutes on 15 cores; the derivative alone, without a lock folder beside the clone, SIGNOFF PASS with r19's figures (r24) | r19, r24 | the six-lane derivative `larches_bfe6` beside `larches_bfe` release 1.4, which is unchanged |
 | 3.0 | a3a60d0 | `make signoff` | SIGNOFF PASS for `larches_bfe` and `larches_bfe6` and for both revision trials, both final layouts on the digests in `digests/` | r25 | `larches_bfe` laid out on every layer from the current RTL in release 1.4's outline, pins and macro places; revision field in `ID`; lane spare lattice; both macros by the same scripts |
-| 3.1 | c9c12a9 | `make signoff` | SIGNOFF PASS for `larches_bfe` and `larches_bfe6` (28 checks each) and both revision trials (29), every own check and planted fault passing, exit 0 after 149.5 minutes; both final layouts on the digests in `digests/` | r28 | hand-off models whose early arcs agree with the layout at every port; joined gate inputs timed as sign-off does in every layout step, 716 and 1,351 hold buffers |
+| 3.1 | c9c12a9 | `make signoff` | SIGNOFF PASS for `larches_bfe` and `larches_bfe6` (28 checks each) and both revision trials (29), every own check and planted fault passing, exit 0 after 149.5 minutes; `--release` PASS on both (29 checks, record 18 of 18); both final layouts on the digests in `digests/` | r28 | hand-off models whose early arcs agree with the layout at every port; joined gate inputs timed as sign-off does in every layout step, 716 and 1,351 hold buffers |
 
 ## What stays open
 
