@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 48,000 cells; this is a ceiling at twice that
-cells = 96000
+# planned size, about 48,000 cells; sign-off allows 1.5 times it
+cells = 48000
 
 [limits]
 ir_drop_pct = 3

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 32,000 cells (the eight-lane synthesis less two lanes); this is a ceiling at twice that
-cells = 64000
+# planned size, about 31,500 cells (the eight-lane synthesis less two lanes); sign-off allows 1.5 times it
+cells = 31500
 
 [limits]
 ir_drop_pct = 3
