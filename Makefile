@@ -42,7 +42,8 @@ endif
 
 # Release 1.4
 # release_1_4/rtl holds release 1.4's copy of each RTL file changed since, and the list leaves out the files added
-# since. The eight-lane RTL with its revision at 1 is held equivalent to it.
+# since. The scheduler and the timebase are taken as they are now on both sides, since their repairs in release 3.2
+# change what they do. The eight-lane RTL with its revision at 1 is held equivalent to the rest of release 1.4.
 RELEASE_1_4_ADDED := rtl/bfe_revision.sv
 RELEASE_1_4_SOURCES := $(wildcard release_1_4/rtl/*.sv)
 RELEASE_1_4_RTL_FILES := $(foreach file,$(filter-out $(RELEASE_1_4_ADDED),$(RTL_FILES)),$(or $(filter release_1_4/$(file),$(RELEASE_1_4_SOURCES)),$(file)))

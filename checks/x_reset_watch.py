@@ -8,7 +8,7 @@ import sys
 PORTS = ["ctl_in_ready", "ctl_out_valid", "ctl_out_last", "donor_tx_valid", "access_tx_valid"]
 REGISTERS = [
     "u_timebase.count_q", "u_timebase.locked_q", "u_timebase.period_q", "u_timebase.length_q",
-    "u_timebase.symbol_q", "u_timebase.half_count_q", "u_timebase.parity_q", "u_timebase.new_frame_q",
+    "u_timebase.symbol_q", "u_timebase.divide_steps_q", "u_timebase.parity_q", "u_timebase.new_frame_q",
     "u_sequencer.period_valid_q", "u_sequencer.send_count_q", "u_sequencer.send_donor_q",
     "u_sequencer.send_access_q", "u_tx_port.tx_donor_valid_q", "u_tx_port.tx_access_valid_q",
 ]

@@ -3,8 +3,8 @@
 // queue: a head whose time is at or before the current symbol is dropped, one every
 // two cycles, so at the boundary the head is due or lies in the future. At each
 // `evaluate` we compare the head with the coming boundary, apply it and pop it when
-// it is due, or drop it when it is late. The queue port serves reads first, and a
-// push is written only while no head is being examined.
+// it is due, or drop it when it is late, and then examine the next one. The queue port
+// serves reads first, and a push is written only while no head is being examined.
 module bfe_scheduler (
   input  logic        clk,
   input  logic        reset,
@@ -35,7 +35,10 @@ module bfe_scheduler (
 );
 
   // The state must settle within 7 cycles of `evaluate`, and it is written one
-  // cycle after the apply decision, so the last cycle that may apply is 6.
+  // cycle after the apply decision, so the last cycle that may apply is 6. At a
+  // boundary that the timebase did not expect the strobe's own period is muted, and a
+  // command due there applies whenever the examination reaches it, from the first
+  // period that samples the state after it.
   localparam logic [2:0] LAST_APPLY_AGE = 3'd6;
 
   typedef enum logic [1:0] {
@@ -59,7 +62,7 @@ module bfe_scheduler (
 
   logic [10:0] boundary_symbol_q;
   logic        boundary_parity_q;
-  logic        boundary_head_only_q;
+  logic        boundary_restart_q;
   logic [2:0]  boundary_age_q;
   logic        decision_apply_q;
   logic        decision_late_q;
@@ -155,14 +158,14 @@ module bfe_scheduler (
   assign head_on_time = read_returning_q ? returning_on_time : stored_on_time;
   assign head_late = read_returning_q ? returning_late : stored_late;
 
-  // Only the head command is considered at a boundary that the timebase did not
-  // expect. A sweep starts on a head that has not been compared with the current
-  // symbol, while no boundary is being examined.
+  // A sweep starts on a head that has not been compared with the current symbol,
+  // while no boundary is being examined.
   assign take_evaluate = evaluate & locked;
   assign take_sweep = (phase_q == IDLE) & locked & head_ready & ~head_checked_q & ~take_evaluate;
 
   // pops
-  assign apply = (phase_q == ACT) & ~sweep_q & decision_apply_q & (boundary_age_q <= LAST_APPLY_AGE);
+  assign apply = (phase_q == ACT) & ~sweep_q & decision_apply_q
+                 & ((boundary_age_q <= LAST_APPLY_AGE) | boundary_restart_q);
   assign drop = (phase_q == ACT) & decision_late_q;
   assign pop = apply | drop;
 
@@ -251,7 +254,7 @@ module bfe_scheduler (
           end
         end
         ACT: begin
-          if (drop & (sweep_q | ~boundary_head_only_q)) begin
+          if (drop) begin
             phase_q <= EXAMINE;
           end else begin
             phase_q <= IDLE;
@@ -274,7 +277,7 @@ module bfe_scheduler (
     if (take_evaluate) begin
       boundary_symbol_q <= next_symbol;
       boundary_parity_q <= next_parity;
-      boundary_head_only_q <= unexpected;
+      boundary_restart_q <= unexpected;
     end
   end
 

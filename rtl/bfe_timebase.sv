@@ -78,12 +78,11 @@ module bfe_timebase #(
   logic [10:0] period_q;
   logic [10:0] length_q;
   logic [10:0] symbol_q;
-  logic [6:0]  half_count_q;
   logic        parity_q;
   logic        last_period;
   logic        last_symbol;
   logic [10:0] following_symbol;
-  logic [6:0]  following_half;
+  logic        following_long;
   logic        restart_parity;
   logic [10:0] boundary_symbol_q;
   logic        boundary_wrap_q;
@@ -93,32 +92,72 @@ module bfe_timebase #(
   assign following_symbol = last_symbol ? 11'd0 : symbol_q + 11'd1;
   assign restart_parity = first_strobe ? 1'b0 : ~parity_q;
 
-  // A symbol is long when its count within the half subframe is zero, and the count
-  // restarts with every frame.
-  assign following_half = (boundary_wrap_q || (8'(half_count_q) + 8'd1 >= 8'(half_subframe_syms))) ? 7'd0
-                                                                                             : half_count_q + 7'd1;
+  // Long symbols
+  // The coming symbol is long when its index is a multiple of HALF_SUBFRAME_SYMS. The
+  // remainder is found by restoring division, two quotient bits a cycle, between the
+  // boundary's evaluation and the boundary: the evaluation loads the coming symbol's
+  // index and HALF_SUBFRAME_SYMS, six steps follow, and the boundary, eight cycles after
+  // the evaluation, takes the result. A strobe that was not expected makes symbol 0,
+  // which is long, without it.
+  logic [11:0] divide_dividend_q;
+  logic [6:0]  divide_divisor_q;
+  logic [7:0]  divide_remainder_q;
+  logic [2:0]  divide_steps_q;
+  logic [7:0]  divide_first;
+  logic [7:0]  divide_second;
+
+  function automatic logic [7:0] divide_step(input logic [7:0] remainder, input logic dividend_bit,
+                                             input logic [6:0] divisor);
+    logic [8:0] shifted;
+    shifted = {remainder, dividend_bit};
+    return (shifted >= {2'b00, divisor}) ? 8'(shifted - {2'b00, divisor}) : shifted[7:0];
+  endfunction
+
+  assign divide_first = divide_step(divide_remainder_q, divide_dividend_q[11], divide_divisor_q);
+  assign divide_second = divide_step(divide_first, divide_dividend_q[10], divide_divisor_q);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      divide_steps_q <= '0;
+      divide_remainder_q <= '0;
+    end else if (evaluate) begin
+      divide_steps_q <= 3'd6;
+      divide_remainder_q <= '0;
+    end else if (divide_steps_q != 3'd0) begin
+      divide_steps_q <= divide_steps_q - 3'd1;
+      divide_remainder_q <= divide_second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (evaluate) begin
+      divide_dividend_q <= {1'b0, next_symbol};
+      divide_divisor_q <= half_subframe_syms;
+    end else if (divide_steps_q != 3'd0) begin
+      divide_dividend_q <= {divide_dividend_q[9:0], 2'b00};
+    end
+  end
+
+  assign following_long = (divide_remainder_q == 8'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       period_q <= '0;
       length_q <= '0;
       symbol_q <= '0;
-      half_count_q <= '0;
       parity_q <= 1'b0;
       new_frame_q <= 1'b0;
     end else if (mute) begin
       period_q <= '0;
       length_q <= sym_long_periods;
       symbol_q <= '0;
-      half_count_q <= '0;
       parity_q <= restart_parity;
       new_frame_q <= 1'b0;
     end else if (period_end && locked_q) begin
       if (last_period) begin
         period_q <= '0;
-        length_q <= (following_half == 7'd0) ? sym_long_periods : sym_periods;
+        length_q <= following_long ? sym_long_periods : sym_periods;
         symbol_q <= boundary_symbol_q;
-        half_count_q <= following_half;
         parity_q <= parity_q ^ boundary_wrap_q;
         new_frame_q <= boundary_wrap_q;
       end else begin
