@@ -328,10 +328,10 @@ Estimates
 
 The SRAM macros have typical-corner views only. Their timing at SS and FF
 takes the kit's own corner ratios, measured on the block's cells, slews and
-loads, with 10% on top: the read data is timed 382 ps after the clock at SS
+loads, with 10% on top: the read data is timed 393 ps after the clock at SS
 and 98 ps at FF, against 218 ps typical, and setup and hold move up in the
 same way (specification, Memory timing at the corners). Every path through the
-macros meets these at both corners (r10), but the real macros' corner
+macros meets these at both corners in the release run, but the real macros' corner
 behaviour is unknown, so the SRAM paths' slack remains an estimate. Their
 power is what the typical view states, so the block's power and the IR drop
 are estimates too.

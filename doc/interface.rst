@@ -229,6 +229,9 @@ Request header
      -
      - status word
 
+Data bits outside the listed field are ignored (bits 31:4 of ``SHIFT_WRITE``,
+31:28 of ``COMMAND_PUSH``).
+
 Response header
 ---------------
 
@@ -460,14 +463,47 @@ the frame's first slot 0 is on the rx pins, which is the cycle of an expected
 later returns the new parity. A strobe that restarts the frame changes the
 parity one cycle later than that, so a read captured in the cycle after such a
 strobe still returns the old parity. A status word read in the cycles before
-the parity changes can show the new state with the old parity.
+the parity changes can show the new state with the old parity. After a strobe
+that restarts the frame, the state changes when the scheduler reaches the
+command due at symbol 0 (:doc:`spec`, Scheduler).
 
-The capture cycle follows from the pins. Counting ``clk`` cycles by their
-rising edges, let cycle ``N`` be the one whose rising edge is the first after
-the rising ``fabric_clk`` edge that takes the read's last word. A
-``STATUS_READ`` that finds the decoder idle is captured in cycle ``N + 6``,
-or in ``N + 7`` where that ``fabric_clk`` edge falls so close to the ``clk``
-edge that the synchronizer takes it one edge later. A read that waits behind
+A status word returns the other bits from these cycles on, counted from the
+cause at the pins (cycle ``P``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Cause in cycle ``P``
+     - Returned from
+   * - ``LOCKED``
+     - the first ``frame_strobe``
+     - ``P + 1``
+   * - ``STROBE_ERROR``
+     - a strobe that was not expected
+     - ``P + 3``
+   * - ``DONOR_PATTERN_ERROR``, ``ACCESS_PATTERN_ERROR``
+     - a beat at a phase at or above ``LANES``, or a missing beat
+     - ``P + 3``
+   * - ``COMMAND_LATE``
+     - slot 0 of a symbol's last period, whose boundary finds a late head
+     - ``P + 5``, and two cycles later for each late command ahead of it
+   * - ``COMMAND_LATE``
+     - a late command reaches the head, or its symbol begins
+     - within seven cycles (the sweep)
+   * - ``SSB_WINDOW_OPEN``
+     - slot 0 of the window's first period, or of the first period after it
+     - ``P + 2``, rising or falling
+   * - ``SSB_WINDOW_OVERLAP``
+     - slot 0 of the first period that takes an ignored window command's state
+     - ``P + 3``
+
+The capture cycle follows from the pins. A ``clk`` cycle begins with its
+rising edge, and let cycle ``N`` be the one that begins with the first rising
+``clk`` edge after the rising ``fabric_clk`` edge that takes the read's last
+word. A ``STATUS_READ`` that finds the decoder idle returns the status word of
+cycle ``N + 5``, or of ``N + 6`` where that ``fabric_clk`` edge falls so close
+to the ``clk`` edge that the synchronizer takes it one edge later. A read that waits behind
 another read is captured five cycles after it (:doc:`spec`, Request timing).
 At the nominal rates ``fabric_clk`` is exactly ``clk`` divided by 4.5, so
 every second ``fabric_clk`` edge falls at the same point of a ``clk`` cycle,
@@ -503,7 +539,9 @@ Where requests meet
    * - SSB window command while a window is open
      - ignored, ``SSB_WINDOW_OVERLAP`` set; the open window runs on
    * - write to a length register mid-symbol
-     - acts from the next symbol boundary
+     - ``FRAME_SYMS`` and ``HALF_SUBFRAME_SYMS`` act from the next boundary not
+       yet evaluated, ``SYM_PERIODS`` and ``SYM_LONG_PERIODS`` from the next
+       boundary not yet reached (:doc:`spec`, Timebase)
    * - write to ``FRAME_SYMS`` below the current symbol
      - the counter wraps at the next boundary
    * - ``STATUS_READ`` against a sticky event

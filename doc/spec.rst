@@ -68,11 +68,16 @@ With the defaults a frame is exactly 1,228,800 sample periods (10 ms), which
 is 120 kHz subcarrier spacing with normal cyclic prefix. The testbench
 shortens the lengths through these registers. The smallest legal symbol is 8
 periods, and ``HALF_SUBFRAME_SYMS`` and ``FRAME_SYMS`` must be at least 1.
-Smaller values are accepted, but the symbol timing they give is not defined. A
-symbol's length and the wrap of the symbol counter are decided when the
-symbol's last period begins, so a write to a length register acts from the
-next symbol boundary that has not yet been evaluated. The symbol counter wraps
-to 0 when it would reach or pass ``FRAME_SYMS``.
+Smaller values are accepted, but the symbol timing they give is not defined.
+The symbol counter wraps to 0 when it would reach or pass ``FRAME_SYMS``.
+
+The wrap, and whether the coming symbol is long, are decided when a symbol's
+last period begins, so a write to ``FRAME_SYMS`` or ``HALF_SUBFRAME_SYMS`` acts
+from the next boundary not yet evaluated. The coming symbol's length is taken
+at the boundary itself, so ``SYM_PERIODS`` and ``SYM_LONG_PERIODS`` act from
+the next boundary not yet reached. For example, with 8 and 16 periods and
+``HALF_SUBFRAME_SYMS`` changed from 3 to 2 in symbol 4, symbol 5 is short and
+symbols 6, 8, 10 and on are long.
 
 Locking to the frame strobe
 ---------------------------
@@ -91,7 +96,8 @@ its phase counter runs free.
   restarts the frame as above.
 * A strobe that was not expected (the first one, and every erroneous one) mutes
   its own period: that period is not forwarded. Commands for symbol 0 are
-  evaluated at that boundary as usual and act from the next period on.
+  evaluated at that boundary as usual, and a due one acts from a later period
+  of symbol 0 (see Scheduler).
 * A strobe on a phase other than 0 also cancels the period that it
   interrupts. None of that period's output slots are sent. Periods before it
   leave whole.
@@ -128,7 +134,8 @@ The rx buses are checked only while the timebase is locked.
   ``ACCESS_PATTERN_ERROR``).
 * During a forwarded period, a missing beat (valid low at a phase below
   ``LANES``) on the bus that the period reads is read as zero and sets that
-  bus's sticky pattern bit.
+  bus's sticky pattern bit. A beat missing before an off-phase strobe cancels
+  its period still sets the bit.
 * The bus that the period does not read is not checked for missing beats.
 
 rx beats are ignored while ``rst_n`` is asserted.
@@ -319,7 +326,7 @@ valid period, and only the bank of the period's configuration has its chip
 enable high.
 
 Read data appears 218 ps after the clock in the macro's typical-only model, and
-382 ps at SS with the corner derate of the memories (see Memory timing at the
+393 ps at SS with the corner derate of the memories (see Memory timing at the
 corners). The bank select and the
 wire to the lanes share that cycle, so the select is split into a 2:1 beside
 each bank pair and a 2:1 in each lane, ahead of the weight registers.
@@ -379,6 +386,9 @@ head command with the coming symbol's time ``t_next``, using
   way.
 * otherwise the command lies in the future and waits at the head.
 
+A command whose time lies a whole frame after the coming symbol's may be
+dropped as late or kept for the next frame.
+
 An applied command sets the configuration, direction and forward enable of
 every period from the boundary's first period on, and opens an SSB window if
 its bit 20 is set. When the queue is empty, or the head waits, the state stays
@@ -402,22 +412,35 @@ boundary, three of them for symbols already past and the fourth for the coming
 symbol, the first three are dropped within a few cycles and the fourth is
 applied at the boundary.
 
-A command whose push was acknowledged at least two sample periods before a
-boundary is considered at that boundary, provided that the symbol leaves two
+A command whose push was acknowledged (its response has left on ``ctl_out``)
+at least two sample periods before a boundary is considered at that boundary, provided that the symbol leaves two
 cycles for each late command ahead of it (a full queue of late commands needs
 128 cycles). At most one command is applied at a boundary, so a second
-command with the same time is late at the next one. At a boundary that the
-timebase did not expect (a strobe that sets ``STROBE_ERROR``, and the first
-strobe after reset) only the head command is examined: if it is late it is
-dropped, and the next command is left to the sweep of the new symbol. This
+command with the same time is late at the next one. While the timebase is
+unlocked, commands wait.
+
+A boundary that the timebase did not expect (a strobe that sets
+``STROBE_ERROR``, and the first strobe after reset) is examined in the same
+way, but the strobe's own period is muted, so a due command need not be
+applied before the boundary. A command due at symbol 0 of the restarted frame
+is applied from the second period of symbol 0 when it is the head, and
+otherwise from the first period that starts after the commands ahead of it
+have been dropped. With the strobe on the rx pins in cycle ``u``, a due head
+is applied at the end of cycle ``u + 3``, each late command ahead of it adds
+two cycles, and a period takes the state that stands in the cycle in which its
+slot 0 is on the rx pins. Up to two late commands ahead therefore still give
+the second period. An
+examination that is still running when the last period of symbol 0 begins
+gives way to that boundary's, at which a command for symbol 0 is late. This
 holds wherever the strobe falls, also in the last symbol of a frame, where the
 boundary that it makes has the same time as the natural one would have had.
-While the timebase is unlocked, commands wait.
 
 A boundary is evaluated as the last period of the symbol before it begins, and
 the applied command's state is taken by every period from the boundary on. A
 strobe that arrives after that evaluation and before the boundary's first
-period does not undo it. The command applied there stays applied, and the
+period does not undo it. A strobe on the rx pins with slot 0 or slot 1 of a
+symbol's last period comes before that boundary's evaluation has decided
+anything, so only the strobe's own boundary is examined. The command applied there stays applied, and the
 strobe's own boundary examines the head that follows.
 
 A push into a full queue is refused with the ``QUEUE_FULL`` error. A command
@@ -449,13 +472,16 @@ domain.
 Request timing
 --------------
 
-The decoder serves one request at a time. We count ``clk`` cycles by their
-rising edges, and call cycle ``N`` the one whose rising edge is the first after
-the rising ``fabric_clk`` edge that takes a request's last word at the pins.
-With the decoder idle, the last word passes the request FIFO's three
-synchronizer stages in cycles ``N`` to ``N + 2``, is loaded into the FIFO's
-output register in cycle ``N + 3`` and taken by the decoder in ``N + 4``,
-which checks the request in ``N + 5`` and carries it out in ``N + 6``:
+The decoder serves one request at a time. A ``clk`` cycle begins with its
+rising edge, and a value present in cycle ``k`` is taken by the edge that ends
+it, as at the sample pins. Cycle ``N`` begins with the first rising ``clk``
+edge after the rising ``fabric_clk`` edge that takes a request's last word at
+the pins. With the decoder idle, the edges that begin cycles ``N`` to
+``N + 2`` pass the last word's pointer through the request FIFO's three
+synchronizer stages, the edge that begins ``N + 3`` loads the word into the
+FIFO's output register, and the one that begins ``N + 4`` loads the decoder's
+header or data register. The decoder checks the request in ``N + 4`` and
+carries it out in ``N + 5``:
 
 .. list-table::
    :header-rows: 1
@@ -463,9 +489,14 @@ which checks the request in ``N + 5`` and carries it out in ``N + 6``:
    * - Request
      - Acts in cycle
    * - ``STATUS_READ``
-     - ``N + 6``, the capture of the status word
+     - ``N + 5``, the capture of the status word
+   * - ``REG_WRITE``
+     - ``N + 7``, the first cycle in which the register holds the new value
    * - ``REG_WRITE`` to ``SSB_CLEAR``
      - ``N + 8``, the clear as the SSB detector sees it
+   * - ``CODEBOOK_WRITE``, ``SHIFT_WRITE``
+     - used from the first period whose slot 0 is on the rx pins in ``N + 7``
+       or later
    * - any request behind a one-word read whose words wait in the request FIFO
      - its first word is taken in the cycle after that read's response data word is written, so a
        waiting ``STATUS_READ`` is captured five cycles after the read ahead of it
@@ -477,7 +508,8 @@ takes responses. In silicon a ``fabric_clk`` edge close to a rising ``clk``
 edge can be taken one cycle later by the first synchronizer stage, so every
 figure above can grow by one cycle. The zero-delay simulation gives exactly
 these figures for edges at least a sixteenth of a ``clk`` period away from
-both ``clk`` edges, and the bench checks them there.
+both ``clk`` edges, and the bench checks the ``STATUS_READ`` and
+``SSB_CLEAR`` figures there.
 
 Clocks, resets and test
 =======================
@@ -503,6 +535,14 @@ clock (three stages into ``clk``, two into ``fabric_clk``), and is followed by
 two plain flip-flops, so that the reset seen by the logic also asserts on a
 clock edge. A reset that arrived just before an edge could otherwise reach some
 registers of an SRAM write one cycle before the others.
+
+A low pulse of any width on ``rst_n`` or ``fabric_rst_n`` resets its domain
+fully, provided it meets the minimum pulse width of the synchronizers' reset
+pins in the cell library (under 50 ps at SS for input slews up to 40 ps). The
+synchronizer's first stages clear at once, and the logic then sees the reset
+for at least the synchronizer's length plus two edges. ``frame_strobe`` and the
+rx beats are taken from the cycle that begins with the fifth rising ``clk``
+edge after ``rst_n`` rises; earlier ones are ignored.
 
 What a reset of one domain alone does:
 
@@ -1084,8 +1124,8 @@ Release 1.4 added ``SATURATION`` and a bench run for it. Release 2.0 times
 that run's status reads from the pins alone, by Request timing above. The last
 word of each timed read is taken by a rising ``fabric_clk`` edge in the low
 half of a ``clk`` cycle, clear of both ``clk`` edges, so the read is
-captured in cycle ``N + 6``, where cycle ``N`` holds the first rising ``clk``
-edge after it. The bench's two clocks drift slowly against each other, so it predicts
+captured in cycle ``N + 5``, where cycle ``N`` begins with the first rising
+``clk`` edge after it (Request timing). The bench's two clocks drift slowly against each other, so it predicts
 the ``clk`` cycle and position of each coming ``fabric_clk`` edge from the
 last two, and sends a read only where the edge it needs is usable. With the
 capture cycle given, the run checks:
@@ -1335,7 +1375,9 @@ Every target of ``larches_bfe`` holds for ``larches_bfe6``:
 * spare cells at 1 to 3% of the placed cells, within 25 um of every functional
   cell for each logic kind and within 40 um for the flop
 
-The cell ceiling is 64,000 cells, against 96,000 for ``larches_bfe``.
+The planned size is 31,500 cells, against 48,000 for ``larches_bfe``.
+Sign-off's size check allows a synthesized netlist of 1.5 times the plan,
+47,250 logic cells, against 72,000.
 
 Size
 ----

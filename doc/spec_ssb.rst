@@ -296,7 +296,8 @@ Windows and averages
 
 A window opens with the first period in which the state of a command with
 bit 20 set is in force, which is the first period of the command's symbol
-(the second period of symbol 0 after an unexpected strobe). The window takes
+(after an unexpected strobe, the period of symbol 0 from which the command
+acts, as the Scheduler chapter gives it). The window takes
 the command's SSB index, starts with a peak of 0, and closes at the second
 symbol boundary after it opened, so in normal operation it covers the
 command's symbol and the next one. Later commands neither close nor extend it.
