@@ -217,9 +217,12 @@ class Engine:
         self.symbol = 0
         self.parity = 0
         self.symbol_length = 0
+        self.boundary = None
 
         self.queue = deque()
         self.sweep_next = 0
+        self.examination = None
+        self.staged = None
         self.config = 0
         self.direction = DOWNLINK
         self.forward = 0
@@ -236,15 +239,22 @@ class Engine:
 
     # timebase
 
-    def _length_of(self, symbol):
+    def _following(self):
+        """Symbol, parity, frame start and long flag of the coming boundary, from FRAME_SYMS and
+        HALF_SUBFRAME_SYMS as they are now."""
+        symbol = self.symbol + 1
+        parity = self.parity
+        wrap = symbol >= self.registers[FRAME_SYMS]
+        if wrap:
+            symbol = 0
+            parity ^= 1
         half = self.registers[HALF_SUBFRAME_SYMS]
         long_symbol = symbol % half == 0 if half else symbol == 0
-        if long_symbol:
-            return self.registers[SYM_LONG_PERIODS]
-        return self.registers[SYM_PERIODS]
+        return symbol, parity, wrap, long_symbol
 
     def _advance(self):
-        """Counters of a locked timebase for the next cycle, with no strobe."""
+        """Counters of a locked timebase for the next cycle, with no strobe. A boundary takes the
+        symbol, wrap and long flag of its evaluation, and the symbol lengths as they are now."""
         phase = self.phase + 1
         period_count = self.period_count
         symbol = self.symbol
@@ -258,44 +268,71 @@ class Engine:
             if period_count >= symbol_length:
                 period_count = 0
                 symbol_start = True
-                symbol += 1
-                if symbol >= self.registers[FRAME_SYMS]:
-                    symbol = 0
-                    parity ^= 1
-                    frame_start = True
-                symbol_length = self._length_of(symbol)
+                # Only a strobe's symbol 0 with SYM_LONG_PERIODS below 2 ends unevaluated, and its
+                # timing is not defined.
+                symbol, parity, frame_start, long_symbol = self.boundary or self._following()
+                symbol_length = self.registers[SYM_LONG_PERIODS if long_symbol else SYM_PERIODS]
         return phase, period_count, symbol, parity, symbol_length, symbol_start, frame_start
 
     # scheduler
 
-    def _evaluate(self, symbol, parity, head_only):
+    def _judge(self, symbol, parity):
+        """Verdict on the head for the boundary of symbol, popping it when it is due or late."""
         frame = self.registers[FRAME_SYMS]
         modulus = 2 * frame if frame else 1
-        time_next = (parity * frame + symbol) % modulus
+        command = self.queue[0]
+        delta = ((parity * frame + symbol) - (command.parity * frame + command.symbol)) % modulus
+        if delta == 0:
+            verdict = "apply"
+        elif delta <= frame:
+            verdict = "late"
+            self.sticky |= COMMAND_LATE
+        else:
+            return "wait", command
+        self.queue.popleft()
+        self.log.append((verdict, self.cycle, parity, symbol, command.word))
+        return verdict, command
+
+    def _apply(self, command):
+        self.config = command.config
+        self.direction = command.direction
+        self.forward = command.forward
+        if command.ssb:
+            self.pending_open = command.ssb_index
+
+    def _evaluate(self, symbol, parity):
+        """A natural boundary, examined all at once."""
         while self.queue:
-            command = self.queue[0]
-            delta = (time_next - (command.parity * frame + command.symbol)) % modulus
-            if delta == 0:
-                self.queue.popleft()
-                self.config = command.config
-                self.direction = command.direction
-                self.forward = command.forward
-                if command.ssb:
-                    self.pending_open = command.ssb_index
-                self.log.append(("apply", self.cycle, parity, symbol, command.word))
+            verdict, command = self._judge(symbol, parity)
+            if verdict == "apply":
+                self._apply(command)
+            if verdict != "late":
                 return
-            if delta <= frame:
-                self.queue.popleft()
-                self.sticky |= COMMAND_LATE
-                self.log.append(("late", self.cycle, parity, symbol, command.word))
-                if head_only:
-                    return
-                continue
+
+    def _examine(self):
+        """One decision of a restarted frame's examination, which takes two cycles a command."""
+        if self.examination is None or self.cycle < self.examination[1]:
             return
+        parity = self.examination[0]
+        verdict, command = self._judge(0, parity)
+        if verdict == "late" and self.queue:
+            self.examination = (parity, self.cycle + 2)
+            return
+        if verdict == "apply":
+            self.staged = (command, self.cycle)
+        self.examination = None
+        self.sweep_next = max(self.sweep_next, self.cycle + 2)
+
+    def _commit(self, cycle):
+        """State of a restarted frame's command, if it was applied before cycle."""
+        if self.staged is not None and self.staged[1] < cycle:
+            self._apply(self.staged[0])
+            self.staged = None
 
     def _sweep(self):
-        """Drop a head at or before the current symbol, at most one every two cycles."""
-        if not self.locked or not self.queue or self.cycle < self.sweep_next:
+        """Drop a head at or before the current symbol, at most one every two cycles, and none
+        while a restarted frame is examined."""
+        if not self.locked or not self.queue or self.examination or self.cycle < self.sweep_next:
             return
         frame = self.registers[FRAME_SYMS]
         modulus = 2 * frame if frame else 1
@@ -364,6 +401,8 @@ class Engine:
         cancel = False
         strobe_boundary = False
 
+        self._examine()
+
         if self.locked:
             (self.phase, self.period_count, self.symbol, self.parity, self.symbol_length,
              symbol_start, frame_start) = self._advance()
@@ -385,7 +424,8 @@ class Engine:
                 self.phase = 0
                 self.period_count = 0
                 self.symbol = 0
-                self.symbol_length = self._length_of(0)
+                self.symbol_length = self.registers[SYM_LONG_PERIODS]
+                self.boundary = None
                 period_start = True
                 symbol_start = True
                 frame_start = True
@@ -399,25 +439,28 @@ class Engine:
             self.codebook_writes = []
 
             self._close_period(cancel)
+            self.period = Period(self, self.cycle, muted, frame_start, symbol_start)
             if strobe_boundary:
-                # The commands of a strobe boundary act from the period after the muted one.
-                self._evaluate(0, self.parity, head_only=True)
-                self.period = Period(self, self.cycle, muted, frame_start, symbol_start)
+                # The queue is examined for symbol 0 from the strobe on, and the first decision
+                # comes two cycles later.
+                self.examination = (self.parity, self.cycle + 2) if self.queue else None
             else:
-                self.period = Period(self, self.cycle, muted, frame_start, symbol_start)
                 self.period.open_index = self.pending_open
                 self.pending_open = None
                 # The coming boundary is evaluated as the last period of its symbol begins, so a command
-                # applied there stays applied when a strobe comes first.
+                # applied there stays applied when a strobe comes first. An examination of a restarted
+                # frame still running is taken over here, and a command for symbol 0 is then late.
                 if self.period_count + 1 >= self.symbol_length:
-                    following = self.symbol + 1
-                    parity = self.parity
-                    if following >= self.registers[FRAME_SYMS]:
-                        following = 0
-                        parity ^= 1
-                    self._evaluate(following, parity, head_only=False)
+                    self.boundary = self._following()
+                    self.examination = None
+                    self._commit(self.cycle + 1)
+                    self._evaluate(self.boundary[0], self.boundary[1])
 
         self._sweep()
+
+        # A command applied in the last cycle is in the state from this one, so the period opened
+        # in this cycle, which takes the state of the last, must not see it.
+        self._commit(self.cycle)
 
         # rx beats
         if self.locked:

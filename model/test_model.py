@@ -12,8 +12,8 @@ import random  # noqa: E402
 
 from larches_model import (  # noqa: E402
     ACCESS_PATTERN_ERROR, CODEBOOK_WRITE, COMMAND_LATE, COMMAND_PUSH, DONOR_PATTERN_ERROR, Engine,
-    FRAME_SYMS, ID, REG_READ, REG_WRITE, SATURATION, SHIFT_WRITE, STATUS_READ, STROBE_ERROR,
-    SYM_LONG_PERIODS, SYM_PERIODS, clamped, join_sample, make_command, round_half_even, saturate,
+    FRAME_SYMS, HALF_SUBFRAME_SYMS, ID, REG_READ, REG_WRITE, SATURATION, SHIFT_WRITE, STATUS_READ,
+    STROBE_ERROR, SYM_LONG_PERIODS, SYM_PERIODS, clamped, join_sample, make_command, round_half_even, saturate,
     split_sample,
 )
 
@@ -402,6 +402,203 @@ def test_saturation_cleared_by_compute_reset():
     engine.compute_reset()
     engine.idle(40)
     assert status(engine) & SATURATION == 0
+
+
+# restarted frame
+
+def restart_engine(periods=12):
+    """Configurations 5 and 6, frames of eight symbols of equal length, 5 applied at the first strobe."""
+    engine = identity_engine()
+    for slot in range(8):
+        word = (1 << 3) << 8 << (16 * slot)
+        data = [(word >> (32 * index)) & 0xFFFF_FFFF for index in range(4)]
+        engine.request([header(CODEBOOK_WRITE, 4, 8 * 6 + slot)] + data)
+    engine.request([header(SHIFT_WRITE, 1, 6), 3])
+    for address, value in ((SYM_PERIODS, periods), (SYM_LONG_PERIODS, periods), (HALF_SUBFRAME_SYMS, 1),
+                           (FRAME_SYMS, 8)):
+        engine.request([header(REG_WRITE, 1, address), value])
+    engine.request([header(COMMAND_PUSH, 1, 0), make_command(0, config=5)])
+    return engine
+
+
+def push(engine, command):
+    assert engine.request([header(COMMAND_PUSH, 1, 0), command])[0] & 0xF == 0
+
+
+def forwarded(engine):
+    return {entry[1]: entry[3] for entry in engine.log if entry[0] == "forward"}
+
+
+def restart(late_symbols, strobe=9 * 12 * 2 + 9 * 4, periods=12, ssb=0):
+    """Late commands of parity 0 ahead of B (symbol 0, parity 1, configuration 6), an unexpected strobe
+    in symbol 2 and four periods more. Returns the engine and B's command word."""
+    engine = restart_engine(periods)
+    for symbol in late_symbols:
+        push(engine, make_command(symbol, config=5, parity=0))
+    word = make_command(0, config=6, parity=1, ssb=ssb, ssb_index=9)
+    push(engine, word)
+    engine.step(1, 0, 0, 0, 0)
+    engine.idle(strobe - 1)
+    assert engine.symbol == 2 and len(engine.queue) == len(late_symbols) + 1
+    engine.step(1, 0, 0, 0, 0)
+    return engine, word
+
+
+def test_restart_applies_due_command_behind_late_one():
+    strobe = 9 * 12 * 2 + 9 * 4
+    engine, word = restart([5], strobe)
+    engine.idle(9 * 4)
+    assert ("apply", strobe + 4, 1, 0, word) in engine.log
+    assert [entry[4] & 0x7FF for entry in engine.log if entry[0] == "late"] == [5]
+    periods = forwarded(engine)
+    assert periods[strobe - 9] == 5 and strobe not in periods
+    assert [periods[strobe + 9 * k] for k in (1, 2, 3)] == [6, 6, 6]
+    assert status(engine) & (STROBE_ERROR | COMMAND_LATE) == STROBE_ERROR | COMMAND_LATE
+
+
+def test_restart_five_late_commands_ahead():
+    strobe = 9 * 12 * 2 + 9 * 4
+    engine, word = restart([3, 4, 5, 6, 7], strobe)
+    engine.idle(9 * 4)
+    assert [entry[1] for entry in engine.log if entry[0] == "late"] == [strobe + 2 + 2 * j for j in range(5)]
+    assert ("apply", strobe + 12, 1, 0, word) in engine.log
+    periods = forwarded(engine)
+    assert strobe not in periods
+    assert [periods[strobe + 9 * k] for k in (1, 2, 3)] == [5, 6, 6]
+
+
+def test_restart_first_period_by_late_count():
+    # the j-th command is decided 2 + 2j cycles after the strobe and is in the state a cycle later
+    strobe = 9 * 12 * 2 + 9 * 4
+    for late, first in ((0, 1), (1, 1), (2, 1), (3, 2), (7, 2), (8, 3), (11, 3), (12, 4)):
+        engine, word = restart([3 + index % 5 for index in range(late)], strobe)
+        engine.idle(9 * 5)
+        assert ("apply", strobe + 2 + 2 * late, 1, 0, word) in engine.log, late
+        periods = forwarded(engine)
+        assert [periods.get(strobe + 9 * k) for k in range(5)] == [None] + [5] * (first - 1) + [6] * (5 - first), late
+
+
+def test_restart_off_phase_strobe():
+    strobe = 9 * 12 * 2 + 9 * 4 + 5
+    engine, word = restart([5, 6, 7], strobe)
+    engine.idle(9 * 4)
+    assert ("apply", strobe + 8, 1, 0, word) in engine.log
+    periods = forwarded(engine)
+    assert strobe - 5 not in periods and strobe not in periods
+    assert [periods[strobe + 9 * k] for k in (1, 2, 3)] == [5, 6, 6]
+
+
+def test_first_strobe_applies_due_command_behind_late_ones():
+    engine = restart_engine()
+    engine.queue.clear()
+    for symbol in (3, 6):
+        push(engine, make_command(symbol, config=5, parity=1))
+    word = make_command(0, config=6)
+    push(engine, word)
+    engine.idle(4)
+    engine.step(1, 0, 0, 0, 0)
+    engine.idle(9 * 3)
+    assert [entry[1] for entry in engine.log if entry[0] == "late"] == [6, 8]
+    assert ("apply", 10, 0, 0, word) in engine.log
+    periods = forwarded(engine)
+    assert 4 not in periods and periods[13] == 6
+    assert status(engine) & (STROBE_ERROR | COMMAND_LATE) == COMMAND_LATE
+
+
+def test_restart_opens_window_with_first_period_of_state():
+    strobe = 9 * 12 * 2 + 9 * 4
+    engine, _ = restart([3, 4, 5], strobe, ssb=1)
+    opened = {}
+    for _ in range(9 * 4):
+        engine.step(0, 0, 0, 0, 0)
+        if engine.phase == 0:
+            opened[engine.period.start] = engine.period.open_index
+    assert opened == {strobe + 9: None, strobe + 18: 9, strobe + 27: None, strobe + 36: None}
+
+
+def test_restart_examination_taken_over_by_next_boundary():
+    # Symbol 0 of eight periods is evaluated 63 cycles after the strobe: 30 late commands leave B to
+    # cycle 62, 31 to the evaluation, where it is late.
+    strobe = 9 * 8 * 2 + 9 * 4
+    for late, applied in ((30, True), (31, False)):
+        engine, word = restart([5] * late, strobe, periods=8)
+        engine.idle(9 * 10)
+        late_entries = [entry for entry in engine.log if entry[0] == "late"]
+        periods = forwarded(engine)
+        if applied:
+            assert ("apply", strobe + 62, 1, 0, word) in engine.log
+            assert len(late_entries) == late
+            assert periods[strobe + 63] == 5 and periods[strobe + 72] == 6
+        else:
+            assert all(entry[4] != word for entry in engine.log if entry[0] == "apply")
+            assert late_entries[-1] == ("late", strobe + 63, 1, 1, word)
+            assert [entry[1] for entry in late_entries[:-1]] == [strobe + 2 + 2 * j for j in range(late)]
+            assert periods[strobe + 72] == 5
+
+
+# long symbols
+
+def symbol_lengths(engine, cycles, writes=()):
+    """Periods of each symbol started after the first strobe, with register writes keyed by
+    (symbol, period, phase) applied after that cycle's step."""
+    writes = dict(writes)
+    starts = {}
+    engine.step(1, 0, 0, 0, 0)
+    starts[0] = 0
+    for cycle in range(1, cycles):
+        engine.step(0, 0, 0, 0, 0)
+        if engine.phase == 0 and engine.period_count == 0:
+            starts.setdefault(engine.symbol, cycle)
+        place = (engine.symbol, engine.period_count, engine.phase)
+        if place in writes:
+            address, value = writes.pop(place)
+            engine.request([header(REG_WRITE, 1, address), value])
+    assert not writes
+    ordered = sorted(starts)
+    return {symbol: (starts[following] - starts[symbol]) // 9 for symbol, following in zip(ordered, ordered[1:])}
+
+
+def long_symbol_engine():
+    engine = Engine()
+    for address, value in ((SYM_PERIODS, 8), (SYM_LONG_PERIODS, 16), (HALF_SUBFRAME_SYMS, 3), (FRAME_SYMS, 40)):
+        engine.request([header(REG_WRITE, 1, address), value])
+    return engine
+
+
+def test_long_symbols_follow_half_subframe_write():
+    lengths = symbol_lengths(long_symbol_engine(), 9 * 8 * 20, {(4, 2, 3): (HALF_SUBFRAME_SYMS, 2)})
+    assert [lengths[symbol] for symbol in range(12)] == [16, 8, 8, 16, 8, 8, 16, 8, 16, 8, 16, 8]
+
+
+def test_half_subframe_write_in_last_period():
+    # Symbol 7 is evaluated as its period 7 begins. A write after that acts from symbol 9, a write
+    # before it from symbol 8.
+    late = symbol_lengths(long_symbol_engine(), 9 * 8 * 20, {(7, 7, 0): (HALF_SUBFRAME_SYMS, 2)})
+    early = symbol_lengths(long_symbol_engine(), 9 * 8 * 20, {(7, 6, 8): (HALF_SUBFRAME_SYMS, 2)})
+    assert [late[symbol] for symbol in range(6, 12)] == [16, 8, 8, 8, 16, 8]
+    assert [early[symbol] for symbol in range(6, 12)] == [16, 8, 16, 8, 16, 8]
+
+
+def test_symbol_length_write_in_last_period():
+    # SYM_PERIODS is taken at the boundary itself, so a write in the last period acts at once.
+    lengths = symbol_lengths(long_symbol_engine(), 9 * 8 * 20, {(4, 7, 4): (SYM_PERIODS, 10)})
+    assert [lengths[symbol] for symbol in range(3, 9)] == [16, 8, 10, 16, 10, 10]
+
+
+def test_frame_syms_write_in_last_period():
+    # FRAME_SYMS is taken at the evaluation: symbol 10 still follows symbol 9, and the frame wraps after it.
+    engine = long_symbol_engine()
+    engine.request([header(REG_WRITE, 1, HALF_SUBFRAME_SYMS), 1])
+    engine.request([header(REG_WRITE, 1, SYM_LONG_PERIODS), 8])
+    symbols = []
+    engine.step(1, 0, 0, 0, 0)
+    for _ in range(9 * 8 * 13):
+        engine.step(0, 0, 0, 0, 0)
+        if engine.phase == 0 and engine.period_count == 0:
+            symbols.append((engine.parity, engine.symbol))
+        if (engine.symbol, engine.period_count, engine.phase) == (9, 7, 2):
+            engine.request([header(REG_WRITE, 1, FRAME_SYMS), 8])
+    assert symbols[8:13] == [(0, 9), (0, 10), (1, 0), (1, 1), (1, 2)]
 
 
 def main():
