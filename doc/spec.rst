@@ -96,8 +96,8 @@ its phase counter runs free.
   restarts the frame as above.
 * A strobe that was not expected (the first one, and every erroneous one) mutes
   its own period: that period is not forwarded. Commands for symbol 0 are
-  evaluated at that boundary as usual, and a due one acts from a later period
-  of symbol 0 (see Scheduler).
+  evaluated at that boundary, and a due one acts from a later period of
+  symbol 0 (see Scheduler).
 * A strobe on a phase other than 0 also cancels the period that it
   interrupts. None of that period's output slots are sent. Periods before it
   leave whole.
@@ -419,10 +419,10 @@ cycles for each late command ahead of it (a full queue of late commands needs
 command with the same time is late at the next one. While the timebase is
 unlocked, commands wait.
 
-A boundary that the timebase did not expect (a strobe that sets
-``STROBE_ERROR``, and the first strobe after reset) is examined in the same
-way, but the strobe's own period is muted, so a due command need not be
-applied before the boundary. A command due at symbol 0 of the restarted frame
+A strobe that restarts the frame (one that sets ``STROBE_ERROR``) makes a
+boundary that is examined in the same way, but the strobe's own period is
+muted, so a due command need not be applied before the boundary. A command due
+at symbol 0 of the restarted frame
 is applied from the second period of symbol 0 when it is the head, and
 otherwise from the first period that starts after the commands ahead of it
 have been dropped. With the strobe on the rx pins in cycle ``u``, a due head
@@ -433,7 +433,10 @@ the second period. An
 examination that is still running when the last period of symbol 0 begins
 gives way to that boundary's, at which a command for symbol 0 is late. This
 holds wherever the strobe falls, also in the last symbol of a frame, where the
-boundary that it makes has the same time as the natural one would have had.
+boundary that it makes has the same time as the natural one would have had. At
+the first strobe after reset only the head command is examined: a due head is
+applied from the second period, and a late one is dropped, which leaves the
+commands behind it to the sweep of symbol 0.
 
 A boundary is evaluated as the last period of the symbol before it begins, and
 the applied command's state is taken by every period from the boundary on. A
