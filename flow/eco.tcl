@@ -52,8 +52,10 @@ write_hold_slacks $::env(REPORTS_DIR)/hold_slacks_extracted.tsv
 set before [violations]
 show before $before
 lassign $before setup hold slew capacitance fanout
+# Hold below the repair's own margin is repaired too. Detailed routing can take several picoseconds off paths that
+# global routing left with the margin, most at the input ports, whose budget leaves no slack of its own.
 set hold_target $::env(ECO_HOLD_MARGIN)
-set needed [expr {$setup < 0 || $hold < 0 || $slew + $capacitance + $fanout > 0}]
+set needed [expr {$setup < 0 || $hold < $hold_target || $slew + $capacitance + $fanout > 0}]
 
 # Input ports without a buffer or inverter of their own
 # Timing repair may take out the buffer that placement put behind an input pin, and sign-off wants one at every port.
