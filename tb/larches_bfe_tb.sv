@@ -358,7 +358,10 @@ module larches_bfe_tb;
   int model_symbol_length;
   int model_boundary_symbol;
   bit model_boundary_wrap;
+  bit model_boundary_long;
   bit boundary_applied;
+  bit restart_open;
+  int restart_decision;
   int sweep_ready;
   int state_config;
   bit state_direction;
@@ -431,7 +434,10 @@ module larches_bfe_tb;
     model_symbol_length = 8;
     model_boundary_symbol = 0;
     model_boundary_wrap = 1'b0;
+    model_boundary_long = 1'b1;
     boundary_applied = 1'b0;
+    restart_open = 1'b0;
+    restart_decision = 0;
     sweep_ready = 0;
     state_config = 0;
     state_direction = 1'b0;
@@ -470,38 +476,68 @@ module larches_bfe_tb;
     return (behind < 0) ? behind + 2 * reg_frame_syms : behind;
   endfunction
 
-  // Evaluate the queue head for the boundary into (symbol, parity). The state turns at once,
-  // as the scheduler's does, and the periods take it from the boundary on. Returns 1 when a
-  // command was applied.
-  function automatic bit schedule_boundary(int symbol, bit parity, bit head_only);
+  // Examine the queue head for the boundary into (symbol, parity): apply and pop it when due,
+  // drop it when late, else leave it waiting.
+  localparam int HEAD_DROPPED = 0;
+  localparam int HEAD_APPLIED = 1;
+  localparam int HEAD_WAITS = 2;
+
+  function automatic int examine_head(int symbol, bit parity);
     int difference;
     logic [27:0] command;
-    while (command_queue.size() > 0) begin
-      command = command_queue[0];
-      difference = command_behind(command, symbol, parity);
-      if (int'(command[10:0]) < reg_frame_syms && difference == 0) begin
-        state_config = int'(command[17:11]);
-        state_direction = command[18];
-        state_forward = command[19];
-        void'(command_queue.pop_front());
-        return 1'b1;
-      end
-      if (int'(command[10:0]) < reg_frame_syms && difference > reg_frame_syms) begin
-        break;
-      end
-      void'(command_queue.pop_front());
-      sticky_late = 1'b1;
-      if (head_only) begin
-        break;
-      end
+    if (command_queue.size() == 0) begin
+      return HEAD_WAITS;
     end
-    return 1'b0;
+    command = command_queue[0];
+    difference = command_behind(command, symbol, parity);
+    if (int'(command[10:0]) < reg_frame_syms && difference == 0) begin
+      state_config = int'(command[17:11]);
+      state_direction = command[18];
+      state_forward = command[19];
+      void'(command_queue.pop_front());
+      return HEAD_APPLIED;
+    end
+    if (int'(command[10:0]) < reg_frame_syms && difference > reg_frame_syms) begin
+      return HEAD_WAITS;
+    end
+    void'(command_queue.pop_front());
+    sticky_late = 1'b1;
+    return HEAD_DROPPED;
+  endfunction
+
+  // Natural boundary: the state turns at once, as the scheduler's does, and the periods take it
+  // from the boundary on. Returns 1 when a command was applied.
+  function automatic bit schedule_boundary(int symbol, bit parity);
+    int outcome;
+    outcome = HEAD_DROPPED;
+    while (outcome == HEAD_DROPPED) begin
+      outcome = examine_head(symbol, parity);
+    end
+    return outcome == HEAD_APPLIED;
+  endfunction
+
+  // At a restarted frame the scheduler examines one command every two cycles, from two cycles after
+  // the strobe, and a due one is in the state from the cycle after its decision. A period takes the
+  // state of the cycle before its phase 0, so the reference makes each decision one cycle late,
+  // after the period that opens in that cycle has taken its state.
+  function automatic void restart_step();
+    int outcome;
+    if (!restart_open || cycle < restart_decision) begin
+      return;
+    end
+    outcome = examine_head(0, model_parity);
+    if (outcome == HEAD_DROPPED) begin
+      restart_decision = cycle + 2;
+    end else begin
+      restart_open = 1'b0;
+      sweep_ready = cycle + 2;
+    end
   endfunction
 
   // During a symbol a head at or before the current symbol is dropped, one every two cycles.
   function automatic void sweep_queue();
     logic [27:0] command;
-    if (!model_locked || command_queue.size() == 0 || cycle < sweep_ready) begin
+    if (!model_locked || restart_open || command_queue.size() == 0 || cycle < sweep_ready) begin
       return;
     end
     command = command_queue[0];
@@ -670,6 +706,7 @@ module larches_bfe_tb;
         model_locked = 1'b1;
         model_period = 0;
         model_symbol = 0;
+        model_boundary_long = 1'b1;
         boundary = 1'b1;
         muted = 1'b1;
         head_only = 1'b1;
@@ -689,21 +726,26 @@ module larches_bfe_tb;
         close_period();
       end
       if (boundary) begin
-        model_symbol_length = (model_symbol % reg_half_subframe_syms == 0) ? reg_sym_long_periods : reg_sym_periods;
+        model_symbol_length = model_boundary_long ? reg_sym_long_periods : reg_sym_periods;
       end
       if (head_only) begin
-        void'(schedule_boundary(0, model_parity, 1'b1));
+        restart_open = 1'b1;
+        restart_decision = cycle + 3;
       end
       open_period();
       period_valid = !muted && state_forward;
 
-      // The coming boundary is evaluated as the symbol's last period begins.
+      // The coming boundary is evaluated as the symbol's last period begins. Its evaluation takes
+      // over an examination still running from a restart.
       if (!muted && model_period + 1 >= model_symbol_length) begin
+        restart_open = 1'b0;
         model_boundary_wrap = model_symbol + 1 >= reg_frame_syms;
         model_boundary_symbol = model_boundary_wrap ? 0 : model_symbol + 1;
-        boundary_applied = schedule_boundary(model_boundary_symbol, model_parity ^ model_boundary_wrap, 1'b0);
+        model_boundary_long = model_boundary_symbol % reg_half_subframe_syms == 0;
+        boundary_applied = schedule_boundary(model_boundary_symbol, model_parity ^ model_boundary_wrap);
       end
     end
+    restart_step();
     sweep_queue();
 
     // pattern checks and sample capture
@@ -2820,7 +2862,7 @@ module larches_bfe_tb;
     int id;
 
     // Full queue while unlocked: 63 commands of the frame before the first, then one for symbol 1.
-    // The first strobe drops the head alone, and the sweep of symbol 0 the other 62.
+    // The first strobe's examination drops all 63, two cycles each, and leaves the last one waiting.
     $display("look-ahead: 63 late commands ahead of a due one");
     for (int i = 0; i < 63; i++) begin
       id = send_command(command_word(1 + i % 7, (i % 2 == 0) ? 45 : 96, 1'(i % 3 == 0), 1'b1, 1'b0, 0, 1'b1));
@@ -2866,7 +2908,7 @@ module larches_bfe_tb;
   endtask
 
   // Strobes in the last symbol of a frame, ahead of the frame start that the timebase expects.
-  // The boundary that they make has the time of the natural one, yet only its head is examined.
+  // The boundary that they make has the time of the natural one, and is examined as any restart.
   task automatic run_last_symbol_slip();
     int id;
     int last;
@@ -2898,10 +2940,10 @@ module larches_bfe_tb;
     expect_time("strobe at phase 4 of the last symbol");
 
     // A strobe in the cycle in which the last symbol would begin, after its boundary was evaluated.
-    // It finds the second command for that symbol at the head and drops it alone, and the command
-    // for symbol 0 is then swept as late. The first command repeats the state in force, so the
-    // outcome is the same whether it counts as applied at the pre-empted boundary or as dropped at
-    // the strobe.
+    // Its examination drops the second command for that symbol as late and applies the one for
+    // symbol 0 from the period after the muted one. The first command repeats the state in force,
+    // so the outcome is the same whether it counts as applied at the pre-empted boundary or as
+    // dropped at the strobe.
     wait_position(1, 0);
     $display("slip: strobe as the last symbol begins");
     parity = model_parity;
@@ -2915,7 +2957,7 @@ module larches_bfe_tb;
     expect_status("commands queued for the slip at the last boundary");
     strobe_after(last - 1, -1, PERIOD_CYCLES - 1);
     wait_periods(3);
-    expect_reference(kept_config, kept_direction, kept_forward, 1'b1, "strobe as the last symbol begins");
+    expect_reference(96, 1'b1, 1'b1, 1'b1, "strobe as the last symbol begins");
     if (model_parity == parity || sticky_strobe != 1'b1) begin
       fail($sformatf("reference after the slip at the last boundary: parity %0d, strobe error %0d", model_parity,
                      sticky_strobe));
