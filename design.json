@@ -81,7 +81,9 @@
       "+test=abort",
       "+test=codebook",
       "+test=boundary",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=restart",
+      "+test=long_symbols"
     ]
   },
   "spec": "doc/spec.rst",

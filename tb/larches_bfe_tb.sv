@@ -109,6 +109,7 @@ module larches_bfe_tb;
   int release_phase = -1;
   int release_cycle = 0;
   bit strobe_request = 1'b0;
+  int strobe_at = -1;
   int strobe_phase = 0;
   bit auto_frame_strobe = 1'b0;
   int inject_extra = 0;
@@ -1003,6 +1004,112 @@ module larches_bfe_tb;
     end
   endfunction
 
+  // Periods at the tx pins, keyed by the cycle in which their slot 0 was on the rx pins. Under the
+  // unit weights of load_config kinds 5 and 6 a period is formed either from its own slots (0) or
+  // from the next ones (1); anything else, and a burst of fewer than LANES beats, is -1.
+  bit watch_on = 1'b0;
+  logic [23:0] watch_donor_rx [RING];
+  logic [23:0] watch_access_rx [RING];
+  int watch_start = -1;
+  int watch_bus = 0;
+  int watch_lanes = 0;
+  bit watch_own = 1'b0;
+  bit watch_next = 1'b0;
+  int seen_config [int];
+  int seen_bus [int];
+
+  function automatic void close_watch();
+    if (watch_start >= 0 && watch_on) begin
+      seen_bus[watch_start] = watch_bus;
+      seen_config[watch_start] = (watch_lanes != LANES) ? -1 : (watch_own ? 0 : (watch_next ? 1 : -1));
+    end
+    watch_start = -1;
+  endfunction
+
+  function automatic void watch_tx(logic [23:0] donor_rx, logic [23:0] access_rx);
+    int bus;
+    int lane;
+    logic [23:0] beat;
+    logic [23:0] own;
+    logic [23:0] next;
+    watch_donor_rx[cycle % RING] = donor_rx;
+    watch_access_rx[cycle % RING] = access_rx;
+    bus = (donor_tx_valid === 1'b1) ? 1 : ((access_tx_valid === 1'b1) ? 2 : 0);
+    if (watch_start >= 0 && (bus != watch_bus || cycle - LATENCY - watch_start >= LANES)) begin
+      close_watch();
+    end
+    if (bus == 0) begin
+      return;
+    end
+    if (watch_start < 0) begin
+      watch_start = cycle - LATENCY;
+      watch_bus = bus;
+      watch_lanes = 0;
+      watch_own = 1'b1;
+      watch_next = 1'b1;
+    end
+    lane = cycle - LATENCY - watch_start;
+    beat = (bus == 1) ? donor_tx_data : access_tx_data;
+
+    // An uplink period (donor tx) is formed from the access rx samples, a downlink one from the donor's.
+    if (bus == 1) begin
+      own = watch_access_rx[(watch_start + lane) % RING];
+      next = watch_access_rx[(watch_start + (lane + 1) % LANES) % RING];
+    end else begin
+      own = watch_donor_rx[(watch_start + lane) % RING];
+      next = watch_donor_rx[(watch_start + (lane + 1) % LANES) % RING];
+    end
+    watch_own &= beat === own;
+    watch_next &= beat === next;
+    watch_lanes++;
+  endfunction
+
+  function automatic void start_watch();
+    seen_config.delete();
+    seen_bus.delete();
+    watch_start = -1;
+    watch_on = 1'b1;
+  endfunction
+
+  function automatic string seen_text(int start);
+    if (!seen_config.exists(start)) begin
+      return "none";
+    end
+    return $sformatf("%s with configuration %0d", (seen_bus[start] == 1) ? "donor_tx" : "access_tx", seen_config[start]);
+  endfunction
+
+  // `count` downlink periods, one every PERIOD_CYCLES from the one whose slot 0 was on the rx pins in
+  // cycle `first`, all formed with `config_index`; -1 expects none to leave
+  function automatic void expect_periods(int first, int count, int config_index, string what);
+    int start;
+    int wrong;
+    int first_wrong;
+    bit right;
+    wrong = 0;
+    first_wrong = -1;
+    for (int m = 0; m < count; m++) begin
+      start = first + m * PERIOD_CYCLES;
+      if (config_index < 0) begin
+        right = !seen_config.exists(start);
+      end else begin
+        right = seen_config.exists(start) && seen_bus[start] == 2 && seen_config[start] == config_index;
+      end
+      if (!right) begin
+        wrong++;
+        if (first_wrong < 0) begin
+          first_wrong = m;
+        end
+      end
+    end
+    if (wrong > 0) begin
+      start = first + first_wrong * PERIOD_CYCLES;
+      fail($sformatf("%s: %0d of the %0d periods from the rx period of cycle %0d differ from %s, the first being the rx period of cycle %0d: %s",
+                     what, wrong, count, first,
+                     (config_index < 0) ? "none leaving" : $sformatf("access_tx with configuration %0d", config_index),
+                     start, seen_text(start)));
+    end
+  endfunction
+
   always @(negedge clk) begin
     logic strobe_now;
     logic valid_d;
@@ -1057,6 +1164,9 @@ module larches_bfe_tb;
     if (rx_mode == RX_PATTERN) begin
       if (strobe_request && grid_phase == strobe_phase) begin
         strobe_request = 1'b0;
+        strobe_now = 1'b1;
+      end
+      if (cycle == strobe_at) begin
         strobe_now = 1'b1;
       end
       if (auto_frame_strobe && model_frame_wrap_next()) begin
@@ -1126,6 +1236,7 @@ module larches_bfe_tb;
       strobe_parity = model_parity;
     end
     model_cycle(strobe_now, valid_d, data_d, valid_a, data_a);
+    watch_tx(valid_d ? data_d : 24'h0, valid_a ? data_a : 24'h0);
 
     // tx checks
     entry = expect_ring[cycle % RING];
@@ -1814,7 +1925,8 @@ module larches_bfe_tb;
 
   // Kinds: 0 random weights, 1 identity (64 on the diagonal, with shift 6 the output equals the input),
   // 2 small weights, 3 twice the identity at shift 0 (2 on the diagonal), 4 identity plus a 64th of the
-  // next slot at shift 6 (64 on the diagonal, 1 from slot k + 1 into lane k).
+  // next slot at shift 6 (64 on the diagonal, 1 from slot k + 1 into lane k), 5 unit weights on the
+  // diagonal and 6 unit weights from slot k + 1 (modulo the lanes) into lane k, both meant for shift 0.
   task automatic load_config(int config_index, int kind, int shift);
     logic [127:0] word;
     int id;
@@ -1829,6 +1941,8 @@ module larches_bfe_tb;
           2: word[16 * k +: 16] = {{5{weight_random[2]}}, weight_random[2:0], {5{weight_random[10]}}, weight_random[10:8]};
           3: word[16 * k +: 16] = (j == k) ? 16'h0200 : 16'h0000;
           4: word[16 * k +: 16] = (j == k) ? 16'h4000 : ((j == (k + 1) % LANES) ? 16'h0100 : 16'h0000);
+          5: word[16 * k +: 16] = (j == k) ? 16'h0100 : 16'h0000;
+          6: word[16 * k +: 16] = (k < LANES && j == (k + 1) % LANES) ? 16'h0100 : 16'h0000;
           default: word[16 * k +: 16] = weight_random[15:0];
         endcase
       end
@@ -2968,6 +3082,237 @@ module larches_bfe_tb;
     expect_status("after the slips");
   endtask
 
+  // pin-timed strobes
+
+  task automatic wait_cycle(int target, string what);
+    if (cycle >= target) begin
+      fatal($sformatf("%s: meant for clk cycle %0d, reached in cycle %0d", what, target, cycle));
+      return;
+    end
+    while (cycle < target) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // A strobe may be armed ahead through strobe_at, so that the test can wait on responses meanwhile.
+  task automatic strobe_in_cycle(int target, string what);
+    if (cycle >= target && strobe_at != target) begin
+      fatal($sformatf("%s: strobe meant for clk cycle %0d, reached in cycle %0d", what, target, cycle));
+      return;
+    end
+    strobe_at = target;
+    while (cycle <= target) begin
+      @(posedge clk);
+    end
+    strobe_at = -1;
+    if (strobe_cycle != target) begin
+      fatal($sformatf("%s: strobe in clk cycle %0d, meant for %0d", what, strobe_cycle, target));
+    end
+  endtask
+
+  // restarted frame
+
+  localparam int RESTART_PERIODS = 12;
+  localparam int RESTART_LATE_SYMBOLS [5] = '{5, 7, 1, 0, 6};
+  localparam logic [31:0] QUEUE_MASK = 32'h007F_0000;
+
+  // The command examined in place `examined` after a restarting strobe (0 for the head) is decided
+  // 2 + 2 * examined cycles after the strobe and is in the state one cycle later. Period m of symbol 0
+  // takes the state of the cycle before its phase 0, 9 * m - 1 cycles after the strobe.
+  function automatic int restart_first_period(int examined);
+    int period;
+    period = 1;
+    while (PERIOD_CYCLES * period - 1 < 3 + 2 * examined) begin
+      period++;
+    end
+    return period;
+  endfunction
+
+  // Symbols of 12 periods, all long, and frames of 8 symbols. Forwarding starts at symbol 1 with
+  // configuration 0, and a strobe at phase `phase` of period 9 of symbol 2 restarts the frame with
+  // `late` commands of parity 0 ahead of one for symbol 0 of parity 1 with configuration 1. With
+  // one late command the two are pushed in symbol 2, else before the first strobe.
+  task automatic restart_case(int late, int phase);
+    int id;
+    int pushed;
+    int first;
+    int strobe;
+    int due_from;
+    string what;
+    logic [27:0] due;
+    what = $sformatf("restart with %0d late command%s, strobe at phase %0d", late, (late == 1) ? "" : "s", phase);
+    $display("%s", what);
+    rx_mode = RX_PATTERN;
+    id = send_reg_write(REG_SYM_PERIODS, RESTART_PERIODS);
+    id = send_reg_write(REG_SYM_LONG_PERIODS, RESTART_PERIODS);
+    id = send_reg_write(REG_HALF_SUBFRAME_SYMS, 1);
+    id = send_reg_write(REG_FRAME_SYMS, 8);
+    expect_code(send_command(command_word(1, 0, 1'b0, 1'b1, 1'b0, 0, 1'b0)), CODE_OK, {what, ": push for symbol 1"});
+    due = command_word(0, 1, 1'b0, 1'b1, 1'b0, 0, 1'b1);
+    if (late > 1) begin
+      for (int i = 0; i < late; i++) begin
+        expect_code(send_command(command_word(RESTART_LATE_SYMBOLS[i], 0, 1'b0, 1'b1, 1'b0, 0, 1'b0)), CODE_OK,
+                    $sformatf("%s: push of late command %0d", what, i));
+      end
+      expect_code(send_command(due), CODE_OK, {what, ": push of the due command"});
+    end
+    wait_all_responses();
+    start_watch();
+    issue_strobe(0);
+    first = strobe_cycle;
+    strobe = first + PERIOD_CYCLES * (2 * RESTART_PERIODS + 9) + phase;
+
+    if (late == 1) begin
+      wait_cycle(first + PERIOD_CYCLES * (2 * RESTART_PERIODS + 3), what);
+      sender_gap_percent = 0;
+      ready_mode = READY_HIGH;
+      expect_code(send_command(command_word(RESTART_LATE_SYMBOLS[0], 0, 1'b0, 1'b1, 1'b0, 0, 1'b0)), CODE_OK,
+                  {what, ": push of the late command in symbol 2"});
+      pushed = send_command(due);
+      expect_code(pushed, CODE_OK, {what, ": push of the due command in symbol 2"});
+      id = send_status_read();
+      expect_read(id, 32'h0002_0000, QUEUE_MASK | 32'h0000_0800, {what, ": queue before the strobe"});
+      strobe_at = strobe;
+      wait_response(pushed);
+      if (cycle >= strobe) begin
+        fatal($sformatf("%s: pushes answered in clk cycle %0d, after the strobe in %0d", what, cycle, strobe));
+      end
+      $display("%s: pushes answered in clk cycle %0d", what, cycle);
+
+      // The read is captured at most eight cycles after its last word is taken.
+      wait_taken(id);
+      if (request_take_cycle[id] + 8 >= strobe) begin
+        fatal($sformatf("%s: status read taken in clk cycle %0d, too late for the strobe in %0d", what,
+                        request_take_cycle[id], strobe));
+      end
+      sender_gap_percent = 10;
+      ready_mode = READY_RANDOM;
+    end else begin
+      wait_cycle(first + PERIOD_CYCLES * (RESTART_PERIODS + 2), what);
+      expect_read(send_status_read(), 32'(late + 1) << 16, QUEUE_MASK | 32'h0000_0800,
+                  {what, ": queue before the strobe"});
+    end
+    strobe_in_cycle(strobe, what);
+
+    // Symbol 0 and 1 of the restarted frame, then the status with its sticky bits
+    wait_cycle(strobe + PERIOD_CYCLES * (2 * RESTART_PERIODS + 3), what);
+    id = send_status_read();
+    expect_read(id, 32'h0000_0907, QUEUE_MASK | 32'h0000_090F, {what, ": status after the restart"});
+    wait_response(id);
+    expect_read(send_reg_read(REG_TIME), 32'h0000_1800, 32'h0000_1800, {what, ": TIME after the restart"});
+    expect_time({what, ": time after the restart"});
+
+    expect_periods(first, RESTART_PERIODS, -1, {what, ": symbol 0 of the first frame"});
+    expect_periods(first + PERIOD_CYCLES * RESTART_PERIODS, RESTART_PERIODS + 9, 0, {what, ": symbols 1 and 2"});
+    if (phase != 0) begin
+      expect_periods(strobe - phase, 1, -1, {what, ": period cut by the strobe"});
+    end
+    expect_periods(strobe, 1, -1, {what, ": period of the strobe"});
+    due_from = restart_first_period(late);
+    expect_periods(strobe + PERIOD_CYCLES, due_from - 1, 0, {what, ": symbol 0 ahead of the due command"});
+    expect_periods(strobe + PERIOD_CYCLES * due_from, 2 * RESTART_PERIODS - due_from, 1,
+                   {what, ": symbols 0 and 1 of the restarted frame"});
+    $display("%s: configuration 1 expected from period %0d of symbol 0", what, due_from);
+    watch_on = 1'b0;
+  endtask
+
+  task automatic run_restart();
+    load_config(0, 5, 0);
+    load_config(1, 6, 0);
+    wait_all_responses();
+    restart_case(1, 0);
+    reset_both();
+    restart_case(1, 4);
+    reset_both();
+    restart_case(2, 0);
+    reset_both();
+    restart_case(3, 0);
+    reset_both();
+    restart_case(5, 0);
+  endtask
+
+  // long symbols
+
+  localparam int SHORT_PERIODS = 8;
+  localparam int LONG_PERIODS = 16;
+  localparam int LONG_FRAME_SYMS = 40;
+  localparam int LONG_NEXT_SYMS = 4;
+
+  // Frames of 40 symbols of 8 periods, or 16 at multiples of HALF_SUBFRAME_SYMS, with a command for
+  // every symbol alternating configurations 0 and 1. HALF_SUBFRAME_SYMS is written from `first_half`
+  // to `second_half` in period 2 of symbol `write_symbol`, and acts from the next boundary. The base
+  // station sends the next strobe at the frame length that this gives, and the timebase must expect it.
+  task automatic long_symbols_case(int first_half, int write_symbol, int second_half);
+    int id;
+    int first;
+    int half;
+    int length [LONG_FRAME_SYMS + LONG_NEXT_SYMS];
+    int start [LONG_FRAME_SYMS + LONG_NEXT_SYMS + 1];
+    string what;
+    what = $sformatf("HALF_SUBFRAME_SYMS from %0d to %0d in symbol %0d", first_half, second_half, write_symbol);
+    $display("%s", what);
+    rx_mode = RX_PATTERN;
+    id = send_reg_write(REG_SYM_PERIODS, SHORT_PERIODS);
+    id = send_reg_write(REG_SYM_LONG_PERIODS, LONG_PERIODS);
+    id = send_reg_write(REG_HALF_SUBFRAME_SYMS, first_half);
+    id = send_reg_write(REG_FRAME_SYMS, LONG_FRAME_SYMS);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < LONG_FRAME_SYMS + LONG_NEXT_SYMS; i++) begin
+      expect_code(send_command(command_word(i % LONG_FRAME_SYMS, i % 2, 1'b0, 1'b1, 1'b0, 0, 1'(i / LONG_FRAME_SYMS))),
+                  CODE_OK, $sformatf("%s: push for symbol %0d", what, i));
+    end
+    wait_all_responses();
+
+    // Symbol lengths and starts, counted in periods from the first strobe
+    start[0] = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < LONG_FRAME_SYMS + LONG_NEXT_SYMS; i++) begin
+      half = (i <= write_symbol) ? first_half : second_half;
+      length[i] = ((i % LONG_FRAME_SYMS) % half == 0) ? LONG_PERIODS : SHORT_PERIODS;
+      start[i + 1] = start[i] + length[i];
+    end
+    $display("%s: frame of %0d periods", what, start[LONG_FRAME_SYMS]);
+
+    start_watch();
+    issue_strobe(0);
+    first = strobe_cycle;
+    wait_cycle(first + PERIOD_CYCLES * (start[write_symbol] + 2), what);
+    id = send_reg_write(REG_HALF_SUBFRAME_SYMS, second_half);
+    expect_code(id, CODE_OK, {what, ": the write"});
+    wait_response(id);
+    if (cycle >= first + PERIOD_CYCLES * (start[write_symbol + 1] - 1)) begin
+      fatal($sformatf("%s: write answered in clk cycle %0d, after the evaluation of symbol %0d", what, cycle,
+                      write_symbol + 1));
+    end
+    $display("%s: write answered in clk cycle %0d, symbol %0d evaluated in %0d", what, cycle, write_symbol + 1,
+             first + PERIOD_CYCLES * (start[write_symbol + 1] - 1));
+    strobe_in_cycle(first + PERIOD_CYCLES * start[LONG_FRAME_SYMS], {what, ": next frame"});
+    wait_cycle(first + PERIOD_CYCLES * (start[LONG_FRAME_SYMS + LONG_NEXT_SYMS] + 3), what);
+    id = send_status_read();
+    expect_read(id, 32'h0000_0007, QUEUE_MASK | 32'h0000_090F, {what, ": status after the next frame start"});
+    wait_response(id);
+
+    expect_periods(first, 1, -1, {what, ": period of the first strobe"});
+    /*verilator unroll_disable*/
+    for (int i = 0; i < LONG_FRAME_SYMS + LONG_NEXT_SYMS; i++) begin
+      expect_periods(first + PERIOD_CYCLES * (start[i] + ((i == 0) ? 1 : 0)), length[i] - ((i == 0) ? 1 : 0),
+                     i % 2, $sformatf("%s: symbol %0d of frame %0d, %0d periods", what, i % LONG_FRAME_SYMS,
+                                      i / LONG_FRAME_SYMS, length[i]));
+    end
+    watch_on = 1'b0;
+  endtask
+
+  task automatic run_long_symbols();
+    load_config(0, 5, 0);
+    load_config(1, 6, 0);
+    wait_all_responses();
+    long_symbols_case(3, 4, 2);
+    reset_both();
+    long_symbols_case(5, 8, 2);
+    reset_both();
+    long_symbols_case(2, 3, 5);
+  endtask
+
   // Every opcode and every error code
   task automatic run_control();
     int id;
@@ -3882,6 +4227,8 @@ module larches_bfe_tb;
         run_boundary();
       end
       "saturation": run_saturation();
+      "restart": run_restart();
+      "long_symbols": run_long_symbols();
       default: fatal($sformatf("no run named %s", test_name));
     endcase
 
