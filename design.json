@@ -81,9 +81,7 @@
       "+test=abort",
       "+test=codebook",
       "+test=boundary",
-      "+test=saturation",
-      "+test=restart",
-      "+test=long_symbols"
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",

@@ -362,6 +362,7 @@ module larches_bfe_tb;
   bit model_boundary_long;
   bit boundary_applied;
   bit restart_open;
+  bit restart_first;
   int restart_decision;
   int sweep_ready;
   int state_config;
@@ -520,14 +521,15 @@ module larches_bfe_tb;
   // At a restarted frame the scheduler examines one command every two cycles, from two cycles after
   // the strobe, and a due one is in the state from the cycle after its decision. A period takes the
   // state of the cycle before its phase 0, so the reference makes each decision one cycle late,
-  // after the period that opens in that cycle has taken its state.
+  // after the period that opens in that cycle has taken its state. At the first strobe after reset
+  // only the head is examined, and the sweep takes the commands behind a late one.
   function automatic void restart_step();
     int outcome;
     if (!restart_open || cycle < restart_decision) begin
       return;
     end
     outcome = examine_head(0, model_parity);
-    if (outcome == HEAD_DROPPED) begin
+    if (outcome == HEAD_DROPPED && !restart_first) begin
       restart_decision = cycle + 2;
     end else begin
       restart_open = 1'b0;
@@ -704,6 +706,7 @@ module larches_bfe_tb;
         end else begin
           model_parity = 1'b0;
         end
+        restart_first = !model_locked;
         model_locked = 1'b1;
         model_period = 0;
         model_symbol = 0;
@@ -2976,7 +2979,8 @@ module larches_bfe_tb;
     int id;
 
     // Full queue while unlocked: 63 commands of the frame before the first, then one for symbol 1.
-    // The first strobe's examination drops all 63, two cycles each, and leaves the last one waiting.
+    // The first strobe drops the head, and the sweep the other 62, two cycles each, which leaves the
+    // last one waiting.
     $display("look-ahead: 63 late commands ahead of a due one");
     for (int i = 0; i < 63; i++) begin
       id = send_command(command_word(1 + i % 7, (i % 2 == 0) ? 45 : 96, 1'(i % 3 == 0), 1'b1, 1'b0, 0, 1'b1));
@@ -4225,10 +4229,12 @@ module larches_bfe_tb;
         run_case("scheduler");
         reset_both();
         run_boundary();
+        reset_both();
+        run_restart();
+        reset_both();
+        run_long_symbols();
       end
       "saturation": run_saturation();
-      "restart": run_restart();
-      "long_symbols": run_long_symbols();
       default: fatal($sformatf("no run named %s", test_name));
     endcase
 
