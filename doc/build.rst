@@ -48,7 +48,9 @@ release run starts it in a clean clone with an empty build folder. It starts wit
 
 * ``equiv-release-1-4``: the eight-lane RTL is synthesized with ``REVISION``
   at 1 and proved equivalent to release 1.4's RTL, whose changed files are
-  kept in ``release_1_4/rtl``. The planted fault
+  kept in ``release_1_4/rtl``. The scheduler and the timebase, whose repairs
+  in release 3.2 change their function, are taken as they are now on both
+  sides, so the proof holds every other module to release 1.4. The planted fault
   (``check-equiv-release-1-4-fault``) holds the same netlist to the current
   RTL, whose revision is 2, and must find it different.
 * ``check-lane-count``: the top elaborates at 6 and 8 lanes, and 7 lanes
@@ -156,8 +158,9 @@ compare with release 1.4 stop at any level other than ``larches_bfe``.
    * - ``handoff``, ``check-views``, ``check-views-faults``
      - the hand-off views, their check and its planted faults
    * - ``equiv-release-1-4``, ``check-equiv-release-1-4-fault``
-     - the eight-lane RTL at revision 1 against release 1.4's RTL, and the
-       planted fault (``larches_bfe`` only)
+     - the eight-lane RTL at revision 1 against release 1.4's RTL with this
+       release's scheduler and timebase, and the planted fault
+       (``larches_bfe`` only)
    * - ``check-lane-count``
      - elaboration at 6, 7 and 8 lanes
    * - ``check-macro-places``, ``check-macro-places-fault``

@@ -392,16 +392,25 @@ metal-only change can raise the revision without touching a base layer.
      - ``larches_bfe6``
      - 0x4C42_0206
      - present
+   * - 3.2
+     - ``larches_bfe``
+     - 0x4C42_0208
+     - present
+   * - 3.2
+     - ``larches_bfe6``
+     - 0x4C42_0206
+     - present
 
 Revision 1 at eight lanes does not tell release 1.3 from release 1.4. On
 release 1.3 bit 13 is not implemented and always reads 0, which looks the same
 as a part on which no sample has clamped. A driver must therefore not take
 ``SATURATION`` as present on an eight-lane part of revision 1 unless it knows
 the release by other means (:doc:`design_review`, finding R25). From
-revision 2 on, and on every ``larches_bfe6``, the bit is present. Release 3.1
-lays both macros out again with the function of release 3.0 and keeps revision
-2, so ``ID`` does not tell release 3.0 from 3.1 either. The two differ in
-their masks and timing alone.
+revision 2 on, and on every ``larches_bfe6``, the bit is present. Releases
+3.0, 3.1 and 3.2 all read revision 2, so ``ID`` does not tell them apart.
+Release 3.1 differs from 3.0 in masks and timing alone. Release 3.2 also
+mends two scheduling rules (:doc:`spec`, Release 3.2), which a driver can
+only know from the release.
 
 Status word
 -----------

@@ -1675,3 +1675,45 @@ Every cell and wire may move against release 3.0, so release 3.1 commits new
 layout digests, and CI holds both layouts to them. The outline, pins and
 macro places of ``larches_bfe`` stay release 1.4's, and the die of
 ``larches_bfe6`` stays as frozen.
+
+Release 3.2
+===========
+
+Release 3.2 mends two rules of the timebase and the scheduler at the pins of
+both macros and lays both out again from the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rule
+     - Release 3.1
+     - Release 3.2
+   * - a command due at symbol 0 behind late commands, at a strobe that
+       restarts the frame
+     - the late head was dropped alone, and the sweep of symbol 0 then
+       dropped the due command as late too
+     - the late commands are dropped and the due command is applied
+       (Scheduler)
+   * - long symbols after a ``HALF_SUBFRAME_SYMS`` write inside a frame
+     - long every ``HALF_SUBFRAME_SYMS`` symbols counted from the last long
+       one, so off the multiples until the next frame
+     - long exactly at the multiples of the new value, from the next
+       boundary not yet evaluated (Timebase)
+
+Everything else at the pins stays as in release 3.1. The eight-lane RTL with
+``REVISION`` at 1 is still proved equivalent to release 1.4's RTL, with the
+scheduler and the timebase taken from release 3.2 on both sides, so the
+proof covers every other module. ``ID`` keeps revision 2, because the locked
+expected responses read it, so ``ID`` does not tell release 3.2 from 3.1.
+
+The first strobe after reset still examines the head alone, and a command
+due at symbol 0 behind a late head is then dropped by the sweep. The locked
+``scheduler`` case holds that behaviour, which the Function requirement
+("applies each at its symbol boundary") would not, so it stays as an open
+point rather than a rule to rely on. A host that pushes its first commands
+before the first strobe should push none that is late at symbol 0 of parity 0.
+
+Every cell and wire may move against release 3.1, so release 3.2 commits new
+layout digests. The outline, pins and macro places of ``larches_bfe`` stay
+release 1.4's, and the die of ``larches_bfe6`` stays as frozen.
