@@ -31,17 +31,20 @@ the block in [doc/integration.rst](doc/integration.rst).
 
 ![routed layout of larches_bfe](runs/final.png)
 
-Release 3.1 lays both macros out again with release 3.0's RTL and `ID`, with
-joined gate inputs timed in every layout step as sign-off times them, which
-makes the hand-off models agree with the layout at every port
-(specification, Release 3.1). Release 3.0 laid `larches_bfe` out again on
+Release 3.2 mends two scheduling rules at the pins of both macros and lays
+both out again: a command due at symbol 0 of a frame restarted by a strobe is
+applied behind late commands, and long symbols follow a `HALF_SUBFRAME_SYMS`
+write inside a frame (specification, Release 3.2). Release 3.1 laid both
+macros out again with joined gate inputs timed in every layout step as
+sign-off times them, which makes the hand-off models agree with the layout at
+every port (specification, Release 3.1). Release 3.0 laid `larches_bfe` out again on
 every layer from the current RTL,
 `SATURATION` included, in release 1.4's outline and with its pins and macro
 places. Its `ID` register reads revision 2 from eight tie cells, each with a
 twin of the other value beside it, so that a later release can raise the
 revision in metal alone; a trial of that bump to revision 3 is made and
 signed off on every build. The function at the pins is release 1.4's apart
-from `ID` (specification, Release 3.0). The hatched boxes in the picture are
+from `ID` and the two rules that release 3.2 mends. The hatched boxes in the picture are
 the spare clusters, with their own denser lattice over the lane array.
 
 ### larches_bfe6
