@@ -231,7 +231,7 @@ it stood, and then fixed at its cause.
        as the expected frame start, with the whole queue examined, while the
        timebase set ``STROBE_ERROR``.
      - The scheduler takes the kind of every boundary from the timebase, so
-       such a boundary is examined head-only, as any unexpected one. A
+       such a boundary is examined as a restart, as any unexpected one. A
        command applied when the boundary was evaluated stays applied if a
        strobe comes before it. Specification and model state both rules.
      - Bench run ``test=boundary``: strobes in the last symbol of a frame at
@@ -725,3 +725,30 @@ old one at the pins. The rows carry on the numbering of the derivative review.
        by one, as sign-off does.
      - ``make check-views`` on every signal port at every corner, and the
        hold-buffer counts of r27.
+   * - R30
+     - high
+     - Found after release 3.1. At a strobe that restarts the frame the
+       scheduler examined the head alone, and the sweep of symbol 0 took a
+       command that compares equal with the current symbol as late. A command
+       due at symbol 0 behind a command made late by the restart was
+       therefore lost, with its beam and direction.
+     - The examination at a restart goes on through every late command and
+       applies the due one from the first period that takes the state after
+       it. The first strobe after reset keeps the examination of the head
+       alone, which the locked ``scheduler`` case holds (specification,
+       Release 3.2).
+     - ``test=boundary``'s restart tests, with one, two, three and five late
+       commands, at phase 0 and phase 4. They fail on release 3.1's RTL and
+       pass (r29).
+   * - R31
+     - medium
+     - Found after release 3.1. The timebase counted the symbols since the
+       last long one, so a ``HALF_SUBFRAME_SYMS`` write inside a frame put
+       the long symbols off the multiples of the new value until the frame
+       ended, and the base station's next strobe was then taken as
+       unexpected.
+     - The coming symbol's index is divided by ``HALF_SUBFRAME_SYMS``, which
+       is taken at the boundary's evaluation.
+     - ``test=boundary``'s three ``HALF_SUBFRAME_SYMS`` tests, which read
+       every symbol's length at the pins. They fail on release 3.1's RTL and
+       pass (r29).
