@@ -172,8 +172,6 @@ same build against the release bars.
 - `ID` reads revision 2 on release 3.0 and 3.1 alike, because the
   function and the locked responses stay; the releases differ in masks and
   timing alone (interface, Identification).
-- CI's time after its parts were put side by side was measured only with the
-  machine busy (984 s, r28); alone it took 1,065 s in one chain before.
 - The SRAM views are typical-only, so the memories' corner timing rests on
   the measured derates, and their power and the IR drop are estimates. The
   DRC deck judges only some of the die's windows, and ASAP7 has no LVS deck
