@@ -819,6 +819,8 @@ corrected:
 
 Eight lanes come nearest the planned size, since each lane is about 2,400
 logic cells. Scan, clock tree and repair add about 6,000 cells in the layout.
+Sign-off's size check holds the synthesized netlist to 1.5 times the planned
+48,000 cells, 72,000 logic cells.
 
 Floorplan
 =========
@@ -1378,9 +1380,8 @@ Every target of ``larches_bfe`` holds for ``larches_bfe6``:
 * spare cells at 1 to 3% of the placed cells, within 25 um of every functional
   cell for each logic kind and within 40 um for the flop
 
-The planned size is 31,500 cells, against 48,000 for ``larches_bfe``.
-Sign-off's size check allows a synthesized netlist of 1.5 times the plan,
-47,250 logic cells, against 72,000.
+The planned size is 31,500 cells (Size below), and sign-off's size check
+allows a synthesized netlist of 1.5 times it, 47,250 logic cells.
 
 Size
 ----
