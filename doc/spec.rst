@@ -1224,6 +1224,13 @@ three survivors with the same outcome. The proofs also end the same way on a
 single core and on an otherwise idle machine. So the mutant stays listed as a
 survivor with this outcome and no test, because a test cannot catch it.
 
+In release 3.2 (r29) the eight-lane draw catches 30 of 30 mutants over all
+modules and 18 of 20 in control. The check now sets the lost reset of
+``ssb_open`` aside, not as proved, and its replacement is caught. The two
+scheduler mutants of release 1.1 survive, for the reasons above. The six-lane
+draw catches 29 of 30 and 19 of 20, and its survivors are the two described
+for release 2.0.
+
 The bench never checked the ``clk`` side of the test-mode reset bypass, at
 either lane count. Its test-mode trials looked at ``ctl_in_ready``, which
 follows the ``fabric_clk`` synchronizers, and a ``clk`` side that kept its
@@ -1380,9 +1387,6 @@ Every target of ``larches_bfe`` holds for ``larches_bfe6``:
 * spare cells at 1 to 3% of the placed cells, within 25 um of every functional
   cell for each logic kind and within 40 um for the flop
 
-The planned size is 31,500 cells (Size below), and sign-off's size check
-allows a synthesized netlist of 1.5 times it, 47,250 logic cells.
-
 Size
 ----
 
@@ -1437,12 +1441,14 @@ cells.
 
 The plan was about 31,500 logic cells: the eight-lane count of the first
 synthesis of ``larches_bfe`` (36,310, r01) less two lanes of about 2,400 cells
-and their share of trunk and output chain. The derivative comes out 3.5% over
-the plan, because the plan started from an old eight-lane count. At eight
+and their share of trunk and output chain. The first synthesis came out 3.5% over
+the plan (r16), because the plan started from an old eight-lane count. At eight
 lanes, the RTL of release 2.0 synthesized to release 1.4's netlist byte for
 byte (38,448 cells with buffers and ties in r14), which holds 38,413 logic cells,
 23,203 of them in the lanes. Against that, the six lanes are 5,640 cells
 smaller (2,820 a lane), and the rest of the block is 181 cells smaller.
+Sign-off's size check holds the synthesized netlist to 1.5 times the planned
+31,500 cells, 47,250 logic cells.
 
 Outline
 -------
