@@ -303,4 +303,14 @@ runs of the six-lane derivative ``larches_bfe6`` are marked (6). From r20 on,
      - 0
      - 6,453 / 5,602 (6)
      - :doc:`r28_release`
+   * - r29
+     - dfe8d67
+     - release 3.2: the scheduler and timebase repairs, both levels from an empty build, SIGNOFF PASS and the revision trials, ``make signoff`` exit 0; ``--release`` PASS on both, record 18 of 18; built twice, on two machines, to the same layouts
+     - +29.6 / +26.3 (6)
+     - 0
+     - +10.0 / +8.8 (6) (FF)
+     - 0
+     - 0
+     - 6,516 / 5,608 (6)
+     - :doc:`r29_release`
 

@@ -65,69 +65,71 @@ its first full pass (r17). Its own settings are in `flow/larches_bfe6.mk`.
 
 ### larches_bfe
 
-Release 3.1, measured in its release run (r28): `make signoff` in a clean
+Release 3.2, measured in its release run (r29): `make signoff` in a clean
 clone with an empty build, then `signoff run --release`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +31.2 ps, TNS 0 | r28 |
-| Hold at SS / FF | 8 ps uncertainty | +21.9 / +5.6 ps (release 1.4: +21.5 / +2.7 ps) | r28 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +7.27 ns | r28 |
-| Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r28 |
-| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r28 |
-| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r28 |
-| Function at the pins | release 1.4's, apart from `ID` | eight-lane RTL at revision 1 proved equivalent to release 1.4's RTL; the planted revision-2 run names bits 8 and 9 | r28 |
-| Revision | `ID` bits 15:8 read 2, each bit from its own tie cell with a twin beside it | 0x4C420208; 16 tie cells kept; the trial's bit 0 twin 0.38 um from its cell | r28 |
-| Cells | about 48,000 (ceiling 96,000) | 38,526 synthesized, 42,121 placed with 948 spares | r28 |
-| Outline, pins, macros | release 1.4's | die 196.128 x 123.120 um and the 10 macros as in release 1.4, 211 pins as in release 1.3 and 1.4 | r28 |
-| Spare cells | 1 to 3% of the placed cells | 948 in 95 clusters, 2.25% | r28 |
-| Spare reach | 25 um to each logic kind, 40 um to a flop | 20.6 um (INVx4), 19.3 um; after the per-lane trial of R22, 20.5 um and 27.9 um from the lane array | r28 |
-| Full scan | every functional flop on a chain | 7,931 flops on 16 chains, each shifted in the simulation | r28 |
-| Hold buffers | at most 1,876 (half of release 1.1) | 716 (release 3.0: 775) | r28 |
-| SLVT share | at most 25% of cells | 1.9% | r28 |
-| Clock insertion and skew | 350 ps, 80 ps | 283.1 ps, 39.7 ps | r28 |
-| Broadcast fanout | at most 16 loads | 15 | r28 |
-| Lane stage slack spread | at most 150 ps | 57.8 ps | r28 |
-| Static IR drop | 3% per rail | 1.24% | r28 |
-| Die area | at most 24,150 um2 | 24,147 um2, 55.5% after routing | r28 |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r28 |
-| Power on the workload | standard cells at most release 1.4's 12.791 mW | 43.98 mW, 12.343 mW of it in standard cells: `SATURATION` 0.011 mW, the 948 unused spares 0.001 mW | r28 |
-| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r28 |
-| Mutants caught | at least 85%, and 70% in control | 29 of 30, and 18 of 20 in control | r28 |
-| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.80, setup 2.65, hold 1.90) | r28 |
-| Hand-off views | agree with each other and the layout within 3 ps; pins and size release 1.3's | 1,218 figures at all 203 timed ports within 3 ps at SS, FF and TT; pins and size as in release 1.3 (release 3.0 missed `ctl_out_valid`'s early arc by 13.6 ps, r26) | r28 |
-| Rebuild from an empty build | none | `make signoff` of both levels 149.5 minutes on 15 cores, exit 0 | r28 |
+| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +29.6 ps, TNS 0 | r29 |
+| Hold at SS / FF | 8 ps uncertainty | +27.0 / +10.0 ps (release 3.1: +21.9 / +5.6 ps) | r29 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +7.33 ns | r29 |
+| Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r29 |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r29 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r29 |
+| Scheduling at a restart and after a length write | a command due at symbol 0 of a restarted frame is applied behind late ones; long symbols at the multiples of `HALF_SUBFRAME_SYMS` | the boundary run's restart and `HALF_SUBFRAME_SYMS` tests pass, and fail on release 3.1's RTL | r29 |
+| Function at the pins | release 1.4's, apart from `ID` and the two rules above | eight-lane RTL at revision 1 proved equivalent to release 1.4's RTL with this release's scheduler and timebase; the planted revision-2 run names bits 8 and 9 | r29 |
+| Revision | `ID` bits 15:8 read 2, each bit from its own tie cell with a twin beside it | 0x4C420208; 16 tie cells kept; the trial's bit 0 twin 0.43 um from its cell | r29 |
+| Cells | planned 48,000; sign-off's bar 72,000 synthesized (1.5 times the plan) | 38,538 synthesized, 42,741 placed with 948 spares | r29 |
+| Outline, pins, macros | release 1.4's | die 196.128 x 123.120 um and the 10 macros as in release 1.4, 211 pins as in release 1.3 and 1.4 | r29 |
+| Spare cells | 1 to 3% of the placed cells | 948 in 95 clusters, 2.22% | r29 |
+| Spare reach | 25 um to each logic kind, 40 um to a flop | 20.8 um (INVx4), 19.5 um; after the per-lane trial of R22, 20.4 um and 23.4 um from the lane array | r29 |
+| Full scan | every functional flop on a chain | 7,956 flops on 16 chains, each shifted in the simulation | r29 |
+| Hold buffers | at most 1,876 (half of release 1.1) | 1,256, 142 of them from the ECO stage (release 3.1: 716; cause in r29) | r29 |
+| SLVT share | at most 25% of cells | 1.6% | r29 |
+| Clock insertion and skew | 350 ps, 80 ps | 270.4 ps, 37.2 ps | r29 |
+| Broadcast fanout | at most 16 loads | 15 | r29 |
+| Lane stage slack spread | at most 150 ps | 49.9 ps | r29 |
+| Static IR drop | 3% per rail | 1.24% | r29 |
+| Die area | at most 24,150 um2 | 24,147 um2, 55.8% after routing | r29 |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r29 |
+| Power on the workload | standard cells at most release 1.4's 12.791 mW | 44.38 mW, 12.750 mW of it in standard cells: `SATURATION` 0.012 mW, the 948 unused spares 0.001 mW | r29 |
+| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r29 |
+| Mutants caught | at least 85%, and 70% in control | 30 of 30, and 18 of 20 in control | r29 |
+| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.80, setup 2.65, hold 1.90) | r29 |
+| Hand-off views | agree with each other and the layout within 3 ps; pins and size release 1.3's | 1,218 figures at all 203 timed ports within 3 ps at SS, FF and TT (worst 0.6 ps); pins and size as in release 1.3 | r29 |
+| Rebuild from an empty build | none | `make signoff` of both levels 82.6 minutes on 15 cores, exit 0 (82.4 minutes on a second machine, same layouts) | r29 |
 
 ### larches_bfe6
 
-Release 3.1, measured in its release run (r28).
+Release 3.2, measured in its release run (r29).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, setup | 904.224 ps, SRAMs with the derivative's corner derates | +30.8 ps, TNS 0 | r28 |
-| Hold at SS / FF | 8 ps uncertainty | +22.9 / +4.9 ps | r28 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +7.19 ns | r28 |
-| Lanes and slots | 6 streams in, 6 beams out | 6 slots in every 9 cycles; tx at phases 7, 8, 0 to 3 | r28 |
-| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r28 |
-| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r28 |
-| Revision | `ID` bits 15:8 read 2 | 0x4C420206; the revision 3 trial signed off | r28 |
-| Cells | about 31,500 logic cells (ceiling 64,000) | 32,714 synthesized, 36,696 placed with 806 spares | r28 |
-| Outline | frozen at the first full pass | 177.984 x 110.160 um, 19,606.7 um2, the die-area goal | r28 |
-| Spare cells | 1 to 3% of the placed cells | 806 in 82 clusters, 2.20% | r28 |
-| Spare reach | 25 um to each logic kind, 40 um to a flop | 21.5 um (OAI21x1), 21.2 um; after the per-lane trial of R22, 19.0 um and 31.5 um from the lane array | r28 |
-| Full scan | every functional flop on a chain | 16 chains, each shifted in the simulation | r28 |
-| Hold buffers | at most 1,876 | 1,351 (release 3.0: 1,462; by class and cause in r27) | r28 |
-| SLVT share | at most 25% of cells | 1.7% | r28 |
-| Clock insertion and skew | 350 ps, 80 ps | 277.7 ps, 49.5 ps (release 2.0: 257.8 ps, 66.5 ps; cause and fix in r21) | r28 |
-| Broadcast fanout | at most 16 loads | 15 | r28 |
-| Lane stage slack spread | at most 150 ps | 101.4 ps | r28 |
-| Static IR drop | 3% per rail | 1.35% | r28 |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r28 |
-| Power on the workload | reported | 62.85 mW at TT, 8.793 mW of it in standard cells (`SATURATION` 0.008 mW); the split codebook doubles the SRAMs' share (finding R18) | r28 |
-| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r28 |
-| Mutants caught | at least 85%, and 70% in control | 29 of 30, and 19 of 20 in control | r28 |
-| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.80, setup 2.65, hold 1.90) | r28 |
-| Hand-off views | agree with each other and the layout within 3 ps, named larches_bfe6 | 1,218 figures at all 203 timed ports within 3 ps at SS, FF and TT (release 3.0 missed `ctl_out_valid`'s early arc by 15.0 ps, r26) | r28 |
+| Compute clock at SS, setup | 904.224 ps, SRAMs with the derivative's corner derates | +26.3 ps, TNS 0 | r29 |
+| Hold at SS / FF | 8 ps uncertainty | +25.1 / +8.8 ps | r29 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +7.30 ns | r29 |
+| Lanes and slots | 6 streams in, 6 beams out | 6 slots in every 9 cycles; tx at phases 7, 8, 0 to 3 | r29 |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r29 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r29 |
+| Scheduling at a restart and after a length write | as for `larches_bfe` | the boundary run's restart and `HALF_SUBFRAME_SYMS` tests pass, and fail on release 3.1's RTL | r29 |
+| Revision | `ID` bits 15:8 read 2 | 0x4C420206; the revision 3 trial signed off | r29 |
+| Cells | planned 31,500 logic cells; sign-off's bar 47,250 synthesized (1.5 times the plan) | 32,774 synthesized, 36,776 placed with 806 spares | r29 |
+| Outline | frozen at the first full pass | 177.984 x 110.160 um, 19,606.7 um2, the die-area goal | r29 |
+| Spare cells | 1 to 3% of the placed cells | 806 in 82 clusters, 2.19% | r29 |
+| Spare reach | 25 um to each logic kind, 40 um to a flop | 21.7 um (OAI21x1), 21.4 um; after the per-lane trial of R22, 20.2 um and 24.0 um from the lane array | r29 |
+| Full scan | every functional flop on a chain | 16 chains, each shifted in the simulation | r29 |
+| Hold buffers | at most 1,876 | 1,317 (release 3.1: 1,351) | r29 |
+| SLVT share | at most 25% of cells | 1.3% | r29 |
+| Clock insertion and skew | 350 ps, 80 ps | 262.0 ps, 46.1 ps | r29 |
+| Broadcast fanout | at most 16 loads | 15 | r29 |
+| Lane stage slack spread | at most 150 ps | 85.6 ps | r29 |
+| Static IR drop | 3% per rail | 1.35% | r29 |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r29 |
+| Power on the workload | reported | 62.68 mW at TT, 8.633 mW of it in standard cells (`SATURATION` 0.008 mW); the split codebook doubles the SRAMs' share (finding R18) | r29 |
+| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r29 |
+| Mutants caught | at least 85%, and 70% in control | 29 of 30, and 19 of 20 in control | r29 |
+| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.80, setup 2.65, hold 1.90) | r29 |
+| Hand-off views | agree with each other and the layout within 3 ps, named larches_bfe6 | 1,218 figures at all 203 timed ports within 3 ps at SS, FF and TT (worst 0.9 ps) | r29 |
 
 The mutants that survive, and why no test catches them, are in the
 specification (Verification). Run records are in [runs/](runs/README.rst),
@@ -152,6 +154,7 @@ same build against the release bars.
 | 2.0 | b532557 | `make signoff`; for the derivative alone, `make TOP=larches_bfe6 eco` and `signoff run signoff/larches_bfe6.toml` | SIGNOFF PASS for `larches_bfe` (29 checks) and `larches_bfe6` (28 checks), both final DEFs of r18 byte for byte, 45.0 minutes on 15 cores; the derivative alone, without a lock folder beside the clone, SIGNOFF PASS with r19's figures (r24) | r19, r24 | the six-lane derivative `larches_bfe6` beside `larches_bfe` release 1.4, which is unchanged |
 | 3.0 | a3a60d0 | `make signoff` | SIGNOFF PASS for `larches_bfe` and `larches_bfe6` and for both revision trials, both final layouts on the digests in `digests/` | r25 | `larches_bfe` laid out on every layer from the current RTL in release 1.4's outline, pins and macro places; revision field in `ID`; lane spare lattice; both macros by the same scripts |
 | 3.1 | c9c12a9 | `make signoff` | SIGNOFF PASS for `larches_bfe` and `larches_bfe6` (28 checks each) and both revision trials (29), every own check and planted fault passing, exit 0 after 149.5 minutes; `--release` PASS on both (29 checks, record 18 of 18); both final layouts on the digests in `digests/` | r28 | hand-off models whose early arcs agree with the layout at every port; joined gate inputs timed as sign-off does in every layout step, 716 and 1,351 hold buffers |
+| 3.2 | dfe8d67 | `make signoff` | SIGNOFF PASS for `larches_bfe` and `larches_bfe6` (28 checks each) and both revision trials (29), every own check and planted fault passing, exit 0 after 82.6 minutes; `--release` PASS on both (29 checks, record 18 of 18); both final layouts on the digests in `digests/` | r29 | a command due at symbol 0 of a restarted frame applied behind late ones, and long symbols at the multiples of a `HALF_SUBFRAME_SYMS` written inside a frame; the ECO stage repairs hold below its margin; size bars from the planned sizes |
 
 ## What stays open
 
@@ -164,14 +167,24 @@ same build against the release bars.
   proof: the scheduler configuration register's lost reset, which a command
   rewrites before a forwarded period reads it, and the mul_b stage's clock
   gate held open (specification, Verification). The other three of release
-  2.0's five are caught by new tests. On `larches_bfe` the lost reset of
-  `ssb_open` survives beside the two scheduler mutants. No pin can show it,
-  and the mutation check's proofs of it stop at their CPU-time limits
-  without an answer, on release 1.4's commit as well (specification,
+  2.0's five are caught by new tests. On `larches_bfe` two scheduler mutants
+  of release 1.1 survive, a below term of the returning compare forced to 0
+  and `~sweep_q` forced to 1 in the apply condition, and the lost reset of
+  `ssb_open` is now set aside by the check, not proved (specification,
   Verification).
-- `ID` reads revision 2 on release 3.0 and 3.1 alike, because the
-  function and the locked responses stay; the releases differ in masks and
-  timing alone (interface, Identification).
+- `ID` reads revision 2 on releases 3.0, 3.1 and 3.2 alike, because the
+  locked responses read it. Release 3.2 also differs in two scheduling rules,
+  which a driver can only know from the release (interface, Identification).
+- At the first strobe after reset the scheduler still examines the head
+  alone, so a command due at symbol 0 behind a late head is swept as late.
+  The locked `scheduler` case holds this, though the Function requirement
+  ("applies each at its symbol boundary") would apply it (specification,
+  Release 3.2).
+- `larches_bfe` has 1,256 hold buffers against release 3.1's 716, within
+  the limit of 1,876, and its standard cells draw 12.750 mW, 0.041 mW under
+  the bar. Most of the rise follows from an early threshold swap that the
+  flow made on release 3.1's netlist by chance and not on release 3.2's; an
+  early swap made on purpose did not bring the count back (r29).
 - The SRAM views are typical-only, so the memories' corner timing rests on
   the measured derates, and their power and the IR drop are estimates. The
   DRC deck judges only some of the die's windows, and ASAP7 has no LVS deck
