@@ -882,9 +882,9 @@ def case_ssb_indices(lanes, rng):
 
 
 def case_scheduler(lanes, rng):
-    case = Case("scheduler", lanes, "late, applied and waiting commands: a late head dropped alone "
-                "at the first strobe, late commands swept during a symbol ahead of an applied one, "
-                "a command waiting most of a frame, and commands of the next "
+    case = Case("scheduler", lanes, "late, applied and waiting commands: a late head dropped at the "
+                "first strobe ahead of a command for symbol 0, late commands swept during a symbol "
+                "ahead of an applied one, a command waiting most of a frame, and commands of the next "
                 "frame parity applied after a frame start with no strobe")
     configs = [12, 77, 120]
     workload_configs(case, rng, lanes, configs)
@@ -892,7 +892,7 @@ def case_scheduler(lanes, rng):
     case.timing(8, 8, 8, frame)
     plan = [
         (1, 39, 12, 0, 1, "late at the strobe"),
-        (0, 0, 12, 0, 1, "not examined at the strobe, swept during symbol 0"),
+        (0, 0, 12, 0, 1, "examined after the late head at the strobe, applied from period 1 of symbol 0"),
         (0, 1, 12, 1, 1, "applied at symbol 1"),
         (0, 3, 77, 0, 1, "waits at symbol 2, applied at symbol 3"),
         (0, 3, 120, 1, 1, "same time again, swept during symbol 3"),
@@ -914,7 +914,7 @@ def case_scheduler(lanes, rng):
 
     events = [(entry[0], entry[2], entry[3], entry[4]) for entry in case.engine.log
               if entry[0] in ("apply", "late")]
-    expected = [("late", 0, 0, 0), ("late", 0, 0, 1), ("apply", 0, 1, 2), ("apply", 0, 3, 3),
+    expected = [("late", 0, 0, 0), ("apply", 0, 0, 1), ("apply", 0, 1, 2), ("apply", 0, 3, 3),
                 ("late", 0, 3, 4), ("late", 0, 3, 5), ("apply", 0, 4, 6), ("apply", 0, 39, 7),
                 ("apply", 1, 0, 8), ("apply", 1, 1, 9)]
     words = [make_command(symbol, config, direction, forward, parity=parity)

@@ -313,10 +313,10 @@ class Engine:
         """One decision of a restarted frame's examination, which takes two cycles a command."""
         if self.examination is None or self.cycle < self.examination[1]:
             return
-        parity, _, first = self.examination
+        parity = self.examination[0]
         verdict, command = self._judge(0, parity)
-        if verdict == "late" and self.queue and not first:
-            self.examination = (parity, self.cycle + 2, first)
+        if verdict == "late" and self.queue:
+            self.examination = (parity, self.cycle + 2)
             return
         if verdict == "apply":
             self.staged = (command, self.cycle)
@@ -400,7 +400,6 @@ class Engine:
         muted = False
         cancel = False
         strobe_boundary = False
-        first_strobe = False
 
         self._examine()
 
@@ -411,8 +410,7 @@ class Engine:
 
         # frame strobe
         if strobe:
-            first_strobe = not self.locked
-            if first_strobe:
+            if not self.locked:
                 self.locked = True
                 self.parity = 0
                 strobe_boundary = True
@@ -444,8 +442,8 @@ class Engine:
             self.period = Period(self, self.cycle, muted, frame_start, symbol_start)
             if strobe_boundary:
                 # The queue is examined for symbol 0 from the strobe on, and the first decision
-                # comes two cycles later. At the first strobe after reset only the head is examined.
-                self.examination = (self.parity, self.cycle + 2, first_strobe) if self.queue else None
+                # comes two cycles later, the first strobe after reset included.
+                self.examination = (self.parity, self.cycle + 2) if self.queue else None
             else:
                 self.period.open_index = self.pending_open
                 self.pending_open = None

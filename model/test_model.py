@@ -488,22 +488,25 @@ def test_restart_off_phase_strobe():
     assert [periods[strobe + 9 * k] for k in (1, 2, 3)] == [5, 6, 6]
 
 
-def test_first_strobe_examines_head_alone():
-    # The first strobe after reset drops a late head alone, and the sweep of symbol 0 then
-    # takes the commands behind it as late, the one due at symbol 0 too.
-    engine = restart_engine()
-    engine.queue.clear()
-    for symbol in (3, 6):
-        push(engine, make_command(symbol, config=5, parity=1))
-    word = make_command(0, config=6)
-    push(engine, word)
-    engine.idle(4)
-    engine.step(1, 0, 0, 0, 0)
-    engine.idle(9 * 3)
-    assert [entry[1] for entry in engine.log if entry[0] == "late"] == [6, 8, 10]
-    assert not any(entry[0] == "apply" for entry in engine.log)
-    assert not forwarded(engine)
-    assert status(engine) & (STROBE_ERROR | COMMAND_LATE) == COMMAND_LATE
+def test_first_strobe_applies_due_command_behind_late_ones():
+    # The first strobe after reset is examined as a restart: with the strobe in cycle 4, the k-th
+    # late command is dropped in cycle 4 + 2k and the due one is decided in cycle 6 + 2k.
+    for late, first in ((1, 1), (2, 1), (3, 2), (4, 2), (5, 2)):
+        engine = restart_engine()
+        engine.queue.clear()
+        for symbol in (7, 5, 1, 0, 6)[:late]:
+            push(engine, make_command(symbol, config=5, parity=1))
+        word = make_command(0, config=6)
+        push(engine, word)
+        engine.idle(4)
+        engine.step(1, 0, 0, 0, 0)
+        engine.idle(9 * 5)
+        assert [entry[1] for entry in engine.log if entry[0] == "late"] == [4 + 2 * j for j in range(1, late + 1)], late
+        assert ("apply", 6 + 2 * late, 0, 0, word) in engine.log, late
+        periods = forwarded(engine)
+        assert [periods.get(4 + 9 * k) for k in range(4)] == [None] * first + [6] * (4 - first), late
+        assert status(engine) & (STROBE_ERROR | COMMAND_LATE) == COMMAND_LATE
+        assert not engine.queue
 
 
 def test_restart_opens_window_with_first_period_of_state():
