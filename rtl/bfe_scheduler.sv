@@ -36,10 +36,10 @@ module bfe_scheduler (
 
   // The state must settle within 7 cycles of `evaluate`, and it is written one
   // cycle after the apply decision, so the last cycle that may apply is 6. At a
-  // strobe that restarts the frame the strobe's own period is muted, and a command
-  // due there applies whenever the examination reaches it, from the first period
-  // that samples the state after it. At the first strobe after reset only the head
-  // is examined.
+  // boundary that the timebase did not expect, the first strobe after reset
+  // included, the strobe's own period is muted, and a command due there applies
+  // whenever the examination reaches it, from the first period that samples the
+  // state after it.
   localparam logic [2:0] LAST_APPLY_AGE = 3'd6;
 
   typedef enum logic [1:0] {
@@ -64,8 +64,6 @@ module bfe_scheduler (
   logic [10:0] boundary_symbol_q;
   logic        boundary_parity_q;
   logic        boundary_restart_q;
-  logic        boundary_first_q;
-  logic        locked_before_q;
   logic [2:0]  boundary_age_q;
   logic        decision_apply_q;
   logic        decision_late_q;
@@ -257,7 +255,7 @@ module bfe_scheduler (
           end
         end
         ACT: begin
-          if (drop & (sweep_q | ~boundary_first_q)) begin
+          if (drop) begin
             phase_q <= EXAMINE;
           end else begin
             phase_q <= IDLE;
@@ -280,8 +278,7 @@ module bfe_scheduler (
     if (take_evaluate) begin
       boundary_symbol_q <= next_symbol;
       boundary_parity_q <= next_parity;
-      boundary_restart_q <= unexpected & locked_before_q;
-      boundary_first_q <= unexpected & ~locked_before_q;
+      boundary_restart_q <= unexpected;
     end
   end
 
@@ -289,14 +286,6 @@ module bfe_scheduler (
     if (phase_q == EXAMINE) begin
       decision_apply_q <= head_on_time;
       decision_late_q <= head_late;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      locked_before_q <= 1'b0;
-    end else begin
-      locked_before_q <= locked;
     end
   end
 
