@@ -362,7 +362,6 @@ module larches_bfe_tb;
   bit model_boundary_long;
   bit boundary_applied;
   bit restart_open;
-  bit restart_first;
   int restart_decision;
   int sweep_ready;
   int state_config;
@@ -518,18 +517,17 @@ module larches_bfe_tb;
     return outcome == HEAD_APPLIED;
   endfunction
 
-  // At a restarted frame the scheduler examines one command every two cycles, from two cycles after
-  // the strobe, and a due one is in the state from the cycle after its decision. A period takes the
-  // state of the cycle before its phase 0, so the reference makes each decision one cycle late,
-  // after the period that opens in that cycle has taken its state. At the first strobe after reset
-  // only the head is examined, and the sweep takes the commands behind a late one.
+  // At a restarted frame, the first strobe after reset included, the scheduler examines one command
+  // every two cycles, from two cycles after the strobe, and a due one is in the state from the cycle
+  // after its decision. A period takes the state of the cycle before its phase 0, so the reference
+  // makes each decision one cycle late, after the period that opens in that cycle has taken its state.
   function automatic void restart_step();
     int outcome;
     if (!restart_open || cycle < restart_decision) begin
       return;
     end
     outcome = examine_head(0, model_parity);
-    if (outcome == HEAD_DROPPED && !restart_first) begin
+    if (outcome == HEAD_DROPPED) begin
       restart_decision = cycle + 2;
     end else begin
       restart_open = 1'b0;
@@ -706,7 +704,6 @@ module larches_bfe_tb;
         end else begin
           model_parity = 1'b0;
         end
-        restart_first = !model_locked;
         model_locked = 1'b1;
         model_period = 0;
         model_symbol = 0;
@@ -2979,8 +2976,7 @@ module larches_bfe_tb;
     int id;
 
     // Full queue while unlocked: 63 commands of the frame before the first, then one for symbol 1.
-    // The first strobe drops the head, and the sweep the other 62, two cycles each, which leaves the
-    // last one waiting.
+    // The first strobe's examination drops all 63, two cycles each, and leaves the last one waiting.
     $display("look-ahead: 63 late commands ahead of a due one");
     for (int i = 0; i < 63; i++) begin
       id = send_command(command_word(1 + i % 7, (i % 2 == 0) ? 45 : 96, 1'(i % 3 == 0), 1'b1, 1'b0, 0, 1'b1));
@@ -3132,6 +3128,15 @@ module larches_bfe_tb;
     return period;
   endfunction
 
+  // 12-period symbols, all long, in frames of 8
+  task automatic restart_registers();
+    int id;
+    id = send_reg_write(REG_SYM_PERIODS, RESTART_PERIODS);
+    id = send_reg_write(REG_SYM_LONG_PERIODS, RESTART_PERIODS);
+    id = send_reg_write(REG_HALF_SUBFRAME_SYMS, 1);
+    id = send_reg_write(REG_FRAME_SYMS, 8);
+  endtask
+
   // Symbols of 12 periods, all long, and frames of 8 symbols. Forwarding starts at symbol 1 with
   // configuration 0, and a strobe at phase `phase` of period 9 of symbol 2 restarts the frame with
   // `late` commands of parity 0 ahead of one for symbol 0 of parity 1 with configuration 1. With
@@ -3147,10 +3152,7 @@ module larches_bfe_tb;
     what = $sformatf("restart with %0d late command%s, strobe at phase %0d", late, (late == 1) ? "" : "s", phase);
     $display("%s", what);
     rx_mode = RX_PATTERN;
-    id = send_reg_write(REG_SYM_PERIODS, RESTART_PERIODS);
-    id = send_reg_write(REG_SYM_LONG_PERIODS, RESTART_PERIODS);
-    id = send_reg_write(REG_HALF_SUBFRAME_SYMS, 1);
-    id = send_reg_write(REG_FRAME_SYMS, 8);
+    restart_registers();
     expect_code(send_command(command_word(1, 0, 1'b0, 1'b1, 1'b0, 0, 1'b0)), CODE_OK, {what, ": push for symbol 1"});
     due = command_word(0, 1, 1'b0, 1'b1, 1'b0, 0, 1'b1);
     if (late > 1) begin
@@ -3233,6 +3235,61 @@ module larches_bfe_tb;
     restart_case(3, 0);
     reset_both();
     restart_case(5, 0);
+  endtask
+
+  // First strobe after reset, with the frame of restart_case and `late` commands of parity 1 queued
+  // ahead of one for symbol 0 of parity 0 with configuration 1. Its examination drops the late ones
+  // and applies the due one, so symbol 0 is forwarded from period restart_first_period(late) on.
+  task automatic first_strobe_case(int late);
+    int id;
+    int strobe;
+    int due_from;
+    string what;
+    what = $sformatf("first strobe with %0d late command%s", late, (late == 1) ? "" : "s");
+    $display("%s", what);
+    rx_mode = RX_PATTERN;
+    restart_registers();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < late; i++) begin
+      expect_code(send_command(command_word(RESTART_LATE_SYMBOLS[i], 0, 1'b0, 1'b1, 1'b0, 0, 1'b1)), CODE_OK,
+                  $sformatf("%s: push of late command %0d", what, i));
+    end
+    expect_code(send_command(command_word(0, 1, 1'b0, 1'b1, 1'b0, 0, 1'b0)), CODE_OK,
+                {what, ": push of the due command"});
+    expect_read(send_status_read(), 32'(late + 1) << 16, QUEUE_MASK | 32'h0000_0001,
+                {what, ": queue before the strobe"});
+    wait_all_responses();
+    start_watch();
+    issue_strobe(0);
+    strobe = strobe_cycle;
+
+    // status after symbol 1, then the periods at the tx pins
+    wait_cycle(strobe + PERIOD_CYCLES * (2 * RESTART_PERIODS + 3), what);
+    id = send_status_read();
+    expect_read(id, 32'h0000_0805, QUEUE_MASK | 32'h0000_090F, {what, ": status after symbol 1"});
+    wait_response(id);
+
+    due_from = restart_first_period(late);
+    expect_periods(strobe, 1, -1, {what, ": period of the strobe"});
+    expect_periods(strobe + PERIOD_CYCLES, due_from - 1, -1, {what, ": symbol 0 ahead of the due command"});
+    expect_periods(strobe + PERIOD_CYCLES * due_from, 2 * RESTART_PERIODS - due_from, 1,
+                   {what, ": symbols 0 and 1"});
+    $display("%s: strobe period muted, none forwarded ahead of period %0d of symbol 0, configuration 1 expected %s",
+             what, due_from, "from there to the end of symbol 1");
+    watch_on = 1'b0;
+  endtask
+
+  task automatic run_first_strobe();
+    load_config(0, 5, 0);
+    load_config(1, 6, 0);
+    wait_all_responses();
+    /*verilator unroll_disable*/
+    for (int late = 1; late <= 5; late++) begin
+      if (late > 1) begin
+        reset_both();
+      end
+      first_strobe_case(late);
+    end
   endtask
 
   // long symbols
@@ -4232,8 +4289,13 @@ module larches_bfe_tb;
         reset_both();
         run_restart();
         reset_both();
+        run_first_strobe();
+        reset_both();
         run_long_symbols();
       end
+      // Outside the twelve runs: the first-strobe tests alone. In the boundary run a fault at the first
+      // strobe fails the scheduler case first and reaches the error limit there.
+      "first_strobe": run_first_strobe();
       "saturation": run_saturation();
       default: fatal($sformatf("no run named %s", test_name));
     endcase
