@@ -318,7 +318,7 @@ BENCH_TOP = $(call json_list,[d["bench"]["top"]])
 BENCH_DEFINES = $(call json_list,d["bench"].get("defines"))
 BENCH_TIMESCALE = $(call json_list,[d["bench"]["timescale"]])
 BENCH_PERIOD = $(call json_list,[str(d["clocks"][0]["period_ns"])])
-BENCH_FAULT_RUNS := saturation ssb boundary resets
+BENCH_FAULT_RUNS := saturation ssb boundary resets first_strobe
 
 # $(1) folder of the RTL, $(2) run
 bench_on = $(BENCH_SIMULATION) $(patsubst rtl/%,$(1)/%,$(RTL_FILES)) $(MODEL_FILES) $(BENCH_FILES) +test=$(2) \
@@ -353,6 +353,9 @@ STATUS_LATE_SED = -e 's/^  logic \[5:0\] sticky_q;/&\n  logic frame_parity_q;\n 
 REQUEST_PRELOAD_SED = 's/assign load = ~empty & (~read_valid_q | read_ready);/assign load = ~empty \& read_ready;/'
 CLEAR_IN_UPDATE_SED = 's/end else if (update_stage\[4\] & ~cleared) begin/end else if (update_stage[4]) begin/'
 HEAD_RECHECK_SED = 's/if (symbol_start | symbol_start_q | pop | read_returning_q) begin/if (symbol_start | ~symbol_start_q | pop | read_returning_q) begin/'
+FIRST_HEAD_ONLY_SED = -e 's/^  logic        boundary_restart_q;/&\n  logic        boundary_first_q;\n  logic        locked_before_q;\n\n  always_ff @(posedge clk) begin\n    locked_before_q <= ~reset \& locked;\n  end/' \
+  -e 's/if (drop) begin/if (drop \& (sweep_q | ~boundary_first_q)) begin/' \
+  -e 's/boundary_restart_q <= unexpected;/boundary_restart_q <= unexpected \& locked_before_q;\n      boundary_first_q <= unexpected \& ~locked_before_q;/'
 CLK_BYPASS_SED = '/u_clk_compute/,/);/s/\.test_mode     (test_mode)/.test_mode     (1'"'"'b0)/'
 
 .PHONY: check-bench-faults
@@ -375,6 +378,9 @@ check-bench-faults:
 
 	@echo "boundary: the scheduler checks the queue head again in every cycle"
 	$(call bench_failure,head_recheck,bfe_scheduler.sv,$(HEAD_RECHECK_SED),boundary,FRAME_SYMS lowered below the waiting head)
+
+	@echo "first_strobe: the first strobe after reset examines the head alone"
+	$(call bench_failure,first_head_only,bfe_scheduler.sv,$(FIRST_HEAD_ONLY_SED),first_strobe,tx mismatch: expected access_tx valid 1)
 
 	@echo "resets: the clk side of the compute reset keeps its synchronizer in test mode"
 	$(call bench_failure,clk_bypass,bfe_resets.sv,$(CLK_BYPASS_SED),resets,release in test mode|no response to request)
