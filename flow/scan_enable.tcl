@@ -81,11 +81,13 @@ proc drive_group {group master name} {
   return [$buffer findITerm A]
 }
 
-# Leaves of 20 loads in 10 um tiles, branches of 16 leaves in 40 um tiles, then trunks of 6 branches in 80 um
-# tiles. Without the trunks the root drove all 36 branches across the die, and their inputs saw a slew of 377 ps
-# against the library's 320.
+# Leaves of 20 loads in 10 um tiles, branches of 16 leaves in 40 um tiles, trunks of 6 branches in 80 um tiles,
+# then mains of 3 trunks in 100 um tiles. Without the trunks the root drove all 36 branches across the die, and
+# their inputs saw a slew of 377 ps against the library's 320. Without the mains the root drove nine trunks across
+# the die, and two of them saw up to 328 ps on larches_bfe6.
 set ::scan_enable_tree {}
-set level_specs {{leaf BUFx4_ASAP7_75t_L 10 20} {branch BUFx8_ASAP7_75t_L 40 16} {trunk BUFx12f_ASAP7_75t_L 80 6}}
+set level_specs {{leaf BUFx4_ASAP7_75t_L 10 20} {branch BUFx8_ASAP7_75t_L 40 16} {trunk BUFx12f_ASAP7_75t_L 80 6}
+  {main BUFx12f_ASAP7_75t_L 100 3}}
 set loads $sinks
 foreach spec $level_specs {
   lassign $spec level master tile size
