@@ -33,11 +33,26 @@ set_propagated_clock [all_clocks]
 # As in the earlier repairs, scan_en is left free so that the scan paths keep their hold checks.
 unset_case_analysis [get_ports scan_en]
 
+# test_mode is a constant in both modes, so the timer gives the nets behind it no slew and the repair passes them
+# by, while sign-off holds their slews to the limit too. Its case analysis is lifted for the electrical limits alone.
+set test_mode_value [sta::pin_case_logic_value [sta::get_port_pin [get_ports test_mode]]]
+if {$test_mode_value ni {0 1}} {
+  utl::error FLW 930 "test_mode has no constant in $::env(FLOW_SDC_FILE), but '$test_mode_value'"
+}
+puts "ECO: test_mode is $test_mode_value in the constraints"
+
+proc with_test_mode_free {script} {
+  unset_case_analysis [get_ports test_mode]
+  set result [uplevel 1 $script]
+  set_case_analysis $::test_mode_value [get_ports test_mode]
+  return $result
+}
+
 proc violations {} {
-  set slew [sta::max_slew_violation_count]
-  set capacitance [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
-  return [list [worst_slack -max] [worst_slack -min] $slew $capacitance $fanout]
+  set limits [with_test_mode_free {
+    list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
+  }]
+  return [list [worst_slack -max] [worst_slack -min] {*}$limits]
 }
 
 proc show {label figures} {
@@ -119,7 +134,7 @@ if {$needed} {
   }
 
   # Slew, capacitance and fanout first, then setup and hold
-  repair_design
+  with_test_mode_free {repair_design}
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $hold_target
 
