@@ -863,7 +863,11 @@ Clock tree
 
 ``clk`` enters at the south-west corner. Two large buffers carry it on M6 and
 M7 to the centre of the lane array, where most flip-flops sit, and the tree
-builder balances the leaves below that trunk with a skew bound of 40 ps. The
+builder balances the leaves below that trunk with a skew bound of 40 ps. Its
+leaves aim at a clock-pin slew of 60 ps at SS, which gives about 44 ps at TT
+against sign-off's limit of 60 ps there. At the libraries' own aim of 37.5 ps
+the tree had a fifth more buffers, and their power took ``larches_bfe``'s
+standard cells over the bar (run r30). The
 trunk's rule is double spacing at minimum width, because ASAP7's M6 and M7
 allow no width between 0.032 um and 0.16 um, and the router draws a wider
 non-default width as a tapered wire without its spacing. The SRAM clock pins

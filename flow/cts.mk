@@ -23,8 +23,10 @@ export SRAM_CLOCK_PIN = clk
 
 # Tree below the trunk
 # LVT buffers alone keep the insertion delay low, so that the 5% derates widen the skew by little. The skew limit is
-# half the target, because the tree builder keeps part of it back for routing.
-export CTS_ARGS = -max_skew 40 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+# half the target, because the tree builder keeps part of it back for routing. The leaves aim at a clock-pin slew of
+# 60 ps at the slow corner. At the libraries' own aim of 37.5 ps the worst pin saw 33 ps at TT against sign-off's
+# 60, and the extra leaves put larches_bfe's standard cells 0.15 mW over their power bar.
+export CTS_ARGS = -max_skew 40 -max_slew 60 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Timing repair, here and at global route
