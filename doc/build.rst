@@ -49,7 +49,7 @@ release run starts it in a clean clone with an empty build folder. It starts wit
 * ``equiv-release-1-4``: the eight-lane RTL is synthesized with ``REVISION``
   at 1 and proved equivalent to release 1.4's RTL, whose changed files are
   kept in ``release_1_4/rtl``. The scheduler and the timebase, whose repairs
-  in release 3.2 change their function, are taken as they are now on both
+  in releases 3.2 and 3.3 change their function, are taken as they are now on both
   sides, so the proof holds every other module to release 1.4. The planted fault
   (``check-equiv-release-1-4-fault``) holds the same netlist to the current
   RTL, whose revision is 2, and must find it different.

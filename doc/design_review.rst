@@ -734,9 +734,7 @@ old one at the pins. The rows carry on the numbering of the derivative review.
        therefore lost, with its beam and direction.
      - The examination at a restart goes on through every late command and
        applies the due one from the first period that takes the state after
-       it. The first strobe after reset keeps the examination of the head
-       alone, which the locked ``scheduler`` case holds (specification,
-       Release 3.2).
+       it.
      - ``test=boundary``'s restart tests, with one, two, three and five late
        commands, at phase 0 and phase 4. They fail on release 3.1's RTL and
        pass (r29).
@@ -752,3 +750,13 @@ old one at the pins. The rows carry on the numbering of the derivative review.
      - ``test=boundary``'s three ``HALF_SUBFRAME_SYMS`` tests, which read
        every symbol's length at the pins. They fail on release 3.1's RTL and
        pass (r29).
+   * - R32
+     - high
+     - Found after release 3.2. At the first strobe after reset the scheduler
+       still examined the head alone, so a command due at symbol 0 behind a
+       late head was dropped by the sweep of symbol 0 and its beam was lost.
+     - The first strobe after reset is examined as any restart, through
+       every late command ahead of the due one.
+     - ``test=boundary``'s first-strobe tests, with one to five late
+       commands, each period's configuration read at the tx pins, and the
+       ``scheduler`` case. They fail on release 3.2's RTL and pass (r30).

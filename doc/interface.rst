@@ -407,10 +407,10 @@ as a part on which no sample has clamped. A driver must therefore not take
 ``SATURATION`` as present on an eight-lane part of revision 1 unless it knows
 the release by other means (:doc:`design_review`, finding R25). From
 revision 2 on, and on every ``larches_bfe6``, the bit is present. Releases
-3.0, 3.1 and 3.2 all read revision 2, so ``ID`` does not tell them apart.
-Release 3.1 differs from 3.0 in masks and timing alone. Release 3.2 also
-mends two scheduling rules (:doc:`spec`, Release 3.2), which a driver can
-only know from the release.
+3.0 to 3.3 all read revision 2, so ``ID`` does not tell them apart. Release
+3.1 differs from 3.0 in masks and timing alone. Releases 3.2 and 3.3 also
+mend scheduling rules (:doc:`spec`, Release 3.2 and Release 3.3), which a
+driver can only know from the release.
 
 Status word
 -----------
@@ -473,8 +473,9 @@ later returns the new parity. A strobe that restarts the frame changes the
 parity one cycle later than that, so a read captured in the cycle after such a
 strobe still returns the old parity. A status word read in the cycles before
 the parity changes can show the new state with the old parity. After a strobe
-that restarts the frame, the state changes when the scheduler reaches the
-command due at symbol 0 (:doc:`spec`, Scheduler).
+that was not expected, the first one after reset included, the state changes
+when the scheduler reaches the command due at symbol 0 (:doc:`spec`,
+Scheduler).
 
 A status word returns the other bits from these cycles on, counted from the
 cause at the pins (cycle ``P``):

@@ -419,13 +419,13 @@ cycles for each late command ahead of it (a full queue of late commands needs
 command with the same time is late at the next one. While the timebase is
 unlocked, commands wait.
 
-A strobe that restarts the frame (one that sets ``STROBE_ERROR``) makes a
-boundary that is examined in the same way, but the strobe's own period is
-muted, so a due command need not be applied before the boundary. A command due
-at symbol 0 of the restarted frame
-is applied from the second period of symbol 0 when it is the head, and
-otherwise from the first period that starts after the commands ahead of it
-have been dropped. With the strobe on the rx pins in cycle ``u``, a due head
+A strobe that the timebase did not expect (the first strobe after reset, and
+every one that sets ``STROBE_ERROR``) makes a boundary that is examined in the
+same way, but the strobe's own period is muted, so a due command need not be
+applied before the boundary. A command due at symbol 0 of the frame that the
+strobe starts is applied from the second period of symbol 0 when it is the
+head, and otherwise from the first period that starts after the commands
+ahead of it have been dropped. With the strobe on the rx pins in cycle ``u``, a due head
 is applied at the end of cycle ``u + 3``, each late command ahead of it adds
 two cycles, and a period takes the state that stands in the cycle in which its
 slot 0 is on the rx pins. Up to two late commands ahead therefore still give
@@ -433,10 +433,10 @@ the second period. An
 examination that is still running when the last period of symbol 0 begins
 gives way to that boundary's, at which a command for symbol 0 is late. This
 holds wherever the strobe falls, also in the last symbol of a frame, where the
-boundary that it makes has the same time as the natural one would have had. At
-the first strobe after reset only the head command is examined: a due head is
-applied from the second period, and a late one is dropped, which leaves the
-commands behind it to the sweep of symbol 0.
+boundary that it makes has the same time as the natural one would have had.
+For example, with three late commands pushed before the first strobe ahead of
+one for symbol 0 of parity 0, the fourth is applied at the end of cycle
+``u + 9``, so symbol 0 is forwarded with its configuration from period 2 on.
 
 A boundary is evaluated as the last period of the symbol before it begins, and
 the applied command's state is taken by every period from the boundary on. A
@@ -1712,19 +1712,38 @@ both macros and lays both out again from the mended RTL.
      - long exactly at the multiples of the new value, from the next
        boundary not yet evaluated (Timebase)
 
-Everything else at the pins stays as in release 3.1. The eight-lane RTL with
+Everything else at the pins stays as in release 3.1. ``ID`` keeps revision 2,
+because the locked expected responses read it, so ``ID`` does not tell
+release 3.2 from 3.1. Every cell and wire may move against release 3.1, so
+release 3.2 commits new layout digests. The outline, pins and macro places of
+``larches_bfe`` stay release 1.4's, and the die of ``larches_bfe6`` stays as
+frozen.
+
+Release 3.3
+===========
+
+Release 3.3 mends the scheduler's examination at the first strobe after
+reset and lays both macros out again from the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rule
+     - Release 3.2
+     - Release 3.3
+   * - a command due at symbol 0 behind late commands, at the first strobe
+       after reset
+     - the late head was dropped alone, and the sweep of symbol 0 then
+       dropped the due command as late too
+     - the late commands are dropped and the due command is applied, as at
+       any strobe that restarts the frame (Scheduler)
+
+Everything else at the pins stays as in release 3.2. The eight-lane RTL with
 ``REVISION`` at 1 is still proved equivalent to release 1.4's RTL, with the
-scheduler and the timebase taken from release 3.2 on both sides, so the
-proof covers every other module. ``ID`` keeps revision 2, because the locked
-expected responses read it, so ``ID`` does not tell release 3.2 from 3.1.
-
-The first strobe after reset still examines the head alone, and a command
-due at symbol 0 behind a late head is then dropped by the sweep. The locked
-``scheduler`` case holds that behaviour, which the Function requirement
-("applies each at its symbol boundary") would not, so it stays as an open
-point rather than a rule to rely on. A host that pushes its first commands
-before the first strobe should push none that is late at symbol 0 of parity 0.
-
-Every cell and wire may move against release 3.1, so release 3.2 commits new
-layout digests. The outline, pins and macro places of ``larches_bfe`` stay
-release 1.4's, and the die of ``larches_bfe6`` stays as frozen.
+scheduler and the timebase taken from release 3.3 on both sides, so the proof
+covers every other module. ``ID`` keeps revision 2, because the locked
+expected responses read it. Every cell and wire may move against release 3.2,
+so release 3.3 commits new layout digests. The outline, pins and macro places
+of ``larches_bfe`` stay release 1.4's, and the die of ``larches_bfe6`` stays
+as frozen.
