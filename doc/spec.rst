@@ -965,8 +965,13 @@ the script adds a cluster at the free spot nearest to the farthest row point,
 until none is left. The lane clusters stand on a checkerboard of their own
 with an 8 um pitch over the lane array, which the script finds between the
 halos of the inner codebook macros, from the core's south edge to the top of
-the banks. A lane point whose spot lies within 4 um of a cluster already
-placed is skipped.
+the banks, and over the strips between the outer codebook macros and the
+core's west and east edges, where the output chain's last registers stand
+beside the sample-bus pins. A lane point whose spot lies within 4 um of a
+cluster already placed is skipped. The strips were added in release 3.3. On
+its first layout (run r30) a chain register of lane 5 of ``larches_bfe6``
+stood in the east strip, the trial took the full cluster's AO22 beside it, and
+a cell of the lane array was then 25.9 um from the next AO22.
 
 The targets are that no functional cell lies more than 25 um from the
 nearest spare of each logic kind and more than 40 um from the nearest spare

@@ -8,7 +8,8 @@
 #
 # A change to every lane takes a flop or two and a few gates beside each lane's registers, all from the middle of
 # the lane array. A second, denser lattice of one-row lane clusters (a flop, an AO22, a NAND2 and an inverter)
-# covers the array between the inner codebook columns, so that the spares left after such a change still reach.
+# covers the array between the inner codebook columns and the strips outside the outer ones, so that the spares left
+# after such a change still reach.
 #
 # The spare flop has its clock tied too and stays off the scan chains and the clock tree, so it costs neither clock
 # power nor skew. A change that takes it joins its CLK to the nearest leaf clock net and its SE and SI to the nearest
@@ -293,9 +294,12 @@ puts "Spare cells: $full_clusters clusters, $added of them in gaps of the lattic
 
 # Lane array
 # The array stands between the inner codebook columns, from the core's south edge to the top of the banks. The
-# macros are found by name, with their halos.
+# macros are found by name, with their halos. The output chain's last flops stand in the strips between the outer
+# columns and the sample-bus pins, so those strips get lane clusters too.
 set west_edge ""
 set east_edge ""
+set west_outer ""
+set east_outer ""
 set bank_top ""
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 foreach inst [$block getInsts] {
@@ -311,9 +315,13 @@ foreach inst [$block getInsts] {
   if {[$box xMax] <= $middle} {
     set edge [expr {[$box xMax] + $halo_east}]
     set west_edge [expr {$west_edge eq "" ? $edge : max($west_edge, $edge)}]
+    set edge [expr {[$box xMin] - $halo_west}]
+    set west_outer [expr {$west_outer eq "" ? $edge : min($west_outer, $edge)}]
   } else {
     set edge [expr {[$box xMin] - $halo_west}]
     set east_edge [expr {$east_edge eq "" ? $edge : min($east_edge, $edge)}]
+    set edge [expr {[$box xMax] + $halo_east}]
+    set east_outer [expr {$east_outer eq "" ? $edge : max($east_outer, $edge)}]
   }
   set top [expr {[$box yMax] + $halo_north}]
   set bank_top [expr {$bank_top eq "" ? $top : max($bank_top, $top)}]
@@ -322,46 +330,54 @@ if {$west_edge eq "" || $east_edge eq "" || $east_edge <= $west_edge} {
   utl::error FLW 942 "Spare cells: no lane array between macros named $::env(SPARE_LANE_MACROS)"
 }
 
-# Lane clusters on a checkerboard lattice of their own over the array. A point whose spot lies within half the pitch
-# of a cluster already placed is skipped, since every cluster holds the lane kinds.
+# Lane clusters on a checkerboard lattice of their own over the array and the two strips. A point whose spot lies
+# within half the pitch of a cluster already placed is skipped, since every cluster holds the lane kinds.
 set lane_pitch [expr {round($::env(SPARE_LANE_PITCH) * $dbu)}]
-set array_width [expr {$east_edge - $west_edge}]
 set array_height [expr {$bank_top - [$core yMin]}]
-set columns [expr {int(ceil(double($array_width) / $lane_pitch))}]
 set lines [expr {int(ceil(double($array_height) / $lane_pitch))}]
-set x_start [expr {$west_edge + ($array_width - ($columns - 1) * $lane_pitch) / 2}]
 set y_start [expr {[$core yMin] + ($array_height - ($lines - 1) * $lane_pitch) / 2}]
-for {set j 0} {$j < $lines} {incr j} {
-  for {set i 0} {$i < $columns} {incr i} {
-    if {($i + $j) % 2 != 0} {
-      continue
-    }
-    set px [expr {$x_start + $i * $lane_pitch}]
-    set py [expr {$y_start + $j * $lane_pitch}]
-    set spot [nearest_spot $px $py $lane_width 1]
-    if {$spot eq ""} {
-      continue
-    }
-    lassign $spot cost x y
-    set near 0
-    foreach taken $spots {
-      lassign $taken tx ty kind
-      set width [expr {$kind eq "full" ? $full_width : $lane_width}]
-      set height [expr {$kind eq "full" ? 2 : 1}]
-      if {abs($tx + $width / 2 - $x - $lane_width / 2) + abs($ty + $height * $row_height / 2 - $y - $row_height / 2) \
-          < $lane_pitch / 2} {
-        set near 1
-        break
+set regions [list [list $west_edge $east_edge] [list [$core xMin] $west_outer] [list $east_outer [$core xMax]]]
+foreach region $regions {
+  lassign $region region_west region_east
+  set region_width [expr {$region_east - $region_west}]
+  if {$region_width <= 0} {
+    continue
+  }
+  set columns [expr {int(ceil(double($region_width) / $lane_pitch))}]
+  set x_start [expr {$region_west + ($region_width - ($columns - 1) * $lane_pitch) / 2}]
+  for {set j 0} {$j < $lines} {incr j} {
+    for {set i 0} {$i < $columns} {incr i} {
+      if {($i + $j) % 2 != 0} {
+        continue
       }
+      set px [expr {$x_start + $i * $lane_pitch}]
+      set py [expr {$y_start + $j * $lane_pitch}]
+      set spot [nearest_spot $px $py $lane_width 1]
+      if {$spot eq ""} {
+        continue
+      }
+      lassign $spot cost x y
+      set near 0
+      foreach taken $spots {
+        lassign $taken tx ty kind
+        set width [expr {$kind eq "full" ? $full_width : $lane_width}]
+        set height [expr {$kind eq "full" ? 2 : 1}]
+        if {abs($tx + $width / 2 - $x - $lane_width / 2) + abs($ty + $height * $row_height / 2 - $y - $row_height / 2) \
+            < $lane_pitch / 2} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        continue
+      }
+      take_spot $x $y $lane_width 1 lane
     }
-    if {$near} {
-      continue
-    }
-    take_spot $x $y $lane_width 1 lane
   }
 }
-puts [format "Spare cells: %d lane clusters over the lane array, %.3f to %.3f um by %.3f to %.3f um, pitch %.1f um" \
+puts [format "Spare cells: %d lane clusters over the lane array, %.3f to %.3f um, and the strips to %.3f and from %.3f um, by %.3f to %.3f um, pitch %.1f um" \
   [expr {[llength $spots] - $full_clusters}] [expr {double($west_edge) / $dbu}] [expr {double($east_edge) / $dbu}] \
+  [expr {double($west_outer) / $dbu}] [expr {double($east_outer) / $dbu}] \
   [expr {double([$core yMin]) / $dbu}] [expr {double($bank_top) / $dbu}] $::env(SPARE_LANE_PITCH)]
 
 # Build the clusters
