@@ -314,3 +314,13 @@ runs of the six-lane derivative ``larches_bfe6`` are marked (6). From r20 on,
      - 6,516 / 5,608 (6)
      - :doc:`r29_release`
 
+   * - r30
+     - a58c9fb
+     - release 3.3's first layout: the first strobe examined as a restart, both levels from an empty build, SIGNOFF PASS and the revision trials; ``make signoff`` exit 2, because the spare reach of ``larches_bfe6`` after the R22 trial was 25.9 um against 25
+     - +23.1 / +29.2 (6)
+     - 0
+     - +8.6 / +8.3 (6) (FF)
+     - 0
+     - 0
+     - 6,481 / 5,583 (6)
+     - :doc:`r30_first_layout`
