@@ -1233,12 +1233,13 @@ three survivors with the same outcome. The proofs also end the same way on a
 single core and on an otherwise idle machine. So the mutant stays listed as a
 survivor with this outcome and no test, because a test cannot catch it.
 
-In release 3.2 (r29) the eight-lane draw catches 30 of 30 mutants over all
-modules and 18 of 20 in control. The check now sets the lost reset of
-``ssb_open`` aside, not as proved, and its replacement is caught. The two
-scheduler mutants of release 1.1 survive, for the reasons above. The six-lane
-draw catches 29 of 30 and 19 of 20, and its survivors are the two described
-for release 2.0.
+In release 3.3 (r31) the eight-lane draw catches 30 of 30 mutants over all
+modules and 18 of 20 in control. The lost reset of ``ssb_open``, which the
+check set aside in release 3.2, is proved equivalent again, and the check
+sets aside one mutant at a macro pin (a codebook bank address bit inverted),
+as it did in release 3.2. The two scheduler mutants of release 1.1 survive,
+for the reasons above. The six-lane draw catches 29 of 30 and 19 of 20, and
+its survivors are the two described for release 2.0.
 
 The bench never checked the ``clk`` side of the test-mode reset bypass, at
 either lane count. Its test-mode trials looked at ``ctl_in_ready``, which
@@ -1314,8 +1315,10 @@ of Memory timing at the corners apply by the same rule, from the derivative's
 own table (``constraints/larches_bfe6_sram_derates.sdc``). Measured on its
 first layout, its SRAMs' read delay at SS moves by 1.7516 and their hold by
 1.7846 against typical, above the eight-lane table's 1.75, so its table gives
-1.80 for both (review finding R20). The split bank select applies as it
-stands.
+1.80 for both (review finding R20). On its layout of release 3.3, whose
+clock tree aims at 60 ps of slew, the flops' hold moves by up to 1.142 at FF,
+which asks for 1.26, so its FF hold entry went from 1.20 to 1.35 with the 5%
+spread (run r31). The split bank select applies as it stands.
 The simulation models in ``sim/`` replace the addressed word on a write and
 hold ``rd_out`` while ``ce_in`` is low, like those of the other macros.
 
