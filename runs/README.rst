@@ -324,3 +324,13 @@ runs of the six-lane derivative ``larches_bfe6`` are marked (6). From r20 on,
      - 0
      - 6,481 / 5,583 (6)
      - :doc:`r30_first_layout`
+   * - r31
+     - 409be84
+     - release 3.3 with lane spare clusters in the strips beside the pins: both levels from an empty build, SIGNOFF PASS and the revision trials, every spare check passing; ``make signoff`` exit 2, because ``larches_bfe6``'s FF hold ratio of 1.2564 exceeded its memory derate table's 1.20
+     - +24.5 / +23.0 (6)
+     - 0
+     - +9.4 / +9.9 (6) (FF)
+     - 0
+     - 0
+     - 6,504 / 5,618 (6)
+     - :doc:`r31_second_layout`
