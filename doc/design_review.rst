@@ -759,4 +759,4 @@ old one at the pins. The rows carry on the numbering of the derivative review.
        every late command ahead of the due one.
      - ``test=boundary``'s first-strobe tests, with one to five late
        commands, each period's configuration read at the tx pins, and the
-       ``scheduler`` case. They fail on release 3.2's RTL and pass (r30).
+       ``scheduler`` case. They fail on release 3.2's RTL and pass (r30 to r32).

@@ -60,19 +60,19 @@ registers, which the top balances its own registers against.
      - Run
    * - ``clk``
      - SS
-     - 228.0 ps
-     - 270.4 ps
-     - r29
+     - 231.0 ps
+     - 266.1 ps
+     - r32
    * - ``clk``
      - FF
-     - 138.6 ps
+     - 140.3 ps
      -
-     - r29
+     - r32
    * - ``fabric_clk``
      - SS
-     - 124.3 ps
+     - 129.7 ps
      -
-     - r29
+     - r32
 
 The Liberty views carry these latencies in their arcs, so a top timed with
 them needs no extra latency for the block.
@@ -118,13 +118,13 @@ for a top whose grid lands on M8.
      - Run
    * - power on the workload at TT, of it in the SRAMs
      - 44.4 mW, 31.6 mW
-     - r29
+     - r32
    * - mean supply current on the workload
      - 63.4 mA
-     - r29
+     - r32
    * - static IR drop inside the block, of the 3% budget
      - 1.24% (8.7 mV)
-     - r29
+     - r32
 
 The drop is measured with the supply held ideal at the block's M9 pins, so
 the top's own drop comes on top of it.
@@ -173,7 +173,7 @@ of the period to the top.
 The minimum input delays of 0 are real requirements. The sample-bus inputs'
 hold margin rests on them, so the top must not deliver those inputs earlier
 than the mean clock arrival of the port registers. The block's least hold
-slack at FF is +10.0 ps (r29).
+slack at FF is +9.4 ps (r32).
 
 The scan ports take the budget of their chain's clock in the functional mode,
 and 2,000 ps at 100 MHz in the shift mode.
@@ -221,7 +221,7 @@ Tie both low in operation.
      - 616
 
 The chains are stitched afresh at every layout, so the lengths above are
-release 3.2's (r29).
+release 3.3's (r32).
 
 The order of the flip-flops is delivered with the views in
 ``scan/larches_bfe_chains.txt``. It lists each chain from its ``scan_in`` to
@@ -248,9 +248,10 @@ with the revision at 1, apart from ``ID``, which reads 0x4C42_0208 (revision
 ``SATURATION`` is present must read the revision together with the release,
 because revision 1 stands for releases 1.0 to 2.0 alike.
 
-Releases 3.1 and 3.2 keep this abstract. Release 3.2 mends two scheduling
-rules at the pins (specification, Release 3.2), so its equivalence with
-release 1.4 covers every module but the scheduler and the timebase.
+Releases 3.1 to 3.3 keep this abstract. Releases 3.2 and 3.3 mend
+scheduling rules at the pins (specification, Release 3.2 and Release 3.3), so
+their equivalence with release 1.4 covers every module but the scheduler and
+the timebase.
 
 Metal-only changes
 ==================
@@ -262,18 +263,18 @@ layer of the release: the same cells in the same places and orientations, the
 same fill, pins and outline. Only the metals M1 to M9 and the vias V1 to V9
 may differ (specification, Spare cells).
 
-``larches_bfe`` carries 948 spare cells in 95 clusters (2.22% of its placed
-cells, run r29), 52 of the clusters a lattice of their own over the lane
-array, and all are unused in release 3.2. Every functional cell lies within
-20.8 um of each logic kind and 19.5 um of a spare flip-flop, and after a trial
-that takes from each lane what release 1.4's change took there, every cell of
-the lane array still lies within 20.4 um and 23.4 um of those left
-(specification, Spare cells).
+``larches_bfe`` carries 1,048 spare cells in 115 clusters (2.45% of its
+placed cells, run r32), 72 of the clusters a lattice of their own over the
+lane array and the strips beside it, and all are unused in release 3.3. Every
+functional cell lies within 20.7 um of each logic kind and 19.5 um of a spare
+flip-flop, and after a trial that takes from each lane what release 1.4's
+change took there, every cell of the lane array still lies within 20.5 um and
+28.2 um of those left (specification, Spare cells).
 
 Each macro also carries a tie cell of each value for every bit of the
 hardware revision in ``ID[15:8]`` (interface, Registers). The bit's net
 leaves the one in use, and its twin stands beside it on a net without loads,
-so the revision can be raised in metal alone. Releases 3.0 to 3.2 read
+so the revision can be raised in metal alone. Releases 3.0 to 3.3 read
 revision 2.
 
 A change is made on the release's final database, never by running the flow
@@ -306,8 +307,8 @@ again:
    touched.
 
 Revision 3 is made in this way on both macros at every build, and was signed
-off on release 3.2 (run r29). Bit 0 moves from its TIELO to the TIEHI 0.43 um
-away in ``larches_bfe`` and 1.24 um away in ``larches_bfe6``. The router adds
+off on release 3.3 (run r32). Bit 0 moves from its TIELO to the TIEHI 0.76 um
+away in ``larches_bfe`` and 0.92 um away in ``larches_bfe6``. The router adds
 one net and takes the wire off the one left without loads, with no violation,
 and the masks that differ from the release's are V1, M2, V2 and M3.
 
@@ -378,8 +379,8 @@ gives them exactly.
      - x 83.100 to 112.860 um
 
 The clock tree differs. ``clk`` reaches the derivative's latest register
-262.0 ps after its pin at SS, with 46.1 ps of skew (r29), and the port budgets
-are taken against a late ``clk`` arrival of 233.3 ps at SS, which the
+264.7 ps after its pin at SS, with 34.3 ps of skew (r32), and the port budgets
+are taken against a late ``clk`` arrival of 240.0 ps at SS, which the
 standalone constraints in ``sdc/`` name beside each port. The Liberty views
 carry these latencies in their arcs, as for ``larches_bfe``.
 
@@ -415,14 +416,14 @@ types are typical-only, like the others, and are timed with the same derates.
      - larches_bfe6
      - Run
    * - power on the workload at TT
-     - 62.68 mW
-     - r29
+     - 62.82 mW
+     - r32
    * - of it in the standard cells
-     - 8.633 mW
-     - r29
+     - 8.766 mW
+     - r32
    * - static IR drop inside the block, worst rail
-     - 1.35% (9.45 mV)
-     - r29
+     - 1.35% (9.43 mV)
+     - r32
 
 The codebook draws about twice the power of ``larches_bfe``'s, because both
 halves of a bank are read together and the typical views give each half the
@@ -434,17 +435,16 @@ Scan
 ----
 
 Scan is full, with the same 16 chains, ports and modes. Chains 0 to 14 shift
-on ``clk`` and hold 423 or 424 flip-flops each (r29), and chain 15 shifts on
+on ``clk`` and hold 423 or 424 flip-flops each (r32), and chain 15 shifts on
 ``fabric_clk`` with 616. The order is delivered in
 ``scan/larches_bfe6_chains.txt``, in the format described above.
 
 Metal-only changes
 ------------------
 
-The derivative carries 806 spare cells in 82 clusters, placed by the rules of
-``larches_bfe``: 2.19% of its placed cells, every functional cell within
-21.7 um of each logic kind and 21.4 um of a spare flip-flop (r29). A change is
-made on its routed
-database by the procedure above, with ``make TOP=larches_bfe6 trial`` and the
+The derivative carries 901 spare cells in 101 clusters, placed by the rules
+of ``larches_bfe``: 2.43% of its placed cells, every functional cell within
+21.5 um of each logic kind and 21.2 um of a spare flip-flop (r32). A change is
+made on its routed database by the procedure above, with ``make TOP=larches_bfe6 trial`` and the
 ``[frozen]`` table of ``signoff/larches_bfe6_trial.toml`` against the
 release's final DEF.

@@ -1233,7 +1233,7 @@ three survivors with the same outcome. The proofs also end the same way on a
 single core and on an otherwise idle machine. So the mutant stays listed as a
 survivor with this outcome and no test, because a test cannot catch it.
 
-In release 3.3 (r31) the eight-lane draw catches 30 of 30 mutants over all
+In release 3.3 (r32) the eight-lane draw catches 30 of 30 mutants over all
 modules and 18 of 20 in control. The lost reset of ``ssb_open``, which the
 check set aside in release 3.2, is proved equivalent again, and the check
 sets aside one mutant at a macro pin (a codebook bank address bit inverted),

@@ -31,10 +31,13 @@ the block in [doc/integration.rst](doc/integration.rst).
 
 ![routed layout of larches_bfe](runs/final.png)
 
-Release 3.2 mends two scheduling rules at the pins of both macros and lays
-both out again: a command due at symbol 0 of a frame restarted by a strobe is
-applied behind late commands, and long symbols follow a `HALF_SUBFRAME_SYMS`
-write inside a frame (specification, Release 3.2). Release 3.1 laid both
+Release 3.3 examines the first strobe after reset as any restart, so a
+command due at symbol 0 behind late commands is applied there too, and lays
+both macros out again (specification, Release 3.3). Release 3.2 mended two
+scheduling rules at the pins of both macros: a command due at symbol 0 of a
+frame restarted by a strobe is applied behind late commands, and long symbols
+follow a `HALF_SUBFRAME_SYMS` write inside a frame (specification, Release
+3.2). Release 3.1 laid both
 macros out again with joined gate inputs timed in every layout step as
 sign-off times them, which makes the hand-off models agree with the layout at
 every port (specification, Release 3.1). Release 3.0 laid `larches_bfe` out again on
@@ -44,7 +47,7 @@ places. Its `ID` register reads revision 2 from eight tie cells, each with a
 twin of the other value beside it, so that a later release can raise the
 revision in metal alone; a trial of that bump to revision 3 is made and
 signed off on every build. The function at the pins is release 1.4's apart
-from `ID` and the two rules that release 3.2 mends. The hatched boxes in the picture are
+from `ID` and the scheduling rules that releases 3.2 and 3.3 mend. The hatched boxes in the picture are
 the spare clusters, with their own denser lattice over the lane array.
 
 ### larches_bfe6
@@ -65,71 +68,73 @@ its first full pass (r17). Its own settings are in `flow/larches_bfe6.mk`.
 
 ### larches_bfe
 
-Release 3.2, measured in its release run (r29): `make signoff` in a clean
+Release 3.3, measured in its release run (r32): `make signoff` in a clean
 clone with an empty build, then `signoff run --release`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +29.6 ps, TNS 0 | r29 |
-| Hold at SS / FF | 8 ps uncertainty | +27.0 / +10.0 ps (release 3.1: +21.9 / +5.6 ps) | r29 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +7.33 ns | r29 |
-| Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r29 |
-| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r29 |
-| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r29 |
-| Scheduling at a restart and after a length write | a command due at symbol 0 of a restarted frame is applied behind late ones; long symbols at the multiples of `HALF_SUBFRAME_SYMS` | the boundary run's restart and `HALF_SUBFRAME_SYMS` tests pass, and fail on release 3.1's RTL | r29 |
-| Function at the pins | release 1.4's, apart from `ID` and the two rules above | eight-lane RTL at revision 1 proved equivalent to release 1.4's RTL with this release's scheduler and timebase; the planted revision-2 run names bits 8 and 9 | r29 |
-| Revision | `ID` bits 15:8 read 2, each bit from its own tie cell with a twin beside it | 0x4C420208; 16 tie cells kept; the trial's bit 0 twin 0.43 um from its cell | r29 |
-| Cells | planned 48,000; sign-off's bar 72,000 synthesized (1.5 times the plan) | 38,538 synthesized, 42,741 placed with 948 spares | r29 |
-| Outline, pins, macros | release 1.4's | die 196.128 x 123.120 um and the 10 macros as in release 1.4, 211 pins as in release 1.3 and 1.4 | r29 |
-| Spare cells | 1 to 3% of the placed cells | 948 in 95 clusters, 2.22% | r29 |
-| Spare reach | 25 um to each logic kind, 40 um to a flop | 20.8 um (INVx4), 19.5 um; after the per-lane trial of R22, 20.4 um and 23.4 um from the lane array | r29 |
-| Full scan | every functional flop on a chain | 7,956 flops on 16 chains, each shifted in the simulation | r29 |
-| Hold buffers | at most 1,876 (half of release 1.1) | 1,256, 142 of them from the ECO stage (release 3.1: 716; cause in r29) | r29 |
-| SLVT share | at most 25% of cells | 1.6% | r29 |
-| Clock insertion and skew | 350 ps, 80 ps | 270.4 ps, 37.2 ps | r29 |
-| Broadcast fanout | at most 16 loads | 15 | r29 |
-| Lane stage slack spread | at most 150 ps | 49.9 ps | r29 |
-| Static IR drop | 3% per rail | 1.24% | r29 |
-| Die area | at most 24,150 um2 | 24,147 um2, 55.8% after routing | r29 |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r29 |
-| Power on the workload | standard cells at most release 1.4's 12.791 mW | 44.38 mW, 12.750 mW of it in standard cells: `SATURATION` 0.012 mW, the 948 unused spares 0.001 mW | r29 |
-| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r29 |
-| Mutants caught | at least 85%, and 70% in control | 30 of 30, and 18 of 20 in control | r29 |
-| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.80, setup 2.65, hold 1.90) | r29 |
-| Hand-off views | agree with each other and the layout within 3 ps; pins and size release 1.3's | 1,218 figures at all 203 timed ports within 3 ps at SS, FF and TT (worst 0.6 ps); pins and size as in release 1.3 | r29 |
-| Rebuild from an empty build | none | `make signoff` of both levels 82.6 minutes on 15 cores, exit 0 (82.4 minutes on a second machine, same layouts) | r29 |
+| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +24.5 ps, TNS 0 | r32 |
+| Hold at SS / FF | 8 ps uncertainty | +26.1 / +9.4 ps (release 3.2: +27.0 / +10.0 ps) | r32 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +7.24 ns | r32 |
+| Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r32 |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r32 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r32 |
+| Scheduling at a strobe and after a length write | a command due at symbol 0 is applied behind late ones at the first strobe after reset and at a strobe that restarts the frame; long symbols at the multiples of `HALF_SUBFRAME_SYMS` | the boundary run's first-strobe, restart and `HALF_SUBFRAME_SYMS` tests pass; the first-strobe tests fail on release 3.2's scheduler, the others on release 3.1's RTL | r32 |
+| Function at the pins | release 1.4's, apart from `ID` and the scheduling rules above | eight-lane RTL at revision 1 proved equivalent to release 1.4's RTL with this release's scheduler and timebase; the planted revision-2 run names bits 8 and 9 | r32 |
+| Revision | `ID` bits 15:8 read 2, each bit from its own tie cell with a twin beside it | 0x4C420208; 16 tie cells kept; the trial's bit 0 twin 0.76 um from its cell | r32 |
+| Cells | planned 48,000; sign-off's bar 72,000 synthesized (1.5 times the plan) | 38,612 synthesized, 42,746 placed with 1,048 spares | r32 |
+| Outline, pins, macros | release 1.4's | die 196.128 x 123.120 um and the 10 macros as in release 1.4, 211 pins as in release 1.3 and 1.4 | r32 |
+| Spare cells | 1 to 3% of the placed cells | 1,048 in 115 clusters, 2.45% | r32 |
+| Spare reach | 25 um to each logic kind, 40 um to a flop | 20.7 um (ICGx1), 19.5 um; after the per-lane trial of R22, 20.5 um and 28.2 um from the lane array | r32 |
+| Full scan | every functional flop on a chain | 7,954 flops on 16 chains, each shifted in the simulation | r32 |
+| Hold buffers | at most 1,876 (half of release 1.1) | 1,241 (release 3.2: 1,256) | r32 |
+| SLVT share | at most 25% of cells | 1.8% | r32 |
+| Clock insertion and skew | 350 ps, 80 ps | 266.1 ps, 32.5 ps | r32 |
+| Clock-pin slew at TT | 60 ps | 41.8 ps | r32 |
+| Broadcast fanout | at most 16 loads | 15 | r32 |
+| Lane stage slack spread | at most 150 ps | 69.7 ps | r32 |
+| Static IR drop | 3% per rail | 1.24% | r32 |
+| Die area | at most 24,150 um2 | 24,147 um2, 55.8% after routing | r32 |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r32 |
+| Power on the workload | standard cells at most release 1.4's 12.791 mW | 44.40 mW, 12.770 mW of it in standard cells: `SATURATION` 0.012 mW, the 1,048 unused spares 0.001 mW | r32 |
+| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r32 |
+| Mutants caught | at least 85%, and 70% in control | 30 of 30, and 18 of 20 in control | r32 |
+| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.80, setup 2.65, hold 1.90) | r32 |
+| Hand-off views | agree with each other and the layout within 3 ps; pins and size release 1.3's | 1,218 figures at all 203 timed ports within 3 ps at SS, FF and TT (worst 0.8 ps); pins and size as in release 1.3 | r32 |
+| Rebuild from an empty build | none | `make signoff` of both levels 83.2 minutes on 15 cores, exit 0 | r32 |
 
 ### larches_bfe6
 
-Release 3.2, measured in its release run (r29).
+Release 3.3, measured in its release run (r32).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, setup | 904.224 ps, SRAMs with the derivative's corner derates | +26.3 ps, TNS 0 | r29 |
-| Hold at SS / FF | 8 ps uncertainty | +25.1 / +8.8 ps | r29 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +7.30 ns | r29 |
-| Lanes and slots | 6 streams in, 6 beams out | 6 slots in every 9 cycles; tx at phases 7, 8, 0 to 3 | r29 |
-| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r29 |
-| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r29 |
-| Scheduling at a restart and after a length write | as for `larches_bfe` | the boundary run's restart and `HALF_SUBFRAME_SYMS` tests pass, and fail on release 3.1's RTL | r29 |
-| Revision | `ID` bits 15:8 read 2 | 0x4C420206; the revision 3 trial signed off | r29 |
-| Cells | planned 31,500 logic cells; sign-off's bar 47,250 synthesized (1.5 times the plan) | 32,774 synthesized, 36,776 placed with 806 spares | r29 |
-| Outline | frozen at the first full pass | 177.984 x 110.160 um, 19,606.7 um2, the die-area goal | r29 |
-| Spare cells | 1 to 3% of the placed cells | 806 in 82 clusters, 2.19% | r29 |
-| Spare reach | 25 um to each logic kind, 40 um to a flop | 21.7 um (OAI21x1), 21.4 um; after the per-lane trial of R22, 20.2 um and 24.0 um from the lane array | r29 |
-| Full scan | every functional flop on a chain | 16 chains, each shifted in the simulation | r29 |
-| Hold buffers | at most 1,876 | 1,317 (release 3.1: 1,351) | r29 |
-| SLVT share | at most 25% of cells | 1.3% | r29 |
-| Clock insertion and skew | 350 ps, 80 ps | 262.0 ps, 46.1 ps | r29 |
-| Broadcast fanout | at most 16 loads | 15 | r29 |
-| Lane stage slack spread | at most 150 ps | 85.6 ps | r29 |
-| Static IR drop | 3% per rail | 1.35% | r29 |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r29 |
-| Power on the workload | reported | 62.68 mW at TT, 8.633 mW of it in standard cells (`SATURATION` 0.008 mW); the split codebook doubles the SRAMs' share (finding R18) | r29 |
-| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r29 |
-| Mutants caught | at least 85%, and 70% in control | 29 of 30, and 19 of 20 in control | r29 |
-| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.80, setup 2.65, hold 1.90) | r29 |
-| Hand-off views | agree with each other and the layout within 3 ps, named larches_bfe6 | 1,218 figures at all 203 timed ports within 3 ps at SS, FF and TT (worst 0.9 ps) | r29 |
+| Compute clock at SS, setup | 904.224 ps, SRAMs with the derivative's corner derates | +47.4 ps, TNS 0 | r32 |
+| Hold at SS / FF | 8 ps uncertainty | +26.9 / +10.2 ps | r32 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +7.15 ns | r32 |
+| Lanes and slots | 6 streams in, 6 beams out | 6 slots in every 9 cycles; tx at phases 7, 8, 0 to 3 | r32 |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r32 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r32 |
+| Scheduling at a strobe and after a length write | as for `larches_bfe` | the boundary run's first-strobe, restart and `HALF_SUBFRAME_SYMS` tests pass; the first-strobe tests fail on release 3.2's scheduler, the others on release 3.1's RTL | r32 |
+| Revision | `ID` bits 15:8 read 2 | 0x4C420206; the revision 3 trial signed off | r32 |
+| Cells | planned 31,500 logic cells; sign-off's bar 47,250 synthesized (1.5 times the plan) | 32,724 synthesized, 37,022 placed with 901 spares | r32 |
+| Outline | frozen at the first full pass | 177.984 x 110.160 um, 19,606.7 um2, the die-area goal | r32 |
+| Spare cells | 1 to 3% of the placed cells | 901 in 101 clusters, 2.43% | r32 |
+| Spare reach | 25 um to each logic kind, 40 um to a flop | 21.5 um (OAI21x1), 21.2 um; after the per-lane trial of R22, 20.0 um and 25.6 um from the lane array (r30: 25.9 um, over the bar) | r32 |
+| Full scan | every functional flop on a chain | 16 chains, each shifted in the simulation | r32 |
+| Hold buffers | at most 1,876 | 1,539 (release 3.2: 1,317), with the FF hold derate at 1.35 | r32 |
+| SLVT share | at most 25% of cells | 2.3% | r32 |
+| Clock insertion and skew | 350 ps, 80 ps | 264.7 ps, 34.3 ps | r32 |
+| Clock-pin slew at TT | 60 ps | 43.6 ps | r32 |
+| Broadcast fanout | at most 16 loads | 15 | r32 |
+| Lane stage slack spread | at most 150 ps | 104.6 ps | r32 |
+| Static IR drop | 3% per rail | 1.35% | r32 |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r32 |
+| Power on the workload | reported | 62.82 mW at TT, 8.766 mW of it in standard cells (`SATURATION` 0.008 mW); the split codebook doubles the SRAMs' share (finding R18) | r32 |
+| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r32 |
+| Mutants caught | at least 85%, and 70% in control | 29 of 30, and 19 of 20 in control | r32 |
+| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.80, setup 2.65, hold 1.90; FF hold 1.35 from r31) | r32 |
+| Hand-off views | agree with each other and the layout within 3 ps, named larches_bfe6 | 1,218 figures at all 203 timed ports within 3 ps at SS, FF and TT (worst 0.9 ps) | r32 |
 
 The mutants that survive, and why no test catches them, are in the
 specification (Verification). Run records are in [runs/](runs/README.rst),
@@ -155,6 +160,7 @@ same build against the release bars.
 | 3.0 | a3a60d0 | `make signoff` | SIGNOFF PASS for `larches_bfe` and `larches_bfe6` and for both revision trials, both final layouts on the digests in `digests/` | r25 | `larches_bfe` laid out on every layer from the current RTL in release 1.4's outline, pins and macro places; revision field in `ID`; lane spare lattice; both macros by the same scripts |
 | 3.1 | c9c12a9 | `make signoff` | SIGNOFF PASS for `larches_bfe` and `larches_bfe6` (28 checks each) and both revision trials (29), every own check and planted fault passing, exit 0 after 149.5 minutes; `--release` PASS on both (29 checks, record 18 of 18); both final layouts on the digests in `digests/` | r28 | hand-off models whose early arcs agree with the layout at every port; joined gate inputs timed as sign-off does in every layout step, 716 and 1,351 hold buffers |
 | 3.2 | dfe8d67 | `make signoff` | SIGNOFF PASS for `larches_bfe` and `larches_bfe6` (28 checks each) and both revision trials (29), every own check and planted fault passing, exit 0 after 82.6 minutes; `--release` PASS on both (29 checks, record 18 of 18); both final layouts on the digests in `digests/` | r29 | a command due at symbol 0 of a restarted frame applied behind late ones, and long symbols at the multiples of a `HALF_SUBFRAME_SYMS` written inside a frame; the ECO stage repairs hold below its margin; size bars from the planned sizes |
+| 3.3 | 02f287d | `make signoff` | SIGNOFF PASS for `larches_bfe` and `larches_bfe6` (28 checks each) and both revision trials (29), every own check and planted fault passing, exit 0 after 83.2 minutes; `--release` PASS on both (29 checks, record 18 of 18); both final layouts on the digests in `digests/` | r30, r31, r32 | a command due at symbol 0 behind late ones applied at the first strobe after reset too; clock tree leaves aimed at 60 ps of slew; lane spare clusters also beside the sample-bus pins; scan enable mains; electrical repair with `test_mode` free; `larches_bfe6`'s FF hold derate 1.35 |
 
 ## What stays open
 
@@ -169,22 +175,18 @@ same build against the release bars.
   gate held open (specification, Verification). The other three of release
   2.0's five are caught by new tests. On `larches_bfe` two scheduler mutants
   of release 1.1 survive, a below term of the returning compare forced to 0
-  and `~sweep_q` forced to 1 in the apply condition, and the lost reset of
-  `ssb_open` is now set aside by the check, not proved (specification,
-  Verification).
-- `ID` reads revision 2 on releases 3.0, 3.1 and 3.2 alike, because the
-  locked responses read it. Release 3.2 also differs in two scheduling rules,
+  and `~sweep_q` forced to 1 in the apply condition, and the check sets
+  aside a codebook bank address bit inverted at its macro pin, not proved
+  (specification, Verification).
+- `ID` reads revision 2 on releases 3.0 to 3.3 alike, because the locked
+  responses read it. Releases 3.2 and 3.3 also differ in scheduling rules,
   which a driver can only know from the release (interface, Identification).
-- At the first strobe after reset the scheduler still examines the head
-  alone, so a command due at symbol 0 behind a late head is swept as late.
-  The locked `scheduler` case holds this, though the Function requirement
-  ("applies each at its symbol boundary") would apply it (specification,
-  Release 3.2).
-- `larches_bfe` has 1,256 hold buffers against release 3.1's 716, within
-  the limit of 1,876, and its standard cells draw 12.750 mW, 0.041 mW under
-  the bar. Most of the rise follows from an early threshold swap that the
-  flow made on release 3.1's netlist by chance and not on release 3.2's; an
-  early swap made on purpose did not bring the count back (r29).
+- `larches_bfe`'s standard cells draw 12.770 mW on the workload, 0.021 mW
+  under the bar. Between layouts of one netlist the figure moves by some
+  0.4 mW with the clock tree alone (12.512 to 12.945 mW over the layouts of
+  r30 and its trials), so a layout change can cross the bar without any
+  change of function. `larches_bfe` has 1,241 hold buffers against release
+  3.1's 716, within the limit of 1,876 (r29, r32).
 - The SRAM views are typical-only, so the memories' corner timing rests on
   the measured derates, and their power and the IR drop are estimates. The
   DRC deck judges only some of the die's windows, and ASAP7 has no LVS deck
