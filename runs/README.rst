@@ -336,7 +336,7 @@ runs of the six-lane derivative ``larches_bfe6`` are marked (6). From r20 on,
      - :doc:`r31_second_layout`
    * - r32
      - 02f287d
-     - release 3.3: the first strobe after reset examined as a restart, both levels from an empty build, SIGNOFF PASS and the revision trials, every own check passing, ``make signoff`` exit 0
+     - release 3.3: the first strobe after reset examined as a restart, both levels from an empty build, SIGNOFF PASS and the revision trials, every own check passing, ``make signoff`` exit 0; ``--release`` PASS on both, record 18 of 18
      - +24.5 / +47.4 (6)
      - 0
      - +9.4 / +10.2 (6) (FF)

@@ -105,3 +105,28 @@ measured ratio of 1.2510 against 1.35.
 What was not run: the hand-off models were not simulated. The SRAM views stay typical-only, the
 DRC deck judges only some windows, and ASAP7 has no LVS deck with device
 extraction, as in earlier releases.
+
+Release runs
+============
+
+``signoff run signoff/LEVEL.toml --release`` on each level, one after the
+other, in the same build:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS larches_bfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS larches_bfe6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both levels pass the release bars with nothing open, and their figures are
+those of the ``--record`` runs in ``make signoff``. The gate-level check ran
+the twelve bench runs on both netlists of each level (24 items each).
+
+CI
+==
+
+``.ci/run`` with an empty HOME on a clean clone of 6b97829, whose build inputs
+are this release's, passed in 565 s while the release runs shared the
+machine: the checks part 287 s, ``larches_bfe``'s layout 425 s and
+``larches_bfe6`` 564 s.
