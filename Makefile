@@ -43,7 +43,9 @@ endif
 # Release 1.4
 # release_1_4/rtl holds release 1.4's copy of each RTL file changed since, and the list leaves out the files added
 # since. The scheduler and the timebase are taken as they are now on both sides, since their repairs in releases 3.2 and 3.3
-# change what they do. The eight-lane RTL with its revision at 1 is held equivalent to the rest of release 1.4.
+# change what they do, and so are the reset synchronizers and the request FIFO's read-side reset of release 3.4, which
+# the copies of bfe_control.sv and larches_bfe.sv carry. The eight-lane RTL with its revision at 1 is held equivalent to
+# the rest of release 1.4.
 RELEASE_1_4_ADDED := rtl/bfe_revision.sv
 RELEASE_1_4_SOURCES := $(wildcard release_1_4/rtl/*.sv)
 RELEASE_1_4_RTL_FILES := $(foreach file,$(filter-out $(RELEASE_1_4_ADDED),$(RTL_FILES)),$(or $(filter release_1_4/$(file),$(RELEASE_1_4_SOURCES)),$(file)))

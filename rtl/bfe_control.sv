@@ -13,6 +13,7 @@ module bfe_control #(
   input  logic         fabric_reset,
   input  logic         fabric_link_reset,
   input  logic         fabric_compute_reset,
+  input  logic [1:0]   fabric_running,
   input  logic         scan_enable,
 
   // control link, fabric_clk
@@ -85,9 +86,7 @@ module bfe_control #(
   logic        response_ready;
   logic [32:0] response_data;
 
-  logic        fabric_link_reset_q;
-  logic        fabric_reset_seen;
-  logic        fabric_reset_passed_q;
+  logic [1:0]  fabric_running_seen;
   logic        request_read_reset;
 
   logic        register_write;
@@ -120,25 +119,21 @@ module bfe_control #(
   );
 
   // request FIFO read side reset
-  // A short reset pulse can end on clk well before the fabric side has even
-  // entered reset, and the read side would then see the old write pointer and
-  // read stale words. We hold it until the fabric link reset has been seen to
-  // come and go. The clk side always enters reset first and leaves it first.
-  always_ff @(posedge fabric_clk) begin
-    fabric_link_reset_q <= fabric_link_reset;
-  end
-
-  bfe_sync #(.WIDTH(1), .STAGES(3)) u_fabric_reset_sync (
+  // The clk side enters and leaves a link reset before the fabric side, so the
+  // read side would otherwise leave reset while the write side still holds words
+  // written before its own reset, and read them. It stays in reset until both
+  // fabric reset synchronizers show their domain running again. A pin clears its
+  // running flag at once, which shows on clk within four edges, and the clk side's
+  // own reset lasts from the second edge after the pin falls to the fifth after it
+  // rises. The two overlap, so a flag left by an earlier reset of either domain is
+  // never taken for the end of this one, whatever the pulse width.
+  bfe_sync #(.WIDTH(2), .STAGES(3)) u_fabric_running_sync (
     .clk      (clk),
-    .async_in (fabric_link_reset_q),
-    .sync_out (fabric_reset_seen)
+    .async_in (fabric_running),
+    .sync_out (fabric_running_seen)
   );
 
-  always_ff @(posedge clk) begin
-    fabric_reset_passed_q <= fabric_reset_seen | (fabric_reset_passed_q & ~clk_link_reset);
-  end
-
-  assign request_read_reset = clk_link_reset | fabric_reset_seen | ~fabric_reset_passed_q;
+  assign request_read_reset = clk_link_reset | ~&fabric_running_seen;
 
   // clock crossings
   bfe_async_fifo #(

@@ -3,17 +3,22 @@
 // plain flops follow, so the reset seen by the logic also asserts on a clock edge
 // and is timed, and a write in flight can never see half of its registers reset.
 // test_mode takes the reset straight from the pin, so scan capture controls it.
+// running is low from the moment the pin falls, cleared with the chain, and rises
+// on the first edge at which the logic runs out of the reset, so another domain
+// can wait for this one to have passed through the same reset.
 module bfe_reset_sync #(
   parameter int STAGES = 2
 ) (
   input  logic clk,
   input  logic reset_n_async,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic running
 );
 
   logic [STAGES-1:0] chain_n_q;
   logic [1:0] tail_q;
+  logic running_q;
   logic pin_reset;
   logic test_mode_n;
 
@@ -28,6 +33,16 @@ module bfe_reset_sync #(
   always_ff @(posedge clk) begin
     tail_q <= {tail_q[0], ~chain_n_q[STAGES-1]};
   end
+
+  always_ff @(posedge clk or negedge reset_n_async) begin
+    if (!reset_n_async) begin
+      running_q <= 1'b0;
+    end else begin
+      running_q <= chain_n_q[STAGES-1] & ~tail_q[0] & ~tail_q[1];
+    end
+  end
+
+  assign running = running_q;
 
   // Test-mode bypass
   // Kit cells that synthesis must not touch, so that the raw pin stays behind one

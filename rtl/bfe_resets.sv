@@ -9,7 +9,8 @@ module bfe_resets (
   output logic clk_link_reset,
   output logic fabric_reset,
   output logic fabric_link_reset,
-  output logic fabric_compute_reset
+  output logic fabric_compute_reset,
+  output logic [1:0] fabric_running
 );
 
   logic clk_fabric_reset;
@@ -19,14 +20,16 @@ module bfe_resets (
     .clk           (clk),
     .reset_n_async (rst_n),
     .test_mode     (test_mode),
-    .reset         (clk_reset)
+    .reset         (clk_reset),
+    .running       ()
   );
 
   bfe_reset_sync #(.STAGES(3)) u_clk_fabric (
     .clk           (clk),
     .reset_n_async (fabric_rst_n),
     .test_mode     (test_mode),
-    .reset         (clk_fabric_reset)
+    .reset         (clk_fabric_reset),
+    .running       ()
   );
 
   assign clk_link_reset = clk_reset | clk_fabric_reset;
@@ -36,14 +39,16 @@ module bfe_resets (
     .clk           (fabric_clk),
     .reset_n_async (fabric_rst_n),
     .test_mode     (test_mode),
-    .reset         (fabric_reset)
+    .reset         (fabric_reset),
+    .running       (fabric_running[0])
   );
 
   bfe_reset_sync #(.STAGES(2)) u_fabric_compute (
     .clk           (fabric_clk),
     .reset_n_async (rst_n),
     .test_mode     (test_mode),
-    .reset         (fabric_compute_reset)
+    .reset         (fabric_compute_reset),
+    .running       (fabric_running[1])
   );
 
   assign fabric_link_reset = fabric_reset | fabric_compute_reset;

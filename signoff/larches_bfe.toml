@@ -46,9 +46,9 @@ output_ns = [0.0, 0.36]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "fabric_rst_n"]
-to = ["u_resets.u_clk_compute.chain_n_q", "u_resets.u_fabric_compute.chain_n_q", "u_resets.u_clk_fabric.chain_n_q", "u_resets.u_fabric_fabric.chain_n_q"]
+to = ["u_resets.u_clk_compute.chain_n_q", "u_resets.u_fabric_compute.chain_n_q", "u_resets.u_clk_fabric.chain_n_q", "u_resets.u_fabric_fabric.chain_n_q", "u_resets.u_fabric_compute.running_q", "u_resets.u_fabric_fabric.running_q"]
 modes = ["func"]
-reason = "both reset pins are asynchronous; each reaches only the asynchronous-assert synchronizer chains of its two destinations, and test_mode = 0 cuts the bypass"
+reason = "both reset pins are asynchronous; each reaches only the asynchronous-assert synchronizer chains of its two destinations and the running flag of its fabric_clk synchronizer, and test_mode = 0 cuts the bypass"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -57,8 +57,8 @@ reason = "Gray-coded FIFO pointers, one bit changing per step, three stages into
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.fabric_link_reset_q"]
-reason = "the fabric side's link reset, a level held for many cycles, through three stages into clk"
+from = ["u_resets.u_fabric_compute.running_q", "u_resets.u_fabric_fabric.running_q"]
+reason = "the running flags of the fabric_clk reset synchronizers, levels cleared by their pins and set once the fabric logic runs, through three stages into clk"
 
 [[crossing]]
 scheme = "qualified"

@@ -38,6 +38,7 @@ module larches_bfe #(
   logic fabric_reset;
   logic fabric_link_reset;
   logic fabric_compute_reset;
+  logic [1:0] fabric_running;
 
   bfe_resets u_resets (
     .clk                  (clk),
@@ -49,7 +50,8 @@ module larches_bfe #(
     .clk_link_reset       (clk_link_reset),
     .fabric_reset         (fabric_reset),
     .fabric_link_reset    (fabric_link_reset),
-    .fabric_compute_reset (fabric_compute_reset)
+    .fabric_compute_reset (fabric_compute_reset),
+    .fabric_running       (fabric_running)
   );
 
   // Control port
@@ -104,6 +106,7 @@ module larches_bfe #(
     .fabric_reset           (fabric_reset),
     .fabric_link_reset      (fabric_link_reset),
     .fabric_compute_reset   (fabric_compute_reset),
+    .fabric_running         (fabric_running),
     .scan_enable            (scan_en),
     .ctl_in_data            (ctl_in_data),
     .ctl_in_valid           (ctl_in_valid),
