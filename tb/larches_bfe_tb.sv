@@ -198,6 +198,24 @@ module larches_bfe_tb;
   bit out_fire = 1'b0;
   logic [32:0] out_word;
   int reset_edges = 0;
+  int fabric_edge = 0;
+  int in_take_edge = 0;
+  real fabric_rise_time = 0.0;
+
+  // responses matched by tag, for run_link_reset
+  bit tag_tracking = 1'b0;
+  bit fabric_pin_driven = 1'b0;
+  string link_point = "";
+  int link_first_id = 0;
+  int link_open_id = -1;
+  int link_aborted_words = 0;
+  int link_fall_edge = 0;
+  real link_fall_offset = 0.0;
+  int link_reach_takes = 0;
+  int link_reach_edges [$];
+  int tag_owner [256];
+  int request_take_edge [MAX_REQUESTS];
+  int request_reach_edge [MAX_REQUESTS];
 
   // results
   string test_name;
@@ -1480,6 +1498,10 @@ module larches_bfe_tb;
 
   function automatic void receive_word(logic [32:0] word);
     int id;
+    if (tag_tracking) begin
+      receive_tagged(word);
+      return;
+    end
     id = response_next;
     if (id >= requests_sent) begin
       fail($sformatf("response word %h (last %b) with no request outstanding", word[31:0], word[32]));
@@ -1495,9 +1517,85 @@ module larches_bfe_tb;
     end
   endfunction
 
+  // A fabric reset reaches the logic on the second rising fabric_clk edge after fabric_rst_n falls.
+  // Requests taken up to that edge and not answered by then are forgotten, and the host drops the
+  // response it was receiving.
+  function automatic void link_reset_reached();
+    int reach;
+    while (link_reach_edges.size() > 0 && link_reach_edges[0] <= fabric_edge) begin
+      reach = link_reach_edges.pop_front();
+      for (int id = link_first_id; id < requests_sent; id++) begin
+        if (!response_done[id] && !request_forgotten[id] && request_take_edge[id] <= reach) begin
+          request_forgotten[id] = 1'b1;
+          request_reach_edge[id] = reach;
+        end
+      end
+      link_open_id = -1;
+    end
+  endfunction
+
+  // ABORTED words carry no tag, so they are only counted here and matched to the outstanding
+  // requests by the test.
+  function automatic void receive_tagged(logic [32:0] word);
+    int id;
+    string where;
+    where = $sformatf("word %h (last %b) at fabric_clk edge %0d", word[31:0], word[32], fabric_edge - link_fall_edge);
+    if (link_open_id == -1) begin
+      if (word == {1'b1, ABORTED_WORD}) begin
+        link_aborted_words++;
+        return;
+      end
+      id = tag_owner[word[23:16]];
+      if (id < link_first_id || request_take_edge[id] < 0) begin
+        fail($sformatf("%s: response with no request of tag %h outstanding, %s", link_point, word[23:16], where));
+        id = -2;
+      end else if (request_forgotten[id]) begin
+        fail($sformatf("%s: response to a request taken %s the fabric reset reached the logic (request %h taken at fabric_clk edge %0d, reset at edge %0d), %s",
+                       link_point, (request_take_edge[id] == request_reach_edge[id]) ? "as" : "before",
+                       request_header_word[id], request_take_edge[id] - link_fall_edge,
+                       request_reach_edge[id] - link_fall_edge, where));
+        id = -2;
+      end else if (response_aborted[id]) begin
+        fail($sformatf("%s: response to request %h, outstanding at a compute reset, %s", link_point,
+                       request_header_word[id], where));
+        id = -2;
+      end else if (response_done[id]) begin
+        fail($sformatf("%s: second response to request %h, %s", link_point, request_header_word[id], where));
+        id = -2;
+      end
+      link_open_id = id;
+    end
+    id = link_open_id;
+    if (id >= 0) begin
+      if (response_count[id] < 4) begin
+        response_word[id][response_count[id]] = word[31:0];
+      end
+      response_count[id]++;
+    end
+    if (!word[32]) begin
+      return;
+    end
+    link_open_id = -1;
+    if (id < 0) begin
+      return;
+    end
+    response_done[id] = 1'b1;
+    if (response_count[id] != 2 || response_word[id][0] !== expected_header(id, CODE_OK)) begin
+      fail($sformatf("%s: response of %0d words with header %h to request %h, %s", link_point, response_count[id],
+                     response_word[id][0], request_header_word[id], where));
+    end else if (request_check[id] == 2
+                 && (response_word[id][1] & request_expect_mask[id]) !== (request_expect_data[id] & request_expect_mask[id])) begin
+      fail($sformatf("%s: %s read %h, expected %h, %s", link_point, request_what[id], response_word[id][1],
+                     request_expect_data[id], where));
+    end
+  endfunction
+
   always @(posedge fabric_clk) begin
+    fabric_edge++;
+    fabric_rise_time = $realtime;
     in_fire = (ctl_in_valid === 1'b1) && (ctl_in_ready === 1'b1);
     if (in_fire) begin
+      in_take_edge = fabric_edge;
       in_take_cycle = cycle;
       in_take_position = ($realtime - clk_fall_time) / clk_fall_period;
     end
@@ -1545,6 +1643,7 @@ module larches_bfe_tb;
           packet_words_accepted = 0;
           request_accept_cycle[requests_sent - 1] = cycle;
           request_take_cycle[requests_sent - 1] = in_take_cycle;
+          request_take_edge[requests_sent - 1] = in_take_edge;
           request_take_position[requests_sent - 1] = in_take_position;
           request_sat_before[requests_sent - 1] = sat_state;
 
@@ -1564,13 +1663,16 @@ module larches_bfe_tb;
       end
       receive_word(out_word);
     end
+    if (tag_tracking) begin
+      link_reset_reached();
+    end
 
     // fabric reset pin
     if (hold_fabric_reset && fabric_rst_n) begin
       fabric_rst_n = 1'b0;
       host_fabric_reset();
       $display("fabric_rst_n asserted at clk cycle %0d", cycle);
-    end else if (!hold_fabric_reset && !fabric_rst_n) begin
+    end else if (!hold_fabric_reset && !fabric_rst_n && !fabric_pin_driven) begin
       fabric_rst_n = 1'b1;
       $display("fabric_rst_n released at clk cycle %0d", cycle);
       if (unhold_at_fabric_release) begin
@@ -1597,9 +1699,10 @@ module larches_bfe_tb;
     end
 
     // Request words: a word once offered stays until it is taken. The host holds its own
-    // side of the link in reset with fabric_rst_n.
+    // side of the link in reset with fabric_rst_n, except across the short pulses that
+    // run_link_reset drives, where a waiting request stays on offer.
     host_random = next_random(host_random);
-    if (send_queue.size() == 0 || !fabric_rst_n) begin
+    if (send_queue.size() == 0 || (!fabric_rst_n && !fabric_pin_driven)) begin
       ctl_in_valid = 1'b0;
     end else if (!ctl_in_valid && !sender_hold && sender_budget != 0 && int'(host_random[6:0]) >= sender_gap_percent) begin
       ctl_in_valid = 1'b1;
@@ -2435,6 +2538,262 @@ module larches_bfe_tb;
                      response_word[id][0], response_count[id], ABORTED_WORD));
     end
     check_registers("after the request taken as rst_n fell");
+  endtask
+
+  // fabric resets soon after another reset
+
+  localparam int LINK_FIRST_POINT = 5;
+  localparam int LINK_LAST_POINT = 30;
+  localparam int LINK_REQUESTS = 6;
+  localparam int LINK_TIMEOUT_EDGES = 400;
+  localparam real LINK_PULSE_NS = 0.9;
+
+  // Pulses begin 0.35 ns after a falling clk edge, clear of both clk edges.
+  localparam real LINK_PULSE_OFFSET_NS = 0.35;
+
+  // Each point runs with the first reset placed at these fabric_clk phases, counted in half clk
+  // cycles from a rising fabric_clk edge to the falling clk edge that starts it (0 to 8).
+  localparam int LINK_PHASES [3] = '{0, 3, 6};
+
+  // One-word reads with distinct tags, status reads and ID reads in turn
+  function automatic int link_request(int index);
+    logic [32:0] words [$];
+    logic [7:0] tag;
+    int id;
+    tag = next_tag();
+    if (index % 2 == 0) begin
+      words.push_back({1'b1, request_header(OP_STATUS_READ, 4'd0, tag, 16'h0)});
+    end else begin
+      words.push_back({1'b1, request_header(OP_REG_READ, 4'd0, tag, REG_ID)});
+    end
+    id = queue_packet(words);
+    tag_owner[tag] = id;
+    request_take_edge[id] = -1;
+    if (index % 2 != 0) begin
+      expect_read(id, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    end
+    return id;
+  endfunction
+
+  function automatic real since_fabric_rise();
+    real gap;
+    gap = $realtime - fabric_rise_time;
+    while (gap >= FABRIC_PERIOD_NS) begin
+      gap -= FABRIC_PERIOD_NS;
+    end
+    return gap;
+  endfunction
+
+  // Returns at a rising clk edge whose next falling edge lies in the given fabric_clk phase.
+  task automatic link_align(int phase);
+    real gap;
+    do begin
+      @(posedge clk);
+      gap = since_fabric_rise() + clk_period_ns / 2.0;
+      if (gap >= FABRIC_PERIOD_NS) begin
+        gap -= FABRIC_PERIOD_NS;
+      end
+    end while (int'($floor(2.0 * gap / clk_period_ns)) != phase);
+  endtask
+
+  // fabric_clk drifts against clk, so a fall that would land within 30 ps of a rising fabric_clk
+  // edge is moved 60 ps later. The edge at which the reset reaches the logic is then defined.
+  task automatic link_fabric_pulse();
+    real gap;
+    gap = since_fabric_rise();
+    if (gap < 0.03 || gap > FABRIC_PERIOD_NS - 0.03) begin
+      #0.06;
+    end
+    fabric_rst_n = 1'b0;
+    link_fall_edge = fabric_edge;
+    link_fall_offset = since_fabric_rise();
+    link_reach_edges.push_back(fabric_edge + 2);
+    #(LINK_PULSE_NS);
+    fabric_rst_n = 1'b1;
+  endtask
+
+  // The link takes requests again once a compute reset's ABORTED words are out.
+  task automatic link_wait_ready(string what);
+    int waited;
+    fabric_wait(2);
+    waited = 0;
+    while (!(rst_n && fabric_rst_n && ctl_in_ready === 1'b1) && waited <= LINK_TIMEOUT_EDGES) begin
+      @(posedge fabric_clk);
+      waited++;
+    end
+    if (waited > LINK_TIMEOUT_EDGES) begin
+      fail($sformatf("%s: ctl_in_ready still low %0d fabric_clk edges after %s", link_point, waited, what));
+    end
+    fabric_wait(8);
+  endtask
+
+  task automatic link_wait_answers(int first, string what);
+    int waited;
+    bit open;
+    waited = 0;
+    open = 1'b1;
+    while (open && waited <= LINK_TIMEOUT_EDGES) begin
+      open = send_queue.size() != 0;
+      for (int id = first; id < requests_queued; id++) begin
+        open |= !response_done[id] && !request_forgotten[id];
+      end
+      @(posedge fabric_clk);
+      waited++;
+    end
+    for (int id = first; id < requests_queued; id++) begin
+      if (!response_done[id] && !request_forgotten[id]) begin
+        fail($sformatf("%s: no response to request %h %s, taken at fabric_clk edge %0d", link_point,
+                       request_header_word[id], what, request_take_edge[id] - link_fall_edge));
+        request_forgotten[id] = 1'b1;
+      end
+    end
+  endtask
+
+  // One sweep point: fabric_rst_n pulsed `point` clk cycles after rst_n rises, or after an earlier
+  // pulse of its own ends, with requests waiting on the link from before the first reset ends. Edges
+  // in the messages count rising fabric_clk edges from the fall of the last pulse.
+  task automatic link_reset_point(bit after_fabric, int point, int phase);
+    int first;
+    int forgotten;
+    int taken;
+    real first_end;
+    string kind;
+    kind = after_fabric ? "an earlier fabric_rst_n pulse ended" : "rst_n rose";
+    link_point = $sformatf("fabric_rst_n falling %0d clk cycles after %s", point, kind);
+    link_aborted_words = 0;
+    first = requests_queued;
+
+    // first reset with the link idle, then the requests, queued once it holds the fabric side
+    link_align(phase);
+    if (after_fabric) begin
+      @(negedge clk);
+      #(LINK_PULSE_OFFSET_NS);
+    end else begin
+      hold_compute_reset = 1'b1;
+      @(negedge rst_n);
+    end
+    fork
+      begin
+        fabric_wait(2);
+        for (int i = 0; i < LINK_REQUESTS; i++) begin
+          void'(link_request(i));
+        end
+      end
+      begin
+        if (after_fabric) begin
+          link_fabric_pulse();
+          first_end = since_fabric_rise();
+          #(point * clk_period_ns);
+        end else begin
+          clk_wait(6);
+          hold_compute_reset = 1'b0;
+          @(posedge rst_n);
+          first_end = since_fabric_rise();
+          #(point * clk_period_ns + LINK_PULSE_OFFSET_NS);
+        end
+        link_fabric_pulse();
+        link_point = $sformatf("%s (%s %0.2f ns and fabric_rst_n fell %0.2f ns after a rising fabric_clk edge)",
+                               link_point, after_fabric ? "the pulse ended" : "rst_n rose", first_end,
+                               link_fall_offset);
+      end
+    join
+
+    link_wait_answers(first, "waiting as the fabric reset ended");
+    fabric_wait(20);
+    if (link_aborted_words != 0) begin
+      fail($sformatf("%s: %0d ABORTED words with no request outstanding", link_point, link_aborted_words));
+    end
+    forgotten = 0;
+    taken = 0;
+    for (int id = first; id < requests_queued; id++) begin
+      forgotten += int'(request_forgotten[id]);
+      taken += int'(request_take_edge[id] <= link_fall_edge + 2);
+      link_reach_takes += int'(request_take_edge[id] == link_fall_edge + 2);
+    end
+    $display("%s: %0d of %0d requests taken up to the edge the reset reached the logic, %0d of them forgotten",
+             link_point, taken, LINK_REQUESTS, forgotten);
+  endtask
+
+  // Compute resets with one request and with none outstanding, then a request served as usual
+  task automatic link_compute_resets();
+    int id;
+    ready_mode = READY_LOW;
+    link_aborted_words = 0;
+    id = link_request(1);
+    fabric_wait(16);
+    if (request_take_edge[id] < 0) begin
+      fail($sformatf("%s: request %h not taken ahead of the compute reset", link_point, request_header_word[id]));
+    end
+    response_aborted[id] = 1'b1;
+    compute_reset_pulse(-1, 6);
+    ready_mode = READY_HIGH;
+    link_wait_ready("a compute reset with one request outstanding");
+    response_done[id] = link_aborted_words > 0;
+    if (link_aborted_words == 0) begin
+      fail($sformatf("%s: no ABORTED for the outstanding request at the next compute reset", link_point));
+    end else if (link_aborted_words > 1) begin
+      fail($sformatf("%s: %0d ABORTED words with no request outstanding, after a compute reset with one request outstanding",
+                     link_point, link_aborted_words - 1));
+    end
+
+    link_aborted_words = 0;
+    compute_reset_pulse(-1, 6);
+    link_wait_ready("a compute reset with no request outstanding");
+    if (link_aborted_words != 0) begin
+      fail($sformatf("%s: %0d ABORTED words with no request outstanding, after a compute reset", link_point,
+                     link_aborted_words));
+    end
+
+    id = link_request(1);
+    link_wait_answers(id, "after the compute resets");
+  endtask
+
+  // fabric_rst_n pulsed for about one clk cycle at each point from 5 to 30 clk cycles after a compute
+  // reset ends, and as long after an earlier pulse of its own ends. A request taken up to the edge at
+  // which the fabric reset reaches the logic must never be answered, every later one exactly once,
+  // and the framer's count of outstanding requests must stay exact, which the compute resets after
+  // each point check.
+  task automatic run_link_reset();
+    wait_all_responses();
+    fabric_wait(8);
+    for (int tag = 0; tag < 256; tag++) begin
+      tag_owner[tag] = -1;
+    end
+    link_first_id = requests_queued;
+    link_open_id = -1;
+    link_reach_takes = 0;
+    link_reach_edges.delete();
+    tag_tracking = 1'b1;
+    fabric_pin_driven = 1'b1;
+    sender_gap_percent = 0;
+    ready_mode = READY_HIGH;
+    foreach (LINK_PHASES[p]) begin
+      for (int after_fabric = 0; after_fabric < 2; after_fabric++) begin
+        for (int point = LINK_FIRST_POINT; point <= LINK_LAST_POINT; point++) begin
+          link_reset_point(after_fabric[0], point, LINK_PHASES[p]);
+          link_compute_resets();
+        end
+      end
+    end
+    tag_tracking = 1'b0;
+    fabric_pin_driven = 1'b0;
+    sender_gap_percent = 10;
+    ready_mode = READY_RANDOM;
+    if (requests_sent != requests_queued) begin
+      fail($sformatf("%0d requests of the fabric reset sweep never taken", requests_queued - requests_sent));
+    end
+    response_next = requests_queued;
+    if (link_reach_takes == 0) begin
+      fail("no request of the fabric reset sweep was taken on the edge at which the reset reached the logic");
+    end
+
+    // forwarding after the sweep
+    load_config(12, 1, 6);
+    wait_all_responses();
+    check_registers("after the fabric reset sweep");
+    start_forwarding(12, 1'b0);
+    wait_periods(20);
+    expect_status("forwarding after the fabric reset sweep");
   endtask
 
   // Compute resets reaching the logic around the cycle in which the scheduler opens an SSB window,
@@ -4270,6 +4629,8 @@ module larches_bfe_tb;
         run_window_reset();
         reset_both();
         run_test_mode_release();
+        reset_both();
+        run_link_reset();
       end
       "abort": run_abort();
       "codebook": begin
@@ -4296,6 +4657,8 @@ module larches_bfe_tb;
       // Outside the twelve runs: the first-strobe tests alone. In the boundary run a fault at the first
       // strobe fails the scheduler case first and reaches the error limit there.
       "first_strobe": run_first_strobe();
+      // Also outside them: the fabric reset sweep of the resets run alone.
+      "link_reset": run_link_reset();
       "saturation": run_saturation();
       default: fatal($sformatf("no run named %s", test_name));
     endcase
