@@ -318,7 +318,7 @@ BENCH_TOP = $(call json_list,[d["bench"]["top"]])
 BENCH_DEFINES = $(call json_list,d["bench"].get("defines"))
 BENCH_TIMESCALE = $(call json_list,[d["bench"]["timescale"]])
 BENCH_PERIOD = $(call json_list,[str(d["clocks"][0]["period_ns"])])
-BENCH_FAULT_RUNS := saturation ssb boundary resets first_strobe
+BENCH_FAULT_RUNS := saturation ssb boundary resets first_strobe link_reset
 
 # $(1) folder of the RTL, $(2) run
 bench_on = $(BENCH_SIMULATION) $(patsubst rtl/%,$(1)/%,$(RTL_FILES)) $(MODEL_FILES) $(BENCH_FILES) +test=$(2) \
@@ -356,6 +356,7 @@ HEAD_RECHECK_SED = 's/if (symbol_start | symbol_start_q | pop | read_returning_q
 FIRST_HEAD_ONLY_SED = -e 's/^  logic        boundary_restart_q;/&\n  logic        boundary_first_q;\n  logic        locked_before_q;\n\n  always_ff @(posedge clk) begin\n    locked_before_q <= ~reset \& locked;\n  end/' \
   -e 's/if (drop) begin/if (drop \& (sweep_q | ~boundary_first_q)) begin/' \
   -e 's/boundary_restart_q <= unexpected;/boundary_restart_q <= unexpected \& locked_before_q;\n      boundary_first_q <= unexpected \& ~locked_before_q;/'
+LINK_RESET_PASSED_SED = -e 's/^  assign request_read_reset = clk_link_reset | ~&fabric_running_seen;/  logic fabric_link_reset_q;\n  logic fabric_reset_seen;\n  logic fabric_reset_passed_q;\n\n  always_ff @(posedge fabric_clk) begin\n    fabric_link_reset_q <= fabric_link_reset;\n  end\n\n  bfe_sync \#(.WIDTH(1), .STAGES(3)) u_fabric_reset_sync (\n    .clk      (clk),\n    .async_in (fabric_link_reset_q),\n    .sync_out (fabric_reset_seen)\n  );\n\n  always_ff @(posedge clk) begin\n    fabric_reset_passed_q <= fabric_reset_seen | (fabric_reset_passed_q \& ~clk_link_reset);\n  end\n\n  assign request_read_reset = clk_link_reset | fabric_reset_seen | ~fabric_reset_passed_q;/'
 CLK_BYPASS_SED = '/u_clk_compute/,/);/s/\.test_mode     (test_mode)/.test_mode     (1'"'"'b0)/'
 
 .PHONY: check-bench-faults
@@ -381,6 +382,9 @@ check-bench-faults:
 
 	@echo "first_strobe: the first strobe after reset examines the head alone"
 	$(call bench_failure,first_head_only,bfe_scheduler.sv,$(FIRST_HEAD_ONLY_SED),first_strobe,tx mismatch: expected access_tx valid 1)
+
+	@echo "link_reset: the request FIFO's read side waits for the fabric link reset to be seen to come and go"
+	$(call bench_failure,link_reset_passed,bfe_control.sv,$(LINK_RESET_PASSED_SED),link_reset,response to a request taken as the fabric reset reached the logic)
 
 	@echo "resets: the clk side of the compute reset keeps its synchronizer in test mode"
 	$(call bench_failure,clk_bypass,bfe_resets.sv,$(CLK_BYPASS_SED),resets,release in test mode|no response to request)
