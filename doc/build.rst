@@ -50,7 +50,9 @@ release run starts it in a clean clone with an empty build folder. It starts wit
   at 1 and proved equivalent to release 1.4's RTL, whose changed files are
   kept in ``release_1_4/rtl``. The scheduler and the timebase, whose repairs
   in releases 3.2 and 3.3 change their function, are taken as they are now on both
-  sides, so the proof holds every other module to release 1.4. The planted fault
+  sides, and so are the reset synchronizers and the request FIFO's read-side
+  reset of release 3.4, which the copies of ``bfe_control.sv`` and
+  ``larches_bfe.sv`` carry. The proof holds every other module to release 1.4. The planted fault
   (``check-equiv-release-1-4-fault``) holds the same netlist to the current
   RTL, whose revision is 2, and must find it different.
 * ``check-lane-count``: the top elaborates at 6 and 8 lanes, and 7 lanes

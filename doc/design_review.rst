@@ -760,3 +760,20 @@ old one at the pins. The rows carry on the numbering of the derivative review.
      - ``test=boundary``'s first-strobe tests, with one to five late
        commands, each period's configuration read at the tx pins, and the
        ``scheduler`` case. They fail on release 3.2's RTL and pass (r30 to r32).
+   * - R33
+     - high
+     - Found after release 3.3. The request FIFO's read side left a reset
+       when the fabric side's link reset was seen to fall, and a flag left
+       high by an earlier reset passed for the new one. A short fabric
+       reset within about 20 ``clk`` cycles after an earlier reset of either
+       domain then let a request taken as the reset reached the fabric logic
+       be answered after it, and the count of outstanding requests was left
+       one short, so a later compute reset sent 63 ``ABORTED`` words or none.
+     - Each ``fabric_clk`` reset synchronizer keeps a running flag that its
+       pin clears at once, and the read side waits for both flags through
+       three ``clk`` stages.
+     - ``test=resets``'s short fabric reset sweep, alone as
+       ``test=link_reset``: pulses 5 to 30 ``clk`` cycles after ``rst_n``
+       rises and after an earlier short pulse, each followed by compute
+       resets with one request and with none outstanding. It fails on
+       release 3.3's RTL and passes.

@@ -248,10 +248,11 @@ with the revision at 1, apart from ``ID``, which reads 0x4C42_0208 (revision
 ``SATURATION`` is present must read the revision together with the release,
 because revision 1 stands for releases 1.0 to 2.0 alike.
 
-Releases 3.1 to 3.3 keep this abstract. Releases 3.2 and 3.3 mend
-scheduling rules at the pins (specification, Release 3.2 and Release 3.3), so
-their equivalence with release 1.4 covers every module but the scheduler and
-the timebase.
+Releases 3.1 to 3.4 keep this abstract. Releases 3.2 and 3.3 mend
+scheduling rules at the pins, and release 3.4 the request FIFO's reset after
+a short fabric reset (specification, Release 3.2 to Release 3.4), so their
+equivalence with release 1.4 covers every module but the scheduler, the
+timebase, the reset synchronizers and the request FIFO's read-side reset.
 
 Metal-only changes
 ==================
@@ -274,7 +275,7 @@ change took there, every cell of the lane array still lies within 20.5 um and
 Each macro also carries a tie cell of each value for every bit of the
 hardware revision in ``ID[15:8]`` (interface, Registers). The bit's net
 leaves the one in use, and its twin stands beside it on a net without loads,
-so the revision can be raised in metal alone. Releases 3.0 to 3.3 read
+so the revision can be raised in metal alone. Releases 3.0 to 3.4 read
 revision 2.
 
 A change is made on the release's final database, never by running the flow

@@ -407,10 +407,11 @@ as a part on which no sample has clamped. A driver must therefore not take
 ``SATURATION`` as present on an eight-lane part of revision 1 unless it knows
 the release by other means (:doc:`design_review`, finding R25). From
 revision 2 on, and on every ``larches_bfe6``, the bit is present. Releases
-3.0 to 3.3 all read revision 2, so ``ID`` does not tell them apart. Release
+3.0 to 3.4 all read revision 2, so ``ID`` does not tell them apart. Release
 3.1 differs from 3.0 in masks and timing alone. Releases 3.2 and 3.3 also
-mend scheduling rules (:doc:`spec`, Release 3.2 and Release 3.3), which a
-driver can only know from the release.
+mend scheduling rules, and release 3.4 the link's reset after a short fabric
+reset (:doc:`spec`, Release 3.2 to Release 3.4), which a driver can only know
+from the release.
 
 Status word
 -----------

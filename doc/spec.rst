@@ -574,9 +574,28 @@ What a reset of one domain alone does:
      - answered with ``ABORTED`` after the reset (see :doc:`interface`)
      - forgotten, with no response
 
-Each side of a FIFO is held in reset while either domain is, the other
-domain's reset arriving through a reset synchronizer. ``ctl_in_ready`` and
-``ctl_out_valid`` are low while either domain is in reset.
+Each reset pin has a synchronizer in both domains, and each side of a FIFO is
+held in reset while either pin's reset is held in its own domain.
+``ctl_in_ready`` and ``ctl_out_valid`` are low while either domain is in
+reset. The ``clk`` side enters and leaves a reset before the fabric side,
+because its synchronizer counts the faster clock, so the request FIFO's read
+side must wait for the write side. Each ``fabric_clk`` synchronizer keeps a
+running flag, which its pin clears at once and which rises at the first
+``fabric_clk`` edge at which the fabric logic runs after the reset. The read
+side stays in reset until both flags, through three ``clk`` stages, show the
+fabric side running. A word written up to the edge at which a fabric reset
+reaches the logic is therefore flushed with the write side and never read,
+however short the pulse and however soon after an earlier reset of either
+domain it comes. The response FIFO needs no such wait, because only the
+decoder writes it, and the decoder gets no request while the read side is
+held.
+
+For example, a pulse of 0.9 ns on ``fabric_rst_n`` holds the ``clk`` side in
+reset from the second ``clk`` edge after the fall to the fifth after the rise,
+about 4 ns. The fabric logic is reset at the third and fourth ``fabric_clk``
+edges after the fall, its running flag rises at the fifth, and the request
+FIFO's read side leaves reset three ``clk`` edges later, 19 to 23 ns after the
+fall.
 
 Clock gates are ICG cells behind a wrapper, with the test enable from
 ``scan_en``. They gate each lane stage (on the valid bit at that stage), the SSB
@@ -1755,3 +1774,36 @@ expected responses read it. Every cell and wire may move against release 3.2,
 so release 3.3 commits new layout digests. The outline, pins and macro places
 of ``larches_bfe`` stay release 1.4's, and the die of ``larches_bfe6`` stays
 as frozen.
+
+Release 3.4
+===========
+
+Release 3.4 mends the request FIFO's read-side reset after a short reset pulse
+and lays both macros out again from the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rule
+     - Release 3.3
+     - Release 3.4
+   * - a request taken up to the edge at which a fabric reset reaches the
+       logic, when the pulse comes within about 20 ``clk`` cycles after an
+       earlier reset of either domain
+     - the read side took the end of the earlier reset for the end of this
+       one, so the request was answered after the reset and the count of
+       outstanding requests was left one short
+     - the read side waits for the fabric side's running flags, which the
+       pin clears at once, so the request is flushed and never answered
+       (Clocks, resets and test)
+
+Everything else at the pins stays as in release 3.3. The eight-lane RTL with
+``REVISION`` at 1 is still proved equivalent to release 1.4's RTL, with the
+scheduler, the timebase, the reset synchronizers and the request FIFO's
+read-side reset taken from release 3.4 on both sides, so the proof covers
+every other module. ``ID`` keeps revision 2, because the locked expected
+responses read it. Every cell and wire may move against release 3.3, so
+release 3.4 commits new layout digests. The outline, pins and macro places of
+``larches_bfe`` stay release 1.4's, and the die of ``larches_bfe6`` stays as
+frozen.
