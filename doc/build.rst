@@ -111,9 +111,9 @@ then fails on the landing that makes it, not at the next release
 The two levels' checks and layouts run as three parts side by side, with
 each part's output in ``build/ci/PART.log`` and a line giving its time. The
 two final layouts take eight threads each and are built one after the other.
-On 6b97829, whose build inputs are release 3.3's, ``.ci/run`` took 565 s with
-an empty HOME, the three parts 287 s, 425 s and 564 s, while a sign-off
-release run shared the machine (run r32). On an otherwise idle machine
+On 01d5402, whose build inputs are release 3.4's, ``.ci/run`` took 364 s with
+an empty HOME, the three parts 216 s, 272 s and 363 s, while a sign-off
+release run shared the machine (run r33). On an otherwise idle machine
 release 3.2's took 327 s (run r29).
 
 Targets

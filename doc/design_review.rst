@@ -776,4 +776,4 @@ old one at the pins. The rows carry on the numbering of the derivative review.
        ``test=link_reset``: pulses 5 to 30 ``clk`` cycles after ``rst_n``
        rises and after an earlier short pulse, each followed by compute
        resets with one request and with none outstanding. It fails on
-       release 3.3's RTL and passes.
+       release 3.3's RTL and passes (r33).

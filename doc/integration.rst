@@ -60,19 +60,19 @@ registers, which the top balances its own registers against.
      - Run
    * - ``clk``
      - SS
-     - 231.0 ps
-     - 266.1 ps
-     - r32
+     - 227.9 ps
+     - 262.1 ps
+     - r33
    * - ``clk``
      - FF
-     - 140.3 ps
+     - 140.9 ps
      -
-     - r32
+     - r33
    * - ``fabric_clk``
      - SS
-     - 129.7 ps
+     - 136.6 ps
      -
-     - r32
+     - r33
 
 The Liberty views carry these latencies in their arcs, so a top timed with
 them needs no extra latency for the block.
@@ -117,14 +117,14 @@ for a top whose grid lands on M8.
      - Value
      - Run
    * - power on the workload at TT, of it in the SRAMs
-     - 44.4 mW, 31.6 mW
-     - r32
+     - 44.2 mW, 31.6 mW
+     - r33
    * - mean supply current on the workload
-     - 63.4 mA
-     - r32
+     - 63.1 mA
+     - r33
    * - static IR drop inside the block, of the 3% budget
      - 1.24% (8.7 mV)
-     - r32
+     - r33
 
 The drop is measured with the supply held ideal at the block's M9 pins, so
 the top's own drop comes on top of it.
@@ -173,7 +173,7 @@ of the period to the top.
 The minimum input delays of 0 are real requirements. The sample-bus inputs'
 hold margin rests on them, so the top must not deliver those inputs earlier
 than the mean clock arrival of the port registers. The block's least hold
-slack at FF is +9.4 ps (r32).
+slack at FF is +10.2 ps (r33).
 
 The scan ports take the budget of their chain's clock in the functional mode,
 and 2,000 ps at 100 MHz in the shift mode.
@@ -218,10 +218,10 @@ Tie both low in operation.
      - 489 or 490
    * - 15
      - ``fabric_clk``
-     - 616
+     - 615
 
 The chains are stitched afresh at every layout, so the lengths above are
-release 3.3's (r32).
+release 3.4's (r33).
 
 The order of the flip-flops is delivered with the views in
 ``scan/larches_bfe_chains.txt``. It lists each chain from its ``scan_in`` to
@@ -264,13 +264,13 @@ layer of the release: the same cells in the same places and orientations, the
 same fill, pins and outline. Only the metals M1 to M9 and the vias V1 to V9
 may differ (specification, Spare cells).
 
-``larches_bfe`` carries 1,048 spare cells in 115 clusters (2.45% of its
-placed cells, run r32), 72 of the clusters a lattice of their own over the
-lane array and the strips beside it, and all are unused in release 3.3. Every
-functional cell lies within 20.7 um of each logic kind and 19.5 um of a spare
+``larches_bfe`` carries 1,048 spare cells in 115 clusters (2.46% of its
+placed cells, run r33), 72 of the clusters a lattice of their own over the
+lane array and the strips beside it, and all are unused in release 3.4. Every
+functional cell lies within 20.7 um of each logic kind and 19.0 um of a spare
 flip-flop, and after a trial that takes from each lane what release 1.4's
-change took there, every cell of the lane array still lies within 20.5 um and
-28.2 um of those left (specification, Spare cells).
+change took there, every cell of the lane array still lies within 20.3 um and
+24.1 um of those left (specification, Spare cells).
 
 Each macro also carries a tie cell of each value for every bit of the
 hardware revision in ``ID[15:8]`` (interface, Registers). The bit's net
@@ -308,10 +308,11 @@ again:
    touched.
 
 Revision 3 is made in this way on both macros at every build, and was signed
-off on release 3.3 (run r32). Bit 0 moves from its TIELO to the TIEHI 0.76 um
-away in ``larches_bfe`` and 0.92 um away in ``larches_bfe6``. The router adds
-one net and takes the wire off the one left without loads, with no violation,
-and the masks that differ from the release's are V1, M2, V2 and M3.
+off on release 3.4 (run r33). Bit 0 moves from its TIELO to the TIEHI 1.19 um
+away in ``larches_bfe`` and 0.32 um away in ``larches_bfe6``. The router adds
+one net and takes the wire off the one left without loads, with no violation.
+The masks that differ from the release's are V1, M2, V2 and M3 in
+``larches_bfe``, and V3 and M4 as well in ``larches_bfe6``.
 
 A spare flip-flop joins the tree and a chain only when it is used. Release
 1.4 was such a change on release 1.3's layout: it made the status bit 13
@@ -380,7 +381,7 @@ gives them exactly.
      - x 83.100 to 112.860 um
 
 The clock tree differs. ``clk`` reaches the derivative's latest register
-264.7 ps after its pin at SS, with 34.3 ps of skew (r32), and the port budgets
+266.4 ps after its pin at SS, with 40.8 ps of skew (r33), and the port budgets
 are taken against a late ``clk`` arrival of 240.0 ps at SS, which the
 standalone constraints in ``sdc/`` name beside each port. The Liberty views
 carry these latencies in their arcs, as for ``larches_bfe``.
@@ -417,14 +418,14 @@ types are typical-only, like the others, and are timed with the same derates.
      - larches_bfe6
      - Run
    * - power on the workload at TT
-     - 62.82 mW
-     - r32
+     - 62.76 mW
+     - r33
    * - of it in the standard cells
-     - 8.766 mW
-     - r32
+     - 8.709 mW
+     - r33
    * - static IR drop inside the block, worst rail
      - 1.35% (9.43 mV)
-     - r32
+     - r33
 
 The codebook draws about twice the power of ``larches_bfe``'s, because both
 halves of a bank are read together and the typical views give each half the
@@ -436,16 +437,16 @@ Scan
 ----
 
 Scan is full, with the same 16 chains, ports and modes. Chains 0 to 14 shift
-on ``clk`` and hold 423 or 424 flip-flops each (r32), and chain 15 shifts on
-``fabric_clk`` with 616. The order is delivered in
+on ``clk`` and hold 423 or 424 flip-flops each (r33), and chain 15 shifts on
+``fabric_clk`` with 615. The order is delivered in
 ``scan/larches_bfe6_chains.txt``, in the format described above.
 
 Metal-only changes
 ------------------
 
 The derivative carries 901 spare cells in 101 clusters, placed by the rules
-of ``larches_bfe``: 2.43% of its placed cells, every functional cell within
-21.5 um of each logic kind and 21.2 um of a spare flip-flop (r32). A change is
+of ``larches_bfe``: 2.44% of its placed cells, every functional cell within
+21.5 um of each logic kind and 21.2 um of a spare flip-flop (r33). A change is
 made on its routed database by the procedure above, with ``make TOP=larches_bfe6 trial`` and the
 ``[frozen]`` table of ``signoff/larches_bfe6_trial.toml`` against the
 release's final DEF.

@@ -1252,13 +1252,17 @@ three survivors with the same outcome. The proofs also end the same way on a
 single core and on an otherwise idle machine. So the mutant stays listed as a
 survivor with this outcome and no test, because a test cannot catch it.
 
-In release 3.3 (r32) the eight-lane draw catches 30 of 30 mutants over all
-modules and 18 of 20 in control. The lost reset of ``ssb_open``, which the
-check set aside in release 3.2, is proved equivalent again, and the check
-sets aside one mutant at a macro pin (a codebook bank address bit inverted),
-as it did in release 3.2. The two scheduler mutants of release 1.1 survive,
+In release 3.4 (r33) the eight-lane draw catches 29 of 30 mutants over all
+modules and 18 of 20 in control. The lost reset of ``ssb_open``, proved
+equivalent in release 3.3 (r32), survives again: its proof reaches its limit
+of eight time frames with no difference and no answer. The check sets aside
+one mutant at a macro pin (a codebook bank address bit inverted), as in
+releases 3.2 and 3.3, and the two scheduler mutants of release 1.1 survive,
 for the reasons above. The six-lane draw catches 29 of 30 and 19 of 20, and
-its survivors are the two described for release 2.0.
+its survivors are the two described for release 2.0. The short fabric reset
+sweep of the ``resets`` run fails on release 3.3's RTL at both lane counts,
+and ``make check-bench-faults`` plants release 3.3's read-side reset and
+requires ``test=link_reset`` to name the late response.
 
 The bench never checked the ``clk`` side of the test-mode reset bypass, at
 either lane count. Its test-mode trials looked at ``ctl_in_ready``, which

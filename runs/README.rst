@@ -344,3 +344,13 @@ runs of the six-lane derivative ``larches_bfe6`` are marked (6). From r20 on,
      - 0
      - 6,504 / 5,636 (6)
      - :doc:`r32_release`
+   * - r33
+     - 01d5402
+     - release 3.4: the request FIFO's read side held until the fabric side's running flags show it through the same reset, both levels from an empty build, SIGNOFF PASS and the revision trials, every own check passing, ``make signoff`` exit 0; ``--release`` PASS on both, record 18 of 18
+     - +42.7 / +32.8 (6)
+     - 0
+     - +10.2 / +8.0 (6) (FF)
+     - 0
+     - 0
+     - 6,514 / 5,623 (6)
+     - :doc:`r33_release`

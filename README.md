@@ -31,9 +31,12 @@ the block in [doc/integration.rst](doc/integration.rst).
 
 ![routed layout of larches_bfe](runs/final.png)
 
-Release 3.3 examines the first strobe after reset as any restart, so a
-command due at symbol 0 behind late commands is applied there too, and lays
-both macros out again (specification, Release 3.3). Release 3.2 mended two
+Release 3.4 holds the request FIFO's read side in reset until the fabric side
+shows it has passed through the same reset, so a short fabric reset soon after
+another reset no longer lets a request in flight be answered, and lays both
+macros out again (specification, Release 3.4). Release 3.3 examines the first
+strobe after reset as any restart, so a command due at symbol 0 behind late
+commands is applied there too (specification, Release 3.3). Release 3.2 mended two
 scheduling rules at the pins of both macros: a command due at symbol 0 of a
 frame restarted by a strobe is applied behind late commands, and long symbols
 follow a `HALF_SUBFRAME_SYMS` write inside a frame (specification, Release
@@ -47,7 +50,8 @@ places. Its `ID` register reads revision 2 from eight tie cells, each with a
 twin of the other value beside it, so that a later release can raise the
 revision in metal alone; a trial of that bump to revision 3 is made and
 signed off on every build. The function at the pins is release 1.4's apart
-from `ID` and the scheduling rules that releases 3.2 and 3.3 mend. The hatched boxes in the picture are
+from `ID`, the scheduling rules that releases 3.2 and 3.3 mend and the link's
+reset that release 3.4 mends. The hatched boxes in the picture are
 the spare clusters, with their own denser lattice over the lane array.
 
 ### larches_bfe6
@@ -68,73 +72,75 @@ its first full pass (r17). Its own settings are in `flow/larches_bfe6.mk`.
 
 ### larches_bfe
 
-Release 3.3, measured in its release run (r32): `make signoff` in a clean
+Release 3.4, measured in its release run (r33): `make signoff` in a clean
 clone with an empty build, then `signoff run --release`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +24.5 ps, TNS 0 | r32 |
-| Hold at SS / FF | 8 ps uncertainty | +26.1 / +9.4 ps (release 3.2: +27.0 / +10.0 ps) | r32 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +7.24 ns | r32 |
-| Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r32 |
-| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r32 |
-| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r32 |
-| Scheduling at a strobe and after a length write | a command due at symbol 0 is applied behind late ones at the first strobe after reset and at a strobe that restarts the frame; long symbols at the multiples of `HALF_SUBFRAME_SYMS` | the boundary run's first-strobe, restart and `HALF_SUBFRAME_SYMS` tests pass; the first-strobe tests fail on release 3.2's scheduler, the others on release 3.1's RTL | r32 |
-| Function at the pins | release 1.4's, apart from `ID` and the scheduling rules above | eight-lane RTL at revision 1 proved equivalent to release 1.4's RTL with this release's scheduler and timebase; the planted revision-2 run names bits 8 and 9 | r32 |
-| Revision | `ID` bits 15:8 read 2, each bit from its own tie cell with a twin beside it | 0x4C420208; 16 tie cells kept; the trial's bit 0 twin 0.76 um from its cell | r32 |
-| Cells | planned 48,000; sign-off's bar 72,000 synthesized (1.5 times the plan) | 38,612 synthesized, 42,746 placed with 1,048 spares | r32 |
-| Outline, pins, macros | release 1.4's | die 196.128 x 123.120 um and the 10 macros as in release 1.4, 211 pins as in release 1.3 and 1.4 | r32 |
-| Spare cells | 1 to 3% of the placed cells | 1,048 in 115 clusters, 2.45% | r32 |
-| Spare reach | 25 um to each logic kind, 40 um to a flop | 20.7 um (ICGx1), 19.5 um; after the per-lane trial of R22, 20.5 um and 28.2 um from the lane array | r32 |
-| Full scan | every functional flop on a chain | 7,954 flops on 16 chains, each shifted in the simulation | r32 |
-| Hold buffers | at most 1,876 (half of release 1.1) | 1,241 (release 3.2: 1,256) | r32 |
-| SLVT share | at most 25% of cells | 1.8% | r32 |
-| Clock insertion and skew | 350 ps, 80 ps | 266.1 ps, 32.5 ps | r32 |
-| Clock-pin slew at TT | 60 ps | 41.8 ps | r32 |
-| Broadcast fanout | at most 16 loads | 15 | r32 |
-| Lane stage slack spread | at most 150 ps | 69.7 ps | r32 |
-| Static IR drop | 3% per rail | 1.24% | r32 |
-| Die area | at most 24,150 um2 | 24,147 um2, 55.8% after routing | r32 |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r32 |
-| Power on the workload | standard cells at most release 1.4's 12.791 mW | 44.40 mW, 12.770 mW of it in standard cells: `SATURATION` 0.012 mW, the 1,048 unused spares 0.001 mW | r32 |
-| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r32 |
-| Mutants caught | at least 85%, and 70% in control | 30 of 30, and 18 of 20 in control | r32 |
-| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.80, setup 2.65, hold 1.90) | r32 |
-| Hand-off views | agree with each other and the layout within 3 ps; pins and size release 1.3's | 1,218 figures at all 203 timed ports within 3 ps at SS, FF and TT (worst 0.8 ps); pins and size as in release 1.3 | r32 |
-| Rebuild from an empty build | none | `make signoff` of both levels 83.2 minutes on 15 cores, exit 0 | r32 |
+| Compute clock at SS, setup | 904.224 ps, SRAMs with corner derates | +42.7 ps, TNS 0 | r33 |
+| Hold at SS / FF | 8 ps uncertainty | +27.5 / +10.2 ps (release 3.3: +26.1 / +9.4 ps) | r33 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +7.23 ns | r33 |
+| Lanes and slots | 6 to 8 lanes | 8 lanes, 8 slots in every 9 cycles | r33 |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r33 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r33 |
+| Scheduling at a strobe and after a length write | a command due at symbol 0 is applied behind late ones at the first strobe after reset and at a strobe that restarts the frame; long symbols at the multiples of `HALF_SUBFRAME_SYMS` | the boundary run's first-strobe, restart and `HALF_SUBFRAME_SYMS` tests pass; the first-strobe tests fail on release 3.2's scheduler, the others on release 3.1's RTL | r33 |
+| Link after a short fabric reset | a request taken up to the edge at which a fabric reset reaches the logic is never answered, and every later compute reset sends one `ABORTED` for each request outstanding | the resets run's sweep of 0.9 ns `fabric_rst_n` pulses 5 to 30 `clk` cycles after `rst_n` rises and after an earlier pulse, at three `fabric_clk` phases, passes; it fails on release 3.3's RTL | r33 |
+| Function at the pins | release 1.4's, apart from `ID`, the scheduling rules above and the link's reset | eight-lane RTL at revision 1 proved equivalent to release 1.4's RTL with this release's scheduler, timebase, reset synchronizers and request FIFO read-side reset; the planted revision-2 run names bits 8 and 9 | r33 |
+| Revision | `ID` bits 15:8 read 2, each bit from its own tie cell with a twin beside it | 0x4C420208; 16 tie cells kept; the trial's bit 0 twin 1.19 um from its cell | r33 |
+| Cells | planned 48,000; sign-off's bar 72,000 synthesized (1.5 times the plan) | 38,658 synthesized, 42,662 placed with 1,048 spares | r33 |
+| Outline, pins, macros | release 1.4's | die 196.128 x 123.120 um and the 10 macros as in release 1.4, 211 pins as in release 1.3 and 1.4 | r33 |
+| Spare cells | 1 to 3% of the placed cells | 1,048 in 115 clusters, 2.46% | r33 |
+| Spare reach | 25 um to each logic kind, 40 um to a flop | 20.7 um (ICGx1), 19.0 um; after the per-lane trial of R22, 20.3 um and 24.1 um from the lane array | r33 |
+| Full scan | every functional flop on a chain | 7,955 flops on 16 chains, each shifted in the simulation | r33 |
+| Hold buffers | at most 1,876 (half of release 1.1) | 1,306 (release 3.3: 1,241) | r33 |
+| SLVT share | at most 25% of cells | 1.5% | r33 |
+| Clock insertion and skew | 350 ps, 80 ps | 262.1 ps, 29.2 ps | r33 |
+| Clock-pin slew at TT | 60 ps | 40.9 ps | r33 |
+| Broadcast fanout | at most 16 loads | 15 | r33 |
+| Lane stage slack spread | at most 150 ps | 62.2 ps | r33 |
+| Static IR drop | 3% per rail | 1.24% | r33 |
+| Die area | at most 24,150 um2 | 24,147 um2, 55.8% after routing | r33 |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r33 |
+| Power on the workload | standard cells at most release 1.4's 12.791 mW | 44.19 mW, 12.554 mW of it in standard cells: `SATURATION` 0.012 mW, the 1,048 unused spares 0.001 mW | r33 |
+| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r33 |
+| Mutants caught | at least 85%, and 70% in control | 29 of 30, and 18 of 20 in control | r33 |
+| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.80, setup 2.65, hold 1.90) | r33 |
+| Hand-off views | agree with each other and the layout within 3 ps; pins and size release 1.3's | 1,218 figures at all 203 timed ports within 3 ps at SS, FF and TT (worst 1.0 ps); pins and size as in release 1.3 | r33 |
+| Rebuild from an empty build | none | `make signoff` of both levels 88.3 minutes on 15 cores, exit 0 | r33 |
 
 ### larches_bfe6
 
-Release 3.3, measured in its release run (r32).
+Release 3.4, measured in its release run (r33).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, setup | 904.224 ps, SRAMs with the derivative's corner derates | +47.4 ps, TNS 0 | r32 |
-| Hold at SS / FF | 8 ps uncertainty | +26.9 / +10.2 ps | r32 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +7.15 ns | r32 |
-| Lanes and slots | 6 streams in, 6 beams out | 6 slots in every 9 cycles; tx at phases 7, 8, 0 to 3 | r32 |
-| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r32 |
-| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r32 |
-| Scheduling at a strobe and after a length write | as for `larches_bfe` | the boundary run's first-strobe, restart and `HALF_SUBFRAME_SYMS` tests pass; the first-strobe tests fail on release 3.2's scheduler, the others on release 3.1's RTL | r32 |
-| Revision | `ID` bits 15:8 read 2 | 0x4C420206; the revision 3 trial signed off | r32 |
-| Cells | planned 31,500 logic cells; sign-off's bar 47,250 synthesized (1.5 times the plan) | 32,724 synthesized, 37,022 placed with 901 spares | r32 |
-| Outline | frozen at the first full pass | 177.984 x 110.160 um, 19,606.7 um2, the die-area goal | r32 |
-| Spare cells | 1 to 3% of the placed cells | 901 in 101 clusters, 2.43% | r32 |
-| Spare reach | 25 um to each logic kind, 40 um to a flop | 21.5 um (OAI21x1), 21.2 um; after the per-lane trial of R22, 20.0 um and 25.6 um from the lane array (r30: 25.9 um, over the bar) | r32 |
-| Full scan | every functional flop on a chain | 16 chains, each shifted in the simulation | r32 |
-| Hold buffers | at most 1,876 | 1,539 (release 3.2: 1,317), with the FF hold derate at 1.35 | r32 |
-| SLVT share | at most 25% of cells | 2.3% | r32 |
-| Clock insertion and skew | 350 ps, 80 ps | 264.7 ps, 34.3 ps | r32 |
-| Clock-pin slew at TT | 60 ps | 43.6 ps | r32 |
-| Broadcast fanout | at most 16 loads | 15 | r32 |
-| Lane stage slack spread | at most 150 ps | 104.6 ps | r32 |
-| Static IR drop | 3% per rail | 1.35% | r32 |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r32 |
-| Power on the workload | reported | 62.82 mW at TT, 8.766 mW of it in standard cells (`SATURATION` 0.008 mW); the split codebook doubles the SRAMs' share (finding R18) | r32 |
-| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r32 |
-| Mutants caught | at least 85%, and 70% in control | 29 of 30, and 19 of 20 in control | r32 |
-| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.80, setup 2.65, hold 1.90; FF hold 1.35 from r31) | r32 |
-| Hand-off views | agree with each other and the layout within 3 ps, named larches_bfe6 | 1,218 figures at all 203 timed ports within 3 ps at SS, FF and TT (worst 0.9 ps) | r32 |
+| Compute clock at SS, setup | 904.224 ps, SRAMs with the derivative's corner derates | +32.8 ps, TNS 0 | r33 |
+| Hold at SS / FF | 8 ps uncertainty | +20.5 / +8.0 ps (release 3.3: +26.9 / +10.2 ps) | r33 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +7.26 ns | r33 |
+| Lanes and slots | 6 streams in, 6 beams out | 6 slots in every 9 cycles; tx at phases 7, 8, 0 to 3 | r33 |
+| Throughput | 9 cycles a period | `bench_period_cycles` 9 | r33 |
+| Latency | at most 16 cycles, constant | 16 in every run, spread 0 | r33 |
+| Scheduling at a strobe and after a length write | as for `larches_bfe` | the boundary run's first-strobe, restart and `HALF_SUBFRAME_SYMS` tests pass; the first-strobe tests fail on release 3.2's scheduler, the others on release 3.1's RTL | r33 |
+| Link after a short fabric reset | as for `larches_bfe` | the resets run's sweep passes; it fails on release 3.3's RTL | r33 |
+| Revision | `ID` bits 15:8 read 2 | 0x4C420206; the revision 3 trial signed off | r33 |
+| Cells | planned 31,500 logic cells; sign-off's bar 47,250 synthesized (1.5 times the plan) | 32,696 synthesized, 36,879 placed with 901 spares | r33 |
+| Outline | frozen at the first full pass | 177.984 x 110.160 um, 19,606.7 um2, the die-area goal | r33 |
+| Spare cells | 1 to 3% of the placed cells | 901 in 101 clusters, 2.44% | r33 |
+| Spare reach | 25 um to each logic kind, 40 um to a flop | 21.5 um (OAI21x1), 21.2 um; after the per-lane trial of R22, 20.2 um and 24.0 um from the lane array | r33 |
+| Full scan | every functional flop on a chain | 16 chains, each shifted in the simulation | r33 |
+| Hold buffers | at most 1,876 | 1,412 (release 3.3: 1,539), with the FF hold derate at 1.35 | r33 |
+| SLVT share | at most 25% of cells | 2.4% | r33 |
+| Clock insertion and skew | 350 ps, 80 ps | 266.4 ps, 40.8 ps | r33 |
+| Clock-pin slew at TT | 60 ps | 44.3 ps | r33 |
+| Broadcast fanout | at most 16 loads | 15 | r33 |
+| Lane stage slack spread | at most 150 ps | 105.3 ps | r33 |
+| Static IR drop | 3% per rail | 1.35% | r33 |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS passes | r33 |
+| Power on the workload | reported | 62.76 mW at TT, 8.709 mW of it in standard cells (`SATURATION` 0.008 mW); the split codebook doubles the SRAMs' share (finding R18) | r33 |
+| Line and branch coverage | at least 90% each | 99.4%, 99.1% | r33 |
+| Mutants caught | at least 85%, and 70% in control | 29 of 30, and 19 of 20 in control | r33 |
+| Memory derates | at least the measured ratios, with 10% | table covers the layout (SS late 1.80, setup 2.65, hold 1.90; FF hold 1.35, measured 1.2227 with the 10%) | r33 |
+| Hand-off views | agree with each other and the layout within 3 ps, named larches_bfe6 | 1,218 figures at all 203 timed ports within 3 ps at SS, FF and TT (worst 1.0 ps) | r33 |
 
 The mutants that survive, and why no test catches them, are in the
 specification (Verification). Run records are in [runs/](runs/README.rst),
@@ -161,6 +167,7 @@ same build against the release bars.
 | 3.1 | c9c12a9 | `make signoff` | SIGNOFF PASS for `larches_bfe` and `larches_bfe6` (28 checks each) and both revision trials (29), every own check and planted fault passing, exit 0 after 149.5 minutes; `--release` PASS on both (29 checks, record 18 of 18); both final layouts on the digests in `digests/` | r28 | hand-off models whose early arcs agree with the layout at every port; joined gate inputs timed as sign-off does in every layout step, 716 and 1,351 hold buffers |
 | 3.2 | dfe8d67 | `make signoff` | SIGNOFF PASS for `larches_bfe` and `larches_bfe6` (28 checks each) and both revision trials (29), every own check and planted fault passing, exit 0 after 82.6 minutes; `--release` PASS on both (29 checks, record 18 of 18); both final layouts on the digests in `digests/` | r29 | a command due at symbol 0 of a restarted frame applied behind late ones, and long symbols at the multiples of a `HALF_SUBFRAME_SYMS` written inside a frame; the ECO stage repairs hold below its margin; size bars from the planned sizes |
 | 3.3 | 02f287d | `make signoff` | SIGNOFF PASS for `larches_bfe` and `larches_bfe6` (28 checks each) and both revision trials (29), every own check and planted fault passing, exit 0 after 83.2 minutes; `--release` PASS on both (29 checks, record 18 of 18); both final layouts on the digests in `digests/` | r30, r31, r32 | a command due at symbol 0 behind late ones applied at the first strobe after reset too; clock tree leaves aimed at 60 ps of slew; lane spare clusters also beside the sample-bus pins; scan enable mains; electrical repair with `test_mode` free; `larches_bfe6`'s FF hold derate 1.35 |
+| 3.4 | 01d5402 | `make signoff` | SIGNOFF PASS for `larches_bfe` and `larches_bfe6` (28 checks each) and both revision trials (29), every own check and planted fault passing, exit 0 after 88.3 minutes; `--release` PASS on both (29 checks, record 18 of 18); both final layouts on the digests in `digests/` | r33 | the request FIFO's read side held in reset until the fabric side's running flags show it through the same reset, so a request in flight at a short fabric reset is never answered and the outstanding count stays exact |
 
 ## What stays open
 
@@ -175,18 +182,27 @@ same build against the release bars.
   gate held open (specification, Verification). The other three of release
   2.0's five are caught by new tests. On `larches_bfe` two scheduler mutants
   of release 1.1 survive, a below term of the returning compare forced to 0
-  and `~sweep_q` forced to 1 in the apply condition, and the check sets
-  aside a codebook bank address bit inverted at its macro pin, not proved
-  (specification, Verification).
-- `ID` reads revision 2 on releases 3.0 to 3.3 alike, because the locked
-  responses read it. Releases 3.2 and 3.3 also differ in scheduling rules,
-  which a driver can only know from the release (interface, Identification).
-- `larches_bfe`'s standard cells draw 12.770 mW on the workload, 0.021 mW
-  under the bar. Between layouts of one netlist the figure moves by some
-  0.4 mW with the clock tree alone (12.512 to 12.945 mW over the layouts of
-  r30 and its trials), so a layout change can cross the bar without any
-  change of function. `larches_bfe` has 1,241 hold buffers against release
-  3.1's 716, within the limit of 1,876 (r29, r32).
+  and `~sweep_q` forced to 1 in the apply condition, and so does the lost
+  reset of `ssb_open`, which no pin can show but whose proof stopped at its
+  limit in r33 (it was proved in r32). The check sets aside a codebook bank
+  address bit inverted at its macro pin, not proved (specification,
+  Verification).
+- `ID` reads revision 2 on releases 3.0 to 3.4 alike, because the locked
+  responses read it. Releases 3.2 to 3.4 also differ in scheduling rules and
+  in the link's reset, which a driver can only know from the release
+  (interface, Identification).
+- `larches_bfe`'s standard cells draw 12.554 mW on the workload, 0.237 mW
+  under the bar (r33). Between layouts of one netlist the figure moves by
+  some 0.4 mW with the clock tree alone (12.512 to 12.945 mW over the layouts
+  of r30 and its trials), so a layout change can still cross the bar without
+  any change of function. `larches_bfe` has 1,306 hold buffers against
+  release 3.1's 716, within the limit of 1,876 (r29, r33).
+- The request FIFO's read side stays in reset without a gap because a pin
+  clears its running flag, seen on `clk` within four edges, while the `clk`
+  side's own reset lasts to the fifth edge after the pin rises
+  (specification, Clocks, resets and test). That argument counts `clk` edges
+  alone and so holds at any `fabric_clk` rate, but the testbench checks it at
+  the nominal rates only, and no formal proof covers it.
 - The SRAM views are typical-only, so the memories' corner timing rests on
   the measured derates, and their power and the IR drop are estimates. The
   DRC deck judges only some of the die's windows, and ASAP7 has no LVS deck
